@@ -1,0 +1,395 @@
+==============================================
+Virtual-Gate Matrix Synthesizer: Interface
+==============================================
+
+The virtual-gate matrix synthesizer (``vgm_top``) plays stored virtual-gate
+waveforms and drives eight physical gate samples to the DAC interface. This
+document gives what is seen at its ports and registers. The plan of the block,
+its floorplan and its clocking are in the specification.
+
+1. Ports
+========
+
+1.1 Top level
+-------------
+
+The ports of ``vgm_top`` are listed in the following table. Every input other
+than a clock or a reset is sampled on the rising edge of the clock given, and
+every output other than a scan output changes only after that edge.
+
+==================  =====  ======  ========  ==================================================
+Port                Dir    Width   Clock     Function
+==================  =====  ======  ========  ==================================================
+``clk_core``        in     1                 core clock, 133 MHz
+``rst_core_n``      in     1       async     core reset, active low
+``axi_aclk``        in     1                 AXI4-Lite clock, ``clk_core`` divided by 2
+``axi_aresetn``     in     1       async     AXI4-Lite reset, active low
+``s_axi_awaddr``    in     17      axi       write address (byte)
+``s_axi_awvalid``   in     1       axi       write address valid
+``s_axi_awready``   out    1       axi       write address ready
+``s_axi_wdata``     in     32      axi       write data
+``s_axi_wstrb``     in     4       axi       write byte strobes
+``s_axi_wvalid``    in     1       axi       write data valid
+``s_axi_wready``    out    1       axi       write data ready
+``s_axi_bresp``     out    2       axi       write response
+``s_axi_bvalid``    out    1       axi       write response valid
+``s_axi_bready``    in     1       axi       write response ready
+``s_axi_araddr``    in     17      axi       read address (byte)
+``s_axi_arvalid``   in     1       axi       read address valid
+``s_axi_arready``   out    1       axi       read address ready
+``s_axi_rdata``     out    32      axi       read data
+``s_axi_rresp``     out    2       axi       read response
+``s_axi_rvalid``    out    1       axi       read data valid
+``s_axi_rready``    in     1       axi       read data ready
+``trigger``         in     1       core      start of a run on a rising edge
+``dac0_data``       out    16      core      sample of gate 0 or 1, two's complement
+``dac0_gate``       out    1       core      gate tag: 0 for gate 0, 1 for gate 1
+``dac0_valid``      out    1       core      sample valid
+``dac1_*``          out    18      core      gates 2 and 3, as ``dac0_*``
+``dac2_*``          out    18      core      gates 4 and 5, as ``dac0_*``
+``dac3_*``          out    18      core      gates 6 and 7, as ``dac0_*``
+``scan_en``         in     1                 scan shift enable
+``test_mode``       in     1                 test mode, 0 in functional operation
+``scan_in``         in     20                scan chain inputs
+``scan_out``        out    20                scan chain outputs
+==================  =====  ======  ========  ==================================================
+
+In functional operation ``test_mode`` and ``scan_en`` must be 0. The scan
+chains are assigned as in the following table.
+
+==========  ====================  ==========
+Chains      Registers             Clock
+==========  ====================  ==========
+4p to 4p+3  partition p           clk_core
+16 to 18    top level             clk_core
+19          top level             axi_aclk
+==========  ====================  ==========
+
+The scan outputs are 0 in functional operation.
+
+1.2 Partition
+-------------
+
+Each partition (``vgm_part``, instances ``u_part0`` to ``u_part3``) has the
+ports in the following table. All are on ``clk_core``. Inputs are registered
+at the partition boundary and outputs come from registers.
+
+==================  =====  ======  =========================================================
+Port                Dir    Width   Function
+==================  =====  ======  =========================================================
+``clk_core``        in     1       core clock
+``rst_n``           in     1       synchronous reset, active low
+``vec_data``        in     96      virtual vector, channel c in bits 12c+11 to 12c
+``vec_valid``       in     1       a new vector is on ``vec_data``
+``vec_swap``        in     1       the next vector is the first of a segment
+``set_index``       in     8       coefficient set to preload
+``set_load``        in     1       preload the set on ``set_index``
+``cfg_sel``         in     1       configuration access selects this partition
+``cfg_write``       in     1       configuration write
+``cfg_read``        in     1       configuration read
+``cfg_addr``        in     11      configuration word address
+``cfg_wdata``       in     32      configuration write data
+``cfg_wstrb``       in     4       configuration byte strobes
+``cfg_rdata``       out    32      configuration read data, 0 unless ``cfg_ready``
+``cfg_ready``       out    1       configuration access done
+``out_data``        out    16      sample
+``out_gate``        out    1       gate tag
+``out_valid``       out    1       sample valid
+``scan_en``         in     1       scan shift enable
+``scan_in``         in     4       scan chain inputs
+``scan_out``        out    4       scan chain outputs
+==================  =====  ======  =========================================================
+
+The partition protocol is as follows.
+
+* ``vec_valid`` is high for one cycle every second cycle after reset. The
+  partition computes gate 0 from the vector of that cycle, and gate 1 one cycle
+  later.
+* ``vec_swap`` is high for one cycle, exactly one cycle before the
+  ``vec_valid`` of the vector that it marks. That vector, gate 0 and gate 1, is
+  the first computed with the set last preloaded.
+* ``set_load`` is high for one cycle. The partition reads the set on
+  ``set_index`` from its coefficient memories into its shadow registers within
+  6 cycles. A ``set_load`` is never issued within 2 cycles of a ``vec_swap``.
+* A configuration access is one cycle with ``cfg_sel`` and exactly one of
+  ``cfg_write`` and ``cfg_read`` high. The partition raises ``cfg_ready`` for
+  one cycle 2 to 6 cycles later, with the read data on ``cfg_rdata``. A new
+  access is issued only after ``cfg_ready``.
+* A vector taken on edge E (``vec_valid`` high before E) gives the gate 0
+  sample on ``out_data`` after edge E+6 and the gate 1 sample after edge E+7,
+  with ``out_gate`` and ``out_valid`` alike.
+
+2. Clocks and resets
+====================
+
+2.1 Clocks
+----------
+
+``clk_core`` runs at 133 MHz (7.518 ns). ``axi_aclk`` is ``clk_core`` divided
+by 2 in the chip's clock controller. Its rising edge must come 0 to 0.5 ns after
+the ``clk_core`` rising edge that it follows, at the block's ports. The two
+clocks are timed together, and no transfer between them passes through a
+synchronizer. In scan shift both clocks run at 25 MHz. In scan capture they run
+at their functional frequencies.
+
+2.2 Resets
+----------
+
+Each reset is asserted and released without regard to the clock, and is
+synchronized into its own domain on both edges. Every register of the block
+clears synchronously, on clock edges only, so the assertion of a reset never
+changes a memory's pins or a signal into the other domain between clock edges.
+The clocks must run while a reset is asserted. The reset of each domain alone
+acts as in the following table.
+
+==================  ==================================================  ==================================================
+Effect on           ``rst_core_n`` low                                  ``axi_aresetn`` low
+==================  ==================================================  ==================================================
+memories            contents kept                                       contents kept
+registers           reset values (section 3)                            unchanged
+playback            stopped, not armed, no run in progress              unaffected
+DAC outputs         ``dac<p>_valid`` and ``dac<p>_data`` are 0          unaffected
+AXI4-Lite port      ``s_axi_awready``, ``s_axi_wready`` and             all outputs 0
+                    ``s_axi_arready`` are 0. A transfer already
+                    accepted ends with SLVERR.
+==================  ==================================================  ==================================================
+
+A write that a core reset interrupts may or may not have taken effect, and it
+changes no other word. A transfer that the core domain has taken when the AXI4-Lite
+reset arrives is completed inside the core domain, and its response is dropped.
+The write ready and read ready outputs stay 0 after either reset until both
+domains are out of reset and the core domain is idle.
+
+The minimum lengths of the resets are given in the following table. They
+cover the longest transfer between the domains, a partition register read.
+
+==================  ==================================
+Reset               Minimum length
+==================  ==================================
+``rst_core_n``      24 ``clk_core`` cycles
+``axi_aresetn``     12 ``axi_aclk`` cycles
+==================  ==================================
+
+The core domain leaves reset on the third ``clk_core`` edge after
+``rst_core_n`` rises, and every partition leaves reset on the same cycle.
+``dac<p>_valid`` rises within 16 ``clk_core`` cycles after ``rst_core_n``
+rises, on the same cycle in every partition, and stays high. While it is high,
+``dac<p>_gate`` alternates every cycle. After reset every coefficient, offset
+and vector is 0, so the samples are 0 until the first run.
+
+3. Address map and registers
+============================
+
+3.1 Address map
+---------------
+
+Addresses are byte addresses, and every access is one 32-bit word. Address bits
+1 and 0 are ignored. The address map is given in the following table.
+
+=================  =================  ==========================================
+From               To                 Contents
+=================  =================  ==========================================
+0x00000            0x03FFF            waveform memory
+0x04000            0x043FF            segment table
+0x05000            0x05013            control registers
+0x10000            0x11FFF            partition 0 (gates 0 and 1)
+0x12000            0x13FFF            partition 1 (gates 2 and 3)
+0x14000            0x15FFF            partition 2 (gates 4 and 5)
+0x16000            0x17FFF            partition 3 (gates 6 and 7)
+=================  =================  ==========================================
+
+An access to any other address, or to a reserved word inside a region, ends
+with SLVERR. Its read data is 0 and its write is dropped.
+
+3.2 Waveform memory
+-------------------
+
+The waveform memory holds 256 words of 384 bits. Bits 96k+12c+11 to 96k+12c
+of a word hold the 12-bit two's complement sample of virtual channel c at
+sample time k (c = 0 to 7, k = 0 to 3). The 32-bit lane l (l = 0 to 11) of
+word w holds bits 32l+31 to 32l and is at address 64w + 4l. Lanes 12 to 15
+(64w + 48 to 64w + 60) are reserved. Write strobes select the bytes written.
+
+3.3 Segment table
+-----------------
+
+The segment table holds 256 entries. Entry e is at address 0x04000 + 4e and
+has the fields in the following table.
+
+======  ============  =========================================================
+Bits    Field         Meaning
+======  ============  =========================================================
+7:0     START         first waveform word
+15:8    LENGTH        words in the segment, 0 for 256
+23:16   REPEAT        plays of the entry minus 1
+31:24   SET           coefficient set used by the segment
+======  ============  =========================================================
+
+3.4 Control registers
+---------------------
+
+The control registers are listed in the following table. Write strobes select
+the bytes written, and unused bits read 0.
+
+=========  ============  ======  =============  ====================================================
+Address    Name          Access  Reset          Fields
+=========  ============  ======  =============  ====================================================
+0x05000    CTRL          RW      0x00000000     0: ARM. 1: START, write 1 to start, reads 0.
+                                                2: STOP, write 1 to stop, reads 0.
+0x05004    PROGRAM       RW      0x00000000     7:0 FIRST entry, 15:8 LAST entry,
+                                                23:16 LOOPS (plays of the sequence minus 1)
+0x05008    STATUS        RO      0x00000000     0: RUNNING. 15:8: ENTRY, the entry playing.
+0x0500C    IGNORED       RO/WC   0x00000000     15:0: triggers and starts ignored while running,
+                                                held at 0xFFFF. A write of any value clears it.
+0x05010    ID            RO      0x56474D1n     31:8: 0x56474D. 7:4: 1. 3:0: FIR_TAPS (n).
+=========  ============  ======  =============  ====================================================
+
+3.5 Partition region
+--------------------
+
+Partition p's region starts at 0x10000 + 0x2000p. Offset o within it selects
+a word as in the following table.
+
+=================  =================  ============================================
+From               To                 Contents
+=================  =================  ============================================
+0x0000             0x17FF             coefficient memory
+0x1800             0x180C + 4(T-1)    FIR taps of gate 0, tap t at 0x1800 + 4t
+0x1820             0x182C + 4(T-1)    FIR taps of gate 1, tap t at 0x1820 + 4t
+0x1C00             0x1C00             SETS (read only)
+=================  =================  ============================================
+
+T is FIR_TAPS. Every other offset is reserved. The configuration word address
+``cfg_addr`` is bits 12 to 2 of the offset.
+
+A coefficient set is 192 bits, in the following table. Set s, bank k (k = 0 to
+2), half h (h = 0, 1) holds set bits 64k+32h+31 to 64k+32h at offset
+0x800k + 8s + 4h.
+
+=============  ==================================================================
+Set bits       Field
+=============  ==================================================================
+10c+9:10c      coefficient of virtual channel c for gate 0, two's complement
+80+10c+9:      coefficient of virtual channel c for gate 1
+80+10c
+175:160        offset of gate 0, two's complement
+191:176        offset of gate 1, two's complement
+=============  ==================================================================
+
+Coefficients have 8 fraction bits (-2.0 to +1.99609) and offsets are in units
+of the output sample. The FIR tap registers hold a 16-bit two's complement tap
+with 14 fraction bits in bits 15 to 0 (-2.0 to +1.99994). Tap 0 resets to
+0x4000 (1.0) and every other tap to 0. SETS reads the active set index in bits
+7 to 0 and the shadow set index in bits 15 to 8, and resets to 0.
+
+4. Operation
+============
+
+4.1 Arithmetic
+--------------
+
+Each partition forms two gates. For gate g of a partition, with virtual samples
+v(c), coefficients a(g,c) and offset o(g), the gate value is
+
+  s = sum over c of v(c) a(g,c)                         (25 bits, exact)
+
+  x = sat16( floor((s + 8) / 16) + o(g) )
+
+and the sample sent is the FIR output
+
+  y(n) = sat16( floor((sum over t of h(g,t) x(n-t) + 8192) / 16384) )
+
+where x(n) is the gate value of the gate's n-th sample, t runs from 0 to
+FIR_TAPS-1, h(g,t) are the gate's taps and sat16 limits to -32768 to +32767.
+The samples x(n) count every sample that the partition computes, in a run and
+between runs, and are 0 before the first sample after reset.
+
+4.2 Playback
+------------
+
+A run starts on a rising edge of ``trigger`` while CTRL.ARM is 1, or on a write
+of 1 to CTRL.START, when no run is in progress and the core domain is out of
+reset. ``trigger`` has a rising edge at clock edge T when it is sampled 0 at
+edge T-1 and 1 at edge T. A trigger edge or a START while a run is in progress
+is ignored and counted in IGNORED. A trigger edge while ARM is 0 is ignored and
+not counted.
+
+A run plays entries FIRST to LAST of the segment table, counting up modulo 256.
+Each entry plays REPEAT+1 times, and the sequence plays LOOPS+1 times. A play
+of an entry reads LENGTH words (256 if LENGTH is 0) from word START onward,
+modulo 256. Every play of an entry is a segment. One word is read every 8
+cycles, with no gap between segments, and each word gives four vectors, one every
+2 cycles, sample time 0 first. STATUS.RUNNING is 1 from the start until the
+last word of the run is read. A write of 1 to CTRL.STOP ends the run after the
+word being read.
+
+Each segment is computed with its own set. Before a segment's first vector, its
+SET is preloaded in every partition, and the active coefficients and offsets
+change to it on that vector, for both gates, on the same cycle in all four
+partitions. The first segment of a run is preloaded before the run's first
+word is read.
+
+After a run, the last vector of the run stays on the partitions' inputs and is
+computed every 2 cycles with the last segment's set, and the FIR keeps running,
+so the outputs settle. ``dac<p>_valid`` stays high.
+
+The timing of a run is given in the following table, from the trigger edge T.
+The first edge of the pair that carries gate tag 0 applies.
+
+==========================================================  ==================
+Event                                                       Edge
+==========================================================  ==================
+first word read (its address is taken by the memories)      T+11 or T+12
+first sample (word 0, sample time 0, gate 0) on the port    T+20 or T+21
+==========================================================  ==================
+
+A run started by START behaves as one triggered at the edge at which the core
+domain takes the write, which lies between the write's address and data
+handshake and its response. The sample of word n of the run (n counted from 0
+over the whole run), sample time k and gate g is on ``dac<p>_data`` 8n + 2k + g
+cycles after the first sample, with ``dac<p>_gate`` = g and ``dac<p>_valid`` =
+1, and is the same edge in all four partitions. Every gate therefore gets a
+sample every 2 cycles, and the latency from a word's read to its last sample on
+the port is 16 cycles.
+
+4.3 AXI4-Lite transfers
+-----------------------
+
+The slave handles one transfer at a time. It asserts ``s_axi_awready`` and
+``s_axi_wready`` together for one cycle once both ``s_axi_awvalid`` and
+``s_axi_wvalid`` are high, and ``s_axi_arready`` for one cycle once
+``s_axi_arvalid`` is high. A write and a read presented together are taken
+write first. The next transfer is taken only after the response handshake of
+the last one. ``s_axi_bresp`` and ``s_axi_rresp`` are OKAY (0) or SLVERR (2).
+Responses are held until taken.
+
+4.4 Shared memories and registers
+---------------------------------
+
+Each memory has one port and one owner with priority. An AXI4-Lite access waits
+for a free cycle, at most 2 cycles, and is never refused because of the owner.
+The outcome wherever requests can meet is given in the following table.
+
+===================================  ==========================================================
+Requests                             Outcome
+===================================  ==========================================================
+AXI4-Lite and the reader,            The reader reads in its cycle and the AXI4-Lite access in
+waveform memory                      the next free one. A write to a word that a run reads
+                                     is seen by that read if its response came before the run
+                                     started; otherwise the order is free.
+AXI4-Lite and the sequencer,         A write to an entry is seen by every segment that plays it
+segment table                        if its response came before the run started. While a run
+                                     is in progress the order is free, and an entry is read at
+                                     least one segment before it plays.
+AXI4-Lite and the preload,           A write is seen by every preload issued after its
+coefficient memory                   response. The active and shadow registers change only on
+                                     a preload and a swap, so a write to the set in use takes
+                                     effect at the next preload of that set.
+PROGRAM written during a run         The running sequence keeps the FIRST, LAST and LOOPS that
+                                     it started with.
+FIR tap written during a run         The tap changes from the next sample of its gate after
+                                     the write is taken, one tap at a time, so samples during a
+                                     series of tap writes use a mix of old and new taps.
+START and a trigger edge together    One run starts, and the other is counted as ignored.
+===================================  ==========================================================
+
