@@ -1,0 +1,147 @@
+=============================
+Design Review of the Plan
+=============================
+
+The plan of the block was reviewed before design work by readers who had no part
+in it and worked concrete cases through it. Each finding that held is given in
+the following table with its failing case, severity, fix and the test or run
+that covers it. Later findings and changes of the architecture follow in
+section 2. Bench runs are named by their plusargs (the testbench, section 1).
+
+1. Findings on the plan
+=======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A one-word segment A followed by B. With the swap flag beside B's first
+       sample no single edge switches both rows and both offsets, so B's first
+       gate 0 sample used A's row.
+     - serious
+     - The swap flag runs one cycle ahead of its sample, every active row and
+       offset loads at edge 3, and each offset travels with its products from
+       the multiply stage.
+     - ``+test=swap`` (a boundary at every word, distinct sets, both gates,
+       first and last sample of every segment against the model)
+   * - 2
+     - After reset, set 7 and a one-segment program were written and
+       triggered. No preload preceded the first swap, so all gates gave 0 for
+       32 cycles, and a restart took the last preloaded set.
+     - serious
+     - A start reads the first entry and preloads its set before the first
+       word is read. The trigger-to-sample delay is fixed (interface
+       specification, section 4.2).
+     - ``+test=first_set`` (from reset, and a restart with another first set)
+   * - 3
+     - Coefficients with 9 fraction bits spanned -1 to 0.998, so an identity
+       set turned 2047 into 2043 and a diagonal of 1.0989 clipped.
+     - serious
+     - 8 fraction bits (-2 to +1.996).
+     - ``+test=gain`` and the model's self-test (identity set, code 281)
+   * - 4
+     - The partition reset came from a scan flop after the ``test_mode``
+       bypass, so shifting a 0 through it cleared the partitions.
+     - serious
+     - The broadcast reset stages are synchronizer stages outside the chains,
+       followed by the ``test_mode`` bypass. The partition has no
+       ``test_mode`` port.
+     - scan shift simulation through every chain (0011 and 0101 flush), not
+       built yet
+   * - 5
+     - A partition register read takes about 10 core cycles. A core reset in
+       mid-flight left the slave waiting forever, and a short AXI4-Lite reset
+       let the next transfer take the old read's completion.
+     - serious
+     - Either reset clears the handover on both sides, the readies stay low
+       while the core is in reset or busy, an interrupted transfer ends with
+       SLVERR, and each reset's minimum length covers the longest round trip.
+     - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_both``
+   * - 6
+     - A repeat count of 0 read as no plays, so samples stopped for about 24
+       cycles, and a segment from word 200 of length 255 ran past word 255.
+     - minor
+     - LENGTH 0 is 256 words, REPEAT and LOOPS give plays minus 1, word
+       addresses wrap modulo 256.
+     - ``+test=playback`` (zero fields, a segment that wraps)
+   * - 7
+     - An 80 um north strip offered about 224 usable tracks for about 243
+       wires each way, with no detour.
+     - serious
+     - The strip is 120 um with a 40 um cell band, the read-back of each side's
+       two partitions is merged, and the centre SRAMs stand R90 in a row.
+     - the top's trial global route, with the strip's track use in its run
+       record
+   * - 8
+     - ``axi_aclk`` leaves the chip's divider 0.15 to 0.35 ns after
+       ``clk_core``. A crossing closed at zero phase misses hold on the chip.
+     - serious
+     - A window of 0 to 0.5 ns is specified and modelled as source latency on
+       ``axi_aclk`` in every mode.
+     - sign-off timing of the crossings in every mode
+   * - 9
+     - The partition was sized on its region, so the core came out at 57.1%
+       instead of 54%.
+     - minor
+     - The core is (cell area + SRAM area) / 0.54, with the margin outside it.
+     - the floorplan check on the placed and final layouts
+
+2. Later findings and changes
+=============================
+
+A second reading of the plan and the requirements raised the cases in the
+following table. Each was worked against the design as it then stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 10
+     - The core plays while an AXI4-Lite write is in handover and
+       ``axi_aresetn`` falls just before a core edge. Asynchronously cleared
+       request, address and data flops clear at different times, and the core
+       captures a valid request with a partly cleared address. A core reset
+       falling within the SRAMs' hold window after an edge moves their address
+       and enable pins. Simulation clears everything at once and recovery
+       checks cover only the release, so neither shows it.
+     - serious
+     - Both edges of each reset are synchronized in its own domain and every
+       register clears synchronously, so a reset changes SRAM pins and
+       signals into the other domain only on clock edges. This replaces the
+       asynchronous assertion of the plan.
+     - ``+test=reset_core``, ``+test=reset_axi``, ``+test=reset_both`` (memory
+       words other than the one written read back unchanged), and the timing
+       sign-off of the reset paths as ordinary data paths
+   * - 11
+     - With taps 1.5 and -0.5 a step from 0 to 1,000 on the last sample of a
+       run gives 1,500, and the plan left open what follows. Triggers one
+       cycle apart would also put gate 0 on opposite phases of a continuous
+       stream.
+     - minor
+     - After a run the last vector repeats every 2 cycles with valid high and
+       the FIR running, history is kept between runs and cleared only by
+       reset, and a run starts on the free-running 2-cycle phase, so the
+       trigger-to-sample delay has a stated one-cycle spread.
+     - ``+test=fir_settle`` and ``+test=trigger``
+   * - 12
+     - Taps exist only on the centre line. Current for cells near the south
+       edge of a partition runs about 540 um along the partition's TopMetal1
+       straps, which neither the partition's run (fed at its pins) nor a top
+       run that takes each pin as one node counts. The two shares can then
+       pass while an instance drops more than 24 mV.
+     - serious
+     - The 2% limit is checked by one flat solve from the five taps with the
+       partition's TopMetal1 and every instance current in, and the
+       partition's TopMetal1 is sized for that path.
+     - the flat IR script of the final sign-off, not built yet

@@ -1,0 +1,297 @@
+===============================================
+Virtual-Gate Matrix Synthesizer: Specification
+===============================================
+
+1. Design
+=========
+
+The virtual-gate matrix synthesizer turns stored virtual-gate waveforms into
+eight physical gate samples for a quantum-dot array. A segment sequencer plays
+segments of a waveform memory whose words each hold four sample times of an
+8-channel virtual vector. The vector is sent to four identical partitions. Each
+partition forms two physical gates as the dot product of the vector with a
+coefficient row, adds an offset and applies FIR predistortion. The coefficient
+set changes at segment boundaries, on the same sample in all partitions.
+
+The block is built in IHP SG13G2 as one top level (``vgm_top``) holding four
+hardened copies of one partition (``vgm_part``). Its main figures are given in
+the following table.
+
+==========================  ==================================================
+Item                        Value
+==========================  ==================================================
+Core clock                  133 MHz (7.518 ns) at slow, 1.08 V, 125 C
+AXI4-Lite clock             66.5 MHz, the core clock divided by 2
+Gates                       8, two per partition, 16-bit samples at 66.5 MS/s
+Waveform read rate          one 384-bit word every 8 core cycles
+Latency                     16 cycles from a word's read to its last sample
+SRAMs                       19 (7 in the top, 3 in each partition)
+Outline                     5:1, between the DAC interface (south) and the
+                            control processor (north)
+==========================  ==================================================
+
+The ports, registers and timing seen from outside are given in the interface
+specification. This document gives the structure, floorplan, clocking and power
+plan, with the sizes and margins derived.
+
+2. Units
+========
+
+The top level contains the units in the following table. Each is one module.
+
+======================  ============================================================
+Module                  Function
+======================  ============================================================
+``vgm_axi_slave``       AXI4-Lite slave on ``axi_aclk``, one transfer at a time
+``vgm_regs``            control registers, address decode, memory arbitration
+``vgm_sequencer``       trigger, segment table read-ahead, repeats, loops, preload
+                        and swap control
+``vgm_wave_reader``     six waveform SRAMs, 384-bit word register, sample-time select
+``vgm_broadcast``       one matched register stage per partition in the north strip
+``vgm_sram_256x64``     wrapper of RM_IHPSG13_1P_256x64_c2_bm_bist
+``vgm_sram_256x32``     wrapper of RM_IHPSG13_1P_256x32_c2_bm_bist
+``vgm_clock_gate``      wrapper of the scan-enabled clock gate sg13g2_slgcp_1
+``vgm_reset_sync``      reset synchronizer with ``test_mode`` bypass
+======================  ============================================================
+
+The partition contains the units in the following table.
+
+======================  ============================================================
+Module                  Function
+======================  ============================================================
+``vgm_part_cfg``        configuration slave, FIR tap registers, coefficient access
+``vgm_coef_store``      three coefficient SRAMs, shadow and active set registers
+``vgm_dot_product``     eight shared 12 x 10 multipliers, adder tree, offset,
+                        rounding and saturation
+``vgm_fir``             FIR of each gate with ``FIR_TAPS`` shared 16 x 16
+                        multipliers, rounding and saturation
+======================  ============================================================
+
+The multipliers compute gate 0 on one cycle and gate 1 on the next, so every
+partition output carries a sample every cycle with the gate tag alternating.
+``FIR_TAPS`` (2 to 6) is the sizing parameter and stands in the package
+``vgm_pkg``, so the partition is instantiated without parameters.
+
+3. Sample pipeline
+==================
+
+Cycles are counted from the core clock edge at which the waveform SRAMs take
+the read address (edge 0). The registers of sample time 0, gate 0 are given in
+the following table.
+
+=====  =======================================================  ===============
+Edge   Register                                                 Placed in
+=====  =======================================================  ===============
+0      waveform SRAM address                                    centre region
+1      384-bit word register at the SRAM pins                   centre region
+2      broadcast stage, after the 4:1 sample-time select        north strip
+3      partition input register                                 partition
+4      products of gate 0, with the gate's offset beside them   partition
+5      adder tree with offset                                   partition
+6      final add with saturation                                partition
+7      FIR products                                             partition
+8      FIR sum                                                  partition
+9      output register, driving the port                        partition
+=====  =======================================================  ===============
+
+Gate 1 follows one cycle after gate 0, and sample time k follows 2k cycles
+after sample time 0, so the worst sample (time 3, gate 1) leaves at edge 16,
+one cycle inside the limit of 17. The next word is read at edge 8, with no gap
+at segment boundaries.
+
+Every partition has exactly one broadcast stage, and the stages of the near
+partitions capture the same wires as those of the far ones, so all four see
+the vector and the swap flag on the same cycle. The swap flag runs one cycle
+ahead of the vector that it marks. It is in the broadcast stage at edge 1 and
+in the partition at edge 2, and every active row and offset register loads
+from the shadow at edge 3. The last vector of the old segment has then taken
+its gate 1 values at edge 3, and the first vector of the new segment takes its
+gate 0 values at edge 4.
+
+A preload reads the three coefficient SRAMs of every partition into 192 shadow
+bits within 6 cycles of ``set_load``. A segment lasts at least 8 cycles, so the
+preload of the next segment, issued after each swap, completes before the next
+swap. A start reads the first entry and preloads its set before the first word
+is read, which fixes the trigger-to-sample delay at 20 or 21 cycles.
+
+4. Memories
+===========
+
+The SRAMs are listed in the following table. All have one port, so each has one
+owner with priority, and AXI4-Lite accesses take the free cycles.
+
+===================  ================================  =====  ==========================
+Instance             Macro                             Count  Owner with priority
+===================  ================================  =====  ==========================
+waveform             RM_IHPSG13_1P_256x64_c2_bm_bist   6      reader, a read per 8 cycles
+segment table        RM_IHPSG13_1P_256x32_c2_bm_bist   1      sequencer, a read per 8
+                                                              cycles at most
+coefficients         RM_IHPSG13_1P_256x64_c2_bm_bist   3 per  preload, a read per 8
+                                                       part.  cycles at most
+===================  ================================  =====  ==========================
+
+The read path of the SRAMs sets the clock. Their clock-to-output is up to 5.46
+ns at slow, so every SRAM output goes straight to a register at the pins. Their
+inputs need up to about 1 ns of hold at slow, so the pin channels leave room
+for delay cells. Writes use the bit mask, so byte strobes need no
+read-modify-write. A_DLY is tied high, as the SRAM datasheet asks.
+
+5. Clocks, resets and modes
+===========================
+
+5.1 Clocks
+----------
+
+The clocks of each mode are given in the following table. ``axi_aclk`` is
+divided by 2 from ``clk_core`` outside the block, so the two are synchronous
+and are timed together, and no transfer between them is synchronized.
+
+==============  ==========  ==========  ==========
+Clock           func        shift       capture
+==============  ==========  ==========  ==========
+``clk_core``    7.518 ns    40 ns       7.518 ns
+``axi_aclk``    15.036 ns   40 ns       15.036 ns
+==============  ==========  ==========  ==========
+
+Setup uncertainty is 225 ps and hold uncertainty 50 ps on every clock, and
+derates are 5% early and late. At the ports ``axi_aclk`` rises between 0 and 0.5
+ns after the matching ``clk_core`` edge, because the clock controller's divider
+adds its clock-to-output delay (0.15 ns fast to 0.35 ns slow). Every mode
+models this window as source latency on ``axi_aclk`` (early 0, late 0.5 ns),
+and the integration notes state it as a requirement on the chip.
+
+5.2 Resets
+----------
+
+``rst_core_n`` and ``axi_aresetn`` are synchronized on both edges into their
+own domains by two plain flip-flops, and every register clears synchronously
+from the synchronized reset. The assertion of a reset therefore moves SRAM pins
+and signals into the other domain only on clock edges, within their timed hold
+windows. The partition reset ``rst_n`` is one more synchronizer stage in each
+broadcast stage, so every partition enters and leaves reset on the same cycle.
+These stages are not scan flops. In the test modes a ``test_mode`` bypass after
+them gives every register the reset port itself, so shifting never resets a
+partition.
+
+Either reset clears the handover between the two domains on both sides. The
+behaviour of each reset alone and the minimum lengths are given in the
+interface specification, section 2.2. The longest round trip between the
+domains is a partition register read of about 12 core cycles, and the minimum
+lengths (24 core cycles, 12 AXI4-Lite cycles) cover it twice.
+
+5.3 Modes
+---------
+
+The modes are set by case analysis on two ports, as in the following table.
+
+==========  =============  ===========  ==========================
+Mode        ``test_mode``  ``scan_en``  Clocks
+==========  =============  ===========  ==========================
+func        0              0            functional
+shift       1              1            25 MHz
+capture     1              0            functional (at speed)
+==========  =============  ===========  ==========================
+
+6. Port budgets
+===============
+
+The top's budgets are the specification's and are given in the following
+table. They count from the mean arrival of the clock at the port registers.
+Every port is driven by sg13g2_buf_4 and loaded with 20 fF.
+
+================  ==========  ==========  =====================================
+Ports             Clock       Delay       Share of the period
+================  ==========  ==========  =====================================
+``dac*``          clk_core    3.4 ns out  45%
+``trigger``       clk_core    3.8 ns in   50%
+``s_axi_*``       axi_aclk    6.0 ns      40%, inputs and outputs
+================  ==========  ==========  =====================================
+
+The partition's budgets are derived from the top's. Its inputs come from the
+broadcast registers directly above its north edge, and its outputs go either
+to the merge register in the north strip (``cfg_*``) or to the ``dac*`` ports
+on the south edge below its output pins. The partition's figures are given in
+the constraints of its level and in the integration notes.
+
+7. Floorplan
+============
+
+The outline is long and narrow at 5:1. It lies between the DAC interface bank
+on the south edge and the control processor on the north edge, and the chip
+fixes its height. The regions from west to east are given in the following
+table (first estimate, replaced by the figures measured at synthesis in the
+run records).
+
+=================  ====================  ===============================================
+Region             x (um)                Contents
+=================  ====================  ===============================================
+partition 0        20 to 1,092           ``u_part0`` (gates 0 and 1)
+partition 1        1,122 to 2,194        ``u_part1`` (gates 2 and 3)
+centre region      2,224 to 3,576        7 SRAMs, reader, sequencer, registers, AXI4-Lite
+partition 2        3,606 to 4,678        ``u_part2`` (gates 4 and 5)
+partition 3        4,708 to 5,780        ``u_part3`` (gates 6 and 7)
+north strip        0 to 5,800            broadcast stages, bus repeaters, clock trunk
+                   (y 1,040 to 1,160)
+=================  ====================  ===============================================
+
+Channels between neighbours are 30 um. All four partitions are placed R0, so
+their pin order and timing are the same. The partition core is sized as its
+cell area plus 279,541 um2 of SRAM, divided by 0.54, and its edge margin lies
+outside it. The top's buses run in the north strip, so no top-level signal
+crosses a partition. About 210 wires run each way on Metal3 and Metal5, so the
+strip is 120 um high with its cell rows in a band of about 40 um, which keeps
+the bus near 55% of the tracks left after the global-route adjustments.
+
+In the partition the three SRAMs form a band along the north edge. Two face
+each other across a shared pin channel that holds their shadow registers, and
+the third faces south toward the datapath. A corridor of about 280 um beside
+the band carries the input bus to the datapath. The multipliers sit in the
+middle of the lower part, the FIR and output registers toward the south edge,
+and the output pins at the middle of the south edge. In the centre region the
+seven SRAMs are turned R90 and stand in a row of facing pairs with pin channels,
+the word register sits at their pins, and the logic lies between them and the
+north strip.
+
+8. Power grid and IR drop
+=========================
+
+The partition grid has Metal1 rails, Metal5 straps over the logic and over the
+SRAMs (crossing their Metal4 supply pins) and TopMetal1 straps, which are the
+partition's supply pins. The top grid has TopMetal2 straps along the length
+over the whole block and TopMetal1 straps in the regions that belong to the
+top. TopMetal2 lines wider than 5 um keep 5 um apart where they run side by
+side for over 50 um. Supply enters at five taps per rail on TopMetal2 on the
+long centre line, one near the middle of each region (the first estimate puts
+them at y = 580 um, x = 580, 1,740, 2,900, 4,060 and 5,220 um).
+
+The limit is 2% of the supply (24 mV) at 1.25 times power-virus power. It is
+shared as 1.2% inside the partition and 0.8% in the top grid. Static drop
+scales with current, so the sign-off limits at the virus power are 0.96% for
+the partition and 0.64% for the top. The drops of the two levels add, and a
+partition's TopMetal1 carries current from the centre line to the far rows of
+the partition, which neither level's own run sees in full. The 2% limit is
+therefore checked by one flat solve from the five taps, with the partition's
+TopMetal1 and every instance current in. A 5 um TopMetal1 strap 540 um long is
+about 108 squares, or about 2 ohm, so each milliampere drawn evenly along it
+adds about 1 mV. The power virus is the testbench's workload run.
+
+9. Clock tree
+=============
+
+``clk_core`` enters at the middle of the north edge. The top tree is a balanced
+trunk in the north strip to each partition's clock pin (the middle of its north
+edge) and to the centre region, and the near partitions get delay matched to
+the far ones. Core-clock skew over the registers of all four partitions is at
+most 0.6 ns, measured flat. The ``axi_aclk`` tree serves only the centre region
+and is built to the core tree's insertion delay there.
+
+10. Test
+========
+
+Every flip-flop except the reset synchronizer stages is a scan flop. Each
+partition has 4 chains and the top 4 (3 on ``clk_core`` and 1 on
+``axi_aclk``), so no chain mixes clocks. Chains are stitched by location after
+the first global placement, and no chain ends on a synchronizer's first stage.
+Clock gates are the scan-enabled cell with the test enable on ``scan_en``, and
+``scan_en`` gets a buffer tree. ``test_mode`` bypasses the reset
+synchronizers.
