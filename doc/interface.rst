@@ -254,8 +254,8 @@ a word as in the following table.
 From               To                 Contents
 =================  =================  ============================================
 0x0000             0x17FF             coefficient memory
-0x1800             0x180C + 4(T-1)    FIR taps of gate 0, tap t at 0x1800 + 4t
-0x1820             0x182C + 4(T-1)    FIR taps of gate 1, tap t at 0x1820 + 4t
+0x1800             0x1800 + 4(T-1)    FIR taps of gate 0, tap t at 0x1800 + 4t
+0x1820             0x1820 + 4(T-1)    FIR taps of gate 1, tap t at 0x1820 + 4t
 0x1C00             0x1C00             SETS (read only)
 =================  =================  ============================================
 
@@ -280,7 +280,13 @@ Coefficients have 8 fraction bits (-2.0 to +1.99609) and offsets are in units
 of the output sample. The FIR tap registers hold a 16-bit two's complement tap
 with 14 fraction bits in bits 15 to 0 (-2.0 to +1.99994). Tap 0 resets to
 0x4000 (1.0) and every other tap to 0. SETS reads the active set index in bits
-7 to 0 and the shadow set index in bits 15 to 8, and resets to 0.
+7 to 0 and the shadow set index in bits 15 to 8, and resets to 0. The shadow
+index changes when a preload is issued and the active index on a swap. Unused
+bits of the tap registers and of SETS read 0. Byte strobes select the bytes
+written.
+
+A write to a read-only register (STATUS, ID, SETS) is dropped and ends with
+OKAY.
 
 4. Operation
 ============

@@ -4,7 +4,7 @@
 package vgm_pkg;
 
   // sizing
-  localparam int FIR_TAPS          = 4;
+  localparam int FIR_TAPS          = 6;
 
   // sample and coefficient widths
   localparam int CHANNELS          = 8;
