@@ -184,7 +184,7 @@ and vector is 0, so the samples are 0 until the first run.
 ---------------
 
 Addresses are byte addresses, and every access is one 32-bit word. Address bits
-1 and 0 are ignored. The address map is given in the following table.
+1 and 0 are ignored. Write strobes select the bytes written in every region. The address map is given in the following table.
 
 =================  =================  ==========================================
 From               To                 Contents
@@ -238,7 +238,8 @@ Address    Name          Access  Reset          Fields
                                                 2: STOP, write 1 to stop, reads 0.
 0x05004    PROGRAM       RW      0x00000000     7:0 FIRST entry, 15:8 LAST entry,
                                                 23:16 LOOPS (plays of the sequence minus 1)
-0x05008    STATUS        RO      0x00000000     0: RUNNING. 15:8: ENTRY, the entry playing.
+0x05008    STATUS        RO      0x00000000     0: RUNNING. 15:8: ENTRY, the entry playing,
+                                                after a run the last entry played.
 0x0500C    IGNORED       RO/WC   0x00000000     15:0: triggers and starts ignored while running,
                                                 held at 0xFFFF. A write of any value clears it.
 0x05010    ID            RO      0x56474D1n     31:8: 0x56474D. 7:4: 1. 3:0: FIR_TAPS (n).
@@ -318,7 +319,7 @@ of 1 to CTRL.START, when no run is in progress and the core domain is out of
 reset. ``trigger`` has a rising edge at clock edge T when it is sampled 0 at
 edge T-1 and 1 at edge T. A trigger edge or a START while a run is in progress
 is ignored and counted in IGNORED. A trigger edge while ARM is 0 is ignored and
-not counted.
+not counted. ARM stays set after a run.
 
 A run plays entries FIRST to LAST of the segment table, counting up modulo 256.
 Each entry plays REPEAT+1 times, and the sequence plays LOOPS+1 times. A play

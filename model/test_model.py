@@ -1,0 +1,411 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# test_model.py: hand-computed checks of the reference model
+# ----------------------------------------------------------------------------
+import sys
+import unittest
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import vgm_model as vm
+
+FIR_TAPS = 4
+
+
+# ---- helpers ----------------------------------------------------------------
+def write_word(model, word, vectors):
+    for lane, value in enumerate(vm.pack_word(vectors)):
+        assert model.write(64 * word + 4 * lane, value)
+
+
+def write_set(model, number, set_index, rows, offsets):
+    base = vm.PARTITION_BASE + vm.PARTITION_STRIDE * number
+    for index, value in enumerate(vm.pack_set(rows, offsets)):
+        assert model.write(base + vm.set_word_offset(set_index, index), value)
+
+
+def write_set_everywhere(model, set_index, rows_of, offsets):
+    for number in range(vm.PARTITIONS):
+        write_set(model, number, set_index, rows_of(number), offsets)
+
+
+def write_entry(model, entry, start, length, repeat, set_index):
+    assert model.write(vm.TABLE_BASE + 4 * entry, vm.pack_entry(start, length, repeat, set_index))
+
+
+def write_taps(model, taps):
+    for number in range(vm.PARTITIONS):
+        for gate in range(vm.GATES):
+            base = vm.PARTITION_BASE + vm.PARTITION_STRIDE * number + vm.TAP_OFFSET[gate]
+            for tap, value in enumerate(taps):
+                assert model.write(base + 4 * tap, value & 0xFFFF)
+
+
+def write_program(model, first, last, loops):
+    assert model.write(vm.PROGRAM_ADDRESS, vm.pack_program(first, last, loops))
+
+
+def play(model, cycles):
+    model.write(vm.CTRL_ADDRESS, 1)
+    outputs = model.trigger(cycles)
+    model.finish_check()
+    model.wait(8 * FIR_TAPS)
+    return outputs
+
+
+def data_of(outputs, number):
+    return [cycle[number][1] for cycle in outputs]
+
+
+def single_row(channel, coefficient):
+    row = [0] * vm.CHANNELS
+    row[channel] = coefficient
+    return row
+
+
+def own_rows(number, coefficient):
+    return [single_row(2 * number + gate, coefficient) for gate in range(vm.GATES)]
+
+
+def same_vector(vector):
+    return [list(vector) for time in range(vm.SAMPLE_TIMES)]
+
+
+def counting_words(model):
+    """Channel 0 of word w holds w - 128 at sample time 0, zero elsewhere."""
+    for word in range(vm.WORDS):
+        vectors = [[0] * vm.CHANNELS for time in range(vm.SAMPLE_TIMES)]
+        vectors[0][0] = word - 128
+        write_word(model, word, vectors)
+    rows = [single_row(0, 256), [0] * vm.CHANNELS]
+    write_set_everywhere(model, 1, lambda number: rows, [0, 0])
+
+
+# ---- arithmetic -------------------------------------------------------------
+class Arithmetic(unittest.TestCase):
+
+    def test_rounding_is_floor(self):
+        row = single_row(0, 1)
+        cases = [(-25, -2), (-24, -1), (-9, -1), (-8, 0), (7, 0), (8, 1), (24, 2)]
+        for sample, expected in cases:
+            vector = [sample] + [0] * 7
+            self.assertEqual(vm.gate_value(vector, row, 0), expected, sample)
+
+    def test_dot_product_saturation(self):
+        self.assertEqual(vm.gate_value([2047] * 8, [511] * 8, 0), 32767)
+        self.assertEqual(vm.gate_value([-2048] * 8, [511] * 8, 0), -32768)
+        self.assertEqual(vm.gate_value([100] + [0] * 7, single_row(0, 16), 32767), 32767)
+        self.assertEqual(vm.gate_value([-1] + [0] * 7, single_row(0, 16), -32768), -32768)
+        self.assertEqual(vm.gate_value([-2048] * 8, [-512] * 8, -32768), 32767)
+
+    def test_fir_saturation(self):
+        self.assertEqual(vm.fir_output([-32768] * 4, [-32768] * 4), 32767)
+        self.assertEqual(vm.fir_output([-32768] * 4, [32767] * 4), -32768)
+        self.assertEqual(vm.fir_output([32767] * 4, [32767] * 4), 32767)
+
+    def test_fir_rounding(self):
+        half = [0x2000, 0, 0, 0]
+        self.assertEqual(vm.fir_output(half, [3, 0, 0, 0]), 2)
+        self.assertEqual(vm.fir_output(half, [-3, 0, 0, 0]), -1)
+        self.assertEqual(vm.fir_output(half, [-5, 0, 0, 0]), -2)
+
+
+# ---- layout -----------------------------------------------------------------
+class Layout(unittest.TestCase):
+
+    def test_entry_fields(self):
+        self.assertEqual(vm.pack_entry(0, 4, 0, 7), 0x07000400)
+        self.assertEqual(vm.pack_entry(200, 100, 3, 255), 0xFF0364C8)
+
+    def test_set_fields(self):
+        rows = [single_row(0, -1), single_row(0, 1)]
+        words = vm.pack_set(rows, [-2, 3])
+        self.assertEqual(words, [0x000003FF, 0, 0x00010000, 0, 0, 0x0003FFFE])
+        self.assertEqual([vm.set_word_offset(3, index) for index in range(6)],
+                         [0x018, 0x01C, 0x818, 0x81C, 0x1018, 0x101C])
+
+    def test_wave_fields(self):
+        vectors = [[0] * 8 for time in range(4)]
+        vectors[1][3] = -1
+        vectors[3][7] = 0x7FF
+        lanes = vm.pack_word(vectors)
+        self.assertEqual(lanes[4], 0x0000FFF0)
+        self.assertEqual(lanes[11], 0x7FF00000)
+        self.assertEqual(sum(1 for lane in lanes if lane), 2)
+
+    def test_case_lines(self):
+        self.assertEqual(vm.program_line(0x02, 0x05010, 0x56474D14), "0200501056474d14")
+        cycle = ((0, 1000), (1, -1), (0, 0), (1, 32767))
+        self.assertEqual(vm.expected_line(cycle), "bfff80003fffe03e8")
+
+
+# ---- registers --------------------------------------------------------------
+class Registers(unittest.TestCase):
+
+    def setUp(self):
+        self.model = vm.VgmModel(FIR_TAPS)
+
+    def test_reset_values(self):
+        part1 = vm.PARTITION_BASE + vm.PARTITION_STRIDE
+        self.assertEqual(self.model.read(0x05010), (True, 0x56474D14))
+        self.assertEqual(self.model.read(0x05000), (True, 0))
+        self.assertEqual(self.model.read(0x05004), (True, 0))
+        self.assertEqual(self.model.read(0x05008), (True, 0))
+        self.assertEqual(self.model.read(0x0500C), (True, 0))
+        self.assertEqual(self.model.read(part1 + 0x1800), (True, 0x4000))
+        self.assertEqual(self.model.read(part1 + 0x1804), (True, 0))
+        self.assertEqual(self.model.read(part1 + 0x1820), (True, 0x4000))
+        self.assertEqual(self.model.read(part1 + 0x1C00), (True, 0))
+
+    def test_reserved_words(self):
+        for address in (0x00030, 0x0003C, 0x04400, 0x05014, 0x0FFFC,
+                        0x11810, 0x11830, 0x11C04, 0x18000, 0x1FFFC):
+            self.assertEqual(self.model.read(address), (False, 0), hex(address))
+            self.assertFalse(self.model.write(address, 0x12345678), hex(address))
+
+    def test_strobes_and_unused_bits(self):
+        self.assertTrue(self.model.write(0x04010, 0x11223344))
+        self.assertTrue(self.model.write(0x04010, 0xAABBCCDD, 0x5))
+        self.assertEqual(self.model.read(0x04010), (True, 0x11BB33DD))
+        self.assertEqual(self.model.read(0x04013), (True, 0x11BB33DD))
+        self.model.write(0x05004, 0xFFFFFFFF)
+        self.assertEqual(self.model.read(0x05004), (True, 0x00FFFFFF))
+        self.model.write(0x05000, 0xFFFFFFF1 & ~0x6)
+        self.assertEqual(self.model.read(0x05000), (True, 1))
+        self.model.write(0x11804, 0xFFFF8001, 0x2)
+        self.assertEqual(self.model.read(0x11804), (True, 0x8000))
+
+    def test_unwritten_memory_is_an_error(self):
+        with self.assertRaises(vm.ModelError):
+            self.model.read(0x00000)
+        self.model.write(0x04000, 0x55, 0x1)
+        with self.assertRaises(vm.ModelError):
+            self.model.read(0x04000)
+
+
+# ---- gain -------------------------------------------------------------------
+class Gain(unittest.TestCase):
+
+    def setUp(self):
+        self.model = vm.VgmModel(FIR_TAPS)
+        write_entry(self.model, 0, 0, 1, 0, 1)
+
+    def test_identity_full_scale(self):
+        write_set_everywhere(self.model, 1, lambda number: own_rows(number, 256), [0, 0])
+        write_word(self.model, 0, [[2047] * 8, [-2048] * 8, [0] * 8, [1] * 8])
+        outputs = play(self.model, 8)
+        expected = [32752, 32752, -32768, -32768, 0, 0, 16, 16]
+        for number in range(vm.PARTITIONS):
+            self.assertEqual(data_of(outputs, number), expected)
+
+    def test_compensation_diagonal(self):
+        def rows(number):
+            result = own_rows(number, 281)
+            for gate in range(vm.GATES):
+                result[gate][2 * number + 1 - gate] = -84
+            return result
+        write_set_everywhere(self.model, 1, rows, [0, 0])
+        write_word(self.model, 0, [[1000, 0] * 4, [1000, 1000] * 4,
+                                   [2047, -2048] * 4, [1820, 0] * 4])
+        outputs = play(self.model, 8)
+        expected = [17563, -5250, 12313, 12313, 32767, -32768, 31964, -9555]
+        for number in range(vm.PARTITIONS):
+            self.assertEqual(data_of(outputs, number), expected)
+
+    def test_offsets_and_gate_tags(self):
+        write_set(self.model, 2, 1, own_rows(2, 256), [-100, 32000])
+        for number in (0, 1, 3):
+            write_set(self.model, number, 1, own_rows(number, 0), [0, 0])
+        write_word(self.model, 0, same_vector([0, 0, 0, 0, 10, 100, 0, 0]))
+        outputs = play(self.model, 10)
+        self.assertEqual(data_of(outputs, 2), [60, 32767] * 5)
+        self.assertEqual([cycle[2][0] for cycle in outputs], [0, 1] * 5)
+        self.assertEqual(data_of(outputs, 0), [0] * 10)
+
+
+# ---- FIR --------------------------------------------------------------------
+class Fir(unittest.TestCase):
+
+    def setUp(self):
+        self.model = vm.VgmModel(FIR_TAPS)
+        write_taps(self.model, [0x6000, 0xE000, 0, 0])
+        write_set_everywhere(self.model, 3, lambda number: own_rows(number, 16), [0, 0])
+        for word in range(4):
+            vectors = [[0] * 8 for time in range(4)]
+            if word == 3:
+                vectors[3] = [1000] * 8
+            write_word(self.model, word, vectors)
+        write_entry(self.model, 0, 0, 4, 0, 3)
+
+    def test_step_and_settle(self):
+        outputs = play(self.model, 48)
+        expected = [0] * 30 + [1500, 1500] + [1000] * 16
+        for number in range(vm.PARTITIONS):
+            self.assertEqual(data_of(outputs, number), expected)
+
+    def test_history_kept_between_runs(self):
+        play(self.model, 48)
+        write_set_everywhere(self.model, 3, lambda number: own_rows(number, 32), [0, 0])
+        write_set_everywhere(self.model, 5, lambda number: own_rows(number, 16), [-50, -50])
+        write_word(self.model, 4, same_vector([250] * 8))
+        write_entry(self.model, 1, 4, 1, 0, 5)
+        write_program(self.model, 1, 1, 0)
+        outputs = play(self.model, 8)
+        self.assertEqual(data_of(outputs, 0)[:4], [-200, -200, 200, 200])
+
+    def test_largest_taps(self):
+        write_taps(self.model, [-32768] * 4)
+        write_set_everywhere(self.model, 4, lambda number: own_rows(number, 256), [0, 0])
+        write_word(self.model, 4, [[-2048] * 8, [0] * 8, [1] * 8, [-1] * 8])
+        write_entry(self.model, 1, 4, 1, 0, 4)
+        write_program(self.model, 1, 1, 0)
+        outputs = play(self.model, 8)
+        self.assertEqual(data_of(outputs, 1), [32767, 32767, 32767, 32767,
+                                               32767, 32767, 32767, 32767])
+        self.assertEqual(self.model.partitions[1].history[0], [-16, 16, 0, -32768])
+
+
+# ---- playback ---------------------------------------------------------------
+class Playback(unittest.TestCase):
+
+    def setUp(self):
+        self.model = vm.VgmModel(FIR_TAPS)
+        counting_words(self.model)
+
+    def word_order(self, outputs):
+        return [value // 16 + 128 for value in data_of(outputs, 0)[::8]]
+
+    def test_length_zero_plays_256_words(self):
+        write_entry(self.model, 0, 5, 0, 0, 1)
+        self.assertEqual(self.model.run_words(), 256)
+        order = self.word_order(play(self.model, 2048))
+        self.assertEqual(order[0], 5)
+        self.assertEqual(order[250], 255)
+        self.assertEqual(order[251], 0)
+        self.assertEqual(order[255], 4)
+
+    def test_repeat_and_loops_zero_play_once(self):
+        write_entry(self.model, 0, 10, 3, 0, 1)
+        self.assertEqual(self.model.run_words(), 3)
+        write_entry(self.model, 0, 10, 3, 2, 1)
+        self.assertEqual(self.model.run_words(), 9)
+        write_program(self.model, 0, 0, 1)
+        self.assertEqual(self.model.run_words(), 18)
+        self.assertEqual(self.word_order(play(self.model, 144))[:6], [10, 11, 12, 10, 11, 12])
+
+    def test_segment_wraps_past_word_255(self):
+        write_entry(self.model, 0, 200, 100, 0, 1)
+        order = self.word_order(play(self.model, 800))
+        self.assertEqual(len(order), 100)
+        self.assertEqual([order[0], order[55], order[56], order[99]], [200, 255, 0, 43])
+
+    def test_entry_index_wraps(self):
+        for entry, start in ((254, 30), (255, 31), (0, 32), (1, 33), (2, 34)):
+            write_entry(self.model, entry, start, 1, 0, 1)
+        write_program(self.model, 254, 1, 1)
+        self.assertEqual(self.model.entries(), [254, 255, 0, 1])
+        order = self.word_order(play(self.model, 64))
+        self.assertEqual(order, [30, 31, 32, 33, 30, 31, 32, 33])
+
+    def test_idle_holds_last_vector(self):
+        vectors = [[0] * 8 for time in range(4)]
+        vectors[3][0] = 77
+        write_word(self.model, 9, vectors)
+        write_entry(self.model, 0, 8, 2, 0, 1)
+        outputs = play(self.model, 48)
+        self.assertEqual(data_of(outputs, 0)[0:16:2], [-1920, 0, 0, 0, 0, 0, 0, 1232])
+        self.assertEqual(data_of(outputs, 0)[16::2], [1232] * 16)
+
+
+# ---- segment sets -----------------------------------------------------------
+class Sets(unittest.TestCase):
+
+    def setUp(self):
+        self.model = vm.VgmModel(FIR_TAPS)
+
+    def sets_register(self):
+        return self.model.read(vm.PARTITION_BASE + vm.SETS_OFFSET)
+
+    def test_swap_on_first_vector(self):
+        write_set_everywhere(self.model, 1, lambda number: [single_row(0, 256), single_row(1, 256)],
+                             [100, 200])
+        write_set_everywhere(self.model, 2, lambda number: [single_row(0, -256), single_row(1, -256)],
+                             [-300, -400])
+        write_word(self.model, 0, same_vector([10, 20, 0, 0, 0, 0, 0, 0]))
+        write_word(self.model, 1, same_vector([10, 20, 0, 0, 0, 0, 0, 0]))
+        write_entry(self.model, 0, 0, 1, 0, 1)
+        write_entry(self.model, 1, 1, 1, 0, 2)
+        write_program(self.model, 0, 1, 0)
+        outputs = play(self.model, 20)
+        self.assertEqual(data_of(outputs, 3)[4:12],
+                         [260, 520, 260, 520, -460, -720, -460, -720])
+        self.assertEqual(data_of(outputs, 3)[16:20], [-460, -720, -460, -720])
+        self.assertEqual(self.sets_register(), (True, 0x0202))
+
+    def test_first_segment_preloaded(self):
+        self.assertEqual(self.sets_register(), (True, 0))
+        write_set_everywhere(self.model, 7, lambda number: own_rows(number, 128), [5, 5])
+        write_word(self.model, 0, same_vector([100] * 8))
+        write_entry(self.model, 0, 0, 1, 0, 7)
+        self.assertEqual(data_of(play(self.model, 8), 0), [805] * 8)
+        self.assertEqual(self.sets_register(), (True, 0x0707))
+
+        write_set_everywhere(self.model, 9, lambda number: own_rows(number, 64), [-5, -5])
+        write_entry(self.model, 0, 0, 1, 0, 9)
+        self.assertEqual(data_of(play(self.model, 8), 0), [395] * 8)
+        self.assertEqual(self.sets_register(), (True, 0x0909))
+
+    def test_active_set_kept_on_write(self):
+        write_set_everywhere(self.model, 7, lambda number: own_rows(number, 128), [5, 5])
+        write_word(self.model, 0, same_vector([100] * 8))
+        write_entry(self.model, 0, 0, 1, 0, 7)
+        play(self.model, 8)
+        write_set_everywhere(self.model, 7, lambda number: own_rows(number, 64), [0, 0])
+        self.assertEqual(self.model.partitions[0].gate_value([100] * 8, 0), 805)
+        self.assertEqual(data_of(play(self.model, 8), 0), [400] * 8)
+
+
+# ---- run control ------------------------------------------------------------
+class RunControl(unittest.TestCase):
+
+    def setUp(self):
+        self.model = vm.VgmModel(FIR_TAPS)
+        counting_words(self.model)
+        write_entry(self.model, 0, 0, 0, 0, 1)
+
+    def test_start_while_running_is_counted(self):
+        self.model.write(vm.CTRL_ADDRESS, 1)
+        self.model.trigger(2048)
+        self.model.wait(vm.START_GUARD)
+        self.assertTrue(self.model.write(vm.CTRL_ADDRESS, 3))
+        self.model.finish_check()
+        self.assertEqual(self.model.read(vm.IGNORED_ADDRESS), (True, 1))
+        self.model.write(vm.IGNORED_ADDRESS, 0)
+        self.assertEqual(self.model.read(vm.IGNORED_ADDRESS), (True, 0))
+
+    def test_program_kept_by_running_sequence(self):
+        self.model.write(vm.CTRL_ADDRESS, 1)
+        outputs = self.model.trigger(2048)
+        write_program(self.model, 5, 9, 2)
+        self.model.finish_check()
+        self.assertEqual(len(outputs), 2048)
+        self.assertEqual(self.model.read(vm.PROGRAM_ADDRESS), (True, 0x020905))
+
+    def test_trigger_needs_arm_and_settled_history(self):
+        with self.assertRaises(vm.ModelError):
+            self.model.trigger(2048)
+        play(self.model, 2048)
+        self.model.write(vm.CTRL_ADDRESS, 1)
+        self.model.trigger(2048)
+        self.model.finish_check()
+        with self.assertRaises(vm.ModelError):
+            self.model.trigger(2048)
+
+    def test_fir_taps_from_package(self):
+        taps = vm.read_fir_taps()
+        self.assertTrue(2 <= taps <= 6)
+        self.assertEqual(vm.VgmModel().read(vm.ID_ADDRESS), (True, 0x56474D10 + taps))
+
+
+if __name__ == "__main__":
+    unittest.main()
