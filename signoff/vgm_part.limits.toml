@@ -1,0 +1,30 @@
+# Partition limits from the specification. The IR-drop limit is the
+# partition's own 1.2% share at 1.25 times power-virus power, given here
+# at the virus power that the workload run produces (1.2 / 1.25).
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 34000
+
+[limits]
+ir_drop_pct = 0.96
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func", "capture"]
+period_ns = 7.518
+uncertainty_ns = [0.05, 0.225]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.225]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
