@@ -65,7 +65,8 @@ Chains      Registers             Clock
 19          top level             axi_aclk
 ==========  ====================  ==========
 
-The scan outputs are 0 in functional operation.
+In functional operation the scan outputs follow the last register of each
+chain and carry no meaning.
 
 1.2 Partition
 -------------
@@ -109,8 +110,9 @@ The partition protocol is as follows.
   ``vec_valid`` of the vector that it marks. That vector, gate 0 and gate 1, is
   the first computed with the set last preloaded.
 * ``set_load`` is high for one cycle. The partition reads the set on
-  ``set_index`` from its coefficient memories into its shadow registers within
-  6 cycles. A ``set_load`` is never issued within 2 cycles of a ``vec_swap``.
+  ``set_index`` from its coefficient memories into its shadow registers by the
+  fifth edge after it takes ``set_load``. A ``set_load`` comes 3 cycles after
+  a ``vec_swap`` and at least 5 cycles before the next one.
 * A configuration access is one cycle with ``cfg_sel`` and exactly one of
   ``cfg_write`` and ``cfg_read`` high. The partition raises ``cfg_ready`` for
   one cycle 2 to 6 cycles later, with the read data on ``cfg_rdata``. A new
@@ -366,8 +368,9 @@ The slave handles one transfer at a time. It asserts ``s_axi_awready`` and
 ``s_axi_wready`` together for one cycle once both ``s_axi_awvalid`` and
 ``s_axi_wvalid`` are high, and ``s_axi_arready`` for one cycle once
 ``s_axi_arvalid`` is high. A write and a read presented together are taken
-write first. The next transfer is taken only after the response handshake of
-the last one. ``s_axi_bresp`` and ``s_axi_rresp`` are OKAY (0) or SLVERR (2).
+write first. A write is presented once both its address and its data are
+valid, so a read can be taken ahead of a write whose data has not come. The next
+transfer is taken only after the response handshake of the last one. ``s_axi_bresp`` and ``s_axi_rresp`` are OKAY (0) or SLVERR (2).
 Responses are held until taken.
 
 4.4 Shared memories and registers
@@ -397,6 +400,13 @@ PROGRAM written during a run         The running sequence keeps the FIRST, LAST 
 FIR tap written during a run         The tap changes from the next sample of its gate after
                                      the write is taken, one tap at a time, so samples during a
                                      series of tap writes use a mix of old and new taps.
-START and a trigger edge together    One run starts, and the other is counted as ignored.
+START and a trigger edge together    When idle, one run starts and the other is counted as
+                                     ignored. While running, both are counted.
+START and STOP in one write          When idle, the run starts and STOP is ignored. While
+                                     running, the run stops and START is counted as ignored.
+STOP before the first word           The run ends without reading a word. The first segment's
+                                     set may already be in the shadow registers.
+IGNORED written as an event comes    The count is cleared and the event of that cycle is
+                                     counted.
 ===================================  ==========================================================
 
