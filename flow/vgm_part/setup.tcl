@@ -1,0 +1,110 @@
+# ----------------------------------------------------------------------------
+# setup.tcl: partition settings by stage
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The chip fixes the outline height. The core is sized from the measured
+# cell area so that cells and SRAMs fill 54% of it once the clock tree and
+# repairs have added their share.
+set die_height          1020.00
+set core_rows           266
+set core_margin_x       7.20
+set core_margin_south   7.56
+set target_utilization  0.54
+set growth_after_place  0.15
+
+set site_width          0.48
+set row_height          3.78
+
+# SRAM band along the north edge
+set sram_master         RM_IHPSG13_1P_256x64_c2_bm_bist
+set sram_count          3
+set sram_orientations   {R0 MX R0}
+set pin_channel         100.00
+set back_gap            10.00
+set halo_x              10.00
+set halo_y              20.00
+set read_band           40.00
+set read_levels         2
+set corridor_min        200.00
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layer           Metal4
+set pin_pitch           0.48
+set pin_size            {0.30 1.00}
+set clock_port          clk_core
+
+# North edge over the corridor, west to east, each bus lowest bit first
+set north_pins {
+  vec_data vec_valid vec_swap set_index set_load
+  cfg_sel cfg_write cfg_read cfg_addr cfg_wdata cfg_wstrb cfg_rdata cfg_ready
+  rst_n scan_en scan_in scan_out
+}
+set north_pin_margin    4.00
+
+# South edge at the middle, west to east
+set south_pins          {out_data out_gate out_valid}
+set south_pin_spacing   1.92
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Metal5 straps over the logic are centred between two rails, so that the
+# rail via stacks up to TopMetal1 never meet them. Offsets are to the centre.
+set rail_width          0.44
+set logic_m5_width      1.60
+set logic_m5_pitch      45.36
+set logic_m5_spacing    21.08
+set logic_m5_offset     1.89
+set sram_m5_width       2.00
+set sram_m5_pitch       20.00
+set sram_m5_spacing     8.00
+set sram_m5_offset      4.00
+set tm1_width           3.00
+set tm1_pitch           40.32
+set tm1_spacing         17.16
+set tm1_offset          10.08
+set supply_pin_layer    TopMetal1
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_enable_port    scan_en
+set scan_in_bus         scan_in
+set scan_out_bus        scan_out
+set scan_chains         {clk_core 4}
+set scan_band           20.0
+set scan_buffer_cell    sg13g2_buf_2
+set scan_mapping {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density       0.60
+set tie_separation      5.0
+set dont_use_cells      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set signal_layers       Metal2-Metal5
+set top_signal_layer    Metal5
+set track_layers        {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x       0.48
+set track_pitch_y       0.42
+set route_adjustments   {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}

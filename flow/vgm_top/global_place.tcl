@@ -1,0 +1,13 @@
+# ----------------------------------------------------------------------------
+# global_place.tcl: first global placement, by wire length
+# ----------------------------------------------------------------------------
+
+source flow/vgm_top/stage.tcl
+
+# The chains are stitched from this placement, so it runs before they
+# exist and without timing.
+global_placement -density $place_density -skip_io
+
+estimate_parasitics -placement
+flow_report_timing $stage
+flow_save $stage

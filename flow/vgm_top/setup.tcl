@@ -1,0 +1,175 @@
+# ----------------------------------------------------------------------------
+# setup.tcl: top level settings by stage
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The chip fixes the height and asks for a 5:1 outline. The partitions and
+# channels take what they need, and the centre region takes the rest.
+set die_height          1160.00
+set aspect_ratio        5.0
+set edge_margin         20.00
+set strip_height        120.00
+
+# Channels are a whole number of Metal4 tracks, the most under the 30 um
+# that the specification allows between neighbours.
+set channel_width       29.76
+
+set site_width          0.48
+set row_height          3.78
+set row_origin_y        18.90
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+
+set part_master         vgm_part
+set part_instances      {u_part0 u_part1 u_part2 u_part3}
+set part_orientation    R0
+
+# ----------------------------------------------------------------------------
+# Centre region
+# ----------------------------------------------------------------------------
+
+# Six waveform SRAMs stand R90 in facing pairs, each pair sharing one pin
+# channel, in the order of their instance names. The segment table stands
+# last, its pins facing east into a channel of its own. Back to back
+# neighbours keep a gap with no rows.
+set wave_master         RM_IHPSG13_1P_256x64_c2_bm_bist
+set wave_count          6
+set table_master        RM_IHPSG13_1P_256x32_c2_bm_bist
+
+# A pin channel holds the output registers of two SRAMs (word register and
+# read-back capture) and the hold delay cells of about 280 SRAM inputs,
+# which fill about half of 50 um of rows over the SRAM height.
+set pin_channel         60.00
+set back_gap            10.00
+set sram_halo_x         5.00
+set sram_halo_y         4.00
+set row_min_width       10.00
+
+# ----------------------------------------------------------------------------
+# North strip
+# ----------------------------------------------------------------------------
+
+# Eleven rows (41.58 um) right above the partitions hold the broadcast
+# stages. The rest of the strip is kept for the bus on Metal3 and Metal5.
+set band_gap            4.00
+set band_rows           11
+set broadcast_instances {u_bcast0 u_bcast1 u_bcast2 u_bcast3}
+set broadcast_density   0.60
+set broadcast_margin    10.00
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pin_layer           Metal4
+set pin_pitch           0.48
+set pin_size            {0.30 1.00}
+set clock_port          clk_core
+set north_pin_spacing   1.92
+set north_pin_gap       10.00
+
+# North edge, west of the clock pin, each bus lowest bit first
+set north_west_pins {
+  axi_aclk axi_aresetn
+  s_axi_awaddr s_axi_awvalid s_axi_awready
+  s_axi_wdata s_axi_wstrb s_axi_wvalid s_axi_wready
+  s_axi_bresp s_axi_bvalid s_axi_bready
+  s_axi_araddr s_axi_arvalid s_axi_arready
+  s_axi_rdata s_axi_rresp s_axi_rvalid s_axi_rready
+}
+
+# North edge, east of the clock pin
+set north_east_pins {
+  rst_core_n trigger scan_en test_mode scan_in scan_out
+}
+
+# South edge: each DAC bus below the output pins of its partition
+set dac_buses {
+  u_part0 dac0
+  u_part1 dac1
+  u_part2 dac2
+  u_part3 dac3
+}
+set dac_pin_map {
+  out_data  _data
+  out_gate  _gate
+  out_valid _valid
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set rail_width          0.44
+
+# TopMetal1 over the top's own rows, as in the partition
+set tm1_width           3.00
+set tm1_pitch           40.32
+set tm1_spacing         17.16
+set tm1_offset          10.08
+
+# TopMetal2 along the length. Straps wider than 5 um must keep 5 um apart
+# where they run side by side for over 50 um (TM2.bR), which every pair
+# does here. With 10 um straps the pair keeps exactly 5 um, and a 50 um
+# pitch leaves 50 - 2 x 10 - 5 = 25 um between pairs. That covers 40% of
+# the layer, and the centre line falls midway inside one pair.
+set tm2_width           10.00
+set tm2_spacing         5.00
+set tm2_pitch           50.00
+set supply_pin_layer    TopMetal2
+
+# TopMetal1 across the SRAMs. Turned R90, their Metal4 supply pins run
+# along x like Metal5, so a vertical layer has to cross them. A 20 um
+# pitch puts a VDD strap over both the VDD! and the VDDARRAY! stretch.
+set sram_tm1_width      4.00
+set sram_tm1_pitch      20.00
+set sram_tm1_spacing    6.00
+set sram_tm1_offset     4.00
+
+# Supply taps, one a region on the long centre line
+set tap_regions         {u_part0 u_part1 centre u_part2 u_part3}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_enable_port    scan_en
+set scan_in_bus         scan_in
+set scan_out_bus        scan_out
+
+# Bits 0 to 15 belong to the partitions. The top's chains take bits 16 up.
+set scan_first_chain    16
+set scan_chains         {clk_core 3 axi_aclk 1}
+set scan_band           20.0
+set scan_buffer_cell    sg13g2_buf_2
+set scan_mapping {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density       0.55
+set tie_separation      5.0
+set dont_use_cells      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set signal_layers       Metal2-Metal5
+set top_signal_layer    Metal5
+set track_layers        {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x       0.48
+set track_pitch_y       0.42
+set route_adjustments   {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set strip_layers        {Metal3 Metal5}
