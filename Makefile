@@ -2,7 +2,56 @@
 # Makefile: build entry points
 # ----------------------------------------------------------------------------
 
-.DEFAULT_GOAL := place-vgm_part
+.DEFAULT_GOAL := help
 
 include tools/tools.mk
 include flow/flow.mk
+-include flow/vgm_top/rules.mk
+
+RTL_ALL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: help ci lint model cases bench signoff-function early
+
+help:
+	@echo "make ci                landing checks (what CI runs)"
+	@echo "make lint              RTL lint"
+	@echo "make model             reference model self-test"
+	@echo "make cases             regenerate tests/cases from the model"
+	@echo "make bench             every testbench run in the sign-off simulator"
+	@echo "make place-vgm_part    partition from RTL through placement"
+	@echo "make equiv-vgm_part    placed partition against the RTL"
+	@echo "make check-floorplan   floorplan and scan targets of the placed design"
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+ci:
+	bash scripts/ci.sh
+
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -Wno-EOFNEWLINE -Wno-DECLFILENAME \
+	  --top-module vgm_top -Itb/models tb/models/sg13g2_slgcp_1.v \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	  -DFUNCTIONAL $(RTL_ALL)
+
+model:
+	python3 model/test_model.py
+
+cases:
+	python3 model/gen_cases.py
+
+bench:
+	bash scripts/run_bench.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+signoff-function:
+	signoff run signoff/vgm_top.toml --only lock,design,bench,mutants --out build/signoff/function
+
+early: $(BUILD)/vgm_part/3_place.def
+	signoff run signoff/vgm_part.toml --early $(BUILD)/vgm_part/3_place.def --out build/signoff/early_part

@@ -1,0 +1,15 @@
+=========
+Run Table
+=========
+
+Every run that decided something is listed in the following table. Figures
+are at the slow corner. A dash stands where the stage did not reach the item. Overflow at
+placement is from a trial global route, counted in gcell edges over the
+adjusted capacity.
+
+===  ========  ========  ==========  =========  =========  ======  =========  ===========  ======================
+Run  Commit    Level     Stage       WNS (ns)   TNS (ns)   Hold    Overflow   DRC          Area (um2, cells)
+===  ========  ========  ==========  =========  =========  ======  =========  ===========  ======================
+001  f4d16da   vgm_part  synthesis   +0.16      0          \-      \-         \-           207,917
+002  774a40c   vgm_part  placement   +0.635     0          \-      195 edges  \-           231,218 (after scan)
+===  ========  ========  ==========  =========  =========  ======  =========  ===========  ======================
