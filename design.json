@@ -20,12 +20,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.518, "target_ns": 7.518},
-    {"port": "axi_aclk", "period_ns": 15.036, "target_ns": 15.036}
+    {
+      "port": "clk_core",
+      "period_ns": 7.518,
+      "target_ns": 7.518
+    },
+    {
+      "port": "axi_aclk",
+      "period_ns": 15.036,
+      "target_ns": 15.036
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "axi_aresetn", "active": "low", "sync": false}
+    {
+      "port": "axi_aresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "vgm_tb",
@@ -35,27 +51,44 @@
       "tb/vgm_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
-      "+test=playback",
-      "+test=swap",
+      "+test=playback +axi_offset_ns=0",
+      "+test=swap +axi_offset_ns=0.5",
       "+test=first_set",
       "+test=gain",
       "+test=fir_settle",
-      "+test=axi_owners",
-      "+test=reset_core",
-      "+test=reset_axi",
-      "+test=reset_both",
-      "+test=trigger",
+      "+test=axi_owners +seed=3",
+      "+test=reset_core +seed=4",
+      "+test=reset_axi +seed=5",
+      "+test=reset_both +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=trigger +seed=7",
       "+test=random +seed=1"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/vgm_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist", "vgm_part"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "vgm_part"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/vgm_top/flow.sdc"]},
-  "goal": {"figure": "ir_drop_pct", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/vgm_top/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "ir_drop_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,2749 @@
+// ----------------------------------------------------------------------------
+// vgm_tb.sv: self-checking top-level testbench
+// ----------------------------------------------------------------------------
+`timescale 1ns / 1ps
+
+module vgm_tb;
+
+  import vgm_pkg::*;
+  import vgm_tb_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Design under test
+  // --------------------------------------------------------------------------
+
+  logic             clk_core;
+  logic             rst_core_n;
+  logic             axi_aclk;
+  logic             axi_aresetn;
+  logic [16:0]      s_axi_awaddr;
+  logic             s_axi_awvalid;
+  logic             s_axi_awready;
+  logic [31:0]      s_axi_wdata;
+  logic [3:0]       s_axi_wstrb;
+  logic             s_axi_wvalid;
+  logic             s_axi_wready;
+  logic [1:0]       s_axi_bresp;
+  logic             s_axi_bvalid;
+  logic             s_axi_bready;
+  logic [16:0]      s_axi_araddr;
+  logic             s_axi_arvalid;
+  logic             s_axi_arready;
+  logic [31:0]      s_axi_rdata;
+  logic [1:0]       s_axi_rresp;
+  logic             s_axi_rvalid;
+  logic             s_axi_rready;
+  logic             trigger;
+  logic [3:0][15:0] dac_data;
+  logic [3:0]       dac_gate;
+  logic [3:0]       dac_valid;
+  logic             scan_en;
+  logic             test_mode;
+  logic [19:0]      scan_in;
+  logic [19:0]      scan_out;
+
+  vgm_top dut (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .axi_aclk      (axi_aclk),
+    .axi_aresetn   (axi_aresetn),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .trigger       (trigger),
+    .dac0_data     (dac_data[0]),
+    .dac0_gate     (dac_gate[0]),
+    .dac0_valid    (dac_valid[0]),
+    .dac1_data     (dac_data[1]),
+    .dac1_gate     (dac_gate[1]),
+    .dac1_valid    (dac_valid[1]),
+    .dac2_data     (dac_data[2]),
+    .dac2_gate     (dac_gate[2]),
+    .dac2_valid    (dac_valid[2]),
+    .dac3_data     (dac_data[3]),
+    .dac3_gate     (dac_gate[3]),
+    .dac3_valid    (dac_valid[3]),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Verdict
+  // --------------------------------------------------------------------------
+
+  int    core_edge;
+  int    watchdog_cycles;
+  int    errors;
+  int    monitor_errors;
+  int    monitor_writes;
+  int    monitor_reads;
+  int    model_notes;
+  string test_name;
+
+  initial begin
+    errors      = 0;
+    model_notes = 0;
+  end
+
+  function automatic void fail(string check, string detail);
+    errors = errors + 1;
+    if (errors <= 60) $display("ERROR %s at edge %0d: %s", check, core_edge, detail);
+  endfunction
+
+  function automatic int error_mark();
+    return errors + monitor_errors;
+  endfunction
+
+  function automatic void report_check(string name, int mark, bit covered, string missing = "");
+    if (!covered) begin
+      errors = errors + 1;
+      $display("CHECK %s FAIL: %s", name, missing);
+    end else if (error_mark() != mark) begin
+      $display("CHECK %s FAIL: %0d errors", name, error_mark() - mark);
+    end else begin
+      $display("CHECK %s ok", name);
+    end
+  endfunction
+
+  task automatic finish_bench();
+    $display("RUN %s: %0d edges, %0d writes and %0d reads taken", test_name, core_edge, monitor_writes, monitor_reads);
+    if (model_notes > 0) $display("NOTE %0d word slots where the testbench model and the case differ", model_notes);
+    if (error_mark() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors (%0d from the AXI4-Lite monitor)", test_name, error_mark(), monitor_errors);
+      $error("%s failed", test_name);
+    end
+    $finish;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Clocks
+  // --------------------------------------------------------------------------
+
+  real period_ns;
+  real axi_offset_ns;
+
+  // Edge E is the clk_core rising edge after which core_edge equals E. Each
+  // axi_aclk rising edge follows an odd core edge by axi_offset_ns.
+  initial begin
+    period_ns     = 7.518;
+    axi_offset_ns = 0.25;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("axi_offset_ns=%f", axi_offset_ns));
+    clk_core  = 1'b0;
+    axi_aclk  = 1'b0;
+    core_edge = 0;
+    #(period_ns / 2.0);
+    forever begin
+      clk_core  = 1'b1;
+      core_edge = core_edge + 1;
+      if (axi_offset_ns > 0.0) #(axi_offset_ns);
+      axi_aclk = ~axi_aclk;
+      #(period_ns / 2.0 - axi_offset_ns);
+      clk_core = 1'b0;
+      #(period_ns / 2.0);
+    end
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk_core);
+  endtask
+
+  task automatic wait_edge(int edge_number);
+    while (core_edge < edge_number) @(negedge clk_core);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Scoreboard, model and random numbers
+  // --------------------------------------------------------------------------
+
+  vgm_random rng;
+  vgm_mirror mirror;
+  vgm_model  model;
+  vgm_model  review;
+
+  task automatic make_objects(int seed);
+    rng    = new(seed);
+    mirror = new();
+    model  = new(mirror);
+    review = new(mirror);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets and other inputs
+  // --------------------------------------------------------------------------
+
+  // core_reset_fall is the edge after which rst_core_n went low, and so on
+  int core_reset_fall;
+  int core_reset_rise;
+  int axi_reset_fall;
+  int axi_reset_rise;
+  bit rules_on;
+  bit run_possible;
+
+  initial begin
+    rst_core_n      = 1'b0;
+    axi_aresetn     = 1'b0;
+    trigger         = 1'b0;
+    scan_en         = 1'b0;
+    test_mode       = 1'b0;
+    scan_in         = '0;
+    s_axi_awaddr    = '0;
+    s_axi_awvalid   = 1'b0;
+    s_axi_wdata     = '0;
+    s_axi_wstrb     = '0;
+    s_axi_wvalid    = 1'b0;
+    s_axi_bready    = 1'b0;
+    s_axi_araddr    = '0;
+    s_axi_arvalid   = 1'b0;
+    s_axi_rready    = 1'b0;
+    core_reset_fall = 0;
+    core_reset_rise = -1;
+    axi_reset_fall  = 0;
+    axi_reset_rise  = -1;
+    rules_on        = 1'b0;
+    run_possible    = 1'b0;
+  end
+
+  localparam int CORE_RESET_CYCLES = 24;
+  localparam int AXI_RESET_CYCLES  = 12;
+
+  task automatic reset_core_assert();
+    rst_core_n      = 1'b0;
+    core_reset_fall = core_edge;
+    run_possible    = 1'b0;
+  endtask
+
+  task automatic reset_core_release();
+    rst_core_n      = 1'b1;
+    core_reset_rise = core_edge;
+  endtask
+
+  task automatic reset_axi_assert();
+    axi_aresetn    = 1'b0;
+    axi_reset_fall = core_edge;
+    s_axi_awvalid  = 1'b0;
+    s_axi_wvalid   = 1'b0;
+    s_axi_arvalid  = 1'b0;
+    s_axi_bready   = 1'b0;
+    s_axi_rready   = 1'b0;
+  endtask
+
+  task automatic reset_axi_release();
+    axi_aresetn    = 1'b1;
+    axi_reset_rise = core_edge;
+  endtask
+
+  // A reset edge is placed at a random point inside the low phase of
+  // clk_core, away from every rising edge of either clock.
+  task automatic reset_jitter();
+    #(0.2 + 0.1 * rng.below(28));
+  endtask
+
+  task automatic reset_both_plain();
+    @(negedge clk_core);
+    reset_core_assert();
+    reset_axi_assert();
+    wait_cycles(CORE_RESET_CYCLES);
+    reset_core_release();
+    reset_axi_release();
+    mirror.core_reset();
+    model_reset();
+    wait_cycles(20);
+  endtask
+
+  task automatic pulse_trigger(output int trigger_edge);
+    @(negedge clk_core);
+    run_possible = 1'b1;
+    trigger      = 1'b1;
+    trigger_edge = core_edge + 1;
+    wait_cycles(2);
+    trigger = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // DAC outputs and expected streams
+  // --------------------------------------------------------------------------
+
+  localparam int RING           = 16384;
+  localparam int EXPECTED_LINES = 262144;
+  localparam int CHECK_SLOTS    = 16;
+
+  // one entry per edge: {valid, gate, data} of partition p in bits 18p+17:18p
+  logic [71:0] observed [RING];
+  bit          valid_seen;
+  logic [3:0]  last_valid;
+  logic [3:0]  last_gate;
+
+  // checks of the expected file, one slot for each trigger in flight
+  logic [67:0] case_expected  [EXPECTED_LINES];
+  string       case_name;
+  int          checks_active;
+  bit          check_active   [CHECK_SLOTS];
+  int          check_trigger  [CHECK_SLOTS];
+  int          check_base     [CHECK_SLOTS];
+  int          check_count    [CHECK_SLOTS];
+  int          check_first    [CHECK_SLOTS];
+  int          check_position [CHECK_SLOTS];
+  int          check_bad      [CHECK_SLOTS];
+  int          check_last     [CHECK_SLOTS][4][2];
+
+  // workload figures
+  int          figure_interval;
+  int          figure_latency;
+  int          figure_lines;
+
+  initial begin
+    valid_seen      = 1'b0;
+    last_valid      = '0;
+    last_gate       = '0;
+    checks_active   = 0;
+    figure_interval = 0;
+    figure_latency  = 0;
+    figure_lines    = 0;
+    case_name       = "";
+    for (int c = 0; c < CHECK_SLOTS; c++) check_active[c] = 1'b0;
+  end
+
+  function automatic logic [71:0] observed_at(int edge_number);
+    return observed[edge_number % RING];
+  endfunction
+
+  function automatic logic [67:0] observed_line(int edge_number, output bit all_valid);
+    logic [71:0] sample;
+    logic [67:0] line;
+
+    sample    = observed_at(edge_number);
+    all_valid = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      line[17 * p +: 17] = sample[18 * p +: 17];
+      if (!sample[18 * p + 17]) all_valid = 1'b0;
+    end
+    return line;
+  endfunction
+
+  task automatic wait_observed(int edge_number);
+    while (core_edge <= edge_number) @(negedge clk_core);
+  endtask
+
+  // One line of a check, with the gap of each gate and the latency from the
+  // word's read edge, which is nine cycles before its first sample.
+  function automatic void expected_line(int slot);
+    int          edge_number;
+    int          position;
+    logic [67:0] line;
+    bit          all_valid;
+    logic [71:0] sample;
+    int          gate;
+    int          latency;
+
+    position    = check_position[slot];
+    edge_number = check_first[slot] + position;
+    line        = observed_line(edge_number, all_valid);
+    if (!all_valid || line != case_expected[check_base[slot] + position]) begin
+      check_bad[slot] = check_bad[slot] + 1;
+      if (check_bad[slot] <= 8) begin
+        fail("dac_stream", $sformatf("%s line %0d (trigger %0d, first sample %0d): got %h valid %0d, expected %h",
+                                     case_name, check_base[slot] + position, check_trigger[slot], check_first[slot],
+                                     line, all_valid, case_expected[check_base[slot] + position]));
+      end
+    end
+
+    sample = observed_at(edge_number);
+    for (int p = 0; p < 4; p++) begin
+      if (sample[18 * p + 17]) begin
+        gate = int'(sample[18 * p + 16]);
+        if (check_last[slot][p][gate] >= 0 && edge_number - check_last[slot][p][gate] > figure_interval) begin
+          figure_interval = edge_number - check_last[slot][p][gate];
+        end
+        check_last[slot][p][gate] = edge_number;
+      end
+    end
+    latency = edge_number - (check_first[slot] - 9 + 8 * (position / 8));
+    if (latency > figure_latency) figure_latency = latency;
+    figure_lines           = figure_lines + 1;
+    check_position[slot]   = position + 1;
+  endfunction
+
+  always @(negedge clk_core) begin
+    observed[core_edge % RING] = dac_sample();
+
+    if (rules_on) begin
+
+      // valid known and alike in all partitions
+      if ($isunknown(dac_valid) || !(dac_valid == 4'b0000 || dac_valid == 4'b1111)) begin
+        fail("dac_valid_alike", $sformatf("dac valid %b", dac_valid));
+      end
+
+      // outputs during the core reset
+      if (core_reset_fall > core_reset_rise && core_edge > core_reset_fall + 5) begin
+        if (dac_valid != 4'b0000 || dac_data != '0) begin
+          fail("dac_reset_zero", $sformatf("valid %b data %h during the core reset", dac_valid, dac_data));
+        end
+        valid_seen = 1'b0;
+      end
+
+      // valid rises within 16 cycles and stays high
+      if (core_reset_rise > core_reset_fall) begin
+        if (dac_valid == 4'b1111) valid_seen = 1'b1;
+        if (core_edge >= core_reset_rise + 16 && dac_valid != 4'b1111) begin
+          fail("dac_valid_rise", $sformatf("valid %b %0d cycles after the core reset", dac_valid, core_edge - core_reset_rise));
+        end else if (valid_seen && dac_valid != 4'b1111) begin
+          fail("dac_valid_held", $sformatf("valid %b dropped", dac_valid));
+        end
+      end
+
+      // gate tag alike and alternating
+      if (dac_valid == 4'b1111) begin
+        if ($isunknown(dac_gate) || !(dac_gate == 4'b0000 || dac_gate == 4'b1111)) begin
+          fail("dac_gate_alike", $sformatf("gate %b", dac_gate));
+        end
+        if (last_valid == 4'b1111 && dac_gate == last_gate) begin
+          fail("dac_gate_alternates", $sformatf("gate %b twice", dac_gate));
+        end
+        if ($isunknown(dac_data)) fail("dac_data_known", "unknown sample");
+        if (!run_possible && core_reset_rise > core_reset_fall && dac_data != '0) begin
+          fail("dac_zero_before_run", $sformatf("data %h before any run", dac_data));
+        end
+      end
+    end
+    last_valid = dac_valid;
+    last_gate  = dac_gate;
+
+    // expected streams, the first sample at T+20 or T+21 with gate 0
+    for (int slot = 0; slot < CHECK_SLOTS; slot++) begin
+      if (check_active[slot]) begin
+        if (check_first[slot] < 0 && core_edge > check_trigger[slot] + 21) begin
+          check_first[slot] = check_trigger[slot] + 20 + int'(observed_at(check_trigger[slot] + 20)[16]);
+        end
+        while (check_first[slot] >= 0 && check_position[slot] < check_count[slot]
+               && check_first[slot] + check_position[slot] < core_edge) begin
+          expected_line(slot);
+        end
+        if (check_position[slot] == check_count[slot]) begin
+          if (check_bad[slot] > 8) begin
+            fail("dac_stream", $sformatf("%s: %0d lines differ after trigger %0d", case_name, check_bad[slot], check_trigger[slot]));
+          end
+          check_active[slot] = 1'b0;
+          checks_active      = checks_active - 1;
+        end
+      end
+    end
+  end
+
+  // Outputs change only at a rising edge of their own clock. A reset edge
+  // falls inside a clock phase, so an asynchronous path to an output shows
+  // here.
+  realtime core_rise_time;
+  realtime axi_rise_time;
+
+  initial begin
+    core_rise_time = 0.0;
+    axi_rise_time  = 0.0;
+  end
+
+  always @(posedge clk_core) core_rise_time = $realtime;
+  always @(posedge axi_aclk) axi_rise_time = $realtime;
+
+  always @(dac_data or dac_gate or dac_valid) begin
+    if (rules_on && $realtime != core_rise_time) fail("dac_output_edge", $sformatf("DAC output changed at %0t", $realtime));
+  end
+
+  always @(s_axi_awready or s_axi_wready or s_axi_bvalid or s_axi_bresp or s_axi_arready or s_axi_rvalid
+           or s_axi_rdata or s_axi_rresp) begin
+    if (rules_on && $realtime != axi_rise_time) fail("axi_output_edge", $sformatf("AXI4-Lite output changed at %0t", $realtime));
+  end
+
+  function automatic logic [71:0] dac_sample();
+    logic [71:0] sample;
+
+    for (int p = 0; p < 4; p++) sample[18 * p +: 18] = {dac_valid[p], dac_gate[p], dac_data[p]};
+    return sample;
+  endfunction
+
+  function automatic int start_expected_check(int trigger_edge, int base, int count);
+    for (int slot = 0; slot < CHECK_SLOTS; slot++) begin
+      if (!check_active[slot]) begin
+        check_trigger[slot]  = trigger_edge;
+        check_base[slot]     = base;
+        check_count[slot]    = count;
+        check_first[slot]    = -1;
+        check_position[slot] = 0;
+        check_bad[slot]      = 0;
+        for (int p = 0; p < 4; p++) begin
+          check_last[slot][p][0] = -1;
+          check_last[slot][p][1] = -1;
+        end
+        check_active[slot] = 1'b1;
+        checks_active      = checks_active + 1;
+        return slot;
+      end
+    end
+    fail("case_checks", "more triggers in flight than check slots");
+    return -1;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // AXI4-Lite protocol monitor
+  // --------------------------------------------------------------------------
+
+  vgm_tb_axi_monitor u_monitor (
+    .axi_aclk     (axi_aclk),
+    .axi_aresetn  (axi_aresetn),
+    .rst_core_n   (rst_core_n),
+    .enable       (rules_on),
+    .awaddr       (s_axi_awaddr),
+    .awvalid      (s_axi_awvalid),
+    .awready      (s_axi_awready),
+    .wdata        (s_axi_wdata),
+    .wstrb        (s_axi_wstrb),
+    .wvalid       (s_axi_wvalid),
+    .wready       (s_axi_wready),
+    .bresp        (s_axi_bresp),
+    .bvalid       (s_axi_bvalid),
+    .bready       (s_axi_bready),
+    .araddr       (s_axi_araddr),
+    .arvalid      (s_axi_arvalid),
+    .arready      (s_axi_arready),
+    .rdata        (s_axi_rdata),
+    .rresp        (s_axi_rresp),
+    .rvalid       (s_axi_rvalid),
+    .rready       (s_axi_rready),
+    .errors       (monitor_errors),
+    .writes_taken (monitor_writes),
+    .reads_taken  (monitor_reads)
+  );
+
+  // --------------------------------------------------------------------------
+  // AXI4-Lite master
+  // --------------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [1:0]  resp;
+    logic [31:0] data;
+    bit          done;
+    bit          aborted;
+    bit          timeout;
+    int          request_edge;
+    int          taken_edge;
+    int          valid_edge;
+    int          response_edge;
+  } axi_result_t;
+
+  bit          axi_random;
+  int          axi_timeout_cycles;
+  real         axi_drive_time;
+  bit          write_request;
+  logic [16:0] write_address;
+  logic [31:0] write_data;
+  logic [3:0]  write_strobe;
+  axi_result_t write_outcome;
+  bit          read_request;
+  logic [16:0] read_address;
+  axi_result_t read_outcome;
+
+  // Inputs change at the clk_core falling edge inside the first half of an
+  // axi_aclk cycle, away from the edges of both clocks.
+  task automatic axi_drive_point();
+    if ($realtime != axi_drive_time) begin
+      @(posedge axi_aclk);
+      @(negedge clk_core);
+    end
+    while (!axi_aresetn) begin
+      @(posedge axi_aclk);
+      @(negedge clk_core);
+    end
+    axi_drive_time = $realtime;
+  endtask
+
+  task automatic axi_next_cycle();
+    @(negedge clk_core);
+    axi_drive_time = $realtime;
+  endtask
+
+  // write channel engine
+  initial begin
+    int aw_delay;
+    int w_delay;
+    int b_delay;
+    bit b_early;
+    int cycle;
+    int b_waited;
+    bit aw_done;
+    bit w_done;
+
+    axi_random         = 1'b0;
+    axi_timeout_cycles = 200;
+    axi_drive_time     = -1.0;
+    write_request      = 1'b0;
+    forever begin
+      wait (write_request);
+      write_outcome = '0;
+      aw_delay      = 0;
+      w_delay       = 0;
+      b_delay       = 0;
+      b_early       = 1'b1;
+      if (axi_random) begin
+        case (rng.below(3))
+          1: w_delay = rng.range(1, 3);
+          2: aw_delay = rng.range(1, 3);
+          default: ;
+        endcase
+        b_early = rng.below(2) == 0;
+        b_delay = rng.below(4);
+      end
+
+      axi_drive_point();
+      write_outcome.request_edge = core_edge;
+      aw_done      = 1'b0;
+      w_done       = 1'b0;
+      cycle        = 0;
+      b_waited     = 0;
+      s_axi_bready = b_early;
+      forever begin
+        if (!aw_done && cycle >= aw_delay) begin
+          s_axi_awaddr  = write_address;
+          s_axi_awvalid = 1'b1;
+        end
+        if (!w_done && cycle >= w_delay) begin
+          s_axi_wdata  = write_data;
+          s_axi_wstrb  = write_strobe;
+          s_axi_wvalid = 1'b1;
+        end
+
+        if (decode(write_address).region == REGION_CTRL && write_data[CTRL_START] && write_strobe[0]) run_possible = 1'b1;
+        @(posedge axi_aclk);
+        if (!axi_aresetn) begin
+          write_outcome.aborted = 1'b1;
+        end else begin
+          if (s_axi_awvalid && s_axi_awready) begin
+            aw_done                  = 1'b1;
+            write_outcome.taken_edge = core_edge;
+          end
+          if (s_axi_wvalid && s_axi_wready) w_done = 1'b1;
+          if (s_axi_bvalid && write_outcome.valid_edge == 0) write_outcome.valid_edge = core_edge;
+          if (s_axi_bvalid && s_axi_bready) begin
+            write_outcome.resp          = s_axi_bresp;
+            write_outcome.done          = 1'b1;
+            write_outcome.response_edge = core_edge;
+          end else if (s_axi_bvalid) begin
+            b_waited = b_waited + 1;
+          end
+        end
+
+        axi_next_cycle();
+        if (aw_done) s_axi_awvalid = 1'b0;
+        if (w_done) s_axi_wvalid = 1'b0;
+        if (write_outcome.done || write_outcome.aborted) break;
+        if (!b_early && b_waited >= b_delay && write_outcome.valid_edge != 0) s_axi_bready = 1'b1;
+        cycle = cycle + 1;
+        if (cycle > axi_timeout_cycles) begin
+          write_outcome.timeout = 1'b1;
+          fail("axi_timeout", $sformatf("write to %h not answered", write_address));
+          break;
+        end
+      end
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid  = 1'b0;
+      s_axi_bready  = 1'b0;
+      write_request = 1'b0;
+    end
+  end
+
+  // read channel engine
+  initial begin
+    int r_delay;
+    bit r_early;
+    int cycle;
+    int r_waited;
+    bit ar_done;
+
+    read_request = 1'b0;
+    forever begin
+      wait (read_request);
+      read_outcome = '0;
+      r_delay      = 0;
+      r_early      = 1'b1;
+      if (axi_random) begin
+        r_early = rng.below(2) == 0;
+        r_delay = rng.below(4);
+      end
+
+      axi_drive_point();
+      read_outcome.request_edge = core_edge;
+      ar_done      = 1'b0;
+      cycle        = 0;
+      r_waited     = 0;
+      s_axi_rready = r_early;
+      forever begin
+        if (!ar_done) begin
+          s_axi_araddr  = read_address;
+          s_axi_arvalid = 1'b1;
+        end
+
+        @(posedge axi_aclk);
+        if (!axi_aresetn) begin
+          read_outcome.aborted = 1'b1;
+        end else begin
+          if (s_axi_arvalid && s_axi_arready) begin
+            ar_done                 = 1'b1;
+            read_outcome.taken_edge = core_edge;
+          end
+          if (s_axi_rvalid && read_outcome.valid_edge == 0) read_outcome.valid_edge = core_edge;
+          if (s_axi_rvalid && s_axi_rready) begin
+            read_outcome.resp          = s_axi_rresp;
+            read_outcome.data          = s_axi_rdata;
+            read_outcome.done          = 1'b1;
+            read_outcome.response_edge = core_edge;
+          end else if (s_axi_rvalid) begin
+            r_waited = r_waited + 1;
+          end
+        end
+
+        axi_next_cycle();
+        if (ar_done) s_axi_arvalid = 1'b0;
+        if (read_outcome.done || read_outcome.aborted) break;
+        if (!r_early && r_waited >= r_delay && read_outcome.valid_edge != 0) s_axi_rready = 1'b1;
+        cycle = cycle + 1;
+        if (cycle > axi_timeout_cycles) begin
+          read_outcome.timeout = 1'b1;
+          fail("axi_timeout", $sformatf("read of %h not answered", read_address));
+          break;
+        end
+      end
+      s_axi_arvalid = 1'b0;
+      s_axi_rready  = 1'b0;
+      read_request  = 1'b0;
+    end
+  end
+
+  task automatic axi_write(input logic [16:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output axi_result_t result);
+    write_address = address;
+    write_data    = data;
+    write_strobe  = strobe;
+    write_request = 1'b1;
+    wait (!write_request);
+    result = write_outcome;
+  endtask
+
+  task automatic axi_read(input logic [16:0] address, output axi_result_t result);
+    read_address = address;
+    read_request = 1'b1;
+    wait (!read_request);
+    result = read_outcome;
+  endtask
+
+  // Checked accesses go through one process, so that the checks are
+  // compiled once and not at every call.
+  typedef enum int {
+    ACCESS_WRITE,
+    ACCESS_READ_COMPARE,
+    ACCESS_READ_EXPECT
+  } access_kind_t;
+
+  bit           access_request;
+  axi_result_t  access_result;
+  int           latency_mode;
+  int           latency_idle [5][2];
+  int           latency_busy [5][2];
+  access_kind_t access_kind;
+  logic [16:0]  access_address;
+  logic [31:0]  access_data;
+  logic [3:0]   access_strobe;
+  logic [31:0]  access_mask;
+  string        access_check;
+
+  initial begin
+    axi_result_t result;
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [1:0]  resp;
+
+    access_request = 1'b0;
+    latency_mode   = 0;
+    for (int c = 0; c < 5; c++) begin
+      for (int w = 0; w < 2; w++) begin
+        latency_idle[c][w] = 0;
+        latency_busy[c][w] = 0;
+      end
+    end
+    forever begin
+      wait (access_request);
+      case (access_kind)
+
+        // write with the response that the address map gives
+        ACCESS_WRITE: begin
+          axi_write(access_address, access_data, access_strobe, result);
+          if (!result.done) begin
+            fail(access_check, $sformatf("write %h to %h not completed", access_data, access_address));
+          end else if (!mirror.response_ok(access_address, result.resp)) begin
+            fail(access_check, $sformatf("write %h to %h answered %0d", access_data, access_address, result.resp));
+          end else if (result.resp == RESP_OKAY) begin
+            mirror.write(access_address, access_data, access_strobe);
+          end
+        end
+
+        // read compared with the scoreboard
+        ACCESS_READ_COMPARE: begin
+          mirror.expected(access_address, value, mask, resp);
+          axi_read(access_address, result);
+          if (!result.done) begin
+            fail(access_check, $sformatf("read of %h not completed", access_address));
+          end else if (result.resp != resp) begin
+            fail(access_check, $sformatf("read of %h answered %0d, expected %0d", access_address, result.resp, resp));
+          end else if ((result.data & mask) != (value & mask)) begin
+            fail(access_check, $sformatf("read of %h gave %h, expected %h (mask %h)", access_address, result.data, value, mask));
+          end
+        end
+
+        // read compared with a given value
+        default: begin
+          axi_read(access_address, result);
+          if (!result.done || result.resp != RESP_OKAY || (result.data & access_mask) != (access_data & access_mask)) begin
+            fail(access_check, $sformatf("read of %h gave %h answer %0d, expected %h (mask %h)",
+                                         access_address, result.data, result.resp, access_data, access_mask));
+          end
+        end
+      endcase
+      access_result = result;
+      if (latency_mode != 0 && result.done) note_latency(access_address, access_kind == ACCESS_WRITE, result);
+      access_request = 1'b0;
+    end
+  end
+
+  // From address taken to response valid, by region: waveform, table,
+  // control, coefficients, partition registers.
+  function automatic void note_latency(logic [16:0] address, bit is_write, axi_result_t result);
+    int region;
+    int latency;
+
+    case (decode(address).region)
+      REGION_WAVE:           region = 0;
+      REGION_SEGMENT:        region = 1;
+      REGION_COEF:           region = 3;
+      REGION_TAP, REGION_SETS: region = 4;
+      default:               region = 2;
+    endcase
+    latency = result.valid_edge - result.taken_edge;
+    if (latency_mode == 1 && latency > latency_idle[region][is_write]) latency_idle[region][is_write] = latency;
+    if (latency_mode == 2 && latency > latency_busy[region][is_write]) latency_busy[region][is_write] = latency;
+  endfunction
+
+  task automatic write_checked(input logic [16:0] address, input logic [31:0] data,
+                               input logic [3:0] strobe = 4'hF, input string check = "axi_write");
+    access_kind    = ACCESS_WRITE;
+    access_address = address;
+    access_data    = data;
+    access_strobe  = strobe;
+    access_check   = check;
+    access_request = 1'b1;
+    wait (!access_request);
+  endtask
+
+  task automatic read_compare(input logic [16:0] address, input string check = "axi_read");
+    access_kind    = ACCESS_READ_COMPARE;
+    access_address = address;
+    access_check   = check;
+    access_request = 1'b1;
+    wait (!access_request);
+  endtask
+
+  task automatic read_expect(input logic [16:0] address, input logic [31:0] value, input logic [31:0] mask,
+                             input string check);
+    access_kind    = ACCESS_READ_EXPECT;
+    access_address = address;
+    access_data    = value;
+    access_mask    = mask;
+    access_check   = check;
+    access_request = 1'b1;
+    wait (!access_request);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Setup writes
+  // --------------------------------------------------------------------------
+
+  task automatic write_wave_word(int word, logic [383:0] value);
+    for (int l = 0; l < 12; l++) write_checked(wave_address(word, l), value[32 * l +: 32]);
+  endtask
+
+  task automatic write_entry(int entry, int start, int length, int repeats, int set);
+    write_checked(segment_address(entry), entry_value(start, length, repeats, set));
+  endtask
+
+  task automatic write_set(int part, int set, logic [191:0] value);
+    for (int i = 0; i < 6; i++) write_checked(coef_address(part, i / 2, set, i % 2), value[32 * i +: 32]);
+  endtask
+
+  task automatic write_tap(int part, int gate, int tap, logic [15:0] value);
+    write_checked(tap_address(part, gate, tap), {16'h0000, value});
+  endtask
+
+  task automatic write_program(int first, int last, int loops);
+    write_checked(PROGRAM_ADDR, program_value(first, last, loops));
+  endtask
+
+  task automatic write_ctrl(logic [31:0] value);
+    write_checked(CTRL_ADDR, value);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Model check
+  // --------------------------------------------------------------------------
+
+  // settled state between runs
+  history_t     model_history [4][2];
+  logic [191:0] model_active  [4];
+  logic [95:0]  model_vector;
+
+  // results of the last check
+  int           model_first_sample;
+  int           model_words;
+  int           model_slots;
+  int           model_slot_entry [65536];
+  bit           model_busy;
+  int           model_stop_low;
+  int           model_stop_high;
+
+  // request to the checker
+  bit           model_request;
+  int           model_request_low;
+  int           model_request_high;
+  int           model_request_tail;
+  bit           model_request_advisory;
+  string        model_request_tag;
+
+  function automatic void model_reset();
+    for (int p = 0; p < 4; p++) begin
+      model_active[p] = '0;
+      for (int g = 0; g < 2; g++) model_history[p][g] = '0;
+    end
+    model_vector = '0;
+  endfunction
+
+  // Start a check of a run that began at an edge from start_low to
+  // start_high. The first sample is the gate-0 edge 20 or 21 cycles later.
+  // After the last word, tail_words slots of idle samples are checked.
+  // An advisory check counts notes instead of errors.
+  task automatic model_start(int start_low, int start_high, int tail_words, bit advisory, string tag);
+    if (model_busy) fail("model_busy", {tag, ": a model check is still running"});
+    model_busy             = 1'b1;
+    model_first_sample     = -1;
+    model_request_low      = start_low;
+    model_request_high     = start_high;
+    model_request_tail     = tail_words;
+    model_request_advisory = advisory;
+    model_request_tag      = tag;
+    model_request          = 1'b1;
+  endtask
+
+  task automatic model_wait();
+    while (model_busy) @(negedge clk_core);
+    model.tap_part = -1;
+  endtask
+
+  task automatic model_gather(int first_edge, output logic [67:0] seen [8], output bit seen_valid [8]);
+    bit all_valid;
+
+    wait_observed(first_edge + 7);
+    for (int i = 0; i < 8; i++) begin
+      seen[i]       = observed_line(first_edge + i, all_valid);
+      seen_valid[i] = all_valid;
+    end
+  endtask
+
+  function automatic void model_note(bit advisory, int count, string check, string detail);
+    if (advisory) model_notes = model_notes + 1;
+    else if (count <= 8) fail(check, detail);
+  endfunction
+
+  task automatic model_check(int start_low, int start_high, int tail_words, bit advisory, string tag);
+    int           entry;
+    int           start;
+    int           length;
+    int           set;
+    int           next_entry;
+    int           next_start;
+    int           next_length;
+    int           next_set;
+    bit           have_next;
+    int           word_in_segment;
+    int           words_left;
+    logic [191:0] shadow [4];
+    logic [191:0] active [4];
+    logic [191:0] trial_active [4];
+    history_t     history [4][2];
+    history_t     trial [4][2];
+    logic [67:0]  lines [8];
+    logic [67:0]  alternative [8];
+    logic [67:0]  seen [8];
+    bit           seen_valid [8];
+    logic [383:0] word;
+    bit           known;
+    int           first;
+    int           slot;
+    int           mismatch;
+    int           bad_slots;
+    int           idle_slots;
+    bit           ended;
+    bit           natural_end;
+    bit           continue_allowed;
+    bit           idle_allowed;
+    bit           matched;
+
+    model_words = 0;
+    entry       = 0;
+    start       = 0;
+    length      = 0;
+    set         = 0;
+
+    // program, first set and settled history at the start
+    model.start(mirror.program_reg);
+    have_next = model.next(next_entry, next_start, next_length, next_set);
+    for (int p = 0; p < 4; p++) begin
+      shadow[p] = mirror.set(p, next_set, known);
+      if (!known && !advisory) fail("model_setup", $sformatf("%s: set %0d of partition %0d not written", tag, next_set, p));
+      active[p] = model_active[p];
+      for (int g = 0; g < 2; g++) history[p][g] = {FIR_TAPS{gate_value(model_vector, model_active[p], g)}};
+    end
+
+    // first sample at the gate-0 edge whose slot matches
+    first = -1;
+    for (int candidate = start_low + 20; candidate <= start_high + 21 && first < 0; candidate++) begin
+      model_gather(candidate, seen, seen_valid);
+      if (seen_valid[0] && seen[0][16] == 1'b0) begin
+        if (start_low == start_high) begin
+          first = candidate;
+        end else begin
+          for (int p = 0; p < 4; p++) begin
+            trial_active[p] = shadow[p];
+            for (int g = 0; g < 2; g++) trial[p][g] = history[p][g];
+          end
+          word = mirror.word(next_start, known);
+          model.predict(word, trial_active, trial, lines, alternative);
+          if (model.compare(candidate, seen, seen_valid, lines, alternative) == 8) first = candidate;
+        end
+      end
+    end
+    if (first < 0) begin
+      first = start_high + 20 + int'(observed_at(start_high + 20)[16]);
+      model_note(advisory, 1, "first_sample", $sformatf("%s: no first sample from edge %0d", tag, start_low + 20));
+    end
+    model_first_sample = first;
+
+    // word slots, then idle slots
+    slot            = 0;
+    bad_slots       = 0;
+    idle_slots      = 0;
+    ended           = 1'b0;
+    natural_end     = 1'b0;
+    word_in_segment = 0;
+    words_left      = 0;
+    while (1) begin
+      if (words_left == 0 && !ended && !natural_end) begin
+        if (have_next) begin
+          entry           = next_entry;
+          start           = next_start;
+          length          = next_length;
+          set             = next_set;
+          word_in_segment = 0;
+          words_left      = length;
+          have_next       = model.next(next_entry, next_start, next_length, next_set);
+        end else begin
+          natural_end = 1'b1;
+        end
+      end
+      continue_allowed = !ended && !natural_end && slot <= model_stop_high;
+      idle_allowed     = ended || natural_end || slot > model_stop_low;
+      model_gather(first + 8 * slot, seen, seen_valid);
+      matched = 1'b0;
+
+      // next word of the run
+      if (continue_allowed) begin
+        for (int p = 0; p < 4; p++) begin
+          trial_active[p] = (word_in_segment == 0) ? shadow[p] : active[p];
+          for (int g = 0; g < 2; g++) trial[p][g] = history[p][g];
+        end
+        word = mirror.word((start + word_in_segment) % 256, known);
+        if (!known && !advisory) fail("model_setup", $sformatf("%s: word %0d not written", tag, (start + word_in_segment) % 256));
+        model.predict(word, trial_active, trial, lines, alternative);
+        mismatch = model.compare(first + 8 * slot, seen, seen_valid, lines, alternative);
+        if (mismatch == 8 || !idle_allowed) begin
+          matched = 1'b1;
+          if (mismatch != 8) begin
+            bad_slots = bad_slots + 1;
+            model_note(advisory, bad_slots, "dac_stream", $sformatf("%s word %0d at edge %0d: got %h valid %0d, expected %h",
+                       tag, slot, first + 8 * slot + mismatch, seen[mismatch], seen_valid[mismatch], lines[mismatch]));
+          end
+          if (word_in_segment == 0) begin
+            for (int p = 0; p < 4; p++) begin
+              active[p] = shadow[p];
+              if (have_next) begin
+                shadow[p] = mirror.set(p, next_set, known);
+                if (!known && !advisory) fail("model_setup", $sformatf("%s: set %0d not written", tag, next_set));
+              end
+            end
+          end
+          for (int p = 0; p < 4; p++) begin
+            for (int g = 0; g < 2; g++) history[p][g] = trial[p][g];
+          end
+          model_vector                   = word_vector(word, 3);
+          model_slot_entry[slot % 65536] = entry;
+          model_words                    = slot + 1;
+          word_in_segment                = word_in_segment + 1;
+          words_left                     = words_left - 1;
+        end
+      end
+
+      // idle samples after the last word
+      if (!matched) begin
+        ended = 1'b1;
+        for (int p = 0; p < 4; p++) begin
+          for (int g = 0; g < 2; g++) trial[p][g] = history[p][g];
+        end
+        word = {4{model_vector}};
+        model.predict(word, active, trial, lines, alternative);
+        mismatch = model.compare(first + 8 * slot, seen, seen_valid, lines, alternative);
+        if (mismatch != 8) begin
+          bad_slots = bad_slots + 1;
+          model_note(advisory, bad_slots, "dac_idle", $sformatf("%s slot %0d after the run at edge %0d: got %h valid %0d, expected %h",
+                     tag, slot, first + 8 * slot + mismatch, seen[mismatch], seen_valid[mismatch], lines[mismatch]));
+        end
+        for (int p = 0; p < 4; p++) begin
+          for (int g = 0; g < 2; g++) history[p][g] = trial[p][g];
+        end
+        idle_slots = idle_slots + 1;
+        if (idle_slots >= tail_words) break;
+      end
+      slot        = slot + 1;
+      model_slots = model_slots + 1;
+      if (bad_slots > 64) break;
+    end
+    if (bad_slots > 8 && !advisory) fail("dac_stream", $sformatf("%s: %0d word slots differ", tag, bad_slots));
+
+    for (int p = 0; p < 4; p++) begin
+      model_active[p] = active[p];
+      for (int g = 0; g < 2; g++) model_history[p][g] = history[p][g];
+    end
+    model_stop_low  = 1 << 30;
+    model_stop_high = 1 << 30;
+  endtask
+
+  initial begin
+    model_reset();
+    model_busy         = 1'b0;
+    model_request      = 1'b0;
+    model_first_sample = -1;
+    model_words        = 0;
+    model_slots        = 0;
+    model_stop_low     = 1 << 30;
+    model_stop_high    = 1 << 30;
+    forever begin
+      wait (model_request);
+      model_check(model_request_low, model_request_high, model_request_tail, model_request_advisory, model_request_tag);
+      model_request = 1'b0;
+      model_busy    = 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Case replay
+  // --------------------------------------------------------------------------
+
+  localparam int PROGRAM_LINES = 65536;
+
+  logic [63:0] case_program [PROGRAM_LINES];
+  bit          replay_request;
+  string       replay_request_name;
+  bit          replay_loaded;
+
+  // design-review coverage seen in the cases
+  bit           seen_dr1;
+  bit           seen_dr2;
+  bit           seen_dr3;
+  bit           seen_dr6;
+  int           runs_since_reset;
+  bit           first_run_single;
+  int           last_run_first_entry;
+  int           last_run_last_set;
+  logic [191:0] last_run_last_contents [4];
+
+  function automatic bit sets_differ(int set_a, logic [191:0] contents_a [4], int set_b);
+    bit           known;
+    logic [191:0] value;
+
+    if (set_a == set_b) return 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      value = mirror.set(p, set_b, known);
+      if (value == contents_a[p]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // design-review coverage of one triggered run, judged from the scoreboard
+  function automatic void review_run(int count);
+    int           entry;
+    int           start;
+    int           length;
+    int           set;
+    int           segments;
+    int           words;
+    int           previous_length;
+    int           previous_set;
+    int           boundaries;
+    bit           identity;
+    bit           diagonal;
+    bit           full_scale;
+    bit           zero_length;
+    bit           zero_repeat;
+    bit           wraps;
+    bit           known;
+    int           first_entry;
+    int           first_set;
+    logic [191:0] contents [4];
+    logic [383:0] word;
+
+    review.start(mirror.program_reg);
+    segments        = 0;
+    words           = 0;
+    previous_length = 0;
+    previous_set    = -1;
+    boundaries      = 0;
+    identity        = 1'b0;
+    diagonal        = 1'b0;
+    full_scale      = 1'b0;
+    zero_length     = 1'b0;
+    zero_repeat     = 1'b0;
+    wraps           = 1'b0;
+    first_entry     = -1;
+    first_set       = -1;
+    set             = -1;
+    while (words < (count + 7) / 8 && segments < 4096 && review.next(entry, start, length, set)) begin
+      if (segments == 0) begin
+        first_entry = entry;
+        first_set   = set;
+      end
+
+      // one-word segments with a change of set between them
+      if (segments > 0 && length == 1 && previous_length == 1) begin
+        for (int p = 0; p < 4; p++) contents[p] = mirror.set(p, previous_set, known);
+        if (sets_differ(previous_set, contents, set)) boundaries = boundaries + 1;
+      end
+
+      // zero fields and wrapping segments
+      if (review.entries[entry][15:8] == 8'd0) zero_length = 1'b1;
+      if (review.entries[entry][23:16] == 8'd0) zero_repeat = 1'b1;
+      if (start + length > 256) wraps = 1'b1;
+
+      // unit gain and the diagonal above 1 at full scale
+      for (int p = 0; p < 4; p++) begin
+        contents[p] = mirror.set(p, set, known);
+        for (int c = 0; c < 16; c++) begin
+          if (contents[p][10 * c +: 10] == 10'd256) identity = 1'b1;
+          if (contents[p][10 * c +: 10] == 10'd281) diagonal = 1'b1;
+        end
+      end
+      for (int i = 0; i < length && i < 8; i++) begin
+        word = mirror.word((start + i) % 256, known);
+        for (int v = 0; v < 32; v++) if (word[12 * v +: 12] == 12'h7FF) full_scale = 1'b1;
+      end
+
+      previous_length = length;
+      previous_set    = set;
+      segments        = segments + 1;
+      words           = words + length;
+    end
+
+    if (boundaries >= 2) seen_dr1 = 1'b1;
+    if (identity && diagonal && full_scale) seen_dr3 = 1'b1;
+    if (zero_length && zero_repeat && wraps && int'(mirror.program_reg[23:16]) == 0) seen_dr6 = 1'b1;
+
+    // a one-segment first run, then a restart with a new first entry and set
+    if (runs_since_reset == 0) begin
+      first_run_single = (segments == 1);
+    end else if (first_run_single && first_entry != last_run_first_entry
+                 && sets_differ(last_run_last_set, last_run_last_contents, first_set)) begin
+      seen_dr2 = 1'b1;
+    end
+    last_run_first_entry = first_entry;
+    last_run_last_set    = set;
+    for (int p = 0; p < 4; p++) last_run_last_contents[p] = mirror.set(p, set, known);
+    runs_since_reset = runs_since_reset + 1;
+  endfunction
+
+  // lines of a case file, without its comment line
+  function automatic int count_lines(string file_name);
+    int    handle;
+    int    lines;
+    string text;
+
+    lines  = 0;
+    handle = $fopen(file_name, "r");
+    if (handle == 0) return -1;
+    while (!$feof(handle)) begin
+      text = "";
+      if ($fgets(text, handle) == 0) break;
+      if (text.len() > 2 && text.substr(0, 1) != "//") lines = lines + 1;
+    end
+    $fclose(handle);
+    return lines;
+  endfunction
+
+  task automatic replay_case(input string name, output bit loaded);
+    string       program_file;
+    string       expected_file;
+    int          program_lines;
+    int          expected_lines;
+    int          pc;
+    int          expected_next;
+    int          last_slot;
+    logic [7:0]  operation;
+    logic [23:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobe;
+    logic [1:0]  wanted;
+    int          trigger_edge;
+    int          notes_before;
+    int          slots_before;
+    int          budget;
+    axi_result_t result;
+
+    loaded        = 1'b0;
+    case_name     = name;
+    program_file  = {"tests/cases/", name, ".prog"};
+    expected_file = {"tests/cases/", name, ".exp"};
+
+    // files present and current
+    program_lines  = count_lines(program_file);
+    expected_lines = count_lines(expected_file);
+    if (program_lines < 0 || expected_lines < 0) begin
+      fail("case_missing", {"tests/cases/", name, " not found"});
+      return;
+    end
+    if (program_lines > PROGRAM_LINES || expected_lines > EXPECTED_LINES) begin
+      fail("case_format", $sformatf("%s: %0d operations and %0d lines exceed the testbench", name, program_lines, expected_lines));
+      return;
+    end
+    for (int i = 0; i < PROGRAM_LINES; i++) case_program[i] = '0;
+    for (int i = 0; i < EXPECTED_LINES; i++) case_expected[i] = '0;
+    $readmemh(program_file, case_program, 0, program_lines - 1);
+    if (expected_lines > 0) $readmemh(expected_file, case_expected, 0, expected_lines - 1);
+    if (case_program[0] != {8'h02, 7'd0, ID_ADDR, ID_VALUE}) begin
+      fail("case_stale", $sformatf("%s does not open with a read of ID %h: %h", name, ID_VALUE, case_program[0]));
+      return;
+    end
+    loaded = 1'b1;
+    $display("CASE %s: %0d operations, %0d expected lines", name, program_lines, expected_lines);
+
+    // watchdog from the waits and checks of the case, 40 cycles per transfer
+    budget = 0;
+    for (int i = 0; i < program_lines; i++) begin
+      case (case_program[i][63:56])
+        8'h03:   budget = budget + int'(case_program[i][31:0]);
+        8'h04:   budget = budget + int'(case_program[i][31:0]) + 40;
+        default: budget = budget + 40;
+      endcase
+    end
+    if (core_edge + 2 * budget + 10000 > watchdog_cycles) watchdog_cycles = core_edge + 2 * budget + 10000;
+    notes_before = model_notes;
+    slots_before = model_slots;
+
+    pc               = 0;
+    expected_next    = 0;
+    last_slot        = -1;
+    runs_since_reset = 0;
+    while (pc < program_lines) begin
+      operation = case_program[pc][63:56];
+      address   = case_program[pc][55:32];
+      data      = case_program[pc][31:0];
+      if (operation == 8'h00) break;
+      case (operation)
+
+        // Writes. The generator places WSTRB in address bits 23:20.
+        8'h01, 8'h06, 8'h08: begin
+          strobe = (operation == 8'h06) ? address[23:20] : 4'hF;
+          wanted = (operation == 8'h08) ? RESP_SLVERR : RESP_OKAY;
+          if (address[19:17] != 3'b000 || (operation != 8'h06 && address[23:20] != 4'h0)) begin
+            fail("case_format", $sformatf("%s line %0d: address field %h", name, pc, address));
+          end
+          axi_write(address[16:0], data, strobe, result);
+          if (!result.done || result.resp != wanted) begin
+            fail("case_write", $sformatf("%s line %0d: write %h to %h answered %0d, expected %0d",
+                                         name, pc, data, address[16:0], result.resp, wanted));
+          end
+          if (result.done && result.resp == RESP_OKAY) mirror.write(address[16:0], data, strobe);
+        end
+
+        // reads
+        8'h02, 8'h07: begin
+          wanted = (operation == 8'h07) ? RESP_SLVERR : RESP_OKAY;
+          if (operation == 8'h07) data = 32'd0;
+          axi_read(address[16:0], result);
+          if (!result.done || result.resp != wanted || result.data != data) begin
+            fail("case_read", $sformatf("%s line %0d: read of %h gave %h answer %0d, expected %h answer %0d",
+                                        name, pc, address[16:0], result.data, result.resp, data, wanted));
+          end
+        end
+
+        8'h03: wait_cycles(int'(data));
+
+        // trigger and background check
+        8'h04: begin
+          review_run(int'(data));
+          pulse_trigger(trigger_edge);
+          if (data != 0) begin
+            if (expected_next + int'(data) > expected_lines) begin
+              fail("case_format", $sformatf("%s: expected file shorter than the triggers ask", name));
+            end else begin
+              last_slot = start_expected_check(trigger_edge, expected_next, int'(data));
+              if (!model_busy) model_start(trigger_edge, trigger_edge, 1, 1'b1, name);
+              expected_next = expected_next + int'(data);
+            end
+          end
+        end
+
+        8'h05: begin
+          if (last_slot >= 0) begin
+            while (check_active[last_slot]) @(negedge clk_core);
+          end
+        end
+
+        default: fail("case_format", $sformatf("%s line %0d: operation %h", name, pc, operation));
+      endcase
+      pc = pc + 1;
+    end
+    if (pc >= program_lines) fail("case_format", $sformatf("%s has no end operation", name));
+
+    // every check finished, and every expected line used
+    while (checks_active > 0 || model_busy) @(negedge clk_core);
+    if (expected_next != expected_lines) begin
+      fail("case_format", $sformatf("%s: %0d expected lines, triggers use %0d", name, expected_lines, expected_next));
+    end
+    $display("CASE %s done: the testbench model predicted %0d word slots, %0d of them differently", name,
+             model_slots - slots_before, model_notes - notes_before);
+  endtask
+
+  initial begin
+    replay_request = 1'b0;
+    replay_loaded  = 1'b0;
+    forever begin
+      wait (replay_request);
+      replay_case(replay_request_name, replay_loaded);
+      replay_request = 1'b0;
+    end
+  end
+
+  task automatic replay(input string name, output bit loaded);
+    replay_request_name = name;
+    replay_request      = 1'b1;
+    wait (!replay_request);
+    loaded = replay_loaded;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Common run steps
+  // --------------------------------------------------------------------------
+
+  // register values right after a core reset
+  task automatic check_reset_values(input string check, input bit all_taps);
+    read_expect(CTRL_ADDR, 32'd0, '1, check);
+    read_expect(PROGRAM_ADDR, 32'd0, '1, check);
+    read_expect(STATUS_ADDR, 32'd0, '1, check);
+    read_expect(IGNORED_ADDR, 32'd0, '1, check);
+    read_expect(ID_ADDR, ID_VALUE, '1, check);
+    for (int p = 0; p < 4; p++) begin
+      read_expect(sets_address(p), 32'd0, 32'hFFFFFFFF, check);
+      for (int g = 0; g < 2; g++) begin
+        for (int t = 0; t < FIR_TAPS; t++) begin
+          if (all_taps || t < 2) read_expect(tap_address(p, g, t), (t == 0) ? 32'h4000 : 32'h0, 32'hFFFFFFFF, check);
+        end
+      end
+    end
+  endtask
+
+  // every word that the scoreboard knows in the given ranges
+  task automatic check_memories(input int first_word, input int last_word, input int first_set, input int last_set,
+                                input string check);
+    for (int w = first_word; w <= last_word; w++) begin
+      for (int l = 0; l < 12; l++) if (mirror.wave_known[w][l] != '0) read_compare(wave_address(w, l), check);
+    end
+    for (int e = 0; e < 256; e++) if (mirror.segment_known[e] != '0) read_compare(segment_address(e), check);
+    for (int p = 0; p < 4; p++) begin
+      for (int s = first_set; s <= last_set; s++) begin
+        for (int k = 0; k < 3; k++) begin
+          for (int h = 0; h < 2; h++) if (mirror.coef_known[p][k][s][h] != '0) read_compare(coef_address(p, k, s, h), check);
+        end
+      end
+    end
+  endtask
+
+  task automatic write_random_sets(input int first_set, input int last_set, input bit channel7_zero);
+    for (int p = 0; p < 4; p++) begin
+      for (int s = first_set; s <= last_set; s++) write_set(p, s, rng.set(channel7_zero));
+    end
+  endtask
+
+  task automatic write_random_taps();
+    for (int p = 0; p < 4; p++) begin
+      for (int g = 0; g < 2; g++) begin
+        for (int t = 0; t < FIR_TAPS; t++) write_tap(p, g, t, rng.tap(t));
+      end
+    end
+  endtask
+
+  // A triggered run checked against the model in the background.
+  task automatic start_checked_run(input int tail_words, input string tag, output int trigger_edge);
+    pulse_trigger(trigger_edge);
+    model_start(trigger_edge, trigger_edge, tail_words, 1'b0, tag);
+  endtask
+
+  task automatic wait_model();
+    model_wait();
+    model_stop_low  = 1 << 30;
+    model_stop_high = 1 << 30;
+  endtask
+
+  task automatic wait_first_sample();
+    while (model_first_sample < 0) @(negedge clk_core);
+  endtask
+
+  // STOP, with the window of words after which the run may end
+  task automatic stop_run(input logic [31:0] value, output axi_result_t result);
+    int read_edge0;
+
+    read_edge0     = model_first_sample - 9;
+    model_stop_low = floor_div(core_edge - read_edge0, 8);
+    axi_write(CTRL_ADDR, value, 4'hF, result);
+    if (!result.done || result.resp != RESP_OKAY) fail("stop_write", $sformatf("STOP answered %0d", result.resp));
+    model_stop_high = floor_div(result.response_edge - read_edge0, 8) + 1;
+  endtask
+
+  // one tap write during playback, either tap value allowed while it lands
+  task automatic write_tap_playing(int part, int gate, int tap, logic [15:0] value);
+    model.tap_old   = mirror.tap_value[part][gate][tap];
+    model.tap_index = tap;
+    model.tap_gate  = gate;
+    model.tap_from  = core_edge;
+    model.tap_until = 1 << 30;
+    model.tap_seen  = 1'b0;
+    model.tap_part  = part;
+    mirror.tap_value[part][gate][tap] = value;
+    write_checked(tap_address(part, gate, tap), {16'h0000, value}, 4'hF, "tap_write");
+    model.tap_until = access_result.response_edge + 8;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Case runs
+  // --------------------------------------------------------------------------
+
+  task automatic run_case_check(input string name, input string finding);
+    bit loaded;
+    int mark;
+
+    watchdog_cycles = 20000;
+    mark            = error_mark();
+    mirror.ignored_count = -1;
+    replay(name, loaded);
+    report_check({"case_", name}, mark, loaded, "case not loaded");
+    case (finding)
+      "dr1_swap_edge": report_check(finding, mark, seen_dr1, "no run swaps twice between one-word segments of distinct sets");
+      "dr2_first_set": report_check(finding, mark, seen_dr2, "no one-segment run from reset followed by a restart with a new first entry and set");
+      "dr3_unit_gain": report_check(finding, mark, seen_dr3, "no run plays full scale through coefficients 256 and 281");
+      "dr6_zero_fields": report_check(finding, mark, seen_dr6, "no run with LENGTH 0, REPEAT 0, LOOPS 0 and a segment past word 255");
+      default: ;
+    endcase
+  endtask
+
+  task automatic run_workload();
+    bit loaded;
+    int mark;
+
+    watchdog_cycles = 20000;
+    mark            = error_mark();
+    mirror.ignored_count = -1;
+    replay("workload", loaded);
+    if (figure_lines == 0) fail("workload_figures", "no compared samples");
+    $display("FIGURE sample_interval_cycles %0d", figure_interval);
+    $display("FIGURE latency_cycles %0d", figure_latency);
+    if (figure_interval != 2) fail("sample_interval", $sformatf("longest gap %0d cycles", figure_interval));
+    if (figure_latency != 16) fail("latency", $sformatf("latency %0d cycles", figure_latency));
+    report_check("case_workload", mark, loaded, "case not loaded");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // AXI4-Lite against every owner during playback
+  // --------------------------------------------------------------------------
+
+  // rewrite the channel 7 bits of a playing word: lanes 2, 5, 8 and 11,
+  // bits 31:20, which every set of the run weights 0
+  task automatic rewrite_channel7(int word);
+    int          lane;
+    logic [31:0] value;
+
+    lane  = 2 + 3 * rng.below(4);
+    value = {12'(rng.word()), mirror.wave_value[word][lane][19:0]};
+    write_checked(wave_address(word, lane), value, 4'(rng.range(1, 15)), "owners_wave_write");
+    read_compare(wave_address(word, lane), "owners_wave_read");
+  endtask
+
+  task automatic run_axi_owners();
+    int          trigger_edge;
+    int          read_edge0;
+    int          run_end;
+    int          mark;
+    int          word;
+    int          status_taken [64];
+    int          status_response [64];
+    logic [31:0] status_value [64];
+    int          status_reads;
+    axi_result_t result;
+    logic [31:0] value;
+    logic [16:0] address;
+
+    watchdog_cycles = 60000;
+    mark            = error_mark();
+
+    // waveform, sets with channel 7 weighted 0, taps, table
+    for (int w = 0; w < 64; w++) write_wave_word(w, rng.wave(1'b0));
+    write_random_sets(1, 5, 1'b1);
+    write_random_taps();
+    write_entry(0, 0, 48, 0, 1);
+    write_entry(1, 48, 8, 0, 2);
+    write_entry(2, 56, 8, 0, 1);
+    write_entry(3, 0, 4, 1, 3);
+    write_program(0, 3, 1);
+
+    // latencies without playback, in both phases of axi_aclk
+    latency_mode = 1;
+    for (int i = 0; i < 4; i++) begin
+      write_checked(wave_address(70, i), rng.word());
+      read_compare(wave_address(70, i), "owners_idle");
+      write_checked(segment_address(30 + i), rng.word());
+      read_compare(segment_address(30 + i), "owners_idle");
+      write_checked(coef_address(i, i % 3, 6, i % 2), rng.word());
+      read_compare(coef_address(i, i % 3, 6, i % 2), "owners_idle");
+      write_checked(tap_address(i, i % 2, 0), {16'h0000, mirror.tap_value[i][i % 2][0]});
+      read_compare(tap_address(i, i % 2, 0), "owners_idle");
+      write_checked(PROGRAM_ADDR, {8'd0, mirror.program_reg});
+      read_compare(PROGRAM_ADDR, "owners_idle");
+      axi_next_cycle();
+    end
+    latency_mode = 0;
+    write_ctrl(32'h1);
+
+    // 144 words: entry 0 for words 0 to 47 of each loop
+    start_checked_run(2, "axi_owners", trigger_edge);
+    wait_first_sample();
+    read_edge0 = model_first_sample - 9;
+    run_end    = read_edge0 + 8 * 144;
+
+    // set 1 is in use: written in partitions 0 and 3 well before entry 2
+    // preloads it again
+    for (int p = 0; p < 4; p += 3) write_set(p, 1, rng.set(1'b1));
+    read_expect(sets_address(2), 32'h0201, 32'hFFFFFFFF, "owners_sets");
+    if (core_edge > read_edge0 + 384 - 24) fail("owners_schedule", "in-use set writes ran past entry 0");
+    axi_random   = 1'b1;
+    latency_mode = 2;
+
+    // playing words, other words, table, registers, other sets and taps
+    status_reads = 0;
+    while (core_edge < run_end - 60) begin
+      word = ((core_edge - read_edge0) / 8) % 72;
+      word = (word < 64) ? word : (word - 64) % 4;
+      case (rng.below(12))
+        0, 1: rewrite_channel7(word);
+        2: rewrite_channel7(rng.below(64));
+        3: begin
+          address = rng.wave_lane(64, 16);
+          value   = rng.word();
+          write_checked(address, value, rng.strobe(), "owners_wave_write");
+          read_compare(rng.wave_lane(64, 16), "owners_wave_read");
+        end
+        4: begin
+          int entry;
+
+          entry = rng.below(4);
+          write_checked(segment_address(entry), mirror.segment_value[entry], 4'(rng.range(1, 15)), "owners_table_write");
+          read_compare(segment_address(rng.below(4)), "owners_table_read");
+        end
+        5: begin
+          address = segment_address(20 + rng.below(8));
+          write_checked(address, rng.word(), 4'hF, "owners_table_write");
+          read_compare(segment_address(20 + rng.below(8)), "owners_table_read");
+        end
+        6: begin
+          address = rng.coef_word(4, 2);
+          value   = rng.word();
+          write_checked(address, value, rng.strobe(), "owners_coef_write");
+          read_compare(rng.coef_word(1, 5), "owners_coef_read");
+          read_compare(rng.coef_word(1, 1), "owners_coef_in_use");
+        end
+        7: begin
+          write_checked(PROGRAM_ADDR, rng.program_word());
+          read_compare(PROGRAM_ADDR, "owners_program");
+        end
+        8: begin
+          if (status_reads < 64) begin
+            axi_read(STATUS_ADDR, result);
+            status_taken[status_reads]    = result.taken_edge;
+            status_response[status_reads] = result.response_edge;
+            status_value[status_reads]    = result.data;
+            status_reads = status_reads + 1;
+          end
+          read_compare(CTRL_ADDR, "owners_ctrl");
+          read_compare(ID_ADDR, "owners_id");
+          read_compare(IGNORED_ADDR, "owners_ignored");
+        end
+        9: begin
+          if (model.tap_part < 0 || core_edge > model.tap_until + 8) begin
+            int part;
+            int gate;
+            int tap;
+
+            part = rng.below(4);
+            gate = rng.below(2);
+            tap  = rng.below(FIR_TAPS);
+            model.tap_part = -1;
+            write_tap_playing(part, gate, tap, rng.tap(tap));
+            read_compare(tap_address(part, gate, tap), "owners_tap");
+          end
+        end
+        10: read_compare(rng.tap_word(), "owners_tap");
+        default: read_compare(wave_address(word, rng.below(12)), "owners_wave_read");
+      endcase
+    end
+    latency_mode = 0;
+    wait_model();
+    axi_random = 1'b0;
+
+    // an owner delays an access by at most 2 cycles
+    for (int region = 0; region < 5; region++) begin
+      for (int is_write = 0; is_write < 2; is_write++) begin
+        $display("LATENCY region %0d %s: %0d cycles idle, %0d during playback", region, is_write ? "write" : "read",
+                 latency_idle[region][is_write], latency_busy[region][is_write]);
+        if (latency_busy[region][is_write] > latency_idle[region][is_write] + 4) begin
+          fail("owners_wait", $sformatf("region %0d: %0d cycles during playback, %0d idle", region,
+                                        latency_busy[region][is_write], latency_idle[region][is_write]));
+        end
+      end
+    end
+
+    // STATUS during the run
+    for (int i = 0; i < status_reads; i++) begin
+      if (status_response[i] < run_end - 8 && status_value[i][0] != 1'b1) begin
+        fail("owners_status", $sformatf("RUNNING 0 in a read at edge %0d", status_taken[i]));
+      end
+      if (status_value[i][31:16] != 16'd0 || status_value[i][7:1] != 7'd0) begin
+        fail("owners_status", $sformatf("STATUS %h", status_value[i]));
+      end
+    end
+    read_expect(STATUS_ADDR, 32'h0, 32'h1, "owners_status_end");
+
+    check_memories(0, 79, 1, 5, "owners_readback");
+    for (int p = 0; p < 4; p++) begin
+      for (int g = 0; g < 2; g++) begin
+        for (int t = 0; t < FIR_TAPS; t++) read_compare(tap_address(p, g, t), "owners_readback");
+      end
+    end
+    report_check("axi_owners", mark, 1'b1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reset sweeps
+  // --------------------------------------------------------------------------
+
+  typedef enum int {
+    SWEEP_TAP_READ,
+    SWEEP_WAVE_WRITE,
+    SWEEP_COEF_WRITE
+  } sweep_kind_t;
+
+  function automatic logic [16:0] sweep_address(sweep_kind_t kind);
+    case (kind)
+      SWEEP_TAP_READ:   return tap_address(3, 1, 0);
+      SWEEP_WAVE_WRITE: return wave_address(100, 3);
+      default:          return coef_address(2, 1, 9, 0);
+    endcase
+  endfunction
+
+  // neighbours of the swept word, which must keep their values
+  task automatic check_neighbours(sweep_kind_t kind, string check);
+    case (kind)
+      SWEEP_WAVE_WRITE: begin
+        for (int l = 0; l < 12; l++) if (l != 3) read_compare(wave_address(100, l), check);
+        read_compare(wave_address(99, 3), check);
+        read_compare(wave_address(101, 3), check);
+      end
+      SWEEP_COEF_WRITE: begin
+        read_compare(coef_address(2, 1, 9, 1), check);
+        read_compare(coef_address(2, 0, 9, 0), check);
+        read_compare(coef_address(2, 2, 9, 0), check);
+        read_compare(coef_address(2, 1, 8, 0), check);
+        read_compare(coef_address(2, 1, 10, 0), check);
+        read_compare(coef_address(1, 1, 9, 0), check);
+      end
+      default: read_compare(tap_address(3, 0, 0), check);
+    endcase
+  endtask
+
+  task automatic sweep_setup();
+    for (int w = 99; w <= 101; w++) write_wave_word(w, rng.wave(1'b0));
+    for (int s = 8; s <= 10; s++) begin
+      for (int p = 1; p <= 2; p++) write_set(p, s, rng.set(1'b0));
+    end
+  endtask
+
+  task automatic sweep_transfer(sweep_kind_t kind, logic [31:0] value, output axi_result_t result);
+    if (kind == SWEEP_TAP_READ) axi_read(sweep_address(kind), result);
+    else axi_write(sweep_address(kind), value, 4'hF, result);
+  endtask
+
+  // length of one transfer in core cycles, from its first cycle to its response
+  task automatic sweep_length(sweep_kind_t kind, output int length);
+    axi_result_t result;
+    logic [31:0] value;
+
+    value = rng.word();
+    axi_drive_point();
+    sweep_transfer(kind, value, result);
+    if (result.done && kind != SWEEP_TAP_READ) mirror.write(sweep_address(kind), value, 4'hF);
+    length = result.response_edge - result.request_edge;
+    $display("SWEEP %s: %0d core cycles from request to response", kind.name(), length);
+  endtask
+
+  // Outcome of a transfer that a core reset met. A response already valid
+  // before the reset is kept. One that comes within the reset's
+  // synchronizer latency may be either. Anything later is SLVERR, unless the
+  // transfer was taken only after the reset.
+  localparam int CORE_RESET_GRACE = 6;
+
+  function automatic bit core_reset_outcome_ok(axi_result_t result, bit correct, int fall, int rise,
+                                               output string reason);
+    reason = "";
+    if (!result.done) begin
+      reason = "no response";
+      return 1'b0;
+    end
+    if (result.taken_edge > fall + CORE_RESET_GRACE && result.taken_edge <= rise + 2) begin
+      reason = $sformatf("taken at edge %0d inside the core reset (%0d to %0d)", result.taken_edge, fall, rise);
+      return 1'b0;
+    end
+    if (result.taken_edge > rise) begin
+      if (result.resp == RESP_OKAY && correct) return 1'b1;
+      reason = "taken after the reset but not completed correctly";
+      return 1'b0;
+    end
+    if (result.valid_edge <= fall) begin
+      if (result.resp == RESP_OKAY && correct) return 1'b1;
+      reason = "answered before the reset but not correctly";
+      return 1'b0;
+    end
+    if (result.valid_edge <= fall + CORE_RESET_GRACE) begin
+      if (result.resp == RESP_SLVERR || correct) return 1'b1;
+      reason = "OKAY with wrong data";
+      return 1'b0;
+    end
+    if (result.resp == RESP_SLVERR) return 1'b1;
+    reason = $sformatf("answered %0d at edge %0d after the reset at %0d", result.resp, result.valid_edge, fall);
+    return 1'b0;
+  endfunction
+
+  // read back the swept word: the old or the new value
+  task automatic settle_swept_word(sweep_kind_t kind, logic [31:0] old_value, logic [31:0] new_value,
+                                   bit must_be_new, string check);
+    axi_result_t result;
+
+    axi_read(sweep_address(kind), result);
+    if (!result.done || result.resp != RESP_OKAY) begin
+      fail(check, $sformatf("read of the swept word answered %0d", result.resp));
+    end else if (kind == SWEEP_TAP_READ) begin
+      if (result.data[15:0] != 16'h4000) fail(check, $sformatf("tap 0 reads %h", result.data));
+    end else if (result.data == new_value) begin
+      mirror.write(sweep_address(kind), new_value, 4'hF);
+    end else if (result.data != old_value || must_be_new) begin
+      fail(check, $sformatf("swept word %h reads %h, old %h new %h", sweep_address(kind), result.data, old_value, new_value));
+    end
+  endtask
+
+  task automatic core_reset_pulse(int delay, output int fall, output int rise);
+    wait_cycles(delay);
+    reset_jitter();
+    reset_core_assert();
+    fall = core_reset_fall;
+    wait_cycles(CORE_RESET_CYCLES);
+    reset_jitter();
+    reset_core_release();
+    rise = core_reset_rise;
+    mirror.core_reset();
+    model_reset();
+  endtask
+
+  task automatic sweep_core_reset(sweep_kind_t kind, string check);
+    int          length;
+    int          fall;
+    int          rise;
+    axi_result_t result;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] mask;
+    logic [1:0]  resp;
+    bit          correct;
+    string       reason;
+
+    sweep_length(kind, length);
+    for (int delay = 0; delay <= length + 1; delay++) begin
+
+      // registers away from their reset values
+      write_checked(PROGRAM_ADDR, rng.program_word());
+      write_ctrl(32'h1);
+
+      mirror.expected(sweep_address(kind), old_value, mask, resp);
+      new_value = rng.word();
+      axi_drive_point();
+      fork
+        sweep_transfer(kind, new_value, result);
+        core_reset_pulse(delay, fall, rise);
+      join
+
+      correct = (kind == SWEEP_TAP_READ) ? result.data[15:0] == 16'h4000 : 1'b1;
+      if (!core_reset_outcome_ok(result, correct, fall, rise, reason)) begin
+        fail(check, $sformatf("%s, reset %0d cycles into the transfer: %s", kind.name(), delay, reason));
+      end
+
+      // access at once, then reset values and neighbours
+      settle_swept_word(kind, old_value, new_value, result.done && result.resp == RESP_OKAY && kind != SWEEP_TAP_READ, check);
+      read_expect(PROGRAM_ADDR, 32'd0, '1, check);
+      read_expect(CTRL_ADDR, 32'd0, '1, check);
+      check_neighbours(kind, check);
+    end
+  endtask
+
+  task automatic run_reset_core();
+    int          trigger_edge;
+    int          fall;
+    int          rise;
+    int          mark;
+    int          sweep_mark;
+    axi_result_t result;
+    logic [71:0] sample;
+    bit          zero;
+
+    watchdog_cycles = 60000;
+    mark            = error_mark();
+
+    // pattern to keep
+    for (int w = 0; w < 8; w++) write_wave_word(w, rng.wave(1'b0));
+    write_random_sets(1, 2, 1'b0);
+    write_random_taps();
+    write_entry(0, 0, 4, 0, 1);
+    write_entry(1, 4, 4, 1, 2);
+    sweep_setup();
+
+    // core reset in mid playback and mid traffic
+    write_program(0, 1, 255);
+    write_ctrl(32'h1);
+    pulse_trigger(trigger_edge);
+    wait_cycles(100);
+    axi_drive_point();
+    fork
+      axi_read(tap_address(2, 0, 1), result);
+      core_reset_pulse(3, fall, rise);
+    join
+    if (!result.done) fail("core_reset_playback", "read in flight never answered");
+
+    // reset values, no run, zero samples
+    check_reset_values("core_reset_values", 1'b1);
+    zero = 1'b1;
+    for (int e = core_reset_rise + 17; e < core_edge; e++) begin
+      sample = observed_at(e);
+      for (int p = 0; p < 4; p++) if (sample[18 * p +: 16] != 16'd0) zero = 1'b0;
+    end
+    if (!zero) fail("core_reset_samples", "samples after the reset are not 0");
+    pulse_trigger(trigger_edge);
+    wait_cycles(40);
+    zero = 1'b1;
+    for (int e = trigger_edge; e < core_edge; e++) begin
+      sample = observed_at(e);
+      for (int p = 0; p < 4; p++) if (sample[18 * p +: 16] != 16'd0) zero = 1'b0;
+    end
+    if (!zero) fail("core_reset_disarmed", "a trigger after the reset started a run");
+    read_expect(STATUS_ADDR, 32'd0, 32'hFFFFFFFF, "core_reset_disarmed");
+    read_expect(IGNORED_ADDR, 32'd0, 32'hFFFFFFFF, "core_reset_disarmed");
+    check_memories(0, 7, 1, 2, "core_reset_memories");
+
+    // a run after the reset starts from zero history
+    write_program(0, 1, 0);
+    write_ctrl(32'h1);
+    start_checked_run(2, "after_core_reset", trigger_edge);
+    wait_model();
+    report_check("core_reset_playback", mark, 1'b1);
+
+    // each cycle of a partition register read and of two memory writes
+    sweep_mark = error_mark();
+    sweep_core_reset(SWEEP_TAP_READ, "core_reset_sweep");
+    sweep_core_reset(SWEEP_WAVE_WRITE, "core_reset_sweep");
+    sweep_core_reset(SWEEP_COEF_WRITE, "core_reset_sweep");
+    check_memories(0, 7, 1, 2, "core_reset_memories");
+    check_memories(99, 101, 8, 10, "core_reset_memories");
+    report_check("dr5_core_reset_transfer", sweep_mark, 1'b1);
+  endtask
+
+  task automatic axi_reset_pulse(int delay, int length);
+    wait_cycles(delay);
+    reset_jitter();
+    reset_axi_assert();
+    repeat (length) @(posedge axi_aclk);
+    @(negedge clk_core);
+    reset_jitter();
+    reset_axi_release();
+  endtask
+
+  task automatic sweep_axi_reset(sweep_kind_t kind, string check);
+    int          length;
+    axi_result_t result;
+    axi_result_t next;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] mask;
+    logic [1:0]  resp;
+
+    sweep_length(kind, length);
+    for (int delay = 0; delay <= length + 1; delay++) begin
+      write_checked(PROGRAM_ADDR, rng.program_word());
+      mirror.expected(sweep_address(kind), old_value, mask, resp);
+      new_value = rng.word();
+      axi_drive_point();
+      fork
+        sweep_transfer(kind, new_value, result);
+        axi_reset_pulse(delay, AXI_RESET_CYCLES);
+      join
+
+      // a completed transfer is judged, an aborted one is dropped
+      if (result.done && result.resp != RESP_OKAY) begin
+        fail(check, $sformatf("%s completed with %0d before the AXI4-Lite reset", kind.name(), result.resp));
+      end
+      if (result.done && kind == SWEEP_TAP_READ && result.data[15:0] != mirror.tap_value[3][1][0]) begin
+        fail(check, $sformatf("tap read %h", result.data));
+      end
+
+      // the next transfer takes its own response
+      axi_read(PROGRAM_ADDR, next);
+      if (!next.done || next.resp != RESP_OKAY || next.data != {8'd0, mirror.program_reg}) begin
+        fail(check, $sformatf("%s, reset %0d cycles in: next read gave %h answer %0d, expected %h",
+                              kind.name(), delay, next.data, next.resp, {8'd0, mirror.program_reg}));
+      end
+      if (kind == SWEEP_TAP_READ) begin
+        read_compare(sweep_address(kind), check);
+      end else begin
+        axi_read(sweep_address(kind), next);
+        if (next.data == new_value) mirror.write(sweep_address(kind), new_value, 4'hF);
+        else if (next.data != old_value || (result.done && result.resp == RESP_OKAY)) begin
+          fail(check, $sformatf("swept word reads %h, old %h new %h", next.data, old_value, new_value));
+        end
+      end
+      read_compare(CTRL_ADDR, check);
+      check_neighbours(kind, check);
+    end
+  endtask
+
+  task automatic run_reset_axi();
+    int          trigger_edge;
+    int          mark;
+    int          sweep_mark;
+    axi_result_t result;
+
+    watchdog_cycles = 60000;
+    mark            = error_mark();
+
+    for (int w = 0; w < 16; w++) write_wave_word(w, rng.wave(1'b0));
+    write_random_sets(1, 1, 1'b0);
+    write_random_taps();
+    write_tap(3, 1, 0, 16'h4000);
+    write_entry(0, 0, 16, 0, 1);
+    sweep_setup();
+
+    // sweeps during one long run, which then stops
+    write_program(0, 0, 255);
+    write_ctrl(32'h1);
+    start_checked_run(2, "reset_axi", trigger_edge);
+    wait_first_sample();
+    sweep_mark = error_mark();
+    sweep_axi_reset(SWEEP_TAP_READ, "axi_reset_sweep");
+    sweep_axi_reset(SWEEP_WAVE_WRITE, "axi_reset_sweep");
+    sweep_axi_reset(SWEEP_COEF_WRITE, "axi_reset_sweep");
+    stop_run({29'd0, 3'b101}, result);
+    wait_model();
+    read_expect(STATUS_ADDR, 32'd0, 32'h1, "axi_reset_stop");
+    check_memories(0, 15, 1, 1, "axi_reset_memories");
+    check_memories(99, 101, 8, 10, "axi_reset_memories");
+    report_check("dr5_axi_reset_transfer", sweep_mark, 1'b1);
+    report_check("axi_reset_playback", mark, 1'b1);
+  endtask
+
+  // both resets, together or overlapping by 6 cycles either way
+  task automatic both_reset_pulse(int delay, int pattern);
+    wait_cycles(delay);
+    reset_jitter();
+    case (pattern)
+      0: begin
+        reset_core_assert();
+        reset_axi_assert();
+        wait_cycles(CORE_RESET_CYCLES);
+        reset_core_release();
+        reset_axi_release();
+      end
+      1: begin
+        reset_core_assert();
+        wait_cycles(6);
+        reset_axi_assert();
+        wait_cycles(CORE_RESET_CYCLES - 6);
+        reset_core_release();
+        wait_cycles(6);
+        reset_axi_release();
+      end
+      default: begin
+        reset_axi_assert();
+        wait_cycles(6);
+        reset_core_assert();
+        wait_cycles(CORE_RESET_CYCLES - 6);
+        reset_axi_release();
+        wait_cycles(6);
+        reset_core_release();
+      end
+    endcase
+    mirror.core_reset();
+    model_reset();
+  endtask
+
+  task automatic run_reset_both();
+    int          length;
+    int          mark;
+    axi_result_t result;
+    string       case_name;
+    bit          loaded;
+
+    watchdog_cycles = 40000;
+    mark            = error_mark();
+    case_name       = "first_set";
+    void'($value$plusargs("case=%s", case_name));
+
+    // each cycle of a partition register read, three overlaps
+    write_tap(2, 0, 0, 16'h4000);
+    check_reset_values("reset_both_values", 1'b1);
+    axi_drive_point();
+    axi_read(tap_address(2, 0, 0), result);
+    length = result.response_edge - result.request_edge;
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      for (int delay = 0; delay <= length + 1; delay++) begin
+        write_checked(PROGRAM_ADDR, rng.program_word());
+        axi_drive_point();
+        fork
+          axi_read(tap_address(2, 0, 0), result);
+          both_reset_pulse(delay, pattern);
+        join
+        if (result.done && !(result.resp == RESP_SLVERR || (result.resp == RESP_OKAY && result.data[15:0] == 16'h4000))) begin
+          fail("reset_both_sweep", $sformatf("overlap %0d, reset %0d cycles in: read %h answer %0d", pattern, delay, result.data, result.resp));
+        end
+        read_expect(tap_address(2, 0, 0), 32'h4000, 32'hFFFFFFFF, "reset_both_sweep");
+        read_expect(PROGRAM_ADDR, 32'd0, 32'hFFFFFFFF, "reset_both_sweep");
+      end
+    end
+    check_reset_values("reset_both_values", 1'b0);
+    report_check("reset_both_sweep", mark, 1'b1);
+
+    // normal operation afterwards
+    mirror.ignored_count = -1;
+    replay(case_name, loaded);
+    report_check({"case_", case_name}, mark, loaded, "case not loaded");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Trigger, START, STOP, IGNORED and STATUS
+  // --------------------------------------------------------------------------
+
+  task automatic run_trigger();
+    int          trigger_a;
+    int          trigger_b;
+    int          trigger_target;
+    int          first_a;
+    int          first_b;
+    int          spread;
+    int          mark;
+    int          part_mark;
+    int          trigger_edge;
+    int          read_edge0;
+    axi_result_t result;
+    axi_result_t start_result;
+    logic [31:0] value;
+    logic [71:0] idle;
+    int          status_taken [32];
+    int          status_response [32];
+    logic [31:0] status_value [32];
+    int          status_reads;
+    int          words;
+    bit          entry_ok;
+    int          previous_entry;
+    int          stop_low;
+    int          stop_high;
+    logic [31:0] count;
+
+    watchdog_cycles = 260000;
+    mark            = error_mark();
+
+    for (int w = 0; w < 8; w++) write_wave_word(w, rng.wave(1'b0));
+    write_random_sets(1, 3, 1'b0);
+    write_random_taps();
+    write_entry(0, 0, 2, 0, 1);
+    write_entry(1, 2, 2, 0, 2);
+    write_entry(2, 4, 4, 0, 3);
+    write_entry(3, 0, 8, 255, 1);
+
+    // first sample 20 or 21 edges after the trigger, in both phases
+    part_mark = error_mark();
+    write_program(0, 0, 0);
+    write_ctrl(32'h1);
+    start_checked_run(2, "trigger_a", trigger_a);
+    wait_model();
+    first_a = model_first_sample;
+    trigger_target = trigger_a + 1 + 2 * ((core_edge - trigger_a) / 2 + 8);
+    wait_edge(trigger_target - 2);
+    start_checked_run(2, "trigger_b", trigger_b);
+    if (trigger_b != trigger_target) fail("trigger_spread", $sformatf("trigger at %0d, meant %0d", trigger_b, trigger_target));
+    wait_model();
+    first_b = model_first_sample;
+    spread  = (first_b - (trigger_b - trigger_a - 1)) - first_a;
+    $display("TRIGGER edges %0d and %0d: first samples %0d and %0d cycles later", trigger_a, trigger_b,
+             first_a - trigger_a, first_b - trigger_b);
+    if (first_a - trigger_a < 20 || first_a - trigger_a > 21 || first_b - trigger_b < 20 || first_b - trigger_b > 21) begin
+      fail("trigger_timing", "first sample outside T+20 to T+21");
+    end
+    if (spread != 0 && spread != 2) fail("trigger_spread", $sformatf("spread %0d", spread));
+    report_check("trigger_timing", part_mark, 1'b1);
+
+    // trigger with ARM 0, ignored and not counted
+    part_mark = error_mark();
+    write_ctrl(32'h0);
+    idle = observed_at(core_edge - 1);
+    pulse_trigger(trigger_edge);
+    wait_cycles(40);
+    for (int e = trigger_edge; e < core_edge; e++) begin
+      if (observed_at(e) != ((e - trigger_edge) % 2 == 0 ? observed_at(trigger_edge) : observed_at(trigger_edge + 1))) begin
+        fail("trigger_arm_zero", $sformatf("output changed at edge %0d after a trigger with ARM 0", e));
+        break;
+      end
+    end
+    read_expect(STATUS_ADDR, 32'd0, 32'h1, "trigger_arm_zero");
+    read_expect(IGNORED_ADDR, 32'd0, 32'hFFFFFFFF, "trigger_arm_zero");
+    report_check("trigger_arm_zero", part_mark, 1'b1);
+
+    // START by register, with ARM 0
+    part_mark = error_mark();
+    write_program(2, 2, 0);
+    axi_write(CTRL_ADDR, 32'h2, 4'hF, start_result);
+    if (!start_result.done || start_result.resp != RESP_OKAY) fail("start_register", "START write failed");
+    model_start(start_result.taken_edge, start_result.response_edge, 2, 1'b0, "start_register");
+    read_expect(CTRL_ADDR, 32'd0, 32'hFFFFFFFF, "start_register");
+    wait_model();
+    $display("START taken between edges %0d and %0d, first sample at %0d", start_result.taken_edge,
+             start_result.response_edge, model_first_sample);
+    report_check("start_register", part_mark, 1'b1);
+
+    // STATUS.RUNNING and ENTRY over a three-entry program
+    part_mark      = error_mark();
+    previous_entry = model_slot_entry[model_words - 1];
+    write_program(0, 2, 1);
+    write_ctrl(32'h1);
+    start_checked_run(2, "status", trigger_edge);
+    status_reads = 0;
+    while (model_busy && status_reads < 32) begin
+      axi_read(STATUS_ADDR, result);
+      status_taken[status_reads]    = result.taken_edge;
+      status_response[status_reads] = result.response_edge;
+      status_value[status_reads]    = result.data;
+      status_reads = status_reads + 1;
+    end
+    wait_model();
+    read_edge0 = model_first_sample - 9;
+    words      = model_words;
+    for (int i = 0; i < status_reads; i++) begin
+      if (status_taken[i] > trigger_edge + 1 && status_response[i] < read_edge0 + 8 * (words - 1)) begin
+        if (!status_value[i][0]) fail("status_running", $sformatf("RUNNING 0 at edge %0d during the run", status_taken[i]));
+        entry_ok = status_taken[i] <= read_edge0 && int'(status_value[i][15:8]) == previous_entry;
+        for (int n = 0; n < words; n++) begin
+          if (read_edge0 + 8 * n >= status_taken[i] - 16 && read_edge0 + 8 * n <= status_response[i] + 8
+              && model_slot_entry[n] == int'(status_value[i][15:8])) entry_ok = 1'b1;
+        end
+        if (!entry_ok) begin
+          fail("status_entry", $sformatf("ENTRY %0d in a read taken at edge %0d and answered at %0d, words read from edge %0d every 8 cycles",
+                                         status_value[i][15:8], status_taken[i], status_response[i], read_edge0));
+        end
+      end
+      if (status_taken[i] > read_edge0 + 8 * (words - 1) + 1 && status_value[i][0]) begin
+        fail("status_running", $sformatf("RUNNING 1 at edge %0d after the last read at %0d", status_taken[i], read_edge0 + 8 * (words - 1)));
+      end
+    end
+    read_expect(STATUS_ADDR, {16'd0, 8'(model_slot_entry[words - 1]), 8'd0}, 32'hFFFFFFFF, "status_after_run");
+    report_check("status_running_entry", part_mark, 1'b1);
+
+    // RUNNING read at every cycle near the start and the end of a run
+    part_mark = error_mark();
+    write_program(0, 0, 0);
+    for (int offset = 0; offset < 20; offset++) begin
+      start_checked_run(1, "running_edges", trigger_edge);
+      wait_edge(trigger_edge + offset + ((offset < 8) ? 0 : 4));
+      axi_read(STATUS_ADDR, result);
+      wait_model();
+      read_edge0 = model_first_sample - 9;
+      if (result.taken_edge > trigger_edge && result.response_edge < read_edge0 + 8 && !result.data[0]) begin
+        fail("status_running", $sformatf("RUNNING 0 in a read from edge %0d to %0d, trigger %0d, last read %0d",
+                                         result.taken_edge, result.response_edge, trigger_edge, read_edge0 + 8));
+      end
+      if (result.taken_edge > read_edge0 + 8 && result.data[0]) begin
+        fail("status_running", $sformatf("RUNNING 1 in a read from edge %0d, last read %0d", result.taken_edge, read_edge0 + 8));
+      end
+    end
+    report_check("status_running_edges", part_mark, 1'b1);
+
+    // a second trigger at every cycle of a run is ignored
+    part_mark = error_mark();
+    for (int gap = 3; gap < 19; gap++) begin
+      write_checked(IGNORED_ADDR, 32'd0);
+      start_checked_run(2, "trigger_again", trigger_edge);
+      trigger_target = trigger_edge + gap;
+      wait_edge(trigger_target - 2);
+      pulse_trigger(trigger_b);
+      wait_model();
+      if (trigger_b != trigger_target || trigger_b >= model_first_sample - 1) begin
+        fail("trigger_again", $sformatf("second trigger at %0d, meant %0d", trigger_b, trigger_target));
+      end
+      read_expect(IGNORED_ADDR, 32'd1, 32'hFFFFFFFF, "trigger_again");
+    end
+    write_checked(IGNORED_ADDR, 32'd0);
+    report_check("trigger_while_running", part_mark, 1'b1);
+
+    // entries counted modulo 256, then SETS holds the last set
+    part_mark = error_mark();
+    write_entry(255, 6, 2, 0, 2);
+    write_program(255, 0, 1);
+    start_checked_run(2, "entry_wrap", trigger_edge);
+    wait_model();
+    if (model_words != 8) fail("entry_wrap", $sformatf("%0d words played, 8 expected", model_words));
+    for (int p = 0; p < 4; p++) read_expect(sets_address(p), 32'h0101, 32'hFFFFFFFF, "sets_after_run");
+    report_check("entry_wrap", part_mark, 1'b1);
+
+    // START and a trigger edge together while idle
+    part_mark = error_mark();
+    write_program(2, 2, 0);
+    for (int delay = 0; delay < 12; delay++) begin
+      write_checked(IGNORED_ADDR, 32'd0);
+      axi_drive_point();
+      fork
+        axi_write(CTRL_ADDR, 32'h3, 4'hF, start_result);
+        begin
+          wait_cycles(delay);
+          pulse_trigger(trigger_edge);
+        end
+      join
+      model_start((trigger_edge < start_result.taken_edge) ? trigger_edge : start_result.taken_edge,
+                  (trigger_edge < start_result.response_edge) ? trigger_edge : start_result.response_edge,
+                  2, 1'b0, "start_with_trigger");
+      wait_model();
+      read_expect(IGNORED_ADDR, 32'd1, 32'hFFFFFFFF, "start_with_trigger");
+    end
+    write_checked(IGNORED_ADDR, 32'd0);
+    report_check("start_with_trigger", part_mark, 1'b1);
+
+    // START and STOP in one write while idle
+    part_mark = error_mark();
+    write_ctrl(32'h0);
+    axi_write(CTRL_ADDR, 32'h6, 4'hF, start_result);
+    model_start(start_result.taken_edge, start_result.response_edge, 2, 1'b0, "start_and_stop");
+    wait_model();
+    if (model_words != 4) fail("start_and_stop", $sformatf("%0d words played, 4 expected", model_words));
+    read_expect(IGNORED_ADDR, 32'd0, 32'hFFFFFFFF, "start_and_stop");
+    report_check("start_and_stop_idle", part_mark, 1'b1);
+
+    // STOP close to the trigger, before or after the first word
+    part_mark = error_mark();
+    write_program(0, 0, 0);
+    write_ctrl(32'h1);
+    for (int delay = 0; delay < 10; delay++) begin
+      axi_drive_point();
+      fork
+        pulse_trigger(trigger_edge);
+        begin
+          wait_cycles(delay);
+          axi_write(CTRL_ADDR, 32'h5, 4'hF, result);
+        end
+      join
+      if (result.response_edge < trigger_edge) begin
+        stop_low  = 1 << 30;
+        stop_high = 1 << 30;
+      end else if (result.taken_edge > trigger_edge) begin
+        stop_low  = floor_div(result.taken_edge - trigger_edge - 12, 8);
+        stop_high = floor_div(result.response_edge - trigger_edge - 11, 8) + 1;
+      end else begin
+        stop_low  = -1;
+        stop_high = 1 << 30;
+      end
+      model_start(trigger_edge, trigger_edge, 2, 1'b0, "early_stop");
+      model_stop_low  = stop_low;
+      model_stop_high = stop_high;
+      wait_model();
+      $display("STOP %0d to %0d cycles after the trigger: %0d words played", result.taken_edge - trigger_edge,
+               result.response_edge - trigger_edge, model_words);
+      read_expect(STATUS_ADDR, 32'd0, 32'h1, "early_stop");
+      read_expect(IGNORED_ADDR, 32'd0, 32'hFFFFFFFF, "early_stop");
+    end
+    report_check("stop_before_first_word", part_mark, 1'b1);
+
+    // triggers and STARTs while running
+    part_mark = error_mark();
+    write_program(3, 3, 255);
+    write_ctrl(32'h1);
+    start_checked_run(2, "ignored", trigger_edge);
+    wait_first_sample();
+    for (int i = 0; i < 5; i++) begin
+      pulse_trigger(trigger_edge);
+      wait_cycles(2);
+    end
+    read_expect(IGNORED_ADDR, 32'd5, 32'hFFFFFFFF, "ignored_count");
+    @(negedge clk_core);
+    trigger = 1'b1;
+    wait_cycles(20);
+    trigger = 1'b0;
+    read_expect(IGNORED_ADDR, 32'd6, 32'hFFFFFFFF, "ignored_count");
+    write_checked(CTRL_ADDR, 32'h3);
+    read_expect(IGNORED_ADDR, 32'd7, 32'hFFFFFFFF, "ignored_count");
+    read_expect(STATUS_ADDR, 32'h0301, 32'hFFFFFFFF, "ignored_status");
+    write_checked(IGNORED_ADDR, rng.word());
+    read_expect(IGNORED_ADDR, 32'd0, 32'hFFFFFFFF, "ignored_clear");
+    for (int delay = 0; delay < 10; delay++) begin
+      pulse_trigger(trigger_edge);
+      axi_drive_point();
+      fork
+        axi_write(IGNORED_ADDR, 32'd0, 4'hF, result);
+        begin
+          wait_cycles(delay);
+          pulse_trigger(trigger_edge);
+        end
+      join
+      axi_read(IGNORED_ADDR, start_result);
+      count = start_result.data;
+      if (!((trigger_edge < result.taken_edge && count == 0) || (trigger_edge > result.response_edge && count == 1)
+            || (trigger_edge >= result.taken_edge && trigger_edge <= result.response_edge && count <= 1))) begin
+        fail("ignored_clear", $sformatf("IGNORED %0d after a clear taken from edge %0d to %0d and a trigger at %0d",
+                                        count, result.taken_edge, result.response_edge, trigger_edge));
+      end
+    end
+    write_checked(IGNORED_ADDR, 32'd0);
+
+    // START and a trigger edge together while running
+    for (int delay = 0; delay < 4; delay++) begin
+      axi_drive_point();
+      fork
+        axi_write(CTRL_ADDR, 32'h3, 4'hF, result);
+        begin
+          wait_cycles(delay);
+          pulse_trigger(trigger_edge);
+        end
+      join
+    end
+    read_expect(IGNORED_ADDR, 32'd8, 32'hFFFFFFFF, "ignored_both");
+    write_checked(IGNORED_ADDR, 32'd0);
+    report_check("ignored_count", part_mark, 1'b1);
+
+    // saturation, one trigger edge every 2 cycles
+    part_mark = error_mark();
+    for (int i = 0; i < 65540; i++) begin
+      @(negedge clk_core);
+      trigger = 1'b1;
+      @(negedge clk_core);
+      trigger = 1'b0;
+    end
+    read_expect(IGNORED_ADDR, 32'h0000FFFF, 32'hFFFFFFFF, "ignored_saturates");
+    write_checked(IGNORED_ADDR, 32'd0);
+    read_expect(IGNORED_ADDR, 32'd0, 32'hFFFFFFFF, "ignored_saturates");
+    report_check("ignored_saturates", part_mark, 1'b1);
+
+    // STOP and START in one write while running, START counted
+    part_mark = error_mark();
+    stop_run(32'h7, result);
+    wait_model();
+    $display("STOP taken between edges %0d and %0d, run ended after word %0d", result.taken_edge, result.response_edge, model_words - 1);
+    read_expect(STATUS_ADDR, 32'd0, 32'h1, "stop_run");
+    read_expect(CTRL_ADDR, 32'd1, 32'hFFFFFFFF, "stop_run");
+    read_expect(IGNORED_ADDR, 32'd1, 32'hFFFFFFFF, "stop_run");
+    report_check("stop_run", part_mark, 1'b1);
+    report_check("trigger", mark, 1'b1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Random case, register and decode checks
+  // --------------------------------------------------------------------------
+
+  task automatic run_random();
+    bit          loaded;
+    int          mark;
+    int          part_mark;
+    axi_result_t write_result;
+    axi_result_t read_result;
+    logic [31:0] value;
+    logic [3:0]  strobe;
+    logic [16:0] address;
+    int          part;
+    logic [16:0] unmapped [$];
+
+    watchdog_cycles = 20000;
+    mark            = error_mark();
+
+    // reset values, before anything is written
+    part_mark = error_mark();
+    check_reset_values("register_reset_values", 1'b1);
+    report_check("register_reset_values", part_mark, 1'b1);
+
+    // the generated case, with random handshakes
+    axi_random    = 1'b1;
+    mirror.ignored_count = -1;
+    replay("random", loaded);
+    report_check("case_random", mark, loaded, "case not loaded");
+    watchdog_cycles = core_edge + 40000;
+    axi_random      = 1'b0;
+    reset_both_plain();
+    axi_random = 1'b1;
+
+    // ID and read-only registers
+    part_mark = error_mark();
+    read_expect(ID_ADDR, ID_VALUE, 32'hFFFFFFFF, "register_id");
+    write_checked(ID_ADDR, ~ID_VALUE);
+    write_checked(STATUS_ADDR, 32'hFFFFFFF8);
+    write_checked(sets_address(1), 32'hFFFFFFFF);
+    read_expect(ID_ADDR, ID_VALUE, 32'hFFFFFFFF, "register_id");
+    read_expect(STATUS_ADDR, 32'd0, 32'hFFFFFFFF, "register_read_only");
+    read_expect(sets_address(1), 32'd0, 32'hFFFFFFFF, "register_read_only");
+    report_check("register_id", part_mark, 1'b1);
+
+    // byte strobes
+    part_mark = error_mark();
+    for (int i = 0; i < 8; i++) begin
+      strobe = 4'(rng.word());
+      write_checked(PROGRAM_ADDR, rng.word(), strobe);
+      read_compare(PROGRAM_ADDR, "byte_strobes");
+      write_checked(CTRL_ADDR, rng.word() & 32'hFFFFFFF9, strobe);
+      read_compare(CTRL_ADDR, "byte_strobes");
+      address = rng.tap_word();
+      write_checked(address, rng.word(), strobe);
+      read_compare(address, "byte_strobes");
+    end
+    for (int i = 0; i < 24; i++) begin
+      strobe = 4'(rng.word());
+      address = rng.wave_lane(0, 256);
+      write_checked(address, rng.word(), 4'hF);
+      write_checked(address, rng.word(), strobe);
+      read_compare(address, "byte_strobes");
+      address = segment_address(rng.below(256));
+      write_checked(address, rng.word(), 4'hF);
+      write_checked(address, rng.word(), strobe);
+      read_compare(address, "byte_strobes");
+      address = rng.coef_word(0, 256);
+      write_checked(address, rng.word(), 4'hF);
+      write_checked(address, rng.word(), strobe);
+      read_compare(address, "byte_strobes");
+    end
+    report_check("byte_strobes", part_mark, 1'b1);
+
+    // address bits 1 and 0
+    part_mark = error_mark();
+    write_checked(PROGRAM_ADDR + 17'd1, rng.word());
+    read_compare(PROGRAM_ADDR + 17'd3, "address_low_bits");
+    write_checked(wave_address(7, 4) + 17'd2, rng.word());
+    read_compare(wave_address(7, 4) + 17'd1, "address_low_bits");
+    write_checked(tap_address(3, 1, FIR_TAPS - 1) + 17'd3, rng.word());
+    read_compare(tap_address(3, 1, FIR_TAPS - 1) + 17'd2, "address_low_bits");
+    report_check("address_low_bits", part_mark, 1'b1);
+
+    // SLVERR outside the map, reads of 0, writes dropped
+    part_mark = error_mark();
+    write_wave_word(5, rng.wave(1'b0));
+    write_wave_word(6, rng.wave(1'b0));
+    for (int e = 0; e < 4; e++) write_checked(segment_address(e), rng.word());
+    for (int l = 12; l < 16; l++) unmapped.push_back(wave_address(5, l));
+    unmapped.push_back(wave_address(255, 15));
+    unmapped.push_back(17'h04400);
+    unmapped.push_back(17'h04FFC);
+    unmapped.push_back(17'h05014);
+    unmapped.push_back(17'h05018);
+    unmapped.push_back(17'h05FFC);
+    unmapped.push_back(17'h06000);
+    unmapped.push_back(17'h0FFFC);
+    unmapped.push_back(17'h18000);
+    unmapped.push_back(17'h1FFFC);
+    for (int p = 0; p < 4; p++) begin
+      for (int offset = 'h1800 + 4 * FIR_TAPS; offset < 'h1820; offset += 4) unmapped.push_back(PART_BASE + 17'(PART_STRIDE * p + offset));
+      for (int offset = 'h1820 + 4 * FIR_TAPS; offset < 'h1840; offset += 4) unmapped.push_back(PART_BASE + 17'(PART_STRIDE * p + offset));
+      unmapped.push_back(PART_BASE + 17'(PART_STRIDE * p + 'h1840));
+      unmapped.push_back(PART_BASE + 17'(PART_STRIDE * p + 'h1BFC));
+      unmapped.push_back(PART_BASE + 17'(PART_STRIDE * p + 'h1C04));
+      unmapped.push_back(PART_BASE + 17'(PART_STRIDE * p + 'h1E00));
+      unmapped.push_back(PART_BASE + 17'(PART_STRIDE * p + 'h1FFC));
+    end
+    foreach (unmapped[i]) begin
+      axi_read(unmapped[i], read_result);
+      if (!read_result.done || read_result.resp != RESP_SLVERR || read_result.data != 32'd0) begin
+        fail("unmapped_read", $sformatf("read of %h gave %h answer %0d", unmapped[i], read_result.data, read_result.resp));
+      end
+      axi_write(unmapped[i], 32'hA5A5A5A1, 4'hF, write_result);
+      if (!write_result.done || write_result.resp != RESP_SLVERR) begin
+        fail("unmapped_write", $sformatf("write to %h answered %0d", unmapped[i], write_result.resp));
+      end
+    end
+    for (int w = 5; w <= 6; w++) begin
+      for (int l = 0; l < 12; l++) read_compare(wave_address(w, l), "unmapped_dropped");
+    end
+    for (int e = 0; e < 4; e++) read_compare(segment_address(e), "unmapped_dropped");
+    read_compare(CTRL_ADDR, "unmapped_dropped");
+    read_compare(PROGRAM_ADDR, "unmapped_dropped");
+    read_compare(IGNORED_ADDR, "unmapped_dropped");
+    read_expect(STATUS_ADDR, 32'd0, 32'hFFFFFFFF, "unmapped_dropped");
+    for (int p = 0; p < 4; p++) begin
+      read_expect(sets_address(p), 32'd0, 32'hFFFFFFFF, "unmapped_dropped");
+      for (int g = 0; g < 2; g++) begin
+        for (int t = 0; t < FIR_TAPS; t++) read_compare(tap_address(p, g, t), "unmapped_dropped");
+      end
+    end
+    report_check("unmapped_slverr", part_mark, 1'b1);
+
+    // write and read presented together, write first
+    axi_random = 1'b0;
+    part_mark  = error_mark();
+    for (int i = 0; i < 6; i++) begin
+      value = rng.word() & 32'h00FFFFFF;
+      axi_drive_point();
+      fork
+        axi_write(PROGRAM_ADDR, value, 4'hF, write_result);
+        axi_read(PROGRAM_ADDR, read_result);
+      join
+      if (write_result.done && write_result.resp == RESP_OKAY) mirror.write(PROGRAM_ADDR, value, 4'hF);
+      if (!read_result.done || read_result.data != value || read_result.taken_edge <= write_result.response_edge) begin
+        fail("write_first", $sformatf("read gave %h taken at %0d, write %h answered at %0d",
+                                      read_result.data, read_result.taken_edge, value, write_result.response_edge));
+      end
+    end
+    report_check("write_before_read", part_mark, 1'b1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run selection and watchdog
+  // --------------------------------------------------------------------------
+
+  // Each run is a process of its own, which keeps the compiled code of
+  // every process small. The initial values are declared, so that no run
+  // starts on a random start value.
+  int run_number   = -1;
+  bit run_finished = 1'b0;
+
+  initial begin wait (run_number == 0);  run_workload();                                    run_finished = 1'b1; end
+  initial begin wait (run_number == 1);  run_case_check("playback", "dr6_zero_fields");     run_finished = 1'b1; end
+  initial begin wait (run_number == 2);  run_case_check("swap", "dr1_swap_edge");           run_finished = 1'b1; end
+  initial begin wait (run_number == 3);  run_case_check("first_set", "dr2_first_set");      run_finished = 1'b1; end
+  initial begin wait (run_number == 4);  run_case_check("gain", "dr3_unit_gain");           run_finished = 1'b1; end
+  initial begin wait (run_number == 5);  run_case_check("fir_settle", "");                  run_finished = 1'b1; end
+  initial begin wait (run_number == 6);  run_axi_owners();                                  run_finished = 1'b1; end
+  initial begin wait (run_number == 7);  run_reset_core();                                  run_finished = 1'b1; end
+  initial begin wait (run_number == 8);  run_reset_axi();                                   run_finished = 1'b1; end
+  initial begin wait (run_number == 9);  run_reset_both();                                  run_finished = 1'b1; end
+  initial begin wait (run_number == 10); run_trigger();                                     run_finished = 1'b1; end
+  initial begin wait (run_number == 11); run_random();                                      run_finished = 1'b1; end
+
+  initial begin
+    string other_case;
+
+    wait (run_number == 12);
+    other_case = "smoke";
+    void'($value$plusargs("case=%s", other_case));
+    run_case_check(other_case, "");
+    run_finished = 1'b1;
+  end
+
+  initial begin
+    int seed;
+
+    test_name       = "workload";
+    seed            = 1;
+    watchdog_cycles = 400000;
+    seen_dr1        = 1'b0;
+    seen_dr2        = 1'b0;
+    seen_dr3        = 1'b0;
+    seen_dr6        = 1'b0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    make_objects(seed);
+
+    // resets from time 0, nothing judged until they act
+    wait_cycles(10);
+    rules_on = 1'b1;
+    wait_cycles(CORE_RESET_CYCLES - 10);
+    reset_core_release();
+    reset_axi_release();
+    wait_cycles(20);
+
+    $display("RUN %s: clk_core %0.3f ns, axi_aclk %0.2f ns after it, FIR_TAPS %0d", test_name, period_ns, axi_offset_ns, FIR_TAPS);
+    case (test_name)
+      "workload":   run_number = 0;
+      "playback":   run_number = 1;
+      "swap":       run_number = 2;
+      "first_set":  run_number = 3;
+      "gain":       run_number = 4;
+      "fir_settle": run_number = 5;
+      "axi_owners": run_number = 6;
+      "reset_core": run_number = 7;
+      "reset_axi":  run_number = 8;
+      "reset_both": run_number = 9;
+      "trigger":    run_number = 10;
+      "random":     run_number = 11;
+      "case":       run_number = 12;
+      default: begin
+        fail("test_name", {"unknown run ", test_name});
+        run_finished = 1'b1;
+      end
+    endcase
+    wait (run_finished);
+    finish_bench();
+  end
+
+  initial begin
+    int limit;
+
+    limit = 0;
+    void'($value$plusargs("watchdog=%d", limit));
+    forever begin
+      @(negedge clk_core);
+      if (limit > 0) watchdog_cycles = limit;
+      if (core_edge > watchdog_cycles) begin
+        $display("ERROR watchdog: %s still running after %0d cycles", test_name, watchdog_cycles);
+        $display("BENCH FAIL %s: watchdog", test_name);
+        $error("watchdog");
+        $finish;
+      end
+    end
+  end
+
+endmodule
