@@ -156,8 +156,11 @@ AXI4-Lite port      ``s_axi_awready``, ``s_axi_wready`` and             all outp
                     accepted ends with SLVERR.
 ==================  ==================================================  ==================================================
 
-A write that a core reset interrupts may or may not have taken effect, and it
-changes no other word. A transfer that the core domain has taken when the AXI4-Lite
+A reset acts from the third edge of its domain's clock after it falls, once it
+has passed the two synchronizer stages, and reaches the partitions one core
+edge later. A transfer whose response handshake comes before the core reset
+acts ends as usual. A write that a core reset interrupts may or may not have
+taken effect, and it changes no other word. A transfer that the core domain has taken when the AXI4-Lite
 reset arrives is completed inside the core domain, and its response is dropped.
 The write ready and read ready outputs stay 0 after either reset until both
 domains are out of reset and the core domain is idle.
@@ -329,8 +332,8 @@ of an entry reads LENGTH words (256 if LENGTH is 0) from word START onward,
 modulo 256. Every play of an entry is a segment. One word is read every 8
 cycles, with no gap between segments, and each word gives four vectors, one every
 2 cycles, sample time 0 first. STATUS.RUNNING is 1 from the start until the
-last word of the run is read. A write of 1 to CTRL.STOP ends the run after the
-word being read.
+last word of the run is read. A write of 1 to CTRL.STOP ends the run: no word
+is read more than 2 cycles after the core domain takes the write.
 
 Each segment is computed with its own set. Before a segment's first vector, its
 SET is preloaded in every partition, and the active coefficients and offsets
