@@ -4,32 +4,14 @@
 
 source flow/vgm_top/stage.tcl
 
-set block [ord::get_db_block]
+regions_adopt $region_reach
+detailed_placement
 
-# The legalizer moves every cell that is not a member out of a region, and
-# repair leaves its buffers and resized gates with no region. Each such
-# cell that lies in a region's box joins that region, so that it stays.
-set joined 0
-foreach region [$block getRegions] {
-  set boxes [$region getBoundaries]
-  foreach inst [$block getInsts] {
-    if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced]} {
-      continue
-    }
-    set middle [$inst getBBox]
-    set x [$middle xCenter]
-    set y [$middle yCenter]
-    foreach box $boxes {
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $region addInst $inst
-        incr joined
-        break
-      }
-    }
-  }
-}
-puts "detail_place: $joined cells joined the region they lie in"
-
+# Legalization lengthens some wires, so slew and load are repaired once
+# more on the legal placement.
+estimate_parasitics -placement
+repair_design
+regions_adopt $region_reach
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -210,15 +210,16 @@ cut_rows -halo_width_x $sram_halo_x -halo_width_y $sram_halo_y -row_min_width $r
 # ----------------------------------------------------------------------------
 
 # Flops that an SRAM output reaches through at most two gates, such as a
-# buffer and the AND of a synchronous clear
-proc sram_output_flops {sram} {
-  set flops {}
+# buffer and the AND of a synchronous clear, and the gates on the way
+proc sram_output_cells {sram} {
   set nets {}
   foreach iterm [$sram getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
       lappend nets [$iterm getNet]
     }
   }
+  set flops {}
+  set gates {}
   for {set level 0} {$level < 3} {incr level} {
     set next {}
     foreach net $nets {
@@ -232,6 +233,7 @@ proc sram_output_flops {sram} {
             lappend flops $inst
           }
         } elseif {$level < 2 && ![[$inst getMaster] isBlock]} {
+          lappend gates [list $level $inst]
           foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend next [$output getNet]
@@ -242,35 +244,58 @@ proc sram_output_flops {sram} {
     }
     set nets [lsort -unique $next]
   }
-  return [lsort -unique $flops]
+
+  # A gate counts only if it drives one of the flops or a gate that does.
+  set cells [lsort -unique $flops]
+  foreach level {1 0} {
+    foreach item $gates {
+      lassign $item gate_level gate
+      if {$gate_level != $level || $gate in $cells} {
+        continue
+      }
+      foreach output [$gate getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$output getNet] getITerms] {
+          if {[$load getInst] in $cells && $gate ni $cells} {
+            lappend cells $gate
+          }
+        }
+      }
+    }
+  }
+  return $cells
 }
 
-# The word register and the read-back capture of each SRAM are held in its
-# pin channel, since its clock-to-output leaves them little of the period.
+# The word register and the read-back capture of each SRAM, with the gates
+# before them, are held in its pin channel, since its clock-to-output leaves
+# them little of the period. Other logic is kept out, because every wire of
+# a cell in the channel has to leave it vertically.
 # They fill under half of the channel's rows, and the rest is kept for the
 # hold delay cells of the SRAM inputs.
 set index 0
 foreach channel $channels {
   lassign $channel channel_x0 channel_x1 height srams
-  set flops {}
+  set cells {}
   foreach sram $srams {
-    lappend flops {*}[sram_output_flops $sram]
+    lappend cells {*}[sram_output_cells $sram]
   }
   set region [odb::dbRegion_create $block sram_pins_$index]
-  $region setRegionType INCLUSIVE
+  $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [ord::microns_to_dbu [expr {$channel_x0 + $sram_halo_x}]] \
     [ord::microns_to_dbu $sram_y] [ord::microns_to_dbu [expr {$channel_x1 - $sram_halo_x}]] \
     [ord::microns_to_dbu [expr {$sram_y + $height}]]
   set area 0.0
-  set flops [lsort -unique $flops]
-  foreach inst $flops {
+  set cells [lsort -unique $cells]
+  foreach inst $cells {
     $region addInst $inst
     set master [$inst getMaster]
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
   set rows_area [expr {($channel_x1 - $channel_x0 - 2 * $sram_halo_x) * $height}]
-  puts [format "floorplan: pin channel %d, %d output registers, %.0f%% of its rows" \
-    $index [llength $flops] [expr {100.0 * $area / $rows_area}]]
+  puts [format "floorplan: pin channel %d, %d cells of the SRAM outputs, %.0f%% of its rows" \
+    $index [llength $cells] [expr {100.0 * $area / $rows_area}]]
   incr index
 }
 

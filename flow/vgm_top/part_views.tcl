@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------------------
-# part_views.tcl: partition abstract, slow timing view and netlist
+# part_views.tcl: abstract, netlist or one corner's view of the partition
 # ----------------------------------------------------------------------------
 
+set view  $env(VIEWS_VIEW)
 set views $env(VIEWS_DIR)
 
 set_thread_count $env(FLOW_THREADS)
@@ -11,32 +12,31 @@ foreach lef $env(FLOW_LEFS) {
   read_lef $lef
 }
 
-# The slow corner alone, because a session with several corners writes the
-# slow clock-to-output into every view.
-foreach lib $env(FLOW_LIBS) {
-  read_liberty $lib
+# ----------------------------------------------------------------------------
+# Abstract and netlist
+# ----------------------------------------------------------------------------
+
+if {$view eq "abstract"} {
+  read_db $env(VIEWS_DB)
+  write_abstract_lef -bloat_occupied_layers $views/vgm_part.lef
+  write_verilog $views/vgm_part.v
+  exit
 }
-read_db $env(VIEWS_DB)
-
-# ----------------------------------------------------------------------------
-# Abstract
-# ----------------------------------------------------------------------------
-
-write_abstract_lef -bloat_occupied_layers $views/vgm_part.lef
 
 # ----------------------------------------------------------------------------
 # Timing view
 # ----------------------------------------------------------------------------
 
-# The views file has no driver on the clock port, whose delay would
-# otherwise be counted into every arc.
+# One corner a session, because with several loaded every view would get
+# the slow corner's clock-to-output. The views constraints leave out the
+# clock port's driver, which the model would add to every arc. The placed
+# partition has no clock tree yet, so its clock is ideal.
+foreach lib $env(FLOW_LIBS_[string toupper $view]) {
+  read_liberty $lib
+}
+read_db $env(VIEWS_DB)
 read_sdc $env(VIEWS_SDC)
 source $env(FLOW_RC)
 estimate_parasitics -placement
-write_timing_model -library_name vgm_part_slow $views/vgm_part_slow.lib
 
-# ----------------------------------------------------------------------------
-# Netlist
-# ----------------------------------------------------------------------------
-
-write_verilog $views/vgm_part.v
+write_timing_model -library_name vgm_part_$view $views/vgm_part_$view.lib

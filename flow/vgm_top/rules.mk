@@ -5,6 +5,7 @@
 B_vgm_top      := $(BUILD)/vgm_top
 TOP_FLOW       := flow/vgm_top
 SETTINGS_vgm_top := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/floorplan.tcl
+STAGE_COMMON   := $(TOP_FLOW)/stage.tcl $(TOP_FLOW)/regions.tcl
 
 RTL_vgm_top    ?= $(RTL_vgm_part) rtl/vgm_sram_256x32.sv rtl/vgm_axi_slave.sv \
                   rtl/vgm_regs.sv rtl/vgm_sequencer.sv rtl/vgm_wave_reader.sv \
@@ -20,19 +21,25 @@ PART_SDC       ?= constraints/vgm_part/views.sdc
 PART_VIEWS     := $(B_vgm_top)/part_views
 PART_LEF       := $(PART_VIEWS)/vgm_part.lef
 PART_LIB_SLOW  := $(PART_VIEWS)/vgm_part_slow.lib
-PART_NETLIST   := $(PART_VIEWS)/vgm_part.v
+PART_VIEW_FILES := $(PART_LEF) $(PART_VIEWS)/vgm_part.v $(PART_LIB_SLOW) \
+                   $(PART_VIEWS)/vgm_part_typ.lib $(PART_VIEWS)/vgm_part_fast.lib
 
 .PHONY: views-vgm_part
 
 views-vgm_part: $(PART_LEF)
 
-$(PART_LEF) $(PART_LIB_SLOW) $(PART_NETLIST) &: $(PART_DB) $(PART_SDC) $(TOP_FLOW)/part_views.tcl
+# Views of the placed partition, each timing view in a session of its own
+$(PART_VIEW_FILES) &: $(PART_DB) $(PART_SDC) $(TOP_FLOW)/part_views.tcl
 	@mkdir -p $(PART_VIEWS)
-	VIEWS_DB=$(PART_DB) VIEWS_DIR=$(PART_VIEWS) VIEWS_SDC=$(PART_SDC) \
-	FLOW_THREADS=$(THREADS) FLOW_TECH_LEF=$(TECH_LEF) FLOW_LEFS="$(CELL_LEF) $(SRAM_LEFS)" \
-	FLOW_LIBS="$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)" FLOW_RC=$(PLATFORM_DIR)/setRC.tcl \
-	$(PNR) $(PNR_FLAGS) -log $(PART_VIEWS)/part_views.log $(TOP_FLOW)/part_views.tcl > /dev/null \
-	  || { tail -20 $(PART_VIEWS)/part_views.log; exit 1; }
+	for view in abstract slow typ fast; do \
+	  VIEWS_VIEW=$$view VIEWS_DB=$(PART_DB) VIEWS_DIR=$(PART_VIEWS) VIEWS_SDC=$(PART_SDC) \
+	  FLOW_THREADS=$(THREADS) FLOW_TECH_LEF=$(TECH_LEF) FLOW_LEFS="$(CELL_LEF) $(SRAM_LEFS)" \
+	  FLOW_LIBS_SLOW="$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)" \
+	  FLOW_LIBS_TYP="$(CELL_LIB_TYP) $(SRAM_LIBS_TYP)" \
+	  FLOW_LIBS_FAST="$(CELL_LIB_FAST) $(SRAM_LIBS_FAST)" FLOW_RC=$(LAYER_RC) \
+	  $(PNR) $(PNR_FLAGS) -log $(PART_VIEWS)/$$view.log $(TOP_FLOW)/part_views.tcl > /dev/null \
+	    || { tail -20 $(PART_VIEWS)/$$view.log; exit 1; }; \
+	done
 
 # ----------------------------------------------------------------------------
 # Environments
@@ -50,7 +57,7 @@ LAYOUT_ENV_vgm_top := FLOW_BLOCK=vgm_top FLOW_BUILD=$(B_vgm_top) FLOW_SDC=$(SDC_
                       FLOW_THREADS=$(THREADS) FLOW_TECH_LEF=$(TECH_LEF) \
                       FLOW_LEFS="$(CELL_LEF) $(SRAM_LEFS) $(PART_LEF)" \
                       FLOW_LIBS="$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW) $(PART_LIB_SLOW)" \
-                      FLOW_RC=$(PLATFORM_DIR)/setRC.tcl FLOW_HOOKS=$(PNR_HOOKS)
+                      FLOW_RC=$(LAYER_RC) FLOW_HOOKS=$(PNR_HOOKS)
 
 TOP_LEFS       := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(PART_LEF)
 
@@ -58,7 +65,7 @@ TOP_LEFS       := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(PART_LEF)
 # $(3) the stage script.
 define top_stage
 $(B_vgm_top)/$(1).stamp: $(B_vgm_top)/$(2).odb FORCE
-	$$(call content_stamp,$$< $(SDC_vgm_top) $(3) $(FLOW_LIB) $(SETTINGS_vgm_top) $(PNR_HOOKS),$(LAYOUT_ENV_vgm_top))
+	$$(call content_stamp,$$< $(SDC_vgm_top) $(3) $(STAGE_COMMON) $(FLOW_LIB) $(SETTINGS_vgm_top) $(PNR_HOOKS),$(LAYOUT_ENV_vgm_top))
 
 $(B_vgm_top)/$(1).odb: $(B_vgm_top)/$(1).stamp
 	FLOW_INPUT=$(B_vgm_top)/$(2).odb FLOW_STAGE=$(1) $(LAYOUT_ENV_vgm_top) \
@@ -112,7 +119,7 @@ $(eval $(call top_stage,3_place,3_3_repair,$(TOP_FLOW)/detail_place.tcl))
 # Trial global route, for the track use of the north strip only
 strip-route-vgm_top: $(B_vgm_top)/strip_tracks.txt
 
-$(B_vgm_top)/strip_tracks.txt: $(B_vgm_top)/3_place.odb $(TOP_FLOW)/strip_route.tcl
+$(B_vgm_top)/strip_tracks.txt: $(B_vgm_top)/3_place.odb $(TOP_FLOW)/strip_route.tcl $(STAGE_COMMON) $(TOP_FLOW)/setup.tcl
 	FLOW_INPUT=$< $(LAYOUT_ENV_vgm_top) \
 	$(PNR) $(PNR_FLAGS) -log $(B_vgm_top)/strip_route.log $(TOP_FLOW)/strip_route.tcl > /dev/null \
 	  || { tail -20 $(B_vgm_top)/strip_route.log; exit 1; }
@@ -142,5 +149,5 @@ check-floorplan: check-floorplan-vgm_top
 
 check-floorplan-vgm_top: $(B_vgm_top)/3_place.odb
 	CHECK_DEF=$(B_vgm_top)/3_place.def CHECK_LEFS="$(TOP_LEFS)" \
-	CHECK_SETTINGS=$(TOP_FLOW)/setup.tcl CHECK_SCAN=$(B_vgm_top)/3_2_scan_chains.txt \
+	CHECK_SETTINGS=$(TOP_FLOW)/setup.tcl CHECK_TAPS=$(B_vgm_top)/power_taps.txt \
 	$(PNR) $(PNR_FLAGS) scripts/check_floorplan_top.tcl

@@ -36,16 +36,21 @@ set part_orientation    R0
 # Six waveform SRAMs stand R90 in facing pairs, each pair sharing one pin
 # channel, in the order of their instance names. The segment table stands
 # last, its pins facing east into a channel of its own. Back to back
-# neighbours keep a gap with no rows.
+# neighbours keep a gap with no rows, which carries vertical wires.
 set wave_master         RM_IHPSG13_1P_256x64_c2_bm_bist
 set wave_count          6
 set table_master        RM_IHPSG13_1P_256x32_c2_bm_bist
 
-# A pin channel holds the output registers of two SRAMs (word register and
-# read-back capture) and the hold delay cells of about 280 SRAM inputs,
-# which fill about half of 50 um of rows over the SRAM height.
-set pin_channel         60.00
-set back_gap            10.00
+# The SRAMs block Metal2 to Metal4, so every vertical wire between their
+# pins and the logic above runs in a pin channel or a back gap. The output
+# registers of one pair alone send 256 wires up. Rows leave about 1.2
+# vertical tracks per um after the adjustments and the rail via stacks, and
+# a gap without rows about 2.5. With 120 um channels and 40 um gaps the
+# trial route overflows on a few gcell edges, against 1,158 with 10 um gaps.
+# The channel rows also hold the output registers of two SRAMs and room for
+# the hold delay cells of their inputs.
+set pin_channel         120.00
+set back_gap            40.00
 set sram_halo_x         5.00
 set sram_halo_y         4.00
 set row_min_width       10.00
@@ -159,6 +164,7 @@ set scan_mapping {
 # ----------------------------------------------------------------------------
 
 set place_density       0.55
+set region_reach        120.00
 set tie_separation      5.0
 set dont_use_cells      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*}
 

@@ -15,3 +15,4 @@ read_sdc $flow_sdc
 flow_hook read_sdc
 source $env(FLOW_RC)
 set_dont_use $dont_use_cells
+source flow/vgm_top/regions.tcl
