@@ -155,16 +155,16 @@ reason = "test_mode bypasses the synchronizers, and each port is then a timed sy
 [power]
 workload = "test=workload"
 sources.VDD = [
-  ["TopMetal2",  580.0, 580.0],
-  ["TopMetal2", 1740.0, 580.0],
-  ["TopMetal2", 2900.0, 580.0],
-  ["TopMetal2", 4060.0, 580.0],
-  ["TopMetal2", 5220.0, 580.0],
+  ["TopMetal2",   534.00, 587.50],
+  ["TopMetal2",  1591.44, 587.50],
+  ["TopMetal2",  2899.92, 587.50],
+  ["TopMetal2",  4208.40, 587.50],
+  ["TopMetal2",  5265.84, 587.50],
 ]
 sources.VSS = [
-  ["TopMetal2",  580.0, 580.0],
-  ["TopMetal2", 1740.0, 580.0],
-  ["TopMetal2", 2900.0, 580.0],
-  ["TopMetal2", 4060.0, 580.0],
-  ["TopMetal2", 5220.0, 580.0],
+  ["TopMetal2",   534.00, 572.50],
+  ["TopMetal2",  1591.44, 572.50],
+  ["TopMetal2",  2899.92, 572.50],
+  ["TopMetal2",  4208.40, 572.50],
+  ["TopMetal2",  5265.84, 572.50],
 ]
