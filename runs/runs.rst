@@ -12,4 +12,5 @@ Run  Commit    Level     Stage       WNS (ns)   TNS (ns)   Hold    Overflow   DR
 ===  ========  ========  ==========  =========  =========  ======  =========  ===========  ======================
 001  f4d16da   vgm_part  synthesis   +0.16      0          \-      \-         \-           207,917
 002  774a40c   vgm_part  placement   +0.635     0          \-      195 edges  \-           231,218 (after scan)
+003  f3e7f62   vgm_top   placement   +0.664     0          \-      20 edges   \-           10,334 cells placed
 ===  ========  ========  ==========  =========  =========  ======  =========  ===========  ======================

@@ -1,0 +1,74 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# ci.sh: landing checks, one line each and a closing count
+# ----------------------------------------------------------------------------
+set -u
+cd "$(dirname "$0")/.."
+
+export THREADS=${THREADS:-8}
+log_dir=build/ci
+mkdir -p "$log_dir"
+
+passed=0
+failed=0
+failures=()
+
+# Each step runs to completion, its log kept, and only exit 0 passes.
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
+    tail -15 "$log_dir/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# A sign-off run fails with exit 1 on FAIL and 2 on ERROR. Its last line is
+# kept in the step's log.
+signoff_step() {
+  local out=$1
+  shift
+  signoff run "$@" --out "$out"
+}
+
+# ----------------------------------------------------------------------------
+# Model and cases
+# ----------------------------------------------------------------------------
+
+step model_selftest   python3 model/test_model.py
+step cases_current    python3 model/gen_cases.py --check
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+
+step signoff_function signoff_step build/signoff/ci_function signoff/vgm_top.toml --only lock,design,bench,mutants
+
+# ----------------------------------------------------------------------------
+# Partition flow through placement
+# ----------------------------------------------------------------------------
+
+step place_vgm_part   make place-vgm_part
+step early_vgm_part   signoff_step build/signoff/ci_early_part signoff/vgm_part.toml --early build/vgm_part/3_place.def
+step equiv_vgm_part   make equiv-vgm_part
+step check_floorplan  make check-floorplan
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+
+# The top's early run reads the views of the placed partition, so the paths
+# into and out of the partitions are judged too.
+step views_vgm_part   make views-vgm_part
+step synth_vgm_top    make synth-vgm_top
+step early_vgm_top    signoff_step build/signoff/ci_early_top signoff/vgm_top.toml \
+                        --early build/vgm_top/synth.v -D part_views=build/vgm_top/part_views
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
