@@ -210,8 +210,29 @@ Ports             Clock       Delay       Share of the period
 The partition's budgets are derived from the top's. Its inputs come from the
 broadcast registers directly above its north edge, and its outputs go either
 to the merge register in the north strip (``cfg_*``) or to the ``dac*`` ports
-on the south edge below its output pins. The partition's figures are given in
-the constraints of its level and in the integration notes.
+on the south edge below its output pins. Each budget allows for the top's own
+path outside the partition and for up to 0.6 ns of skew between the top's
+registers and the partition's, as in the following table (slow corner, every
+minimum 0).
+
+======================  =======  ==================================================  ==========
+Ports                   Budget   Outside the partition                               Left inside
+======================  =======  ==================================================  ==========
+``vec_*``, ``set_*``,   3.0 ns   broadcast register clock-to-output 0.6, wire from   4.29 ns
+``cfg_*`` inputs                 the strip 0.3, skew 0.6
+``cfg_rdata``,          3.0 ns   up to 1.1 mm of strip to the merge register 0.6,    4.29 ns
+``cfg_ready``                    OR 0.2, setup 0.2, skew 0.6
+``out_*``               4.2 ns   the top's 3.4 ns, port buffer and 0.5 mm of wire    3.09 ns
+                                 0.4, skew 0.4
+``rst_n``, ``scan_*``   4.0 ns   in the test modes the top port through two bypass   3.29 ns
+                        (20 ns   multiplexers: the top's test budget 1.5 (16 in
+                        shift)   shift), 2.4 mm of repeated wire 1.0, multiplexers
+                                 0.4, skew 0.6
+======================  =======  ==================================================  ==========
+
+The top's test ports (``scan_*``, ``test_mode`` and the resets in the test
+modes) have 1.5 ns in func and capture and 16 ns in shift. The functional
+ports keep their budgets in shift.
 
 7. Floorplan
 ============
