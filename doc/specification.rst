@@ -316,3 +316,56 @@ the first global placement, and no chain ends on a synchronizer's first stage.
 Clock gates are the scan-enabled cell with the test enable on ``scan_en``, and
 ``scan_en`` gets a buffer tree. ``test_mode`` bypasses the reset
 synchronizers.
+
+11. Verification
+================
+
+The reference model in ``model/`` computes the outputs of the interface
+specification bit for bit and writes the expected streams of the generated
+cases. The self-checking testbench replays them at the top level and checks
+the rest of the interface from the specification. Its runs are given in the
+following table.
+
+======================  ============================================================
+Run                     Checks
+======================  ============================================================
+``workload``            the power virus, sample interval and latency figures, equal
+                        sample edges in all four partitions
+``playback``            segments, repeats, loops, zero fields, wrap past word 255
+``swap``                a boundary at every word with distinct sets (review 1)
+``first_set``           the first segment's preload after reset and on a restart
+                        (review 2)
+``gain``                identity set and a diagonal of 1.0989 (review 3)
+``fir_settle``          FIR settling after a run and history kept between runs
+                        (review 11)
+``axi_owners``          AXI4-Lite traffic against every owner of every SRAM
+``reset_core``          the core reset alone in every cycle of a transfer (reviews
+                        5, 10)
+``reset_axi``           the AXI4-Lite reset alone in every cycle of a transfer
+``reset_both``          both resets from a random start state
+``trigger``             trigger timing and spread, ARM, START, STOP, IGNORED
+``random``              random programs, registers, strobes and address decode
+======================  ============================================================
+
+The checks that the sign-off command does not make are the project's own, as
+in the following table. Those marked open are not built yet.
+
+==============================  ==============================================  ======
+Check                           Rule                                            State
+==============================  ==============================================  ======
+floorplan and scan targets      utilization, keep-outs, pin sides and order,    built
+                                macro orientation, chains, routing layers
+scan shift simulation           0011 and 0101 flushed through every chain       open
+four-state simulation           no control output unknown after reset           open
+flat timing                     both levels' final netlists and parasitics,     open
+                                every mode and corner
+core-clock skew                 registers of all four partitions, flat, at      open
+                                every corner, at most 0.6 ns
+flat IR drop                    one solve from the five taps with the           open
+                                partitions' TopMetal1 and every instance
+                                current, at most 2% at 1.25 times virus power
+                                (review 12)
+TopMetal2 spacing               5 um beside a line over 5 um wide for over      built
+                                50 um, on the top's grid
+latency                         identical in all four partitions                built
+==============================  ==============================================  ======
