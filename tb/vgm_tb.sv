@@ -269,6 +269,20 @@ module vgm_tb;
     wait_cycles(20);
   endtask
 
+  // The core domain leaves reset a fixed number of edges after the release,
+  // so the parity of the release edge sets the vector phase against
+  // axi_aclk. The first reset of every run is released after an even edge.
+  task automatic reset_core_parity(int parity);
+    @(negedge clk_core);
+    reset_core_assert();
+    wait_cycles(CORE_RESET_CYCLES);
+    if (core_edge % 2 != parity) wait_cycles(1);
+    reset_core_release();
+    mirror.core_reset();
+    model_reset();
+    wait_cycles(20);
+  endtask
+
   task automatic pulse_trigger(output int trigger_edge);
     @(negedge clk_core);
     run_possible = 1'b1;
@@ -922,6 +936,7 @@ module vgm_tb;
   bit           model_busy;
   int           model_stop_low;
   int           model_stop_high;
+  int           model_stop_read;
 
   // request to the checker
   bit           model_request;
@@ -1071,7 +1086,7 @@ module vgm_tb;
           natural_end = 1'b1;
         end
       end
-      continue_allowed = !ended && !natural_end && slot <= model_stop_high;
+      continue_allowed = !ended && !natural_end && slot <= model_stop_high && first - 9 + 8 * slot <= model_stop_read;
       idle_allowed     = ended || natural_end || slot > model_stop_low;
       model_gather(first + 8 * slot, seen, seen_valid);
       matched = 1'b0;
@@ -1145,6 +1160,7 @@ module vgm_tb;
     end
     model_stop_low  = 1 << 30;
     model_stop_high = 1 << 30;
+    model_stop_read = 1 << 30;
   endtask
 
   initial begin
@@ -1156,6 +1172,7 @@ module vgm_tb;
     model_slots        = 0;
     model_stop_low     = 1 << 30;
     model_stop_high    = 1 << 30;
+    model_stop_read    = 1 << 30;
     forever begin
       wait (model_request);
       model_check(model_request_low, model_request_high, model_request_tail, model_request_advisory, model_request_tag);
@@ -1519,13 +1536,16 @@ module vgm_tb;
     model_wait();
     model_stop_low  = 1 << 30;
     model_stop_high = 1 << 30;
+    model_stop_read = 1 << 30;
   endtask
 
   task automatic wait_first_sample();
     while (model_first_sample < 0) @(negedge clk_core);
   endtask
 
-  // STOP, with the window of words after which the run may end
+  // STOP, with the window of words after which the run may end. The core
+  // domain takes the write by its response at the latest, and no word is
+  // read more than 2 cycles after that.
   task automatic stop_run(input logic [31:0] value, output axi_result_t result);
     int read_edge0;
 
@@ -1534,6 +1554,7 @@ module vgm_tb;
     axi_write(CTRL_ADDR, value, 4'hF, result);
     if (!result.done || result.resp != RESP_OKAY) fail("stop_write", $sformatf("STOP answered %0d", result.resp));
     model_stop_high = floor_div(result.response_edge - read_edge0, 8) + 1;
+    model_stop_read = result.response_edge + 2;
   endtask
 
   // one tap write during playback, either tap value allowed while it lands
@@ -1614,6 +1635,7 @@ module vgm_tb;
     int          status_response [64];
     logic [31:0] status_value [64];
     int          status_reads;
+    int          traffic_mark;
     axi_result_t result;
     logic [31:0] value;
     logic [16:0] address;
@@ -1763,7 +1785,49 @@ module vgm_tb;
         for (int t = 0; t < FIR_TAPS; t++) read_compare(tap_address(p, g, t), "owners_readback");
       end
     end
+
+    // one-word segments under coefficient traffic, in both vector phases
+    traffic_mark = error_mark();
+    write_random_sets(16, 19, 1'b0);
+    for (int e = 0; e < 4; e++) write_entry(8 + e, 10 * (e + 1), 1, 0, 1 + e);
+    coef_traffic("owners_coef_even");
+    reset_core_parity(1);
+    coef_traffic("owners_coef_odd");
+    report_check("owners_coef_preload", traffic_mark, 1'b1);
     report_check("axi_owners", mark, 1'b1);
+  endtask
+
+  // Coefficient words are read and written while one-word segments swap
+  // sets every 8 cycles, so that accesses meet the preloads of every
+  // partition. Sets 16 to 19 are written and sets 1 to 4, which the
+  // segments play, are only read.
+  task automatic coef_traffic(string tag);
+    int          trigger_edge;
+    int          run_end;
+    logic [16:0] address;
+
+    write_program(8, 11, 31);
+    write_ctrl(32'h1);
+    start_checked_run(2, tag, trigger_edge);
+    wait_first_sample();
+    run_end    = model_first_sample - 9 + 8 * 128;
+    axi_random = 1'b1;
+    while (core_edge < run_end - 40) begin
+      case (rng.below(3))
+        0: begin
+          address = rng.coef_word(16, 4);
+          write_checked(address, rng.word(), rng.strobe(), {tag, "_write"});
+          read_compare(address, {tag, "_read"});
+        end
+        1: read_compare(rng.coef_word(1, 4), {tag, "_read"});
+        default: read_compare(rng.coef_word(16, 4), {tag, "_read"});
+      endcase
+      wait_cycles(rng.below(4));
+    end
+    axi_random = 1'b0;
+    wait_model();
+    check_memories(0, -1, 1, 4, {tag, "_readback"});
+    check_memories(0, -1, 16, 19, {tag, "_readback"});
   endtask
 
   // --------------------------------------------------------------------------
@@ -2004,6 +2068,68 @@ module vgm_tb;
     check_memories(0, 7, 1, 2, "core_reset_memories");
     check_memories(99, 101, 8, 10, "core_reset_memories");
     report_check("dr5_core_reset_transfer", sweep_mark, 1'b1);
+
+    // a tap write taken first after each core reset
+    sweep_mark = error_mark();
+    for (int p = 0; p < 4; p++) begin
+      for (int g = 0; g < 2; g++) begin
+        for (int parity = 0; parity < 2; parity++) reset_tap_first(p, g, parity, "reset_first_tap");
+      end
+    end
+    report_check("reset_first_tap", sweep_mark, 1'b1);
+  endtask
+
+  // A tap write waits at the ports through a core reset, so that it is the
+  // first access after it. The samples before the reset are not 0, but every
+  // gate value after the reset is 0 until the next run, so the samples stay
+  // 0 whatever the taps.
+  task automatic reset_tap_first(int part, int gate, int parity, string check);
+    int          fall;
+    int          rise;
+    int          tap;
+    int          bad_edge;
+    int          bad_part;
+    logic [15:0] value;
+    logic [71:0] sample;
+    axi_result_t result;
+    string       reason;
+
+    write_ctrl(32'h3);
+    wait_cycles(80);
+
+    tap   = FIR_TAPS - 1;
+    value = parity ? 16'h8000 : 16'h7FFF;
+    fork
+      core_reset_pulse((core_edge % 2 == parity) ? 0 : 1, fall, rise);
+      begin
+        wait_cycles(10);
+        axi_write(tap_address(part, gate, tap), {16'h0000, value}, 4'hF, result);
+      end
+    join
+    if (!core_reset_outcome_ok(result, 1'b1, fall, rise, reason)) begin
+      fail(check, $sformatf("tap write of partition %0d gate %0d: %s", part, gate, reason));
+    end else begin
+      mirror.write(tap_address(part, gate, tap), {16'h0000, value}, 4'hF);
+    end
+
+    wait_observed(rise + 48);
+    bad_edge = -1;
+    bad_part = 0;
+    for (int e = rise - 8; e <= rise + 48 && bad_edge < 0; e++) begin
+      sample = observed_at(e);
+      for (int p = 0; p < 4; p++) begin
+        if (bad_edge < 0 && sample[18 * p +: 16] != 16'd0) begin
+          bad_edge = e;
+          bad_part = p;
+        end
+      end
+    end
+    if (bad_edge >= 0) begin
+      sample = observed_at(bad_edge);
+      fail(check, $sformatf("partition %0d sample %h at edge %0d, %0d after the reset, tap %0d of partition %0d gate %0d written at %0d",
+                            bad_part, sample[18 * bad_part +: 16], bad_edge, bad_edge - rise, tap, part, gate, result.taken_edge));
+    end
+    read_compare(tap_address(part, gate, tap), check);
   endtask
 
   task automatic axi_reset_pulse(int delay, int length);
@@ -2203,6 +2329,7 @@ module vgm_tb;
     int          previous_entry;
     int          stop_low;
     int          stop_high;
+    int          stop_read;
     logic [31:0] count;
 
     watchdog_cycles = 260000;
@@ -2394,12 +2521,14 @@ module vgm_tb;
           axi_write(CTRL_ADDR, 32'h5, 4'hF, result);
         end
       join
+      stop_read = 1 << 30;
       if (result.response_edge < trigger_edge) begin
         stop_low  = 1 << 30;
         stop_high = 1 << 30;
       end else if (result.taken_edge > trigger_edge) begin
         stop_low  = floor_div(result.taken_edge - trigger_edge - 12, 8);
         stop_high = floor_div(result.response_edge - trigger_edge - 11, 8) + 1;
+        stop_read = result.response_edge + 2;
       end else begin
         stop_low  = -1;
         stop_high = 1 << 30;
@@ -2407,6 +2536,7 @@ module vgm_tb;
       model_start(trigger_edge, trigger_edge, 2, 1'b0, "early_stop");
       model_stop_low  = stop_low;
       model_stop_high = stop_high;
+      model_stop_read = stop_read;
       wait_model();
       $display("STOP %0d to %0d cycles after the trigger: %0d words played", result.taken_edge - trigger_edge,
                result.response_edge - trigger_edge, model_words);
@@ -2493,7 +2623,31 @@ module vgm_tb;
     read_expect(CTRL_ADDR, 32'd1, 32'hFFFFFFFF, "stop_run");
     read_expect(IGNORED_ADDR, 32'd1, 32'hFFFFFFFF, "stop_run");
     report_check("stop_run", part_mark, 1'b1);
+
+    // STOP in every cycle of a word, in both vector phases
+    part_mark = error_mark();
+    stop_phases("stop_phase_even");
+    reset_core_parity(1);
+    stop_phases("stop_phase_odd");
+    report_check("stop_phases", part_mark, 1'b1);
     report_check("trigger", mark, 1'b1);
+  endtask
+
+  // STOP at each of 16 cycles into a run of two-word and four-word segments
+  task automatic stop_phases(string tag);
+    int          trigger_edge;
+    axi_result_t result;
+
+    write_program(0, 2, 255);
+    write_ctrl(32'h1);
+    for (int offset = 0; offset < 16; offset++) begin
+      start_checked_run(2, tag, trigger_edge);
+      wait_first_sample();
+      wait_edge(model_first_sample - 9 + 24 + offset);
+      stop_run(32'h5, result);
+      wait_model();
+      read_expect(STATUS_ADDR, 32'd0, 32'h1, tag);
+    end
   endtask
 
   // --------------------------------------------------------------------------
