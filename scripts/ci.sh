@@ -48,7 +48,7 @@ step cases_current    python3 model/gen_cases.py --check
 # Function
 # ----------------------------------------------------------------------------
 
-step signoff_function signoff_step build/signoff/ci_function signoff/vgm_top.toml --only lock,design,bench,mutants
+step signoff_function signoff_step build/signoff/ci_function signoff/vgm_top.toml --only lock,design,bench,mutants -j 8
 
 # ----------------------------------------------------------------------------
 # Partition flow through placement
