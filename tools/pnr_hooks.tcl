@@ -6,3 +6,13 @@
 proc flow_hook_place_report {} {
   report_failing_paths -format tsv -max_count 200 -file $::flow_build/3_place_failing.tsv
 }
+
+# Failing paths of a later stage
+proc flow_hook_stage_report {stage} {
+  report_failing_paths -format tsv -max_count 200 -file $::flow_build/${stage}_failing.tsv
+}
+
+# The tree builder spends skew on timing unless it is bounded.
+proc flow_hook_clock_tree_options {max_skew} {
+  return [list -max_skew $max_skew]
+}
