@@ -22,7 +22,22 @@ SRAMS         := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 SRAM_LEFS     := $(foreach m,$(SRAMS),$(KIT_REF)/sg13g2_sram/lef/$(m).lef)
 SRAM_LIBS_SLOW := $(foreach m,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
 
+# Other corners, extraction and layout of the late stages
+CELL_LIB_TYP   := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LIB_FAST  := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_LIBS_TYP  := $(foreach m,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+SRAM_LIBS_FAST := $(foreach m,$(SRAMS),$(KIT_REF)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+RCX_RULES      := $(PLATFORM_DIR)/rcx_patterns.rules
+LAYOUT_TECH    := $(PLATFORM_DIR)/sg13g2.lyt
+LAYER_MAP      := $(PLATFORM_DIR)/sg13g2.map
+CELL_GDS       := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_GDS       := $(foreach m,$(SRAMS),$(KIT_REF)/sg13g2_sram/gds/$(m).gds)
+
+# The SRAM layouts hold empty placeholder cells of their bit array.
+GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
 LAYOUT_VIEWER ?= openroad
+GDS_MERGE     ?= klayout
 
 # The constraints take the port reference from the sign-off helper.
 SDC_HELPER_DIR ?= /opt/signoff
@@ -74,6 +89,16 @@ LAYOUT_ENV_$(1) := FLOW_BLOCK=$(1) FLOW_BUILD=$$(B_$(1)) FLOW_SDC=$$(SDC_$(1)) \
                    FLOW_LEFS="$(CELL_LEF) $(SRAM_LEFS)" \
                    FLOW_LIBS="$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)" \
                    FLOW_RC=$(LAYER_RC) FLOW_HOOKS=$(PNR_HOOKS)
+
+LATE_ENV_$(1)   := $$(LAYOUT_ENV_$(1)) FLOW_RCX=$(RCX_RULES) \
+                   FLOW_LIBS_SLOW="$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)" \
+                   FLOW_LIBS_TYP="$(CELL_LIB_TYP) $(SRAM_LIBS_TYP)" \
+                   FLOW_LIBS_FAST="$(CELL_LIB_FAST) $(SRAM_LIBS_FAST)" \
+                   FLOW_VIEWS_SDC=constraints/$(1)/views.sdc
+
+VIEWS_$(1)      := $$(B_$(1))/views/$(1).lef $$(B_$(1))/views/$(1).v \
+                   $$(B_$(1))/views/$(1)_slow.lib $$(B_$(1))/views/$(1)_typ.lib \
+                   $$(B_$(1))/views/$(1)_fast.lib
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) equiv-$(1) picture-$(1)
 
@@ -131,6 +156,84 @@ $$(B_$(1))/equiv/pass: $$(B_$(1))/equiv.stamp
 	EQUIV_LIBS="$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)" EQUIV_WALL=$(EQUIV_WALL) \
 	$(EQUIV_JOB)
 	@touch $$@
+
+.PHONY: clock-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) handoff-$(1) final-picture-$(1)
+
+clock-$(1): $$(B_$(1))/4_clock.odb
+route-$(1): $$(B_$(1))/5_route.odb
+eco-$(1): $$(B_$(1))/5_eco.odb
+gds-$(1): $$(B_$(1))/final.gds
+handoff-$(1): $$(VIEWS_$(1))
+final-picture-$(1): $$(B_$(1))/final.png
+final-$(1): $$(B_$(1))/final.gds $$(VIEWS_$(1)) $$(B_$(1))/final.png
+
+# clock tree and repair at both corners
+$$(B_$(1))/clock.stamp: $$(B_$(1))/3_place.odb FORCE
+	$$(call content_stamp,$$< $$(SDC_$(1)) flow/stages/clock.tcl $$(FLOW_LIB) $$(SETTINGS_$(1)) $(PNR_HOOKS),$$(LATE_ENV_$(1)))
+
+$$(B_$(1))/4_clock.odb: $$(B_$(1))/clock.stamp
+	$$(LATE_ENV_$(1)) $(PNR) $(PNR_FLAGS) -log $$(B_$(1))/4_clock.log flow/stages/clock.tcl > /dev/null \
+	  || { tail -20 $$(B_$(1))/4_clock.log; exit 1; }
+
+# global route, repair, antennas and detailed route
+$$(B_$(1))/route.stamp: $$(B_$(1))/4_clock.odb FORCE
+	$$(call content_stamp,$$< $$(SDC_$(1)) flow/stages/route.tcl $$(FLOW_LIB) $$(SETTINGS_$(1)) $(PNR_HOOKS),$$(LATE_ENV_$(1)))
+
+$$(B_$(1))/5_route.odb: $$(B_$(1))/route.stamp
+	$$(LATE_ENV_$(1)) $(PNR) $(PNR_FLAGS) -log $$(B_$(1))/5_route.log flow/stages/route.tcl > /dev/null \
+	  || { tail -20 $$(B_$(1))/5_route.log; exit 1; }
+
+# block edits on the routed database
+$$(B_$(1))/eco.stamp: $$(B_$(1))/5_route.odb FORCE
+	$$(call content_stamp,$$< $$(SDC_$(1)) flow/stages/eco.tcl $$(FLOW_LIB) $$(SETTINGS_$(1)) $(PNR_HOOKS),$$(LATE_ENV_$(1)))
+
+$$(B_$(1))/5_eco.odb: $$(B_$(1))/eco.stamp
+	$$(LATE_ENV_$(1)) $(PNR) $(PNR_FLAGS) -log $$(B_$(1))/5_eco.log flow/stages/eco.tcl > /dev/null \
+	  || { tail -20 $$(B_$(1))/5_eco.log; exit 1; }
+
+# fill, supplies, final database, netlist and parasitics
+$$(B_$(1))/finish.stamp: $$(B_$(1))/5_eco.odb FORCE
+	$$(call content_stamp,$$< $$(SDC_$(1)) flow/stages/finish.tcl $$(FLOW_LIB) $$(SETTINGS_$(1)) $(PNR_HOOKS),$$(LATE_ENV_$(1)))
+
+$$(B_$(1))/final.odb: $$(B_$(1))/finish.stamp
+	FLOW_INPUT=$$(B_$(1))/5_eco.odb $$(LATE_ENV_$(1)) \
+	$(PNR) $(PNR_FLAGS) -log $$(B_$(1))/final.log flow/stages/finish.tcl > /dev/null \
+	  || { tail -20 $$(B_$(1))/final.log; exit 1; }
+
+# layout stream with the kit's cells and SRAMs
+$$(B_$(1))/gds.stamp: $$(B_$(1))/final.odb FORCE
+	$$(call content_stamp,$$(B_$(1))/final.def scripts/gds_merge.py $(LAYOUT_TECH) $(LAYER_MAP) $(CELL_GDS) $(SRAM_GDS),$(GDS_MERGE) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS))
+
+$$(B_$(1))/final.gds: $$(B_$(1))/gds.stamp
+	$(GDS_MERGE) -zz -r scripts/gds_merge.py -rd design=$(1) -rd def_file=$$(B_$(1))/final.def \
+	  -rd tech_file=$(LAYOUT_TECH) -rd map_file=$(LAYER_MAP) \
+	  -rd lef_files="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
+	  -rd gds_files="$(CELL_GDS) $(SRAM_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  -rd out_file=$$@.new > $$(B_$(1))/final_gds.log 2>&1 \
+	  || { tail -20 $$(B_$(1))/final_gds.log; exit 1; }
+	@mv $$@.new $$@
+	@grep '^gds_merge' $$(B_$(1))/final_gds.log
+
+# views for the level above, each timing view in a session of its own
+$$(B_$(1))/views.stamp: $$(B_$(1))/final.odb FORCE
+	$$(call content_stamp,$$(B_$(1))/final.def $$(B_$(1))/final.spef $$(wildcard constraints/$(1)/*.sdc) flow/stages/views.tcl $$(FLOW_LIB) $$(SETTINGS_$(1)) $(PNR_HOOKS),$$(LATE_ENV_$(1)))
+
+$$(VIEWS_$(1)) &: $$(B_$(1))/views.stamp
+	@mkdir -p $$(B_$(1))/views
+	for view in abstract slow typ fast; do \
+	  FLOW_VIEW=$$$$view $$(LATE_ENV_$(1)) $(PNR) $(PNR_FLAGS) -log $$(B_$(1))/views/$$$$view.log \
+	    flow/stages/views.tcl > /dev/null || { tail -20 $$(B_$(1))/views/$$$$view.log; exit 1; }; \
+	done
+
+# picture of the final layout
+$$(B_$(1))/final_picture.stamp: $$(B_$(1))/final.odb FORCE
+	$$(call content_stamp,$$(B_$(1))/final.def scripts/layout_picture.tcl,$(LAYOUT_VIEWER))
+
+$$(B_$(1))/final.png: $$(B_$(1))/final_picture.stamp
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$(B_$(1))/final.def PICTURE_PNG=$$@ \
+	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
+	$(LAYOUT_VIEWER) -no_init -no_splash -exit scripts/layout_picture.tcl > $$(B_$(1))/final_picture.log 2>&1 \
+	  || { tail -20 $$(B_$(1))/final_picture.log; exit 1; }
 endef
 
 $(eval $(call block_rules,vgm_part))

@@ -81,6 +81,11 @@ output_ns = [0.0, 20.0]
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The bench runs the partition inside the top, whose segment table is this
+# SRAM, so its model must be known here too.
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------

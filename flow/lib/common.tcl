@@ -26,10 +26,46 @@ if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
   source $::env(FLOW_HOOKS)
 }
 
-proc flow_hook {point} {
+proc flow_hook {point args} {
   if {[llength [info procs ::flow_hook_$point]] == 1} {
-    ::flow_hook_$point
+    return [::flow_hook_$point {*}$args]
   }
+  return {}
+}
+
+# Several corners in one session, each with its libraries in
+# FLOW_LIBS_<CORNER>
+proc flow_read_corners {corners} {
+  read_lef $::env(FLOW_TECH_LEF)
+  foreach lef $::env(FLOW_LEFS) {
+    read_lef $lef
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env(FLOW_LIBS_[string toupper $corner]) {
+      read_liberty -corner $corner $lib
+    }
+  }
+  set ::flow_corners $corners
+}
+
+# Detailed route between two layers, then antenna repair and routing again
+# for as many rounds as it takes, because long nets that were routed again
+# can break the antenna rules anew
+proc flow_detailed_route {stage layers antenna_cell antenna_margin rounds} {
+  lassign $layers bottom top
+  set options [list -bottom_routing_layer $bottom -top_routing_layer $top \
+    -output_drc $::flow_build/${stage}_drc.rpt -verbose 1]
+  detailed_route {*}$options
+  set antennas [check_antennas -report_file $::flow_build/${stage}_antennas.rpt]
+  for {set round 1} {$antennas > 0 && $round <= $rounds} {incr round} {
+    puts "$stage: $antennas antenna violations, repair round $round"
+    repair_antennas $antenna_cell -ratio_margin $antenna_margin
+    detailed_route {*}$options
+    set antennas [check_antennas -report_file $::flow_build/${stage}_antennas.rpt]
+  }
+  puts "$stage: $antennas antenna violations"
+  return $antennas
 }
 
 # Database, DEF and netlist of one stage
@@ -61,4 +97,22 @@ proc flow_utilization {} {
   set core [$block getCoreArea]
   set core_area [expr {[$core dx] * double([$core dy])}]
   return [expr {$area / $core_area}]
+}
+
+# Setup and hold of each corner, and the clock tree at each
+proc flow_report_corners {stage} {
+  set file $::flow_build/${stage}_corners.txt
+  set channel [open $file w]
+  puts $channel [format "%-6s %10s %10s %10s %10s" corner setup_wns setup_tns hold_wns hold_tns]
+  foreach corner $::flow_corners {
+    set row [list [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+    puts $channel [format "%-6s %10.3f %10.3f %10.3f %10.3f" $corner {*}$row]
+    puts [format "%s: %s setup wns %.3f tns %.3f, hold wns %.3f tns %.3f ns" $stage $corner {*}$row]
+  }
+  close $channel
+  foreach corner $::flow_corners {
+    report_clock_skew -setup -corner $corner -digits 3 >> $file
+    report_clock_latency -corner $corner -digits 3 >> $file
+  }
 }

@@ -8,13 +8,14 @@
 
 # The chip fixes the outline height. The core is sized from the measured
 # cell area so that cells and SRAMs fill 54% of it once the clock tree and
-# repairs have added their share.
+# repairs have added their share. Ties, tree, hold cells and repairs added
+# 15.4% to the floorplan's cell area on the first routed layout.
 set die_height          1020.00
 set core_rows           266
 set core_margin_x       7.20
 set core_margin_south   7.56
 set target_utilization  0.54
-set growth_after_place  0.15
+set growth_after_place  0.17
 
 set site_width          0.48
 set row_height          3.78
@@ -108,3 +109,18 @@ set track_layers        {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x       0.48
 set track_pitch_y       0.42
 set route_adjustments   {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set route_setup_floor   -0.200
+# The detailed router starts at Metal2 like the global routes, and reaches
+# Metal1 only at pins. Long Metal1 runs along an SRAM edge came 0.20 um from
+# its Metal1, where M1.e asks 0.22 um.
+set detail_layers       {Metal2 Metal5}
+set antenna_cell        sg13g2_antennanp
+set antenna_margin      10
+set antenna_rounds      3
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+# Plain fill only, because the decap cells break Metal1 spacing (M1.b).
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
