@@ -126,6 +126,8 @@ $$(B_$(1))/floorplan.stamp: $$(B_$(1))/synth.v FORCE
 $$(B_$(1))/2_floorplan.odb: $$(B_$(1))/floorplan.stamp
 	$$(LAYOUT_ENV_$(1)) $(PNR) $(PNR_FLAGS) -log $$(B_$(1))/2_floorplan.log flow/stages/floorplan.tcl > /dev/null \
 	  || { tail -20 $$(B_$(1))/2_floorplan.log; exit 1; }
+	@if grep -E 'WARNING STA-[0-9]+\] .*(not found|does nothing)' $$(B_$(1))/2_floorplan.log; then \
+	  echo "floorplan: a constraint names nothing in the design"; rm -f $$@; exit 1; fi
 
 # global placement, scan stitch, repair and detailed placement
 $$(B_$(1))/place.stamp: $$(B_$(1))/2_floorplan.odb FORCE
@@ -134,6 +136,8 @@ $$(B_$(1))/place.stamp: $$(B_$(1))/2_floorplan.odb FORCE
 $$(B_$(1))/3_place.odb: $$(B_$(1))/place.stamp
 	$$(LAYOUT_ENV_$(1)) $(PNR) $(PNR_FLAGS) -log $$(B_$(1))/3_place.log flow/stages/place.tcl > /dev/null \
 	  || { tail -20 $$(B_$(1))/3_place.log; exit 1; }
+	@if grep -E 'WARNING STA-[0-9]+\] .*(not found|does nothing)' $$(B_$(1))/3_place.log; then \
+	  echo "place: a constraint names nothing in the design"; rm -f $$@; exit 1; fi
 
 # picture of the placed layout
 $$(B_$(1))/picture.stamp: $$(B_$(1))/3_place.odb FORCE
