@@ -1,0 +1,15 @@
+name,figure,value
+vgm_part,bench_latency_cycles,16
+vgm_part,bench_sample_interval_cycles,2
+vgm_part,cell_area_um2,268656
+vgm_part,core_area_um2,1.01883e+06
+vgm_part,die_area_um2,1.04823e+06
+vgm_part,excepted_endpoints,0
+vgm_part,exceptions,3
+vgm_part,hold_slack_ns,0.071092
+vgm_part,period_ns,7.518
+vgm_part,power_mw,7.93338
+vgm_part,setup_slack_ns,0.4349
+vgm_part,synth_cells,15033
+vgm_part,timed_endpoints,11121
+vgm_part,wire_length_um,1.13884e+06
