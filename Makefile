@@ -7,6 +7,7 @@
 include tools/tools.mk
 include flow/flow.mk
 -include flow/vgm_top/rules.mk
+include scripts/checks.mk
 
 RTL_ALL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -21,6 +22,8 @@ help:
 	@echo "make place-vgm_part    partition from RTL through placement"
 	@echo "make equiv-vgm_part    placed partition against the RTL"
 	@echo "make check-floorplan   floorplan and scan targets of the placed design"
+	@echo "make check-scan        scan shift through every chain of the layout netlists"
+	@echo "make check-xreset      no unknown control output after reset, RTL and netlists"
 
 # ----------------------------------------------------------------------------
 # Checks

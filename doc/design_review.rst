@@ -52,8 +52,8 @@ section 2. Bench runs are named by their plusargs (the testbench, section 1).
      - The broadcast reset stages are synchronizer stages outside the chains,
        followed by the ``test_mode`` bypass. The partition has no
        ``test_mode`` port.
-     - scan shift simulation through every chain (0011 and 0101 flush), not
-       built yet
+     - scan shift simulation through every chain (0011 and 0101 flush), which
+       also watches every partition's reset while shifting
    * - 5
      - A partition register read takes about 10 core cycles. A core reset in
        mid-flight left the slave waiting forever, and a short AXI4-Lite reset

@@ -355,8 +355,10 @@ Check                           Rule                                            
 ==============================  ==============================================  ======
 floorplan and scan targets      utilization, keep-outs, pin sides and order,    built
                                 macro orientation, chains, routing layers
-scan shift simulation           0011 and 0101 flushed through every chain       open
-four-state simulation           no control output unknown after reset           open
+scan shift simulation           0011 and 0101 flushed through every chain,      built
+                                no partition reset while shifting
+four-state simulation           no control output unknown after reset, RTL      built
+                                and layout netlists
 flat timing                     both levels' final netlists and parasitics,     open
                                 every mode and corner
 core-clock skew                 registers of all four partitions, flat, at      open

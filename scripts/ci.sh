@@ -57,7 +57,9 @@ step signoff_function signoff_step build/signoff/ci_function signoff/vgm_top.tom
 step place_vgm_part   make place-vgm_part
 step early_vgm_part   signoff_step build/signoff/ci_early_part signoff/vgm_part.toml --early build/vgm_part/3_place.def
 step equiv_vgm_part   make equiv-vgm_part
-step check_floorplan  make check-floorplan
+step check_floorplan  make check-floorplan-vgm_part
+step check_scan       make check-scan-vgm_part
+step check_xreset     make check-xreset-vgm_part
 
 # ----------------------------------------------------------------------------
 # Top level

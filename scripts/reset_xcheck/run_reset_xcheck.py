@@ -1,0 +1,128 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# run_reset_xcheck.py: reset from X on the RTL and the layout netlist
+# ----------------------------------------------------------------------------
+import argparse
+import json
+import os
+import subprocess
+import sys
+import time
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+BENCH = os.path.join(ROOT, "scripts", "reset_xcheck", "reset_xcheck_tb.sv")
+KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+SRAM_MODELS = [
+    f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+    f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v",
+    f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v",
+]
+CELL_MODELS = [
+    f"{KIT}/sg13g2_stdcell/verilog/sg13g2_udp.v",
+    f"{KIT}/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
+]
+GATE_MODEL = os.path.join(ROOT, "tb", "models", "sg13g2_slgcp_1.v")
+
+passed = 0
+failed = 0
+
+
+class CheckError(Exception):
+    pass
+
+
+def item(good, text):
+    global passed, failed
+    if good:
+        passed += 1
+    else:
+        failed += 1
+    print(f"{'PASS' if good else 'FAIL'} {text}", flush=True)
+
+
+def layout_netlist(build, block):
+    for stage in ("final.v", "3_place.v"):
+        path = os.path.join(build, block, stage)
+        if os.path.exists(path):
+            return path
+    raise CheckError(f"no layout netlist of {block} in {build}/{block}")
+
+
+def rtl_files():
+    with open(os.path.join(ROOT, "design.json")) as channel:
+        files = json.load(channel)["files"]
+    return [os.path.join(ROOT, path) for path in files]
+
+
+# ----------------------------------------------------------------------------
+# One run
+# ----------------------------------------------------------------------------
+
+def run(args, view, sources):
+    out = os.path.join(args.out, view)
+    os.makedirs(out, exist_ok=True)
+    with open(os.path.join(out, "level.svh"), "w") as channel:
+        channel.write(f"localparam bit TOP_LEVEL = 1'b{int(args.level == 'vgm_top')};\n")
+
+    files = os.path.join(out, "files.f")
+    with open(files, "w") as channel:
+        channel.write(f"+incdir+{os.path.abspath(out)}\n")
+        for path in sources + [BENCH]:
+            if not os.path.exists(path):
+                raise CheckError(f"missing {path}")
+            channel.write(os.path.abspath(path) + "\n")
+
+    log = os.path.join(out, "simulation.log")
+    start = time.time()
+    status = subprocess.call(["bash", args.sim, view, files, "reset_xcheck_tb", log, str(args.timeout)])
+    seconds = time.time() - start
+    with open(log, errors="replace") as channel:
+        lines = channel.read().splitlines()
+
+    results = [line for line in lines if line.startswith(("PASS ", "FAIL "))]
+    done = [line for line in lines if line.startswith("RESET XCHECK DONE")]
+    for line in results:
+        item(line.startswith("PASS "), f"{view} {line[5:]}")
+    # The bench ends with an error exactly when one of its items failed.
+    expected = 1 if any(line.startswith("FAIL ") for line in results) else 0
+    finished = bool(done) and status == expected and len(results) > 0
+    detail = done[0][len("RESET XCHECK DONE "):] if done else "no end line"
+    item(finished, f"{view} simulation finished with exit {status}, {detail}, {seconds:.1f} s, log {log}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", choices=["vgm_part", "vgm_top"], required=True)
+    parser.add_argument("--build", default=os.path.join(ROOT, "build"))
+    parser.add_argument("--out")
+    parser.add_argument("--sim", required=True, help="simulator wrapper script")
+    parser.add_argument("--views", default="rtl,netlist")
+    parser.add_argument("--netlist")
+    parser.add_argument("--part-netlist")
+    parser.add_argument("--timeout", type=int, default=900)
+    args = parser.parse_args()
+    args.out = args.out or os.path.join(args.build, "checks", f"xreset_{args.level}")
+
+    for view in args.views.split(","):
+        try:
+            if view == "rtl":
+                print(f"rtl of {args.level}")
+                run(args, view, rtl_files() + SRAM_MODELS + [GATE_MODEL])
+            elif view == "netlist":
+                part = args.part_netlist or layout_netlist(args.build, "vgm_part")
+                netlists = [part]
+                if args.level == "vgm_top":
+                    netlists.append(args.netlist or layout_netlist(args.build, "vgm_top"))
+                print(f"netlist {' with partition '.join(reversed(netlists))}")
+                run(args, view, CELL_MODELS + SRAM_MODELS + netlists)
+            else:
+                raise CheckError(f"unknown view {view}")
+        except (CheckError, OSError) as error:
+            item(False, f"{view} check could not run: {error}")
+
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 and passed > 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
