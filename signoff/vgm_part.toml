@@ -104,3 +104,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 # joins it.
 [power]
 workload = "test=workload"
+
+# The window is the playback of the power virus, without the memory
+# loading ahead of it.
+from_ns  = "virus_start_ns"
+to_ns    = "virus_end_ns"

@@ -323,6 +323,7 @@ module vgm_tb;
   int          figure_interval;
   int          figure_latency;
   int          figure_lines;
+  int          virus_start_ns;
 
   initial begin
     valid_seen      = 1'b0;
@@ -1425,6 +1426,7 @@ module vgm_tb;
         // trigger and background check
         8'h04: begin
           review_run(int'(data));
+          if (name == "workload" && virus_start_ns == 0) virus_start_ns = int'($realtime);
           pulse_trigger(trigger_edge);
           if (data != 0) begin
             if (expected_next + int'(data) > expected_lines) begin
@@ -1600,10 +1602,16 @@ module vgm_tb;
     watchdog_cycles = 20000;
     mark            = error_mark();
     mirror.ignored_count = -1;
+    virus_start_ns  = 0;
     replay("workload", loaded);
     if (figure_lines == 0) fail("workload_figures", "no compared samples");
+    if (virus_start_ns == 0) fail("workload_window", "no trigger in the workload case");
     $display("FIGURE sample_interval_cycles %0d", figure_interval);
     $display("FIGURE latency_cycles %0d", figure_latency);
+
+    // The power window covers the playback alone, not the loading before it.
+    $display("FIGURE virus_start_ns %0d", virus_start_ns);
+    $display("FIGURE virus_end_ns %0d", int'($realtime));
     if (figure_interval != 2) fail("sample_interval", $sformatf("longest gap %0d cycles", figure_interval));
     if (figure_latency != 16) fail("latency", $sformatf("latency %0d cycles", figure_latency));
     report_check("case_workload", mark, loaded, "case not loaded");
