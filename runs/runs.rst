@@ -13,4 +13,6 @@ Run  Commit    Level     Stage       WNS (ns)   TNS (ns)   Hold    Overflow   DR
 001  f4d16da   vgm_part  synthesis   +0.16      0          \-      \-         \-           207,917
 002  774a40c   vgm_part  placement   +0.635     0          \-      195 edges  \-           231,218 (after scan)
 003  f3e7f62   vgm_top   placement   +0.664     0          \-      20 edges   \-           10,334 cells placed
+004  007a1d7   vgm_part  GDS         +0.628     0          +0.097  0          0            268,656
+005  368b36b   vgm_part  sign-off    +0.435     0          +0.071  0          0            268,656 (PASS)
 ===  ========  ========  ==========  =========  =========  ======  =========  ===========  ======================

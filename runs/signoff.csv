@@ -8,7 +8,7 @@ vgm_part,excepted_endpoints,0
 vgm_part,exceptions,3
 vgm_part,hold_slack_ns,0.071092
 vgm_part,period_ns,7.518
-vgm_part,power_mw,7.93338
+vgm_part,power_mw,21.6831
 vgm_part,setup_slack_ns,0.4349
 vgm_part,synth_cells,15033
 vgm_part,timed_endpoints,11121
