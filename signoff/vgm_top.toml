@@ -119,6 +119,15 @@ gds  = "build/vgm_part/final.gds"
 lib  = { slow = "$part_views/vgm_part_slow.lib", typical = "$part_views/vgm_part_typ.lib", fast = "$part_views/vgm_part_fast.lib" }
 
 # ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The extra rules run on one core each and took over half of the deck time
+# on this die. A release leaves them out at this size too.
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
@@ -127,6 +136,24 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# Every access is one 32-bit word, and address bits 1 and 0 are ignored
+# (interface specification, section 3.1).
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "address bits 1 and 0 of a word access are ignored by the specification"
+
+# The responses are OKAY (0) or SLVERR (2), so bit 0 is always 0 (interface
+# specification, section 4.3).
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the only responses are OKAY and SLVERR, whose bit 0 is 0"
 
 # ----------------------------------------------------------------------------
 # Crossings
@@ -154,6 +181,11 @@ reason = "test_mode bypasses the synchronizers, and each port is then a timed sy
 # only inside strings.
 [power]
 workload = "test=workload"
+
+# The window is the playback of the power virus, without the memory
+# loading ahead of it.
+from_ns  = "virus_start_ns"
+to_ns    = "virus_end_ns"
 sources.VDD = [
   ["TopMetal2",   534.00, 587.50],
   ["TopMetal2",  1591.44, 587.50],

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# picture.tcl: PNG of the placed top level
+# picture.tcl: PNG of the top level layout
 # ----------------------------------------------------------------------------
 
 foreach lef $env(PICTURE_LEFS) {
@@ -9,6 +9,15 @@ read_def $env(PICTURE_DEF)
 
 gui::set_display_controls "*" visible true
 gui::set_display_controls "Tracks/*" visible false
+
+# The TopMetal straps of the grid and the rails cover the whole die, so
+# these layers and the supply nets are left out, and the signal and clock
+# wires show.
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+foreach layer {Metal1 TopMetal1 TopMetal2} {
+  gui::set_display_controls "Layers/$layer" visible false
+}
 
 # The die is given as the area, because the view has no size of its own
 # in an offscreen session and a fitted picture comes out empty.

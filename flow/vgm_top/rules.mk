@@ -16,18 +16,37 @@ SDC_vgm_top    ?= constraints/vgm_top/flow.sdc
 # Partition views
 # ----------------------------------------------------------------------------
 
+# The routed partition's views are used once they exist, else those of the
+# placed partition. The routed ones are copied into the top's build folder
+# on content, so that a partition run in progress never changes them under
+# a top stage, and make never reaches into the partition's rules.
+PART_ROUTED    := $(BUILD)/vgm_part/views
+PART_ROUTED_FILES := vgm_part.lef vgm_part.v vgm_part_slow.lib vgm_part_typ.lib vgm_part_fast.lib
 PART_DB        ?= $(BUILD)/vgm_part/3_place.odb
 PART_SDC       ?= constraints/vgm_part/views.sdc
+ifneq ($(wildcard $(PART_ROUTED)/vgm_part.lef),)
+PART_VIEWS     := $(B_vgm_top)/part_routed
+else
 PART_VIEWS     := $(B_vgm_top)/part_views
+endif
 PART_LEF       := $(PART_VIEWS)/vgm_part.lef
 PART_LIB_SLOW  := $(PART_VIEWS)/vgm_part_slow.lib
-PART_VIEW_FILES := $(PART_LEF) $(PART_VIEWS)/vgm_part.v $(PART_LIB_SLOW) \
-                   $(PART_VIEWS)/vgm_part_typ.lib $(PART_VIEWS)/vgm_part_fast.lib
+PART_LIB_TYP   := $(PART_VIEWS)/vgm_part_typ.lib
+PART_LIB_FAST  := $(PART_VIEWS)/vgm_part_fast.lib
+PART_VIEW_FILES := $(addprefix $(PART_VIEWS)/,$(PART_ROUTED_FILES))
 
 .PHONY: views-vgm_part
 
 views-vgm_part: $(PART_LEF)
 
+ifneq ($(wildcard $(PART_ROUTED)/vgm_part.lef),)
+$(B_vgm_top)/part_routed.stamp: FORCE
+	$(call content_stamp,$(addprefix $(PART_ROUTED)/,$(PART_ROUTED_FILES)),copy)
+
+$(PART_VIEW_FILES) &: $(B_vgm_top)/part_routed.stamp
+	@mkdir -p $(PART_VIEWS)
+	cp $(addprefix $(PART_ROUTED)/,$(PART_ROUTED_FILES)) $(PART_VIEWS)/
+else
 # Views of the placed partition, each timing view in a session of its own
 $(PART_VIEW_FILES) &: $(PART_DB) $(PART_SDC) $(TOP_FLOW)/part_views.tcl
 	@mkdir -p $(PART_VIEWS)
@@ -40,6 +59,7 @@ $(PART_VIEW_FILES) &: $(PART_DB) $(PART_SDC) $(TOP_FLOW)/part_views.tcl
 	  $(PNR) $(PNR_FLAGS) -log $(PART_VIEWS)/$$view.log $(TOP_FLOW)/part_views.tcl > /dev/null \
 	    || { tail -20 $(PART_VIEWS)/$$view.log; exit 1; }; \
 	done
+endif
 
 # ----------------------------------------------------------------------------
 # Environments
@@ -61,6 +81,14 @@ LAYOUT_ENV_vgm_top := FLOW_BLOCK=vgm_top FLOW_BUILD=$(B_vgm_top) FLOW_SDC=$(SDC_
 
 TOP_LEFS       := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(PART_LEF)
 
+# Stages from the clock tree on read both corners, the partition's views of
+# each included, and the extraction rules.
+LATE_ENV_vgm_top := $(LAYOUT_ENV_vgm_top) FLOW_RCX=$(RCX_RULES) \
+                    FLOW_LIBS_SLOW="$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW) $(PART_LIB_SLOW)" \
+                    FLOW_LIBS_TYP="$(CELL_LIB_TYP) $(SRAM_LIBS_TYP) $(PART_LIB_TYP)" \
+                    FLOW_LIBS_FAST="$(CELL_LIB_FAST) $(SRAM_LIBS_FAST) $(PART_LIB_FAST)"
+LATE_COMMON    := $(STAGE_COMMON) $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/clock_report.tcl
+
 # One layout stage: $(1) is the database written, $(2) the database read,
 # $(3) the stage script.
 define top_stage
@@ -70,6 +98,19 @@ $(B_vgm_top)/$(1).stamp: $(B_vgm_top)/$(2).odb FORCE
 $(B_vgm_top)/$(1).odb: $(B_vgm_top)/$(1).stamp
 	FLOW_INPUT=$(B_vgm_top)/$(2).odb FLOW_STAGE=$(1) $(LAYOUT_ENV_vgm_top) \
 	$(PNR) $(PNR_FLAGS) -log $(B_vgm_top)/$(1).log $(3) > /dev/null \
+	  || { tail -20 $(B_vgm_top)/$(1).log; exit 1; }
+endef
+
+# One stage behind the tree: $(1) is the database written, $(2) the database
+# read, $(3) the stage script, $(4) is 1 once the tree stands, and $(5) names
+# further scripts that the stage sources.
+define top_late_stage
+$(B_vgm_top)/$(1).stamp: $(B_vgm_top)/$(2).odb FORCE
+	$$(call content_stamp,$$< $(SDC_vgm_top) $(3) $(5) $(LATE_COMMON) $(FLOW_LIB) $(SETTINGS_vgm_top) $(PNR_HOOKS) $(PART_VIEW_FILES),$(LATE_ENV_vgm_top) $(4))
+
+$(B_vgm_top)/$(1).odb: $(B_vgm_top)/$(1).stamp
+	FLOW_INPUT=$(B_vgm_top)/$(2).odb FLOW_STAGE=$(1) $(if $(filter 1,$(4)),FLOW_TREE_BUILT=1) \
+	$(LATE_ENV_vgm_top) $(PNR) $(PNR_FLAGS) -log $(B_vgm_top)/$(1).log $(3) > /dev/null \
 	  || { tail -20 $(B_vgm_top)/$(1).log; exit 1; }
 endef
 
@@ -124,6 +165,48 @@ $(B_vgm_top)/strip_tracks.txt: $(B_vgm_top)/3_place.odb $(TOP_FLOW)/strip_route.
 	$(PNR) $(PNR_FLAGS) -log $(B_vgm_top)/strip_route.log $(TOP_FLOW)/strip_route.tcl > /dev/null \
 	  || { tail -20 $(B_vgm_top)/strip_route.log; exit 1; }
 	@cat $@
+
+# ----------------------------------------------------------------------------
+# Clock trees, routing and finish
+# ----------------------------------------------------------------------------
+
+.PHONY: clock-vgm_top global-route-vgm_top route-vgm_top eco-vgm_top final-vgm_top \
+        gds-vgm_top final-picture-vgm_top
+
+clock-vgm_top: $(B_vgm_top)/4_clock.odb
+global-route-vgm_top: $(B_vgm_top)/5_1_global_route.odb
+route-vgm_top: $(B_vgm_top)/5_route.odb
+eco-vgm_top: $(B_vgm_top)/5_eco.odb
+gds-vgm_top: $(B_vgm_top)/final.gds
+final-picture-vgm_top: $(B_vgm_top)/final.png
+final-vgm_top: $(B_vgm_top)/final.gds $(B_vgm_top)/final.png
+
+$(eval $(call top_late_stage,4_clock,3_place,$(TOP_FLOW)/clock_tree.tcl,0))
+$(eval $(call top_late_stage,5_1_global_route,4_clock,$(TOP_FLOW)/global_route.tcl,1))
+$(eval $(call top_late_stage,5_route,5_1_global_route,$(TOP_FLOW)/detail_route.tcl,1))
+$(eval $(call top_late_stage,5_eco,5_route,$(TOP_FLOW)/eco_route.tcl,1,$(TOP_FLOW)/eco.tcl))
+$(eval $(call top_late_stage,final,5_eco,$(TOP_FLOW)/finish.tcl,1))
+
+# Layout stream with the kit's cells and SRAMs and the partition's layout
+PART_GDS       ?= $(BUILD)/vgm_part/final.gds
+
+$(B_vgm_top)/gds.stamp: $(B_vgm_top)/final.odb FORCE
+	$(call content_stamp,$(B_vgm_top)/final.def $(PART_GDS) $(TOP_FLOW)/gds_merge.py $(LAYOUT_TECH) $(LAYER_MAP) $(CELL_GDS) $(SRAM_GDS),$(GDS_MERGE) $(TOP_LEFS))
+
+$(B_vgm_top)/final.gds: $(B_vgm_top)/gds.stamp
+	$(GDS_MERGE) -zz -r $(TOP_FLOW)/gds_merge.py -rd design=vgm_top -rd def_file=$(B_vgm_top)/final.def \
+	  -rd tech_file=$(LAYOUT_TECH) -rd map_file=$(LAYER_MAP) -rd lef_files="$(TOP_LEFS)" \
+	  -rd gds_files="$(CELL_GDS) $(SRAM_GDS)" -rd block_gds="$(PART_GDS)" -rd block=vgm_part \
+	  -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out_file=$@.new > $(B_vgm_top)/final_gds.log 2>&1 \
+	  || { tail -20 $(B_vgm_top)/final_gds.log; exit 1; }
+	@mv $@.new $@
+	@grep '^gds_merge' $(B_vgm_top)/final_gds.log
+
+$(B_vgm_top)/final.png: $(B_vgm_top)/final.odb $(TOP_FLOW)/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B_vgm_top)/final.def PICTURE_PNG=$@ \
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_WIDTH=2900 \
+	$(LAYOUT_VIEWER) -threads $(THREADS) -no_init -no_splash -gui -exit $(TOP_FLOW)/picture.tcl > $(B_vgm_top)/final_picture.log 2>&1 \
+	  || { tail -20 $(B_vgm_top)/final_picture.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Products and checks

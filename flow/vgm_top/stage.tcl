@@ -6,11 +6,20 @@ foreach script [lsort [glob flow/lib/*.tcl]] {
   source $script
 }
 source flow/vgm_top/setup.tcl
+source flow/vgm_top/clock.tcl
 
 set stage $env(FLOW_STAGE)
 
-flow_read_views
+# Stages from the clock tree on time the slow and the fast corner together.
+if {[info exists env(FLOW_LIBS_FAST)]} {
+  flow_read_corners $flow_corners
+} else {
+  flow_read_views
+}
 read_db $env(FLOW_INPUT)
+if {[info exists env(FLOW_TREE_BUILT)]} {
+  set ::clock_tree_built 1
+}
 read_sdc $flow_sdc
 flow_hook read_sdc
 source $env(FLOW_RC)

@@ -1,0 +1,55 @@
+# ----------------------------------------------------------------------------
+# clock.tcl: top clock trees, repair and routing settings
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+set flow_corners        {slow fast}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# Every output is limited to a fanout of 8, clock nets included.
+set clock_cluster_size      8
+set clock_cluster_diameter  100.0
+set clock_max_skew          0.150
+set clock_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer       sg13g2_buf_16
+
+set part_clock_pin          clk_core
+
+# Root buffers that delay the axi_aclk tree to the core tree's insertion
+# delay in the centre region, at slow. The mean of the early and the late
+# source latency of axi_aclk is left out of the comparison.
+set axi_delay_cell          sg13g2_buf_4
+set axi_delay_most          30
+set axi_source_mean         0.250
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+
+# The SRAM inputs need hold margin once the layout is extracted.
+set setup_margin        0.050
+set hold_margin         0.100
+set hold_buffer_percent 20
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_setup_floor   -0.200
+set detail_layers       {Metal2 Metal5}
+set antenna_cell        sg13g2_antennanp
+set antenna_margin      10
+set antenna_rounds      3
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+# Plain fill only, because the decap cells break Metal1 spacing (M1.b).
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

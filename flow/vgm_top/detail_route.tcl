@@ -1,0 +1,42 @@
+# ----------------------------------------------------------------------------
+# detail_route.tcl: detailed route, antenna rounds and extracted timing
+# ----------------------------------------------------------------------------
+
+source flow/vgm_top/stage.tcl
+source flow/vgm_top/clock_report.tcl
+
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# The guides of the global route are kept in the database. Without them the
+# router would have nothing to follow, so they are made again.
+set guides 0
+foreach net [$block getNets] {
+  incr guides [llength [$net getGuides]]
+}
+puts "detail route: $guides guides"
+if {$guides == 0} {
+  global_route -congestion_report_file $flow_build/5_route_congestion.rpt
+}
+
+flow_detailed_route $stage $detail_layers $antenna_cell $antenna_margin $antenna_rounds
+
+# The database and the DEF are written ahead of extraction, which drops the
+# router's patches.
+flow_save $stage
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $env(FLOW_RCX)
+write_spef $flow_build/$stage.spef
+read_spef $flow_build/$stage.spef
+flow_report_timing $stage
+flow_report_corners $stage
+clock_report $stage
+flow_hook stage_report $stage
+puts [format "detail route: utilization %.1f%%" [expr {100.0 * [flow_utilization]}]]
