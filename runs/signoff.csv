@@ -13,3 +13,11 @@ vgm_part,setup_slack_ns,0.4349
 vgm_part,synth_cells,15033
 vgm_part,timed_endpoints,11121
 vgm_part,wire_length_um,1.13884e+06
+vgm_top,cell_area_um2,229090
+vgm_top,core_area_um2,6.16119e+06
+vgm_top,die_area_um2,6.728e+06
+vgm_top,hold_slack_ns,0.009071
+vgm_top,period_ns,7.518
+vgm_top,power_mw,48.1013
+vgm_top,setup_slack_ns,0.291822
+vgm_top,wire_length_um,2.44719e+06
