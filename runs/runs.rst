@@ -16,4 +16,5 @@ Run  Commit    Level     Stage       WNS (ns)   TNS (ns)   Hold    Overflow   DR
 004  007a1d7   vgm_part  GDS         +0.628     0          +0.097  0          0            268,656
 005  368b36b   vgm_part  sign-off    +0.435     0          +0.071  0          0            268,656 (PASS)
 006  dbb3566   vgm_top   GDS         +0.292     0          +0.009  27 edges   0            12,481 cells placed
+007  71de1fa   vgm_top   mutants     \-         \-         \-      \-         \-           28/30, 18/20 caught
 ===  ========  ========  ==========  =========  =========  ======  =========  ===========  ======================
