@@ -246,12 +246,39 @@ $(eval $(call block_rules,vgm_part))
 # Floorplan check
 # ----------------------------------------------------------------------------
 
-.PHONY: check-floorplan check-floorplan-vgm_part
+.PHONY: check-floorplan check-floorplan-vgm_part check-floorplan-final-vgm_part \
+        check-floorplan-cases-vgm_part
 
 check-floorplan: check-floorplan-vgm_part
 
+PART_CHECK_ENV := CHECK_BLOCK=vgm_part CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
+                  CHECK_SETTINGS=flow/vgm_part/setup.tcl
+
 check-floorplan-vgm_part: $(BUILD)/vgm_part/3_place.odb
-	CHECK_BLOCK=vgm_part CHECK_DEF=$(BUILD)/vgm_part/3_place.def \
-	CHECK_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
-	CHECK_SETTINGS=flow/vgm_part/setup.tcl \
+	$(PART_CHECK_ENV) CHECK_DEF=$(BUILD)/vgm_part/3_place.def \
 	$(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl
+
+# The same targets on the final layout, which make signoff runs
+check-floorplan-final-vgm_part:
+	$(PART_CHECK_ENV) CHECK_DEF=$(BUILD)/vgm_part/final.def \
+	$(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl
+
+# Each bad input must fail on the check that it breaks.
+PART_CASES := $(BUILD)/checks/cases/floorplan_part
+
+check-floorplan-cases-vgm_part:
+	@mkdir -p $(PART_CASES)/rotate $(PART_CASES)/layer
+	cp $(BUILD)/vgm_part/reset_sync.txt $(PART_CASES)/rotate/
+	cp $(BUILD)/vgm_part/reset_sync.txt $(PART_CASES)/layer/
+	CASE_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" CASE_DEF=$(BUILD)/vgm_part/3_place.def \
+	CASE_OUT=$(PART_CASES)/rotate/3_place.def \
+	$(PNR) $(PNR_FLAGS) tests/cases/check_floorplan/rotate_bank1.tcl > /dev/null
+	! $(PART_CHECK_ENV) CHECK_DEF=$(PART_CASES)/rotate/3_place.def \
+	  $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl > $(PART_CASES)/rotate.log
+	grep '^FAIL  macro orientation' $(PART_CASES)/rotate.log
+	python3 tests/cases/check_floorplan/signal_on_topmetal1.py $(BUILD)/vgm_part/final.def \
+	  $(PART_CASES)/layer/final.def
+	! $(PART_CHECK_ENV) CHECK_DEF=$(PART_CASES)/layer/final.def \
+	  $(PNR) $(PNR_FLAGS) scripts/check_floorplan.tcl > $(PART_CASES)/layer.log
+	grep '^FAIL  signal layers .* 1 signal shapes above it' $(PART_CASES)/layer.log
+	@echo "floorplan check failed on both bad inputs"

@@ -331,7 +331,8 @@ proc root_port {net} {
 # Repair builds trees of buffers and of inverter pairs alike.
 proc is_buffer {inst} {
   set master [[$inst getMaster] getName]
-  return [expr {[string match *_buf_* $master] || [string match *_inv_* $master]}]
+  return [expr {[string match *_buf_* $master] || [string match *_inv_* $master]
+                 || [string match *_dlygate* $master]}]
 }
 
 proc buffer_output {inst} {
@@ -512,17 +513,25 @@ check "signal layers" {
   set top_level  [[$tech findLayer $top_signal_layer] getRoutingLevel]
   set ok [expr {$low_level >= 1 && $high_level <= 5 && $high eq $top_signal_layer}]
   set above 0
+
+  # Routed wires are read from the NETS section of the DEF, which names the
+  # layer of every segment.
+  set channel [open $::env(CHECK_DEF)]
+  set text [read $channel]
+  close $channel
+  set start [string first "\nNETS " $text]
+  if {$start >= 0} {
+    set nets_text [string range $text $start [string first "\nEND NETS" $text $start]]
+    foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER) +(\S+)} $nets_text] {
+      set tech_layer [$tech findLayer $layer]
+      if {$tech_layer eq "NULL" || [$tech_layer getRoutingLevel] > $top_level} {
+        incr above
+      }
+    }
+  }
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
-        if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-          incr above
-        }
-      }
     }
     foreach bterm [$net getBTerms] {
       foreach bpin [$bterm getBPins] {

@@ -134,7 +134,7 @@ check "channels" {
   set centre_x1 0.0
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMax] <= $strip_y0} {
+    if {[$box yMax] <= $strip_y0 && [$box yMin] >= [$box0 yMin]} {
       set centre_x0 [expr {min($centre_x0, [um [$box xMin]])}]
       set centre_x1 [expr {max($centre_x1, [um [$box xMax]])}]
     }
@@ -231,13 +231,49 @@ check "pin channels" {
 # Keep-outs and regions
 # ----------------------------------------------------------------------------
 
-# Cells belong to the centre region or the band of the north strip, and
-# never stand over a macro.
+# Cells on a DAC path: from each DAC port back through buffers and delay
+# cells to the partition pin, with every cell on those nets, such as the
+# antenna diodes
+proc dac_path_cells {block} {
+  set cells [dict create]
+  foreach bterm [$block getBTerms] {
+    if {![string match dac* [$bterm getName]]} {
+      continue
+    }
+    set net [$bterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 20} {incr depth} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        dict set cells [[$iterm getInst] getName] 1
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || [[$driver getMaster] isBlock]} {
+        break
+      }
+      set inputs {}
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend inputs [$iterm getNet]
+        }
+      }
+      set net [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : "NULL"}]
+    }
+  }
+  return $cells
+}
+
+# Cells belong to the centre region, the band of the north strip or, on a
+# DAC path, the band along the south edge, and never stand over a macro.
 check "keep-outs" {
   set strip_y0 [expr {$die_height - $strip_height}]
+  set part_y0 [um [[[lindex $parts 0] getBBox] yMin]]
   set outside 0
   set over 0
+  set south 0
   set example ""
+  set dac_cells [dac_path_cells $block]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
       continue
@@ -245,7 +281,23 @@ check "keep-outs" {
     set box [$inst getBBox]
     set x [um [$box xCenter]]
     set y [um [$box yCenter]]
-    if {$y < $strip_y0 && ($x < $centre_x0 || $x > $centre_x1)} {
+    if {$y < $part_y0 && ($x < $centre_x0 || $x > $centre_x1)} {
+      set signal 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+          set signal 1
+        }
+      }
+      if {!$signal} {
+        continue
+      }
+      if {[dict exists $dac_cells [$inst getName]]} {
+        incr south
+      } else {
+        incr outside
+        set example [$inst getName]
+      }
+    } elseif {$y < $strip_y0 && ($x < $centre_x0 || $x > $centre_x1)} {
       incr outside
       set example [$inst getName]
     }
@@ -256,9 +308,9 @@ check "keep-outs" {
       }
     }
   }
-  result [expr {$outside == 0 && $over == 0}] "keep-outs" \
-    [format "%d cells outside the centre region and the strip, %d over a macro%s" $outside $over \
-      [expr {$outside + $over ? ", such as $example" : ""}]]
+  result [expr {$outside == 0 && $over == 0 && $south > 0}] "keep-outs" \
+    [format "%d cells outside the centre region, the strip and the DAC paths of the south band, %d over a macro, %d on DAC paths in the south band%s" \
+      $outside $over $south [expr {$outside + $over ? ", such as $example" : ""}]]
 }
 
 check "broadcast stages" {
@@ -545,8 +597,8 @@ check "supply taps" {
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# Scan inputs and ports behind a net, through the buffers and inverter
-# pairs that repair puts in
+# Scan inputs and ports behind a net, through the buffers, inverter pairs
+# and hold delay cells that repair puts in
 proc next_on_chain {net} {
   set flops {}
   set ports {}
@@ -564,7 +616,8 @@ proc next_on_chain {net} {
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SCD"} {
         lappend flops $inst
-      } elseif {[string match *_buf_* $master] || [string match *_inv_* $master]} {
+      } elseif {[string match *_buf_* $master] || [string match *_inv_* $master]
+                || [string match *_dlygate* $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend pending [$output getNet]

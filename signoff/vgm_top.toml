@@ -187,16 +187,16 @@ workload = "test=workload"
 from_ns  = "virus_start_ns"
 to_ns    = "virus_end_ns"
 sources.VDD = [
-  ["TopMetal2",   534.00, 587.50],
-  ["TopMetal2",  1591.44, 587.50],
-  ["TopMetal2",  2899.92, 587.50],
-  ["TopMetal2",  4208.40, 587.50],
-  ["TopMetal2",  5265.84, 587.50],
+  ["TopMetal2",   534.00, 598.50],
+  ["TopMetal2",  1591.44, 598.50],
+  ["TopMetal2",  2954.88, 598.50],
+  ["TopMetal2",  4318.32, 598.50],
+  ["TopMetal2",  5375.76, 598.50],
 ]
 sources.VSS = [
-  ["TopMetal2",   534.00, 572.50],
-  ["TopMetal2",  1591.44, 572.50],
-  ["TopMetal2",  2899.92, 572.50],
-  ["TopMetal2",  4208.40, 572.50],
-  ["TopMetal2",  5265.84, 572.50],
+  ["TopMetal2",   534.00, 583.50],
+  ["TopMetal2",  1591.44, 583.50],
+  ["TopMetal2",  2954.88, 583.50],
+  ["TopMetal2",  4318.32, 583.50],
+  ["TopMetal2",  5375.76, 583.50],
 ]

@@ -18,6 +18,37 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   {*}[flow_hook clock_tree_options $clock_max_skew]
 report_cts -out_file $flow_build/4_clock_tree.txt
 
+# The tree builder may put the root buffer of a gated subtree at the far
+# end of the sinks, so the weak gate drives a long wire. In the band of
+# bcast2 that left the gated vector registers 0.5 ns behind the mean
+# arrival once routed. Each such buffer is moved beside its gate and joins
+# the gate's region, since the legalizer moves every other cell out of it.
+set block [ord::get_db_block]
+set moved 0
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || ![string match clkbuf* [[lindex $loads 0] getName]]} {
+    continue
+  }
+  set buffer [lindex $loads 0]
+  lassign [$gate getLocation] x y
+  $buffer setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
+  if {[$gate getRegion] ne "NULL" && [$buffer getRegion] eq "NULL"} {
+    [$gate getRegion] addInst $buffer
+  }
+  incr moved
+}
+puts "clock: $moved gated subtree roots moved beside their gates"
+
 # Port budgets count from the mean arrival at the registers, which the
 # constraints can only measure once the tree stands.
 set ::clock_tree_built 1

@@ -123,3 +123,12 @@ puts "eco: $padded outputs on axi_aclk get $eco_hold_cells $eco_hold_cell each"
 # capacitance, which the partition's shadow registers did not meet. The
 # limits are repaired with 15% in hand.
 repair_design -cap_margin $eco_limit_margin -slew_margin $eco_limit_margin
+
+# ----------------------------------------------------------------------------
+# Hold after the edits
+# ----------------------------------------------------------------------------
+
+# Stronger buffers on long wires also speed up short paths into the SRAM
+# inputs, whose hold time is up to 0.8 ns at slow. Without this step the
+# table SRAM's address missed hold by 0.17 ns.
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent

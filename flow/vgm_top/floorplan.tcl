@@ -38,8 +38,10 @@ set part_height [microns [$part_cell getHeight]]
 
 set die_width   [expr {$aspect_ratio * $die_height}]
 set part_y      [expr {$die_height - $strip_height - $part_height}]
-if {$part_y < $edge_margin} {
-  error [format "floorplan: a partition %.2f um high leaves %.2f um at the south edge" $part_height $part_y]
+set south_y1    [expr {$row_origin_y + $south_rows * $row_height}]
+if {$part_y < $south_y1 + $south_gap} {
+  error [format "floorplan: a partition %.2f um high leaves %.2f um at the south edge, %.2f needed" \
+    $part_height $part_y [expr {$south_y1 + $south_gap}]]
 }
 
 # West to east: partition 0, partition 1, centre region, partition 2,
@@ -74,6 +76,7 @@ puts [format "floorplan: partitions %.2f x %.2f um at y %.2f, channels %.2f um" 
 puts [format "floorplan: centre region x %.2f to %.2f (%.2f um), margins %.2f and %.2f um" \
   $centre_x0 $centre_x1 $centre_width $west $east]
 puts [format "floorplan: north strip y %.2f to %.2f, rows y %.2f to %.2f" $strip_y0 $die_height $band_y0 $band_y1]
+puts [format "floorplan: south band of %d rows, y %.2f to %.2f" $south_rows $row_origin_y $south_y1]
 
 # ----------------------------------------------------------------------------
 # Tracks and layers
@@ -181,8 +184,10 @@ foreach inst [concat $waves [list $table]] {
 # Rows
 # ----------------------------------------------------------------------------
 
-# Only the centre region and the band of the north strip hold cells, so the
-# rows of the floorplan are replaced by rows in these two areas.
+# Only the centre region, the band of the north strip and the band along
+# the south edge hold cells, so the rows of the floorplan are replaced by
+# rows in these areas. The south band holds the DAC port buffers below the
+# partitions' output pins.
 set site [[lindex [$block getRows] 0] getSite]
 foreach row [$block getRows] {
   odb::dbRow_destroy $row
@@ -190,7 +195,7 @@ foreach row [$block getRows] {
 set row_count [expr {$band_first + $band_rows}]
 for {set index 0} {$index < $row_count} {incr index} {
   set y [expr {$row_origin_y + $index * $row_height}]
-  if {$index >= $band_first} {
+  if {$index >= $band_first || $index < $south_rows} {
     set x0 $core_x0
     set x1 $core_x1
   } else {
@@ -404,7 +409,15 @@ foreach stage_name $broadcast_instances part $parts {
 set centre_line [expr {$die_height / 2.0}]
 set tap_vss_y [expr {$centre_line - ($tm2_spacing + $tm2_width) / 2.0}]
 set tap_vdd_y [expr {$centre_line + ($tm2_spacing + $tm2_width) / 2.0}]
+
+# A whole number of pitches from the pair on the centre line down to a pair
+# centred on the south band
+set south_middle [expr {($row_origin_y + $south_y1) / 2.0}]
+set tm2_pairs  [expr {round(($centre_line - $south_middle) / $tm2_pitch_nominal)}]
+set tm2_pitch  [expr {round(100.0 * ($centre_line - $south_middle) / $tm2_pairs) / 100.0}]
 set tm2_offset [expr {fmod($tap_vss_y - $core_y0, $tm2_pitch)}]
+puts [format "floorplan: TopMetal2 pitch %.2f um, pair on the south band at y %.2f" \
+  $tm2_pitch [expr {$centre_line - $tm2_pairs * $tm2_pitch}]]
 
 set file [open $flow_build/power_taps.txt w]
 puts $file [format "%-8s %-10s %10s %10s" net region x y]

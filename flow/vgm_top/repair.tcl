@@ -4,9 +4,9 @@
 
 source flow/vgm_top/stage.tcl
 
-# Outputs get no port buffer here. The DAC pins are driven straight by the
-# partitions 20 um above the south edge, where there are no rows.
-buffer_ports -inputs
+# Every port gets a buffer. Those of the DAC pins land in the south band,
+# straight below the partition pins that drive them.
+buffer_ports
 
 estimate_parasitics -placement
 repair_design

@@ -119,7 +119,8 @@ endef
 # ----------------------------------------------------------------------------
 
 .PHONY: synth-vgm_top floorplan-vgm_top place-vgm_top strip-route-vgm_top \
-        picture-vgm_top dac-pins-vgm_top check-floorplan-vgm_top
+        picture-vgm_top dac-pins-vgm_top check-floorplan-vgm_top \
+        check-floorplan-final-vgm_top check-floorplan-cases-vgm_top
 
 synth-vgm_top: $(B_vgm_top)/synth.v
 
@@ -230,7 +231,26 @@ $(B_vgm_top)/dac_pin_order.txt: $(B_vgm_top)/2_floorplan.odb scripts/dac_pin_ord
 
 check-floorplan: check-floorplan-vgm_top
 
+TOP_CHECK_ENV := CHECK_LEFS="$(TOP_LEFS)" CHECK_SETTINGS=$(TOP_FLOW)/setup.tcl \
+                 CHECK_TAPS=$(B_vgm_top)/power_taps.txt
+
 check-floorplan-vgm_top: $(B_vgm_top)/3_place.odb
-	CHECK_DEF=$(B_vgm_top)/3_place.def CHECK_LEFS="$(TOP_LEFS)" \
-	CHECK_SETTINGS=$(TOP_FLOW)/setup.tcl CHECK_TAPS=$(B_vgm_top)/power_taps.txt \
+	$(TOP_CHECK_ENV) CHECK_DEF=$(B_vgm_top)/3_place.def \
 	$(PNR) $(PNR_FLAGS) scripts/check_floorplan_top.tcl
+
+# The same targets on the final layout, which make signoff runs
+check-floorplan-final-vgm_top:
+	$(TOP_CHECK_ENV) CHECK_DEF=$(B_vgm_top)/final.def \
+	$(PNR) $(PNR_FLAGS) scripts/check_floorplan_top.tcl
+
+TOP_CASES := $(BUILD)/checks/cases/floorplan_top
+
+check-floorplan-cases-vgm_top:
+	@mkdir -p $(TOP_CASES)/south
+	cp $(B_vgm_top)/reset_sync.txt $(TOP_CASES)/south/
+	CASE_LEFS="$(TOP_LEFS)" CASE_DEF=$(B_vgm_top)/3_place.def CASE_OUT=$(TOP_CASES)/south/3_place.def \
+	$(PNR) $(PNR_FLAGS) tests/cases/check_floorplan/cell_in_south_band.tcl > /dev/null
+	! $(TOP_CHECK_ENV) CHECK_DEF=$(TOP_CASES)/south/3_place.def \
+	  $(PNR) $(PNR_FLAGS) scripts/check_floorplan_top.tcl > $(TOP_CASES)/south.log
+	grep '^FAIL  keep-outs  *1 cells outside' $(TOP_CASES)/south.log
+	@echo "top floorplan check failed on its bad input"

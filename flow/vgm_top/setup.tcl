@@ -7,11 +7,16 @@
 # ----------------------------------------------------------------------------
 
 # The chip fixes the height and asks for a 5:1 outline. The partitions and
-# channels take what they need, and the centre region takes the rest.
-set die_height          1160.00
+# channels take what they need, and the centre region takes the rest. From
+# south to north the height holds the core margin (18.90 um), a band of
+# five rows for the DAC port buffers (18.90 um), a 4.20 um gap, the
+# partitions (1,020 um) and the north strip (120 um).
+set die_height          1182.00
 set aspect_ratio        5.0
 set edge_margin         20.00
 set strip_height        120.00
+set south_rows          5
+set south_gap           4.00
 
 # Channels are a whole number of Metal4 tracks, the most under the 30 um
 # that the specification allows between neighbours.
@@ -120,12 +125,14 @@ set tm1_offset          10.08
 
 # TopMetal2 along the length. Straps wider than 5 um must keep 5 um apart
 # where they run side by side for over 50 um (TM2.bR), which every pair
-# does here. With 10 um straps the pair keeps exactly 5 um, and a 50 um
-# pitch leaves 50 - 2 x 10 - 5 = 25 um between pairs. That covers 40% of
-# the layer, and the centre line falls midway inside one pair.
+# does here. With 10 um straps the pair keeps exactly 5 um, and a pitch of
+# about 50 um leaves about 25 um between pairs, so the layer is 40%
+# covered. The centre line falls midway inside one pair. The pitch is set
+# near 50 um so that another pair lies over the south band of rows, which
+# has no other way to the taps.
 set tm2_width           10.00
 set tm2_spacing         5.00
-set tm2_pitch           50.00
+set tm2_pitch_nominal   50.00
 set supply_pin_layer    TopMetal2
 
 # TopMetal1 across the SRAMs. Turned R90, their Metal4 supply pins run
