@@ -1,6 +1,8 @@
 name,figure,value
 vgm_part,bench_latency_cycles,16
 vgm_part,bench_sample_interval_cycles,2
+vgm_part,bench_virus_end_ns,433789
+vgm_part,bench_virus_start_ns,417437
 vgm_part,cell_area_um2,268656
 vgm_part,core_area_um2,1.01883e+06
 vgm_part,die_area_um2,1.04823e+06
