@@ -8,10 +8,13 @@ include tools/tools.mk
 include flow/flow.mk
 -include flow/vgm_top/rules.mk
 include scripts/checks.mk
+include scripts/flat_timing.mk
+include scripts/flat_ir.mk
+include scripts/handoff.mk
 
 RTL_ALL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: help ci lint model cases bench signoff-function early
+.PHONY: help ci lint model cases bench signoff signoff-function early
 
 help:
 	@echo "make ci                landing checks (what CI runs)"
@@ -24,6 +27,10 @@ help:
 	@echo "make check-floorplan   floorplan and scan targets of the placed design"
 	@echo "make check-scan        scan shift through every chain of the layout netlists"
 	@echo "make check-xreset      no unknown control output after reset, RTL and netlists"
+	@echo "make signoff           both levels to GDS, sign-off and the own checks (outside CI)"
+	@echo "make flat-timing       flat timing and core-clock skew of the signed-off layouts"
+	@echo "make flat-ir           one flat IR-drop solve from the five taps, both levels"
+	@echo "make handoff           hand-off views of both levels into build/handoff"
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -52,6 +59,9 @@ bench:
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
+
+signoff:
+	bash scripts/signoff.sh
 
 signoff-function:
 	signoff run signoff/vgm_top.toml --only lock,design,bench,mutants --out build/signoff/function

@@ -1,0 +1,93 @@
+# ----------------------------------------------------------------------------
+# flat_ir.mk: flat static IR drop from the top's supply taps
+# ----------------------------------------------------------------------------
+
+FLAT_IR_TOP_DEF    ?= $(BUILD)/vgm_top/final.def
+FLAT_IR_PART_DEF   ?= $(BUILD)/vgm_part/final.def
+FLAT_IR_TOP_POWER  ?= $(BUILD)/signoff/vgm_top/power/instances.tsv
+FLAT_IR_PART_POWER ?= $(BUILD)/signoff/vgm_part/power/instances.tsv
+FLAT_IR_CONFIG     ?= signoff/vgm_top.toml
+FLAT_IR_LIBERTY    ?= $(CELL_LIB_TYP)
+FLAT_IR_OUT        ?= $(BUILD)/flat/ir
+
+# Limit and margin of the specification, section 8
+FLAT_IR_FACTOR     ?= 1.25
+FLAT_IR_LIMIT_PCT  ?= 2.0
+
+# The power reports may trail the layout by a few late edits.
+FLAT_IR_UNMATCHED  ?= 100
+
+# Side of each tap square, pitch of the probes on the partition pins (um)
+FLAT_IR_TAP_UM     ?= 10
+FLAT_IR_PROBE_UM   ?= 20
+
+FLAT_IR_PYTHON     ?= python3
+
+# Both rails are solved at once, so twice this many threads are used.
+FLAT_IR_THREADS    ?= 2
+FLAT_IR_PNR_FLAGS  ?= $(subst -threads $(THREADS),-threads $(FLAT_IR_THREADS),$(PNR_FLAGS))
+
+FLAT_IR_CASES      := $(FLAT_IR_OUT)/cases
+
+.PHONY: flat-ir flat-ir-cases
+
+# ----------------------------------------------------------------------------
+# Steps
+# ----------------------------------------------------------------------------
+
+# $(1) is the folder, $(2) the top DEF, $(3) the partition DEF
+define flat_ir_merge
+	@mkdir -p $(1)
+	@rm -f $(1)/*.voltage.csv $(1)/*.errors $(1)/*.log $(1)/*.time $(1)/summary.txt
+	$(FLAT_IR_PYTHON) scripts/flat_ir/merge_def.py --top $(2) --part $(3) \
+	  --top-power $(FLAT_IR_TOP_POWER) --part-power $(FLAT_IR_PART_POWER) \
+	  --config $(FLAT_IR_CONFIG) --liberty $(FLAT_IR_LIBERTY) --factor $(FLAT_IR_FACTOR) \
+	  --probe-pitch $(FLAT_IR_PROBE_UM) --out $(1)
+endef
+
+# $(1) is the folder. A failed solve leaves no done line in its log, which
+# the report counts as a failure.
+define flat_ir_solve
+	for rail in $$(awk -F'\t' '$$1 == "rails" {print $$2}' $(1)/merge.txt); do \
+	  FLAT_IR_DIR=$(1) FLAT_IR_NET=$$rail FLAT_IR_THREADS=$(FLAT_IR_THREADS) \
+	  FLAT_IR_TAP_UM=$(FLAT_IR_TAP_UM) FLAT_IR_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
+	  /usr/bin/time -v -o $(1)/$$rail.time \
+	  $(PNR) $(FLAT_IR_PNR_FLAGS) -log $(1)/$$rail.log scripts/flat_ir/solve.tcl > /dev/null 2>&1 & \
+	done; wait
+endef
+
+FLAT_IR_REPORT = $(FLAT_IR_PYTHON) scripts/flat_ir/report.py --limit-pct $(FLAT_IR_LIMIT_PCT) \
+                 --unmatched-limit $(FLAT_IR_UNMATCHED)
+
+# ----------------------------------------------------------------------------
+# Flat solve of the current layouts
+# ----------------------------------------------------------------------------
+
+flat-ir:
+	$(call flat_ir_merge,$(FLAT_IR_OUT),$(FLAT_IR_TOP_DEF),$(FLAT_IR_PART_DEF))
+	$(call flat_ir_solve,$(FLAT_IR_OUT))
+	$(FLAT_IR_REPORT) --dir $(FLAT_IR_OUT) --out $(FLAT_IR_OUT)/summary.txt
+
+# ----------------------------------------------------------------------------
+# The check on its bad input
+# ----------------------------------------------------------------------------
+
+# Most straps of one copy's partition supply pins are cut from the flat DEF,
+# which leaves parts of that copy's grid unfed. Then that copy draws 20 times
+# its power, which must exceed the drop limit.
+flat-ir-cases:
+	$(call flat_ir_merge,$(FLAT_IR_CASES)/cut_straps,$(FLAT_IR_TOP_DEF),$(FLAT_IR_PART_DEF))
+	$(FLAT_IR_PYTHON) tests/cases/flat_ir/cut_straps.py $(FLAT_IR_CASES)/cut_straps --copy u_part0 --keep 1
+	$(call flat_ir_solve,$(FLAT_IR_CASES)/cut_straps)
+	! $(FLAT_IR_REPORT) --dir $(FLAT_IR_CASES)/cut_straps --out $(FLAT_IR_CASES)/cut_straps/summary.txt \
+	  > $(FLAT_IR_CASES)/cut_straps.log
+	grep '^FAIL VDD partition pins' $(FLAT_IR_CASES)/cut_straps.log
+	grep '^FAIL VDD solve: did not finish' $(FLAT_IR_CASES)/cut_straps.log
+	$(call flat_ir_merge,$(FLAT_IR_CASES)/hot_copy,$(FLAT_IR_TOP_DEF),$(FLAT_IR_PART_DEF))
+	$(FLAT_IR_PYTHON) tests/cases/flat_ir/hot_copy.py $(FLAT_IR_CASES)/hot_copy --copy u_part0 --scale 20
+	$(call flat_ir_solve,$(FLAT_IR_CASES)/hot_copy)
+	! $(FLAT_IR_REPORT) --dir $(FLAT_IR_CASES)/hot_copy --out $(FLAT_IR_CASES)/hot_copy/summary.txt \
+	  > $(FLAT_IR_CASES)/hot_copy.log
+	grep '^FAIL VDD drop' $(FLAT_IR_CASES)/hot_copy.log
+	grep '^PASS VDD solve: finished' $(FLAT_IR_CASES)/hot_copy.log
+	@echo "flat IR check failed on both bad inputs"

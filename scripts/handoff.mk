@@ -1,0 +1,157 @@
+# ----------------------------------------------------------------------------
+# handoff.mk: views of both levels for chip integration
+# ----------------------------------------------------------------------------
+
+HANDOFF          ?= $(BUILD)/handoff
+HANDOFF_WORK     ?= $(BUILD)/handoff_work
+HANDOFF_CORNERS  := slow typ fast
+
+# Sign-off names of the corners
+HANDOFF_CORNER_slow := slow_1p08V_125C
+HANDOFF_CORNER_typ  := typ_1p20V_25C
+HANDOFF_CORNER_fast := fast_1p32V_m40C
+
+# Modes of each level, from its sign-off configuration
+handoff_modes = $(shell python3 -c 'import sys, tomllib; \
+  print(*(mode["name"] for mode in tomllib.load(open(sys.argv[1], "rb")).get("mode", [])))' signoff/$(1).toml)
+
+HANDOFF_MODES_vgm_top  := $(call handoff_modes,vgm_top)
+HANDOFF_MODES_vgm_part := $(call handoff_modes,vgm_part)
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+# The results are named by absolute path, so that make takes them as they
+# stand and never reaches into the layout rules, which would rerun stages.
+HANDOFF_FROM     := $(abspath $(BUILD))
+HANDOFF_TOP      := $(HANDOFF_FROM)/vgm_top
+HANDOFF_PART     := $(HANDOFF_FROM)/vgm_part
+
+$(HANDOFF_FROM)/%:
+	@echo "handoff: missing input $@" >&2; exit 1
+
+# $(1) level, $(2) corner
+handoff_spef = $(HANDOFF_FROM)/signoff/$(1)/parasitics/$(HANDOFF_CORNER_$(2)).spef
+
+HANDOFF_LIBS_slow := $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)
+HANDOFF_LIBS_typ  := $(CELL_LIB_TYP) $(SRAM_LIBS_TYP)
+HANDOFF_LIBS_fast := $(CELL_LIB_FAST) $(SRAM_LIBS_FAST)
+
+# The top times the partitions by the partition's own views.
+$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval HANDOFF_LIBS_vgm_part_$(corner) := $(HANDOFF_LIBS_$(corner)))\
+  $(eval HANDOFF_LIBS_vgm_top_$(corner) := $(HANDOFF_LIBS_$(corner)) $(HANDOFF_PART)/views/vgm_part_$(corner).lib))
+
+# $(1) level
+handoff_env = FLOW_BLOCK=$(1) FLOW_INPUT=$(HANDOFF_FROM)/$(1)/final.odb FLOW_THREADS=$(THREADS) \
+  FLOW_LIBS_SLOW="$(HANDOFF_LIBS_$(1)_slow)" FLOW_LIBS_TYP="$(HANDOFF_LIBS_$(1)_typ)" \
+  FLOW_LIBS_FAST="$(HANDOFF_LIBS_$(1)_fast)" HANDOFF_SPEF_SLOW=$(call handoff_spef,$(1),slow) \
+  HANDOFF_SPEF_TYP=$(call handoff_spef,$(1),typ) HANDOFF_SPEF_FAST=$(call handoff_spef,$(1),fast)
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+HANDOFF_VIEWS := $(foreach level,vgm_top vgm_part,\
+  $(addprefix $(HANDOFF)/$(level),.gds .lef .v) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).lib $(HANDOFF)/$(level)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES_$(level)),$(HANDOFF)/$(level)_$(mode).sdc)) \
+  $(HANDOFF)/dac_pins.csv
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_VIEWS)
+	@$(foreach level,vgm_top vgm_part,$(if $(HANDOFF_MODES_$(level)),,\
+	  echo "handoff: signoff/$(level).toml names no [[mode]]" >&2; exit 1;))
+	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
+
+# ----------------------------------------------------------------------------
+# Copies
+# ----------------------------------------------------------------------------
+
+# $(1) view, $(2) its source
+define handoff_copy
+$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(eval $(call handoff_copy,$(HANDOFF)/vgm_top.gds,$(HANDOFF_TOP)/final.gds))
+$(eval $(call handoff_copy,$(HANDOFF)/vgm_part.gds,$(HANDOFF_PART)/final.gds))
+$(eval $(call handoff_copy,$(HANDOFF)/vgm_part.lef,$(HANDOFF_PART)/views/vgm_part.lef))
+$(eval $(call handoff_copy,$(HANDOFF)/vgm_part.v,$(HANDOFF_PART)/views/vgm_part.v))
+
+$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_copy,$(HANDOFF)/vgm_part_$(corner).lib,$(HANDOFF_PART)/views/vgm_part_$(corner).lib)))
+
+# Signed-off parasitics
+$(foreach level,vgm_top vgm_part,$(foreach corner,$(HANDOFF_CORNERS),\
+  $(eval $(call handoff_copy,$(HANDOFF)/$(level)_$(corner).spef,$(call handoff_spef,$(level),$(corner))))))
+
+# ----------------------------------------------------------------------------
+# Top abstract, netlist and timing models
+# ----------------------------------------------------------------------------
+
+$(HANDOFF)/vgm_top.lef $(HANDOFF)/vgm_top.v &: $(HANDOFF_TOP)/final.odb scripts/handoff/views.tcl
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	FLOW_VIEW=abstract HANDOFF_DIR=$(HANDOFF) $(call handoff_env,vgm_top) \
+	$(PNR) $(PNR_FLAGS) -log $(HANDOFF_WORK)/vgm_top_abstract.log scripts/handoff/views.tcl > /dev/null \
+	  || { tail -20 $(HANDOFF_WORK)/vgm_top_abstract.log; exit 1; }
+
+# Each corner in a session of its own, with its own parasitics
+define handoff_model
+$(HANDOFF)/vgm_top_$(1).lib: $(HANDOFF_TOP)/final.odb $(call handoff_spef,vgm_top,$(1)) \
+  $(HANDOFF_LIBS_vgm_top_$(1)) $(wildcard constraints/vgm_top/*.sdc) \
+  $(SDC_HELPER_DIR)/sdc.tcl scripts/handoff/views.tcl
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	@rm -f $$@
+	FLOW_VIEW=$(1) FLOW_VIEWS_SDC=constraints/vgm_top/views.sdc HANDOFF_DIR=$(HANDOFF) \
+	$(call handoff_env,vgm_top) \
+	$(PNR) $(PNR_FLAGS) -log $(HANDOFF_WORK)/vgm_top_$(1).log scripts/handoff/views.tcl > /dev/null \
+	  || { tail -20 $(HANDOFF_WORK)/vgm_top_$(1).log; exit 1; }
+	@grep '^views: ' $(HANDOFF_WORK)/vgm_top_$(1).log
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(corner))))
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# One file a mode, written from the design with all corners and their
+# parasitics loaded. $(1) level, $(2) mode
+define handoff_constraints
+$(HANDOFF)/$(1)_$(2).sdc: $(HANDOFF_FROM)/$(1)/final.odb \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(1),$(corner))) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LIBS_$(1)_$(corner))) \
+  $(wildcard constraints/$(1)/*.sdc) $(SDC_HELPER_DIR)/sdc.tcl scripts/handoff/constraints.tcl
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	@rm -f $$@
+	FLOW_SDC=constraints/$(1)/$(2).sdc HANDOFF_SDC=$$@ HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+	$(call handoff_env,$(1)) \
+	$(PNR) $(PNR_FLAGS) -log $(HANDOFF_WORK)/$(1)_$(2)_sdc.log scripts/handoff/constraints.tcl > /dev/null \
+	  || { tail -20 $(HANDOFF_WORK)/$(1)_$(2)_sdc.log; exit 1; }
+	@grep '^constraints: ' $(HANDOFF_WORK)/$(1)_$(2)_sdc.log
+endef
+
+$(foreach level,vgm_top vgm_part,$(foreach mode,$(HANDOFF_MODES_$(level)),\
+  $(eval $(call handoff_constraints,$(level),$(mode)))))
+
+# ----------------------------------------------------------------------------
+# DAC pin order
+# ----------------------------------------------------------------------------
+
+# Taken from the final layout rather than the floorplan, so that it always
+# matches the abstract and the layout handed off.
+$(HANDOFF_WORK)/dac_pin_order.txt: $(HANDOFF_TOP)/final.def $(HANDOFF_PART)/views/vgm_part.lef \
+  scripts/dac_pin_order.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	PINS_DEF=$(HANDOFF_TOP)/final.def PINS_OUT=$@ \
+	PINS_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(HANDOFF_PART)/views/vgm_part.lef" \
+	$(PNR) $(PNR_FLAGS) -log $(HANDOFF_WORK)/dac_pin_order.log scripts/dac_pin_order.tcl > /dev/null \
+	  || { tail -20 $(HANDOFF_WORK)/dac_pin_order.log; exit 1; }
+
+$(HANDOFF)/dac_pins.csv: $(HANDOFF_WORK)/dac_pin_order.txt scripts/handoff/dac_pins.py
+	@mkdir -p $(HANDOFF)
+	python3 scripts/handoff/dac_pins.py $< $@

@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# signoff.sh: both levels to GDS, sign-off and the project's own checks
+# ----------------------------------------------------------------------------
+set -u
+cd "$(dirname "$0")/.."
+
+export THREADS=${THREADS:-8}
+jobs=${SIGNOFF_JOBS:-8}
+log_dir=build/signoff_logs
+mkdir -p "$log_dir"
+
+passed=0
+failed=0
+failures=()
+
+# Each step runs to completion, its log kept, and only exit 0 passes. A step
+# whose layout did not build still runs and fails on its missing inputs.
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  if "$@" > "$log_dir/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS $name ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log_dir/$name.log:"
+    tail -15 "$log_dir/$name.log" | sed 's/^/    /'
+  fi
+}
+
+# ----------------------------------------------------------------------------
+# Layouts
+# ----------------------------------------------------------------------------
+
+# The top is made by a make of its own, which then finds the routed
+# partition's views.
+step layout_vgm_part      make final-vgm_part
+step layout_vgm_top       make final-vgm_top
+
+# ----------------------------------------------------------------------------
+# Sign-off, partition first
+# ----------------------------------------------------------------------------
+
+step signoff_vgm_part     signoff run signoff/vgm_part.toml -j "$jobs" --record --out build/signoff/vgm_part
+step signoff_vgm_top      signoff run signoff/vgm_top.toml -j "$jobs" --record --out build/signoff/vgm_top
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+step floorplan_vgm_part   make check-floorplan-final-vgm_part
+step floorplan_vgm_top    make check-floorplan-final-vgm_top
+step scan_shift           make check-scan
+step reset_xcheck         make check-xreset
+step flat_timing          make flat-timing
+step flat_ir              make flat-ir
+
+echo "$passed passed, $failed failed${failures[*]:+: ${failures[*]}}"
+[ "$failed" -eq 0 ]
