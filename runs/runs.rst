@@ -3,9 +3,9 @@ Run Table
 =========
 
 Every run that decided something is listed in the following table. Figures
-are at the slow corner. A dash stands where the stage did not reach the item. Overflow at
-placement is from a trial global route, counted in gcell edges over the
-adjusted capacity.
+are at the slow corner, and hold at the worst corner. A dash stands where the stage did not reach the item. Overflow at
+placement is from a trial global route, and later from the global route
+stage, counted in gcell edges over the adjusted capacity.
 
 ===  ========  ========  ==========  =========  =========  ======  =========  ===========  ======================
 Run  Commit    Level     Stage       WNS (ns)   TNS (ns)   Hold    Overflow   DRC          Area (um2, cells)
@@ -17,4 +17,7 @@ Run  Commit    Level     Stage       WNS (ns)   TNS (ns)   Hold    Overflow   DR
 005  368b36b   vgm_part  sign-off    +0.435     0          +0.071  0          0            268,656 (PASS)
 006  dbb3566   vgm_top   GDS         +0.292     0          +0.009  27 edges   0            12,481 cells placed
 007  71de1fa   vgm_top   mutants     \-         \-         \-      \-         \-           28/30, 18/20 caught
+008  e25a491   vgm_part  sign-off    +0.435     0          +0.071  0          0            268,656 (PASS)
+008  bc705df   vgm_top   sign-off    +0.609     0          +0.112  44 edges   0            226,557 (PASS)
+009  646b35d   both      flat        +0.583     0          +0.071  \-         \-           IR 0.475%, skew 0.331 ns
 ===  ========  ========  ==========  =========  =========  ======  =========  ===========  ======================

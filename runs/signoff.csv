@@ -15,11 +15,20 @@ vgm_part,setup_slack_ns,0.4349
 vgm_part,synth_cells,15033
 vgm_part,timed_endpoints,11121
 vgm_part,wire_length_um,1.13884e+06
-vgm_top,cell_area_um2,229090
-vgm_top,core_area_um2,6.16119e+06
-vgm_top,die_area_um2,6.728e+06
-vgm_top,hold_slack_ns,0.009071
+vgm_top,bench_latency_cycles,16
+vgm_top,bench_sample_interval_cycles,2
+vgm_top,bench_virus_end_ns,433789
+vgm_top,bench_virus_start_ns,417437
+vgm_top,cell_area_um2,226557
+vgm_top,core_area_um2,6.41189e+06
+vgm_top,die_area_um2,6.98562e+06
+vgm_top,excepted_endpoints,18
+vgm_top,exceptions,10
+vgm_top,hold_slack_ns,0.112069
+vgm_top,max_delays_ns,22.554
 vgm_top,period_ns,7.518
-vgm_top,power_mw,48.1013
-vgm_top,setup_slack_ns,0.291822
-vgm_top,wire_length_um,2.44719e+06
+vgm_top,power_mw,102.959
+vgm_top,setup_slack_ns,0.609108
+vgm_top,synth_cells,4681
+vgm_top,timed_endpoints,16585
+vgm_top,wire_length_um,2.4716e+06
