@@ -5,21 +5,31 @@ Virtual-Gate Matrix Synthesizer: Integration Notes
 1. Hand-off
 ===========
 
-The block is handed to chip integration as the views in the following table,
-built by ``make handoff`` from a clean checkout into ``build/handoff/``.
+The block is handed to chip integration as the views in the following table.
+``make handoff`` collects them into ``build/handoff/`` from the final layouts
+and the sign-off runs of both levels, which must exist, and rebuilds neither.
+The corners are ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) and ``fast``
+(1.32 V, -40 C), and the modes are ``func``, ``shift`` and ``capture``.
 
 ==========================  ====================================================
 View                        Contents
 ==========================  ====================================================
 ``vgm_top.gds``             layout of the top with the four partitions merged
 ``vgm_top.lef``             abstract of the top
-``vgm_top_<corner>.lib``    timing model of the top, one file a corner
-``vgm_top.v``               final netlist of the top
-``vgm_top_<corner>.spef``   parasitics of the top, one file a corner
-``vgm_top_<mode>.sdc``      constraints of the top, one file a mode
+``vgm_top_<corner>.lib``    timing model of the top in functional operation,
+                            one file a corner
+``vgm_top.v``               final netlist of the top, without fill cells
+``vgm_top_<corner>.spef``   signed-off parasitics of the top, one file a corner
+``vgm_top_<mode>.sdc``      constraints of the top, one self-contained file a
+                            mode
 ``vgm_part.*``              the same views of the partition
-``dac_pins.csv``            the order of the DAC pins along the south edge
+``dac_pins.csv``            the order of the DAC pins along the south edge in
+                            the final layout, with columns ``order``, ``pin``,
+                            ``x_um``, ``y_um`` and ``layer``
 ==========================  ====================================================
+
+The top's timing models hold ``scan_en`` and ``test_mode`` at 0, so they have
+no arcs on those two ports. The partition's models keep every path.
 
 2. Requirements on the chip
 ===========================
@@ -51,3 +61,29 @@ TopMetal2                    chip straps over the block keep 5 um from the
 The port budgets of the top are given in the specification, section 6. They
 count from the mean arrival of the clock at the port registers. The AXI4-Lite
 port is timed on ``axi_aclk`` and every other port on ``clk_core``.
+
+Every budget has a minimum of 0 ns. An output therefore changes no earlier
+than the clock edge at the port, and an input must be held until that edge.
+The sign-off of the outputs takes ``axi_aclk`` anywhere in its window of 0 to
+0.5 ns after ``clk_core``, so the AXI4-Lite outputs meet this with the late
+end of the window launching and the early end capturing. Two delay cells stand
+ahead of each AXI4-Lite output for it. The chip's own registers that capture
+these outputs need no more than this zero-delay hold.
+
+Every port has a buffer of the top next to its pin. The DAC buffers stand in
+a band of rows along the south edge, straight below the partitions' output
+pins, so each DAC output leaves through about 40 um of wire from the buffer.
+
+The partition's own clock tree delays ``clk_core`` from its clock pin to its
+registers by the insertion delays in the following table, taken from the
+mean register arrival of the partition's sign-off run (run 008). The spread
+within one partition is 0.15 ns at slow. The partition's timing views carry
+these delays in their arcs, and the top's trunk is built to them.
+
+=========  ==========================
+Corner     Partition insertion delay
+=========  ==========================
+slow       1.31 ns
+typ        0.84 ns
+fast       0.57 ns
+=========  ==========================

@@ -239,23 +239,33 @@ ports keep their budgets in shift.
 
 The outline is long and narrow at 5:1. It lies between the DAC interface bank
 on the south edge and the control processor on the north edge, and the chip
-fixes its height. The regions from west to east are given in the following
-table (first estimate, replaced by the figures measured at synthesis in the
-run records).
+fixes its height. The height is the sum of the core margin (18.90 um), a band
+of five cell rows along the south edge (18.90 um), a gap of 4.20 um, the
+partition (1,020 um) and the north strip (120 um), which gives 1,182 um and a
+width of 5,910 um. The regions from west to east are given in the following
+table, as built from the first synthesis on.
 
 =================  ====================  ===============================================
 Region             x (um)                Contents
 =================  ====================  ===============================================
-partition 0        20 to 1,092           ``u_part0`` (gates 0 and 1)
-partition 1        1,122 to 2,194        ``u_part1`` (gates 2 and 3)
-centre region      2,224 to 3,576        7 SRAMs, reader, sequencer, registers, AXI4-Lite
-partition 2        3,606 to 4,678        ``u_part2`` (gates 4 and 5)
-partition 3        4,708 to 5,780        ``u_part3`` (gates 6 and 7)
-north strip        0 to 5,800            broadcast stages, bus repeaters, clock trunk
-                   (y 1,040 to 1,160)
+partition 0        20.16 to 1,047.84     ``u_part0`` (gates 0 and 1)
+partition 1        1,077.60 to 2,105.28  ``u_part1`` (gates 2 and 3)
+centre region      2,135.04 to 3,774.72  7 SRAMs, reader, sequencer, registers, AXI4-Lite
+partition 2        3,804.48 to 4,832.16  ``u_part2`` (gates 4 and 5)
+partition 3        4,861.92 to 5,889.60  ``u_part3`` (gates 6 and 7)
+north strip        whole width           broadcast stages, bus repeaters, clock trunk
+                   (y 1,062 to 1,182)
+south band         whole width           DAC port buffers, below the partitions'
+                   (y 18.90 to 37.80)    output pins
 =================  ====================  ===============================================
 
-Channels between neighbours are 30 um. All four partitions are placed R0, so
+The partitions stand at y = 42 um. The south band exists because every port
+needs a buffer of the top between it and the partition pin that drives it.
+Without rows there, a DAC buffer landed about 1 mm away and overloaded the
+partition's output pin.
+
+Channels between neighbours are 29.76 um (62 Metal4 tracks), within the 30 um
+allowed. All four partitions are placed R0, so
 their pin order and timing are the same. The partition core is sized as its
 cell area plus 279,541 um2 of SRAM, divided by 0.54, and its edge margin lies
 outside it. The top's buses run in the north strip, so no top-level signal
@@ -281,9 +291,21 @@ SRAMs (crossing their Metal4 supply pins) and TopMetal1 straps, which are the
 partition's supply pins. The top grid has TopMetal2 straps along the length
 over the whole block and TopMetal1 straps in the regions that belong to the
 top. TopMetal2 lines wider than 5 um keep 5 um apart where they run side by
-side for over 50 um. Supply enters at five taps per rail on TopMetal2 on the
-long centre line, one near the middle of each region (the first estimate puts
-them at y = 580 um, x = 580, 1,740, 2,900, 4,060 and 5,220 um).
+side for over 50 um. TopMetal2 straps are 10 um wide in VSS and VDD pairs 5 um apart, at a
+pitch of 51.15 um. The pitch is chosen so that one pair lies on the long
+centre line and another crosses the south band, which has no other path to
+the taps. Supply enters at five taps per rail on the pair on the centre line
+(y = 591 um), one near the middle of each region, as in the following table.
+
+=========  ============  ==========  ==========
+Region     x (um)        VDD y (um)  VSS y (um)
+=========  ============  ==========  ==========
+u_part0    534.00        598.50      583.50
+u_part1    1,591.44      598.50      583.50
+centre     2,954.88      598.50      583.50
+u_part2    4,318.32      598.50      583.50
+u_part3    5,375.76      598.50      583.50
+=========  ============  ==========  ==========
 
 The limit is 2% of the supply (24 mV) at 1.25 times power-virus power. It is
 shared as 1.2% inside the partition and 0.8% in the top grid. Static drop
@@ -348,26 +370,37 @@ Run                     Checks
 ======================  ============================================================
 
 The checks that the sign-off command does not make are the project's own, as
-in the following table. Those marked open are not built yet.
+in the following table. ``make signoff`` runs them after the sign-off runs of
+both levels, and the floorplan, scan and reset checks also run in CI on the
+placed partition.
 
-==============================  ==============================================  ======
-Check                           Rule                                            State
-==============================  ==============================================  ======
-floorplan and scan targets      utilization, keep-outs, pin sides and order,    built
-                                macro orientation, chains, routing layers
-scan shift simulation           0011 and 0101 flushed through every chain,      built
+==============================  ==============================================  ================
+Check                           Rule                                            Target
+==============================  ==============================================  ================
+floorplan and scan targets      utilization, keep-outs, pin sides and order,    check-floorplan
+                                macro orientation, chains, routing layers,
+                                TopMetal2 spacing of 5 um beside a line over
+                                5 um wide for over 50 um, placed and final
+scan shift simulation           0011 and 0101 flushed through every chain,      check-scan
                                 no partition reset while shifting
-four-state simulation           no control output unknown after reset, RTL      built
+four-state simulation           no control output unknown after reset, RTL      check-xreset
                                 and layout netlists
-flat timing                     both levels' final netlists and parasitics,     open
-                                every mode and corner
-core-clock skew                 registers of all four partitions, flat, at      open
+flat timing                     both levels' signed-off netlists and            flat-timing
+                                parasitics, every mode and corner, 5% OCV
+core-clock skew                 registers of all four partitions, flat, at      flat-timing
                                 every corner, at most 0.6 ns
-flat IR drop                    one solve from the five taps with the           open
-                                partitions' TopMetal1 and every instance
-                                current, at most 2% at 1.25 times virus power
+flat IR drop                    one solve from the five taps with the           flat-ir
+                                partitions' grids and every instance current,
+                                at most 2% at 1.25 times virus power
                                 (review 12)
-TopMetal2 spacing               5 um beside a line over 5 um wide for over      built
-                                50 um, on the top's grid
-latency                         identical in all four partitions                built
-==============================  ==============================================  ======
+latency                         identical in all four partitions                workload run
+==============================  ==============================================  ================
+
+No constraint limits the slew on clock paths, so the project measures no
+clock slew of its own. The sign-off command's clock slew check applies.
+The flat IR solve takes each partition copy's instance powers from the
+partition's own sign-off run, which simulates one copy, so the four copies
+draw the same currents. The flat timing runs in the layout tool's timer,
+which credits the source latency window of ``axi_aclk`` as common clock
+path on output hold checks. It can therefore pass an output hold check that
+the sign-off command fails, so output hold is judged by the sign-off runs.
