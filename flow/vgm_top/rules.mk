@@ -217,7 +217,7 @@ picture-vgm_top: $(B_vgm_top)/3_place.png
 
 $(B_vgm_top)/3_place.png: $(B_vgm_top)/3_place.odb $(TOP_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B_vgm_top)/3_place.def PICTURE_PNG=$@ \
-	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_WIDTH=2900 \
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_WIDTH=1450 \
 	$(LAYOUT_VIEWER) -threads $(THREADS) -no_init -no_splash -gui -exit $(TOP_FLOW)/picture.tcl > $(B_vgm_top)/3_place_picture.log 2>&1 \
 	  || { tail -20 $(B_vgm_top)/3_place_picture.log; exit 1; }
 
