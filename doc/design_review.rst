@@ -96,7 +96,9 @@ section 2. Bench runs are named by their plusargs (the testbench, section 1).
 =============================
 
 A second reading of the plan and the requirements raised the cases in the
-following table. Each was worked against the design as it then stood.
+following table. Each was worked against the design as it then stood. Rows
+13 to 16 come from a review of the south band of rows, by a reader who had
+only the requirements and the plan.
 
 .. list-table::
    :header-rows: 1
@@ -144,4 +146,43 @@ following table. Each was worked against the design as it then stood.
      - The 2% limit is checked by one flat solve from the five taps with the
        partition's TopMetal1 and every instance current in, and the
        partition's TopMetal1 is sized for that path.
-     - the flat IR script of the final sign-off, not built yet
+     - ``make flat-ir`` on the final layouts, 0.475% at 1.25 times virus
+       power (run 009)
+   * - 13
+     - The south band of rows makes the outline 5,910 x 1,182 um, derived
+       from the block's own stack, where the requirements say that the chip
+       fixes the height and the plan's estimate was 1,160 um. A chip slot of
+       1,160 um no longer holds the block.
+     - serious
+     - No chip figure is given, so the height stays what the block needs and
+       the integration notes state the slot as a requirement on the chip.
+       Returning to 1,160 um would take 22 um from the north strip and raise
+       its track use from about 55% toward 67%.
+     - the floorplan check's outline item, integration notes section 2
+   * - 14
+     - The plan left the band's supply undefined. The TopMetal2 pair over the
+       band touches no partition, and a rail fed only at the centre region
+       through 1,600 um of Metal1 (about 490 ohm) would drop up to 24 mV for
+       18 buffers.
+     - serious
+     - Stated in section 8: the top's TopMetal1 straps cross the band at
+       40.32 um with via stacks to every rail and join the pair over the
+       band, which the centre region's TopMetal1 joins to the tap pair.
+     - the top's grid and IR checks (run 008), ``make flat-ir`` (run 009)
+   * - 15
+     - The taps are said to lie where the chip's straps cross, but the block
+       fills TopMetal2 along its whole length with its own pairs, so a chip
+       strap crossing the centre line would short VDD and VSS.
+     - minor
+     - The integration notes now give the block's TopMetal2 as the chip grid
+       over the block, the ten tap points by reference to section 8, and a
+       chip line only in the gaps between pairs.
+     - integration notes section 2
+   * - 16
+     - The partition's ``out_*`` budget still counted 0.5 mm of wire to the
+       DAC buffer and 0.4 ns of skew, against about 45 um now and the 0.6 ns
+       that the other rows allow.
+     - minor
+     - The row now gives port buffer and wire 0.2 and skew 0.6, which keeps
+       the 4.2 ns budget.
+     - the top's output setup, +2.00 ns worst (run 008)

@@ -48,11 +48,19 @@ Item                         Requirement
 ``rst_core_n``               at least 24 ``clk_core`` cycles low
 ``axi_aresetn``              at least 12 ``axi_aclk`` cycles low
 ``test_mode``, ``scan_en``   0 in functional operation
-Supply                       five taps per rail on TopMetal2 on the block's long
-                             centre line, where the chip's straps cross
-TopMetal2                    chip straps over the block keep 5 um from the
-                             block's own TopMetal2 lines where either is wider
-                             than 5 um and they run side by side for over 50 um
+Outline                      a slot of 5,910 x 1,182 um between the DAC interface
+                             bank and the control processor; the height is what
+                             the partitions, the north strip and the south band
+                             need (specification, section 7)
+Supply                       five taps per rail at the points of the
+                             specification, section 8, on the block's TopMetal2
+                             pair on the long centre line
+TopMetal2                    the block's TopMetal2 straps run the whole length
+                             and serve as the chip grid over the block, so no
+                             chip TopMetal2 line crosses it; a chip line placed
+                             in a gap between pairs keeps 5 um from the block's
+                             lines where either is wider than 5 um and they run
+                             side by side for over 50 um
 ===========================  ======================================================
 
 3. Port timing

@@ -222,8 +222,8 @@ Ports                   Budget   Outside the partition                          
 ``cfg_*`` inputs                 the strip 0.3, skew 0.6
 ``cfg_rdata``,          3.0 ns   up to 1.1 mm of strip to the merge register 0.6,    4.29 ns
 ``cfg_ready``                    OR 0.2, setup 0.2, skew 0.6
-``out_*``               4.2 ns   the top's 3.4 ns, port buffer and 0.5 mm of wire    3.09 ns
-                                 0.4, skew 0.4
+``out_*``               4.2 ns   the top's 3.4 ns, port buffer and about 45 um of    3.09 ns
+                                 wire 0.2, skew 0.6
 ``rst_n``, ``scan_*``   4.0 ns   in the test modes the top port through two bypass   3.29 ns
                         (20 ns   multiplexers: the top's test budget 1.5 (16 in
                         shift)   shift), 2.4 mm of repeated wire 1.0, multiplexers
@@ -314,9 +314,18 @@ the partition and 0.64% for the top. The drops of the two levels add, and a
 partition's TopMetal1 carries current from the centre line to the far rows of
 the partition, which neither level's own run sees in full. The 2% limit is
 therefore checked by one flat solve from the five taps, with the partition's
-TopMetal1 and every instance current in. A 5 um TopMetal1 strap 540 um long is
-about 108 squares, or about 2 ohm, so each milliampere drawn evenly along it
-adds about 1 mV. The power virus is the testbench's workload run.
+TopMetal1 and every instance current in. A 5 um TopMetal1 strap 549 um long is
+about 110 squares, or about 2.3 ohm at 0.021 ohm a square, so each milliampere
+drawn evenly along it adds about 1.2 mV.
+
+The south band lies below the partitions, so its rails have no path through
+them. The top's TopMetal1 straps cross the band's rails at the core pitch of
+40.32 um, with via stacks to every rail, and join the TopMetal2 pair over the
+band. That pair runs the whole length and is joined to the pair on the centre
+line by the top's TopMetal1 straps of the centre region. A 10 um TopMetal2
+strap 1,600 um long is about 2.3 ohm, and the band's cells below one
+partition draw about 0.02 mA at the virus window (run 008), so the band adds
+well under 0.1 mV. The power virus is the testbench's workload run.
 
 9. Clock tree
 =============
