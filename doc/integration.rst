@@ -29,7 +29,12 @@ View                        Contents
 ==========================  ====================================================
 
 The top's timing models hold ``scan_en`` and ``test_mode`` at 0, so they have
-no arcs on those two ports. The partition's models keep every path.
+no arcs on those two ports. The partition's models keep every path. The top's
+models are written from the signed-off parasitics of each corner. The
+partition's were written before its sign-off from the flow's one extraction,
+which is read at every corner, and the top was signed off with them. The flat
+timing of both levels with the signed-off parasitics of each corner passes in
+every mode and corner (run 009), which bounds that difference.
 
 2. Requirements on the chip
 ===========================
