@@ -332,8 +332,9 @@ of an entry reads LENGTH words (256 if LENGTH is 0) from word START onward,
 modulo 256. Every play of an entry is a segment. One word is read every 8
 cycles, with no gap between segments, and each word gives four vectors, one every
 2 cycles, sample time 0 first. STATUS.RUNNING is 1 from the start until the
-last word of the run is read. A write of 1 to CTRL.STOP ends the run: no word
-is read more than 2 cycles after the core domain takes the write.
+last word of the run is read. A write of 1 to CTRL.STOP ends the run. Words
+are read as usual up to 2 cycles after the edge at which the core domain takes
+the write (section 4.3), and no word is read later.
 
 Each segment is computed with its own set. Before a segment's first vector, its
 SET is preloaded in every partition, and the active coefficients and offsets
@@ -356,13 +357,12 @@ first sample (word 0, sample time 0, gate 0) on the port    T+20 or T+21
 ==========================================================  ==================
 
 A run started by START behaves as one triggered at the edge at which the core
-domain takes the write, which lies between the write's address and data
-handshake and its response. The sample of word n of the run (n counted from 0
-over the whole run), sample time k and gate g is on ``dac<p>_data`` 8n + 2k + g
-cycles after the first sample, with ``dac<p>_gate`` = g and ``dac<p>_valid`` =
-1, and is the same edge in all four partitions. Every gate therefore gets a
-sample every 2 cycles, and the latency from a word's read to its last sample on
-the port is 16 cycles.
+domain takes the write (section 4.3). The sample of word n of the run (n
+counted from 0 over the whole run), sample time k and gate g is on
+``dac<p>_data`` 8n + 2k + g cycles after the first sample, with
+``dac<p>_gate`` = g and ``dac<p>_valid`` = 1, and is the same edge in all four
+partitions. Every gate therefore gets a sample every 2 cycles, and the latency
+from a word's read to its last sample on the port is 16 cycles.
 
 4.3 AXI4-Lite transfers
 -----------------------
@@ -375,6 +375,12 @@ write first. A write is presented once both its address and its data are
 valid, so a read can be taken ahead of a write whose data has not come. The next
 transfer is taken only after the response handshake of the last one. ``s_axi_bresp`` and ``s_axi_rresp`` are OKAY (0) or SLVERR (2).
 Responses are held until taken.
+
+The core domain takes a write to a control register on the second
+``clk_core`` rising edge after the ``axi_aclk`` rising edge of its address and
+data handshake, at every phase of the clocks that section 2.1 allows. The
+register holds the new value from that edge on, and START, STOP and the clear
+of IGNORED act at that edge. The write response comes later.
 
 4.4 Shared memories and registers
 ---------------------------------

@@ -371,7 +371,8 @@ Run                     Checks
                         (review 11)
 ``axi_owners``          AXI4-Lite traffic against every owner of every SRAM
 ``reset_core``          the core reset alone in every cycle of a transfer (reviews
-                        5, 10)
+                        5, 10), and every tap back at its reset value after a
+                        reset that follows a write to it
 ``reset_axi``           the AXI4-Lite reset alone in every cycle of a transfer
 ``reset_both``          both resets from a random start state
 ``trigger``             trigger timing and spread, ARM, START, STOP, IGNORED

@@ -33,4 +33,4 @@ Mutant   Change                                           Outcome
 =======  ===============================================  =======================================================
 
 Stating the edge at which the core domain takes a write exactly would let a
-test separate mutants 91 and 92. That change is not made yet.
+test separate mutants 91 and 92. That was done later (run 011).

@@ -1545,18 +1545,25 @@ module vgm_tb;
     while (model_first_sample < 0) @(negedge clk_core);
   endtask
 
-  // STOP, with the window of words after which the run may end. The core
-  // domain takes the write by its response at the latest, and no word is
-  // read more than 2 cycles after that.
+  // The core domain takes a control write on the second core edge after the
+  // address and data handshake.
+  localparam int CONTROL_TAKE_EDGES = 2;
+
+  // STOP, with the last word that the run plays. Words up to 2 cycles after
+  // the write is taken are read and none later. Until the handshake is seen
+  // only the words read before the request are bound.
   task automatic stop_run(input logic [31:0] value, output axi_result_t result);
     int read_edge0;
+    int stop_edge;
 
     read_edge0     = model_first_sample - 9;
     model_stop_low = floor_div(core_edge - read_edge0, 8);
     axi_write(CTRL_ADDR, value, 4'hF, result);
     if (!result.done || result.resp != RESP_OKAY) fail("stop_write", $sformatf("STOP answered %0d", result.resp));
-    model_stop_high = floor_div(result.response_edge - read_edge0, 8) + 1;
-    model_stop_read = result.response_edge + 2;
+    stop_edge       = result.taken_edge + CONTROL_TAKE_EDGES;
+    model_stop_read = stop_edge + 2;
+    model_stop_low  = floor_div(model_stop_read - read_edge0, 8);
+    model_stop_high = model_stop_low;
   endtask
 
   // one tap write during playback, either tap value allowed while it lands
@@ -2014,6 +2021,7 @@ module vgm_tb;
     int          rise;
     int          mark;
     int          sweep_mark;
+    int          place;
     axi_result_t result;
     logic [71:0] sample;
     bit          zero;
@@ -2085,6 +2093,26 @@ module vgm_tb;
       end
     end
     report_check("reset_first_tap", sweep_mark, 1'b1);
+
+    // a tap write as the last access before each core reset
+    // A partition holds the address, data and strobes of its last access
+    // through a reset, so every tap of every partition is written just
+    // before one of the resets and read back after it.
+    sweep_mark = error_mark();
+    for (int turn = 0; turn < 2 * FIR_TAPS; turn++) begin
+      for (int p = 0; p < 4; p++) begin
+        place = (turn + p) % (2 * FIR_TAPS);
+        write_tap(p, place / FIR_TAPS, place % FIR_TAPS, 16'h9C3B);
+      end
+      core_reset_pulse(0, fall, rise);
+      wait_cycles(20);
+      for (int p = 0; p < 4; p++) begin
+        place = (turn + p) % (2 * FIR_TAPS);
+        read_expect(tap_address(p, place / FIR_TAPS, place % FIR_TAPS), (place % FIR_TAPS == 0) ? 32'h4000 : 32'h0,
+                    '1, "reset_after_tap_write");
+      end
+    end
+    report_check("reset_after_tap_write", sweep_mark, 1'b1);
   endtask
 
   // A tap write waits at the ports through a core reset, so that it is the
@@ -2338,6 +2366,8 @@ module vgm_tb;
     int          stop_low;
     int          stop_high;
     int          stop_read;
+    int          stop_edge;
+    int          start_edge;
     logic [31:0] count;
 
     watchdog_cycles = 260000;
@@ -2394,11 +2424,11 @@ module vgm_tb;
     write_program(2, 2, 0);
     axi_write(CTRL_ADDR, 32'h2, 4'hF, start_result);
     if (!start_result.done || start_result.resp != RESP_OKAY) fail("start_register", "START write failed");
-    model_start(start_result.taken_edge, start_result.response_edge, 2, 1'b0, "start_register");
+    start_edge = start_result.taken_edge + CONTROL_TAKE_EDGES;
+    model_start(start_edge, start_edge, 2, 1'b0, "start_register");
     read_expect(CTRL_ADDR, 32'd0, 32'hFFFFFFFF, "start_register");
     wait_model();
-    $display("START taken between edges %0d and %0d, first sample at %0d", start_result.taken_edge,
-             start_result.response_edge, model_first_sample);
+    $display("START taken at edge %0d, first sample at %0d", start_edge, model_first_sample);
     report_check("start_register", part_mark, 1'b1);
 
     // STATUS.RUNNING and ENTRY over a three-entry program
@@ -2497,9 +2527,9 @@ module vgm_tb;
           pulse_trigger(trigger_edge);
         end
       join
-      model_start((trigger_edge < start_result.taken_edge) ? trigger_edge : start_result.taken_edge,
-                  (trigger_edge < start_result.response_edge) ? trigger_edge : start_result.response_edge,
-                  2, 1'b0, "start_with_trigger");
+      start_edge = start_result.taken_edge + CONTROL_TAKE_EDGES;
+      if (trigger_edge < start_edge) start_edge = trigger_edge;
+      model_start(start_edge, start_edge, 2, 1'b0, "start_with_trigger");
       wait_model();
       read_expect(IGNORED_ADDR, 32'd1, 32'hFFFFFFFF, "start_with_trigger");
     end
@@ -2510,7 +2540,8 @@ module vgm_tb;
     part_mark = error_mark();
     write_ctrl(32'h0);
     axi_write(CTRL_ADDR, 32'h6, 4'hF, start_result);
-    model_start(start_result.taken_edge, start_result.response_edge, 2, 1'b0, "start_and_stop");
+    start_edge = start_result.taken_edge + CONTROL_TAKE_EDGES;
+    model_start(start_edge, start_edge, 2, 1'b0, "start_and_stop");
     wait_model();
     if (model_words != 4) fail("start_and_stop", $sformatf("%0d words played, 4 expected", model_words));
     read_expect(IGNORED_ADDR, 32'd0, 32'hFFFFFFFF, "start_and_stop");
@@ -2529,25 +2560,21 @@ module vgm_tb;
           axi_write(CTRL_ADDR, 32'h5, 4'hF, result);
         end
       join
+      stop_edge = result.taken_edge + CONTROL_TAKE_EDGES;
       stop_read = 1 << 30;
-      if (result.response_edge < trigger_edge) begin
-        stop_low  = 1 << 30;
-        stop_high = 1 << 30;
-      end else if (result.taken_edge > trigger_edge) begin
-        stop_low  = floor_div(result.taken_edge - trigger_edge - 12, 8);
-        stop_high = floor_div(result.response_edge - trigger_edge - 11, 8) + 1;
-        stop_read = result.response_edge + 2;
-      end else begin
-        stop_low  = -1;
-        stop_high = 1 << 30;
+      stop_low  = 1 << 30;
+      stop_high = 1 << 30;
+      if (stop_edge > trigger_edge) begin
+        stop_read = stop_edge + 2;
+        stop_low  = floor_div(stop_read - trigger_edge - 12, 8);
+        stop_high = floor_div(stop_read - trigger_edge - 11, 8);
       end
       model_start(trigger_edge, trigger_edge, 2, 1'b0, "early_stop");
       model_stop_low  = stop_low;
       model_stop_high = stop_high;
       model_stop_read = stop_read;
       wait_model();
-      $display("STOP %0d to %0d cycles after the trigger: %0d words played", result.taken_edge - trigger_edge,
-               result.response_edge - trigger_edge, model_words);
+      $display("STOP taken %0d cycles after the trigger: %0d words played", stop_edge - trigger_edge, model_words);
       read_expect(STATUS_ADDR, 32'd0, 32'h1, "early_stop");
       read_expect(IGNORED_ADDR, 32'd0, 32'hFFFFFFFF, "early_stop");
     end
@@ -2626,7 +2653,7 @@ module vgm_tb;
     part_mark = error_mark();
     stop_run(32'h7, result);
     wait_model();
-    $display("STOP taken between edges %0d and %0d, run ended after word %0d", result.taken_edge, result.response_edge, model_words - 1);
+    $display("STOP taken at edge %0d, run ended after word %0d", result.taken_edge + CONTROL_TAKE_EDGES, model_words - 1);
     read_expect(STATUS_ADDR, 32'd0, 32'h1, "stop_run");
     read_expect(CTRL_ADDR, 32'd1, 32'hFFFFFFFF, "stop_run");
     read_expect(IGNORED_ADDR, 32'd1, 32'hFFFFFFFF, "stop_run");
