@@ -20,4 +20,9 @@ Run  Commit    Level     Stage       WNS (ns)   TNS (ns)   Hold    Overflow   DR
 008  e25a491   vgm_part  sign-off    +0.435     0          +0.071  0          0            268,656 (PASS)
 008  bc705df   vgm_top   sign-off    +0.609     0          +0.112  44 edges   0            226,557 (PASS)
 009  646b35d   both      flat        +0.583     0          +0.071  \-         \-           IR 0.475%, skew 0.331 ns
+010  546b808   both      RTL freeze  \-         \-         \-      \-         \-           outlines frozen
+011  c210227   both      make        +0.435     0          +0.071  \-         0            10 of 10 steps passed
+                         signoff
+012  75b2902   both      sign-off    +0.435     0          +0.071  \-         0            PASS, control mutants
+                                                                                             18/20, 20/20
 ===  ========  ========  ==========  =========  =========  ======  =========  ===========  ======================
