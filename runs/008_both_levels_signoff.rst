@@ -103,5 +103,8 @@ scan shift simulation on the layout netlists runs with that branch taken.
 Not run
 =======
 
-The kit's extra DRC rules were left out of both runs (``[decks]
-extra_rules = false``), as in the earlier runs.
+The partition's runs include the kit's extra DRC rules. The top's leave them
+out (``[decks] extra_rules = false``), and its deck check takes each
+partition as a black box judged by the partition's own run. A later run of
+the deck check alone with the extra rules on the top is given in run 012.
+Neither level's run checks metal density.

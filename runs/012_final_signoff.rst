@@ -61,3 +61,14 @@ partition, control              17 of 20              18 of 20
 top, all                        28 of 30              28 of 30
 top, control                    18 of 20              20 of 20
 ==============================  ====================  ====================
+
+Checks beyond the sign-off runs
+===============================
+
+Two checks were run once on the final top GDS, outside ``make signoff``.
+The deck check alone with the kit's extra rules, from a copy of the top's
+configuration with ``extra_rules = true`` (``--only drc``), passed its 3
+items in 2,251 s. The kit's antenna deck, changed so that no diode counts as
+protection, as the sign-off command's notes describe for nets that cross a
+partition's edge, reported no marker on the merged top GDS in 17 minutes.
+Metal density was checked by neither level's run nor by these.
