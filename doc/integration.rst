@@ -66,6 +66,8 @@ TopMetal2                    the block's TopMetal2 straps run the whole length
                              in a gap between pairs keeps 5 um from the block's
                              lines where either is wider than 5 um and they run
                              side by side for over 50 um
+Metal fill                   the block holds no metal fill and its density was
+                             not checked, so fill and density belong to the chip
 ===========================  ======================================================
 
 3. Port timing
