@@ -28,3 +28,9 @@ uncertainty_ns = [0.05, 0.225]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
+
+# Outline frozen with the RTL: the cells and SRAMs at 54% utilization on
+# the height that the chip fixes (1,027.68 x 1,020.00 um).
+[[goal]]
+figure = "die_area_um2"
+max = 1048300

@@ -60,3 +60,9 @@ max = 2
 [[goal]]
 figure = "bench_latency_cycles"
 max = 17
+
+# Outline frozen with the RTL: 5:1 on the height that the chip fixes
+# (5,910 x 1,182 um).
+[[goal]]
+figure = "die_area_um2"
+max = 6985700
