@@ -94,6 +94,15 @@ puts [format "floorplan: SRAM band x %.2f to %.2f, y %.2f to %.2f, corridor %.1f
 
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
+# The margin west of the band is a single gcell wide. Read data of the
+# channel took it as a detour to the logic below the band and overflowed
+# it, so it carries no signal wires.
+set tech [ord::get_db_tech]
+foreach layer [list Metal2 Metal3 Metal4 Metal5] {
+  odb::dbObstruction_create $block [$tech findLayer $layer] 0 \
+    [ord::microns_to_dbu [expr {$sram_y2 - $halo_y}]] [ord::microns_to_dbu $core_x0] [ord::microns_to_dbu $die_height]
+}
+
 set channel_y0 [expr {$sram_y1 + $sram_height + $halo_y}]
 set channel_y1 [expr {$sram_y0 - $halo_y}]
 

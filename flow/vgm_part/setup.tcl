@@ -24,7 +24,9 @@ set row_height          3.78
 set sram_master         RM_IHPSG13_1P_256x64_c2_bm_bist
 set sram_count          3
 set sram_orientations   {R0 MX R0}
-set pin_channel         100.00
+# Every wire between the channel and the logic leaves the channel at its
+# east end. At 100 um that end overflowed the global routes.
+set pin_channel         150.00
 set back_gap            10.00
 set halo_x              10.00
 set halo_y              20.00
@@ -108,7 +110,10 @@ set top_signal_layer    Metal5
 set track_layers        {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x       0.48
 set track_pitch_y       0.42
-set route_adjustments   {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+# Every north-south wire passes the SRAM band in the corridor, on Metal2 and
+# Metal4 alone. A Metal2 reserve of 0.65 left the corridor short of what
+# crosses it while the detailed router still found free tracks there.
+set route_adjustments   {Metal2 0.50 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set route_setup_floor   -0.200
 # The detailed router starts at Metal2 like the global routes, and reaches
 # Metal1 only at pins. Long Metal1 runs along an SRAM edge came 0.20 um from
