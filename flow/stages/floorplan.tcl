@@ -45,6 +45,9 @@ if {[catch {pdngen} message]} {
   write_def $flow_build/2_floorplan_failed.def
   error $message
 }
+if {[file exists flow/$flow_block/grid.tcl]} {
+  source flow/$flow_block/grid.tcl
+}
 
 # ----------------------------------------------------------------------------
 # Reports

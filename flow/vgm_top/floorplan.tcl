@@ -445,6 +445,25 @@ add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDDARRAY!$}
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS!$}
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# A TopMetal1 pair in each channel between the regions, from the south band
+# to the north strip. The strip and the band have no other way to the taps
+# than their own TopMetal2 straps along the length, so they were fed from
+# the centre region alone, and the strip's far ends dropped most.
+set channel_centres {}
+foreach x0 [list [expr {$part_x0 + $part_width}] [expr {$part_x1 + $part_width}] $centre_x1 \
+             [expr {$part_x2 + $part_width}]] {
+  lappend channel_centres [expr {$x0 + $channel_width / 2.0}]
+}
+set feed 0
+foreach centre $channel_centres {
+  set grid feed[incr feed]
+  define_pdn_grid -name $grid -voltage_domains CORE
+  add_pdn_stripe -grid $grid -layer TopMetal1 -width $feed_width -spacing $feed_spacing \
+    -pitch $die_width -offset [expr {$centre - $core_x0 - ($feed_width + $feed_spacing) / 2.0}] \
+    -number_of_straps 1
+  add_pdn_connect -grid $grid -layers {TopMetal1 TopMetal2}
+}
+
 # rails, TopMetal1 over the top's rows and TopMetal2 over the whole block
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins

@@ -138,6 +138,9 @@ set supply_pin_layer    TopMetal2
 # TopMetal1 across the SRAMs. Turned R90, their Metal4 supply pins run
 # along x like Metal5, so a vertical layer has to cross them. A 20 um
 # pitch puts a VDD strap over both the VDD! and the VDDARRAY! stretch.
+# TopMetal1 pair in each channel between the regions
+set feed_width          10.00
+set feed_spacing        3.00
 set sram_tm1_width      4.00
 set sram_tm1_pitch      20.00
 set sram_tm1_spacing    6.00
@@ -184,5 +187,9 @@ set top_signal_layer    Metal5
 set track_layers        {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x       0.48
 set track_pitch_y       0.42
-set route_adjustments   {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+# Every vertical wire between the SRAM row and the logic above it runs in a
+# pin channel or a back gap, on Metal2 and Metal4 alone. A Metal2 reserve of
+# 0.65 left their mouths short of what crosses them while the detailed
+# router still found free tracks there.
+set route_adjustments   {Metal2 0.50 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set strip_layers        {Metal3 Metal5}
