@@ -96,9 +96,10 @@ LATE_ENV_$(1)   := $$(LAYOUT_ENV_$(1)) FLOW_RCX=$(RCX_RULES) \
                    FLOW_LIBS_FAST="$(CELL_LIB_FAST) $(SRAM_LIBS_FAST)" \
                    FLOW_VIEWS_SDC=constraints/$(1)/views.sdc
 
-VIEWS_$(1)      := $$(B_$(1))/views/$(1).lef $$(B_$(1))/views/$(1).v \
-                   $$(B_$(1))/views/$(1)_slow.lib $$(B_$(1))/views/$(1)_typ.lib \
+ABSTRACT_$(1)   := $$(B_$(1))/views/$(1).lef $$(B_$(1))/views/$(1).v
+TIMING_VIEWS_$(1) := $$(B_$(1))/views/$(1)_slow.lib $$(B_$(1))/views/$(1)_typ.lib \
                    $$(B_$(1))/views/$(1)_fast.lib
+VIEWS_$(1)      := $$(ABSTRACT_$(1)) $$(TIMING_VIEWS_$(1))
 
 .PHONY: synth-$(1) floorplan-$(1) place-$(1) equiv-$(1) picture-$(1)
 
@@ -161,7 +162,8 @@ $$(B_$(1))/equiv/pass: $$(B_$(1))/equiv.stamp
 	$(EQUIV_JOB)
 	@touch $$@
 
-.PHONY: clock-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) handoff-$(1) final-picture-$(1)
+.PHONY: clock-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) handoff-$(1) final-picture-$(1) \
+        timing-views-$(1)
 
 clock-$(1): $$(B_$(1))/4_clock.odb
 route-$(1): $$(B_$(1))/5_route.odb
@@ -169,7 +171,8 @@ eco-$(1): $$(B_$(1))/5_eco.odb
 gds-$(1): $$(B_$(1))/final.gds
 handoff-$(1): $$(VIEWS_$(1))
 final-picture-$(1): $$(B_$(1))/final.png
-final-$(1): $$(B_$(1))/final.gds $$(VIEWS_$(1)) $$(B_$(1))/final.png
+final-$(1): $$(B_$(1))/final.gds $$(ABSTRACT_$(1)) $$(B_$(1))/final.png
+timing-views-$(1): $$(TIMING_VIEWS_$(1))
 
 # clock tree and repair at both corners
 $$(B_$(1))/clock.stamp: $$(B_$(1))/3_place.odb FORCE
@@ -218,16 +221,14 @@ $$(B_$(1))/final.gds: $$(B_$(1))/gds.stamp
 	@mv $$@.new $$@
 	@grep '^gds_merge' $$(B_$(1))/final_gds.log
 
-# views for the level above, each timing view in a session of its own
-$$(B_$(1))/views.stamp: $$(B_$(1))/final.odb FORCE
-	$$(call content_stamp,$$(B_$(1))/final.def $$(B_$(1))/final.spef $$(wildcard constraints/$(1)/*.sdc) flow/stages/views.tcl $$(FLOW_LIB) $$(SETTINGS_$(1)) $(PNR_HOOKS),$$(LATE_ENV_$(1)))
+# abstract and netlist for the level above
+$$(B_$(1))/abstract.stamp: $$(B_$(1))/final.odb FORCE
+	$$(call content_stamp,$$(B_$(1))/final.def flow/stages/views.tcl $$(FLOW_LIB) $$(SETTINGS_$(1)) $(PNR_HOOKS),$$(LATE_ENV_$(1)))
 
-$$(VIEWS_$(1)) &: $$(B_$(1))/views.stamp
+$$(ABSTRACT_$(1)) &: $$(B_$(1))/abstract.stamp
 	@mkdir -p $$(B_$(1))/views
-	for view in abstract slow typ fast; do \
-	  FLOW_VIEW=$$$$view $$(LATE_ENV_$(1)) $(PNR) $(PNR_FLAGS) -log $$(B_$(1))/views/$$$$view.log \
-	    flow/stages/views.tcl > /dev/null || { tail -20 $$(B_$(1))/views/$$$$view.log; exit 1; }; \
-	done
+	FLOW_VIEW=abstract $$(LATE_ENV_$(1)) $(PNR) $(PNR_FLAGS) -log $$(B_$(1))/views/abstract.log \
+	  flow/stages/views.tcl > /dev/null || { tail -20 $$(B_$(1))/views/abstract.log; exit 1; }
 
 # picture of the final layout
 $$(B_$(1))/final_picture.stamp: $$(B_$(1))/final.odb FORCE
@@ -241,6 +242,38 @@ $$(B_$(1))/final.png: $$(B_$(1))/final_picture.stamp
 endef
 
 $(eval $(call block_rules,vgm_part))
+
+# ----------------------------------------------------------------------------
+# Timing views from the signed-off parasitics
+# ----------------------------------------------------------------------------
+
+# Each corner's view reads the parasitics that sign-off extracted for that
+# corner (slow with the largest RC, fast with the smallest), so the level
+# above is timed with what was signed off. Each is written in a session of
+# its own, because with several corners loaded every view would get the
+# slow corner's clock-to-output.
+SIGNOFF_DIR         ?= $(BUILD)/signoff
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ  := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+
+# $(1) is the block, $(2) the corner
+define timing_view_rules
+VIEW_SPEF_$(1)_$(2) := $(SIGNOFF_DIR)/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef
+
+$$(B_$(1))/views_$(2).stamp: $$(B_$(1))/final.odb FORCE
+	@test -s $$(VIEW_SPEF_$(1)_$(2)) || { echo "views: no $$(VIEW_SPEF_$(1)_$(2)); run the sign-off of $(1) first"; exit 1; }
+	$$(call content_stamp,$$(B_$(1))/final.def $$(VIEW_SPEF_$(1)_$(2)) $$(wildcard constraints/$(1)/*.sdc) flow/stages/views.tcl $$(FLOW_LIB) $$(SETTINGS_$(1)) $(PNR_HOOKS),$$(LATE_ENV_$(1)))
+
+$$(B_$(1))/views/$(1)_$(2).lib: $$(B_$(1))/views_$(2).stamp
+	@mkdir -p $$(B_$(1))/views
+	FLOW_VIEW=$(2) FLOW_VIEWS_SPEF=$$(VIEW_SPEF_$(1)_$(2)) $$(LATE_ENV_$(1)) $(PNR) $(PNR_FLAGS) \
+	  -log $$(B_$(1))/views/$(2).log flow/stages/views.tcl > /dev/null \
+	  || { tail -20 $$(B_$(1))/views/$(2).log; exit 1; }
+	@grep '^views: ' $$(B_$(1))/views/$(2).log
+endef
+
+$(foreach corner,slow typ fast,$(eval $(call timing_view_rules,vgm_part,$(corner))))
 
 # ----------------------------------------------------------------------------
 # Floorplan check

@@ -4,7 +4,7 @@
 
 B_vgm_top      := $(BUILD)/vgm_top
 TOP_FLOW       := flow/vgm_top
-SETTINGS_vgm_top := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/floorplan.tcl
+SETTINGS_vgm_top := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/grid.tcl
 STAGE_COMMON   := $(TOP_FLOW)/stage.tcl $(TOP_FLOW)/regions.tcl
 
 RTL_vgm_top    ?= $(RTL_vgm_part) rtl/vgm_sram_256x32.sv rtl/vgm_axi_slave.sv \
@@ -44,6 +44,9 @@ $(B_vgm_top)/part_routed.stamp: FORCE
 	$(call content_stamp,$(addprefix $(PART_ROUTED)/,$(PART_ROUTED_FILES)),copy)
 
 $(PART_VIEW_FILES) &: $(B_vgm_top)/part_routed.stamp
+	@for file in $(addprefix $(PART_ROUTED)/,$(PART_ROUTED_FILES)); do test -s $$file || { \
+	  echo "top: no $$file; the partition's timing views follow its sign-off (make timing-views-vgm_part)"; \
+	  exit 1; }; done
 	@mkdir -p $(PART_VIEWS)
 	cp $(addprefix $(PART_ROUTED)/,$(PART_ROUTED_FILES)) $(PART_VIEWS)/
 else
