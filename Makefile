@@ -10,7 +10,11 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/flat_timing.mk
 include scripts/flat_ir.mk
+include scripts/worst_paths.mk
 include scripts/handoff.mk
+include scripts/handoff/scan_models.mk
+include scripts/handoff/readback.mk
+include scripts/ir_map/ir_map.mk
 
 RTL_ALL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -30,7 +34,11 @@ help:
 	@echo "make signoff           both levels to GDS, sign-off and the own checks (outside CI)"
 	@echo "make flat-timing       flat timing and core-clock skew of the signed-off layouts"
 	@echo "make flat-ir           one flat IR-drop solve from the five taps, both levels"
+	@echo "make worst-paths       five worst setup and hold paths of each level, signed-off parasitics"
+	@echo "make ir-maps           static IR drop maps and peaks of each rail, flat and each level"
 	@echo "make handoff           hand-off views of both levels into build/handoff"
+	@echo "make handoff-readback  the top's views read back in the timer and the layout viewer"
+	@echo "make handoff-activity  power-virus switching activity (SAIF) of both levels"
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -139,6 +139,29 @@ $(foreach level,vgm_top vgm_part,$(foreach mode,$(HANDOFF_MODES_$(level)),\
   $(eval $(call handoff_constraints,$(level),$(mode)))))
 
 # ----------------------------------------------------------------------------
+# Power-virus activity, power tables and IR maps
+# ----------------------------------------------------------------------------
+
+include scripts/handoff/activity.mk
+
+handoff: $(ACTIVITY_OUTPUTS)
+
+# The instance power that each level's sign-off solve used (at the virus
+# power) and the flat solve's table (at 1.25 times it)
+$(eval $(call handoff_copy,$(HANDOFF)/vgm_top_power.tsv,$(HANDOFF_FROM)/signoff/vgm_top/power/instances.tsv))
+$(eval $(call handoff_copy,$(HANDOFF)/vgm_part_power.tsv,$(HANDOFF_FROM)/signoff/vgm_part/power/instances.tsv))
+$(eval $(call handoff_copy,$(HANDOFF)/flat_power.tsv,$(HANDOFF_FROM)/flat/ir/power.tsv))
+
+HANDOFF_IR_MAPS := $(foreach case,flat vgm_top vgm_part,$(foreach rail,VDD VSS,\
+  $(HANDOFF)/ir_$(case)_$(rail).png $(HANDOFF)/ir_$(case)_$(rail).csv))
+
+$(foreach case,flat vgm_top vgm_part,$(foreach rail,VDD VSS,\
+  $(eval $(call handoff_copy,$(HANDOFF)/ir_$(case)_$(rail).png,$(HANDOFF_FROM)/ir_maps/$(case)/$(rail).png))\
+  $(eval $(call handoff_copy,$(HANDOFF)/ir_$(case)_$(rail).csv,$(HANDOFF_FROM)/ir_maps/$(case)/$(rail).tiles.csv))))
+
+handoff: $(HANDOFF)/vgm_top_power.tsv $(HANDOFF)/vgm_part_power.tsv $(HANDOFF)/flat_power.tsv $(HANDOFF_IR_MAPS)
+
+# ----------------------------------------------------------------------------
 # DAC pin order
 # ----------------------------------------------------------------------------
 
@@ -152,6 +175,10 @@ $(HANDOFF_WORK)/dac_pin_order.txt: $(HANDOFF_TOP)/final.def $(HANDOFF_PART)/view
 	$(PNR) $(PNR_FLAGS) -log $(HANDOFF_WORK)/dac_pin_order.log scripts/dac_pin_order.tcl > /dev/null \
 	  || { tail -20 $(HANDOFF_WORK)/dac_pin_order.log; exit 1; }
 
-$(HANDOFF)/dac_pins.csv: $(HANDOFF_WORK)/dac_pin_order.txt scripts/handoff/dac_pins.py
+# The tables for the integration notes name the run that the layout came
+# from (HANDOFF_RUN).
+HANDOFF_RUN ?= the current build
+
+$(HANDOFF)/dac_pins.csv $(HANDOFF)/dac_pins.rst &: $(HANDOFF_WORK)/dac_pin_order.txt scripts/handoff/dac_pins.py
 	@mkdir -p $(HANDOFF)
-	python3 scripts/handoff/dac_pins.py $< $@
+	python3 scripts/handoff/dac_pins.py $< $(HANDOFF)/dac_pins.csv $(HANDOFF)/dac_pins.rst "$(HANDOFF_RUN)"

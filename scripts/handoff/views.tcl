@@ -50,5 +50,11 @@ read_sdc $env(FLOW_VIEWS_SDC)
 read_spef $spef
 report_parasitic_annotation
 
-write_timing_model -library_name ${block}_$view $out/${block}_$view.lib
-puts [format "views: %s setup wns %.3f ns, hold wns %.3f ns" $view [worst_slack -max] [worst_slack -min]]
+# Model name, the level and corner unless a mode is named
+set name ${block}_$view
+if {[info exists env(HANDOFF_VIEW_NAME)]} {
+  set name $env(HANDOFF_VIEW_NAME)
+}
+
+write_timing_model -library_name $name $out/$name.lib
+puts [format "views: %s setup wns %.3f ns, hold wns %.3f ns" $name [worst_slack -max] [worst_slack -min]]
