@@ -32,19 +32,16 @@ step() {
 }
 
 # ----------------------------------------------------------------------------
-# Layouts
+# Partition, then the top on the partition's signed-off views
 # ----------------------------------------------------------------------------
 
-# The top is made by a make of its own, which then finds the routed
-# partition's views.
+# The partition's timing views are written from the parasitics of its
+# sign-off, so the top is built after it. The top is made by a make of its
+# own, which then finds the partition's views.
 step layout_vgm_part      make final-vgm_part
-step layout_vgm_top       make final-vgm_top
-
-# ----------------------------------------------------------------------------
-# Sign-off, partition first
-# ----------------------------------------------------------------------------
-
 step signoff_vgm_part     signoff run signoff/vgm_part.toml -j "$jobs" --record --out build/signoff/vgm_part
+step views_vgm_part       make timing-views-vgm_part
+step layout_vgm_top       make final-vgm_top
 step signoff_vgm_top      signoff run signoff/vgm_top.toml -j "$jobs" --record --out build/signoff/vgm_top
 
 # ----------------------------------------------------------------------------
@@ -57,6 +54,8 @@ step scan_shift           make check-scan
 step reset_xcheck         make check-xreset
 step flat_timing          make flat-timing
 step flat_ir              make flat-ir
+step ir_maps              make ir-maps
+step worst_paths          make worst-paths
 
 echo "$passed passed, $failed failed${failures[*]:+: ${failures[*]}}"
 [ "$failed" -eq 0 ]
