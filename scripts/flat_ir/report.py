@@ -47,6 +47,8 @@ def run_figures(folder, rail):
                 elif line.startswith("flat_ir: probes"):
                     match = re.search(r"probes (\d+) placed, (\d+) on no", line)
                     figures["probes_placed"], figures["probes_skipped"] = map(int, match.groups())
+                elif line.startswith("flat_ir:") and "um square" in line:
+                    figures["tap_um"] = float(re.search(r"([\d.]+) um square", line).group(1))
                 elif line.startswith("flat_ir: solve of"):
                     figures["solve_s"] = float(line.split("took")[1].split()[0])
                 elif "Error" in line or "ERROR" in line:
@@ -94,6 +96,30 @@ def drops(folder, rail, nominal, divider, copies, probe_copy):
     if count == 0:
         raise ValueError(f"{path} holds no instance")
     return overall, total / count, worst, probes
+
+
+def tap_current(path, taps, half):
+    """Sum of the currents of the branches with one node in a tap square."""
+    boxes = [(row["layer"], float(row["x"]), float(row["y"])) for row in taps]
+    sums = [0.0] * len(boxes)
+
+    def inside(layer, x, y):
+        for index, (tap_layer, tap_x, tap_y) in enumerate(boxes):
+            if layer == tap_layer and abs(x - tap_x) <= half and abs(y - tap_y) <= half:
+                return index
+        return None
+
+    with open(path) as channel:
+        header = channel.readline()
+        if not header.startswith("Node0 Layer"):
+            raise ValueError(f"{path}: no current table")
+        for line in channel:
+            layer0, x0, y0, layer1, x1, y1, current = line.strip().split(",")
+            first = inside(layer0, float(x0), float(y0))
+            second = inside(layer1, float(x1), float(y1))
+            if (first is None) != (second is None):
+                sums[first if first is not None else second] += abs(float(current))
+    return sums
 
 
 def main():
@@ -230,6 +256,25 @@ def summary(args, lines):
         values = "".join(f" {entries[rail][0] * 1e3:>8.2f}{entries[rail][1] * 1e3:>7.2f}{entries[rail][2] * 1e3:>7.2f}"
                          if rail in entries else f" {'-':>22}" for rail in rails)
         lines.append(f"  {copy:<10}{values}")
+
+    # current of each tap: every branch that leaves the tap square, whose
+    # nodes the source feeds
+    tap_rows = table(os.path.join(folder, "taps.tsv"))
+    lines += ["", f"Current of each tap at {factor:g} times the virus power (mA)",
+              f"  {'tap x um':<10}" + "".join(f" {rail:>8}" for rail in rails)]
+    tap_currents = {}
+    for rail, _, _, _, _, figures in rail_rows:
+        half = figures.get("tap_um", 0.0) / 2.0
+        taps = [row for row in tap_rows if row["net"] == rail]
+        sums = tap_current(os.path.join(folder, f"{rail}.current.csv"), taps, half)
+        tap_currents[rail] = sums
+        total_ma = total_watts / supply * 1e3
+        item(half > 0 and abs(sum(sums) * 1e3 - total_ma) <= 0.02 * total_ma,
+             f"{rail} tap currents: {sum(sums) * 1e3:.1f} mA in all, {total_ma:.1f} mA drawn")
+    for index, row in enumerate(row for row in tap_rows if row["net"] == rails[0]):
+        values = "".join(f" {tap_currents[rail][index] * 1e3:>8.2f}" if rail in tap_currents
+                         and index < len(tap_currents[rail]) else f" {'-':>8}" for rail in rails)
+        lines.append(f"  {float(row['x']):<10.2f}{values}")
 
     lines += ["", "Runs", f"  {'rail':<5} {'resistors':>10} {'solve s':>8} {'session s':>10} {'peak MB':>8}"]
     for rail, _, _, _, _, figures in rail_rows:

@@ -174,6 +174,7 @@ if {$missing > 0} {
 # ----------------------------------------------------------------------------
 
 set start [clock milliseconds]
-analyze_power_grid -net $rail -enable_em -voltage_file $dir/$rail.voltage.csv -error_file $dir/$rail.errors
+analyze_power_grid -net $rail -enable_em -voltage_file $dir/$rail.voltage.csv -error_file $dir/$rail.errors \
+  -em_outfile $dir/$rail.current.csv
 puts [format "flat_ir: solve of %s took %.1f s" $rail [expr {([clock milliseconds] - $start) / 1000.0}]]
 puts "flat_ir: done"
