@@ -31,6 +31,7 @@ worst_session = WORST_LEVEL=$(1) WORST_MODE=$(2) WORST_CORNER=$(3) WORST_COUNT=$
 
 worst-paths:
 	@mkdir -p $(WORST_DIR)
+	@rm -f $(WORST_DIR)/*.rpt $(WORST_DIR)/*.log
 	@$(foreach level,vgm_part vgm_top,\
 	  $(call worst_session,$(level),$(word 1,$(WORST_SETUP)),$(word 2,$(WORST_SETUP)));\
 	  $(call worst_session,$(level),$(word 1,$(WORST_HOLD)),$(word 2,$(WORST_HOLD)));)

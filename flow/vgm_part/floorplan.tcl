@@ -168,9 +168,11 @@ add_pdn_stripe -grid logic -layer Metal5 -width $logic_m5_width -pitch $logic_m5
   -spacing $logic_m5_spacing -offset $logic_m5_offset
 add_pdn_connect -grid logic -layers [list Metal5 $supply_pin_layer]
 
-# Metal5 across the upright Metal4 supply pins of every SRAM
+# Metal5 across the upright Metal4 supply pins of every SRAM. The grid's halo
+# stops short of the rows' halo, or the last rail under the band gets no via
+# stack and its row is fed along 780 um of Metal1.
 define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE \
-  -halo [list $halo_x $halo_y $halo_x $halo_y] -grid_over_boundary
+  -halo [list $halo_x $grid_halo_y $halo_x $grid_halo_y] -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width $sram_m5_width -pitch $sram_m5_pitch \
   -spacing $sram_m5_spacing -offset $sram_m5_offset
 add_pdn_connect -grid sram -layers {Metal4 Metal5}

@@ -30,6 +30,7 @@ set pin_channel         150.00
 set back_gap            10.00
 set halo_x              10.00
 set halo_y              20.00
+set grid_halo_y         18.00
 set read_band           40.00
 set read_levels         2
 set corridor_min        200.00

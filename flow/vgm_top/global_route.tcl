@@ -71,7 +71,7 @@ check_placement -verbose
 
 # Overflow stops the stage here, with the congestion report and the
 # database kept for a look.
-if {[catch {global_route -congestion_report_file $flow_build/5_1_congestion_before_repair.rpt} message]} {
+if {[catch {global_route -congestion_report_file $flow_build/5_1_congestion.rpt} message]} {
   write_db $flow_build/5_1_global_route_failed.odb
   write_def $flow_build/5_1_global_route_failed.def
   error "global route: $message"
@@ -91,11 +91,6 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 regions_adopt $region_reach
 detailed_placement
 global_route -end_incremental
-
-# The repairs were routed around the routes already there, which left edges
-# over capacity beside their buffers. A whole new global route spreads them
-# again, and its report is what the detailed router starts from.
-global_route -congestion_report_file $flow_build/5_1_congestion.rpt
 
 estimate_parasitics -global_routing
 flow_report_timing $stage
