@@ -64,7 +64,7 @@ HANDOFF_VIEWS := $(foreach level,vgm_top vgm_part,\
 handoff: $(HANDOFF_VIEWS)
 	@$(foreach level,vgm_top vgm_part,$(if $(HANDOFF_MODES_$(level)),,\
 	  echo "handoff: signoff/$(level).toml names no [[mode]]" >&2; exit 1;))
-	@echo "handoff: $(words $(HANDOFF_VIEWS)) views in $(HANDOFF)"
+	@echo "handoff: $(words $^) views in $(HANDOFF)"
 
 # ----------------------------------------------------------------------------
 # Copies

@@ -15,9 +15,14 @@ gui::set_display_controls "Tracks/*" visible false
 # wires show.
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-foreach layer {Metal1 TopMetal1 TopMetal2} {
+foreach layer {Metal1 TopMetal1 TopMetal2 Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
   gui::set_display_controls "Layers/$layer" visible false
 }
+
+# Fill cells cover every row of the final layout, and the miscellaneous
+# overlays wash the picture out at this size.
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/*" visible false
 
 # The die is given as the area, because the view has no size of its own
 # in an offscreen session and a fitted picture comes out empty.

@@ -206,9 +206,12 @@ $(B_vgm_top)/final.gds: $(B_vgm_top)/gds.stamp
 	@mv $@.new $@
 	@grep '^gds_merge' $(B_vgm_top)/final_gds.log
 
+# The README shows the final top at this width.
+TOP_PICTURE_WIDTH ?= 1450
+
 $(B_vgm_top)/final.png: $(B_vgm_top)/final.odb $(TOP_FLOW)/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B_vgm_top)/final.def PICTURE_PNG=$@ \
-	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_WIDTH=2900 \
+	PICTURE_LEFS="$(TOP_LEFS)" PICTURE_WIDTH=$(TOP_PICTURE_WIDTH) \
 	$(LAYOUT_VIEWER) -threads $(THREADS) -no_init -no_splash -gui -exit $(TOP_FLOW)/picture.tcl > $(B_vgm_top)/final_picture.log 2>&1 \
 	  || { tail -20 $(B_vgm_top)/final_picture.log; exit 1; }
 

@@ -41,7 +41,8 @@ set part_orientation    R0
 # Six waveform SRAMs stand R90 in facing pairs, each pair sharing one pin
 # channel, in the order of their instance names. The segment table stands
 # last, its pins facing east into a channel of its own. Back to back
-# neighbours keep a gap with no rows, which carries vertical wires.
+# neighbours keep a gap, whose rows also hold cells. Without them the cells
+# crowded the pin channels, and over 500 gcell edges overflowed.
 set wave_master         RM_IHPSG13_1P_256x64_c2_bm_bist
 set wave_count          6
 set table_master        RM_IHPSG13_1P_256x32_c2_bm_bist
