@@ -186,3 +186,37 @@ only the requirements and the plan.
      - The row now gives port buffer and wire 0.2 and skew 0.6, which keeps
        the 4.2 ns budget.
      - the top's output setup, +2.00 ns worst (run 008)
+   * - 17
+     - The IR maps of the signed-off layouts put every peak in the north
+       strip, 5.7 mV at its east end against 2.4 mV over the centre region.
+       The strip's TopMetal1 straps end at the partitions, so the strip was
+       fed through its own TopMetal2 straps from the centre region alone.
+     - minor
+     - A TopMetal1 pair in each channel between regions joins every
+       TopMetal2 strap from the south band to the north strip, without via
+       stacks to the rails (section 8).
+     - ``make flat-ir`` and ``make ir-maps`` (runs 013 and 014)
+   * - 18
+     - The global routes of the partition overflowed 347 gcell edges, 278 of
+       them in the 7.2 um west margin, which the channel's read data took as
+       a detour round the SRAM band, and 174 at the channel's east end.
+     - minor
+     - The margin carries no signal wires, the pin channel is 150 um, and
+       the Metal2 reserve is 0.50 where every north-south wire passes
+       (section 7).
+     - the route stage's overflow count (runs 013 and 014)
+   * - 19
+     - With the 150 um channel, the SRAM grid's halo reached within 0.2 um of
+       the last rail under the band, which then got no via stack. Its row was
+       fed along 780 um of Metal1 and dropped 1.0 mV, twice any other.
+     - minor
+     - The SRAM grid's halo is 2 um shorter than the rows' halo.
+     - ``make ir-maps`` of the partition's own run (runs 013 and 014)
+   * - 20
+     - The top's settings took the back gaps between SRAMs of the centre
+       region for gaps with no rows, but the rows were only cut at the SRAM
+       halos, so the gaps held logic and repair buffers.
+     - minor
+     - Removing those rows crowded the pin channels and overflowed over 500
+       gcell edges, so the rows stay and the settings say so.
+     - run 013

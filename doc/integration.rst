@@ -2,39 +2,83 @@
 Virtual-Gate Matrix Synthesizer: Integration Notes
 ==================================================
 
+The block (``vgm_top``) is one hardened top level holding four copies of one
+hardened partition (``vgm_part``). It is placed between the DAC interface
+bank on the south edge and the control processor on the north edge. These
+notes give what the chip must provide and what it receives. Every figure
+names the run of ``runs/runs.rst`` that made it.
+
 1. Hand-off
 ===========
 
-The block is handed to chip integration as the views in the following table.
-``make handoff`` collects them into ``build/handoff/`` from the final layouts
-and the sign-off runs of both levels, which must exist, and rebuilds neither.
-The corners are ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) and ``fast``
-(1.32 V, -40 C), and the modes are ``func``, ``shift`` and ``capture``.
+The views for chip integration are given in the following table. ``make
+handoff`` collects them into ``build/handoff/`` from the final layouts and
+the sign-off runs of both levels, which must exist, and rebuilds neither. The
+corners are ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) and ``fast``
+(1.32 V, -40 C). The modes are ``func``, ``shift`` and ``capture``.
 
-==========================  ====================================================
-View                        Contents
-==========================  ====================================================
-``vgm_top.gds``             layout of the top with the four partitions merged
-``vgm_top.lef``             abstract of the top
-``vgm_top_<corner>.lib``    timing model of the top in functional operation,
-                            one file a corner
-``vgm_top.v``               final netlist of the top, without fill cells
-``vgm_top_<corner>.spef``   signed-off parasitics of the top, one file a corner
-``vgm_top_<mode>.sdc``      constraints of the top, one self-contained file a
-                            mode
-``vgm_part.*``              the same views of the partition
-``dac_pins.csv``            the order of the DAC pins along the south edge in
-                            the final layout, with columns ``order``, ``pin``,
-                            ``x_um``, ``y_um`` and ``layer``
-==========================  ====================================================
+===============================  ====================================================
+View                             Contents
+===============================  ====================================================
+``vgm_top.gds``                  layout of the top with the four partitions merged
+``vgm_top.lef``                  abstract of the top
+``vgm_top_<corner>.lib``         timing model of the top in functional operation,
+                                 one file a corner
+``vgm_top_shift_<corner>.lib``   timing model of the top in scan shift, one file a
+                                 corner
+``vgm_top.v``                    final netlist of the top, without fill cells
+``vgm_top_<corner>.spef``        signed-off parasitics of the top, one file a corner
+``vgm_top_<mode>.sdc``           constraints of the top, one self-contained file a
+                                 mode
+``vgm_part.*``                   the same views of the partition, in every mode
+``vgm_top_virus.saif``           switching activity of the top's final netlist over
+                                 the power-virus window, partitions included
+``vgm_part_virus.saif``          the same of one partition (``u_part0``)
+``virus_activity.txt``           window, time unit, hierarchy and toggle figures of
+                                 the two activity files
+``vgm_top_power.tsv``,           power of every instance that each level's own IR
+``vgm_part_power.tsv``           solve used, at the virus power
+``flat_power.tsv``               power of every instance of the flat IR solve, at
+                                 1.25 times the virus power
+``ir_<case>_<rail>.png``,        static IR drop maps and their data (tile centre x,
+``ir_<case>_<rail>.csv``         y in um, worst drop in mV, instances), for the
+                                 cases ``flat``, ``vgm_top`` and ``vgm_part``
+``dac_pins.csv``, ``.rst``       order of the DAC pins along the south edge (section 6)
+===============================  ====================================================
 
-The top's timing models hold ``scan_en`` and ``test_mode`` at 0, so they have
-no arcs on those two ports. The partition's models keep every path. The top's
-models are written from the signed-off parasitics of each corner. The
-partition's were written before its sign-off from the flow's one extraction,
-which is read at every corner, and the top was signed off with them. The flat
-timing of both levels with the signed-off parasitics of each corner passes in
-every mode and corner (run 009), which bounds that difference.
+All timing models are written from the signed-off parasitics of their corner,
+each corner in a session of its own, so that a corner's model never takes
+another corner's delays. The partition's models are those that the top was
+signed off with. The functional models of the top hold ``scan_en`` and
+``test_mode`` at 0 and have no arcs on them. The shift models hold
+``test_mode`` at 1 and leave ``scan_en`` free. They have setup and hold arcs
+on ``scan_in``, ``scan_en``, ``rst_core_n`` and ``axi_aresetn`` and
+clock-to-output arcs on ``scan_out``. ``test_mode`` is static in every mode,
+so no model has an arc on it, and it must settle before the first clock edge
+of a test. A capture model written for comparison differed from the shift
+model only by the ``scan_en`` arcs, within 0.4 ps elsewhere, so the shift
+models serve capture too (run 014).
+
+The abstract of each level carries its supply pins on its top supply layer,
+TopMetal1 straps for the partition (25 a rail, 3 um) and the TopMetal2 straps
+for the top (10 um, the whole length). Each carries obstructions on every
+layer that the level uses, Metal1 to TopMetal1 for the partition and Metal1 to
+TopMetal2 for the top. The signal pins of both are on Metal4. The
+obstruction of the top's TopMetal2 covers its supply straps too, so the chip
+reaches the taps on the pin shapes, as the top reaches the partition's
+TopMetal1 pins.
+
+The top's views were read back once as the chip would read them, the
+abstract, netlist, models, parasitics and constraints in the open timer and
+the GDS in the layout viewer's scripting (``make handoff-readback``, run 014):
+the abstract of 5,910 x 1,182 um with 237 pins (235 signal pins on Metal4,
+VDD and VSS on TopMetal2) and obstructions on Metal1 to TopMetal2, the GDS
+with one top cell of the same box and 237 pin labels that match the
+abstract's pins, 12,385 instances all linked to the Liberty of each corner,
+parasitics on every driven net but eight without a load, two unconstrained
+endpoints (the first stages of the two reset synchronizers, whose inputs are
+asynchronous), and setup and hold of +0.563 and +0.335 ns at slow and
++2.910 and +0.112 ns at fast in functional operation, as at sign-off.
 
 2. Requirements on the chip
 ===========================
@@ -52,14 +96,16 @@ Item                         Requirement
                              asserted
 ``rst_core_n``               at least 24 ``clk_core`` cycles low
 ``axi_aresetn``              at least 12 ``axi_aclk`` cycles low
-``test_mode``, ``scan_en``   0 in functional operation
+``test_mode``, ``scan_en``   0 in functional operation; ``test_mode`` 1 and
+                             settled before the first clock edge of a test
 Outline                      a slot of 5,910 x 1,182 um between the DAC interface
                              bank and the control processor; the height is what
                              the partitions, the north strip and the south band
                              need (specification, section 7)
 Supply                       five taps per rail at the points of the
                              specification, section 8, on the block's TopMetal2
-                             pair on the long centre line
+                             pair on the long centre line, each tap able to
+                             carry the current of section 5
 TopMetal2                    the block's TopMetal2 straps run the whole length
                              and serve as the chip grid over the block, so no
                              chip TopMetal2 line crosses it; a chip line placed
@@ -90,15 +136,104 @@ a band of rows along the south edge, straight below the partitions' output
 pins, so each DAC output leaves through about 40 um of wire from the buffer.
 
 The partition's own clock tree delays ``clk_core`` from its clock pin to its
-registers by the insertion delays in the following table, taken from the
-mean register arrival of the partition's sign-off run (run 008). The spread
-within one partition is 0.15 ns at slow. The partition's timing views carry
-these delays in their arcs, and the top's trunk is built to them.
+registers by the insertion delays in the following table, the mean arrival
+at its port registers in the partition's sign-off run (run 014). The spread
+over its port registers is at most 0.063 ns. The partition's timing views
+carry these delays in their arcs, and the top's trunk is built to them.
 
 =========  ==========================
 Corner     Partition insertion delay
 =========  ==========================
-slow       1.31 ns
-typ        0.84 ns
-fast       0.57 ns
+slow       1.22 ns
+typ        0.78 ns
+fast       0.53 ns
 =========  ==========================
+
+4. Scan
+=======
+
+Every flip-flop of both levels is a scan flop, except the stages of the
+reset synchronizers. The chains are given in the following table, with the
+lengths of the final layouts (run 014). Each partition's four chains reach
+the top's ``scan_in`` and ``scan_out`` bits 4p to 4p+3 straight through the
+north strip, and no chain mixes clocks.
+
+==========  ============  ====================  ===============================
+Chains      Clock         Length (flops)        Registers
+==========  ============  ====================  ===============================
+4p to 4p+3  ``clk_core``  400, 400, 400, 401    partition p (``u_part<p>``)
+16 to 18    ``clk_core``  604 each              top level
+19          ``axi_aclk``  90                    top level, AXI4-Lite slave
+==========  ============  ====================  ===============================
+
+In scan shift both clocks run at 25 MHz, and ``test_mode`` and ``scan_en``
+are both 1. In scan capture ``scan_en`` is 0 and the clocks run at their
+functional frequencies. ``test_mode`` bypasses the reset synchronizers, so the two reset
+ports are timed synchronous clears in both test modes and must be held high
+while a chain shifts. The port budgets in the test modes are those of
+the specification, section 6 (``scan_*``, ``test_mode`` and the resets 1.5 ns
+in capture and 16 ns in shift). The shift models of section 1 give the arcs.
+Both patterns 0011 and 0101 pass through every chain of the final netlists
+in the project's scan shift simulation (run 014).
+
+5. Power and IR drop
+====================
+
+The power virus is the testbench's workload run: full-scale random virtual
+samples at every sample time, alternating coefficient signs, the shortest
+segments with a swap at each boundary, the largest FIR taps and every SRAM
+reading. Its window runs from ``virus_start_ns`` to ``virus_end_ns`` of that
+run, 417,437 to 433,789 ns, 2,175 cycles of ``clk_core`` (run 014). The activity files of section 1 cover exactly
+this window. Their time unit is 1 ps, the top file is rooted at ``vgm_top``
+with ``u_part0`` to ``u_part3`` below it, and the partition file is
+``u_part0`` rooted at ``vgm_part``. OpenROAD's ``read_saif`` matched every
+cell pin of both final layouts to them (``read_saif -scope vgm_top``, or
+``vgm_part``).
+
+The static IR drop at 1.25 times the virus power, from the five taps of each
+rail with the taps held ideal and equal, is given in the following table. The
+limit is 2% (24 mV) a rail, worst instance from the taps.
+
+======================================  ===============  ===============
+Solve (run 014)                         VDD              VSS
+======================================  ===============  ===============
+flat, both levels, 1.25 x virus power   4.43 mV (0.37%)  3.71 mV (0.31%)
+inside a partition, flat                3.40 mV          3.50 mV
+top's own grid, virus power             3.23 mV (0.27%)  2.59 mV (0.22%)
+partition's own grid, virus power       0.57 mV (0.05%)  0.51 mV (0.04%)
+======================================  ===============  ===============
+
+The current that each tap carries at 1.25 times the virus power is given in
+the following table (flat solve, run 014). The chip grid must bring each
+rail to the five taps at one voltage. Any drop of the chip grid up to the
+taps, and any difference between taps, comes on top of the block's figures,
+so the chip must keep them within the 2% less the block's worst figure
+above.
+
+=========  ============  ========  ========
+Tap        x (um)        VDD (mA)  VSS (mA)
+=========  ============  ========  ========
+u_part0    534.00        19.58     19.55
+u_part1    1,591.44      19.45     19.30
+centre     2,954.88      23.85     24.23
+u_part2    4,318.32      19.30     19.20
+u_part3    5,375.76      21.28     21.17
+total                    104.23    104.23
+=========  ============  ========  ========
+
+The maps of section 1 show the drop of each rail by tile. The highest drop of
+the flat solve lies in the north strip at its east end, 640 um from the
+nearest channel pair that feeds the strip from the centre line. Inside the
+partitions it lies over the multipliers and the FIR in the middle of the
+lower half.
+
+6. DAC pin order
+================
+
+The DAC pins are on Metal4 on the south edge, each bus straight below the
+partition that drives it and in gate order from west to east. The pitch is
+1.92 um within a bus. The tables below are written by
+``scripts/handoff/dac_pins.py`` from the final layout, in the same pass as
+``dac_pins.csv``.
+
+.. include:: dac_pins.rst

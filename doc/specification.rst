@@ -275,8 +275,12 @@ the bus near 55% of the tracks left after the global-route adjustments.
 
 In the partition the three SRAMs form a band along the north edge. Two face
 each other across a shared pin channel that holds their shadow registers, and
-the third faces south toward the datapath. A corridor of about 280 um beside
-the band carries the input bus to the datapath. The multipliers sit in the
+the third faces south toward the datapath. The pin channel is 150 um high,
+because every wire between the channel and the datapath leaves it at its east
+end, where 100 um overflowed the global routes. The 7.20 um margin between the
+band and the west edge carries no signal wires, so the channel's wires cannot
+take it as a detour round the band. A corridor of 218.8 um beside the band
+carries the input bus to the datapath. The multipliers sit in the
 middle of the lower part, the FIR and output registers toward the south edge,
 and the output pins at the middle of the south edge. In the centre region the
 seven SRAMs are turned R90 and stand in a row of facing pairs with pin channels,
@@ -288,7 +292,9 @@ north strip.
 
 The partition grid has Metal1 rails, Metal5 straps over the logic and over the
 SRAMs (crossing their Metal4 supply pins) and TopMetal1 straps, which are the
-partition's supply pins. The top grid has TopMetal2 straps along the length
+partition's supply pins. The rail grid keeps 18 um from each SRAM, 2 um
+less than the rows do, so that the last rail under the band gets its via
+stacks. The top grid has TopMetal2 straps along the length
 over the whole block and TopMetal1 straps in the regions that belong to the
 top. TopMetal2 lines wider than 5 um keep 5 um apart where they run side by
 side for over 50 um. TopMetal2 straps are 10 um wide in VSS and VDD pairs 5 um apart, at a
@@ -322,10 +328,20 @@ The south band lies below the partitions, so its rails have no path through
 them. The top's TopMetal1 straps cross the band's rails at the core pitch of
 40.32 um, with via stacks to every rail, and join the TopMetal2 pair over the
 band. That pair runs the whole length and is joined to the pair on the centre
-line by the top's TopMetal1 straps of the centre region. A 10 um TopMetal2
-strap 1,600 um long is about 2.3 ohm, and the band's cells below one
-partition draw about 0.02 mA at the virus window (run 008), so the band adds
-well under 0.1 mV. The power virus is the testbench's workload run.
+line by the top's TopMetal1 straps of the centre region and by the channel
+pairs below.
+
+The north strip lies above the partitions, so its rails have no path through
+them either. Each of the four channels between regions holds a TopMetal1 pair
+(10 um straps 3 um apart) from the south band to the north strip, joined to
+every TopMetal2 strap that it crosses and to no rail, so that the strip and
+the band are fed from the centre line at each channel. Without the pairs the
+strip was fed through its own TopMetal2 straps from the centre region alone,
+and its east end dropped 5.7 mV of the flat solve against 2.4 mV over the
+centre region (run 013). Via stacks from the pairs down to the rails would
+take 10 um of every routing layer at each rail of the strip, where the bus
+runs, so the pairs reach the rails only through the TopMetal2 straps and the
+top's own TopMetal1 straps. The power virus is the testbench's workload run.
 
 9. Clock tree
 =============
@@ -402,7 +418,8 @@ core-clock skew                 registers of all four partitions, flat, at      
 flat IR drop                    one solve from the five taps with the           flat-ir
                                 partitions' grids and every instance current,
                                 at most 2% at 1.25 times virus power
-                                (review 12)
+                                (review 12); the taps' currents add up to
+                                the current drawn
 latency                         identical in all four partitions                workload run
 ==============================  ==============================================  ================
 

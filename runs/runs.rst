@@ -25,4 +25,7 @@ Run  Commit    Level     Stage       WNS (ns)   TNS (ns)   Hold    Overflow   DR
                          signoff
 012  75b2902   both      sign-off    +0.435     0          +0.071  \-         0            PASS, control mutants
                                                                                              18/20, 20/20
+013  271333a   vgm_part  sign-off    +0.737     0          +0.072  24 edges   0            266,595 (record only)
+013  271333a   vgm_top   sign-off    +0.563     0          +0.112  23 edges   0            226,360 (record, levels)
+013  271333a   both      flat        +0.562     0          +0.072  \-         \-           IR 0.369%, skew 0.185 ns
 ===  ========  ========  ==========  =========  =========  ======  =========  ===========  ======================
