@@ -55,9 +55,9 @@ signed off with. The functional models of the top hold ``scan_en`` and
 on ``scan_in``, ``scan_en``, ``rst_core_n`` and ``axi_aresetn`` and
 clock-to-output arcs on ``scan_out``. ``test_mode`` is static in every mode,
 so no model has an arc on it, and it must settle before the first clock edge
-of a test. A capture model written for comparison differed from the shift
-model only by the ``scan_en`` arcs, within 0.4 ps elsewhere, so the shift
-models serve capture too (run 014).
+of a test. A capture model, written once for comparison on the layouts of run 013,
+differed from the shift model only by the ``scan_en`` arcs and by at most
+0.4 ps elsewhere, so the shift models serve capture too.
 
 The abstract of each level carries its supply pins on its top supply layer,
 TopMetal1 straps for the partition (25 a rail, 3 um) and the TopMetal2 straps
