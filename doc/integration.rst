@@ -218,7 +218,7 @@ u_part1    1,591.44      19.45     19.30
 centre     2,954.88      23.85     24.23
 u_part2    4,318.32      19.30     19.20
 u_part3    5,375.76      21.28     21.17
-total                    104.23    104.23
+total                    103.46    103.45
 =========  ============  ========  ========
 
 The maps of section 1 show the drop of each rail by tile. The highest drop of

@@ -28,4 +28,8 @@ Run  Commit    Level     Stage       WNS (ns)   TNS (ns)   Hold    Overflow   DR
 013  271333a   vgm_part  sign-off    +0.737     0          +0.072  24 edges   0            266,595 (record only)
 013  271333a   vgm_top   sign-off    +0.563     0          +0.112  23 edges   0            226,360 (record, levels)
 013  271333a   both      flat        +0.562     0          +0.072  \-         \-           IR 0.369%, skew 0.185 ns
+014  b3742db   vgm_part  sign-off    +0.737     0          +0.072  24 edges   0            266,595 (PASS, release)
+014  b3742db   vgm_top   sign-off    +0.563     0          +0.112  23 edges   0            226,361 (PASS, release)
+014  b3742db   both      make        +0.562     0          +0.072  \-         0            13 of 13 steps passed,
+                         signoff                                                             release 1.0
 ===  ========  ========  ==========  =========  =========  ======  =========  ===========  ======================
