@@ -138,15 +138,15 @@ pins, so each DAC output leaves through about 40 um of wire from the buffer.
 The partition's own clock tree delays ``clk_core`` from its clock pin to its
 registers by the insertion delays in the following table, the mean arrival
 at its port registers in the partition's sign-off run (run 014). The spread
-over its port registers is at most 0.063 ns. The partition's timing views
+over its port registers is at most 0.077 ns. The partition's timing views
 carry these delays in their arcs, and the top's trunk is built to them.
 
 =========  ==========================
 Corner     Partition insertion delay
 =========  ==========================
-slow       1.22 ns
-typ        0.78 ns
-fast       0.53 ns
+slow       1.33 ns
+typ        0.84 ns
+fast       0.56 ns
 =========  ==========================
 
 4. Scan
@@ -222,7 +222,7 @@ total                    103.46    103.45
 =========  ============  ========  ========
 
 The maps of section 1 show the drop of each rail by tile. The highest drop of
-the flat solve lies in the north strip at its east end, 640 um from the
+the flat solve lies in the north strip at its east end, about 650 um from the
 nearest channel pair that feeds the strip from the centre line. Inside the
 partitions it lies over the multipliers and the FIR in the middle of the
 lower half.
