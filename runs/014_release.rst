@@ -83,5 +83,12 @@ abstract, GDS, netlist, models of both modes, parasitics and constraints as
 the integration notes give them. The release bars took 9 minutes on the
 partition and 17 on the top, and the whole run 76 minutes.
 
+Two probes followed on the release GDS of the top. The deck check alone with
+the kit's extra rules, from a copy of the top's configuration with
+``extra_rules = true`` (``--only drc``), passed its 3 items in 2,013 s. The
+kit's antenna deck, changed so that no diode counts as a driver (the
+stricter copy of run 012), ran every rule in 18 minutes and wrote a report
+with no marker.
+
 Nothing in ``signoff/pending`` was open, and nothing is. The release is
 commit b3742db. What it leaves open is listed in the README.
