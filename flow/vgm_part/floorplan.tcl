@@ -158,7 +158,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer $supply_pin_layer -width $tm1_width -pitch $tm1_pitch \
   -spacing $tm1_spacing -offset $tm1_offset
-add_pdn_connect -grid core -layers [list Metal1 $supply_pin_layer]
+add_pdn_connect -grid core -layers [list Metal1 $supply_pin_layer] -max_columns $rail_stack_columns
 
 # The Metal5 straps over the logic are a grid of their own. In the rail grid
 # they would run parallel to the rails with no layer between, and channel

@@ -75,6 +75,10 @@ set tm1_width           3.00
 set tm1_pitch           40.32
 set tm1_spacing         17.16
 set tm1_offset          10.08
+# Rail stacks up to TopMetal1 carry two cuts a layer. Stacks as wide as the
+# strap took 3 um of Metal2 to Metal4 at every rail under every strap, and
+# the corridor, where every north-south wire passes, overflowed beside them.
+set rail_stack_columns  2
 set supply_pin_layer    TopMetal1
 
 # ----------------------------------------------------------------------------

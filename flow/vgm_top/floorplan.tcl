@@ -471,7 +471,7 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_width -pitch $tm1_pitch \
   -spacing $tm1_spacing -offset $tm1_offset
 add_pdn_stripe -grid core -layer TopMetal2 -width $tm2_width -pitch $tm2_pitch \
   -spacing $tm2_spacing -offset $tm2_offset -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_stack_columns
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # TopMetal1 across the Metal4 supply pins of every SRAM

@@ -123,6 +123,11 @@ set tm1_width           3.00
 set tm1_pitch           40.32
 set tm1_spacing         17.16
 set tm1_offset          10.08
+# Two cuts a layer in the rail stacks, as in the partition. Stacks as wide
+# as the strap took the width of every vertical track under them in the
+# centre region's pin channels and back gaps. With one cut the back gaps,
+# whose rails meet a single strap, dropped 0.54%.
+set rail_stack_columns  2
 
 # TopMetal2 along the length. Straps wider than 5 um must keep 5 um apart
 # where they run side by side for over 50 um (TM2.bR), which every pair
