@@ -116,3 +116,33 @@ proc flow_report_corners {stage} {
     report_clock_latency -corner $corner -digits 3 >> $file
   }
 }
+
+# Gcell edges over capacity in a congestion report
+proc flow_overflow_edges {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set channel [open $file]
+  set edges [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  return $edges
+}
+
+# The incremental route that closes the repairs brings the overflow back
+# only part of the way to that of the full route. Empty incremental
+# sessions reroute the nets around the edges that stay over, for as long
+# as their count falls.
+proc flow_reroute_overflow {report passes} {
+  set edges [flow_overflow_edges $report]
+  for {set pass 1} {$pass <= $passes && $edges > 0} {incr pass} {
+    global_route -start_incremental
+    global_route -end_incremental
+    set count [flow_overflow_edges $report]
+    puts "reroute: pass $pass, $count gcell edges over capacity"
+    if {$count >= $edges} {
+      break
+    }
+    set edges $count
+  }
+  return $edges
+}

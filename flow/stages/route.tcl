@@ -49,6 +49,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 global_route -end_incremental
+flow_reroute_overflow $flow_build/5_1_congestion.rpt 5
 
 estimate_parasitics -global_routing
 flow_report_timing 5_1_global_route
