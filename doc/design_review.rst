@@ -220,3 +220,14 @@ only the requirements and the plan.
      - Removing those rows crowded the pin channels and overflowed over 500
        gcell edges, so the rows stay and the settings say so.
      - run 013
+   * - 21
+     - Every rail via stack to TopMetal1 was as wide as the 3 um strap, seven
+       cuts a layer, so each strap closed about six tracks of Metal2 and of
+       Metal4 over the height of the rows. Gcells of the partition's
+       corridor under a strap had 10 vertical tracks in the global route
+       against 19 beside it, and most edges over capacity lay there.
+     - minor
+     - The stacks hold two cuts a layer at both levels (section 8), which
+       gives the partition 10% more Metal2 and Metal4 tracks. One cut
+       would give 15% but put the top's own drop at 0.54% of its 0.64%.
+     - the route stage's overflow count and the IR runs (run 015)

@@ -294,7 +294,11 @@ The partition grid has Metal1 rails, Metal5 straps over the logic and over the
 SRAMs (crossing their Metal4 supply pins) and TopMetal1 straps, which are the
 partition's supply pins. The rail grid keeps 18 um from each SRAM, 2 um
 less than the rows do, so that the last rail under the band gets its via
-stacks. The top grid has TopMetal2 straps along the length
+stacks. Each via stack from a rail to TopMetal1 holds two cuts on every
+layer. A stack as wide as the 3 um strap closes about six tracks of Metal2
+and of Metal4 at every rail under the strap, and left a gcell of the
+partition's corridor under a strap 10 vertical tracks of 19 in the global
+route. The top's rail stacks are the same. The top grid has TopMetal2 straps along the length
 over the whole block and TopMetal1 straps in the regions that belong to the
 top. TopMetal2 lines wider than 5 um keep 5 um apart where they run side by
 side for over 50 um. TopMetal2 straps are 10 um wide in VSS and VDD pairs 5 um apart, at a
