@@ -27,7 +27,7 @@ power, in 10 um tiles for the top and 5 um for the partition, and lists the
 local peaks, a tile that is the worst within 100 um (50 um in the partition)
 and above the median of the ring around it. The tile data go to the hand-off.
 The flat VDD map of the run 012 layouts is ``doc/images/ir_flat_VDD_run012.png``
-and the maps after the work are ``doc/images/ir_*.png``, each copied from
+and the maps after the work were ``doc/images/ir_*.png`` until run 015 replaced them, each copied from
 ``build/ir_maps/`` as that target wrote it.
 
 The peaks of the run 012 layouts are given in the following table. Every

@@ -32,4 +32,8 @@ Run  Commit    Level     Stage       WNS (ns)   TNS (ns)   Hold    Overflow   DR
 014  b3742db   vgm_top   sign-off    +0.563     0          +0.112  23 edges   0            226,361 (PASS, release)
 014  b3742db   both      make        +0.562     0          +0.072  \-         0            13 of 13 steps passed,
                          signoff                                                             release 1.0
+015  ec5e2d8   vgm_part  sign-off    +0.716     0          +0.097  3 edges    0            266,827 (PASS, release)
+015  ec5e2d8   vgm_top   sign-off    +0.437     0          +0.113  6 edges    0            231,185 (PASS, release)
+015  ec5e2d8   both      make        +0.437     0          +0.097  \-         0            13 of 13 steps passed,
+                         signoff                                                           release 1.1
 ===  ========  ========  ==========  =========  =========  ======  =========  ===========  ======================

@@ -3,32 +3,32 @@ vgm_part,bench_latency_cycles,16
 vgm_part,bench_sample_interval_cycles,2
 vgm_part,bench_virus_end_ns,433789
 vgm_part,bench_virus_start_ns,417437
-vgm_part,cell_area_um2,266595
+vgm_part,cell_area_um2,266827
 vgm_part,core_area_um2,1.01883e+06
 vgm_part,die_area_um2,1.04823e+06
 vgm_part,excepted_endpoints,0
 vgm_part,exceptions,3
-vgm_part,hold_slack_ns,0.072251
+vgm_part,hold_slack_ns,0.097324
 vgm_part,period_ns,7.518
-vgm_part,power_mw,20.77
-vgm_part,setup_slack_ns,0.736634
+vgm_part,power_mw,20.833
+vgm_part,setup_slack_ns,0.715697
 vgm_part,synth_cells,15033
 vgm_part,timed_endpoints,11121
-vgm_part,wire_length_um,1.09525e+06
+vgm_part,wire_length_um,1.07238e+06
 vgm_top,bench_latency_cycles,16
 vgm_top,bench_sample_interval_cycles,2
 vgm_top,bench_virus_end_ns,433789
 vgm_top,bench_virus_start_ns,417437
-vgm_top,cell_area_um2,226361
+vgm_top,cell_area_um2,231185
 vgm_top,core_area_um2,6.41189e+06
 vgm_top,die_area_um2,6.98562e+06
 vgm_top,excepted_endpoints,18
 vgm_top,exceptions,10
-vgm_top,hold_slack_ns,0.111912
+vgm_top,hold_slack_ns,0.1133
 vgm_top,max_delays_ns,22.554
 vgm_top,period_ns,7.518
-vgm_top,power_mw,99.3148
-vgm_top,setup_slack_ns,0.562666
+vgm_top,power_mw,99.8528
+vgm_top,setup_slack_ns,0.437152
 vgm_top,synth_cells,4681
 vgm_top,timed_endpoints,16585
-vgm_top,wire_length_um,2.34098e+06
+vgm_top,wire_length_um,2.35227e+06
