@@ -70,15 +70,15 @@ TopMetal1 pins.
 
 The top's views were read back once as the chip would read them, the
 abstract, netlist, models, parasitics and constraints in the open timer and
-the GDS in the layout viewer's scripting (``make handoff-readback``, run 014):
+the GDS in the layout viewer's scripting (``make handoff-readback``, run 015):
 the abstract of 5,910 x 1,182 um with 237 pins (235 signal pins on Metal4,
 VDD and VSS on TopMetal2) and obstructions on Metal1 to TopMetal2, the GDS
 with one top cell of the same box and 237 pin labels that match the
-abstract's pins, 12,385 instances all linked to the Liberty of each corner,
+abstract's pins, 12,898 instances all linked to the Liberty of each corner,
 parasitics on every driven net but eight without a load, two unconstrained
 endpoints (the first stages of the two reset synchronizers, whose inputs are
-asynchronous), and setup and hold of +0.563 and +0.335 ns at slow and
-+2.910 and +0.112 ns at fast in functional operation, as at sign-off.
+asynchronous), and setup and hold of +0.437 and +0.340 ns at slow and
++2.910 and +0.113 ns at fast in functional operation, as at sign-off.
 
 2. Requirements on the chip
 ===========================
@@ -137,16 +137,16 @@ pins, so each DAC output leaves through about 40 um of wire from the buffer.
 
 The partition's own clock tree delays ``clk_core`` from its clock pin to its
 registers by the insertion delays in the following table, the mean arrival
-at its port registers in the partition's sign-off run (run 014). The spread
-over its port registers is at most 0.077 ns. The partition's timing views
+at its port registers in the partition's sign-off run (run 015). The spread
+over its port registers is at most 0.135 ns. The partition's timing views
 carry these delays in their arcs, and the top's trunk is built to them.
 
 =========  ==========================
 Corner     Partition insertion delay
 =========  ==========================
-slow       1.33 ns
-typ        0.84 ns
-fast       0.56 ns
+slow       1.22 ns
+typ        0.77 ns
+fast       0.52 ns
 =========  ==========================
 
 4. Scan
@@ -154,7 +154,7 @@ fast       0.56 ns
 
 Every flip-flop of both levels is a scan flop, except the stages of the
 reset synchronizers. The chains are given in the following table, with the
-lengths of the final layouts (run 014). Each partition's four chains reach
+lengths of the final layouts (run 015). Each partition's four chains reach
 the top's ``scan_in`` and ``scan_out`` bits 4p to 4p+3 straight through the
 north strip, and no chain mixes clocks.
 
@@ -174,7 +174,7 @@ while a chain shifts. The port budgets in the test modes are those of
 the specification, section 6 (``scan_*``, ``test_mode`` and the resets 1.5 ns
 in capture and 16 ns in shift). The shift models of section 1 give the arcs.
 Both patterns 0011 and 0101 pass through every chain of the final netlists
-in the project's scan shift simulation (run 014).
+in the project's scan shift simulation (run 015).
 
 5. Power and IR drop
 ====================
@@ -183,7 +183,7 @@ The power virus is the testbench's workload run: full-scale random virtual
 samples at every sample time, alternating coefficient signs, the shortest
 segments with a swap at each boundary, the largest FIR taps and every SRAM
 reading. Its window runs from ``virus_start_ns`` to ``virus_end_ns`` of that
-run, 417,437 to 433,789 ns, 2,175 cycles of ``clk_core`` (run 014). The activity files of section 1 cover exactly
+run, 417,437 to 433,789 ns, 2,175 cycles of ``clk_core`` (run 015). The activity files of section 1 cover exactly
 this window. Their time unit is 1 ps, the top file is rooted at ``vgm_top``
 with ``u_part0`` to ``u_part3`` below it, and the partition file is
 ``u_part0`` rooted at ``vgm_part``. OpenROAD's ``read_saif`` matched every
@@ -195,16 +195,16 @@ rail with the taps held ideal and equal, is given in the following table. The
 limit is 2% (24 mV) a rail, worst instance from the taps.
 
 ======================================  ===============  ===============
-Solve (run 014)                         VDD              VSS
+Solve (run 015)                         VDD              VSS
 ======================================  ===============  ===============
-flat, both levels, 1.25 x virus power   4.43 mV (0.37%)  3.71 mV (0.31%)
-inside a partition, flat                3.40 mV          3.50 mV
-top's own grid, virus power             3.23 mV (0.27%)  2.59 mV (0.22%)
-partition's own grid, virus power       0.57 mV (0.05%)  0.51 mV (0.04%)
+flat, both levels, 1.25 x virus power   5.07 mV (0.42%)  4.61 mV (0.38%)
+inside a partition, flat                4.33 mV          4.51 mV
+top's own grid, virus power             3.66 mV (0.31%)  3.22 mV (0.27%)
+partition's own grid, virus power       1.34 mV (0.11%)  1.32 mV (0.11%)
 ======================================  ===============  ===============
 
 The current that each tap carries at 1.25 times the virus power is given in
-the following table (flat solve, run 014). The chip grid must bring each
+the following table (flat solve, run 015). The chip grid must bring each
 rail to the five taps at one voltage. Any drop of the chip grid up to the
 taps, and any difference between taps, comes on top of the block's figures,
 so the chip must keep them within the 2% less the block's worst figure
@@ -213,19 +213,20 @@ above.
 =========  ============  ========  ========
 Tap        x (um)        VDD (mA)  VSS (mA)
 =========  ============  ========  ========
-u_part0    534.00        19.58     19.55
-u_part1    1,591.44      19.45     19.30
-centre     2,954.88      23.85     24.23
-u_part2    4,318.32      19.30     19.20
-u_part3    5,375.76      21.28     21.17
-total                    103.46    103.45
+u_part0    534.00        19.67     19.66
+u_part1    1,591.44      19.53     19.39
+centre     2,954.88      24.04     24.42
+u_part2    4,318.32      19.42     19.31
+u_part3    5,375.76      21.36     21.24
+total                    104.02    104.02
 =========  ============  ========  ========
 
 The maps of section 1 show the drop of each rail by tile. The highest drop of
 the flat solve lies in the north strip at its east end, about 650 um from the
 nearest channel pair that feeds the strip from the centre line. Inside the
-partitions it lies over the multipliers and the FIR in the middle of the
-lower half.
+partitions it lies over the datapath in the lower half, at a clock leaf
+buffer in the middle on VDD and at the dot product's registers by the east
+edge on VSS.
 
 6. DAC pin order
 ================
