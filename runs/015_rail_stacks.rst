@@ -37,9 +37,9 @@ and Metal4, seven cuts a layer, so each strap closed about six tracks of
 Metal2 and of Metal4 over the whole height of the rows. In the partition's
 corridor, where every north-south wire passes on those two layers, a gcell
 under a strap had 10 vertical tracks in the global route against 19 beside
-it, and 11 of the 21 edges over capacity before the repairs lay in such
-columns. Removing the corridor's stacks in a scratch copy left 5 edges, and
-removing all of them 1, so the stacks were the largest cause.
+it. Of the 21 edges over capacity before the repairs, removing the
+corridor's stacks in a scratch copy left 5, and removing all of them 1, so
+the stacks were the largest cause.
 
 The stacks now hold two cuts a layer (``rail_stack_columns`` in the settings
 of each level). Metal2 and Metal4 of the partition have 202,693 tracks in the
