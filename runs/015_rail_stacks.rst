@@ -42,8 +42,9 @@ corridor's stacks in a scratch copy left 5, and removing all of them 1, so
 the stacks were the largest cause.
 
 The stacks now hold two cuts a layer (``rail_stack_columns`` in the settings
-of each level). Metal2 and Metal4 of the partition have 202,693 tracks in the
-router's count instead of 183,997, 10% more. Stacks of one cut gave 15% more.
+of each level). Metal2 of the partition has 202,693 tracks in the router's
+count instead of 183,997, and Metal4 202,633 instead of 183,937, 10% more
+each. Stacks of one cut gave 15% more.
 The overflow after the repairs for each placement drawn is given in the
 following table, with the IR drop of each level's own sign-off run at the
 virus power (``signoff run --only power,ir`` on the layouts of seed 1).
@@ -110,23 +111,26 @@ Attempts made and dropped
 =========================
 
 These attempts were made and dropped, each judged at global route on seed 1
-unless seeds are named.
+unless seeds are named. Those over seeds were made with stacks of one or two
+cuts, the others on the layouts of run 014.
 
 ============================================  ======================  ==============================================
 Attempt                                       Edges after repair      Reading
 ============================================  ======================  ==============================================
 partition: TopMetal1 straps shifted 6.84 um   27 (21 before)          the edges stayed at the band's corners
 so that one lies in the band's east halo
-partition: cells in the corridor beside the   949, or the route       the cells moved into the pin channel, which
-band held to 30, 40 or 50% density            failed                  then had 670 to 773 nets for 457 tracks
+partition: cells in the corridor beside the   949 before repair, or   the cells moved into the pin channel, which
+band held to 30, 40 or 50% density            the route failed        then had 670 to 773 nets for 457 tracks
 partition: dot product cone (4,106 cells)     placement failed        a region closes its area to every other cell,
 in a region below the band                                            which then needed 130% of the rest
 partition: band halo 15 um in x               4 to 16, seeds 1-4      worse than 10 um
 partition: band moved 0.32 um so that its     5 to 11, seeds 1-4      worse
 east edge lies on a gcell boundary
 partition: SRAM grid without its x halo       5, 5, 2, 10             no change
-partition: reserve of 0.15 over the halos     40                      a region's reserve adds to the layer's
-and 0.50 over the rows
+partition: reserve by region, so that the     51 and 40 before        a region's reserve comes on top of the
+halos without cells get less (0.15 more over  repair                  layer's and does not make up the same
+the halos; or 0.15 for the layer and 0.35                             capacity, so no region can get less
+over the whole die)
 partition: 200 or 1,000 rounds, higher        21 (before repair)      the router ends its rounds as before
 effort, no early end
 partition: nets routed without timing         14, and 20 with two     follows the placement
