@@ -111,8 +111,8 @@ Attempts made and dropped
 =========================
 
 These attempts were made and dropped, each judged at global route on seed 1
-unless seeds are named. Those over seeds were made with stacks of one or two
-cuts, the others on the layouts of run 014.
+unless seeds are named, some on the settings of run 014 and the others with
+stacks of one or two cuts.
 
 ============================================  ======================  ==============================================
 Attempt                                       Edges after repair      Reading
