@@ -36,4 +36,6 @@ Run  Commit    Level     Stage       WNS (ns)   TNS (ns)   Hold    Overflow   DR
 015  ec5e2d8   vgm_top   sign-off    +0.437     0          +0.113  6 edges    0            231,185 (PASS, release)
 015  ec5e2d8   both      make        +0.437     0          +0.097  \-         0            13 of 13 steps passed,
                          signoff                                                           release 1.1
+016  ec5e2d8   vgm_part  global      \-         \-         \-      3 to 11    \-           headroom and layout
+                         route                                     edges                   attempts, no change
 ===  ========  ========  ==========  =========  =========  ======  =========  ===========  ======================
