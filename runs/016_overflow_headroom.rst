@@ -117,14 +117,30 @@ routes made at reserves 0.20 higher, judged at     4 (full route only)  fewer, n
 the flow's
 =================================================  ===================  ====================================================
 
+Two changes went beyond the frozen RTL, in scratch copies only, with the
+outline held at 1,027.68 um (fewer registers would otherwise narrow it to
+1,016.16 um and the corridor to 207.3 um):
+
+- Read registers of 32 bits, loaded with the half of the SRAM word that the
+  access names, so that only the bank select stays in the corridor: 3, 7, 7
+  and 3 edges after the repairs on seeds 1 to 4. The edges stayed at the
+  band's east end.
+- The same with the west routing channel of 14.4 um: 1, 4, 1 and 1, and
+  seed 1 started the repairs from a full route with none. The edges left
+  lie in the corridor's first gcells, x 806 to 828 um, beside the halo of
+  the moved band, where a TopMetal1 strap's rail stacks stand (VSS, x = 822 um),
+  and at x 871 um.
+
+Neither RTL change was verified beyond synthesis, and neither reached zero.
+
 In the top, the back gaps were widened from 40 to 80 um, which the centre
 region has room for (the SRAM row 120 um wider, still centred). Seeds 1 to 3
 then left 56, 71 and 78 edges after the repairs, against 6 for seed 1 as
 committed: the wider gaps' rows took more cells, the packed areas moved to
 the gap between wave banks 3 and 4 (x 2,900 to 3,100 um, y 600 to 800 um),
-and the strip above ``u_part2`` overflowed too (x 4,400 to 4,800 um). A full route
-of the top's repaired database as committed left 4 edges, so routing the
-repairs' nets again from scratch does not reach zero either.
+and the strip above ``u_part2`` overflowed too (x 4,400 to 4,800 um). A
+full route of the top's repaired database as committed left 4 edges, so
+routing the repairs' nets again from scratch does not reach zero either.
 
 A second router
 ===============
@@ -134,7 +150,9 @@ run 015 (its DEF after global route), with the same layers, tracks and
 reserves, on 4 threads. After 50 rounds every net but one met the adjusted
 capacity. The one was ``clk_core``, with 23 edges over on a path straight
 across bank 0 from the clock pin on the north edge, where the flow's router
-takes the north margin instead. A full route of the same database by the
+takes the north margin instead. With the non-default rule taken off
+``clk_core`` in that router's copy, the same 23 edges remained. A full route
+of the same database by the
 flow's router left 9 edges over, 12 tracks. OpenROAD's router counted
 563,855 tracks of capacity against 601,752 and a demand of 150,675 against
 147,936, so it did not meet the reserves by counting more room: it
@@ -162,12 +180,14 @@ in two parts:
   the adjusted capacity cleared them in the partition, apart from the clock
   input, but did not converge at the top.
 
-Two ways remain open, neither made in this run:
+Two ways remain open for the partition, neither made in this run:
 
 - Global routes from a router that negotiates to the adjusted capacity,
-  handed to detailed routing as guides, for the partition. Its clock input
-  and the antenna repair on the global routes are then to be solved.
-- Fewer wires past the band's east end: the read-back select of banks 0
-  and 1 beside their read registers would take about 40 wires out of the
-  pin channel. That is an RTL change, and the top's strip and back gaps
-  would still need their own.
+  handed to detailed routing as guides. Its clock input and the antenna
+  repair on the global routes are then to be solved.
+- Fewer wires past the band's east end together with a second way round
+  the band: the read registers of 32 bits and the west routing channel
+  left 1 to 4 edges. That needs the RTL change verified and signed off,
+  and the corridor's first gcells still overflow.
+
+The top's strip and back gaps need a change of their own in either case.
