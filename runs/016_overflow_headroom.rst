@@ -191,8 +191,8 @@ Two ways remain open for the partition, neither made in this run:
   and the corridor's first gcells still overflow.
 
 The top's strip and back gaps need a change of their own in either case.
-On the routed top of run 015, 81 nets join cells of the back gap between
-wave banks 1 and 2 to the logic above the SRAM row, and 111 those of the
+On the routed top of run 015, 82 nets join cells of the back gap between
+wave banks 1 and 2 to the logic above the SRAM row, and 128 those of the
 gap between banks 3 and 4. At the edges over capacity there, the cells are
 gates of the AXI4-Lite read-back select (``u_regs`` captures and
 ``u_wave_reader`` words), which the placer put in the gaps between their
