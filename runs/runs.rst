@@ -38,4 +38,7 @@ Run  Commit    Level     Stage       WNS (ns)   TNS (ns)   Hold    Overflow   DR
                          signoff                                                           release 1.1
 016  ec5e2d8   vgm_part  global      \-         \-         \-      3 to 11    \-           headroom and layout
                          route                                     edges                   attempts, no change
+017  92cf602   both      global      \-         \-         \-      1 to 311   \-           layers, reroutes, top
+                         route                                     edges                   capture (scratch), no
+                                                                                           change
 ===  ========  ========  ==========  =========  =========  ======  =========  ===========  ======================
