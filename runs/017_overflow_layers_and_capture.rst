@@ -73,6 +73,7 @@ as committed                                         6, 9, 18, 4         +0.226,
 32-bit captures                                      5, 3, 2, 2          +0.395, +0.205, +0.245, +0.491
 32-bit captures, 9 band rows in the strip            6, 37, 3, \-        +0.391, +0.712, +0.430, \-
 32-bit captures, broadcast stage density 0.45        4, 9, 8, \-         +0.307, +0.639, +0.238, \-
+32-bit captures, band at the top of the strip        5, 2, 4, \-         +0.284, +0.576, +0.659, \-
 ===================================================  ==================  =============================
 
 Seed 1 as committed is run 015, whose edges lie halfway up the back gaps
@@ -90,13 +91,33 @@ At x = 2,081 um the strip's band holds the configuration registers of
 ``u_bcast1``, which the placer drew to the east end of their region, next
 to their sources in the centre region, and the repair buffers of the
 forward nets that ``u_bcast0`` and ``u_bcast1`` share. The 40 nets through
-the two edges there on seed 1 with 32-bit captures are these nets and their buffers, nets from
-``u_part0`` and ``u_part1`` to the read-back logic of the centre region,
-two clock nets of the band and a tie. The edges lie beside the TopMetal1
-pair at x = 2,066 and 2,087 um, whose rail via stacks close tracks of Metal2
-to Metal4 at every rail of the band. Seed 4 as committed left all 4 of its
-edges in the strip, at x = 2,081 and 4,759 um. Fewer band rows or a lower
-stage density moved the edges but left more.
+the two edges there, on seed 1 with 32-bit captures, are these nets and
+their buffers, nets from ``u_part0`` and ``u_part1`` to the read-back logic
+of the centre region, two clock nets of the band and a tie. The edges lie
+beside the TopMetal1 pair at x = 2,066 and 2,087 um, whose rail via stacks
+close tracks of Metal2 to Metal4 at every rail of the band. Seed 4 as
+committed left all 4 of its edges in the strip, at x = 2,081 and 4,759 um.
+Fewer band rows, a lower stage density or the band moved to the top of the
+strip (59 um above the partitions, with the buses below it) moved the
+edges, and every seed still left 2 or more.
+
+A second router
+===============
+
+OpenROAD's global router was run again, with the same layers, tracks and
+reserves, on 4 threads, now with up to 300 rounds. On the partition's
+repaired placement of run 015 it ended after 38 s with 17 edges over
+capacity, all of them ``clk_core``'s path straight down across bank 0
+(x 475 to 490 um, y 893 to 1,008 um), where no vertical track is free. The
+flow's detailed router took that router's guides for every net and routed
+the partition with no violation, and its antenna cure left none, so the
+guides themselves serve. On the top's repaired placement it had 5,637
+edges over after 25 rounds and 5,752 after 50, all in the centre region:
+5,528 over the SRAMs themselves, which it crossed as it crossed bank 0 with
+``clk_core``, 190 in the back gaps, 34 in the pin channels, and none in the
+north strip. It then dropped
+the non-default rules of four clock nets and began its rounds again, and
+was stopped there, after 35 minutes.
 
 Result
 ======
@@ -110,4 +131,5 @@ read-back capture clears the back gaps but not the north strip. With the
 strip's height frozen, what remains for the top is fewer wires in the band
 of rows at the near partitions' pins, which is a change to the broadcast
 stages, or global routes from a router that negotiates down to the
-adjusted capacity, which did not converge on the top in run 016.
+adjusted capacity. OpenROAD's router clears the strip but not the centre
+region, and the flow's router the reverse.
