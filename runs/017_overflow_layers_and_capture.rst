@@ -74,6 +74,8 @@ as committed                                         6, 9, 18, 4         +0.226,
 32-bit captures, 9 band rows in the strip            6, 37, 3, \-        +0.391, +0.712, +0.430, \-
 32-bit captures, broadcast stage density 0.45        4, 9, 8, \-         +0.307, +0.639, +0.238, \-
 32-bit captures, band at the top of the strip        5, 2, 4, \-         +0.284, +0.576, +0.659, \-
+32-bit captures, rail stacks at every other          6, 1, 1, 2          +0.614, +0.364, +0.349, +0.387
+TopMetal1 pair in the strip's band
 ===================================================  ==================  =============================
 
 Seed 1 as committed is run 015, whose edges lie halfway up the back gaps
@@ -99,7 +101,12 @@ close tracks of Metal2 to Metal4 at every rail of the band. Seed 4 as
 committed left all 4 of its edges in the strip, at x = 2,081 and 4,759 um.
 Fewer band rows, a lower stage density or the band moved to the top of the
 strip (59 um above the partitions, with the buses below it) moved the
-edges, and every seed still left 2 or more.
+edges, and every seed still left 2 or more. With the rail stacks left out
+at every other TopMetal1 pair in the band (142 of the band's 290 straps),
+seeds 2 and 4 left no edge in the strip, and seeds 1 and 3 left 4 and 1
+there. The edges left then lay in the strip and in and at the top of the
+back gap between wave banks 3 and 4. The IR drop of that grid was not
+measured.
 
 A second router
 ===============
