@@ -76,6 +76,9 @@ as committed                                         6, 9, 18, 4         +0.226,
 32-bit captures, band at the top of the strip        5, 2, 4, \-         +0.284, +0.576, +0.659, \-
 32-bit captures, rail stacks at every other          6, 1, 1, 2          +0.614, +0.364, +0.349, +0.387
 TopMetal1 pair in the strip's band
+the same with the other half of the pairs            7, 6, 1, 1          +0.475, +0.240, +0.383, +0.638
+32-bit captures, rail stacks at one pair in three    1, 3, 2, 2          +0.405, +0.525, +0.254, +0.753
+in the strip's band
 ===================================================  ==================  =============================
 
 Seed 1 as committed is run 015, whose edges lie halfway up the back gaps
@@ -104,9 +107,10 @@ strip (59 um above the partitions, with the buses below it) moved the
 edges, and every seed still left 2 or more. With the rail stacks left out
 at every other TopMetal1 pair in the band (142 of the band's 290 straps),
 seeds 2 and 4 left no edge in the strip, and seeds 1 and 3 left 4 and 1
-there. The edges left then lay in the strip and in and at the top of the
-back gap between wave banks 3 and 4. The IR drop of that grid was not
-measured.
+there. With the other half of the pairs, or with stacks at only one pair
+in three, every seed left 1 to 7 edges. The edges left then lay in the
+strip and in and at the top of the back gap between wave banks 3 and 4.
+The IR drop of these grids was not measured.
 
 A second router
 ===============
