@@ -4,9 +4,10 @@
 
 Run 016 left the aim of no gcell edge over the adjusted capacity at the
 start of detailed routing unmet at both levels (3 edges in the partition and
-6 in the top in run 015, each 1 track over). This run tried six further
-ways on the partition's routes and two on the top's, and measured a narrower
-read-back capture at the top. Every figure comes from scratch copies of
+6 in the top in run 015, each 1 track over). This run tried eight further
+ways on the partition's routes, measured a narrower read-back capture at the
+top with five changes to the north strip on top of it, and ran a second
+global router on both levels with more rounds. Every figure comes from scratch copies of
 commit 92cf602 (layout as ec5e2d8, RTL 546b808, outlines as frozen), with 4
 threads each. No change was taken, so release 1.1 (ec5e2d8, run 015) stands.
 
@@ -83,8 +84,8 @@ in the strip's band
 
 Seed 1 as committed is run 015, whose edges lie halfway up the back gaps
 (y 547 to 576 um) and in the strip. With 32-bit captures no edge was left
-there in the back gaps on any seed. Two edges stayed in the north strip's
-band of rows on every seed, at the east end of ``u_part1``'s input pins
+there in the back gaps on any seed. With the captures alone, two edges
+stayed in the north strip's band of rows on every seed, at the east end of ``u_part1``'s input pins
 (x 2,059 to 2,088 um) or above ``u_part2`` (x 4,457 and 4,759 um). Seeds 1
 and 2 kept three and one at the top of the SRAM row (y 792 to 806 um), in
 the back gap between wave banks 3 and 4 and at the mouth of the pin channel
@@ -121,14 +122,13 @@ repaired placement of run 015 it ended after 38 s with 17 edges over
 capacity, all of them ``clk_core``'s path straight down across bank 0
 (x 475 to 490 um, y 893 to 1,008 um), where no vertical track is free. The
 flow's detailed router took that router's guides for every net and routed
-the partition with no violation, and its antenna cure left none, so the
-guides themselves serve. On the top's repaired placement it had 5,637
+the partition with no violation, and its antenna cure left none, so such
+guides can serve the detailed router. On the top's repaired placement it had 5,637
 edges over after 25 rounds and 5,752 after 50, all in the centre region:
 5,528 over the SRAMs themselves, which it crossed as it crossed bank 0 with
 ``clk_core``, 190 in the back gaps, 34 in the pin channels, and none in the
-north strip. It then dropped
-the non-default rules of four clock nets and began its rounds again, and
-was stopped there, after 35 minutes.
+north strip. It then dropped the non-default rules of four clock nets and
+began its rounds again, and was stopped there, after 35 minutes.
 
 Result
 ======
@@ -136,11 +136,12 @@ Result
 Zero overflow at the start of detailed routing is not reached at either
 level, and the layout is as in run 015. In the partition, the edges left
 stay at the band's two east corners, and the best figures remain those of
-run 016 (1 to 4 edges with 32-bit read registers and a routing channel west
-of the band, both beyond the frozen design). In the top, the narrower
+run 016 (1 to 4 edges with 32-bit read registers, an RTL change, and a
+routing channel west of the band). In the top, the narrower
 read-back capture clears the back gaps but not the north strip. With the
 strip's height frozen, what remains for the top is fewer wires in the band
 of rows at the near partitions' pins, which is a change to the broadcast
 stages, or global routes from a router that negotiates down to the
-adjusted capacity. OpenROAD's router clears the strip but not the centre
-region, and the flow's router the reverse.
+adjusted capacity. OpenROAD's router left no edge in the strip but
+thousands over the centre region's SRAMs, and the flow's router leaves its
+few in the strip.
