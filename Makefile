@@ -15,6 +15,7 @@ include scripts/handoff.mk
 include scripts/handoff/scan_models.mk
 include scripts/handoff/readback.mk
 include scripts/ir_map/ir_map.mk
+include eco/eco.mk
 
 RTL_ALL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 

@@ -1,0 +1,393 @@
+# ----------------------------------------------------------------------------
+# stage.tcl: functional patch on a routed database
+# ----------------------------------------------------------------------------
+
+set eco_block        [ord::get_db_block]
+set eco_db           [ord::get_db]
+set eco_new_cells    {}
+set eco_new_nets     {}
+set eco_registers    {}
+set eco_removed      {}
+set eco_reconnected  {}
+
+# ----------------------------------------------------------------------------
+# Patch commands
+# ----------------------------------------------------------------------------
+
+proc eco_net {name} {
+  set net [$::eco_block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: no net $name in the database"
+  }
+  return $net
+}
+
+proc eco_add_net {name} {
+  if {[$::eco_block findNet $name] ne "NULL"} {
+    error "eco: net $name exists already"
+  }
+  odb::dbNet_create $::eco_block $name
+  lappend ::eco_new_nets $name
+}
+
+# Plain flops of the patch become their scan twins, whose SCD and SCE are
+# joined by the stitch below.
+proc eco_add_cell {name master_name pins} {
+  if {[dict exists $::eco_scan_twins $master_name]} {
+    set master_name [dict get $::eco_scan_twins $master_name]
+  }
+  set master [$::eco_db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "eco: no master $master_name"
+  }
+  set inst [odb::dbInst_create $::eco_block $master $name]
+  foreach {pin net} $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco: $master_name has no pin $pin"
+    }
+    $iterm connect [eco_net $net]
+  }
+  lappend ::eco_new_cells $name
+}
+
+proc eco_register {name clock_source} {
+  lappend ::eco_registers [list $name $clock_source]
+}
+
+proc eco_reconnect {name pin net} {
+  set inst [$::eco_block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  set iterm [$inst findITerm $pin]
+  $iterm disconnect
+  $iterm connect [eco_net $net]
+  lappend ::eco_reconnected "$name/$pin"
+}
+
+proc eco_remove_cell {name} {
+  set inst [$::eco_block findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  foreach iterm [$inst getITerms] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  lappend ::eco_removed $name
+}
+
+# ----------------------------------------------------------------------------
+# Net pins
+# ----------------------------------------------------------------------------
+
+# Pins of every signal net with the places of their cells, to find the nets
+# whose wires must go
+proc eco_net_pins {} {
+  set pins [dict create]
+  foreach net [$::eco_block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation]"
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+proc eco_output_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# ----------------------------------------------------------------------------
+# Clock of a flop
+# ----------------------------------------------------------------------------
+
+# The clock gate or input port at the root of a clock net, through the tree's
+# buffers and inverters
+proc eco_clock_source {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [eco_output_iterm $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [$driver getInst]
+    if {[$cell findITerm GCLK] ne "NULL"} {
+      return [$cell getName]
+    }
+    set input [$cell findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc eco_distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# Existing scan flops on the given clock source, with their clock nets
+proc eco_flops_of {source} {
+  set flops {}
+  foreach inst [$::eco_block getInsts] {
+    if {[lsearch -exact $::eco_new_cells [$inst getName]] >= 0} {
+      continue
+    }
+    set sce [$inst findITerm SCE]
+    set clk [$inst findITerm CLK]
+    if {$sce eq "NULL" || $clk eq "NULL" || [$inst findITerm GCLK] ne "NULL"} {
+      continue
+    }
+    set net [$clk getNet]
+    if {$net ne "NULL" && [eco_clock_source $net] eq $source} {
+      lappend flops $inst
+    }
+  }
+  return $flops
+}
+
+proc eco_nearest {inst candidates} {
+  set best ""
+  set best_distance 0
+  foreach other $candidates {
+    set distance [eco_distance $inst $other]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# ----------------------------------------------------------------------------
+# Places of the new cells
+# ----------------------------------------------------------------------------
+
+# Each new cell goes to the middle of the cells that it connects to, new
+# cells counted at their last estimate. Clock, scan and supply pins have
+# far-flung loads and are left out.
+proc eco_estimate_places {passes} {
+  set skip {CLK SCD SCE RESET_B}
+  set core [$::eco_block getCoreArea]
+  foreach name $::eco_new_cells {
+    [$::eco_block findInst $name] setLocation [$core xCenter] [$core yCenter]
+  }
+  for {set pass 0} {$pass < $passes} {incr pass} {
+    foreach name $::eco_new_cells {
+      set inst [$::eco_block findInst $name]
+      set sum_x 0.0
+      set sum_y 0.0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"
+            || [[$iterm getMTerm] getName] in $skip} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          if {$cell eq $inst || [[$cell getMaster] getName] eq $::eco_antenna_cell} {
+            continue
+          }
+          if {$pass == 0 && [lsearch -exact $::eco_new_cells [$cell getName]] >= 0} {
+            continue
+          }
+          set box [$cell getBBox]
+          set sum_x [expr {$sum_x + [$box xCenter]}]
+          set sum_y [expr {$sum_y + [$box yCenter]}]
+          incr count
+        }
+      }
+      if {$count > 0} {
+        $inst setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
+      }
+    }
+  }
+}
+
+# Each new cell moves to the fill cell nearest its estimate, which lies on
+# a row, and the fill in that row and the rows beside it gives way over
+# three cell widths, so that the legalizer finds room there.
+proc eco_clear_fill {fill_pattern} {
+  set fills {}
+  foreach other [$::eco_block getInsts] {
+    if {[string match $fill_pattern [[$other getMaster] getName]]} {
+      lappend fills $other
+    }
+  }
+  set removed {}
+  foreach name $::eco_new_cells {
+    set inst [$::eco_block findInst $name]
+    set nearest [eco_nearest $inst $fills]
+    if {$nearest eq ""} {
+      error "eco: no fill cell left for $name"
+    }
+    lassign [$nearest getLocation] x y
+    $inst setLocation $x $y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x0 [expr {$x - $width}]
+    set x1 [expr {$x + 2 * $width}]
+    set y0 [expr {$y - $height}]
+    set y1 [expr {$y + 2 * $height}]
+    set kept {}
+    foreach other $fills {
+      set box [$other getBBox]
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        lappend removed [$other getName]
+        odb::dbInst_destroy $other
+      } else {
+        lappend kept $other
+      }
+    }
+    set fills $kept
+  }
+  return $removed
+}
+
+# Only the new cells move: every other cell is locked around the legalizer
+# and gets its status back after it.
+proc eco_place_new_cells {} {
+  set statuses {}
+  foreach inst [$::eco_block getInsts] {
+    if {[lsearch -exact $::eco_new_cells [$inst getName]] >= 0} {
+      $inst setPlacementStatus PLACED
+      continue
+    }
+    if {[$inst isPlaced]} {
+      lappend statuses $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach {inst status} $statuses {
+    $inst setPlacementStatus $status
+  }
+  check_placement -verbose
+}
+
+# ----------------------------------------------------------------------------
+# Clock and scan of the new flops
+# ----------------------------------------------------------------------------
+
+# A new flop takes the clock net of the nearest flop on the same clock
+# source, which is a leaf of that clock's tree.
+proc eco_connect_clocks {} {
+  set report {}
+  foreach item $::eco_registers {
+    lassign $item name source
+    set inst [$::eco_block findInst $name]
+    set flops [eco_flops_of $source]
+    if {[llength $flops] == 0} {
+      error "eco: no flop on clock source $source for $name"
+    }
+    set nearest [eco_nearest $inst $flops]
+    set leaf [[$nearest findITerm CLK] getNet]
+    [$inst findITerm CLK] connect $leaf
+    lappend report "$name [$leaf getName]"
+  }
+  return $report
+}
+
+# The new flops enter a chain of their clock right after the nearest flop
+# that has a successor in the chain, in one run.
+proc eco_stitch_scan {} {
+  if {[llength $::eco_registers] == 0} {
+    return {}
+  }
+  set first [$::eco_block findInst [lindex $::eco_registers 0 0]]
+  set source [lindex $::eco_registers 0 1]
+  set candidates {}
+  foreach inst [eco_flops_of $source] {
+    set q [[$inst findITerm Q] getNet]
+    if {$q eq "NULL"} {
+      continue
+    }
+    foreach iterm [$q getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        lappend candidates [list $inst $iterm]
+      }
+    }
+  }
+  if {[llength $candidates] == 0} {
+    error "eco: no chain link on clock source $source"
+  }
+
+  set best ""
+  foreach candidate $candidates {
+    set distance [eco_distance $first [lindex $candidate 0]]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  lassign $best previous successor_scd
+  set enable [[$previous findITerm SCE] getNet]
+  set net [[$previous findITerm Q] getNet]
+  set order [list [$previous getName]]
+  foreach item $::eco_registers {
+    set inst [$::eco_block findInst [lindex $item 0]]
+    [$inst findITerm SCD] connect $net
+    [$inst findITerm SCE] connect $enable
+    set net [[$inst findITerm Q] getNet]
+    lappend order [$inst getName]
+  }
+  $successor_scd disconnect
+  $successor_scd connect $net
+  lappend order [[$successor_scd getInst] getName]
+  return $order
+}
+
+# ----------------------------------------------------------------------------
+# Wires
+# ----------------------------------------------------------------------------
+
+# Nets whose pins changed or moved lose their wires and are routed again.
+proc eco_release_wires {before} {
+  set touched {}
+  dict for {name terms} [eco_net_pins] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $terms} {
+      continue
+    }
+    set wire [[$::eco_block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend touched $name
+  }
+  return $touched
+}
+
+# ----------------------------------------------------------------------------
+# Record
+# ----------------------------------------------------------------------------
+
+proc eco_write_record {file lines} {
+  set channel [open $file w]
+  foreach line $lines {
+    puts $channel $line
+  }
+  close $channel
+}

@@ -1,0 +1,87 @@
+# ----------------------------------------------------------------------------
+# vgm_top.tcl: functional ECO of the routed top
+# ----------------------------------------------------------------------------
+
+# The stage script reads the release's database, both corners with the
+# partition's views and the constraints.
+source flow/vgm_top/stage.tcl
+source flow/vgm_top/clock_report.tcl
+
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set eco_scan_twins   {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1}
+set eco_antenna_cell $antenna_cell
+source eco/stage.tcl
+
+# ----------------------------------------------------------------------------
+# Patch
+# ----------------------------------------------------------------------------
+
+set before [eco_net_pins]
+set start_cells [llength [$eco_block getInsts]]
+global_route -start_incremental
+
+source $env(ECO_PATCH)
+puts "eco: [llength $eco_new_cells] cells and [llength $eco_new_nets] nets added,\
+  [llength $eco_reconnected] pins moved, [llength $eco_removed] cells removed"
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+eco_estimate_places 4
+set clocks [eco_connect_clocks]
+set chain [eco_stitch_scan]
+set cleared [eco_clear_fill sg13g2_fill_*]
+puts "eco: [llength $cleared] fill cells give way"
+regions_adopt $region_reach
+eco_place_new_cells
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set touched [eco_release_wires $before]
+puts "eco: [llength $touched] nets routed again"
+global_route -end_incremental
+
+set antennas [flow_detailed_route 6_eco $detail_layers $antenna_cell $antenna_margin $antenna_rounds]
+flow_save 6_eco
+
+# ----------------------------------------------------------------------------
+# Record and reports
+# ----------------------------------------------------------------------------
+
+set lines {}
+foreach name $eco_new_cells {
+  set inst [$eco_block findInst $name]
+  lappend lines "added $name [[$inst getMaster] getName] [$inst getLocation]"
+}
+foreach name $eco_removed {
+  lappend lines "removed $name"
+}
+foreach name $cleared {
+  lappend lines "fill $name"
+}
+foreach pin $eco_reconnected {
+  lappend lines "moved $pin"
+}
+foreach line $clocks {
+  lappend lines "clock $line"
+}
+lappend lines "chain [join $chain { }]"
+foreach name $touched {
+  lappend lines "rerouted $name"
+}
+eco_write_record $flow_build/6_eco_changes.txt $lines
+
+extract_parasitics -ext_model_file $env(FLOW_RCX)
+write_spef $flow_build/6_eco.spef
+read_spef $flow_build/6_eco.spef
+flow_report_timing 6_eco
+flow_report_corners 6_eco
+clock_report 6_eco
+flow_hook stage_report 6_eco
