@@ -50,6 +50,10 @@ step cases_current    python3 model/gen_cases.py --check
 
 step signoff_function signoff_step build/signoff/ci_function signoff/vgm_top.toml --only lock,design,bench,mutants -j 8
 
+# Release 1.2 on the patched copy of the sources
+step eco_source       make eco-source
+step eco_function     signoff_step build/signoff/ci_eco_function signoff/vgm_top_eco.toml --only lock,design,bench,mutants -j 8
+
 # ----------------------------------------------------------------------------
 # Partition flow through placement
 # ----------------------------------------------------------------------------
