@@ -2,6 +2,8 @@
 # flat_ir.mk: flat static IR drop from the top's supply taps
 # ----------------------------------------------------------------------------
 
+include scripts/sources.mk
+
 FLAT_IR_TOP_DEF    ?= $(BUILD)/vgm_top/final.def
 FLAT_IR_PART_DEF   ?= $(BUILD)/vgm_part/final.def
 FLAT_IR_TOP_POWER  ?= $(BUILD)/signoff/vgm_top/power/instances.tsv
@@ -77,14 +79,14 @@ flat-ir:
 # its power, which must exceed the drop limit.
 flat-ir-cases:
 	$(call flat_ir_merge,$(FLAT_IR_CASES)/cut_straps,$(FLAT_IR_TOP_DEF),$(FLAT_IR_PART_DEF))
-	$(FLAT_IR_PYTHON) tests/cases/flat_ir/cut_straps.py $(FLAT_IR_CASES)/cut_straps --copy u_part0 --keep 1
+	$(FLAT_IR_PYTHON) $(CHECK_CASES)/flat_ir/cut_straps.py $(FLAT_IR_CASES)/cut_straps --copy u_part0 --keep 1
 	$(call flat_ir_solve,$(FLAT_IR_CASES)/cut_straps)
 	! $(FLAT_IR_REPORT) --dir $(FLAT_IR_CASES)/cut_straps --out $(FLAT_IR_CASES)/cut_straps/summary.txt \
 	  > $(FLAT_IR_CASES)/cut_straps.log
 	grep '^FAIL VDD partition pins' $(FLAT_IR_CASES)/cut_straps.log
 	grep '^FAIL VDD solve: did not finish' $(FLAT_IR_CASES)/cut_straps.log
 	$(call flat_ir_merge,$(FLAT_IR_CASES)/hot_copy,$(FLAT_IR_TOP_DEF),$(FLAT_IR_PART_DEF))
-	$(FLAT_IR_PYTHON) tests/cases/flat_ir/hot_copy.py $(FLAT_IR_CASES)/hot_copy --copy u_part0 --scale 20
+	$(FLAT_IR_PYTHON) $(CHECK_CASES)/flat_ir/hot_copy.py $(FLAT_IR_CASES)/hot_copy --copy u_part0 --scale 20
 	$(call flat_ir_solve,$(FLAT_IR_CASES)/hot_copy)
 	! $(FLAT_IR_REPORT) --dir $(FLAT_IR_CASES)/hot_copy --out $(FLAT_IR_CASES)/hot_copy/summary.txt \
 	  > $(FLAT_IR_CASES)/hot_copy.log

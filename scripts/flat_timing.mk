@@ -2,6 +2,8 @@
 # flat_timing.mk: flat timing and core-clock skew of both levels
 # ----------------------------------------------------------------------------
 
+include scripts/sources.mk
+
 FLAT_TOP_OUT        ?= $(BUILD)/signoff/vgm_top
 FLAT_PART_OUT       ?= $(BUILD)/signoff/vgm_part
 FLAT_TOP_NETLIST    ?= $(FLAT_TOP_OUT)/layout/final.v
@@ -34,7 +36,7 @@ flat_timing_session = FLAT_MODE=$(3) FLAT_CORNER=$(4) FLAT_LIBS="$(FLAT_LIBS_$(4
   FLAT_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
   FLAT_TOP_NETLIST=$(2) FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) \
   FLAT_TOP_SPEF=$(subst %,$(4),$(FLAT_TOP_SPEF)) FLAT_PART_SPEF=$(subst %,$(4),$(FLAT_PART_SPEF)) \
-  FLAT_SDC=constraints/vgm_top/$(3).sdc FLAT_SDC_HELPER=$(SDC_HELPER_DIR)/sdc.tcl \
+  FLAT_SDC=$(CHECK_CONSTRAINTS)/vgm_top/$(3).sdc FLAT_SDC_HELPER=$(SDC_HELPER_DIR)/sdc.tcl \
   FLAT_SKEW_CLOCK=$(FLAT_SKEW_CLOCK) FLAT_SKEW_MODES="$(FLAT_SKEW_MODES)" FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
   FLAT_THREADS=1 FLAT_REPORT=$(1)/$(3)_$(4).rpt \
   timeout $(FLAT_TIMING_TIMEOUT) $(PNR) $(PNR_FLAGS) -log $(1)/$(3)_$(4).log scripts/flat_timing.tcl > /dev/null 2>&1; \
@@ -85,7 +87,7 @@ flat-timing:
 # other partitions' and leave the new nets without parasitics.
 flat-timing-cases:
 	@mkdir -p $(FLAT_TIMING_CASES)
-	python3 tests/cases/flat_timing/clock_delay.py $(FLAT_TOP_NETLIST) \
+	python3 $(CHECK_CASES)/flat_timing/clock_delay.py $(FLAT_TOP_NETLIST) \
 	  $(FLAT_TIMING_CASES)/clock_delay/vgm_top.v --part u_part3 --pin clk_core --cells 2
 	@echo "flat timing of $(FLAT_TIMING_CASES)/clock_delay/vgm_top.v, func at slow_1p08V_125C"
 	@! $(call flat_timing_run,$(FLAT_TIMING_CASES)/clock_delay,$(FLAT_TIMING_CASES)/clock_delay/vgm_top.v,func,slow_1p08V_125C) \

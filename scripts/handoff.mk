@@ -2,6 +2,8 @@
 # handoff.mk: views of both levels for chip integration
 # ----------------------------------------------------------------------------
 
+include scripts/sources.mk
+
 HANDOFF          ?= $(BUILD)/handoff
 HANDOFF_WORK     ?= $(BUILD)/handoff_work
 HANDOFF_CORNERS  := slow typ fast
@@ -102,11 +104,11 @@ $(HANDOFF)/vgm_top.lef $(HANDOFF)/vgm_top.v &: $(HANDOFF_TOP)/final.odb scripts/
 # Each corner in a session of its own, with its own parasitics
 define handoff_model
 $(HANDOFF)/vgm_top_$(1).lib: $(HANDOFF_TOP)/final.odb $(call handoff_spef,vgm_top,$(1)) \
-  $(HANDOFF_LIBS_vgm_top_$(1)) $(wildcard constraints/vgm_top/*.sdc) \
+  $(HANDOFF_LIBS_vgm_top_$(1)) $(wildcard $(CHECK_CONSTRAINTS)/vgm_top/*.sdc) \
   $(SDC_HELPER_DIR)/sdc.tcl scripts/handoff/views.tcl
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	@rm -f $$@
-	FLOW_VIEW=$(1) FLOW_VIEWS_SDC=constraints/vgm_top/views.sdc HANDOFF_DIR=$(HANDOFF) \
+	FLOW_VIEW=$(1) FLOW_VIEWS_SDC=$(CHECK_CONSTRAINTS)/vgm_top/views.sdc HANDOFF_DIR=$(HANDOFF) \
 	$(call handoff_env,vgm_top) \
 	$(PNR) $(PNR_FLAGS) -log $(HANDOFF_WORK)/vgm_top_$(1).log scripts/handoff/views.tcl > /dev/null \
 	  || { tail -20 $(HANDOFF_WORK)/vgm_top_$(1).log; exit 1; }
@@ -125,10 +127,10 @@ define handoff_constraints
 $(HANDOFF)/$(1)_$(2).sdc: $(HANDOFF_FROM)/$(1)/final.odb \
   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(1),$(corner))) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LIBS_$(1)_$(corner))) \
-  $(wildcard constraints/$(1)/*.sdc) $(SDC_HELPER_DIR)/sdc.tcl scripts/handoff/constraints.tcl
+  $(wildcard $(CHECK_CONSTRAINTS)/$(1)/*.sdc) $(SDC_HELPER_DIR)/sdc.tcl scripts/handoff/constraints.tcl
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	@rm -f $$@
-	FLOW_SDC=constraints/$(1)/$(2).sdc HANDOFF_SDC=$$@ HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+	FLOW_SDC=$(CHECK_CONSTRAINTS)/$(1)/$(2).sdc HANDOFF_SDC=$$@ HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
 	$(call handoff_env,$(1)) \
 	$(PNR) $(PNR_FLAGS) -log $(HANDOFF_WORK)/$(1)_$(2)_sdc.log scripts/handoff/constraints.tcl > /dev/null \
 	  || { tail -20 $(HANDOFF_WORK)/$(1)_$(2)_sdc.log; exit 1; }

@@ -2,6 +2,8 @@
 # worst_paths.mk: worst setup and hold paths of each level
 # ----------------------------------------------------------------------------
 
+include scripts/sources.mk
+
 WORST_DIR    ?= $(BUILD)/worst_paths
 WORST_COUNT  ?= 5
 
@@ -23,7 +25,7 @@ worst_session = WORST_LEVEL=$(1) WORST_MODE=$(2) WORST_CORNER=$(3) WORST_COUNT=$
   WORST_LIBS="$(WORST_LIBS_$(3)) $(if $(filter vgm_top,$(1)),$(WORST_PART_LIB_$(3)))" \
   WORST_NETLIST=$(BUILD)/signoff/$(1)/layout/final.v \
   WORST_SPEF=$(BUILD)/signoff/$(1)/parasitics/$(3).spef \
-  WORST_SDC=constraints/$(1)/$(2).sdc WORST_REPORT=$(WORST_DIR)/$(1)_$(2)_$(3).rpt \
+  WORST_SDC=$(CHECK_CONSTRAINTS)/$(1)/$(2).sdc WORST_REPORT=$(WORST_DIR)/$(1)_$(2)_$(3).rpt \
   $(PNR) $(PNR_FLAGS) -log $(WORST_DIR)/$(1)_$(2)_$(3).log scripts/worst_paths.tcl > /dev/null \
   || { grep '^FAIL' $(WORST_DIR)/$(1)_$(2)_$(3).log; tail -5 $(WORST_DIR)/$(1)_$(2)_$(3).log; exit 1; }
 

@@ -2,6 +2,8 @@
 # activity.mk: switching activity over the power-virus window
 # ----------------------------------------------------------------------------
 
+include scripts/sources.mk
+
 HANDOFF             ?= $(BUILD)/handoff
 HANDOFF_WORK        ?= $(BUILD)/handoff_work
 
@@ -25,7 +27,8 @@ ACTIVITY_OUTPUTS    := $(HANDOFF)/vgm_top_virus.saif $(HANDOFF)/vgm_part_virus.s
                        $(HANDOFF)/virus_activity.txt
 
 ACTIVITY            := SIM=$(SIM) SIM_THREADS=$(ACTIVITY_THREADS) python3 scripts/handoff/activity.py \
-                       --build $(ACTIVITY_FROM) --sim $(ACTIVITY_SIM) --pnr "$(PNR) $(ACTIVITY_PNR_FLAGS)" \
+                       --build $(ACTIVITY_FROM) --source $(CHECK_SOURCE) \
+                       --sim $(ACTIVITY_SIM) --pnr "$(PNR) $(ACTIVITY_PNR_FLAGS)" \
                        --libs $(ACTIVITY_LIBS) --timeout $(ACTIVITY_TIMEOUT)
 
 .PHONY: handoff-activity handoff-activity-cases
@@ -36,8 +39,10 @@ ACTIVITY            := SIM=$(SIM) SIM_THREADS=$(ACTIVITY_THREADS) python3 script
 
 handoff-activity: $(ACTIVITY_OUTPUTS)
 
-$(ACTIVITY_OUTPUTS) &: $(ACTIVITY_INPUTS) rtl/vgm_pkg.sv tb/vgm_tb.sv tb/vgm_tb_pkg.sv \
-  tb/vgm_tb_axi_monitor.sv tests/cases/workload.prog tests/cases/workload.exp \
+ACTIVITY_BENCH      := $(addprefix $(CHECK_SOURCE)/,rtl/vgm_pkg.sv tb/vgm_tb.sv tb/vgm_tb_pkg.sv \
+                       tb/vgm_tb_axi_monitor.sv) $(CHECK_CASES)/workload.prog $(CHECK_CASES)/workload.exp
+
+$(ACTIVITY_OUTPUTS) &: $(ACTIVITY_INPUTS) $(ACTIVITY_BENCH) \
   scripts/handoff/activity.py scripts/handoff/activity_match.tcl $(ACTIVITY_SIM)
 	@mkdir -p $(HANDOFF) $(ACTIVITY_WORK)
 	$(ACTIVITY) --plusargs "$(ACTIVITY_PLUSARGS)" --out $(HANDOFF) --work $(ACTIVITY_WORK)
@@ -55,17 +60,17 @@ handoff-activity-cases: $(HANDOFF)/virus_activity.txt
 	! $(ACTIVITY) --part-netlist $(ACTIVITY_CASES)/absent/vgm_part.v --out $(ACTIVITY_CASES)/absent \
 	  --work $(ACTIVITY_CASES)/absent/work > $(ACTIVITY_CASES)/absent.log
 	grep '^FAIL inputs: missing .*/absent/vgm_part.v' $(ACTIVITY_CASES)/absent.log
-	! $(ACTIVITY) --plusargs "$$(cat tests/cases/activity/no_window.plusargs)" \
+	! $(ACTIVITY) --plusargs "$$(cat $(CHECK_CASES)/activity/no_window.plusargs)" \
 	  --out $(ACTIVITY_CASES)/no_window --work $(ACTIVITY_CASES)/no_window/work > $(ACTIVITY_CASES)/no_window.log
 	grep '^PASS window run: exit 0, BENCH PASS' $(ACTIVITY_CASES)/no_window.log
 	grep '^FAIL window: never opened' $(ACTIVITY_CASES)/no_window.log
-	! $(ACTIVITY) --plusargs "$$(cat tests/cases/activity/watchdog.plusargs)" \
+	! $(ACTIVITY) --plusargs "$$(cat $(CHECK_CASES)/activity/watchdog.plusargs)" \
 	  --out $(ACTIVITY_CASES)/watchdog --work $(ACTIVITY_CASES)/watchdog/work > $(ACTIVITY_CASES)/watchdog.log
 	grep '^FAIL window run: exit [1-9].*watchdog' $(ACTIVITY_CASES)/watchdog.log
-	! $(ACTIVITY) --raw-saif tests/cases/activity/no_nets.saif --window 417437,433789 \
+	! $(ACTIVITY) --raw-saif $(CHECK_CASES)/activity/no_nets.saif --window 417437,433789 \
 	  --out $(ACTIVITY_CASES)/no_nets --work $(ACTIVITY_CASES)/no_nets/work > $(ACTIVITY_CASES)/no_nets.log
 	grep '^FAIL SAIF: 0 nets' $(ACTIVITY_CASES)/no_nets.log
-	python3 tests/cases/activity/literal_escape.py $(ACTIVITY_WORK)/raw.saif $(ACTIVITY_CASES)/literal_escape.saif
+	python3 $(CHECK_CASES)/activity/literal_escape.py $(ACTIVITY_WORK)/raw.saif $(ACTIVITY_CASES)/literal_escape.saif
 	! $(ACTIVITY) --raw-saif $(ACTIVITY_CASES)/literal_escape.saif \
 	  --window "$$(awk '/^FIGURE virus_(start|end)_ns/ {print $$3}' $(ACTIVITY_WORK)/window.log | paste -sd,)" \
 	  --out $(ACTIVITY_CASES)/literal_escape --work $(ACTIVITY_CASES)/literal_escape/work \

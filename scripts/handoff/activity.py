@@ -111,7 +111,8 @@ class Run:
 
 
 def write_files(args):
-    inputs = MODELS + [args.part_netlist, args.top_netlist] + [os.path.join(ROOT, path) for path in BENCH]
+    bench = [os.path.join(args.source, path) for path in BENCH]
+    inputs = MODELS + [args.part_netlist, args.top_netlist] + bench
     path = os.path.join(args.work, "files.f")
     with open(path, "w") as channel:
         for source in inputs:
@@ -459,7 +460,7 @@ def match_layout(args, level, saif_path, database, libs, period_ns):
 
 def check_inputs(args):
     needed = [args.top_netlist, args.part_netlist, args.top_db, args.part_db, args.part_lib]
-    needed += args.libs + MODELS + [os.path.join(ROOT, path) for path in BENCH]
+    needed += args.libs + MODELS + [os.path.join(args.source, path) for path in BENCH]
     if args.raw_saif:
         needed.append(args.raw_saif)
     absent = [path for path in needed if not os.path.isfile(path)]
@@ -639,6 +640,7 @@ def summary(args, saif, design, window, period_ns, cycles, runs, matches, files)
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default=os.path.join(ROOT, "build"))
+    parser.add_argument("--source", default=ROOT, help="root of rtl/, tb/ and tests/cases/")
     parser.add_argument("--out", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--sim", required=True, help="simulator wrapper script")
@@ -661,6 +663,14 @@ def main():
     args.top_db = args.top_db or os.path.join(args.build, "vgm_top", "final.odb")
     args.part_db = args.part_db or os.path.join(args.build, "vgm_part", "final.odb")
     args.part_lib = args.part_lib or os.path.join(args.build, "vgm_part", "views", "vgm_part_typ.lib")
+
+    # The bench reads tests/cases of the folder it runs in, the checkout. The
+    # bench of another source tree is pointed at its own cases by plusarg,
+    # which the release 1.1 bench does not take, so only then is it passed.
+    args.source = os.path.abspath(args.source)
+    if os.path.realpath(args.source) != os.path.realpath(ROOT):
+        args.plusargs += f" +cases={os.path.join(args.source, 'tests', 'cases')}"
+
     os.makedirs(args.work, exist_ok=True)
 
     outputs = {name: os.path.join(args.out, name)

@@ -2,6 +2,8 @@
 # readback.mk: the top's hand-off views read back in the open tools
 # ----------------------------------------------------------------------------
 
+include scripts/sources.mk
+
 READBACK_WORK            ?= $(HANDOFF_WORK)/readback
 READBACK_REPORT          ?= $(HANDOFF_WORK)/readback.txt
 READBACK_CASES           ?= $(HANDOFF_WORK)/readback_cases
@@ -53,9 +55,10 @@ handoff-readback: $(READBACK_VIEWS) $(READBACK_SCRIPTS)
 # ----------------------------------------------------------------------------
 
 # The abstract without its VDD and VSS pins
-handoff-readback-cases: $(READBACK_VIEWS) $(READBACK_SCRIPTS) tests/cases/handoff_readback/drop_supply_pins.py
+handoff-readback-cases: $(READBACK_VIEWS) $(READBACK_SCRIPTS) \
+  $(CHECK_CASES)/handoff_readback/drop_supply_pins.py
 	@mkdir -p $(READBACK_CASES)
-	python3 tests/cases/handoff_readback/drop_supply_pins.py $(HANDOFF)/vgm_top.lef \
+	python3 $(CHECK_CASES)/handoff_readback/drop_supply_pins.py $(HANDOFF)/vgm_top.lef \
 	  $(READBACK_CASES)/no_supply/vgm_top.lef
 	! $(call readback_run,$(READBACK_CASES)/no_supply/vgm_top.lef,$(READBACK_CASES)/no_supply.txt,\
 	  $(READBACK_CASES)/no_supply) > $(READBACK_CASES)/no_supply.log

@@ -2,6 +2,8 @@
 # ir_map.mk: static IR drop maps and peaks of each rail
 # ----------------------------------------------------------------------------
 
+include scripts/sources.mk
+
 IR_MAP_OUT         ?= $(BUILD)/ir_maps
 IR_MAP_TOP_DEF     ?= $(BUILD)/vgm_top/final.def
 IR_MAP_PART_DEF    ?= $(BUILD)/vgm_part/final.def
@@ -60,7 +62,7 @@ ir-maps-vgm_part:
 
 # Each case spoils the VSS file of the top's own solve. The untouched pair
 # must pass first, so every failure below comes from its edit.
-IR_MAP_SPOIL = $(IR_MAP_PYTHON) tests/cases/ir_map/spoil.py $(IR_MAP_TOP_DIR)/VSS.voltage.csv
+IR_MAP_SPOIL = $(IR_MAP_PYTHON) $(CHECK_CASES)/ir_map/spoil.py $(IR_MAP_TOP_DIR)/VSS.voltage.csv
 
 # $(1) is the case, $(2) the VSS file given to the map
 define ir_map_case

@@ -21,7 +21,7 @@ CELL_MODELS = [
     f"{KIT}/sg13g2_stdcell/verilog/sg13g2_udp.v",
     f"{KIT}/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
 ]
-GATE_MODEL = os.path.join(ROOT, "tb", "models", "sg13g2_slgcp_1.v")
+GATE_MODEL = os.path.join("tb", "models", "sg13g2_slgcp_1.v")
 
 passed = 0
 failed = 0
@@ -48,10 +48,16 @@ def layout_netlist(build, block):
     raise CheckError(f"no layout netlist of {block} in {build}/{block}")
 
 
-def rtl_files():
-    with open(os.path.join(ROOT, "design.json")) as channel:
-        files = json.load(channel)["files"]
-    return [os.path.join(ROOT, path) for path in files]
+def rtl_files(design, source):
+    """RTL files of the design description, relative ones under source."""
+    with open(design) as channel:
+        try:
+            files = json.load(channel).get("files")
+        except ValueError as error:
+            raise CheckError(f"{design}: {error}")
+    if not files:
+        raise CheckError(f"{design} lists no RTL files")
+    return [os.path.join(source, path) for path in files]
 
 
 # ----------------------------------------------------------------------------
@@ -94,6 +100,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", choices=["vgm_part", "vgm_top"], required=True)
     parser.add_argument("--build", default=os.path.join(ROOT, "build"))
+    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"),
+                        help="design description that lists the RTL")
+    parser.add_argument("--source", default=ROOT, help="root of the RTL paths and of tb/")
     parser.add_argument("--out")
     parser.add_argument("--sim", required=True, help="simulator wrapper script")
     parser.add_argument("--views", default="rtl,netlist")
@@ -102,12 +111,14 @@ def main():
     parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
     args.out = args.out or os.path.join(args.build, "checks", f"xreset_{args.level}")
+    args.source = os.path.abspath(args.source)
 
     for view in args.views.split(","):
         try:
             if view == "rtl":
-                print(f"rtl of {args.level}")
-                run(args, view, rtl_files() + SRAM_MODELS + [GATE_MODEL])
+                sources = rtl_files(args.design, args.source)
+                print(f"rtl of {args.level}, {len(sources)} files of {args.design} under {args.source}")
+                run(args, view, sources + SRAM_MODELS + [os.path.join(args.source, GATE_MODEL)])
             elif view == "netlist":
                 part = args.part_netlist or layout_netlist(args.build, "vgm_part")
                 netlists = [part]
