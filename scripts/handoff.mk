@@ -26,7 +26,9 @@ HANDOFF_MODES_vgm_part := $(call handoff_modes,vgm_part)
 
 # The results are named by absolute path, so that make takes them as they
 # stand and never reaches into the layout rules, which would rerun stages.
-HANDOFF_FROM     := $(abspath $(BUILD))
+# The layout rules name them $(BUILD)/..., so when BUILD is given as an
+# absolute path a /. is added, which keeps the two names apart in make.
+HANDOFF_FROM     := $(abspath $(BUILD))$(if $(filter $(abspath $(BUILD)),$(BUILD)),/.)
 HANDOFF_TOP      := $(HANDOFF_FROM)/vgm_top
 HANDOFF_PART     := $(HANDOFF_FROM)/vgm_part
 

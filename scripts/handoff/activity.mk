@@ -16,9 +16,9 @@ ACTIVITY_LIBS       ?= $(CELL_LIB_TYP) $(SRAM_LIBS_TYP)
 ACTIVITY_WORK       := $(HANDOFF_WORK)/activity
 ACTIVITY_CASES      := $(HANDOFF_WORK)/activity_cases
 
-# Named by absolute path, as the other hand-off inputs, so that make never
-# reaches into the layout rules.
-ACTIVITY_FROM       := $(abspath $(BUILD))
+# Named as the other hand-off inputs, so that make never reaches into the
+# layout rules
+ACTIVITY_FROM       := $(HANDOFF_FROM)
 ACTIVITY_INPUTS     := $(ACTIVITY_FROM)/vgm_top/final.v $(ACTIVITY_FROM)/vgm_part/final.v \
                        $(ACTIVITY_FROM)/vgm_top/final.odb $(ACTIVITY_FROM)/vgm_part/final.odb \
                        $(ACTIVITY_FROM)/vgm_part/views/vgm_part_typ.lib
