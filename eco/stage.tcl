@@ -55,6 +55,13 @@ proc eco_register {name clock_source} {
   lappend ::eco_registers [list $name $clock_source]
 }
 
+# Nets equal to a twin of the patch, which the new cells may take instead
+set eco_alternatives [dict create]
+
+proc eco_alternatives {net others} {
+  dict set ::eco_alternatives $net $others
+}
+
 proc eco_reconnect {name pin net} {
   set inst [$::eco_block findInst $name]
   if {$inst eq "NULL"} {
@@ -188,7 +195,7 @@ proc eco_nearest {inst candidates} {
 # Each new cell goes to the middle of the cells that it connects to, new
 # cells counted at their last estimate. Clock, scan and supply pins have
 # far-flung loads and are left out.
-proc eco_estimate_places {passes} {
+proc eco_estimate_places {passes skip_alternatives} {
   set skip {CLK SCD SCE RESET_B}
   set core [$::eco_block getCoreArea]
   foreach name $::eco_new_cells {
@@ -203,7 +210,8 @@ proc eco_estimate_places {passes} {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"
-            || [[$iterm getMTerm] getName] in $skip} {
+            || [[$iterm getMTerm] getName] in $skip
+            || ($skip_alternatives && [dict exists $::eco_alternatives [$net getName]])} {
           continue
         }
         foreach other [$net getITerms] {
@@ -227,42 +235,143 @@ proc eco_estimate_places {passes} {
   }
 }
 
-# Each new cell moves to the fill cell nearest its estimate, which lies on
-# a row, and the fill in that row and the rows beside it gives way over
-# three cell widths, so that the legalizer finds room there.
-proc eco_clear_fill {fill_pattern} {
-  set fills {}
-  foreach other [$::eco_block getInsts] {
-    if {[string match $fill_pattern [[$other getMaster] getName]]} {
-      lappend fills $other
-    }
+# Each input of a new cell on a net with equal nets takes the one whose
+# driver is nearest, so that the patch joins the logic beside it rather than
+# a far branch of a buffer tree.
+proc eco_driver_box {net} {
+  set driver [eco_output_iterm $net]
+  if {$driver ne ""} {
+    return [[$driver getInst] getBBox]
   }
-  set removed {}
+  foreach bterm [$net getBTerms] {
+    return [$bterm getBBox]
+  }
+  return ""
+}
+
+proc eco_take_nearest_twins {} {
+  set moved 0
   foreach name $::eco_new_cells {
     set inst [$::eco_block findInst $name]
-    set nearest [eco_nearest $inst $fills]
-    if {$nearest eq ""} {
-      error "eco: no fill cell left for $name"
-    }
-    lassign [$nearest getLocation] x y
-    $inst setLocation $x $y
-    set width [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    set x0 [expr {$x - $width}]
-    set x1 [expr {$x + 2 * $width}]
-    set y0 [expr {$y - $height}]
-    set y1 [expr {$y + 2 * $height}]
-    set kept {}
-    foreach other $fills {
-      set box [$other getBBox]
-      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-        lappend removed [$other getName]
-        odb::dbInst_destroy $other
-      } else {
-        lappend kept $other
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![dict exists $::eco_alternatives [$net getName]]} {
+        continue
+      }
+      set best $net
+      set best_distance ""
+      foreach candidate [list [$net getName] {*}[dict get $::eco_alternatives [$net getName]]] {
+        set other [eco_net $candidate]
+        set driver [eco_driver_box $other]
+        if {$driver eq ""} {
+          continue
+        }
+        set distance [expr {abs([$driver xCenter] - [$box xCenter]) + abs([$driver yCenter] - [$box yCenter])}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $other
+          set best_distance $distance
+        }
+      }
+      if {$best ne $net} {
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
       }
     }
-    set fills $kept
+  }
+  return $moved
+}
+
+# Free room is the runs of abutting fill cells in each row. Each new cell
+# takes the piece of a run nearest its estimate, on the site grid, and only
+# the fill cells under that piece are removed. The rest of a removed fill
+# cell stays free for the next new cell and is filled again at the end.
+proc eco_clear_fill {fill_pattern names} {
+  set site [[lindex [$::eco_block getRows] 0] getSite]
+  set step [$site getWidth]
+
+  set by_row [dict create]
+  foreach inst [$::eco_block getInsts] {
+    if {[string match $fill_pattern [[$inst getMaster] getName]]} {
+      set box [$inst getBBox]
+      dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+  }
+
+  # runs: x0 x1 y orientation
+  set runs {}
+  set fills [dict create]
+  dict for {y items} $by_row {
+    set items [lsort -integer -index 0 $items]
+    dict set fills $y $items
+    set start ""
+    foreach item $items {
+      lassign $item x0 x1 inst
+      if {$start ne "" && $x0 == $end} {
+        set end $x1
+        continue
+      }
+      if {$start ne ""} {
+        lappend runs [list $start $end $y $orient]
+      }
+      set start $x0
+      set end $x1
+      set orient [$inst getOrient]
+    }
+    if {$start ne ""} {
+      lappend runs [list $start $end $y $orient]
+    }
+  }
+
+  set removed {}
+  foreach name $names {
+    set inst [$::eco_block findInst $name]
+    set width [[$inst getMaster] getWidth]
+    set box [$inst getBBox]
+    set ex [expr {[$box xCenter] - $width / 2}]
+    set ey [$box yMin]
+
+    set best -1
+    set best_cost 0
+    set index 0
+    foreach run $runs {
+      lassign $run x0 x1 y
+      if {$x1 - $x0 >= $width} {
+        set x [expr {min(max($ex, $x0), $x1 - $width)}]
+        set cost [expr {abs($x - $ex) + abs($y - $ey)}]
+        if {$best < 0 || $cost < $best_cost} {
+          set best $index
+          set best_cost $cost
+        }
+      }
+      incr index
+    }
+    if {$best < 0} {
+      error "eco: no free room for $name"
+    }
+
+    lassign [lindex $runs $best] x0 x1 y orient
+    set x [expr {min(max($ex, $x0), $x1 - $width)}]
+    set x [expr {$x0 + (($x - $x0) / $step) * $step}]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    set runs [lreplace $runs $best $best [list $x0 $x $y $orient] [list [expr {$x + $width}] $x1 $y $orient]]
+
+    set kept {}
+    foreach item [dict get $fills $y] {
+      lassign $item f0 f1 fill
+      if {$f1 > $x && $f0 < $x + $width} {
+        lappend removed [$fill getName]
+        odb::dbInst_destroy $fill
+      } else {
+        lappend kept $item
+      }
+    }
+    dict set fills $y $kept
   }
   return $removed
 }
@@ -286,6 +395,54 @@ proc eco_place_new_cells {} {
     $inst setPlacementStatus $status
   }
   check_placement -verbose
+}
+
+# ----------------------------------------------------------------------------
+# Repair of the new logic
+# ----------------------------------------------------------------------------
+
+# The patch reaches registers across the block, so its nets can be long.
+# Slew, load and setup are repaired with every existing cell untouchable,
+# so that only the patch's own nets get buffers and only its cells change
+# size. The buffers then join the new cells.
+proc eco_repair_new_logic {margin setup_margin} {
+  set before {}
+  set new_nets {}
+  foreach inst [$::eco_block getInsts] {
+    dict set before [$inst getName] 1
+    if {[lsearch -exact $::eco_new_cells [$inst getName]] < 0} {
+      $inst setDoNotTouch 1
+    } else {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+          dict set new_nets [[$iterm getNet] getName] 1
+        }
+      }
+    }
+  }
+  set held {}
+  foreach net [$::eco_block getNets] {
+    if {![dict exists $new_nets [$net getName]] && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+
+  estimate_parasitics -placement
+  repair_design -slew_margin $margin -cap_margin $margin
+  repair_timing -setup -setup_margin $setup_margin
+
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  set added {}
+  foreach inst [$::eco_block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend added [$inst getName]
+    }
+    $inst setDoNotTouch 0
+  }
+  return $added
 }
 
 # ----------------------------------------------------------------------------

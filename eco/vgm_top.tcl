@@ -32,11 +32,24 @@ puts "eco: [llength $eco_new_cells] cells and [llength $eco_new_nets] nets added
 # Placement
 # ----------------------------------------------------------------------------
 
-eco_estimate_places 4
+eco_estimate_places 8 1
+set retaken [eco_take_nearest_twins]
+eco_estimate_places 8 0
+puts "eco: $retaken inputs of new cells take a nearer equal net"
 set clocks [eco_connect_clocks]
 set chain [eco_stitch_scan]
-set cleared [eco_clear_fill sg13g2_fill_*]
-puts "eco: [llength $cleared] fill cells give way"
+set cleared [eco_clear_fill sg13g2_fill_* $eco_new_cells]
+eco_place_new_cells
+
+# Repair may rebuild a cone of the patch, so the new cells are counted again.
+set repair_cells [eco_repair_new_logic 15 0.10]
+set eco_new_cells [lmap name $eco_new_cells {
+  if {[$eco_block findInst $name] eq "NULL"} continue
+  set name
+}]
+lappend eco_new_cells {*}$repair_cells
+lappend cleared {*}[eco_clear_fill sg13g2_fill_* $repair_cells]
+puts "eco: [llength $repair_cells] repair cells, [llength $cleared] fill cells give way"
 regions_adopt $region_reach
 eco_place_new_cells
 

@@ -104,7 +104,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 # The partition is fed over its TopMetal1 supply pins, where the top's grid
 # joins it.
 [power]
-workload = "test=workload +cases=build/eco/src/tests/cases"
+workload = "test=workload,cases=cases"
 
 # The window is the playback of the power virus, without the memory
 # loading ahead of it.

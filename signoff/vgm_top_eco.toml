@@ -182,7 +182,7 @@ reason = "test_mode bypasses the synchronizers, and each port is then a timed sy
 # the points move with the outline. They are numbers, because [vars] expand
 # only inside strings.
 [power]
-workload = "test=workload +cases=build/eco/src/tests/cases"
+workload = "test=workload,cases=cases"
 
 # The window is the playback of the power virus, without the memory
 # loading ahead of it.
