@@ -9,7 +9,7 @@ ECO_BUILD     ?= $(BUILD)/eco
 ECO_SRC       := $(ECO_BUILD)/src
 ECO_PATCH     := eco/clip.patch
 ECO_SOURCES   := $(wildcard rtl/*.sv tb/*.sv tb/models/*.v model/*.py tests/cases/*.prog \
-                 tests/cases/*.exp) doc/interface.rst
+                 tests/cases/*.exp) doc/interface.rst doc/specification.rst
 ECO_PYTHON    ?= python3
 
 # The release's routed layouts are taken as they stand, by absolute path,
@@ -40,7 +40,7 @@ $(ECO_SRC)/applied: $(ECO_SRC)/source.stamp
 	mkdir -p $(ECO_SRC)/tests $(ECO_SRC)/doc
 	cp -r rtl tb model $(ECO_SRC)/
 	cp -r tests/cases $(ECO_SRC)/tests/
-	cp doc/interface.rst $(ECO_SRC)/doc/
+	cp doc/interface.rst doc/specification.rst $(ECO_SRC)/doc/
 	patch -p1 -F 0 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH) > $(ECO_SRC)/patch.log
 	@if grep -E 'offset|fuzz|FAILED|rej' $(ECO_SRC)/patch.log; then echo "eco: the patch no longer applies cleanly"; exit 1; fi
 	@touch $@
@@ -231,3 +231,19 @@ eco-check-grid-cases:
 	! $(ECO_PYTHON) eco/same_grid.py $(ECO_FROM)/vgm_part/final.def $(ECO_CASES)/macro.def > $(ECO_CASES)/macro.log
 	grep '^FAIL macros differ' $(ECO_CASES)/macro.log
 	@echo "grid comparison failed on both bad inputs"
+
+# ----------------------------------------------------------------------------
+# Hand-off of release 1.2
+# ----------------------------------------------------------------------------
+
+# The hand-off is that of release 1.2, taken from the ECO's build tree with
+# its patched sources. The flat IR drop and the IR maps of that tree must
+# have run (make signoff runs them). handoff-1.1 collects release 1.1.
+.PHONY: handoff handoff-1.1
+
+handoff:
+	$(MAKE) BUILD=$(ECO_BUILD) CHECK_SOURCE=$(ECO_SRC) HANDOFF=$(abspath $(BUILD))/handoff \
+	  HANDOFF_WORK=$(abspath $(BUILD))/handoff_work HANDOFF_RUN="$(HANDOFF_RUN)" handoff-views
+
+handoff-1.1:
+	$(MAKE) HANDOFF=$(BUILD)/handoff_1.1 HANDOFF_WORK=$(BUILD)/handoff_work_1.1 handoff-views

@@ -32,7 +32,10 @@ proc eco_add_net {name} {
 
 # Plain flops of the patch become their scan twins, whose SCD and SCE are
 # joined by the stitch below.
+# Bus brackets inside a name stand escaped in the database, as in the names
+# that synthesis gave the released cells.
 proc eco_add_cell {name master_name pins} {
+  set name [string map {[ \\[ ] \\]} $name]
   if {[dict exists $::eco_scan_twins $master_name]} {
     set master_name [dict get $::eco_scan_twins $master_name]
   }
@@ -237,7 +240,8 @@ proc eco_estimate_places {passes skip_alternatives} {
 
 # Each input of a new cell on a net with equal nets takes the one whose
 # driver is nearest, so that the patch joins the logic beside it rather than
-# a far branch of a buffer tree.
+# a far branch of a buffer tree. A net at the fanout limit is passed over,
+# since a repair would split its released loads behind new buffers.
 proc eco_driver_box {net} {
   set driver [eco_output_iterm $net]
   if {$driver ne ""} {
@@ -247,6 +251,16 @@ proc eco_driver_box {net} {
     return [$bterm getBBox]
   }
   return ""
+}
+
+proc eco_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::eco_antenna_cell} {
+      incr count
+    }
+  }
+  return $count
 }
 
 proc eco_take_nearest_twins {} {
@@ -267,7 +281,7 @@ proc eco_take_nearest_twins {} {
       foreach candidate [list [$net getName] {*}[dict get $::eco_alternatives [$net getName]]] {
         set other [eco_net $candidate]
         set driver [eco_driver_box $other]
-        if {$driver eq ""} {
+        if {$driver eq "" || ($other ne $net && [eco_loads $other] >= $::eco_max_fanout)} {
           continue
         }
         set distance [expr {abs([$driver xCenter] - [$box xCenter]) + abs([$driver yCenter] - [$box yCenter])}]
@@ -402,16 +416,22 @@ proc eco_place_new_cells {} {
 # ----------------------------------------------------------------------------
 
 # The patch reaches registers across the block, so its nets can be long.
-# Slew, load and setup are repaired with every existing cell untouchable,
-# so that only the patch's own nets get buffers and only its cells change
-# size. The buffers then join the new cells.
+# Slew, load, wire length and setup are repaired with every existing cell
+# and every net that an existing cell drives untouchable, so that only the
+# patch's own nets get buffers and only its cells change size. Existing cells are locked as well, since the repair moves buffers
+# that it may not touch otherwise. The buffers then join the new cells.
 proc eco_repair_new_logic {margin setup_margin} {
   set before {}
   set new_nets {}
+  set statuses {}
   foreach inst [$::eco_block getInsts] {
     dict set before [$inst getName] 1
     if {[lsearch -exact $::eco_new_cells [$inst getName]] < 0} {
       $inst setDoNotTouch 1
+      if {[$inst isPlaced]} {
+        lappend statuses $inst [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+      }
     } else {
       foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL"} {
@@ -422,18 +442,23 @@ proc eco_repair_new_logic {margin setup_margin} {
   }
   set held {}
   foreach net [$::eco_block getNets] {
-    if {![dict exists $new_nets [$net getName]] && ![$net isDoNotTouch]} {
+    set driver [eco_output_iterm $net]
+    set new_driver [expr {$driver ne "" && [lsearch -exact $::eco_new_cells [[$driver getInst] getName]] >= 0}]
+    if {!$new_driver && ![$net isDoNotTouch]} {
       $net setDoNotTouch 1
       lappend held $net
     }
   }
 
   estimate_parasitics -placement
-  repair_design -slew_margin $margin -cap_margin $margin
+  repair_design -slew_margin $margin -cap_margin $margin -max_wire_length $::eco_max_wire_um
   repair_timing -setup -setup_margin $setup_margin
 
   foreach net $held {
     $net setDoNotTouch 0
+  }
+  foreach {inst status} $statuses {
+    $inst setPlacementStatus $status
   }
   set added {}
   foreach inst [$::eco_block getInsts] {

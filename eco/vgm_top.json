@@ -69,7 +69,7 @@
       "+test=random +seed=1 +cases=build/eco/src/tests/cases"
     ]
   },
-  "spec": "doc/specification.rst",
+  "spec": "build/eco/src/doc/specification.rst",
   "model": "build/eco/src/model/vgm_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",

@@ -14,6 +14,8 @@ foreach {layer adjustment} $route_adjustments {
 
 set eco_scan_twins   {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1}
 set eco_antenna_cell $antenna_cell
+set eco_max_fanout   8
+set eco_max_wire_um  300
 source eco/stage.tcl
 
 # ----------------------------------------------------------------------------
@@ -42,7 +44,7 @@ set cleared [eco_clear_fill sg13g2_fill_* $eco_new_cells]
 eco_place_new_cells
 
 # Repair may rebuild a cone of the patch, so the new cells are counted again.
-set repair_cells [eco_repair_new_logic 15 0.10]
+set repair_cells [eco_repair_new_logic 15 0.60]
 set eco_new_cells [lmap name $eco_new_cells {
   if {[$eco_block findInst $name] eq "NULL"} continue
   set name

@@ -116,13 +116,17 @@ to_ns    = "virus_end_ns"
 # ----------------------------------------------------------------------------
 
 # The ECO is a patch on the routed release 1.1. Signals use Metal1 to Metal5,
-# so the layers above hold only the power grid.
+# so the layers above hold only the power grid. The cells that the patch
+# removes are listed by name.
 [frozen]
 start  = "build/vgm_part/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopMetal1", "TopVia1"]
-except = ["FILLER*"]
-reason = "fill cells give way to the new cells and fill the gaps again"
+except = ["_13883_", "_13896_", "_13922_", "_13923_", "_13924_", "_13930_",
+          "_13936_", "_13937_", "_13938_", "_13946_", "_13951_", "_13952_",
+          "_13953_", "_13959_", "_13965_", "_13966_", "_13968_",
+          "rebuffer14188", "rebuffer14916", "rebuffer14917", "u_cfg.clip*"]
+reason = "the patch sweeps the gates of the old read-back and decode terms, which it leaves without loads, and the four new flops join the clock tree as sinks"
 
 [[goal]]
 figure = "cells_added"

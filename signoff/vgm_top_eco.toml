@@ -208,13 +208,18 @@ sources.VSS = [
 # ----------------------------------------------------------------------------
 
 # The ECO is a patch on the routed release 1.1. Signals use Metal1 to Metal5,
-# so the layers above hold only the power grid.
+# so the layers above hold only the power grid. The cells that the patch
+# removes are listed by name.
 [frozen]
 start  = "build/vgm_top/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-except = ["FILLER*"]
-reason = "fill cells give way to the new cells and fill the gaps again"
+except = ["_03686_", "_03688_", "_03689_", "_03690_", "_03702_", "_03703_",
+          "_03704_", "_03705_", "_03706_", "_03707_", "_03709_", "_03710_",
+          "_03711_", "_03716_", "_03718_", "_03722_", "_03723_", "_03724_",
+          "_03726_", "_06028_", "hold9116", "rebuffer4406", "rebuffer6980",
+          "remap7399", "remap8448", "remap8449"]
+reason = "the patch sweeps the gates of the old address decode and ID read-back terms, which it leaves without loads"
 
 [[goal]]
 figure = "cells_added"
