@@ -52,7 +52,8 @@ step signoff_function signoff_step build/signoff/ci_function signoff/vgm_top.tom
 
 # Release 1.2 on the patched copy of the sources
 step eco_source       make eco-source
-step eco_function     signoff_step build/signoff/ci_eco_function signoff/vgm_top_eco.toml --only lock,design,bench,mutants -j 8
+step eco_function_top  signoff_step build/signoff/ci_eco_function_top signoff/vgm_top_eco.toml --only lock,design,bench,mutants -j 8
+step eco_function_part signoff_step build/signoff/ci_eco_function_part signoff/vgm_part_eco.toml --only lock,design,bench,mutants -j 8
 
 # ----------------------------------------------------------------------------
 # Partition flow through placement

@@ -63,9 +63,9 @@ HANDOFF_VIEWS := $(foreach level,vgm_top vgm_part,\
   $(foreach mode,$(HANDOFF_MODES_$(level)),$(HANDOFF)/$(level)_$(mode).sdc)) \
   $(HANDOFF)/dac_pins.csv
 
-.PHONY: handoff
+.PHONY: handoff-views
 
-handoff: $(HANDOFF_VIEWS)
+handoff-views: $(HANDOFF_VIEWS)
 	@$(foreach level,vgm_top vgm_part,$(if $(HANDOFF_MODES_$(level)),,\
 	  echo "handoff: signoff/$(level).toml names no [[mode]]" >&2; exit 1;))
 	@echo "handoff: $(words $^) views in $(HANDOFF)"
@@ -148,7 +148,7 @@ $(foreach level,vgm_top vgm_part,$(foreach mode,$(HANDOFF_MODES_$(level)),\
 
 include scripts/handoff/activity.mk
 
-handoff: $(ACTIVITY_OUTPUTS)
+handoff-views: $(ACTIVITY_OUTPUTS)
 
 # The instance power that each level's sign-off solve used (at the virus
 # power) and the flat solve's table (at 1.25 times it)
@@ -163,7 +163,7 @@ $(foreach case,flat vgm_top vgm_part,$(foreach rail,VDD VSS,\
   $(eval $(call handoff_copy,$(HANDOFF)/ir_$(case)_$(rail).png,$(HANDOFF_FROM)/ir_maps/$(case)/$(rail).png))\
   $(eval $(call handoff_copy,$(HANDOFF)/ir_$(case)_$(rail).csv,$(HANDOFF_FROM)/ir_maps/$(case)/$(rail).tiles.csv))))
 
-handoff: $(HANDOFF)/vgm_top_power.tsv $(HANDOFF)/vgm_part_power.tsv $(HANDOFF)/flat_power.tsv $(HANDOFF_IR_MAPS)
+handoff-views: $(HANDOFF)/vgm_top_power.tsv $(HANDOFF)/vgm_part_power.tsv $(HANDOFF)/flat_power.tsv $(HANDOFF_IR_MAPS)
 
 # ----------------------------------------------------------------------------
 # DAC pin order

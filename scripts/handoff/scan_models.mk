@@ -31,4 +31,4 @@ endef
 $(foreach mode,$(HANDOFF_SCAN_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_scan_model,$(mode),$(corner)))))
 
-handoff: $(HANDOFF_SCAN_MODELS)
+handoff-views: $(HANDOFF_SCAN_MODELS)
