@@ -98,7 +98,9 @@ section 2. Bench runs are named by their plusargs (the testbench, section 1).
 A second reading of the plan and the requirements raised the cases in the
 following table. Each was worked against the design as it then stood. Rows
 13 to 16 come from a review of the south band of rows, by a reader who had
-only the requirements and the plan.
+only the requirements and the plan. Rows 22 to 29 come from a review of the
+release 1.2 change (the CLIP register and ID revision 2), by a reader who had
+only the interface specification as revised and the plan of the change.
 
 .. list-table::
    :header-rows: 1
@@ -231,3 +233,70 @@ only the requirements and the plan.
        gives the partition 10% more Metal2 and Metal4 tracks. One cut
        would give 15% but put the top's own drop at 0.54% of its 0.64%.
      - the route stage's overflow count and the IR runs (run 015)
+   * - 22
+     - A run ends on a vector that saturates a gate. The partition keeps
+       computing that vector after the run, so a flag that software clears
+       is set again within 2 cycles and stays set into the next run.
+     - serious
+     - The interface specification, section 3.5, states that the samples
+       between runs set the flags, with the taps as written between runs,
+       and that a run must end on a vector whose gate values and FIR
+       outputs stay in range before its flags are cleared.
+     - the model's self-tests of flags set by the held vector and by a tap
+       written between runs; the clip case, whose runs end on zero vectors
+   * - 23
+     - The new flops lengthen one scan chain of each partition by 4, so
+       patterns made for release 1.1 unload every later bit 4 shifts late.
+     - serious
+     - The scan hand-off is built from the ECO's netlists, and the
+       integration notes give the chain lengths of release 1.2. The block
+       hands off no test patterns.
+     - the scan shift simulation through every chain of the ECO's netlists
+       (make signoff)
+   * - 24
+     - With FIR_TAPS above 1 a limited x feeds several outputs y, so "three
+       edges before the sample computed from x" named no single edge.
+     - minor
+     - The edge is given as three edges before y(n) of the same sample n.
+     - the testbench's collision and read sweeps (run test=fir_settle)
+   * - 25
+     - The outcome table's row for a read on the edge a flag sets named no
+       edge, and read against section 3.5 it contradicted it for a flag set
+       at W.
+     - minor
+     - The row names edge W+3 of the read.
+     - clip_read_edge (run test=fir_settle)
+   * - 26
+     - W is a clk_core edge that axi_aclk follows, so W+3 is not, and under
+       one reset phase only two of the four flags can meet a clear or a read
+       on W+3.
+     - minor
+     - The interface specification states the parity, and the testbench
+       sweeps both phases of the vectors.
+     - clip_clear_collision and clip_read_edge, 512 short runs in both
+       phases (run test=fir_settle)
+   * - 27
+     - A read response is presented with RREADY low when a core reset acts.
+       Section 2.2 said that an accepted transfer ends with SLVERR, which
+       would change a response already presented.
+     - minor
+     - The reset table states that a response already presented is held
+       until taken, and that a transfer not yet answered ends with SLVERR
+       and read data 0, as the AXI4-Lite slave does.
+     - clip_axi_reset (run test=gain)
+   * - 28
+     - A tap write is taken at W and acts at W+3, but no edge on the DAC
+       port is stated from which the new tap is used, and no edge is stated
+       for a change of SETS near a swap.
+     - minor
+     - Not changed in release 1.2. The outcome table keeps the order free
+       for a tap written during a run, and SETS is not read during a run.
+     - left open
+   * - 29
+     - No test had a pre-saturation value at exactly the limits, a gate
+       value pushed out of range by the offset alone, or a flag held over an
+       AXI4-Lite reset alone.
+     - minor
+     - Directed checks were added.
+     - clip_limits, clip_offset_only, clip_reset and clip_axi_reset (run
+       test=gain)
