@@ -178,7 +178,12 @@ ECO_TOP_ENV   := FLOW_BLOCK=vgm_top FLOW_BUILD=$(ECO_TOP) FLOW_SDC=$(SDC_vgm_top
   FLOW_LIBS_FAST="$(CELL_LIB_FAST) $(SRAM_LIBS_FAST) $(ECO_PART)/views/vgm_part_fast.lib" \
   FLOW_TREE_BUILT=1
 
-eco-vgm_top: $(ECO_TOP)/final.gds $(ECO_TOP)/final.png
+eco-vgm_top: $(ECO_TOP)/final.gds $(ECO_TOP)/final.png $(ECO_TOP)/power_taps.txt
+
+# The supply taps follow the outline and the grid, which the ECO keeps, so
+# the floorplan check of the ECO's tree reads the release's.
+$(ECO_TOP)/power_taps.txt: $(ECO_FROM)/vgm_top/power_taps.txt
+	cp $< $@
 
 $(ECO_TOP)/6_eco.odb: $(ECO_TOP)/patch.tcl $(ECO_FROM)/vgm_top/final.odb eco/vgm_top.tcl eco/stage.tcl \
                       $(ECO_PART_LEF) $(ECO_PART_LIBS) $(SETTINGS_vgm_top) $(LATE_COMMON) $(FLOW_LIB)

@@ -88,6 +88,19 @@ proc eco_remove_cell {name} {
   lappend ::eco_removed $name
 }
 
+# Nets left with no pin by the removed cells go too.
+proc eco_remove_empty_nets {} {
+  set removed 0
+  foreach net [$::eco_block getNets] {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0
+        && [$net getSigType] eq "SIGNAL"} {
+      odb::dbNet_destroy $net
+      incr removed
+    }
+  }
+  return $removed
+}
+
 # ----------------------------------------------------------------------------
 # Net pins
 # ----------------------------------------------------------------------------
@@ -192,6 +205,70 @@ proc eco_nearest {inst candidates} {
 }
 
 # ----------------------------------------------------------------------------
+# Fanout of released nets
+# ----------------------------------------------------------------------------
+
+# A released net that the new loads take over its fanout limit keeps its
+# released loads, and the new loads move to a copy of its driver, or to a
+# buffer where the driver is a register or a port. A copy adds a load to
+# each of its inputs, so the pass repeats until no net is over.
+proc eco_split_fanout {buffer_cell} {
+  set count 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set over {}
+    foreach net [$::eco_block getNets] {
+      if {[$net getSigType] ne "SIGNAL" || [eco_loads $net] <= $::eco_max_fanout} {
+        continue
+      }
+      set driver [eco_output_iterm $net]
+      if {$driver ne "" && [lsearch -exact $::eco_new_cells [[$driver getInst] getName]] >= 0} {
+        continue
+      }
+      set moved {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [lsearch -exact $::eco_new_cells [[$iterm getInst] getName]] >= 0} {
+          lappend moved $iterm
+        }
+      }
+      if {[llength $moved] > 0} {
+        lappend over [list $net $driver $moved]
+      }
+    }
+    if {[llength $over] == 0} {
+      return $count
+    }
+    foreach item $over {
+      lassign $item net driver moved
+      incr count
+      set name "eco_fanout_$count"
+      set output [odb::dbNet_create $::eco_block "${name}_net"]
+      set cell [expr {$driver eq "" ? "" : [$driver getInst]}]
+      if {$cell ne "" && [$cell findITerm CLK] eq "NULL" && [llength [$cell getITerms]] > 0} {
+        set copy [odb::dbInst_create $::eco_block [$cell getMaster] $name]
+        foreach iterm [$cell getITerms] {
+          set pin [[$iterm getMTerm] getName]
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            [$copy findITerm $pin] connect [$iterm getNet]
+          } elseif {$iterm eq $driver} {
+            [$copy findITerm $pin] connect $output
+          }
+        }
+      } else {
+        set copy [odb::dbInst_create $::eco_block [$::eco_db findMaster $buffer_cell] $name]
+        [$copy findITerm A] connect $net
+        [$copy findITerm X] connect $output
+      }
+      lappend ::eco_new_cells $name
+      foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+  }
+  error "eco: nets stay over the fanout limit after 4 passes"
+}
+
+# ----------------------------------------------------------------------------
 # Places of the new cells
 # ----------------------------------------------------------------------------
 
@@ -253,10 +330,11 @@ proc eco_driver_box {net} {
   return ""
 }
 
+# Antenna diodes count as loads, as they do in the fanout check.
 proc eco_loads {net} {
   set count 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::eco_antenna_cell} {
+    if {[$iterm isInputSignal]} {
       incr count
     }
   }

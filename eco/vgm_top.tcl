@@ -23,12 +23,12 @@ source eco/stage.tcl
 # ----------------------------------------------------------------------------
 
 set before [eco_net_pins]
-set start_cells [llength [$eco_block getInsts]]
 global_route -start_incremental
 
 source $env(ECO_PATCH)
+set empty_nets [eco_remove_empty_nets]
 puts "eco: [llength $eco_new_cells] cells and [llength $eco_new_nets] nets added,\
-  [llength $eco_reconnected] pins moved, [llength $eco_removed] cells removed"
+  [llength $eco_reconnected] pins moved, [llength $eco_removed] cells and $empty_nets nets removed"
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -36,8 +36,9 @@ puts "eco: [llength $eco_new_cells] cells and [llength $eco_new_nets] nets added
 
 eco_estimate_places 8 1
 set retaken [eco_take_nearest_twins]
+set split [eco_split_fanout sg13g2_buf_2]
 eco_estimate_places 8 0
-puts "eco: $retaken inputs of new cells take a nearer equal net"
+puts "eco: $retaken inputs of new cells take a nearer equal net, $split released nets split at their fanout limit"
 set clocks [eco_connect_clocks]
 set chain [eco_stitch_scan]
 set cleared [eco_clear_fill sg13g2_fill_* $eco_new_cells]
