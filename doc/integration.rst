@@ -11,11 +11,14 @@ names the run of ``runs/runs.rst`` that made it.
 1. Hand-off
 ===========
 
-The views for chip integration are given in the following table. ``make
-handoff`` collects them into ``build/handoff/`` from the final layouts and
-the sign-off runs of both levels, which must exist, and rebuilds neither. The
-corners are ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) and ``fast``
-(1.32 V, -40 C). The modes are ``func``, ``shift`` and ``capture``.
+The views for chip integration are given in the following table. They are
+those of release 1.2, the functional ECO of release 1.1 (run 018). ``make
+handoff`` collects them into ``build/handoff/`` from the ECO's final layouts
+and sign-off runs under ``build/eco/``, which must exist, and rebuilds
+neither. ``make handoff-1.1`` collects the views of release 1.1 into
+``build/handoff_1.1/`` in the same way. The corners are ``slow`` (1.08 V,
+125 C), ``typ`` (1.20 V, 25 C) and ``fast`` (1.32 V, -40 C). The modes are
+``func``, ``shift`` and ``capture``.
 
 ===============================  ====================================================
 View                             Contents
@@ -45,6 +48,29 @@ View                             Contents
                                  cases ``flat``, ``vgm_top`` and ``vgm_part``
 ``dac_pins.csv``, ``.rst``       order of the DAC pins along the south edge (section 6)
 ===============================  ====================================================
+
+Release 1.2 adds a register and changes nothing else that the chip sees.
+Each partition region answers offset 0x1C04 with the CLIP register of
+saturation flags, and ID reads revision 2 (interface specification, sections
+3.4 and 3.5). The views of release 1.2 differ from those of release 1.1 as
+given in the following table.
+
+==============================  ===============================================
+Views                           Release 1.2 against release 1.1
+==============================  ===============================================
+ports, pin shapes and order,    unchanged, both levels
+outline, LEF abstracts
+power grid, supply taps,        unchanged, both levels
+macros
+GDS, netlists, SPEF             patched layouts of both levels: new and changed
+                                cells of the patch only, no released cell moved
+Liberty, all corners and modes  written anew from the patched layouts
+SDC                             unchanged
+activity, power, IR maps        from the patched layouts and testbench
+scan chains                     one chain of each partition 4 flops longer
+                                (section 4)
+DAC pin tables                  unchanged
+==============================  ===============================================
 
 All timing models are written from the signed-off parasitics of their corner,
 each corner in a session of its own, so that a corner's model never takes
