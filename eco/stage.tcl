@@ -357,7 +357,11 @@ proc eco_take_nearest_twins {} {
       set best $net
       set best_distance ""
       foreach candidate [list [$net getName] {*}[dict get $::eco_alternatives [$net getName]]] {
-        set other [eco_net $candidate]
+        # A net that the patch swept with its cells is no longer a choice.
+        set other [$::eco_block findNet $candidate]
+        if {$other eq "NULL"} {
+          continue
+        }
         set driver [eco_driver_box $other]
         if {$driver eq "" || ($other ne $net && [eco_loads $other] >= $::eco_max_fanout)} {
           continue
@@ -571,53 +575,130 @@ proc eco_connect_clocks {} {
   return $report
 }
 
-# The new flops enter a chain of their clock right after the nearest flop
-# that has a successor in the chain, in one run.
+# Chains as lists of flops from each scan input port, followed through the
+# buffers and inverter pairs that repair put on the links.
+proc eco_chains {} {
+  set chains {}
+  for {set index 0} {1} {incr index} {
+    set port [$::eco_block findBTerm "scan_in\[$index\]"]
+    if {$port eq "NULL"} {
+      break
+    }
+    set members {}
+    set seen [dict create]
+    set net [$port getNet]
+    while {$net ne "NULL"} {
+      set next ""
+      foreach load [eco_loads_through_buffers $net] {
+        if {[[$load getMTerm] getName] eq "SCD"} {
+          set next [$load getInst]
+        }
+      }
+      if {$next eq "" || [dict exists $seen [$next getName]]} {
+        break
+      }
+      dict set seen [$next getName] 1
+      lappend members $next
+      set net [[$next findITerm Q] getNet]
+    }
+    lappend chains $members
+  }
+  return $chains
+}
+
+proc eco_loads_through_buffers {net} {
+  set loads {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match *_buf_* $master] || [string match *_inv_* $master]
+          || [string match *_dlygate* $master]} {
+        foreach other [$inst getITerms] {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+            lappend pending [$other getNet]
+          }
+        }
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  return $loads
+}
+
+# Each new flop enters the shortest chain of its clock, so that the chains
+# stay within one flop of each other, right after that chain's nearest flop
+# whose output drives its successor's scan input directly. Returns one line
+# a flop: the flop, the chain, its new length and the flops before and after.
 proc eco_stitch_scan {} {
   if {[llength $::eco_registers] == 0} {
     return {}
   }
-  set first [$::eco_block findInst [lindex $::eco_registers 0 0]]
-  set source [lindex $::eco_registers 0 1]
-  set candidates {}
-  foreach inst [eco_flops_of $source] {
-    set q [[$inst findITerm Q] getNet]
-    if {$q eq "NULL"} {
-      continue
-    }
-    foreach iterm [$q getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SCD"} {
-        lappend candidates [list $inst $iterm]
-      }
-    }
+  set chains [eco_chains]
+  if {[llength $chains] == 0} {
+    error "eco: no scan chain from a scan_in port"
   }
-  if {[llength $candidates] == 0} {
-    error "eco: no chain link on clock source $source"
-  }
-
-  set best ""
-  foreach candidate $candidates {
-    set distance [eco_distance $first [lindex $candidate 0]]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $candidate
-      set best_distance $distance
-    }
-  }
-  lassign $best previous successor_scd
-  set enable [[$previous findITerm SCE] getNet]
-  set net [[$previous findITerm Q] getNet]
-  set order [list [$previous getName]]
+  set report {}
   foreach item $::eco_registers {
-    set inst [$::eco_block findInst [lindex $item 0]]
-    [$inst findITerm SCD] connect $net
-    [$inst findITerm SCE] connect $enable
-    set net [[$inst findITerm Q] getNet]
-    lappend order [$inst getName]
+    lassign $item name source
+    set inst [$::eco_block findInst $name]
+    set on_clock [dict create]
+    foreach flop [eco_flops_of $source] {
+      dict set on_clock [$flop getName] 1
+    }
+
+    # The chains of this clock, shortest first.
+    set order {}
+    set index 0
+    foreach members $chains {
+      if {[llength $members] > 0 && [dict exists $on_clock [[lindex $members 0] getName]]} {
+        lappend order [list $index [llength $members]]
+      }
+      incr index
+    }
+    if {[llength $order] == 0} {
+      error "eco: no chain on clock source $source for $name"
+    }
+    set target [lindex [lsort -integer -index 1 $order] 0 0]
+    set members [lindex $chains $target]
+
+    # Nearest link of that chain
+    set best ""
+    set position 0
+    foreach flop [lrange $members 0 end-1] {
+      set successor [lindex $members [expr {$position + 1}]]
+      set scd [$successor findITerm SCD]
+      set q [[$flop findITerm Q] getNet]
+      if {[$scd getNet] eq $q && [eco_loads $q] < $::eco_max_fanout} {
+        set distance [eco_distance $inst $flop]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $position
+          set best_distance $distance
+        }
+      }
+      incr position
+    }
+    if {$best eq ""} {
+      error "eco: chain $target has no direct link for $name"
+    }
+    set previous [lindex $members $best]
+    set successor [lindex $members [expr {$best + 1}]]
+    [$inst findITerm SCD] connect [[$previous findITerm Q] getNet]
+    [$inst findITerm SCE] connect [[$previous findITerm SCE] getNet]
+    set successor_scd [$successor findITerm SCD]
+    $successor_scd disconnect
+    $successor_scd connect [[$inst findITerm Q] getNet]
+    lset chains $target [linsert $members [expr {$best + 1}] $inst]
+    lappend report [list $name $target [expr {[llength $members] + 1}] \
+      [$previous getName] [$successor getName]]
   }
-  $successor_scd disconnect
-  $successor_scd connect $net
-  lappend order [[$successor_scd getInst] getName]
-  return $order
+  return $report
 }
 
 # ----------------------------------------------------------------------------

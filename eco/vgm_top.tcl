@@ -88,7 +88,9 @@ foreach pin $eco_reconnected {
 foreach line $clocks {
   lappend lines "clock $line"
 }
-lappend lines "chain [join $chain { }]"
+foreach link $chain {
+  lappend lines "chain [join $link { }]"
+}
 foreach name $touched {
   lappend lines "rerouted $name"
 }
