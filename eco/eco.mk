@@ -109,7 +109,12 @@ $(eval $(call eco_patch_rule,vgm_top,$(ECO_FROM)/vgm_part/views/vgm_part.lef))
 ECO_PART_ENV  := $(LATE_ENV_vgm_part) FLOW_BUILD=$(ECO_PART)
 ECO_PART_SIGNOFF := $(ECO_BUILD)/signoff/vgm_part
 
-eco-vgm_part: $(ECO_PART)/final.gds $(ECO_PART)/views/vgm_part.lef
+eco-vgm_part: $(ECO_PART)/final.gds $(ECO_PART)/views/vgm_part.lef $(ECO_PART)/3_place_scan.txt
+
+# The chain report of the ECO'd partition, for the own scan shift check: the
+# release's, with the flops that the ECO stage stitched in
+$(ECO_PART)/3_place_scan.txt: $(ECO_FROM)/vgm_part/3_place_scan.txt $(ECO_PART)/6_eco.odb eco/scan_report.py
+	$(ECO_PYTHON) eco/scan_report.py $< $(ECO_PART)/6_eco_changes.txt $@
 
 $(ECO_PART)/6_eco.odb: $(ECO_PART)/patch.tcl $(ECO_FROM)/vgm_part/final.odb eco/vgm_part.tcl eco/stage.tcl \
                        $(SETTINGS_vgm_part) $(FLOW_LIB)
@@ -178,7 +183,21 @@ ECO_TOP_ENV   := FLOW_BLOCK=vgm_top FLOW_BUILD=$(ECO_TOP) FLOW_SDC=$(SDC_vgm_top
   FLOW_LIBS_FAST="$(CELL_LIB_FAST) $(SRAM_LIBS_FAST) $(ECO_PART)/views/vgm_part_fast.lib" \
   FLOW_TREE_BUILT=1
 
-eco-vgm_top: $(ECO_TOP)/final.gds $(ECO_TOP)/final.png $(ECO_TOP)/power_taps.txt
+ECO_TOP_PART_VIEWS := $(addprefix $(ECO_TOP)/part_routed/,vgm_part.lef vgm_part.v \
+                      vgm_part_slow.lib vgm_part_typ.lib vgm_part_fast.lib)
+
+eco-vgm_top: $(ECO_TOP)/final.gds $(ECO_TOP)/final.png $(ECO_TOP)/power_taps.txt \
+             $(ECO_TOP)/3_2_scan_chains.txt $(ECO_TOP_PART_VIEWS)
+
+# The top's chain report, as for the partition
+$(ECO_TOP)/3_2_scan_chains.txt: $(ECO_FROM)/vgm_top/3_2_scan_chains.txt $(ECO_TOP)/6_eco.odb eco/scan_report.py
+	$(ECO_PYTHON) eco/scan_report.py $< $(ECO_TOP)/6_eco_changes.txt $@
+
+# The partition's views that the top's ECO was made and timed with, where
+# the own checks of the ECO's tree read them, as in the release's tree
+$(ECO_TOP)/part_routed/%: $(ECO_PART)/views/%
+	@mkdir -p $(ECO_TOP)/part_routed
+	cp $< $@
 
 # The supply taps follow the outline and the grid, which the ECO keeps, so
 # the floorplan check of the ECO's tree reads the release's.
