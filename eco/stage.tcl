@@ -500,9 +500,16 @@ proc eco_place_new_cells {} {
 # The patch reaches registers across the block, so its nets can be long.
 # Slew, load, wire length and setup are repaired with every existing cell
 # and every net that an existing cell drives untouchable, so that only the
-# patch's own nets get buffers and only its cells change size. Existing cells are locked as well, since the repair moves buffers
-# that it may not touch otherwise. The buffers then join the new cells.
-proc eco_repair_new_logic {margin setup_margin} {
+# patch's own nets get buffers and only its cells change size. Existing
+# cells are locked as well, since the repair moves buffers that it may not
+# touch otherwise. The buffers then join the new cells.
+#
+# Ports in held_ports keep the given value through the repair, by case
+# analysis, and are free again after it. A repair goes by the worst end, so a
+# released path that it may not touch and that no sign-off mode times, such
+# as one from a port that every mode holds constant, would otherwise stop it
+# short of the patch's own paths. timing_options go to the setup repair.
+proc eco_repair_new_logic {margin setup_margin {held_ports {}} {timing_options {}}} {
   set before {}
   set new_nets {}
   set statuses {}
@@ -532,9 +539,15 @@ proc eco_repair_new_logic {margin setup_margin} {
     }
   }
 
+  foreach {port value} $held_ports {
+    set_case_analysis $value [get_ports $port]
+  }
   estimate_parasitics -placement
   repair_design -slew_margin $margin -cap_margin $margin -max_wire_length $::eco_max_wire_um
-  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -setup -setup_margin $setup_margin {*}$timing_options
+  foreach {port value} $held_ports {
+    unset_case_analysis [get_ports $port]
+  }
 
   foreach net $held {
     $net setDoNotTouch 0

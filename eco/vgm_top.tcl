@@ -45,7 +45,11 @@ set cleared [eco_clear_fill sg13g2_fill_* $eco_new_cells]
 eco_place_new_cells
 
 # Repair may rebuild a cone of the patch, so the new cells are counted again.
-set repair_cells [eco_repair_new_logic 15 0.60]
+# test_mode is constant in every sign-off mode, so no timed path starts at it;
+# the repair holds it at its functional value. Rebuilt cones of the read-back
+# select came out worse once timed in full, and the repair then took every
+# step back, so it keeps the patch's logic and only sizes and buffers it.
+set repair_cells [eco_repair_new_logic 15 0.60 {test_mode 0} -skip_pin_swap]
 set eco_new_cells [lmap name $eco_new_cells {
   if {[$eco_block findInst $name] eq "NULL"} continue
   set name
