@@ -41,6 +41,7 @@ help:
 	@echo "make handoff-1.1       hand-off views of release 1.1 into build/handoff_1.1"
 	@echo "make eco-vgm_part      release 1.2 ECO of the routed partition (eco-vgm_top for the top)"
 	@echo "make handoff-readback  the top's views read back in the timer and the layout viewer"
+	@echo "make handoff-cases     bad-input cases of the read-back and activity run, release 1.2"
 	@echo "make handoff-activity  power-virus switching activity (SAIF) of both levels"
 
 # ----------------------------------------------------------------------------

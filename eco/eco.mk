@@ -263,7 +263,7 @@ eco-check-grid-cases:
 # The hand-off is that of release 1.2, taken from the ECO's build tree with
 # its patched sources. The flat IR drop and the IR maps of that tree must
 # have run (make signoff runs them). handoff-1.1 collects release 1.1.
-.PHONY: handoff handoff-1.1
+.PHONY: handoff handoff-1.1 handoff-cases
 
 handoff:
 	$(MAKE) BUILD=$(ECO_BUILD) CHECK_SOURCE=$(ECO_SRC) HANDOFF=$(abspath $(BUILD))/handoff \
@@ -271,3 +271,9 @@ handoff:
 
 handoff-1.1:
 	$(MAKE) HANDOFF=$(BUILD)/handoff_1.1 HANDOFF_WORK=$(BUILD)/handoff_work_1.1 handoff-views
+
+# The bad-input cases of the read-back and of the activity run, on the tree
+# and the hand-off of release 1.2, whose views and activity they read
+handoff-cases:
+	$(MAKE) BUILD=$(ECO_BUILD) CHECK_SOURCE=$(ECO_SRC) HANDOFF=$(abspath $(BUILD))/handoff \
+	  HANDOFF_WORK=$(abspath $(BUILD))/handoff_work handoff-readback-cases handoff-activity-cases
