@@ -15,6 +15,22 @@ vgm_part,setup_slack_ns,0.715697
 vgm_part,synth_cells,15033
 vgm_part,timed_endpoints,11121
 vgm_part,wire_length_um,1.07238e+06
+vgm_part-eco,bench_latency_cycles,16
+vgm_part-eco,bench_sample_interval_cycles,2
+vgm_part-eco,bench_virus_end_ns,433789
+vgm_part-eco,bench_virus_start_ns,417437
+vgm_part-eco,cell_area_um2,267506
+vgm_part-eco,core_area_um2,1.01883e+06
+vgm_part-eco,die_area_um2,1.04823e+06
+vgm_part-eco,excepted_endpoints,0
+vgm_part-eco,exceptions,3
+vgm_part-eco,hold_slack_ns,0.107517
+vgm_part-eco,period_ns,7.518
+vgm_part-eco,power_mw,20.9121
+vgm_part-eco,setup_slack_ns,0.310993
+vgm_part-eco,synth_cells,15059
+vgm_part-eco,timed_endpoints,11145
+vgm_part-eco,wire_length_um,1.09007e+06
 vgm_top,bench_latency_cycles,16
 vgm_top,bench_sample_interval_cycles,2
 vgm_top,bench_virus_end_ns,433789
@@ -32,3 +48,20 @@ vgm_top,setup_slack_ns,0.437152
 vgm_top,synth_cells,4681
 vgm_top,timed_endpoints,16585
 vgm_top,wire_length_um,2.35227e+06
+vgm_top-eco,bench_latency_cycles,16
+vgm_top-eco,bench_sample_interval_cycles,2
+vgm_top-eco,bench_virus_end_ns,433789
+vgm_top-eco,bench_virus_start_ns,417437
+vgm_top-eco,cell_area_um2,231213
+vgm_top-eco,core_area_um2,6.41189e+06
+vgm_top-eco,die_area_um2,6.98562e+06
+vgm_top-eco,excepted_endpoints,18
+vgm_top-eco,exceptions,10
+vgm_top-eco,hold_slack_ns,0.1133
+vgm_top-eco,max_delays_ns,22.554
+vgm_top-eco,period_ns,7.518
+vgm_top-eco,power_mw,100.172
+vgm_top-eco,setup_slack_ns,0.099283
+vgm_top-eco,synth_cells,4681
+vgm_top-eco,timed_endpoints,16585
+vgm_top-eco,wire_length_um,2.35826e+06
