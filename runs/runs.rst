@@ -41,4 +41,10 @@ Run  Commit    Level     Stage       WNS (ns)   TNS (ns)   Hold    Overflow   DR
 017  92cf602   both      global      \-         \-         \-      1 to 311   \-           layers, reroutes, top
                          route                                     edges                   capture (scratch), no
                                                                                            change
+018  d57adec   vgm_part  ECO         +0.311     0          +0.108  \-         0            267,506 (PASS, release),
+                         sign-off                                                          69 cells added
+018  d57adec   vgm_top   ECO         +0.099     0          +0.113  \-         0            231,213 (PASS, release),
+                         sign-off                                                          27 cells added
+018  d57adec   both      make        +0.099     0          +0.108  \-         0            27 of 27 steps passed,
+                         signoff                                                           release 1.2
 ===  ========  ========  ==========  =========  =========  ======  =========  ===========  ======================
