@@ -51,9 +51,11 @@ View                             Contents
 
 Release 1.2 adds a register and changes nothing else that the chip sees.
 Each partition region answers offset 0x1C04 with the CLIP register of
-saturation flags, and ID reads revision 2 (interface specification, sections
-3.4 and 3.5). The views of release 1.2 differ from those of release 1.1 as
-given in the following table.
+saturation flags, and ID reads revision 2 (interface specification of
+release 1.2, sections 3.4 and 3.5). The ECO's patch makes that revision of
+the specification from the frozen one, and ``make eco-source`` writes it
+with the patched RTL under ``build/eco/src/``. The views of release 1.2
+differ from those of release 1.1 as given in the following table.
 
 ==============================  ===============================================
 Views                           Release 1.2 against release 1.1
@@ -67,8 +69,8 @@ GDS, netlists, SPEF             patched layouts of both levels: new and changed
 Liberty, all corners and modes  written anew from the patched layouts
 SDC                             unchanged
 activity, power, IR maps        from the patched layouts and testbench
-scan chains                     one chain of each partition 4 flops longer
-                                (section 4)
+scan chains                     each partition's chains 402, 401, 401, 401
+                                flops, against 400, 400, 400, 401 (section 4)
 DAC pin tables                  unchanged
 ==============================  ===============================================
 
@@ -96,15 +98,15 @@ TopMetal1 pins.
 
 The top's views were read back once as the chip would read them, the
 abstract, netlist, models, parasitics and constraints in the open timer and
-the GDS in the layout viewer's scripting (``make handoff-readback``, run 015):
+the GDS in the layout viewer's scripting (``make handoff-readback``, run 018):
 the abstract of 5,910 x 1,182 um with 237 pins (235 signal pins on Metal4,
 VDD and VSS on TopMetal2) and obstructions on Metal1 to TopMetal2, the GDS
 with one top cell of the same box and 237 pin labels that match the
-abstract's pins, 12,898 instances all linked to the Liberty of each corner,
+abstract's pins, 12,899 instances all linked to the Liberty of each corner,
 parasitics on every driven net but eight without a load, two unconstrained
 endpoints (the first stages of the two reset synchronizers, whose inputs are
-asynchronous), and setup and hold of +0.437 and +0.340 ns at slow and
-+2.910 and +0.113 ns at fast in functional operation, as at sign-off.
+asynchronous), and setup and hold of +0.099 and +0.340 ns at slow and
++2.909 and +0.113 ns at fast in functional operation, as at sign-off.
 
 2. Requirements on the chip
 ===========================
@@ -163,15 +165,15 @@ pins, so each DAC output leaves through about 40 um of wire from the buffer.
 
 The partition's own clock tree delays ``clk_core`` from its clock pin to its
 registers by the insertion delays in the following table, the mean arrival
-at its port registers in the partition's sign-off run (run 015). The spread
-over its port registers is at most 0.135 ns. The partition's timing views
+at its port registers in the partition's sign-off run of release 1.2 (run
+018). The spread over its port registers is at most 0.134 ns. The partition's timing views
 carry these delays in their arcs, and the top's trunk is built to them.
 
 =========  ==========================
 Corner     Partition insertion delay
 =========  ==========================
 slow       1.22 ns
-typ        0.77 ns
+typ        0.78 ns
 fast       0.52 ns
 =========  ==========================
 
@@ -180,14 +182,14 @@ fast       0.52 ns
 
 Every flip-flop of both levels is a scan flop, except the stages of the
 reset synchronizers. The chains are given in the following table, with the
-lengths of the final layouts (run 015). Each partition's four chains reach
+lengths of the final layouts of release 1.2 (run 018). Each partition's four chains reach
 the top's ``scan_in`` and ``scan_out`` bits 4p to 4p+3 straight through the
 north strip, and no chain mixes clocks.
 
 ==========  ============  ====================  ===============================
 Chains      Clock         Length (flops)        Registers
 ==========  ============  ====================  ===============================
-4p to 4p+3  ``clk_core``  400, 400, 400, 401    partition p (``u_part<p>``)
+4p to 4p+3  ``clk_core``  402, 401, 401, 401    partition p (``u_part<p>``)
 16 to 18    ``clk_core``  604 each              top level
 19          ``axi_aclk``  90                    top level, AXI4-Lite slave
 ==========  ============  ====================  ===============================
@@ -200,7 +202,7 @@ while a chain shifts. The port budgets in the test modes are those of
 the specification, section 6 (``scan_*``, ``test_mode`` and the resets 1.5 ns
 in capture and 16 ns in shift). The shift models of section 1 give the arcs.
 Both patterns 0011 and 0101 pass through every chain of the final netlists
-in the project's scan shift simulation (run 015).
+in the project's scan shift simulation (run 018).
 
 5. Power and IR drop
 ====================
@@ -209,7 +211,10 @@ The power virus is the testbench's workload run: full-scale random virtual
 samples at every sample time, alternating coefficient signs, the shortest
 segments with a swap at each boundary, the largest FIR taps and every SRAM
 reading. Its window runs from ``virus_start_ns`` to ``virus_end_ns`` of that
-run, 417,437 to 433,789 ns, 2,175 cycles of ``clk_core`` (run 015). The activity files of section 1 cover exactly
+run, 417,437 to 433,789 ns, 2,175 cycles of ``clk_core`` (runs 015 and 018).
+In release 1.2 the workload reads CLIP after its playback, and the window
+ends where those reads begin; the run that writes the activity files ends
+there too. The activity files of section 1 cover exactly
 this window. Their time unit is 1 ps, the top file is rooted at ``vgm_top``
 with ``u_part0`` to ``u_part3`` below it, and the partition file is
 ``u_part0`` rooted at ``vgm_part``. OpenROAD's ``read_saif`` matched every
@@ -221,16 +226,16 @@ rail with the taps held ideal and equal, is given in the following table. The
 limit is 2% (24 mV) a rail, worst instance from the taps.
 
 ======================================  ===============  ===============
-Solve (run 015)                         VDD              VSS
+Solve (run 018)                         VDD              VSS
 ======================================  ===============  ===============
-flat, both levels, 1.25 x virus power   5.07 mV (0.42%)  4.61 mV (0.38%)
-inside a partition, flat                4.33 mV          4.51 mV
-top's own grid, virus power             3.66 mV (0.31%)  3.22 mV (0.27%)
-partition's own grid, virus power       1.34 mV (0.11%)  1.32 mV (0.11%)
+flat, both levels, 1.25 x virus power   5.08 mV (0.42%)  4.61 mV (0.38%)
+inside a partition, flat                4.35 mV          4.52 mV
+top's own grid, virus power             3.67 mV (0.31%)  3.23 mV (0.27%)
+partition's own grid, virus power       1.35 mV (0.11%)  1.32 mV (0.11%)
 ======================================  ===============  ===============
 
 The current that each tap carries at 1.25 times the virus power is given in
-the following table (flat solve, run 015). The chip grid must bring each
+the following table (flat solve, run 018). The chip grid must bring each
 rail to the five taps at one voltage. Any drop of the chip grid up to the
 taps, and any difference between taps, comes on top of the block's figures,
 so the chip must keep them within the 2% less the block's worst figure
@@ -239,12 +244,12 @@ above.
 =========  ============  ========  ========
 Tap        x (um)        VDD (mA)  VSS (mA)
 =========  ============  ========  ========
-u_part0    534.00        19.67     19.66
-u_part1    1,591.44      19.53     19.39
-centre     2,954.88      24.04     24.42
-u_part2    4,318.32      19.42     19.31
-u_part3    5,375.76      21.36     21.24
-total                    104.02    104.02
+u_part0    534.00        19.74     19.72
+u_part1    1,591.44      19.59     19.45
+centre     2,954.88      24.11     24.48
+u_part2    4,318.32      19.47     19.38
+u_part3    5,375.76      21.43     21.32
+total                    104.34    104.35
 =========  ============  ========  ========
 
 The maps of section 1 show the drop of each rail by tile. The highest drop of
