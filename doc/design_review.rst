@@ -248,11 +248,13 @@ only the interface specification as revised and the plan of the change.
      - The new flops lengthen one scan chain of each partition by 4, so
        patterns made for release 1.1 unload every later bit 4 shifts late.
      - serious
-     - The scan hand-off is built from the ECO's netlists, and the
-       integration notes give the chain lengths of release 1.2. The block
-       hands off no test patterns.
+     - Each new flop enters the shortest chain of its clock, so a
+       partition's chains are 402, 401, 401 and 401 flops long. The scan
+       hand-off is built from the ECO's netlists, and the integration notes
+       give the chain lengths of release 1.2. The block hands off no test
+       patterns.
      - the scan shift simulation through every chain of the ECO's netlists
-       (make signoff)
+       and the floorplan check's chain lengths (make signoff, run 018)
    * - 24
      - With FIR_TAPS above 1 a limited x feeds several outputs y, so "three
        edges before the sample computed from x" named no single edge.
