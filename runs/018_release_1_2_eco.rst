@@ -249,6 +249,11 @@ hand-off belong on the tree of its views: ``make handoff-cases`` (commit
 6a82397) runs the read-back and activity cases on release 1.2's, and
 passed in the same clone.
 
+The landing checks (``.ci/run``) on a fresh clone of commit 544b534, with an
+empty home folder, passed 15 of 15 steps in 447 s, the function checks of
+both ECO configurations (lock, design, testbench and mutants on the patched
+copy, 146 s and 107 s) and the partition through placement among them.
+
 A first clone of commit ee940a5 had passed ``make signoff`` (27 of 27) and
 both release runs with the same layouts, and its hand-off stopped at the
 activity's window (section below); commits 6754f57 and d57adec followed.
