@@ -48,9 +48,10 @@ netlist register by register: a register of the new netlist whose name and
 input cone match the release's stays, and for each new or changed register
 it builds the cone from gates of the release netlist where a net computes
 the same function (3 x 4,096 random patterns with a fixed seed, and
-exhaustive comparison where the support is at most 16 inputs) and from new
+exhaustive comparison where the support is at most 24 inputs) and from new
 gates only where none does. Gates left without loads are swept. The patch is
-written as OpenROAD commands on named cells and nets (``patch.tcl``).
+written as calls of the stage's Tcl procedures on named cells and nets
+(``patch.tcl``).
 
 The stage scripts ``eco/vgm_part.tcl`` and ``eco/vgm_top.tcl`` read the
 release's ``final.odb`` and apply the patch, then: move an input of a new
