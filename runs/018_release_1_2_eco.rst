@@ -36,7 +36,7 @@ eco-source`` applies to a copy under ``build/eco/src/``. It changes:
   one domain while a flag is set, and the workload's CLIP reads against the
   model. Each check was seen to fail on a copy of the RTL broken for it.
 
-The reviewer's findings on the plan of the change are rows 22 to 29 of the
+The findings of the review of the change are rows 22 to 29 of the
 design review, each with the test that covers it.
 
 The ECO stages
