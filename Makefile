@@ -15,7 +15,6 @@ include scripts/handoff.mk
 include scripts/handoff/scan_models.mk
 include scripts/handoff/readback.mk
 include scripts/ir_map/ir_map.mk
-include eco/eco.mk
 
 RTL_ALL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -39,7 +38,6 @@ help:
 	@echo "make ir-maps           static IR drop maps and peaks of each rail, flat and each level"
 	@echo "make handoff           hand-off views of release 1.2, both levels, into build/handoff"
 	@echo "make handoff-1.1       hand-off views of release 1.1 into build/handoff_1.1"
-	@echo "make eco-vgm_part      release 1.2 ECO of the routed partition (eco-vgm_top for the top)"
 	@echo "make handoff-readback  the top's views read back in the timer and the layout viewer"
 	@echo "make handoff-cases     bad-input cases of the read-back and activity run, release 1.2"
 	@echo "make handoff-activity  power-virus switching activity (SAIF) of both levels"
@@ -76,7 +74,7 @@ signoff:
 	bash scripts/signoff.sh
 
 signoff-function:
-	signoff run signoff/vgm_top.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/vgm_top_150.toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 early: $(BUILD)/vgm_part/3_place.def
-	signoff run signoff/vgm_part.toml --early $(BUILD)/vgm_part/3_place.def --out build/signoff/early_part
+	signoff run signoff/vgm_part_150.toml --early $(BUILD)/vgm_part/3_place.def --out build/signoff/early_part

@@ -22,13 +22,13 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 7.518,
-      "target_ns": 7.518
+      "period_ns": 6.666,
+      "target_ns": 6.666
     },
     {
       "port": "axi_aclk",
-      "period_ns": 15.036,
-      "target_ns": 15.036
+      "period_ns": 13.332,
+      "target_ns": 13.332
     }
   ],
   "reset": {

@@ -14,8 +14,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 7.518,
-      "target_ns": 7.518
+      "period_ns": 6.666,
+      "target_ns": 6.666
     }
   ],
   "reset": {

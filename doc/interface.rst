@@ -153,7 +153,9 @@ playback            stopped, not armed, no run in progress              unaffect
 DAC outputs         ``dac<p>_valid`` and ``dac<p>_data`` are 0          unaffected
 AXI4-Lite port      ``s_axi_awready``, ``s_axi_wready`` and             all outputs 0
                     ``s_axi_arready`` are 0. A transfer already
-                    accepted ends with SLVERR.
+                    accepted ends with SLVERR and read data 0,
+                    unless its response is presented already,
+                    which is held as it is until taken.
 ==================  ==================================================  ==================================================
 
 A reset acts from the third edge of its domain's clock after it falls, once it
@@ -247,8 +249,11 @@ Address    Name          Access  Reset          Fields
                                                 after a run the last entry played.
 0x0500C    IGNORED       RO/WC   0x00000000     15:0: triggers and starts ignored while running,
                                                 held at 0xFFFF. A write of any value clears it.
-0x05010    ID            RO      0x56474D1n     31:8: 0x56474D. 7:4: 1. 3:0: FIR_TAPS (n).
+0x05010    ID            RO      0x56474D2n     31:8: 0x56474D. 7:4: revision, 2. 3:0: FIR_TAPS (n).
 =========  ============  ======  =============  ====================================================
+
+Revision 2 adds the CLIP register of each partition (section 3.5). Revision 1
+answers its offset with SLVERR, as a reserved word.
 
 3.5 Partition region
 --------------------
@@ -263,6 +268,7 @@ From               To                 Contents
 0x1800             0x1800 + 4(T-1)    FIR taps of gate 0, tap t at 0x1800 + 4t
 0x1820             0x1820 + 4(T-1)    FIR taps of gate 1, tap t at 0x1820 + 4t
 0x1C00             0x1C00             SETS (read only)
+0x1C04             0x1C04             CLIP (saturation flags, write 1 to clear)
 =================  =================  ============================================
 
 T is FIR_TAPS. Every other offset is reserved. The configuration word address
@@ -293,6 +299,44 @@ written.
 
 A write to a read-only register (STATUS, ID, SETS) is dropped and ends with
 OKAY.
+
+CLIP holds the saturation flags of the partition in the bits of the following
+table. Bits 31 to 4 read 0, and the register resets to 0 with the core domain.
+
+=====  ==========  ============================================================
+Bit    Name        Set when
+=====  ==========  ============================================================
+0      SUM0        sat16 limits the gate value x of gate 0 (section 4.1)
+1      SUM1        sat16 limits the gate value x of gate 1
+2      FIR0        sat16 limits the FIR output y of gate 0
+3      FIR1        sat16 limits the FIR output y of gate 1
+=====  ==========  ============================================================
+
+A flag is set by every sample that the partition computes (section 4.1) whose
+value before sat16 lies outside -32768 to +32767, and stays set until it is
+cleared. This includes the samples computed after a run from its last vector
+(section 4.2), with the taps as they are written between runs, so a flag that
+these samples set is set again within 2 cycles of a clear. A run must
+therefore end on a vector whose gate values and FIR outputs stay in range
+before its flags are cleared for the next run. A write with byte 0's strobe clears each flag whose bit is 1 in the
+write data and leaves the others. A write without byte 0's strobe changes
+nothing.
+
+The flags follow the samples at fixed edges. SUM0 and SUM1 are set on the edge
+three cycles before the FIR output y(n) of the same sample n is on
+``dac<p>_data``, and FIR0 and FIR1 on the edge at which the limited y(n) is on
+``dac<p>_data``. The two gates alternate every cycle, so SUM0 and FIR1 are set
+on edges of one parity and SUM1 and FIR0 on the other. An access to CLIP is taken by the core domain at edge W, on the
+second ``clk_core`` rising edge after the ``axi_aclk`` rising edge of its
+handshake, as a write to a control register (section 4.3). A write clears the
+flags at edge W+3. A read returns the flags as they stand after edge W+2, so a
+flag set at edge W+2 or earlier is returned by this read, and one set at edge
+W+3 or later by the next read. Reads and writes of CLIP end with OKAY.
+
+W is a ``clk_core`` edge that ``axi_aclk`` follows within 0.5 ns, so W+3 is
+not, and only the flags of the parity of W+3 can meet a clear or a read on
+that edge. Which gate's samples fall on that parity follows from the cycle at
+which the core reset ends, so over resets every flag can meet one.
 
 4. Operation
 ============
@@ -417,5 +461,10 @@ STOP before the first word           The run ends without reading a word. The fi
                                      set may already be in the shadow registers.
 IGNORED written as an event comes    The count is cleared and the event of that cycle is
                                      counted.
+CLIP cleared as a flag sets          A flag that a sample sets on the edge at which a write
+                                     clears it stays set. The other flags of the write are
+                                     cleared.
+CLIP read as a flag sets             A flag set at edge W+3 of the read is returned as it
+                                     was before that edge, and set by the next read.
 ===================================  ==========================================================
 

@@ -381,14 +381,21 @@ following table.
 Run                     Checks
 ======================  ============================================================
 ``workload``            the power virus, sample interval and latency figures, equal
-                        sample edges in all four partitions
+                        sample edges in all four partitions, CLIP of every
+                        partition at the end
 ``playback``            segments, repeats, loops, zero fields, wrap past word 255
 ``swap``                a boundary at every word with distinct sets (review 1)
 ``first_set``           the first segment's preload after reset and on a restart
                         (review 2)
-``gain``                identity set and a diagonal of 1.0989 (review 3)
+``gain``                identity set and a diagonal of 1.0989 (review 3), ID
+                        revision 2, and each CLIP flag of every partition set,
+                        kept and cleared, at the limits, by the offset alone,
+                        over writes of other words and over each reset (reviews
+                        27, 29)
 ``fir_settle``          FIR settling after a run and history kept between runs
-                        (review 11)
+                        (review 11), and a CLIP clear and read swept over the
+                        edge at which a flag sets, in both phases (reviews 24 to
+                        26)
 ``axi_owners``          AXI4-Lite traffic against every owner of every SRAM
 ``reset_core``          the core reset alone in every cycle of a transfer (reviews
                         5, 10), and every tap back at its reset value after a
@@ -396,7 +403,8 @@ Run                     Checks
 ``reset_axi``           the AXI4-Lite reset alone in every cycle of a transfer
 ``reset_both``          both resets from a random start state
 ``trigger``             trigger timing and spread, ARM, START, STOP, IGNORED
-``random``              random programs, registers, strobes and address decode
+``random``              random programs, registers, strobes and address decode,
+                        with 0x1C08 reserved
 ======================  ============================================================
 
 The checks that the sign-off command does not make are the project's own, as

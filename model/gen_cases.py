@@ -89,6 +89,12 @@ class Case:
         for number in range(vm.PARTITIONS):
             self.read(vm.PARTITION_BASE + vm.PARTITION_STRIDE * number + vm.SETS_OFFSET)
 
+    def read_clips(self):
+        return [self.read(clip_address(number)) for number in range(vm.PARTITIONS)]
+
+    def clear_clip(self, number, data, strobe=0xF):
+        self.write(clip_address(number), data, strobe)
+
     # ---- runs -------------------------------------------------------------
     def idle_tail(self):
         return vm.CYCLES_PER_WORD * self.fir_taps + 8
@@ -148,6 +154,10 @@ def random_taps(rng, fir_taps):
 
 def own_channel(number, gate):
     return 2 * number + gate
+
+
+def clip_address(number):
+    return vm.PARTITION_BASE + vm.PARTITION_STRIDE * number + vm.CLIP_OFFSET
 
 
 def zero_vectors():
@@ -439,6 +449,110 @@ def case_workload(fir_taps):
     case.write_program(0, vm.ENTRIES - 1, 0)
     case.arm()
     case.play()
+
+    # the flags that the run and the settled outputs left
+    case.read_clips()
+    return case
+
+
+# ---- clip -------------------------------------------------------------------
+# Word b saturates flag b alone in the partition whose set has rows, with gate 0
+# weighting channel 0 and gate 1 channel 1 by about +-2.0. Full scale once
+# limits x (SUM0, SUM1). A sample of 626 twice gives x of about +-20000 twice,
+# which the two taps of about 1.0 each add beyond the limit (FIR0, FIR1). Every
+# word ends with zero vectors, so the held vector saturates nothing.
+CLIP_WORDS = [
+    [[2047, 0] + [0] * 6, [0] * 8, [0] * 8, [0] * 8],
+    [[0, -2048] + [0] * 6, [0] * 8, [0] * 8, [0] * 8],
+    [[626, 0] + [0] * 6, [626, 0] + [0] * 6, [0] * 8, [0] * 8],
+    [[0, -626] + [0] * 6, [0, -626] + [0] * 6, [0] * 8, [0] * 8],
+]
+CLIP_TAPS = ([0x4000, 0x4000], [0x3C00, 0x4000])
+
+
+def clip_rows(number):
+    # partitions 0 and 2: +511 and -512, partitions 1 and 3: -512 and +511
+    first, second = (511, -512) if number % 2 == 0 else (-512, 511)
+    return [[first] + [0] * 7, [0, second] + [0] * 6]
+
+
+def case_clip(fir_taps):
+    case = Case("clip", fir_taps)
+
+    # from reset
+    case.read_clips()
+
+    for word, vectors in enumerate(CLIP_WORDS):
+        case.write_word(word, vectors)
+    case.write_word(4, [[2047, 2047] + [0] * 6, [2047, 2047] + [0] * 6, [0] * 8, [0] * 8])
+
+    # set 1 + p weights partition p alone, set 5 every partition
+    for set_index in range(1, vm.PARTITIONS + 2):
+        for number in range(vm.PARTITIONS):
+            if set_index in (1 + number, vm.PARTITIONS + 1):
+                case.write_set(number, set_index, clip_rows(number), [0, 0])
+            else:
+                case.write_set(number, set_index, [[0] * vm.CHANNELS for gate in range(vm.GATES)], [0, 0])
+    for number in range(vm.PARTITIONS):
+        for gate in range(vm.GATES):
+            case.write_taps(number, gate, CLIP_TAPS[gate])
+
+    # entry 4p + b plays word b with set 1 + p, entry 16 word 4 with set 5
+    for number in range(vm.PARTITIONS):
+        for bit in range(4):
+            case.write_entry(4 * number + bit, bit, 1, 0, 1 + number)
+    case.write_entry(16, 4, 1, 0, vm.PARTITIONS + 1)
+    case.arm()
+
+    # each flag alone, cleared by a write of 1 to it
+    for number in range(vm.PARTITIONS):
+        for bit in range(4):
+            entry = 4 * number + bit
+            case.write_program(entry, entry, 0)
+            case.play()
+            flags = case.read_clips()
+            if flags != [1 << bit if other == number else 0 for other in range(vm.PARTITIONS)]:
+                raise vm.ModelError(f"clip: entry {entry} leaves the flags {flags}")
+            if entry == 0:
+                case.clear_clip(number, 0xF, 0xE)
+                case.clear_clip(number, 0)
+                case.read(clip_address(number))
+            case.clear_clip(number, 1 << bit)
+            case.read(clip_address(number))
+
+    # every flag of every partition, cleared in parts
+    case.write_program(16, 16, 0)
+    case.play()
+    if case.read_clips() != [0xF] * vm.PARTITIONS:
+        raise vm.ModelError("clip: entry 16 does not set every flag")
+
+    # writes of other words of the region, with data bits 3:0 set, keep them
+    for number in range(vm.PARTITIONS):
+        base = vm.PARTITION_BASE + vm.PARTITION_STRIDE * number
+        case.write(base + vm.set_word_offset(200, 0), 0x0000000F)
+        case.write(base + vm.TAP_OFFSET[1] + 4 * (fir_taps - 1), 0x0000000F)
+        case.write(base + vm.TAP_OFFSET[1] + 4 * (fir_taps - 1), 0)
+    case.read_clips()
+    case.clear_clip(0, 0x5)
+    case.clear_clip(1, 0x0000000A, 0x1)
+    case.clear_clip(2, 0xFFFFFFFF, 0xE)
+    case.clear_clip(3, 0xFFFFFFF0)
+    case.read_clips()
+    case.clear_clip(0, 0xA)
+    case.clear_clip(1, 0xFFFFFFF5, 0x1)
+    case.clear_clip(2, 0x6)
+    case.clear_clip(3, 0x9)
+    case.read_clips()
+    case.clear_clip(2, 0x9)
+    case.clear_clip(3, 0x6)
+    case.read_clips()
+
+    # the word after CLIP is reserved, address bits 1 and 0 are ignored
+    for number in range(vm.PARTITIONS):
+        case.read_error(clip_address(number) + 4)
+        case.write_error(clip_address(number) + 4, 0xF)
+    case.read(clip_address(3) + 2)
+    case.read(vm.ID_ADDRESS)
     return case
 
 
@@ -459,7 +573,7 @@ def reserved_addresses(fir_taps):
         part + vm.TAP_OFFSET[0] + 4 * fir_taps,
         part + vm.TAP_OFFSET[1] + 4 * fir_taps,
         part + 0x1840,
-        part + vm.SETS_OFFSET + 4,
+        part + vm.CLIP_OFFSET + 4,
         part + 0x1FFC,
         vm.PARTITION_END,
         0x1FFFC,
@@ -540,7 +654,7 @@ def case_random(fir_taps):
 
 # ---- main -------------------------------------------------------------------
 BUILDERS = [case_playback, case_swap, case_first_set, case_gain, case_fir_settle,
-            case_workload, case_random]
+            case_workload, case_random, case_clip]
 
 
 def generate(directory, fir_taps):

@@ -67,6 +67,10 @@ def own_rows(number, coefficient):
     return [single_row(2 * number + gate, coefficient) for gate in range(vm.GATES)]
 
 
+def clip_address(number):
+    return vm.PARTITION_BASE + vm.PARTITION_STRIDE * number + vm.CLIP_OFFSET
+
+
 def same_vector(vector):
     return [list(vector) for time in range(vm.SAMPLE_TIMES)]
 
@@ -134,7 +138,7 @@ class Layout(unittest.TestCase):
         self.assertEqual(sum(1 for lane in lanes if lane), 2)
 
     def test_case_lines(self):
-        self.assertEqual(vm.program_line(0x02, 0x05010, 0x56474D14), "0200501056474d14")
+        self.assertEqual(vm.program_line(0x02, 0x05010, 0x56474D24), "0200501056474d24")
         cycle = ((0, 1000), (1, -1), (0, 0), (1, 32767))
         self.assertEqual(vm.expected_line(cycle), "bfff80003fffe03e8")
 
@@ -147,7 +151,7 @@ class Registers(unittest.TestCase):
 
     def test_reset_values(self):
         part1 = vm.PARTITION_BASE + vm.PARTITION_STRIDE
-        self.assertEqual(self.model.read(0x05010), (True, 0x56474D14))
+        self.assertEqual(self.model.read(0x05010), (True, 0x56474D24))
         self.assertEqual(self.model.read(0x05000), (True, 0))
         self.assertEqual(self.model.read(0x05004), (True, 0))
         self.assertEqual(self.model.read(0x05008), (True, 0))
@@ -156,10 +160,12 @@ class Registers(unittest.TestCase):
         self.assertEqual(self.model.read(part1 + 0x1804), (True, 0))
         self.assertEqual(self.model.read(part1 + 0x1820), (True, 0x4000))
         self.assertEqual(self.model.read(part1 + 0x1C00), (True, 0))
+        for number in range(vm.PARTITIONS):
+            self.assertEqual(self.model.read(clip_address(number)), (True, 0))
 
     def test_reserved_words(self):
         for address in (0x00030, 0x0003C, 0x04400, 0x05014, 0x0FFFC,
-                        0x11810, 0x11830, 0x11C04, 0x18000, 0x1FFFC):
+                        0x11810, 0x11830, 0x11C08, 0x11C0C, 0x17C08, 0x18000, 0x1FFFC):
             self.assertEqual(self.model.read(address), (False, 0), hex(address))
             self.assertFalse(self.model.write(address, 0x12345678), hex(address))
 
@@ -259,10 +265,19 @@ class Fir(unittest.TestCase):
         write_word(self.model, 4, [[-2048] * 8, [0] * 8, [1] * 8, [-1] * 8])
         write_entry(self.model, 1, 4, 1, 0, 4)
         write_program(self.model, 1, 1, 0)
-        outputs = play(self.model, 8)
+        self.model.write(vm.CTRL_ADDRESS, 1)
+        outputs = self.model.trigger(8)
         self.assertEqual(data_of(outputs, 1), [32767, 32767, 32767, 32767,
                                                32767, 32767, 32767, 32767])
         self.assertEqual(self.model.partitions[1].history[0], [-16, 16, 0, -32768])
+
+        # the held vector (sample time 3) settles the history after the run
+        self.model.finish_check()
+        self.assertEqual(self.model.partitions[1].history[0], [-16] * 4)
+
+        # x of -32768 is in range, 2.0 x 32768 is not
+        self.model.wait(8 * FIR_TAPS)
+        self.assertEqual(self.model.read(clip_address(1)), (True, 0xC))
 
 
 # ---- playback ---------------------------------------------------------------
@@ -365,6 +380,193 @@ class Sets(unittest.TestCase):
         self.assertEqual(data_of(play(self.model, 8), 0), [400] * 8)
 
 
+# ---- saturation flags -------------------------------------------------------
+SUM_WORD = [[2047] * 8, [0] * 8, [0] * 8, [0] * 8]
+FIR_WORD = [[2000] * 8, [2000] * 8, [0] * 8, [0] * 8]
+TWO_TAPS = [0x4000, 0x4000, 0, 0]
+
+
+def flag_rows(bit):
+    """Rows that saturate flag bit alone with TWO_TAPS: x of 32767 or -32768
+    once from SUM_WORD for SUM0 and SUM1, x of 20000 or -20000 twice from
+    FIR_WORD for FIR0 and FIR1."""
+    gate = bit % 2
+    sign = 1 if gate == 0 else -1
+    rows = [[0] * vm.CHANNELS for gate in range(vm.GATES)]
+    if bit < 2:
+        rows[gate] = [511 if sign > 0 else -512] * vm.CHANNELS
+    else:
+        rows[gate] = [20 * sign] * vm.CHANNELS
+    return rows
+
+
+class Clip(unittest.TestCase):
+
+    def setUp(self):
+        self.model = vm.VgmModel(FIR_TAPS)
+        write_entry(self.model, 0, 0, 1, 0, 1)
+
+    def clips(self, model=None):
+        model = self.model if model is None else model
+        return [model.read(clip_address(number))[1] for number in range(vm.PARTITIONS)]
+
+    def clear(self, number, data, strobe=0xF):
+        self.assertTrue(self.model.write(clip_address(number), data, strobe))
+
+    def saturate_all(self):
+        # full scale twice through 511 (gate 0) and -512 (gate 1), taps 1.0 and 1.0:
+        # x is 32767 and -32768, y 65534 and -65536
+        write_taps(self.model, TWO_TAPS)
+        write_set_everywhere(self.model, 1, lambda number: [[511] * 8, [-512] * 8], [0, 0])
+        write_word(self.model, 0, [[2047] * 8, [2047] * 8, [0] * 8, [0] * 8])
+        outputs = play(self.model, 16)
+        self.assertEqual(data_of(outputs, 2)[:8],
+                         [32767, -32768, 32767, -32768, 32767, -32768, 0, 0])
+        self.assertEqual(self.clips(), [0xF] * 4)
+
+    def test_reset_value_and_unused_bits(self):
+        self.assertEqual(self.clips(), [0] * 4)
+        self.assertEqual(self.model.read(vm.ID_ADDRESS), (True, 0x56474D24))
+        self.assertEqual(vm.field(self.model.read(vm.ID_ADDRESS)[1], 4, 4), 2)
+        self.saturate_all()
+        self.assertEqual(self.model.read(clip_address(1) + 3), (True, 0xF))
+        self.model.reset()
+        self.assertEqual(self.clips(), [0] * 4)
+
+    def test_each_flag_alone(self):
+        for number in range(vm.PARTITIONS):
+            for bit in range(4):
+                with self.subTest(number=number, bit=bit):
+                    model = vm.VgmModel(FIR_TAPS)
+                    write_entry(model, 0, 0, 1, 0, 1)
+                    write_taps(model, TWO_TAPS)
+                    for other in range(vm.PARTITIONS):
+                        rows = flag_rows(bit) if other == number else own_rows(other, 0)
+                        write_set(model, other, 1, rows, [0, 0])
+                    write_word(model, 0, SUM_WORD if bit < 2 else FIR_WORD)
+                    outputs = play(model, 16)
+                    gate = bit % 2
+                    samples = data_of(outputs, number)[gate:8:2]
+                    self.assertEqual(samples, [[32767, 32767, 0, 0],
+                                               [-32768, -32768, 0, 0],
+                                               [20000, 32767, 20000, 0],
+                                               [-20000, -32768, -20000, 0]][bit])
+                    self.assertEqual(data_of(outputs, number)[1 - gate:16:2], [0] * 8)
+                    wanted = [1 << bit if other == number else 0 for other in range(vm.PARTITIONS)]
+                    self.assertEqual(self.clips(model), wanted)
+
+    def test_limits_set_nothing(self):
+        # x = v + offset with coefficient 16: 32767 and -32768 are in range
+        rows = [single_row(0, 16), single_row(1, 16)]
+        write_set_everywhere(self.model, 1, lambda number: rows, [32767, -32768])
+        write_word(self.model, 0, same_vector([0, 0] + [0] * 6))
+        write_word(self.model, 1, same_vector([1, -1] + [0] * 6))
+        self.assertEqual(data_of(play(self.model, 8), 0), [32767, -32768] * 4)
+        self.assertEqual(self.clips(), [0] * 4)
+        write_entry(self.model, 0, 1, 1, 0, 1)
+        play(self.model, 8)
+        self.assertEqual(self.clips(), [0x3] * 4)
+
+    def test_fir_limits(self):
+        # x = v + 16000 and v - 16000 through taps 1.0 and 1.0
+        write_taps(self.model, TWO_TAPS)
+        rows = [single_row(0, 16), single_row(1, 16)]
+        write_set_everywhere(self.model, 1, lambda number: rows, [16000, -16000])
+        write_word(self.model, 0, [[383, -384] + [0] * 6, [384, -384] + [0] * 6,
+                                   [0] * 8, [0] * 8])
+        outputs = play(self.model, 8)
+        self.assertEqual(data_of(outputs, 3), [16383, -16384, 32767, -32768,
+                                               32384, -32384, 32000, -32000])
+        self.assertEqual(self.clips(), [0] * 4)
+        write_word(self.model, 1, [[384, -385] + [0] * 6, [384, -384] + [0] * 6,
+                                   [0] * 8, [0] * 8])
+        write_entry(self.model, 0, 1, 1, 0, 1)
+        outputs = play(self.model, 8)
+        self.assertEqual(data_of(outputs, 3)[:4], [32384, -32385, 32767, -32768])
+        self.assertEqual(self.clips(), [0xC] * 4)
+
+    def test_write_one_clears_each_flag(self):
+        self.saturate_all()
+        self.clear(0, 0x5)
+        self.assertEqual(self.clips(), [0xA, 0xF, 0xF, 0xF])
+        self.clear(0, 0xFFFFFFF0)
+        self.clear(0, 0)
+        self.assertEqual(self.clips(), [0xA, 0xF, 0xF, 0xF])
+        self.clear(0, 0x8)
+        self.assertEqual(self.clips(), [0x2, 0xF, 0xF, 0xF])
+        self.clear(0, 0x2)
+        self.clear(3, 0xF)
+        self.assertEqual(self.clips(), [0, 0xF, 0xF, 0])
+
+    def test_strobe_without_byte_0(self):
+        self.saturate_all()
+        self.clear(1, 0xFFFFFFFF, 0xE)
+        self.clear(1, 0x0F0F0F0F, 0x2)
+        self.assertEqual(self.clips(), [0xF] * 4)
+        self.clear(1, 0x00000003, 0x1)
+        self.assertEqual(self.clips(), [0xF, 0xC, 0xF, 0xF])
+
+    def test_offset_after_clip_reserved(self):
+        for number in range(vm.PARTITIONS):
+            address = clip_address(number)
+            self.assertEqual(self.model.read(address), (True, 0))
+            self.assertEqual(self.model.read(address + 2), (True, 0))
+            self.assertEqual(self.model.read(address + 4), (False, 0))
+            self.assertFalse(self.model.write(address + 4, 0xF))
+            self.assertTrue(self.model.write(address, 0xF))
+
+    def test_access_during_run_refused(self):
+        self.model.write(vm.CTRL_ADDRESS, 1)
+        write_word(self.model, 0, SUM_WORD)
+        write_set_everywhere(self.model, 1, lambda number: own_rows(number, 1), [0, 0])
+        self.model.trigger(64)
+        with self.assertRaises(vm.ModelError):
+            self.model.read(clip_address(0))
+        with self.assertRaises(vm.ModelError):
+            self.model.write(clip_address(0), 0xF)
+        self.model.finish_check()
+        self.assertEqual(self.model.read(clip_address(0)), (True, 0))
+
+    def test_access_before_outputs_settle_refused(self):
+        self.model.write(vm.CTRL_ADDRESS, 1)
+        write_word(self.model, 0, SUM_WORD)
+        write_set_everywhere(self.model, 1, lambda number: own_rows(number, 1), [0, 0])
+        self.model.trigger(8)
+        self.model.finish_check()
+        with self.assertRaises(vm.ModelError):
+            self.model.read(clip_address(0))
+        with self.assertRaises(vm.ModelError):
+            self.model.write(clip_address(0), 0xF)
+        with self.assertRaises(vm.ModelError):
+            self.model.write(vm.PARTITION_BASE + vm.TAP_OFFSET[0], 0x4000)
+        self.model.wait(8 * FIR_TAPS)
+        self.assertEqual(self.model.read(clip_address(0)), (True, 0))
+
+    def test_held_vector_sets_flags(self):
+        # the last vector saturates gate 0 of partition 2, so SUM0 is set
+        # again after a clear
+        write_set(self.model, 2, 1, [[511] * 8, [0] * 8], [0, 0])
+        for number in (0, 1, 3):
+            write_set(self.model, number, 1, own_rows(number, 0), [0, 0])
+        write_word(self.model, 0, [[0] * 8, [0] * 8, [0] * 8, [2047] * 8])
+        play(self.model, 8)
+        self.assertEqual(self.clips(), [0, 0, 0x1, 0])
+        self.clear(2, 0x1)
+        self.assertEqual(self.clips(), [0, 0, 0x1, 0])
+
+    def test_tap_written_between_runs(self):
+        # x of 20000 held after the run, through tap 0 alone, then taps 1.0 and 1.0
+        write_set_everywhere(self.model, 1, lambda number: [[20] * 8, [0] * 8], [0, 0])
+        write_word(self.model, 0, same_vector([2000] * 8))
+        self.assertEqual(data_of(play(self.model, 8), 1)[::2], [20000] * 4)
+        self.assertEqual(self.clips(), [0] * 4)
+        self.assertTrue(self.model.write(vm.PARTITION_BASE + vm.TAP_OFFSET[0] + 4, 0x4000))
+        self.assertTrue(self.model.write(vm.PARTITION_BASE + vm.TAP_OFFSET[0] + 4, 0))
+        self.assertEqual(self.clips(), [0x4, 0, 0, 0])
+        self.clear(0, 0x4)
+        self.assertEqual(self.clips(), [0] * 4)
+
+
 # ---- run control ------------------------------------------------------------
 class RunControl(unittest.TestCase):
 
@@ -404,7 +606,7 @@ class RunControl(unittest.TestCase):
     def test_fir_taps_from_package(self):
         taps = vm.read_fir_taps()
         self.assertTrue(2 <= taps <= 6)
-        self.assertEqual(vm.VgmModel().read(vm.ID_ADDRESS), (True, 0x56474D10 + taps))
+        self.assertEqual(vm.VgmModel().read(vm.ID_ADDRESS), (True, 0x56474D20 + taps))
 
 
 if __name__ == "__main__":

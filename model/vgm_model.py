@@ -38,13 +38,17 @@ PARTITION_END     = 0x18000
 COEF_END          = 0x01800
 TAP_OFFSET        = (0x01800, 0x01820)
 SETS_OFFSET       = 0x01C00
+CLIP_OFFSET       = 0x01C04
 ADDRESS_MASK      = 0x1FFFC
 
 # ---- register values --------------------------------------------------------
-ID_VALUE          = 0x56474D10
+ID_VALUE          = 0x56474D20
 TAP_ONE           = 0x4000
 IGNORED_MAX       = 0xFFFF
 PROGRAM_MASK      = 0x00FFFFFF
+CLIP_MASK         = 0xF
+CLIP_SUM          = (0, 1)
+CLIP_FIR          = (2, 3)
 
 # ---- case timing ------------------------------------------------------------
 # The model has no clock. The AXI4-Lite transfers that a case issues during a
@@ -97,15 +101,28 @@ def sat16(value):
     return max(-32768, min(32767, value))
 
 
-def gate_value(vector, row, offset):
+def limited(value):
+    return sat16(value) != value
+
+
+def gate_sum(vector, row, offset):
+    # the gate value before sat16
     total = sum(sample * coefficient for sample, coefficient in zip(vector, row))
-    return sat16((total + 8) // 16 + offset)
+    return (total + 8) // 16 + offset
+
+
+def gate_value(vector, row, offset):
+    return sat16(gate_sum(vector, row, offset))
+
+
+def fir_sum(taps, history):
+    # the FIR output before sat16, history[t] is x(n-t)
+    total = sum(tap * sample for tap, sample in zip(taps, history))
+    return (total + 8192) // 16384
 
 
 def fir_output(taps, history):
-    # history[t] is x(n-t)
-    total = sum(tap * sample for tap, sample in zip(taps, history))
-    return sat16((total + 8192) // 16384)
+    return sat16(fir_sum(taps, history))
 
 
 # ---- field packing ----------------------------------------------------------
@@ -208,6 +225,7 @@ class Partition:
         self.active = CoefficientSet(0, 0)
         self.shadow = CoefficientSet(0, 0)
         self.history = [[0] * self.fir_taps for gate in range(GATES)]
+        self.clip = 0
 
     def preload(self, set_index):
         bits = 0
@@ -222,18 +240,33 @@ class Partition:
     def gate_value(self, vector, gate):
         return gate_value(vector, self.active.rows[gate], self.active.offsets[gate])
 
+    def flag(self, bit, value):
+        if limited(value):
+            self.clip |= 1 << bit
+
     def sample(self, vector, gate):
-        history = [self.gate_value(vector, gate)] + self.history[gate][:-1]
+        value = gate_sum(vector, self.active.rows[gate], self.active.offsets[gate])
+        self.flag(CLIP_SUM[gate], value)
+        history = [sat16(value)] + self.history[gate][:-1]
         self.history[gate] = history
         taps = [signed(tap, 16) for tap in self.taps[gate]]
-        return fir_output(taps, history)
+        output = fir_sum(taps, history)
+        self.flag(CLIP_FIR[gate], output)
+        return sat16(output)
 
     def settle(self, vector):
-        for gate in range(GATES):
-            self.history[gate] = [self.gate_value(vector, gate)] * self.fir_taps
+        # The samples between runs: the held vector until the history holds
+        # its gate value alone. They set the flags as the samples of a run.
+        for step in range(self.fir_taps):
+            for gate in range(GATES):
+                self.sample(vector, gate)
 
     def sets_register(self):
         return self.active.index | self.shadow.index << 8
+
+    def clear_clip(self, data, strobe):
+        if strobe & 1:
+            self.clip &= ~data & CLIP_MASK
 
 
 # ---- run check --------------------------------------------------------------
@@ -299,6 +332,8 @@ class VgmModel:
                     return ("tap", number, (gate, tap))
             if offset == SETS_OFFSET:
                 return ("sets", number, 0)
+            if offset == CLIP_OFFSET:
+                return ("clip", number, 0)
         return ("reserved", None, 0)
 
     def write(self, address, data, strobe=0xF):
@@ -306,8 +341,12 @@ class VgmModel:
         region, number, index = self.decode(address)
         data &= 0xFFFFFFFF
         self.count_transfer()
+        if self.check is not None and region == "clip":
+            raise ModelError("write to clip during a run: the flags depend on timing")
         if self.check is not None and region not in ("ctrl", "program", "ignored", "reserved"):
             raise ModelError(f"write to {region} during a run: the order is free")
+        if region in ("tap", "clip"):
+            self.require_settled(f"write to {region}")
 
         if region == "wave":
             self.wave.write(index, data, strobe)
@@ -325,6 +364,12 @@ class VgmModel:
             gate, tap = index
             taps = self.partitions[number].taps[gate]
             taps[tap] = merge(taps[tap], data, strobe) & 0xFFFF
+            # the held vector is computed with the new tap from the next sample on
+            self.partitions[number].settle(self.vector)
+        elif region == "clip":
+            # a flag that the held vector saturates is set again at once
+            self.partitions[number].clear_clip(data, strobe)
+            self.partitions[number].settle(self.vector)
         elif region == "reserved":
             return False
         else:
@@ -351,8 +396,10 @@ class VgmModel:
         """Returns (okay, data)."""
         region, number, index = self.decode(address)
         self.count_transfer()
-        if self.check is not None and region in ("status", "sets"):
+        if self.check is not None and region in ("status", "sets", "clip"):
             raise ModelError(f"read of {region} during a run: the value depends on timing")
+        if region == "clip":
+            self.require_settled("read of clip")
 
         if region == "wave":
             return True, self.wave.read(index)
@@ -377,7 +424,20 @@ class VgmModel:
             return True, self.partitions[number].taps[gate][tap]
         if region == "sets":
             return True, self.partitions[number].sets_register()
+        if region == "clip":
+            return True, self.partitions[number].clip
         return False, 0
+
+    def settle_cycles(self):
+        return CYCLES_PER_WORD * self.fir_taps
+
+    def require_settled(self, what):
+        # The outputs settle some cycles after a run ends. The flags of those
+        # samples and of samples with a newly written tap are fixed only once
+        # the history holds the held vector alone.
+        if self.idle_cycles is not None and self.idle_cycles < self.settle_cycles():
+            raise ModelError(f"{what} after only {self.idle_cycles} idle cycles since the last run, "
+                             f"{self.settle_cycles()} needed")
 
     def count_transfer(self):
         if self.check is not None:
@@ -463,10 +523,7 @@ class VgmModel:
             raise ModelError("trigger while the last check runs")
         if not self.arm:
             raise ModelError("trigger while CTRL.ARM is 0 starts no run")
-        settle_cycles = CYCLES_PER_WORD * self.fir_taps
-        if self.idle_cycles is not None and self.idle_cycles < settle_cycles:
-            raise ModelError(f"only {self.idle_cycles} idle cycles since the last run, "
-                             f"{settle_cycles} needed")
+        self.require_settled("trigger")
         run_cycles = CYCLES_PER_WORD * self.run_words()
         if check_cycles < run_cycles:
             raise ModelError(f"check of {check_cycles} cycles ends inside the run of {run_cycles}")
@@ -481,6 +538,9 @@ class VgmModel:
         elapsed = max(self.check.check_cycles, self.check.elapsed_min)
         self.idle_cycles = elapsed - self.check.run_cycles
         self.check = None
+        # the samples after the check, until the outputs have settled
+        for partition in self.partitions:
+            partition.settle(self.vector)
 
 
 # ---- case files -------------------------------------------------------------

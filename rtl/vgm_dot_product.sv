@@ -16,7 +16,8 @@ module vgm_dot_product
 
   output logic [OUT_WIDTH-1:0]                        gate_value,
   output logic                                        gate_tag,
-  output logic                                        gate_valid
+  output logic                                        gate_valid,
+  output logic [1:0]                                  sum_clip
 );
 
   localparam int SCALED_WIDTH = SUM_WIDTH - 4;
@@ -125,6 +126,10 @@ module vgm_dot_product
 
   assign overflow = scaled[SCALED_WIDTH-1:OUT_WIDTH-1] != {(SCALED_WIDTH-OUT_WIDTH+1){scaled[OUT_WIDTH-1]}};
   assign limited  = overflow ? {scaled[SCALED_WIDTH-1], {(OUT_WIDTH-1){~scaled[SCALED_WIDTH-1]}}} : scaled[OUT_WIDTH-1:0];
+
+  // saturation flags, on the edge that registers the limited value
+  assign sum_clip[0] = overflow & total_valid & ~total_tag;
+  assign sum_clip[1] = overflow & total_valid & total_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -15,7 +15,8 @@ module vgm_fir
 
   output logic [OUT_WIDTH-1:0]                        out_data,
   output logic                                        out_gate,
-  output logic                                        out_valid
+  output logic                                        out_valid,
+  output logic [1:0]                                  out_clip
 );
 
   localparam int HISTORY      = 2 * (FIR_TAPS - 1);
@@ -107,6 +108,10 @@ module vgm_fir
 
   assign overflow = scaled[SCALED_WIDTH-1:OUT_WIDTH-1] != {(SCALED_WIDTH-OUT_WIDTH+1){scaled[OUT_WIDTH-1]}};
   assign limited  = overflow ? {scaled[SCALED_WIDTH-1], {(OUT_WIDTH-1){~scaled[SCALED_WIDTH-1]}}} : scaled[OUT_WIDTH-1:0];
+
+  // saturation flags, on the edge that registers the limited sample
+  assign out_clip[0] = overflow & sum_valid & ~sum_tag;
+  assign out_clip[1] = overflow & sum_valid & sum_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

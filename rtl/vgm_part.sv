@@ -50,6 +50,8 @@ module vgm_part
   logic [OUT_WIDTH-1:0]                     gate_value;
   logic                                     gate_tag;
   logic                                     gate_valid;
+  logic [1:0]                               sum_clip;
+  logic [1:0]                               out_clip;
 
   // configuration
   vgm_part_cfg u_cfg (
@@ -76,7 +78,8 @@ module vgm_part
     .coef_read_valid (coef_read_valid),
     .coef_read_data  (coef_read_data),
     .active_set      (active_set),
-    .shadow_set      (shadow_set)
+    .shadow_set      (shadow_set),
+    .clip_set        ({out_clip, sum_clip})
   );
 
   // coefficient sets
@@ -114,7 +117,8 @@ module vgm_part
     .active_offsets (active_offsets),
     .gate_value     (gate_value),
     .gate_tag       (gate_tag),
-    .gate_valid     (gate_valid)
+    .gate_valid     (gate_valid),
+    .sum_clip       (sum_clip)
   );
 
   vgm_fir u_fir (
@@ -126,7 +130,8 @@ module vgm_part
     .taps       (taps),
     .out_data   (out_data),
     .out_gate   (out_gate),
-    .out_valid  (out_valid)
+    .out_valid  (out_valid),
+    .out_clip   (out_clip)
   );
 
   // The chains are stitched after placement, and scan_in joins them there.

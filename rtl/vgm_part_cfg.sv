@@ -31,12 +31,15 @@ module vgm_part_cfg
   input  logic [2:0][63:0]                            coef_read_data,
 
   input  logic [ADDR_WIDTH-1:0]                       active_set,
-  input  logic [ADDR_WIDTH-1:0]                       shadow_set
+  input  logic [ADDR_WIDTH-1:0]                       shadow_set,
+
+  input  logic [3:0]                                  clip_set
 );
 
   // word addresses within the region
   localparam logic [CFG_ADDR_WIDTH-1:0] TAP_BASE  = 11'h600;
   localparam logic [CFG_ADDR_WIDTH-1:0] SETS_ADDR = 11'h700;
+  localparam logic [CFG_ADDR_WIDTH-1:0] CLIP_ADDR = 11'h701;
   localparam logic [TAP_WIDTH-1:0]      UNIT_TAP  = 16'h4000;
 
   // input registers
@@ -76,6 +79,7 @@ module vgm_part_cfg
   logic                      coef_hit;
   logic                      tap_hit;
   logic                      sets_hit;
+  logic                      clip_hit;
   logic                      tap_gate;
   logic [2:0]                tap_index;
 
@@ -84,6 +88,7 @@ module vgm_part_cfg
   assign coef_hit  = addr[CFG_ADDR_WIDTH-1:CFG_ADDR_WIDTH-2] != 2'b11;
   assign tap_hit   = (addr[CFG_ADDR_WIDTH-1:4] == TAP_BASE[CFG_ADDR_WIDTH-1:4]) && (tap_index < 3'(FIR_TAPS));
   assign sets_hit  = addr == SETS_ADDR;
+  assign clip_hit  = addr == CLIP_ADDR;
 
   // coefficient memory access
   logic waiting;
@@ -135,6 +140,21 @@ module vgm_part_cfg
     end
   end
 
+  // saturation flags
+  // A set and a clear of one flag on the same edge leave it set, so that no
+  // saturation is lost.
+  logic [3:0] clip;
+  logic [3:0] clip_clear;
+
+  assign clip_clear = (access & write & clip_hit & wstrb[0]) ? wdata[3:0] : 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      clip <= '0;
+    else
+      clip <= (clip & ~clip_clear) | clip_set;
+  end
+
   // read data
   logic        respond;
   logic [31:0] read_value;
@@ -170,6 +190,8 @@ module vgm_part_cfg
       read_value[TAP_WIDTH-1:0] = tap_value;
     else if (sets_hit)
       read_value[2*ADDR_WIDTH-1:0] = {shadow_set, active_set};
+    else if (clip_hit)
+      read_value[3:0] = clip;
   end
 
   assign rdata_enable = respond | cfg_ready | ~rst_n;

@@ -64,7 +64,7 @@ module vgm_regs
   input  logic [31:0]               cfg_rdata_east
 );
 
-  localparam logic [31:0] ID_VALUE = {24'h56474D, 4'h1, 4'(FIR_TAPS)};
+  localparam logic [31:0] ID_VALUE = {24'h56474D, 4'h2, 4'(FIR_TAPS)};
 
   // --- address decode -------------------------------------------------------
 
@@ -82,7 +82,8 @@ module vgm_regs
     offset_valid = (offset[10:9] != 2'b11)
                  | ((offset[10:3] == 8'hC0) & (offset[2:0] < 3'(FIR_TAPS)))
                  | ((offset[10:3] == 8'hC1) & (offset[2:0] < 3'(FIR_TAPS)))
-                 | (offset == 11'h700);
+                 | (offset == 11'h700)
+                 | (offset == 11'h701);
   end
 
   assign decode_wave    = (request_address[14:12] == 3'b000) & (request_address[3:2] != 2'b11);

@@ -48,19 +48,15 @@ step cases_current    python3 model/gen_cases.py --check
 # Function
 # ----------------------------------------------------------------------------
 
-step signoff_function signoff_step build/signoff/ci_function signoff/vgm_top.toml --only lock,design,bench,mutants -j 8
-
-# Release 1.2 on the patched copy of the sources
-step eco_source       make eco-source
-step eco_function_top  signoff_step build/signoff/ci_eco_function_top signoff/vgm_top_eco.toml --only lock,design,bench,mutants -j 8
-step eco_function_part signoff_step build/signoff/ci_eco_function_part signoff/vgm_part_eco.toml --only lock,design,bench,mutants -j 8
+step function_vgm_top  signoff_step build/signoff/ci_function_top signoff/vgm_top_150.toml --only lock,design,bench,mutants,coverage -j 8
+step function_vgm_part signoff_step build/signoff/ci_function_part signoff/vgm_part_150.toml --only design,bench,mutants,coverage -j 8
 
 # ----------------------------------------------------------------------------
 # Partition flow through placement
 # ----------------------------------------------------------------------------
 
 step place_vgm_part   make place-vgm_part
-step early_vgm_part   signoff_step build/signoff/ci_early_part signoff/vgm_part.toml --early build/vgm_part/3_place.def
+step early_vgm_part   signoff_step build/signoff/ci_early_part signoff/vgm_part_150.toml --early build/vgm_part/3_place.def
 step equiv_vgm_part   make equiv-vgm_part
 step check_floorplan  make check-floorplan-vgm_part
 step check_scan       make check-scan-vgm_part
@@ -74,7 +70,7 @@ step check_xreset     make check-xreset-vgm_part
 # into and out of the partitions are judged too.
 step views_vgm_part   make views-vgm_part
 step synth_vgm_top    make synth-vgm_top
-step early_vgm_top    signoff_step build/signoff/ci_early_top signoff/vgm_top.toml \
+step early_vgm_top    signoff_step build/signoff/ci_early_top signoff/vgm_top_150.toml \
                         --early build/vgm_top/synth.v -D part_views=build/vgm_top/part_views
 
 echo "$passed passed, $failed failed"

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# signoff.sh: both releases to GDS, sign-off and the own checks
+# signoff.sh: both levels to GDS, sign-off of both grades, own checks
 # ----------------------------------------------------------------------------
 set -u
 cd "$(dirname "$0")/.."
@@ -35,14 +35,17 @@ step() {
 # Partition, then the top on the partition's signed-off views
 # ----------------------------------------------------------------------------
 
-# The partition's timing views are written from the parasitics of its
-# sign-off, so the top is built after it. The top is made by a make of its
-# own, which then finds the partition's views.
+# One layout of each level is built for the 150 MHz grade and signed off at
+# both grades. The partition's timing views are written from the parasitics
+# of its 150 MHz sign-off, so the top is built after it. The top is made by a
+# make of its own, which then finds the partition's views.
 step layout_vgm_part      make final-vgm_part
-step signoff_vgm_part     signoff run signoff/vgm_part.toml -j "$jobs" --record --out build/signoff/vgm_part
+step signoff_vgm_part_150 signoff run signoff/vgm_part_150.toml -j "$jobs" --release --record --out build/signoff/vgm_part
+step signoff_vgm_part_133 signoff run signoff/vgm_part.toml -j "$jobs" --record --out build/signoff/vgm_part_133
 step views_vgm_part       make timing-views-vgm_part
 step layout_vgm_top       make final-vgm_top
-step signoff_vgm_top      signoff run signoff/vgm_top.toml -j "$jobs" --record --out build/signoff/vgm_top
+step signoff_vgm_top_150  signoff run signoff/vgm_top_150.toml -j "$jobs" --release --record --out build/signoff/vgm_top
+step signoff_vgm_top_133  signoff run signoff/vgm_top.toml -j "$jobs" --record --out build/signoff/vgm_top_133
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -50,37 +53,14 @@ step signoff_vgm_top      signoff run signoff/vgm_top.toml -j "$jobs" --record -
 
 step floorplan_vgm_part   make check-floorplan-final-vgm_part
 step floorplan_vgm_top    make check-floorplan-final-vgm_top
+step drop_in              make check-drop-in
 step scan_shift           make check-scan
 step reset_xcheck         make check-xreset
 step flat_timing          make flat-timing
+step flat_timing_133      make flat-timing GRADE=133
 step flat_ir              make flat-ir
 step ir_maps              make ir-maps
 step worst_paths          make worst-paths
-
-# ----------------------------------------------------------------------------
-# Release 1.2: the ECO on the routed release 1.1
-# ----------------------------------------------------------------------------
-
-# The ECO's results stand in a build tree of their own, laid out as the
-# release's, so that the own checks run on it with BUILD set to it.
-eco=build/eco
-eco_make=(make BUILD=$eco CHECK_SOURCE=$eco/src)
-
-step eco_layout_vgm_part  make eco-vgm_part
-step eco_signoff_vgm_part signoff run signoff/vgm_part_eco.toml -j "$jobs" --record --out $eco/signoff/vgm_part
-step eco_views_vgm_part   make eco-views-vgm_part
-step eco_layout_vgm_top   make eco-vgm_top
-step eco_signoff_vgm_top  signoff run signoff/vgm_top_eco.toml -j "$jobs" --record --out $eco/signoff/vgm_top
-step eco_grid             make eco-check-grid
-
-step eco_floorplan_vgm_part "${eco_make[@]}" check-floorplan-final-vgm_part
-step eco_floorplan_vgm_top  "${eco_make[@]}" check-floorplan-final-vgm_top
-step eco_scan_shift         "${eco_make[@]}" check-scan
-step eco_reset_xcheck       "${eco_make[@]}" check-xreset
-step eco_flat_timing        "${eco_make[@]}" flat-timing
-step eco_flat_ir            "${eco_make[@]}" flat-ir
-step eco_ir_maps            "${eco_make[@]}" ir-maps
-step eco_worst_paths        "${eco_make[@]}" worst-paths
 
 echo "$passed passed, $failed failed${failures[*]:+: ${failures[*]}}"
 [ "$failed" -eq 0 ]

@@ -324,6 +324,7 @@ module vgm_tb;
   int          figure_latency;
   int          figure_lines;
   int          virus_start_ns;
+  int          virus_end_ns;
 
   initial begin
     valid_seen      = 1'b0;
@@ -563,6 +564,7 @@ module vgm_tb;
   } axi_result_t;
 
   bit          axi_random;
+  int          axi_hold_cycles;
   int          axi_timeout_cycles;
   real         axi_drive_time;
   bit          write_request;
@@ -605,6 +607,7 @@ module vgm_tb;
     bit w_done;
 
     axi_random         = 1'b0;
+    axi_hold_cycles    = -1;
     axi_timeout_cycles = 200;
     axi_drive_time     = -1.0;
     write_request      = 1'b0;
@@ -623,6 +626,11 @@ module vgm_tb;
         endcase
         b_early = rng.below(2) == 0;
         b_delay = rng.below(4);
+      end
+      // fixed response hold
+      if (axi_hold_cycles >= 0) begin
+        b_early = 1'b0;
+        b_delay = axi_hold_cycles;
       end
 
       axi_drive_point();
@@ -699,6 +707,11 @@ module vgm_tb;
       if (axi_random) begin
         r_early = rng.below(2) == 0;
         r_delay = rng.below(4);
+      end
+      // fixed response hold
+      if (axi_hold_cycles >= 0) begin
+        r_early = 1'b0;
+        r_delay = axi_hold_cycles;
       end
 
       axi_drive_point();
@@ -854,7 +867,7 @@ module vgm_tb;
       REGION_WAVE:           region = 0;
       REGION_SEGMENT:        region = 1;
       REGION_COEF:           region = 3;
-      REGION_TAP, REGION_SETS: region = 4;
+      REGION_TAP, REGION_SETS, REGION_CLIP: region = 4;
       default:               region = 2;
     endcase
     latency = result.valid_edge - result.taken_edge;
@@ -1188,6 +1201,7 @@ module vgm_tb;
 
   localparam int PROGRAM_LINES = 65536;
 
+  string       cases_dir;
   logic [63:0] case_program [PROGRAM_LINES];
   bit          replay_request;
   string       replay_request_name;
@@ -1346,14 +1360,14 @@ module vgm_tb;
 
     loaded        = 1'b0;
     case_name     = name;
-    program_file  = {"tests/cases/", name, ".prog"};
-    expected_file = {"tests/cases/", name, ".exp"};
+    program_file  = {cases_dir, "/", name, ".prog"};
+    expected_file = {cases_dir, "/", name, ".exp"};
 
     // files present and current
     program_lines  = count_lines(program_file);
     expected_lines = count_lines(expected_file);
     if (program_lines < 0 || expected_lines < 0) begin
-      fail("case_missing", {"tests/cases/", name, " not found"});
+      fail("case_missing", {cases_dir, "/", name, " not found"});
       return;
     end
     if (program_lines > PROGRAM_LINES || expected_lines > EXPECTED_LINES) begin
@@ -1414,6 +1428,13 @@ module vgm_tb;
         8'h02, 8'h07: begin
           wanted = (operation == 8'h07) ? RESP_SLVERR : RESP_OKAY;
           if (operation == 8'h07) data = 32'd0;
+          // The workload's reads after its playback end the power window. A
+          // run for the window's switching activity alone (+window_only)
+          // ends its workload there, since the activity runs to the end.
+          if (name == "workload" && virus_start_ns != 0 && virus_end_ns == 0) begin
+            virus_end_ns = int'($realtime);
+            if ($test$plusargs("window_only")) break;
+          end
           axi_read(address[16:0], result);
           if (!result.done || result.resp != wanted || result.data != data) begin
             fail("case_read", $sformatf("%s line %0d: read of %h gave %h answer %0d, expected %h answer %0d",
@@ -1490,6 +1511,7 @@ module vgm_tb;
     read_expect(ID_ADDR, ID_VALUE, '1, check);
     for (int p = 0; p < 4; p++) begin
       read_expect(sets_address(p), 32'd0, 32'hFFFFFFFF, check);
+      read_expect(clip_address(p), 32'd0, 32'hFFFFFFFF, check);
       for (int g = 0; g < 2; g++) begin
         for (int t = 0; t < FIR_TAPS; t++) begin
           if (all_taps || t < 2) read_expect(tap_address(p, g, t), (t == 0) ? 32'h4000 : 32'h0, 32'hFFFFFFFF, check);
@@ -1610,15 +1632,18 @@ module vgm_tb;
     mark            = error_mark();
     mirror.ignored_count = -1;
     virus_start_ns  = 0;
+    virus_end_ns    = 0;
     replay("workload", loaded);
     if (figure_lines == 0) fail("workload_figures", "no compared samples");
     if (virus_start_ns == 0) fail("workload_window", "no trigger in the workload case");
     $display("FIGURE sample_interval_cycles %0d", figure_interval);
     $display("FIGURE latency_cycles %0d", figure_latency);
 
-    // The power window covers the playback alone, not the loading before it.
+    // The power window covers the playback alone, not the loading before it
+    // nor the CLIP reads after it.
+    if (virus_end_ns == 0) virus_end_ns = int'($realtime);
     $display("FIGURE virus_start_ns %0d", virus_start_ns);
-    $display("FIGURE virus_end_ns %0d", int'($realtime));
+    $display("FIGURE virus_end_ns %0d", virus_end_ns);
     if (figure_interval != 2) fail("sample_interval", $sformatf("longest gap %0d cycles", figure_interval));
     if (figure_latency != 16) fail("latency", $sformatf("latency %0d cycles", figure_latency));
     report_check("case_workload", mark, loaded, "case not loaded");
@@ -2790,7 +2815,8 @@ module vgm_tb;
       for (int offset = 'h1820 + 4 * FIR_TAPS; offset < 'h1840; offset += 4) unmapped.push_back(PART_BASE + 17'(PART_STRIDE * p + offset));
       unmapped.push_back(PART_BASE + 17'(PART_STRIDE * p + 'h1840));
       unmapped.push_back(PART_BASE + 17'(PART_STRIDE * p + 'h1BFC));
-      unmapped.push_back(PART_BASE + 17'(PART_STRIDE * p + 'h1C04));
+      unmapped.push_back(PART_BASE + 17'(PART_STRIDE * p + 'h1C08));
+      unmapped.push_back(PART_BASE + 17'(PART_STRIDE * p + 'h1C0C));
       unmapped.push_back(PART_BASE + 17'(PART_STRIDE * p + 'h1E00));
       unmapped.push_back(PART_BASE + 17'(PART_STRIDE * p + 'h1FFC));
     end
@@ -2814,6 +2840,7 @@ module vgm_tb;
     read_expect(STATUS_ADDR, 32'd0, 32'hFFFFFFFF, "unmapped_dropped");
     for (int p = 0; p < 4; p++) begin
       read_expect(sets_address(p), 32'd0, 32'hFFFFFFFF, "unmapped_dropped");
+      read_expect(clip_address(p), 32'd0, 32'hFFFFFFFF, "unmapped_dropped");
       for (int g = 0; g < 2; g++) begin
         for (int t = 0; t < FIR_TAPS; t++) read_compare(tap_address(p, g, t), "unmapped_dropped");
       end
@@ -2840,6 +2867,889 @@ module vgm_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Saturation flags
+  // --------------------------------------------------------------------------
+
+  // Gate g of partition p weights channel 2p + g by 1.0 in every set below,
+  // so its gate value x is 16 v + offset for a sample v on that channel.
+  localparam int          CLIP_SET_HIGH   = 21;
+  localparam int          CLIP_SET_LOW    = 22;
+  localparam int          CLIP_SET_LIMIT  = 23;
+  localparam int          CLIP_SET_ZERO   = 24;
+  localparam int          CLIP_ENTRY      = 40;
+  localparam int          CLIP_BITS_WORD  = 200;
+  localparam int          CLIP_CLEAR_WORD = 204;
+  localparam int          CLIP_READ_WORD  = 205;
+  localparam logic [15:0] TAP_ONE         = 16'h4000;
+  localparam logic [15:0] TAP_TWO         = 16'h7FFF;
+
+  // sweep offsets -CLIP_REACH to +CLIP_REACH, and those that must be seen
+  localparam int          CLIP_REACH      = 8;
+  localparam int          CLIP_SPAN       = 2 * CLIP_REACH + 1;
+  localparam int          CLIP_NEAR       = 2;
+
+  typedef struct packed {
+    int         part;
+    int         edge_number;
+    logic [3:0] bits;
+  } clip_mark_t;
+
+  // flags after clip_base_edge, then the sets and clears since that edge
+  logic [3:0] clip_base [4];
+  int         clip_base_edge;
+  clip_mark_t clip_events [$];
+  clip_mark_t clip_clears [$];
+
+  // sweep outcomes by kind (clear, read), partition, bit and offset: 0, 1,
+  // or 2 where not seen
+  int         clip_outcome [2][4][4][CLIP_SPAN];
+  int         clip_write_lead;
+  int         clip_read_lead;
+
+  function automatic void clip_forget();
+    clip_events.delete();
+    clip_clears.delete();
+    for (int p = 0; p < 4; p++) clip_base[p] = 4'd0;
+    clip_base_edge = core_edge;
+  endfunction
+
+  // Flags as they stand after the given edge. A flag set on the edge of a
+  // clear stays set.
+  function automatic logic [3:0] clip_value(int part, int edge_number);
+    logic [3:0] value;
+    int         cleared;
+    int         from;
+
+    for (int b = 0; b < 4; b++) begin
+      cleared = -1;
+      foreach (clip_clears[i]) begin
+        if (clip_clears[i].part == part && clip_clears[i].bits[b] && clip_clears[i].edge_number <= edge_number
+            && clip_clears[i].edge_number > cleared) cleared = clip_clears[i].edge_number;
+      end
+      value[b] = (cleared < 0) ? clip_base[part][b] : 1'b0;
+      from     = (cleared < 0) ? clip_base_edge : cleared;
+      foreach (clip_events[i]) begin
+        if (clip_events[i].part == part && clip_events[i].bits[b] && clip_events[i].edge_number >= from
+            && clip_events[i].edge_number <= edge_number) value[b] = 1'b1;
+      end
+    end
+    return value;
+  endfunction
+
+  // Fold the marks into the base once every read that depends on them has
+  // been judged and no run is in flight.
+  function automatic void clip_settle();
+    for (int p = 0; p < 4; p++) clip_base[p] = clip_value(p, core_edge);
+    clip_events.delete();
+    clip_clears.delete();
+    clip_base_edge = core_edge;
+  endfunction
+
+  function automatic string clip_marks(int part);
+    string text;
+
+    text = $sformatf("flags %h after edge %0d", clip_base[part], clip_base_edge);
+    foreach (clip_events[i]) begin
+      if (clip_events[i].part == part) text = {text, $sformatf(", set %h at %0d", clip_events[i].bits, clip_events[i].edge_number)};
+    end
+    foreach (clip_clears[i]) begin
+      if (clip_clears[i].part == part) text = {text, $sformatf(", clear %h at %0d", clip_clears[i].bits, clip_clears[i].edge_number)};
+    end
+    return text;
+  endfunction
+
+  function automatic bit idle_clips(logic [95:0] vector, logic [191:0] active [4]);
+    longint x;
+
+    for (int p = 0; p < 4; p++) begin
+      for (int g = 0; g < 2; g++) begin
+        x = gate_sum(vector, active[p], g);
+        if (clipped(x) || clipped(fir_sum({FIR_TAPS{sat16(x)}}, mirror.taps(p, g)))) return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Flags set by a run of four words, placed from its first sample. SUM
+  // sets three edges before the sample on the port and FIR on its edge.
+  function automatic void clip_note_run(int first, int start_word, int set_index, logic [95:0] idle_vector,
+                                        logic [191:0] idle_active [4]);
+    history_t     history [4][2];
+    logic [191:0] set [4];
+    logic [383:0] word;
+    logic [95:0]  vector;
+    longint       x;
+    longint       y;
+    bit           known;
+    int           sample_edge;
+
+    for (int p = 0; p < 4; p++) begin
+      set[p] = mirror.set(p, set_index, known);
+      for (int g = 0; g < 2; g++) history[p][g] = {FIR_TAPS{gate_value(idle_vector, idle_active[p], g)}};
+    end
+    if (idle_clips(idle_vector, idle_active)) fail("clip_setup", "the idle vector before the run saturates");
+
+    vector = idle_vector;
+    for (int n = 0; n < 4; n++) begin
+      word = mirror.word((start_word + n) % 256, known);
+      for (int k = 0; k < 4; k++) begin
+        vector = word_vector(word, k);
+        for (int p = 0; p < 4; p++) begin
+          for (int g = 0; g < 2; g++) begin
+            x             = gate_sum(vector, set[p], g);
+            history[p][g] = {history[p][g][FIR_TAPS-2:0], sat16(x)};
+            y             = fir_sum(history[p][g], mirror.taps(p, g));
+            sample_edge   = first + 8 * n + 2 * k + g;
+            if (clipped(x)) clip_events.push_back('{part: p, edge_number: sample_edge - 3, bits: 4'(1 << (CLIP_SUM + g))});
+            if (clipped(y)) clip_events.push_back('{part: p, edge_number: sample_edge, bits: 4'(1 << (CLIP_FIR + g))});
+          end
+        end
+      end
+    end
+    if (idle_clips(vector, set)) fail("clip_setup", "the last vector of the run saturates");
+  endfunction
+
+  // a read of CLIP against the flags after edge W+2
+  function automatic void clip_judge(int part, axi_result_t result, string check);
+    logic [3:0] expected;
+    int         read_edge;
+
+    read_edge = result.taken_edge + CONTROL_TAKE_EDGES + 2;
+    expected  = clip_value(part, read_edge);
+    if (!result.done || result.resp != RESP_OKAY || result.data != {28'd0, expected}) begin
+      fail(check, $sformatf("CLIP of partition %0d as of edge %0d gave %h answer %0d, expected %h (%s)",
+                            part, read_edge, result.data, result.resp, expected, clip_marks(part)));
+    end
+  endfunction
+
+  task automatic clip_read(input int part, input string check, output logic [3:0] flags);
+    axi_result_t result;
+
+    axi_read(clip_address(part), result);
+    clip_judge(part, result, check);
+    flags = result.data[3:0];
+  endtask
+
+  // a write to CLIP, which clears on edge W+3
+  task automatic clip_write(input int part, input logic [31:0] data, input logic [3:0] strobe, input string check,
+                            output axi_result_t result);
+    axi_write(clip_address(part), data, strobe, result);
+    if (!result.done || result.resp != RESP_OKAY) begin
+      fail(check, $sformatf("write %h to CLIP of partition %0d answered %0d", data, part, result.resp));
+    end else if (strobe[0]) begin
+      clip_clears.push_back('{part: part, edge_number: result.taken_edge + CONTROL_TAKE_EDGES + 3, bits: data[3:0]});
+    end
+  endtask
+
+  function automatic logic [191:0] clip_set_value(int part, int offset);
+    logic [191:0] value;
+
+    value = '0;
+    for (int g = 0; g < 2; g++) begin
+      value[80 * g + 10 * (2 * part + g) +: 10] = 10'd256;
+      value[160 + 16 * g +: 16]                 = 16'(offset);
+    end
+    return value;
+  endfunction
+
+  // sets, and quiet words from first_word to last_word
+  task automatic clip_setup(int first_word, int last_word);
+    for (int p = 0; p < 4; p++) begin
+      write_set(p, CLIP_SET_HIGH, clip_set_value(p, 16));
+      write_set(p, CLIP_SET_LOW, clip_set_value(p, -1));
+      write_set(p, CLIP_SET_LIMIT, clip_set_value(p, 15));
+      write_set(p, CLIP_SET_ZERO, clip_set_value(p, 0));
+    end
+    for (int w = first_word; w <= last_word; w++) write_wave_word(w, '0);
+  endtask
+
+  // Tap 0 is just under 2.0 on a gate that is to saturate in its FIR and
+  // 1.0 elsewhere, and the other taps are 0, so y(n) is h0 x(n) alone.
+  task automatic clip_taps(input logic [3:0][1:0] fir_gates);
+    logic [15:0] value;
+
+    for (int p = 0; p < 4; p++) begin
+      for (int g = 0; g < 2; g++) begin
+        for (int t = 0; t < FIR_TAPS; t++) begin
+          value = (t > 0) ? 16'h0000 : (fir_gates[p][g] ? TAP_TWO : TAP_ONE);
+          if (mirror.tap_value[p][g][t] != value) write_tap(p, g, t, value);
+        end
+      end
+    end
+  endtask
+
+  task automatic clip_entry(int start_word, int set_index);
+    logic [31:0] value;
+
+    value = entry_value(start_word, 4, 0, set_index);
+    if (mirror.segment_value[CLIP_ENTRY] != value || mirror.segment_known[CLIP_ENTRY] != '1) write_checked(segment_address(CLIP_ENTRY), value);
+    value = program_value(CLIP_ENTRY, CLIP_ENTRY, 0);
+    if ({8'd0, mirror.program_reg} != value) write_checked(PROGRAM_ADDR, value);
+    if (!mirror.ctrl_arm) write_ctrl(32'h1);
+  endtask
+
+  // one checked run of four words from start_word, with nothing during it
+  task automatic clip_play(input int start_word, input int set_index, input string tag);
+    int           trigger_edge;
+    logic [95:0]  idle_vector;
+    logic [191:0] idle_active [4];
+
+    clip_entry(start_word, set_index);
+    idle_vector = model_vector;
+    idle_active = model_active;
+    start_checked_run(2, tag, trigger_edge);
+    wait_model();
+    clip_note_run(model_first_sample, start_word, set_index, idle_vector, idle_active);
+  endtask
+
+  // The gate tag alternates on every edge, so the first gate-0 edge from a
+  // given edge follows from the tag seen on the last one.
+  function automatic int gate0_edge(int edge_number);
+    int seen_edge;
+    bit tag;
+
+    seen_edge = core_edge - 1;
+    tag       = observed_at(seen_edge)[16];
+    return ((tag ^ 1'((edge_number - seen_edge) % 2)) == 1'b0) ? edge_number : edge_number + 1;
+  endfunction
+
+  function automatic logic [383:0] clip_word_value(int sample_time, logic [7:0][11:0] channels);
+    logic [383:0] value;
+
+    value = '0;
+    for (int c = 0; c < CHANNELS; c++) value[96 * sample_time + 12 * c +: 12] = channels[c];
+    return value;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Saturation flags: bits, clears, limits and reset
+  // --------------------------------------------------------------------------
+
+  task automatic run_clip_flags();
+    int               mark;
+    int               part_mark;
+    bit               loaded;
+    bit               seen [4][4][2];
+    bit               covered;
+    int               bit_index;
+    int               gate;
+    logic [3:0]       flags;
+    logic [3:0][1:0]  fir_gates;
+    logic [383:0]     value;
+    logic [11:0]      sample;
+    logic [7:0][11:0] channels;
+    axi_result_t      result;
+
+    watchdog_cycles = core_edge + 40000;
+    mark            = error_mark();
+    reset_both_plain();
+    clip_forget();
+
+    // the generated case, where present
+    if (count_lines({cases_dir, "/clip.prog"}) >= 0) begin
+      mirror.ignored_count = -1;
+      replay("clip", loaded);
+      report_check("case_clip", mark, loaded, "case not loaded");
+      watchdog_cycles = core_edge + 40000;
+      reset_both_plain();
+      clip_forget();
+    end else begin
+      $display("NOTE no case %s/clip, the directed checks alone cover CLIP", cases_dir);
+    end
+
+    // ID revision and CLIP after reset
+    part_mark = error_mark();
+    read_expect(ID_ADDR, 32'h00000020, 32'h000000F0, "id_revision");
+    read_expect(ID_ADDR, ID_VALUE, 32'hFFFFFFFF, "id_revision");
+    report_check("id_revision", part_mark, 1'b1);
+    part_mark = error_mark();
+    for (int p = 0; p < 4; p++) clip_read(p, "clip_reset_value", flags);
+    report_check("clip_reset_value", part_mark, 1'b1);
+    clip_setup(CLIP_BITS_WORD, CLIP_BITS_WORD + 3);
+
+    // One bit in each partition per run, bit p + k in partition p at sample
+    // time p, with x or y one step outside sat16 in either sign. Then
+    // writes of the other bits and a write without byte 0's strobe keep the
+    // flag, and a write of its bit with bits 31:4 set clears it.
+    part_mark = error_mark();
+    for (int p = 0; p < 4; p++) for (int b = 0; b < 4; b++) for (int s = 0; s < 2; s++) seen[p][b][s] = 1'b0;
+    for (int sign = 0; sign < 2; sign++) begin
+      for (int k = 0; k < 4; k++) begin
+        fir_gates = '0;
+        value     = '0;
+        for (int p = 0; p < 4; p++) begin
+          bit_index = (p + k) % 4;
+          gate      = bit_index % 2;
+          if (bit_index >= CLIP_FIR) begin
+            fir_gates[p][gate] = 1'b1;
+            sample = sign ? -12'sd1024 : 12'sd1024;
+          end else begin
+            sample = sign ? 12'h800 : 12'h7FF;
+          end
+          value[96 * p + 12 * (2 * p + gate) +: 12] = sample;
+        end
+        clip_taps(fir_gates);
+        write_wave_word(CLIP_BITS_WORD + 1, value);
+        clip_play(CLIP_BITS_WORD, sign ? CLIP_SET_LOW : CLIP_SET_HIGH, "clip_bits");
+        for (int p = 0; p < 4; p++) begin
+          bit_index = (p + k) % 4;
+          clip_read(p, "clip_bits", flags);
+          if (flags == 4'(1 << bit_index) && clip_value(p, core_edge) == flags) seen[p][bit_index][sign] = 1'b1;
+          clip_write(p, 32'h0000000F & ~(32'd1 << bit_index), 4'hF, "clip_bits", result);
+          clip_read(p, "clip_bits", flags);
+          clip_write(p, 32'd1 << bit_index, 4'hE, "clip_bits", result);
+          clip_read(p, "clip_bits", flags);
+          clip_write(p, 32'hFFFFFFF0 | (32'd1 << bit_index), 4'h1, "clip_bits", result);
+          clip_read(p, "clip_bits", flags);
+        end
+        clip_settle();
+      end
+    end
+    covered = 1'b1;
+    for (int p = 0; p < 4; p++) for (int b = 0; b < 4; b++) for (int s = 0; s < 2; s++) covered &= seen[p][b][s];
+    report_check("clip_bits", part_mark, covered, "a bit of a partition was never seen set alone");
+
+    // all four flags, then cleared one at a time in a different order in
+    // every partition
+    part_mark = error_mark();
+    covered   = 1'b1;
+    clip_taps('1);
+    write_wave_word(CLIP_BITS_WORD + 1, clip_word_value(0, {8{12'h7FF}}));
+    clip_play(CLIP_BITS_WORD, CLIP_SET_HIGH, "clip_clear");
+    for (int p = 0; p < 4; p++) begin
+      clip_read(p, "clip_clear", flags);
+      if (flags != 4'hF) covered = 1'b0;
+      clip_write(p, 32'd0, 4'hF, "clip_clear", result);
+      clip_read(p, "clip_clear", flags);
+      for (int i = 0; i < 4; i++) begin
+        clip_write(p, 32'd1 << ((p + i) % 4), 4'hF, "clip_clear", result);
+        clip_read(p, "clip_clear", flags);
+      end
+    end
+    clip_settle();
+    report_check("clip_clear", part_mark, covered, "not every flag was set before the clears");
+
+    // x at +32767, then x at -32768 on gate 0 and y at +32767 and -32767
+    // on gate 1, set nothing
+    part_mark = error_mark();
+    clip_taps('0);
+    write_wave_word(CLIP_BITS_WORD + 1, clip_word_value(0, {8{12'h7FF}}));
+    clip_play(CLIP_BITS_WORD, CLIP_SET_LIMIT, "clip_limits");
+    for (int p = 0; p < 4; p++) clip_read(p, "clip_limits", flags);
+    for (int p = 0; p < 4; p++) fir_gates[p] = 2'b10;
+    channels = {4{12'sd1024, 12'h800}};
+    value    = clip_word_value(0, channels);
+    channels = {4{-12'sd1024, 12'h000}};
+    value    = value | clip_word_value(1, channels);
+    clip_taps(fir_gates);
+    write_wave_word(CLIP_BITS_WORD + 1, value);
+    clip_play(CLIP_BITS_WORD, CLIP_SET_ZERO, "clip_limits");
+    for (int p = 0; p < 4; p++) clip_read(p, "clip_limits", flags);
+    clip_settle();
+    report_check("clip_limits", part_mark, 1'b1);
+
+    // flags cleared by a core reset
+    part_mark = error_mark();
+    covered   = 1'b1;
+    clip_taps('1);
+    write_wave_word(CLIP_BITS_WORD + 1, clip_word_value(0, {8{12'h7FF}}));
+    clip_play(CLIP_BITS_WORD, CLIP_SET_HIGH, "clip_reset");
+    for (int p = 0; p < 4; p++) begin
+      clip_read(p, "clip_reset", flags);
+      if (flags != 4'hF) covered = 1'b0;
+    end
+    reset_core_parity(0);
+    clip_forget();
+    for (int p = 0; p < 4; p++) clip_read(p, "clip_reset", flags);
+    report_check("clip_reset", part_mark, covered, "not every flag was set before the reset");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Saturation flags: offsets, other words and resets
+  // --------------------------------------------------------------------------
+
+  localparam int CLIP_SET_SHIFT_A = 25;
+  localparam int CLIP_SET_SHIFT_B = 26;
+  localparam int CLIP_SET_EDGE    = 27;
+  localparam int CLIP_RESET_HOLD  = 6;
+
+  // Sets with the given weight of channel 2p + g on gate g. A weight of 16
+  // makes floor((s + 8) / 16) equal to the sample itself.
+  function automatic logic [191:0] clip_gate_set(int part, int weight, int offset0, int offset1);
+    logic [191:0] value;
+
+    value = '0;
+    for (int g = 0; g < 2; g++) value[80 * g + 10 * (2 * part + g) +: 10] = 10'(weight);
+    value[160 +: 16] = 16'(offset0);
+    value[176 +: 16] = 16'(offset1);
+    return value;
+  endfunction
+
+  // FIR output y = floor((h0 x + 8192) / 16384) before sat16 of +32767,
+  // -32768, +32768 and -32769. Taps near 2.0 step y by 2, so the two tap
+  // values reach both sides of each limit.
+  function automatic void clip_edge_case(input int index, output logic [15:0] tap, output int x, output bit flagged);
+    case (index)
+      0:       begin tap = 16'h7FFD; x = 16385;  flagged = 1'b0; end
+      1:       begin tap = 16'h7FFE; x = -16385; flagged = 1'b0; end
+      2:       begin tap = 16'h7FFE; x = 16385;  flagged = 1'b1; end
+      default: begin tap = 16'h7FFD; x = -16386; flagged = 1'b1; end
+    endcase
+  endfunction
+
+  task automatic clip_first_taps(input logic [3:0][1:0][15:0] first);
+    logic [15:0] value;
+
+    for (int p = 0; p < 4; p++) begin
+      for (int g = 0; g < 2; g++) begin
+        for (int t = 0; t < FIR_TAPS; t++) begin
+          value = (t > 0) ? 16'h0000 : first[p][g];
+          if (mirror.tap_value[p][g][t] != value) write_tap(p, g, t, value);
+        end
+      end
+    end
+  endtask
+
+  // one read of every partition, against the model and the flags intended
+  task automatic clip_expect(input logic [3:0] intended [4], input string check);
+    logic [3:0] flags;
+
+    for (int p = 0; p < 4; p++) begin
+      clip_read(p, check, flags);
+      if (flags != intended[p]) fail(check, $sformatf("CLIP of partition %0d is %h, %h intended", p, flags, intended[p]));
+    end
+  endtask
+
+  task automatic clip_clear_all(input string check);
+    axi_result_t result;
+
+    for (int p = 0; p < 4; p++) clip_write(p, 32'hF, 4'hF, check, result);
+    clip_settle();
+  endtask
+
+  task automatic clip_offset_only();
+    int                    mark;
+    int                    x;
+    int                    offsets [2];
+    bit                    flagged;
+    logic [15:0]           tap;
+    logic [3:0][1:0][15:0] first;
+    logic [3:0]            intended [4];
+    logic [7:0][11:0]      channels;
+    logic [7:0][11:0]      swapped;
+
+    mark = error_mark();
+
+    // y at the limits, the cases rotated by two gates in the second run
+    for (int turn = 0; turn < 2; turn++) begin
+      channels = '0;
+      for (int p = 0; p < 4; p++) begin
+        intended[p] = 4'd0;
+        for (int g = 0; g < 2; g++) begin
+          clip_edge_case((p + g + 2 * turn) % 4, tap, x, flagged);
+          first[p][g]               = tap;
+          channels[2 * p + g]       = (x > 0) ? 12'sd1024 : -12'sd1024;
+          offsets[g]                = x - ((x > 0) ? 16384 : -16384);
+          intended[p][CLIP_FIR + g] = flagged;
+        end
+        write_set(p, CLIP_SET_EDGE, clip_gate_set(p, 256, offsets[0], offsets[1]));
+      end
+      clip_first_taps(first);
+      write_wave_word(CLIP_BITS_WORD + 1, clip_word_value(0, channels));
+      clip_play(CLIP_BITS_WORD, CLIP_SET_EDGE, "clip_offset_only");
+      clip_expect(intended, "clip_offset_only");
+      clip_clear_all("clip_offset_only");
+    end
+
+    // Sums of +-1000 pushed out by offsets of +-32000. Each set meets the
+    // signs of its offsets in one of the two sample times, and stays in
+    // range (31000) in the other.
+    for (int p = 0; p < 4; p++) begin
+      write_set(p, CLIP_SET_SHIFT_A, clip_gate_set(p, 16, 32000, -32000));
+      write_set(p, CLIP_SET_SHIFT_B, clip_gate_set(p, 16, -32000, 32000));
+      channels[2 * p]     = 12'sd1000;
+      channels[2 * p + 1] = -12'sd1000;
+      swapped[2 * p]      = -12'sd1000;
+      swapped[2 * p + 1]  = 12'sd1000;
+      intended[p]         = 4'b0011;
+    end
+    clip_taps('0);
+    write_wave_word(CLIP_BITS_WORD + 1, clip_word_value(0, channels) | clip_word_value(1, swapped));
+    clip_play(CLIP_BITS_WORD, CLIP_SET_SHIFT_A, "clip_offset_only");
+    clip_expect(intended, "clip_offset_only");
+    clip_clear_all("clip_offset_only");
+    clip_play(CLIP_BITS_WORD, CLIP_SET_SHIFT_B, "clip_offset_only");
+    clip_expect(intended, "clip_offset_only");
+    clip_clear_all("clip_offset_only");
+
+    // The idle gate values are now +-32000. A run without offsets brings
+    // them back near 0 before any tap goes above 1.0.
+    for (int p = 0; p < 4; p++) intended[p] = 4'd0;
+    clip_play(CLIP_BITS_WORD, CLIP_SET_ZERO, "clip_offset_only");
+    clip_expect(intended, "clip_offset_only");
+    clip_settle();
+    report_check("clip_offset_only", mark, 1'b1);
+  endtask
+
+  // every flag set in every partition by one run
+  task automatic clip_set_all(input string check, output bit all_set);
+    logic [3:0] flags;
+
+    clip_taps('1);
+    clip_play(CLIP_BITS_WORD, CLIP_SET_HIGH, check);
+    all_set = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      clip_read(p, check, flags);
+      if (flags != 4'hF) all_set = 1'b0;
+    end
+  endtask
+
+  // Writes with bits 3:0 set to SETS, the taps, the coefficient words and
+  // the reserved words whose word address differs from CLIP in one bit.
+  task automatic clip_other_writes();
+    int          mark;
+    bit          all_set;
+    logic [16:0] address;
+    logic [3:0]  intended [4];
+
+    mark = error_mark();
+    write_wave_word(CLIP_BITS_WORD + 1, clip_word_value(0, {8{12'h7FF}}));
+    clip_set_all("clip_other_writes", all_set);
+    for (int p = 0; p < 4; p++) begin
+      for (int b = 2; b <= 12; b++) begin
+        address = clip_address(p) ^ 17'(1 << b);
+        write_checked(address, 32'hFFFFFFFF, (b % 2 == 0) ? 4'hF : 4'h1, "clip_other_writes");
+      end
+      write_checked(tap_address(p, 1, FIR_TAPS - 1), 32'h0000000F, 4'h1, "clip_other_writes");
+      write_checked(coef_address(p, 0, 128, 1), 32'h0000000F, 4'hF, "clip_other_writes");
+      write_checked(sets_address(p), 32'h0000000F, 4'h1, "clip_other_writes");
+    end
+    for (int p = 0; p < 4; p++) intended[p] = 4'hF;
+    clip_expect(intended, "clip_other_writes");
+    report_check("clip_other_writes", mark, all_set, "not every flag was set before the writes");
+  endtask
+
+  // Core reset delay cycles after the handshake of the transfer in hand
+  task automatic core_reset_after_handshake(input bit is_write, input int delay, output int fall, output int rise);
+    int waited;
+
+    waited = 0;
+    do begin
+      @(posedge axi_aclk);
+      waited = waited + 1;
+    end while (!(is_write ? (s_axi_awvalid && s_axi_awready) : (s_axi_arvalid && s_axi_arready)) && waited < 100);
+    @(negedge clk_core);
+    core_reset_pulse(delay, fall, rise);
+  endtask
+
+  // A CLIP read or write with its response held CLIP_RESET_HOLD cycles,
+  // and a core reset delay cycles after its handshake. An undisturbed
+  // access just before gives the edge at which the response would come.
+  task automatic clip_reset_transfer(input bit is_write, input int part, input int delay, input string check,
+                                     inout int before_count, inout int held_count);
+    int          fall;
+    int          rise;
+    int          answer_edge;
+    bit          all_set;
+    bit          okay_right;
+    bit          error_right;
+    string       kind;
+    logic [3:0]  expected;
+    logic [3:0]  intended [4];
+    axi_result_t probe;
+    axi_result_t result;
+
+    if (is_write) kind = "write";
+    else kind = "read";
+    clip_set_all(check, all_set);
+    if (!all_set) fail(check, "not every flag was set before the reset");
+    expected = clip_value(part, core_edge);
+
+    axi_hold_cycles = CLIP_RESET_HOLD;
+    if (is_write) axi_write(clip_address(part), 32'd0, 4'hF, probe);
+    else axi_read(clip_address(part), probe);
+    axi_drive_point();
+    fork
+      if (is_write) axi_write(clip_address(part), 32'd0, 4'hF, result);
+      else axi_read(clip_address(part), result);
+      core_reset_after_handshake(is_write, delay, fall, rise);
+    join
+    axi_hold_cycles = -1;
+
+    answer_edge = result.taken_edge + probe.valid_edge - probe.taken_edge;
+    okay_right  = result.resp == RESP_OKAY && (is_write || result.data == {28'd0, expected});
+    error_right = result.resp == RESP_SLVERR && (is_write || result.data == 32'd0);
+    if (!probe.done || probe.resp != RESP_OKAY) begin
+      fail(check, $sformatf("undisturbed CLIP %s answered %0d", kind, probe.resp));
+    end else if (!result.done) begin
+      fail(check, $sformatf("CLIP %s with a core reset %0d cycles after the handshake not answered", kind, delay));
+    end else if (fall - result.taken_edge != delay) begin
+      fail(check, $sformatf("core reset at edge %0d, %0d intended after the handshake at %0d", fall, delay, result.taken_edge));
+    end else if (result.valid_edge <= fall || answer_edge <= fall) begin
+      if (!okay_right) begin
+        fail(check, $sformatf("CLIP %s presented at edge %0d before the core reset at %0d: data %h answer %0d, expected %h OKAY",
+                              kind, result.valid_edge, fall, result.data, result.resp, expected));
+      end
+      if (result.response_edge > fall + CORE_RESET_GRACE) held_count = held_count + 1;
+    end else if (answer_edge > fall + CORE_RESET_GRACE) begin
+      if (!error_right) begin
+        fail(check, $sformatf("CLIP %s due at edge %0d, core reset at %0d: data %h answer %0d, expected 0 SLVERR",
+                              kind, answer_edge, fall, result.data, result.resp));
+      end
+      before_count = before_count + 1;
+    end else if (!okay_right && !error_right) begin
+      fail(check, $sformatf("CLIP %s due at edge %0d, core reset at %0d: data %h answer %0d",
+                            kind, answer_edge, fall, result.data, result.resp));
+    end
+
+    // flags cleared by the reset
+    clip_forget();
+    for (int p = 0; p < 4; p++) intended[p] = 4'd0;
+    clip_expect(intended, check);
+  endtask
+
+  // Distinct flags in each partition through an AXI4-Lite reset of the
+  // minimum length, then core resets in CLIP transfers.
+  task automatic clip_axi_reset();
+    int          mark;
+    int          length;
+    int          before_count [2];
+    int          held_count [2];
+    string       kind_name [2];
+    logic [3:0]  intended [4];
+    axi_result_t result;
+
+    mark = error_mark();
+    for (int p = 0; p < 4; p++) begin
+      clip_write(p, 32'(1 << p), 4'h1, "clip_axi_reset", result);
+      intended[p] = 4'hF & ~4'(1 << p);
+    end
+    clip_expect(intended, "clip_axi_reset");
+    @(negedge clk_core);
+    reset_axi_assert();
+    wait_cycles(2 * AXI_RESET_CYCLES);
+    reset_jitter();
+    reset_axi_release();
+    clip_expect(intended, "clip_axi_reset");
+    clip_settle();
+
+    // every cycle from the handshake to past the held response
+    axi_read(clip_address(0), result);
+    clip_judge(0, result, "clip_axi_reset");
+    length       = result.valid_edge - result.taken_edge + 2 * CLIP_RESET_HOLD + 2;
+    kind_name[0] = "read";
+    kind_name[1] = "write";
+    for (int kind = 0; kind < 2; kind++) begin
+      before_count[kind] = 0;
+      held_count[kind]   = 0;
+      for (int delay = 0; delay <= length; delay++) begin
+        clip_reset_transfer(kind == 1, delay % 4, delay, "clip_axi_reset", before_count[kind], held_count[kind]);
+      end
+      $display("CLIP core reset in a %s, 0 to %0d cycles after the handshake: %0d before the response, %0d while it is held",
+               kind_name[kind], length, before_count[kind], held_count[kind]);
+    end
+    report_check("clip_axi_reset", mark, before_count[0] > 0 && held_count[0] > 0 && before_count[1] > 0 && held_count[1] > 0,
+                 "no core reset clearly before the response, or none during a held response, for a read and a write");
+  endtask
+
+  task automatic run_clip_corners();
+    watchdog_cycles = core_edge + 80000;
+    clip_offset_only();
+    clip_other_writes();
+    clip_axi_reset();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Saturation flags: access edge against the set edge
+  // --------------------------------------------------------------------------
+
+  // Lead from the request to the handshake edge of an idle CLIP write and
+  // read, to aim the swept accesses.
+  task automatic clip_measure_leads();
+    axi_result_t result;
+
+    wait_cycles(3);
+    clip_write(0, 32'd0, 4'hF, "clip_timing", result);
+    clip_write_lead = result.taken_edge - result.request_edge;
+    wait_cycles(3);
+    axi_read(clip_address(0), result);
+    clip_judge(0, result, "clip_timing");
+    clip_read_lead = result.taken_edge - result.request_edge;
+    $display("CLIP leads from request to handshake: write %0d, read %0d edges", clip_write_lead, clip_read_lead);
+  endtask
+
+  // Target word of every partition for one bit, and the taps. The other gate
+  // has tap 2.0, so the first word of the clear runs, which saturates every
+  // gate, sets three or four flags.
+  task automatic clip_sweep_setup(int bit_index);
+    int               gate;
+    logic [3:0][1:0]  fir_gates;
+    logic [7:0][11:0] channels;
+
+    gate      = bit_index % 2;
+    fir_gates = '1;
+    channels  = '0;
+    for (int p = 0; p < 4; p++) begin
+      fir_gates[p][gate]    = bit_index >= CLIP_FIR;
+      channels[2 * p + gate] = (bit_index >= CLIP_FIR) ? 12'sd1024 : 12'h7FF;
+    end
+    clip_taps(fir_gates);
+    write_wave_word(CLIP_CLEAR_WORD, clip_word_value(0, {8{12'h7FF}}));
+    write_wave_word(CLIP_CLEAR_WORD + 2, clip_word_value(0, channels));
+  endtask
+
+  function automatic string from_w(int edges);
+    return (edges < 0) ? $sformatf("W-%0d", -edges) : $sformatf("W+%0d", edges);
+  endfunction
+
+  function automatic void clip_note_offset(int kind, int part, int bit_index, int offset, logic [3:0] flags);
+    if (offset >= -CLIP_REACH && offset <= CLIP_REACH) clip_outcome[kind][part][bit_index][offset + CLIP_REACH] = int'(flags[bit_index]);
+  endfunction
+
+  // Words: every gate saturated, quiet, the target, quiet. A write of 0xF
+  // has its clear edge W+3 placed around the set edge F of the target flag.
+  // Offset F - (W+3) of 0 or more leaves the target set, and every other
+  // flag is cleared.
+  task automatic clip_sweep_clear(int part, int bit_index, int delta);
+    int           trigger_edge;
+    int           first;
+    int           set_edge;
+    int           offset;
+    logic [3:0]   flags;
+    logic [3:0]   expected;
+    logic [95:0]  idle_vector;
+    logic [191:0] idle_active [4];
+    axi_result_t  result;
+
+    clip_entry(CLIP_CLEAR_WORD, CLIP_SET_HIGH);
+    idle_vector = model_vector;
+    idle_active = model_active;
+    start_checked_run(2, "clip_clear_collision", trigger_edge);
+    first    = gate0_edge(trigger_edge + 20);
+    set_edge = first + 16 + bit_index % 2 - ((bit_index >= CLIP_FIR) ? 0 : 3);
+    wait_edge(set_edge + delta - CONTROL_TAKE_EDGES - 3 - clip_write_lead - 1);
+    clip_write(part, 32'hF, 4'hF, "clip_clear_collision", result);
+    offset = set_edge - (result.taken_edge + CONTROL_TAKE_EDGES + 3);
+    wait_model();
+    if (model_first_sample != first) fail("clip_alignment", $sformatf("first sample at %0d, %0d expected", model_first_sample, first));
+    clip_note_run(model_first_sample, CLIP_CLEAR_WORD, CLIP_SET_HIGH, idle_vector, idle_active);
+    clip_read(part, "clip_clear_collision", flags);
+    expected = (offset >= 0) ? 4'(1 << bit_index) : 4'd0;
+    if (flags != expected) begin
+      fail("clip_clear_collision", $sformatf("partition %0d bit %0d set at %s of a clear: CLIP %h, expected %h",
+                                             part, bit_index, from_w(offset + 3), flags, expected));
+    end
+    clip_note_offset(0, part, bit_index, offset, flags);
+    clip_settle();
+  endtask
+
+  // Words: quiet, the target, quiet, quiet, after a clear. A read has its
+  // edge W+2 placed around F, and the next read follows at once. Offset
+  // F - (W+2) of 0 or less returns the flag set. The next read returns it.
+  task automatic clip_sweep_read(int part, int bit_index, int delta);
+    int           trigger_edge;
+    int           first;
+    int           set_edge;
+    int           offset;
+    logic [3:0]   expected;
+    logic [95:0]  idle_vector;
+    logic [191:0] idle_active [4];
+    axi_result_t  result;
+    axi_result_t  swept;
+    axi_result_t  next;
+
+    clip_write(part, 32'hF, 4'hF, "clip_read_edge", result);
+    clip_entry(CLIP_READ_WORD, CLIP_SET_HIGH);
+    idle_vector = model_vector;
+    idle_active = model_active;
+    start_checked_run(2, "clip_read_edge", trigger_edge);
+    first    = gate0_edge(trigger_edge + 20);
+    set_edge = first + 8 + bit_index % 2 - ((bit_index >= CLIP_FIR) ? 0 : 3);
+    wait_edge(set_edge + delta - CONTROL_TAKE_EDGES - 2 - clip_read_lead - 1);
+    axi_read(clip_address(part), swept);
+    axi_read(clip_address(part), next);
+    offset = set_edge - (swept.taken_edge + CONTROL_TAKE_EDGES + 2);
+    wait_model();
+    if (model_first_sample != first) fail("clip_alignment", $sformatf("first sample at %0d, %0d expected", model_first_sample, first));
+    clip_note_run(model_first_sample, CLIP_READ_WORD, CLIP_SET_HIGH, idle_vector, idle_active);
+    clip_judge(part, swept, "clip_read_edge");
+    clip_judge(part, next, "clip_read_edge");
+    expected = (offset <= 0) ? 4'(1 << bit_index) : 4'd0;
+    if (swept.data != {28'd0, expected}) begin
+      fail("clip_read_edge", $sformatf("partition %0d bit %0d set at %s of a read: CLIP %h, expected %h",
+                                       part, bit_index, from_w(offset + 2), swept.data, expected));
+    end
+    if (next.taken_edge + CONTROL_TAKE_EDGES + 2 >= set_edge && next.data != 32'(1 << bit_index)) begin
+      fail("clip_read_edge", $sformatf("partition %0d bit %0d set at %s of the next read: CLIP %h",
+                                       part, bit_index, from_w(set_edge - next.taken_edge - CONTROL_TAKE_EDGES), next.data));
+    end
+    clip_note_offset(1, part, bit_index, offset, swept.data[3:0]);
+    clip_settle();
+  endtask
+
+  // Outcome at each offset, one line per partition and bit, and whether
+  // every offset near 0 was seen.
+  function automatic bit clip_offsets_covered(int kind, string name);
+    string line;
+    bit    covered;
+
+    covered = 1'b1;
+    for (int p = 0; p < 4; p++) begin
+      for (int b = 0; b < 4; b++) begin
+        line = "";
+        for (int i = 0; i < CLIP_SPAN; i++) line = {line, (clip_outcome[kind][p][b][i] == 2) ? "." : $sformatf("%0d", clip_outcome[kind][p][b][i])};
+        $display("CLIP %s partition %0d bit %0d, offset %0d to %0d: %s", name, p, b, -CLIP_REACH, CLIP_REACH, line);
+        for (int i = CLIP_REACH - CLIP_NEAR; i <= CLIP_REACH + CLIP_NEAR; i++) if (clip_outcome[kind][p][b][i] == 2) covered = 1'b0;
+      end
+    end
+    return covered;
+  endfunction
+
+  // The sweep runs in both vector phases, because W is always odd and the
+  // parity of each set edge follows the phase.
+  task automatic run_clip_timing();
+    int mark;
+    bit covered;
+
+    watchdog_cycles = core_edge + 200000;
+    for (int kind = 0; kind < 2; kind++)
+      for (int p = 0; p < 4; p++) for (int b = 0; b < 4; b++) for (int i = 0; i < CLIP_SPAN; i++) clip_outcome[kind][p][b][i] = 2;
+    clip_setup(CLIP_CLEAR_WORD, CLIP_CLEAR_WORD + 4);
+
+    // clear on the set edge
+    mark = error_mark();
+    for (int parity = 0; parity < 2; parity++) begin
+      reset_core_parity(parity);
+      clip_forget();
+      clip_measure_leads();
+      for (int b = 0; b < 4; b++) begin
+        clip_sweep_setup(b);
+        for (int p = 0; p < 4; p++) begin
+          for (int delta = -CLIP_REACH + 1; delta < CLIP_REACH; delta += 2) clip_sweep_clear(p, b, delta);
+        end
+      end
+    end
+    covered = clip_offsets_covered(0, "clear at F - (W+3)");
+    report_check("clip_clear_collision", mark, covered, $sformatf("offsets -%0d to %0d not all swept", CLIP_NEAR, CLIP_NEAR));
+
+    // read on the set edge
+    mark = error_mark();
+    for (int parity = 0; parity < 2; parity++) begin
+      reset_core_parity(parity);
+      clip_forget();
+      clip_measure_leads();
+      for (int b = 0; b < 4; b++) begin
+        clip_sweep_setup(b);
+        for (int p = 0; p < 4; p++) begin
+          for (int delta = -CLIP_REACH + 1; delta < CLIP_REACH; delta += 2) clip_sweep_read(p, b, delta);
+        end
+      end
+    end
+    covered = clip_offsets_covered(1, "read at F - (W+2)");
+    report_check("clip_read_edge", mark, covered, $sformatf("offsets -%0d to %0d not all swept", CLIP_NEAR, CLIP_NEAR));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run selection and watchdog
   // --------------------------------------------------------------------------
 
@@ -2853,8 +3763,11 @@ module vgm_tb;
   initial begin wait (run_number == 1);  run_case_check("playback", "dr6_zero_fields");     run_finished = 1'b1; end
   initial begin wait (run_number == 2);  run_case_check("swap", "dr1_swap_edge");           run_finished = 1'b1; end
   initial begin wait (run_number == 3);  run_case_check("first_set", "dr2_first_set");      run_finished = 1'b1; end
-  initial begin wait (run_number == 4);  run_case_check("gain", "dr3_unit_gain");           run_finished = 1'b1; end
-  initial begin wait (run_number == 5);  run_case_check("fir_settle", "");                  run_finished = 1'b1; end
+  initial begin wait (run_number == 4);  run_case_check("gain", "dr3_unit_gain");
+                                         run_clip_flags();
+                                         run_clip_corners();                                run_finished = 1'b1; end
+  initial begin wait (run_number == 5);  run_case_check("fir_settle", "");
+                                         run_clip_timing();                                 run_finished = 1'b1; end
   initial begin wait (run_number == 6);  run_axi_owners();                                  run_finished = 1'b1; end
   initial begin wait (run_number == 7);  run_reset_core();                                  run_finished = 1'b1; end
   initial begin wait (run_number == 8);  run_reset_axi();                                   run_finished = 1'b1; end
@@ -2884,6 +3797,8 @@ module vgm_tb;
     seen_dr6        = 1'b0;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    cases_dir = "tests/cases";
+    void'($value$plusargs("cases=%s", cases_dir));
     make_objects(seed);
 
     // resets from time 0, nothing judged until they act

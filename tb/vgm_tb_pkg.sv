@@ -20,8 +20,10 @@ package vgm_tb_pkg;
   localparam int          TAP_OFFSET     = 'h1800;
   localparam int          GATE_STRIDE    = 'h20;
   localparam int          SETS_OFFSET    = 'h1C00;
+  localparam int          CLIP_OFFSET    = 'h1C04;
 
-  localparam logic [31:0] ID_VALUE       = 32'h56474D10 + FIR_TAPS;
+  localparam int          ID_REVISION    = 2;
+  localparam logic [31:0] ID_VALUE       = {24'h56474D, 4'(ID_REVISION), 4'(FIR_TAPS)};
   localparam logic [15:0] TAP0_RESET     = 16'h4000;
 
   localparam logic [1:0]  RESP_OKAY      = 2'b00;
@@ -31,6 +33,10 @@ package vgm_tb_pkg;
   localparam int          CTRL_ARM       = 0;
   localparam int          CTRL_START     = 1;
   localparam int          CTRL_STOP      = 2;
+
+  // CLIP bits: SUM0, SUM1, FIR0, FIR1
+  localparam int          CLIP_SUM       = 0;
+  localparam int          CLIP_FIR       = 2;
 
   typedef enum int {
     REGION_NONE,
@@ -43,7 +49,8 @@ package vgm_tb_pkg;
     REGION_ID,
     REGION_COEF,
     REGION_TAP,
-    REGION_SETS
+    REGION_SETS,
+    REGION_CLIP
   } region_t;
 
   typedef struct packed {
@@ -101,6 +108,8 @@ package vgm_tb_pkg;
         target.tap    = (offset - TAP_OFFSET - GATE_STRIDE) / 4;
       end else if (offset == SETS_OFFSET) begin
         target.region = REGION_SETS;
+      end else if (offset == CLIP_OFFSET) begin
+        target.region = REGION_CLIP;
       end
     end
     return target;
@@ -125,6 +134,10 @@ package vgm_tb_pkg;
 
   function automatic logic [16:0] sets_address(int part);
     return PART_BASE + 17'(PART_STRIDE * part + SETS_OFFSET);
+  endfunction
+
+  function automatic logic [16:0] clip_address(int part);
+    return PART_BASE + 17'(PART_STRIDE * part + CLIP_OFFSET);
   endfunction
 
   function automatic logic [31:0] strobe_mask(logic [3:0] strobe);
@@ -161,7 +174,12 @@ package vgm_tb_pkg;
     return word[96 * sample_time +: 96];
   endfunction
 
-  function automatic logic [15:0] gate_value(logic [95:0] vector, logic [191:0] set, int gate);
+  function automatic bit clipped(longint value);
+    return value > 32767 || value < -32768;
+  endfunction
+
+  // gate value x and FIR output y before sat16
+  function automatic longint gate_sum(logic [95:0] vector, logic [191:0] set, int gate);
     longint sum;
     longint sample;
     longint coefficient;
@@ -174,18 +192,27 @@ package vgm_tb_pkg;
       sum         = sum + sample * coefficient;
     end
     offset = longint'($signed(set[160 + 16 * gate +: 16]));
-    return sat16(((sum + 8) >>> 4) + offset);
+    return ((sum + 8) >>> 4) + offset;
   endfunction
 
-  function automatic logic [15:0] fir_value(logic [FIR_TAPS-1:0][15:0] history,
-                                            logic [FIR_TAPS-1:0][15:0] taps);
+  function automatic longint fir_sum(logic [FIR_TAPS-1:0][15:0] history,
+                                     logic [FIR_TAPS-1:0][15:0] taps);
     longint sum;
 
     sum = 0;
     for (int t = 0; t < FIR_TAPS; t++) begin
       sum = sum + longint'($signed(history[t])) * longint'($signed(taps[t]));
     end
-    return sat16((sum + 8192) >>> 14);
+    return (sum + 8192) >>> 14;
+  endfunction
+
+  function automatic logic [15:0] gate_value(logic [95:0] vector, logic [191:0] set, int gate);
+    return sat16(gate_sum(vector, set, gate));
+  endfunction
+
+  function automatic logic [15:0] fir_value(logic [FIR_TAPS-1:0][15:0] history,
+                                            logic [FIR_TAPS-1:0][15:0] taps);
+    return sat16(fir_sum(history, taps));
   endfunction
 
   typedef logic [FIR_TAPS-1:0][15:0] history_t;
@@ -383,8 +410,8 @@ package vgm_tb_pkg;
     endfunction
 
     // Expected read: value, the bits that are known, and response. STATUS,
-    // IGNORED and SETS change with playback, so only their unused bits are
-    // known here.
+    // IGNORED, SETS and CLIP change with playback, so only their unused bits
+    // are known here.
     function void expected(input logic [16:0] address, output logic [31:0] value,
                            output logic [31:0] mask, output logic [1:0] resp);
       target_t target;
@@ -416,6 +443,7 @@ package vgm_tb_pkg;
         end
         REGION_ID:      value = ID_VALUE;
         REGION_SETS:    mask  = 32'hFFFF0000;
+        REGION_CLIP:    mask  = 32'hFFFFFFF0;
         default:        resp  = RESP_SLVERR;
       endcase
     endfunction

@@ -6,10 +6,16 @@
 # Core clock
 # ----------------------------------------------------------------------------
 
+# The layout is built for the 150 MHz grade. A mode file of the 133 MHz
+# grade sets grade to 133 before it sources this one.
+if {![info exists grade]} {
+  set grade 150
+}
+
 if {$mode eq "shift"} {
   set core_period 40.0
 } else {
-  set core_period 7.518
+  set core_period [dict get {150 6.666 133 7.518} $grade]
 }
 
 create_clock -name clk_core -period $core_period [get_ports clk_core]

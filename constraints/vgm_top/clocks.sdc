@@ -6,12 +6,18 @@
 # Core and AXI4-Lite clocks
 # ----------------------------------------------------------------------------
 
+# The layout is built for the 150 MHz grade. A mode file of the 133 MHz
+# grade sets grade to 133 before it sources this one.
+if {![info exists grade]} {
+  set grade 150
+}
+
 if {$mode eq "shift"} {
   set core_period 40.0
   set axi_period  40.0
 } else {
-  set core_period 7.518
-  set axi_period  15.036
+  set core_period [dict get {150 6.666 133 7.518} $grade]
+  set axi_period  [expr {2 * $core_period}]
 }
 
 create_clock -name clk_core -period $core_period [get_ports clk_core]

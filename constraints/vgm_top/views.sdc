@@ -12,8 +12,11 @@ set here [file dirname [info script]]
 # Core and AXI4-Lite clocks
 # ----------------------------------------------------------------------------
 
-set core_period 7.518
-set axi_period  15.036
+if {![info exists grade]} {
+  set grade 150
+}
+set core_period [dict get {150 6.666 133 7.518} $grade]
+set axi_period  [expr {2 * $core_period}]
 
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name axi_aclk -period $axi_period  [get_ports axi_aclk]

@@ -10,7 +10,7 @@ HANDOFF_WORK        ?= $(BUILD)/handoff_work
 ACTIVITY_SIM        ?= tools/activity_sim.sh
 ACTIVITY_THREADS    ?= 4
 ACTIVITY_TIMEOUT    ?= 3600
-ACTIVITY_PLUSARGS   ?= +test=workload +period_ns=7.518 +window_only
+ACTIVITY_PLUSARGS   ?= +test=workload +period_ns=6.666 +window_only
 ACTIVITY_PNR_FLAGS  ?= $(subst -threads $(THREADS),-threads $(ACTIVITY_THREADS),$(PNR_FLAGS))
 ACTIVITY_LIBS       ?= $(CELL_LIB_TYP) $(SRAM_LIBS_TYP)
 ACTIVITY_WORK       := $(HANDOFF_WORK)/activity

@@ -651,11 +651,11 @@ def main():
     parser.add_argument("--top-db")
     parser.add_argument("--part-db")
     parser.add_argument("--part-lib")
-    parser.add_argument("--plusargs", default="+test=workload +period_ns=7.518")
+    parser.add_argument("--plusargs", default="+test=workload +period_ns=6.666")
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--raw-saif", help="convert this SAIF, without the runs")
     parser.add_argument("--window", help="start,end in ns, with --raw-saif")
-    parser.add_argument("--period-ns", type=float, default=7.518, help="with --raw-saif")
+    parser.add_argument("--period-ns", type=float, default=6.666, help="with --raw-saif")
     args = parser.parse_args()
 
     args.top_netlist = args.top_netlist or os.path.join(args.build, "vgm_top", "final.v")

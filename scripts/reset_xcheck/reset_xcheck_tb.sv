@@ -6,7 +6,7 @@ module reset_xcheck_tb;
   // level under test
   `include "level.svh"
 
-  localparam real PERIOD_NS     = 7.518;
+  localparam real PERIOD_NS     = 6.666;
   localparam real AXI_LAG_NS    = 0.25;
   localparam int  CORE_RESET    = 24;
   localparam int  AXI_RESET     = 12;

@@ -1,9 +1,6 @@
 # ----------------------------------------------------------------------------
-# pending: open sign-off items of both levels
+# func_133.sdc: vgm_top func mode of the 133 MHz grade
 # ----------------------------------------------------------------------------
 
-# Partition
-
-# Top
-
-# Project's own checks
+set grade 133
+source [file join [file dirname [info script]] func.sdc]

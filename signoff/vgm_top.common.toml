@@ -1,10 +1,6 @@
 # ----------------------------------------------------------------------------
-# vgm_top_eco.toml: sign-off of the top's release 1.2 ECO
+# vgm_top.common.toml: top level sign-off settings of both grades
 # ----------------------------------------------------------------------------
-
-include = "signoff/vgm_top.limits.toml"
-name    = "vgm_top-eco"
-design  = "eco/vgm_top.json"
 
 # The divider of the chip's clock controller fixes the phase of axi_aclk.
 related_clocks = [["clk_core", "axi_aclk"]]
@@ -12,32 +8,16 @@ related_clocks = [["clk_core", "axi_aclk"]]
 # Views of the routed partition. An early run may point part_views at the
 # views of a placed one (-D part_views=FOLDER).
 [vars]
-part_views = "build/eco/vgm_part/views"
+part_views = "build/vgm_part/views"
 
 # ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
 
 [files]
-synth = "build/eco/vgm_top/synth.v"
-def   = "build/eco/vgm_top/final.def"
-gds   = "build/eco/vgm_top/final.gds"
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/vgm_top/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/vgm_top/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc  = ["constraints/vgm_top/capture.sdc"]
+synth = "build/vgm_top/synth.v"
+def   = "build/vgm_top/final.def"
+gds   = "build/vgm_top/final.gds"
 
 # ----------------------------------------------------------------------------
 # Port budgets beyond the specification's
@@ -116,8 +96,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "vgm_part"
 lef  = "$part_views/vgm_part.lef"
-gds  = "build/eco/vgm_part/final.gds"
-report = "build/eco/signoff/vgm_part/report.json"
+gds  = "build/vgm_part/final.gds"
 lib  = { slow = "$part_views/vgm_part_slow.lib", typical = "$part_views/vgm_part_typ.lib", fast = "$part_views/vgm_part_fast.lib" }
 
 # ----------------------------------------------------------------------------
@@ -182,7 +161,7 @@ reason = "test_mode bypasses the synchronizers, and each port is then a timed sy
 # the points move with the outline. They are numbers, because [vars] expand
 # only inside strings.
 [power]
-workload = "test=workload,cases=cases"
+workload = "test=workload"
 
 # The window is the playback of the power virus, without the memory
 # loading ahead of it.
@@ -202,32 +181,3 @@ sources.VSS = [
   ["TopMetal2",  4318.32, 583.50],
   ["TopMetal2",  5375.76, 583.50],
 ]
-
-# ----------------------------------------------------------------------------
-# ECO
-# ----------------------------------------------------------------------------
-
-# The ECO is a patch on the routed release 1.1. Signals use Metal1 to Metal5,
-# so the layers above hold only the power grid. The cells that the patch
-# removes are listed by name.
-[frozen]
-start  = "build/vgm_top/final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
-except = ["_03686_", "_03688_", "_03689_", "_03690_", "_03702_", "_03703_",
-          "_03704_", "_03705_", "_03706_", "_03707_", "_03709_", "_03710_",
-          "_03711_", "_03716_", "_03718_", "_03722_", "_03723_", "_03724_",
-          "_03726_", "_06028_", "hold9116", "rebuffer4406", "rebuffer6980",
-          "remap7399", "remap8448", "remap8449"]
-reason = "the patch sweeps the gates of the old address decode and ID read-back terms, which it leaves without loads"
-
-[[goal]]
-figure = "cells_added"
-max    = 50
-
-[[goal]]
-figure = "cells_moved"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
