@@ -6,7 +6,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=build/bench/poppy
-period_ns=7.518
+period_ns=6.666
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # The random start of reset_both is Poppy's own option, in place of
