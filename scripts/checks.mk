@@ -76,3 +76,50 @@ check-xreset-cases:
 	grep '^FAIL netlist out_valid known' $(CHECKS)/cases/unreset_flop.log
 	grep '^PASS netlist simulation finished' $(CHECKS)/cases/unreset_flop.log
 	@echo "reset check failed on its bad input"
+
+# ----------------------------------------------------------------------------
+# Drop-in into release 1.2's place
+# ----------------------------------------------------------------------------
+
+# The partition abstract and the top's outline and ports must match those of
+# release 1.2, whose table was written from its layouts by the same script.
+DROP_IN_LEF       ?= $(BUILD)/vgm_part/views/vgm_part.lef
+DROP_IN_DEF       ?= $(BUILD)/vgm_top/final.def
+DROP_IN_REFERENCE ?= scripts/drop_in/release_1.2.txt
+DROP_IN_CASES     ?= $(CHECKS)/cases/drop_in
+DROP_IN            = python3 scripts/drop_in/drop_in.py check --reference $(DROP_IN_REFERENCE)
+
+.PHONY: check-drop-in check-drop-in-cases
+
+check-drop-in:
+	$(DROP_IN) --lef $(DROP_IN_LEF) --def $(DROP_IN_DEF)
+
+# Each case edits one of the current layouts, which must pass as they are, and
+# must fail on that edit alone.
+check-drop-in-cases:
+	@mkdir -p $(DROP_IN_CASES)
+	$(DROP_IN) --lef $(DROP_IN_LEF) --def $(DROP_IN_DEF)
+	python3 $(CHECK_CASES)/drop_in/move_pin.py $(DROP_IN_DEF) $(DROP_IN_CASES)/move_pin.def --pin trigger --tracks 1
+	! $(DROP_IN) --lef $(DROP_IN_LEF) --def $(DROP_IN_CASES)/move_pin.def > $(DROP_IN_CASES)/move_pin.log
+	grep '^FAIL top pin trigger: port 1 FIXED ( [0-9]* [0-9]* ) N, release 1.2 port 1 FIXED' $(DROP_IN_CASES)/move_pin.log
+	grep '^FAIL drop-in: 1 difference to release 1.2$$' $(DROP_IN_CASES)/move_pin.log
+	python3 $(CHECK_CASES)/drop_in/rename_pin.py $(DROP_IN_LEF) $(DROP_IN_CASES)/rename_pin.lef \
+	  --pin 'cfg_addr[0]' --name 'cfg_address[0]'
+	! $(DROP_IN) --lef $(DROP_IN_CASES)/rename_pin.lef --def $(DROP_IN_DEF) > $(DROP_IN_CASES)/rename_pin.log
+	grep -F 'FAIL part pin cfg_addr[0]: missing, release 1.2 has it' $(DROP_IN_CASES)/rename_pin.log
+	grep -F 'FAIL part pin cfg_address[0]: not a pin of release 1.2' $(DROP_IN_CASES)/rename_pin.log
+	grep '^FAIL drop-in: 2 differences to release 1.2$$' $(DROP_IN_CASES)/rename_pin.log
+	python3 $(CHECK_CASES)/drop_in/grow_outline.py $(DROP_IN_DEF) $(DROP_IN_CASES)/grow_outline.def --um 0.48
+	! $(DROP_IN) --lef $(DROP_IN_LEF) --def $(DROP_IN_CASES)/grow_outline.def > $(DROP_IN_CASES)/grow_outline.log
+	grep '^FAIL top outline: vgm_top 0 0 [0-9]* [0-9]*, release 1.2 vgm_top 0 0 ' $(DROP_IN_CASES)/grow_outline.log
+	grep '^FAIL drop-in: 1 difference to release 1.2$$' $(DROP_IN_CASES)/grow_outline.log
+	python3 $(CHECK_CASES)/drop_in/grow_outline.py $(DROP_IN_LEF) $(DROP_IN_CASES)/grow_macro.lef --um 0.48
+	! $(DROP_IN) --lef $(DROP_IN_CASES)/grow_macro.lef --def $(DROP_IN_DEF) > $(DROP_IN_CASES)/grow_macro.log
+	grep '^FAIL part macro: vgm_part [0-9.]* [0-9.]* 0 0, release 1.2 vgm_part ' $(DROP_IN_CASES)/grow_macro.log
+	grep '^FAIL drop-in: 1 difference to release 1.2$$' $(DROP_IN_CASES)/grow_macro.log
+	python3 $(CHECK_CASES)/drop_in/move_strap.py $(DROP_IN_LEF) $(DROP_IN_CASES)/move_strap.lef --pin VSS --strap 3
+	! $(DROP_IN) --lef $(DROP_IN_CASES)/move_strap.lef --def $(DROP_IN_DEF) > $(DROP_IN_CASES)/move_strap.log
+	grep '^FAIL part pin VSS: shape 1 TopMetal1 RECT .* not in release 1.2$$' $(DROP_IN_CASES)/move_strap.log
+	grep '^FAIL part pin VSS: release 1.2 shape 1 TopMetal1 RECT .* missing$$' $(DROP_IN_CASES)/move_strap.log
+	grep '^FAIL drop-in: 2 differences to release 1.2$$' $(DROP_IN_CASES)/move_strap.log
+	@echo "drop-in check failed on each of its five bad inputs"

@@ -6,15 +6,20 @@ include scripts/sources.mk
 
 FLAT_IR_TOP_DEF    ?= $(BUILD)/vgm_top/final.def
 FLAT_IR_PART_DEF   ?= $(BUILD)/vgm_part/final.def
-FLAT_IR_TOP_POWER  ?= $(BUILD)/signoff/vgm_top/power/instances.tsv
-FLAT_IR_PART_POWER ?= $(BUILD)/signoff/vgm_part/power/instances.tsv
-FLAT_IR_CONFIG     ?= signoff/vgm_top.toml
+FLAT_IR_CONFIG     ?= signoff/vgm_top_150.toml
 FLAT_IR_LIBERTY    ?= $(CELL_LIB_TYP)
 FLAT_IR_OUT        ?= $(BUILD)/flat/ir
 
 # Limit and margin of the specification, section 8
 FLAT_IR_FACTOR     ?= 1.25
 FLAT_IR_LIMIT_PCT  ?= 2.0
+
+# The virus power is that of the 150 MHz sign-off runs. The report reads the
+# core period that each power run used and fails on any other.
+FLAT_IR_TOP_POWER  ?= $(BUILD)/signoff/vgm_top/power/instances.tsv
+FLAT_IR_PART_POWER ?= $(BUILD)/signoff/vgm_part/power/instances.tsv
+FLAT_IR_CLOCK      ?= clk_core
+FLAT_IR_PERIOD_NS  ?= 6.666
 
 # The power reports may trail the layout by a few late edits.
 FLAT_IR_UNMATCHED  ?= 100
@@ -31,20 +36,25 @@ FLAT_IR_PNR_FLAGS  ?= $(subst -threads $(THREADS),-threads $(FLAT_IR_THREADS),$(
 
 FLAT_IR_CASES      := $(FLAT_IR_OUT)/cases
 
+# Power of the 133 MHz sign-off runs, a bad input
+FLAT_IR_SLOW_TOP_POWER  ?= $(BUILD)/signoff/vgm_top_133/power/instances.tsv
+FLAT_IR_SLOW_PART_POWER ?= $(BUILD)/signoff/vgm_part_133/power/instances.tsv
+
 .PHONY: flat-ir flat-ir-cases
 
 # ----------------------------------------------------------------------------
 # Steps
 # ----------------------------------------------------------------------------
 
-# $(1) is the folder, $(2) the top DEF, $(3) the partition DEF
+# $(1) is the folder, $(2) the top DEF, $(3) the partition DEF, $(4) and $(5)
+# the top and partition power if not the sign-off runs
 define flat_ir_merge
 	@mkdir -p $(1)
 	@rm -f $(1)/*.voltage.csv $(1)/*.errors $(1)/*.log $(1)/*.time $(1)/summary.txt
 	$(FLAT_IR_PYTHON) scripts/flat_ir/merge_def.py --top $(2) --part $(3) \
-	  --top-power $(FLAT_IR_TOP_POWER) --part-power $(FLAT_IR_PART_POWER) \
+	  --top-power $(or $(4),$(FLAT_IR_TOP_POWER)) --part-power $(or $(5),$(FLAT_IR_PART_POWER)) \
 	  --config $(FLAT_IR_CONFIG) --liberty $(FLAT_IR_LIBERTY) --factor $(FLAT_IR_FACTOR) \
-	  --probe-pitch $(FLAT_IR_PROBE_UM) --out $(1)
+	  --clock $(FLAT_IR_CLOCK) --probe-pitch $(FLAT_IR_PROBE_UM) --out $(1)
 endef
 
 # $(1) is the folder. A failed solve leaves no done line in its log, which
@@ -59,7 +69,7 @@ define flat_ir_solve
 endef
 
 FLAT_IR_REPORT = $(FLAT_IR_PYTHON) scripts/flat_ir/report.py --limit-pct $(FLAT_IR_LIMIT_PCT) \
-                 --unmatched-limit $(FLAT_IR_UNMATCHED)
+                 --unmatched-limit $(FLAT_IR_UNMATCHED) --period-ns $(FLAT_IR_PERIOD_NS)
 
 # ----------------------------------------------------------------------------
 # Flat solve of the current layouts
@@ -76,7 +86,8 @@ flat-ir:
 
 # Most straps of one copy's partition supply pins are cut from the flat DEF,
 # which leaves parts of that copy's grid unfed. Then that copy draws 20 times
-# its power, which must exceed the drop limit.
+# its power, which must exceed the drop limit. Last, the power of the 133 MHz
+# runs must fail for its grade.
 flat-ir-cases:
 	$(call flat_ir_merge,$(FLAT_IR_CASES)/cut_straps,$(FLAT_IR_TOP_DEF),$(FLAT_IR_PART_DEF))
 	$(FLAT_IR_PYTHON) $(CHECK_CASES)/flat_ir/cut_straps.py $(FLAT_IR_CASES)/cut_straps --copy u_part0 --keep 1
@@ -92,4 +103,11 @@ flat-ir-cases:
 	  > $(FLAT_IR_CASES)/hot_copy.log
 	grep '^FAIL VDD drop' $(FLAT_IR_CASES)/hot_copy.log
 	grep '^PASS VDD solve: finished' $(FLAT_IR_CASES)/hot_copy.log
-	@echo "flat IR check failed on both bad inputs"
+	$(call flat_ir_merge,$(FLAT_IR_CASES)/slow_power,$(FLAT_IR_TOP_DEF),$(FLAT_IR_PART_DEF),$(FLAT_IR_SLOW_TOP_POWER),$(FLAT_IR_SLOW_PART_POWER))
+	$(call flat_ir_solve,$(FLAT_IR_CASES)/slow_power)
+	! $(FLAT_IR_REPORT) --dir $(FLAT_IR_CASES)/slow_power --out $(FLAT_IR_CASES)/slow_power/summary.txt \
+	  > $(FLAT_IR_CASES)/slow_power.log
+	grep '^FAIL power grade: $(FLAT_IR_CLOCK) 7.518 ns in the top.s power run, 7.518 ns in the partition.s' \
+	  $(FLAT_IR_CASES)/slow_power.log
+	grep '^PASS VDD solve: finished' $(FLAT_IR_CASES)/slow_power.log
+	@echo "flat IR check failed on its three bad inputs"

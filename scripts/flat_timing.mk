@@ -4,8 +4,20 @@
 
 include scripts/sources.mk
 
-FLAT_TOP_OUT        ?= $(BUILD)/signoff/vgm_top
-FLAT_PART_OUT       ?= $(BUILD)/signoff/vgm_part
+# ----------------------------------------------------------------------------
+# Grade
+# ----------------------------------------------------------------------------
+
+# The one layout is timed at either grade. A grade takes the sign-off runs of
+# its own configuration and the mode files that set it, and shift is the same
+# 40 ns in both grades.
+GRADE               ?= 150
+FLAT_GRADES         := 150 133
+FLAT_GRADE_SUFFIX   := $(if $(filter-out 150,$(GRADE)),_$(GRADE))
+FLAT_SHARED_MODES   ?= shift
+
+FLAT_TOP_OUT        ?= $(BUILD)/signoff/vgm_top$(FLAT_GRADE_SUFFIX)
+FLAT_PART_OUT       ?= $(BUILD)/signoff/vgm_part$(FLAT_GRADE_SUFFIX)
 FLAT_TOP_NETLIST    ?= $(FLAT_TOP_OUT)/layout/final.v
 FLAT_PART_NETLIST   ?= $(FLAT_PART_OUT)/layout/final.v
 
@@ -13,8 +25,8 @@ FLAT_PART_NETLIST   ?= $(FLAT_PART_OUT)/layout/final.v
 FLAT_TOP_SPEF       ?= $(FLAT_TOP_OUT)/parasitics/%.spef
 FLAT_PART_SPEF      ?= $(FLAT_PART_OUT)/parasitics/%.spef
 
-FLAT_TIMING_DIR     ?= $(BUILD)/flat/timing
-FLAT_TIMING_CASES   ?= $(BUILD)/flat/timing_cases
+FLAT_TIMING_DIR     ?= $(BUILD)/flat/timing$(FLAT_GRADE_SUFFIX)
+FLAT_TIMING_CASES   ?= $(BUILD)/flat/timing_cases$(FLAT_GRADE_SUFFIX)
 FLAT_MODES          ?= func shift capture
 FLAT_CORNERS        ?= slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 FLAT_TIMING_JOBS    ?= 4
@@ -31,12 +43,15 @@ FLAT_LIBS_fast_1p32V_m40C := $(CELL_LIB_FAST) $(SRAM_LIBS_FAST)
 # Sessions
 # ----------------------------------------------------------------------------
 
+# Mode file of a mode at the grade
+flat_timing_sdc = $(CHECK_CONSTRAINTS)/vgm_top/$(1)$(if $(filter $(FLAT_SHARED_MODES),$(1)),,$(FLAT_GRADE_SUFFIX)).sdc
+
 # $(1) report folder, $(2) top netlist, $(3) mode, $(4) corner
 flat_timing_session = FLAT_MODE=$(3) FLAT_CORNER=$(4) FLAT_LIBS="$(FLAT_LIBS_$(4))" \
   FLAT_LEFS="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)" \
   FLAT_TOP_NETLIST=$(2) FLAT_PART_NETLIST=$(FLAT_PART_NETLIST) \
   FLAT_TOP_SPEF=$(subst %,$(4),$(FLAT_TOP_SPEF)) FLAT_PART_SPEF=$(subst %,$(4),$(FLAT_PART_SPEF)) \
-  FLAT_SDC=$(CHECK_CONSTRAINTS)/vgm_top/$(3).sdc FLAT_SDC_HELPER=$(SDC_HELPER_DIR)/sdc.tcl \
+  FLAT_SDC=$(call flat_timing_sdc,$(3)) FLAT_SDC_HELPER=$(SDC_HELPER_DIR)/sdc.tcl \
   FLAT_SKEW_CLOCK=$(FLAT_SKEW_CLOCK) FLAT_SKEW_MODES="$(FLAT_SKEW_MODES)" FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
   FLAT_THREADS=1 FLAT_REPORT=$(1)/$(3)_$(4).rpt \
   timeout $(FLAT_TIMING_TIMEOUT) $(PNR) $(PNR_FLAGS) -log $(1)/$(3)_$(4).log scripts/flat_timing.tcl > /dev/null 2>&1; \
@@ -51,7 +66,11 @@ flat_timing_names = $(foreach mode,$(1),$(foreach corner,$(2),$(mode)_$(corner))
 define flat_timing_run
 ( mkdir -p $(1); \
   rm -f $(1)/summary.txt $(foreach name,$(call flat_timing_names,$(3),$(4)),$(1)/$(name).rpt $(1)/$(name).log $(1)/$(name).rc); \
-  echo "flat timing: modes $(3), corners $(4), $(FLAT_TIMING_JOBS) sessions at a time, reports in $(1)"; \
+  if [ -z "$(filter $(FLAT_GRADES),$(GRADE))" ] || [ "$(words $(GRADE))" != 1 ]; then \
+    echo "FAIL grade '$(GRADE)': the constraints know grades $(FLAT_GRADES)" | tee $(1)/summary.txt; exit 1; \
+  fi; \
+  echo "flat timing at $(GRADE) MHz: modes $(3), corners $(4), $(FLAT_TIMING_JOBS) sessions at a time, reports in $(1)"; \
+  echo "netlists $(2) and $(FLAT_PART_NETLIST), constraints $(foreach mode,$(3),$(call flat_timing_sdc,$(mode)))"; \
   printf '%s\n' $(foreach mode,$(3),$(foreach corner,$(4),'$(call flat_timing_session,$(1),$(2),$(mode),$(corner))')) \
     | xargs -d '\n' -n 1 -P $(FLAT_TIMING_JOBS) sh -c; \
   failed=0; \
@@ -66,7 +85,7 @@ define flat_timing_run
     esac >> $(1)/summary.txt; \
     grep -h '^FAIL ' $(1)/$$name.rpt 2>/dev/null; \
   done; \
-  echo "flat timing: $$failed of $(words $(call flat_timing_names,$(3),$(4))) sessions failed" >> $(1)/summary.txt; \
+  echo "flat timing at $(GRADE) MHz: $$failed of $(words $(call flat_timing_names,$(3),$(4))) sessions failed" >> $(1)/summary.txt; \
   cat $(1)/summary.txt; \
   test $$failed -eq 0 )
 endef

@@ -184,7 +184,7 @@ set sta_recovery_removal_checks_enabled 1
 read_parasitics
 
 note "derates              0.95 early, 1.05 late, cells and nets"
-note "clocks               [lmap clock [all_clocks] {get_name $clock}], propagated"
+note "clocks               [join [lmap clock [all_clocks] {format "%s %.3f ns" [get_name $clock] [get_property $clock period]}] {, }], propagated"
 
 # ----------------------------------------------------------------------------
 # Annotation

@@ -240,6 +240,21 @@ def read_power(path):
     return table
 
 
+# period of a clock in the mode file that the power run left beside its table
+def power_period(path, clock):
+    sdc = os.path.join(os.path.dirname(path), "mode.sdc")
+    if not os.path.exists(sdc):
+        return ""
+    with open(sdc) as channel:
+        for line in channel:
+            words = line.split()
+            if words[:1] != ["create_clock"] or "-name" not in words or "-period" not in words:
+                continue
+            if words[words.index("-name") + 1] == clock:
+                return f"{float(words[words.index('-period') + 1]):.3f}"
+    return ""
+
+
 # power by component and what did not match
 def match_power(components, table, skip):
     drawing = {cell for cell, watts in table.values() if watts > 0}
@@ -494,6 +509,8 @@ def merge(args):
             for kind, names in zip(("no_power", "not_placed", "cell_differs"), found):
                 channel.writelines(f"{level}\t{kind}\t{name}\n" for name in names)
     facts.update(top_power=args.top_power, part_power=args.part_power, factor=args.factor,
+                 clock=args.clock, top_period_ns=power_period(args.top_power, args.clock),
+                 part_period_ns=power_period(args.part_power, args.clock),
                  top_watts=sum(top_found.values()), part_watts=sum(part_found.values()),
                  top_no_power=len(top_missing), top_not_placed=len(top_orphans),
                  top_cell_differs=len(top_differs), part_no_power=len(part_missing),
@@ -526,8 +543,7 @@ def merge(args):
             channel.write(f"    END\n  END {net}\nEND flat_ir_probe_{net}\n\n")
         channel.write("END LIBRARY\n")
 
-    with open(args.config, "rb") as channel:
-        config = tomllib.load(channel)
+    config = read_config(args.config)
     sources = config.get("power", {}).get("sources", {})
     if not sources:
         raise MergeError(f"{args.config}: no [power] sources")
@@ -548,6 +564,27 @@ def merge(args):
     return facts
 
 
+# A configuration takes the tables of its includes, which it overrides.
+def read_config(path):
+    with open(path, "rb") as channel:
+        own = tomllib.load(channel)
+    config = {}
+    for include in own.pop("include", []):
+        if not os.path.exists(include):
+            raise MergeError(f"{path}: no include {include}")
+        overlay(config, read_config(include))
+    overlay(config, own)
+    return config
+
+
+def overlay(base, top):
+    for key, value in top.items():
+        if isinstance(value, dict) and isinstance(base.get(key), dict):
+            overlay(base[key], value)
+        else:
+            base[key] = value
+
+
 def nominal_voltage(path):
     with open(path) as channel:
         for line in channel:
@@ -566,6 +603,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--factor", type=float, default=1.25)
+    parser.add_argument("--clock", default="clk_core")
     parser.add_argument("--probe-pitch", type=float, default=20.0)
     parser.add_argument("--probe-size", type=float, default=1.0)
     parser.add_argument("--out", required=True)

@@ -98,6 +98,13 @@ def drops(folder, rail, nominal, divider, copies, probe_copy):
     return overall, total / count, worst, probes
 
 
+def run_clock(facts, level):
+    period = facts[f"{level}_period_ns"]
+    if not period:
+        return f"no {facts['clock']} period beside it"
+    return f"{facts['clock']} {period} ns, {1000 / float(period):.0f} MHz"
+
+
 def tap_current(path, taps, half):
     """Sum of the currents of the branches with one node in a tap square."""
     boxes = [(row["layer"], float(row["x"]), float(row["y"])) for row in taps]
@@ -127,6 +134,7 @@ def main():
     parser.add_argument("--dir", required=True)
     parser.add_argument("--limit-pct", type=float, required=True)
     parser.add_argument("--unmatched-limit", type=int, required=True)
+    parser.add_argument("--period-ns", type=float, required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -166,8 +174,9 @@ def summary(args, lines):
         "Inputs",
         f"  top DEF              {facts['top_def']}",
         f"  partition DEF        {facts['part_def']}",
-        f"  top power            {facts['top_power']}",
-        f"  partition power      {facts['part_power']} (each of the {facts['copies']} copies)",
+        f"  top power            {facts['top_power']} ({run_clock(facts, 'top')})",
+        f"  partition power      {facts['part_power']} ({run_clock(facts, 'part')}, each of the"
+        f" {facts['copies']} copies)",
         f"  supply               {supply:.3f} V, power times {factor:g}",
         "",
         "Merge",
@@ -178,6 +187,15 @@ def summary(args, lines):
         lines.append(f"  {rail:<20} {facts[f'{rail}_taps']} taps, {facts[f'{rail}_part_wiring_groups']} partition"
                      f" wiring groups, {facts[f'{rail}_pin_boxes_as_wire']} of {facts[f'{rail}_pin_boxes']}"
                      " pin shapes added as wire")
+
+    # The power must be that of the sign-off runs of the grade that the limit
+    # names, because a slower clock draws less and hides drop.
+    periods = [facts[f"{level}_period_ns"] for level in ("top", "part")]
+    good = all(period and abs(float(period) - args.period_ns) < 0.0005 for period in periods)
+    item(good, f"power grade: {facts['clock']} {periods[0] or 'unknown'} ns in the top's power run,"
+         f" {periods[1] or 'unknown'} ns in the partition's, {args.period_ns:.3f} ns"
+         f" ({1000 / args.period_ns:.0f} MHz) expected")
+
     good = facts["flat_components"] == facts["expected_components"]
     item(good, f"merge: {facts['flat_components']} components, {facts['expected_components']} expected")
 

@@ -1,0 +1,39 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# grow_outline.py: top DEF or partition LEF one step wider
+# ----------------------------------------------------------------------------
+import argparse
+import os
+import re
+import sys
+from decimal import Decimal
+
+parser = argparse.ArgumentParser()
+parser.add_argument("layout")
+parser.add_argument("out")
+parser.add_argument("--um", default="0.48")
+args = parser.parse_args()
+
+with open(args.layout) as channel:
+    text = channel.read()
+
+# The right edge moves out, in the DEF's database units or the LEF's microns.
+if args.layout.endswith(".lef"):
+    match = re.search(r"^(\s*SIZE )(\S+)( BY \S+ ;)", text, re.M)
+    if not match:
+        sys.exit(f"no SIZE in {args.layout}")
+    width = format(Decimal(match.group(2)) + Decimal(args.um), "f")
+    text = text[:match.start(2)] + width + text[match.end(2):]
+    print(f"macro width {match.group(2)} um made {width} um")
+else:
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    match = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    if not match:
+        sys.exit(f"no rectangular DIEAREA in {args.layout}")
+    right = int(match.group(3)) + int(Decimal(args.um) * units)
+    text = text[:match.start(3)] + str(right) + text[match.end(3):]
+    print(f"die right edge {match.group(3)} made {right}")
+
+os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
+with open(args.out, "w") as channel:
+    channel.write(text)
