@@ -36,6 +36,17 @@ SRAM_GDS       := $(foreach m,$(SRAMS),$(KIT_REF)/sg13g2_sram/gds/$(m).gds)
 # The SRAM layouts hold empty placeholder cells of their bit array.
 GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
+# Wire values of the estimates, as factors on the platform's resistance and
+# capacitance. Fitted on the routed layouts of release 1.1 against their
+# extraction at sign-off's corner scales (run 020).
+FLOW_WIRE_SCALE ?= 0.5 1.06
+
+# Extraction as sign-off has it: the kit's rules, the technology LEF's
+# resistance with its vias, and the capacitance scaled by corner in the
+# SPEF header.
+FLOW_RCX_OPTIONS ?= -lef_res
+FLOW_CAP_SCALE  ?= slow 1.12 typ 1.00 fast 0.88
+
 LAYOUT_VIEWER ?= openroad
 GDS_MERGE     ?= klayout
 
@@ -88,9 +99,10 @@ LAYOUT_ENV_$(1) := FLOW_BLOCK=$(1) FLOW_BUILD=$$(B_$(1)) FLOW_SDC=$$(SDC_$(1)) \
                    FLOW_THREADS=$(THREADS) FLOW_TECH_LEF=$(TECH_LEF) \
                    FLOW_LEFS="$(CELL_LEF) $(SRAM_LEFS)" \
                    FLOW_LIBS="$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)" \
-                   FLOW_RC=$(LAYER_RC) FLOW_HOOKS=$(PNR_HOOKS)
+                   FLOW_RC=$(LAYER_RC) FLOW_WIRE_SCALE="$(FLOW_WIRE_SCALE)" FLOW_HOOKS=$(PNR_HOOKS)
 
 LATE_ENV_$(1)   := $$(LAYOUT_ENV_$(1)) FLOW_RCX=$(RCX_RULES) \
+                   FLOW_RCX_OPTIONS="$(FLOW_RCX_OPTIONS)" FLOW_CAP_SCALE="$(FLOW_CAP_SCALE)" \
                    FLOW_LIBS_SLOW="$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)" \
                    FLOW_LIBS_TYP="$(CELL_LIB_TYP) $(SRAM_LIBS_TYP)" \
                    FLOW_LIBS_FAST="$(CELL_LIB_FAST) $(SRAM_LIBS_FAST)" \

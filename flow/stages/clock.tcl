@@ -15,7 +15,7 @@ source flow/$flow_block/clock.tcl
 flow_read_corners $flow_corners
 read_db $flow_build/3_place.odb
 read_sdc $flow_sdc
-source $env(FLOW_RC)
+flow_wire_rc
 set_dont_use $dont_use_cells
 
 # ----------------------------------------------------------------------------
@@ -31,8 +31,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 report_cts -out_file $flow_build/4_clock_tree.txt
 
 # Port budgets count from the mean arrival at the registers, which the
-# constraints can only measure once the tree stands.
+# constraints can only measure once the tree stands and its wires are
+# estimated.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $flow_sdc
 
 # ----------------------------------------------------------------------------

@@ -16,13 +16,13 @@ flow_read_corners $flow_corners
 read_db $flow_build/5_route.odb
 set ::clock_tree_built 1
 read_sdc $flow_sdc
-source $env(FLOW_RC)
+flow_wire_rc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-read_spef $flow_build/5_route.spef
+flow_read_spef $flow_build/5_route.spef
 
 set block [ord::get_db_block]
 
@@ -81,9 +81,7 @@ flow_save 5_eco
 # Reports
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $env(FLOW_RCX)
-write_spef $flow_build/5_eco.spef
-read_spef $flow_build/5_eco.spef
+flow_extract 5_eco
 flow_report_timing 5_eco
 flow_report_corners 5_eco
 flow_hook stage_report 5_eco

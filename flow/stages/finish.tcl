@@ -16,7 +16,7 @@ flow_read_corners $flow_corners
 read_db $env(FLOW_INPUT)
 set ::clock_tree_built 1
 read_sdc $flow_sdc
-source $env(FLOW_RC)
+flow_wire_rc
 
 # ----------------------------------------------------------------------------
 # Fill and supplies
@@ -40,9 +40,7 @@ flow_save final
 # Parasitics and reports
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $env(FLOW_RCX)
-write_spef $flow_build/final.spef
-read_spef $flow_build/final.spef
+flow_extract final
 flow_report_timing final
 flow_report_corners final
 flow_hook stage_report final

@@ -14,7 +14,7 @@ source flow/$flow_block/setup.tcl
 flow_read_views
 read_db $flow_build/2_floorplan.odb
 read_sdc $flow_sdc
-source $env(FLOW_RC)
+flow_wire_rc
 set_dont_use $dont_use_cells
 
 # ----------------------------------------------------------------------------

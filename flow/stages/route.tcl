@@ -16,7 +16,7 @@ flow_read_corners $flow_corners
 read_db $flow_build/4_clock.odb
 set ::clock_tree_built 1
 read_sdc $flow_sdc
-source $env(FLOW_RC)
+flow_wire_rc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
@@ -36,6 +36,11 @@ if {[catch {global_route -congestion_report_file $flow_build/5_1_congestion.rpt}
   error "route: global route failed: $message"
 }
 
+# The port budgets take their reference register from the routed estimate
+# of the tree, and the estimate is made again for the loads of the
+# constraints.
+estimate_parasitics -global_routing
+read_sdc $flow_sdc
 estimate_parasitics -global_routing
 flow_report_corners 5_1_global_route_before_repair
 
@@ -86,9 +91,7 @@ flow_save 5_route
 # Reports
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $env(FLOW_RCX)
-write_spef $flow_build/5_route.spef
-read_spef $flow_build/5_route.spef
+flow_extract 5_route
 flow_report_timing 5_route
 flow_report_corners 5_route
 flow_hook stage_report 5_route

@@ -50,8 +50,10 @@ foreach gate [$block getInsts] {
 puts "clock: $moved gated subtree roots moved beside their gates"
 
 # Port budgets count from the mean arrival at the registers, which the
-# constraints can only measure once the tree stands.
+# constraints can only measure once the tree stands and its wires are
+# estimated.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 read_sdc $flow_sdc
 
 estimate_parasitics -placement

@@ -32,9 +32,7 @@ flow_save $stage
 # Reports
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $env(FLOW_RCX)
-write_spef $flow_build/$stage.spef
-read_spef $flow_build/$stage.spef
+flow_extract $stage
 flow_report_timing $stage
 flow_report_corners $stage
 clock_report $stage

@@ -10,7 +10,7 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-read_spef $flow_build/5_route.spef
+flow_read_spef $flow_build/5_route.spef
 
 # Pins of every signal net with the cells and places of their instances
 proc eco_net_pins {block} {
@@ -68,9 +68,7 @@ flow_save $stage
 # Reports
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $env(FLOW_RCX)
-write_spef $flow_build/$stage.spef
-read_spef $flow_build/$stage.spef
+flow_extract $stage
 flow_report_timing $stage
 flow_report_corners $stage
 clock_report $stage

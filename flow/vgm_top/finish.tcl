@@ -27,9 +27,7 @@ flow_save final
 # Parasitics and reports
 # ----------------------------------------------------------------------------
 
-extract_parasitics -ext_model_file $env(FLOW_RCX)
-write_spef $flow_build/final.spef
-read_spef $flow_build/final.spef
+flow_extract final
 flow_report_timing final
 flow_report_corners final
 clock_report final

@@ -77,6 +77,12 @@ if {[catch {global_route -congestion_report_file $flow_build/5_1_congestion.rpt}
   error "global route: $message"
 }
 
+# The port budgets take their reference register from the routed estimate
+# of the tree, and the estimate is made again for the loads of the
+# constraints.
+estimate_parasitics -global_routing
+read_sdc $flow_sdc
+flow_hook read_sdc
 estimate_parasitics -global_routing
 flow_report_corners 5_1_global_route_before_repair
 

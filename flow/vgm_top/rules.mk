@@ -80,13 +80,14 @@ LAYOUT_ENV_vgm_top := FLOW_BLOCK=vgm_top FLOW_BUILD=$(B_vgm_top) FLOW_SDC=$(SDC_
                       FLOW_THREADS=$(THREADS) FLOW_TECH_LEF=$(TECH_LEF) \
                       FLOW_LEFS="$(CELL_LEF) $(SRAM_LEFS) $(PART_LEF)" \
                       FLOW_LIBS="$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW) $(PART_LIB_SLOW)" \
-                      FLOW_RC=$(LAYER_RC) FLOW_HOOKS=$(PNR_HOOKS)
+                      FLOW_RC=$(LAYER_RC) FLOW_WIRE_SCALE="$(FLOW_WIRE_SCALE)" FLOW_HOOKS=$(PNR_HOOKS)
 
 TOP_LEFS       := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(PART_LEF)
 
 # Stages from the clock tree on read both corners, the partition's views of
 # each included, and the extraction rules.
 LATE_ENV_vgm_top := $(LAYOUT_ENV_vgm_top) FLOW_RCX=$(RCX_RULES) \
+                    FLOW_RCX_OPTIONS="$(FLOW_RCX_OPTIONS)" FLOW_CAP_SCALE="$(FLOW_CAP_SCALE)" \
                     FLOW_LIBS_SLOW="$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW) $(PART_LIB_SLOW)" \
                     FLOW_LIBS_TYP="$(CELL_LIB_TYP) $(SRAM_LIBS_TYP) $(PART_LIB_TYP)" \
                     FLOW_LIBS_FAST="$(CELL_LIB_FAST) $(SRAM_LIBS_FAST) $(PART_LIB_FAST)"

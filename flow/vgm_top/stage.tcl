@@ -22,6 +22,6 @@ if {[info exists env(FLOW_TREE_BUILT)]} {
 }
 read_sdc $flow_sdc
 flow_hook read_sdc
-source $env(FLOW_RC)
+flow_wire_rc
 set_dont_use $dont_use_cells
 source flow/vgm_top/regions.tcl
