@@ -42,6 +42,13 @@ read_sdc $flow_sdc
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
+
+# SRAMs clocked ahead of the registers
+if {[info exists macro_clock_lead]} {
+  flow_early_macro_clocks $macro_clock_masters $macro_clock_pin clk_core slow \
+    $macro_clock_lead $macro_clock_buffer $macro_clock_buffer_delay
+  estimate_parasitics -placement
+}
 flow_report_corners 4_clock_tree
 
 repair_design
@@ -57,6 +64,10 @@ check_placement -verbose
 
 estimate_parasitics -placement
 flow_report_timing 4_clock
+if {[info exists macro_clock_lead]} {
+  flow_report_macro_clocks $macro_clock_masters $macro_clock_pin clk_core slow \
+    $flow_build/4_clock_macro_clocks.txt
+}
 flow_report_corners 4_clock
 flow_hook stage_report 4_clock
 puts [format "clock: utilization %.1f%%" [expr {100.0 * [flow_utilization]}]]

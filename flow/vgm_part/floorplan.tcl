@@ -30,9 +30,7 @@ set macros [lsort -command {apply {{a b} {string compare [$a getName] [$b getNam
 
 set core_height [expr {$core_rows * $row_height}]
 set final_area  [expr {$cell_area * (1.0 + $growth_after_place) + $macro_area}]
-set core_sites  [expr {int(ceil($final_area / $target_utilization / $core_height / $site_width))}]
-set core_width  [expr {$core_sites * $site_width}]
-set die_width   [expr {$core_width + 2 * $core_margin_x}]
+set core_width  [expr {$die_width - 2 * $core_margin_x}]
 
 set core_x0 $core_margin_x
 set core_y0 $core_margin_south
@@ -49,6 +47,8 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2, final estimate %.0f um
   $cell_area $macro_area $final_area]
 puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um" \
   $die_width $die_height $core_width $core_height]
+puts [format "floorplan: estimated utilization %.1f%% once routed, target %.1f%%" \
+  [expr {100.0 * $final_area / ($core_width * $core_height)}] [expr {100.0 * $target_utilization}]]
 
 # ----------------------------------------------------------------------------
 # Tracks and layers

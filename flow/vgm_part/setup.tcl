@@ -6,11 +6,13 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The chip fixes the outline height. The core is sized from the measured
-# cell area so that cells and SRAMs fill 54% of it once the clock tree and
-# repairs have added their share. Ties, tree, hold cells and repairs added
-# 15.4% to the floorplan's cell area on the first routed layout.
+# The chip fixes the outline height, and the width is that of release 1.2,
+# so that the 150 MHz grade drops into the same place. It was sized there
+# from the measured cell area, so that cells and SRAMs fill 54% of the core
+# once the clock tree and repairs have added their share (15.4% of the
+# floorplan's cell area on the first routed layout).
 set die_height          1020.00
+set die_width           1027.68
 set core_rows           266
 set core_margin_x       7.20
 set core_margin_south   7.56
@@ -103,7 +105,9 @@ set scan_mapping {
 # ----------------------------------------------------------------------------
 
 set place_density       0.60
-set tie_separation      5.0
+# Ties at no distance from their loads, so that repair merges those of
+# neighbouring loads. One tie for each of the 2,035 loads held 14,800 um2.
+set tie_separation      0.0
 set dont_use_cells      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*}
 
 # ----------------------------------------------------------------------------

@@ -28,6 +28,15 @@ set axi_delay_cell          sg13g2_buf_4
 set axi_delay_most          30
 set axi_source_mean         0.250
 
+# The waveform and segment table SRAMs take their clock this much ahead of
+# the top registers' mean arrival at slow, which their 5.2 to 5.4 ns clock-
+# to-output needs at 150 MHz. Their inputs have several ns of setup slack.
+set macro_clock_masters      {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set macro_clock_pin          A_CLK
+set macro_clock_lead         0.650
+set macro_clock_buffer       sg13g2_buf_8
+set macro_clock_buffer_delay 0.150
+
 # ----------------------------------------------------------------------------
 # Repair after the tree
 # ----------------------------------------------------------------------------

@@ -91,6 +91,14 @@ for {set added 0} {$added <= $axi_delay_most} {incr added} {
   estimate_parasitics -placement
 }
 
+# ----------------------------------------------------------------------------
+# SRAMs clocked ahead of the registers
+# ----------------------------------------------------------------------------
+
+flow_early_macro_clocks $macro_clock_masters $macro_clock_pin clk_core slow \
+  $macro_clock_lead $macro_clock_buffer $macro_clock_buffer_delay
+estimate_parasitics -placement
+
 clock_report 4_clock_tree
 flow_report_corners 4_clock_tree
 
@@ -114,6 +122,8 @@ estimate_parasitics -placement
 flow_report_timing $stage
 flow_report_corners $stage
 clock_report $stage
+flow_report_macro_clocks $macro_clock_masters $macro_clock_pin clk_core slow \
+  $flow_build/${stage}_macro_clocks.txt
 flow_hook stage_report $stage
 puts [format "clock: utilization %.1f%%" [expr {100.0 * [flow_utilization]}]]
 flow_save $stage
