@@ -6,7 +6,7 @@ The plan of the block was reviewed before design work by readers who had no part
 in it and worked concrete cases through it. Each finding that held is given in
 the following table with its failing case, severity, fix and the test or run
 that covers it. Later findings and changes of the architecture follow in
-section 2. Bench runs are named by their plusargs (the testbench, section 1).
+sections 2 and 3. Bench runs are named by their plusargs (the testbench, section 1).
 
 1. Findings on the plan
 =======================
@@ -302,3 +302,83 @@ only the interface specification as revised and the plan of the change.
      - Directed checks were added.
      - clip_limits, clip_offset_only, clip_reset and clip_axi_reset (run
        test=gain)
+
+3. Findings on the 150 MHz grade
+================================
+
+The plan of the 150 MHz grade (the specification, sections 1, 4, 5, 6, 8 and
+9, with the early SRAM clock) was reviewed by a reader who had no part in it
+and had only the specification, the interface specification and the kit's
+Liberty views. The reader worked an SRAM read at slow with OCV, hold at fast
+with the early SRAM clock, the phase of the two clocks at 75 MHz, the matching
+delay of the near partitions, scan shift at 25 MHz, the partition budgets and
+the IR budget through the plan. Each of these held. The faults found are given
+in the following table, and all were corrected in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30
+     - The read-path budget left -0.15 to +0.15 ns without the early clock,
+       but its own rows give 0.00 to +0.32 ns, and it left out the OCV of
+       the SRAM's own clock branch.
+     - minor
+     - The table gives the SRAM's slowest output (5.46 ns), the branch's OCV
+       and the margin with the lead.
+     - setup of the SRAM read paths at sign-off, both levels, both grades
+       (run 022)
+   * - 31
+     - The SRAM's fastest clock-to-output was given as 1.88 ns, where the
+       kit's view gives 1.84 ns, at -55 C.
+     - minor
+     - The figure and the view's temperature are stated.
+     - hold at fast at sign-off, both levels (run 022)
+   * - 32
+     - The outside part of the ``cfg_rdata`` budget took 1.1 mm of strip
+       wire, but the same pin of partitions 0 and 3 is 4.8 mm apart, so a
+       merge register lies up to 2.4 mm from one of them. Its setup was
+       below the scan flip-flop's.
+     - minor
+     - 2.4 mm of repeated wire (1.0 ns) and a setup of 0.36 ns. The outside
+       part is 2.16 ns, inside the 3.0 ns budget.
+     - top sign-off and flat timing of the read-back paths (run 022)
+   * - 33
+     - The top's budget table gave each delay's share of the 133 MHz period
+       alone.
+     - minor
+     - Both grades' shares are given. The delays are the same in both.
+     - port budgets at sign-off, both grades (run 022)
+   * - 34
+     - The partition's minimum budgets are 0, while up to 0.6 ns of skew
+       between the top's and the partition's registers is allowed, so an
+       input at fast can change 0.1 to 0.4 ns before the partition's clock.
+     - minor
+     - No change to the partition constraints. Hold across the boundary is
+       judged by the flat timing, with the extracted trees of both levels,
+       in every mode and corner.
+     - flat timing, hold at every corner, both grades (run 022)
+   * - 35
+     - The virus power at 150 MHz was given as about 15% above that at
+       133 MHz, where the clock alone gives at most 12.8%.
+     - minor
+     - At most 12.8%.
+     - power figures of both grades' sign-off runs (run 022)
+   * - 36
+     - The hand figure of the drop along the partition's TopMetal1 took a
+       5 um strap, where the straps are 3 um, so the figure was 1.7 times
+       too small.
+     - minor
+     - 183 squares, 3.8 ohm, about 1.9 mV per mA.
+     - flat IR drop (run 022)
+   * - 37
+     - The interface specification gave the core clock as 133 MHz alone.
+     - minor
+     - It states both grades and that every cycle count holds in both.
+     - the testbench at 6.666 ns in CI and both grades' sign-off runs (run
+       022)

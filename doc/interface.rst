@@ -20,7 +20,7 @@ every output other than a scan output changes only after that edge.
 ==================  =====  ======  ========  ==================================================
 Port                Dir    Width   Clock     Function
 ==================  =====  ======  ========  ==================================================
-``clk_core``        in     1                 core clock, 133 MHz
+``clk_core``        in     1                 core clock, 150 MHz (133 MHz grade)
 ``rst_core_n``      in     1       async     core reset, active low
 ``axi_aclk``        in     1                 AXI4-Lite clock, ``clk_core`` divided by 2
 ``axi_aresetn``     in     1       async     AXI4-Lite reset, active low
@@ -127,8 +127,10 @@ The partition protocol is as follows.
 2.1 Clocks
 ----------
 
-``clk_core`` runs at 133 MHz (7.518 ns). ``axi_aclk`` is ``clk_core`` divided
-by 2 in the chip's clock controller. Its rising edge must come 0 to 0.5 ns after
+``clk_core`` runs at 150 MHz (6.666 ns) in the 150 MHz grade and at 133 MHz
+(7.518 ns) in the 133 MHz grade. Both grades have the same function cycle for
+cycle, so every count of cycles in this document holds in both. ``axi_aclk``
+is ``clk_core`` divided by 2 in the chip's clock controller. Its rising edge must come 0 to 0.5 ns after
 the ``clk_core`` rising edge that it follows, at the block's ports. The two
 clocks are timed together, and no transfer between them passes through a
 synchronizer. In scan shift both clocks run at 25 MHz. In scan capture they run

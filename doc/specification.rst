@@ -14,15 +14,19 @@ coefficient row, adds an offset and applies FIR predistortion. The coefficient
 set changes at segment boundaries, on the same sample in all partitions.
 
 The block is built in IHP SG13G2 as one top level (``vgm_top``) holding four
-hardened copies of one partition (``vgm_part``). Its main figures are given in
-the following table.
+hardened copies of one partition (``vgm_part``). Release 2.0 is the 150 MHz
+speed grade of release 1.2, with the same function cycle for cycle, outline,
+pins and pin order. It is built once, at 150 MHz, and the same layout is also
+signed off at 133 MHz. Its main figures are given in the following table.
 
 ==========================  ==================================================
 Item                        Value
 ==========================  ==================================================
-Core clock                  133 MHz (7.518 ns) at slow, 1.08 V, 125 C
-AXI4-Lite clock             66.5 MHz, the core clock divided by 2
-Gates                       8, two per partition, 16-bit samples at 66.5 MS/s
+Core clock                  150 MHz (6.666 ns) at slow, 1.08 V, 125 C, and the
+                            133 MHz grade (7.518 ns) on the same layout
+AXI4-Lite clock             75 MHz (66.5 MHz), the core clock divided by 2
+Gates                       8, two per partition, 16-bit samples at 75 MS/s
+                            (66.5 MS/s)
 Waveform read rate          one 384-bit word every 8 core cycles
 Latency                     16 cycles from a word's read to its last sample
 SRAMs                       19 (7 in the top, 3 in each partition)
@@ -136,22 +140,51 @@ inputs need up to about 1 ns of hold at slow, so the pin channels leave room
 for delay cells. Writes use the bit mask, so byte strobes need no
 read-modify-write. A_DLY is tied high, as the SRAM datasheet asks.
 
+The budget of the read path at 150 MHz is given in the following table
+(slow corner, 5% late derate on the SRAM and the cells, registers clocked at
+their mean arrival).
+
+==============================================  ==============
+Item                                            Time (ns)
+==============================================  ==============
+period                                          6.666
+setup uncertainty                               -0.225
+scan flip-flop setup at the register            -0.36
+SRAM clock to output, 5.15 to 5.46 x 1.05       -5.41 to -5.73
+output wire and one gate to the register        -0.3
+OCV on the SRAM's own clock branch              -0.05
+left without an early SRAM clock                0.00 to +0.32
+SRAM clock ahead of the registers (partition)   +0.45
+left with it                                    +0.43 to +0.77
+==============================================  ==============
+
+Without the early clock the read path has at most a few tenths of a
+nanosecond at 150 MHz and none at the SRAM's slowest output, before the skew
+of the registers within their tree, so the clock tree takes every SRAM's
+clock pin ahead of the registers' mean arrival, as section 9 gives. The SRAM inputs lose the same time on setup, of which their
+address, data and enable paths have over 4 ns to spare, and gain it on hold,
+which takes most of the delay cells out of the pin channels. The outputs
+keep their hold, because the SRAM's clock-to-output at fast (at least 1.84
+ns, from the kit's view at -55 C) is several times the lead at fast.
+
 5. Clocks, resets and modes
 ===========================
 
 5.1 Clocks
 ----------
 
-The clocks of each mode are given in the following table. ``axi_aclk`` is
-divided by 2 from ``clk_core`` outside the block, so the two are synchronous
-and are timed together, and no transfer between them is synchronized.
+The clocks of each mode are given in the following table for both grades.
+``axi_aclk`` is divided by 2 from ``clk_core`` outside the block, so the two
+are synchronous and are timed together, and no transfer between them is
+synchronized. The layout is built for the 150 MHz grade, and every mode file
+of the constraints has a 133 MHz twin that differs only in its periods.
 
-==============  ==========  ==========  ==========
-Clock           func        shift       capture
-==============  ==========  ==========  ==========
-``clk_core``    7.518 ns    40 ns       7.518 ns
-``axi_aclk``    15.036 ns   40 ns       15.036 ns
-==============  ==========  ==========  ==========
+==============  ==================  ==========  ==================
+Clock           func                shift       capture
+==============  ==================  ==========  ==================
+``clk_core``    6.666 (7.518) ns    40 ns       6.666 (7.518) ns
+``axi_aclk``    13.332 (15.036) ns  40 ns       13.332 (15.036) ns
+==============  ==================  ==========  ==================
 
 Setup uncertainty is 225 ps and hold uncertainty 50 ps on every clock, and
 derates are 5% early and late. At the ports ``axi_aclk`` rises between 0 and 0.5
@@ -200,12 +233,15 @@ table. They count from the mean arrival of the clock at the port registers.
 Every port is driven by sg13g2_buf_4 and loaded with 20 fF.
 
 ================  ==========  ==========  =====================================
-Ports             Clock       Delay       Share of the period
+Ports             Clock       Delay       Share of the period, 150 (133) MHz
 ================  ==========  ==========  =====================================
-``dac*``          clk_core    3.4 ns out  45%
-``trigger``       clk_core    3.8 ns in   50%
-``s_axi_*``       axi_aclk    6.0 ns      40%, inputs and outputs
+``dac*``          clk_core    3.4 ns out  51% (45%)
+``trigger``       clk_core    3.8 ns in   57% (50%)
+``s_axi_*``       axi_aclk    6.0 ns      45% (40%), inputs and outputs
 ================  ==========  ==========  =====================================
+
+The neighbours' timing in nanoseconds does not change with this block's
+grade, so the delays are the same in both grades.
 
 The partition's budgets are derived from the top's. Its inputs come from the
 broadcast registers directly above its north edge, and its outputs go either
@@ -213,22 +249,24 @@ to the merge register in the north strip (``cfg_*``) or to the ``dac*`` ports
 on the south edge below its output pins. Each budget allows for the top's own
 path outside the partition and for up to 0.6 ns of skew between the top's
 registers and the partition's, as in the following table (slow corner, every
-minimum 0).
+minimum 0). The paths outside the partition do not change with the grade, so
+the budgets are the same in both, and the time left inside is given at
+150 MHz (133 MHz in parentheses).
 
-======================  =======  ==================================================  ==========
+======================  =======  ==================================================  ===============
 Ports                   Budget   Outside the partition                               Left inside
-======================  =======  ==================================================  ==========
-``vec_*``, ``set_*``,   3.0 ns   broadcast register clock-to-output 0.6, wire from   4.29 ns
+======================  =======  ==================================================  ===============
+``vec_*``, ``set_*``,   3.0 ns   broadcast register clock-to-output 0.6, wire from   3.44 (4.29) ns
 ``cfg_*`` inputs                 the strip 0.3, skew 0.6
-``cfg_rdata``,          3.0 ns   up to 1.1 mm of strip to the merge register 0.6,    4.29 ns
-``cfg_ready``                    OR 0.2, setup 0.2, skew 0.6
-``out_*``               4.2 ns   the top's 3.4 ns, port buffer and about 45 um of    3.09 ns
+``cfg_rdata``,          3.0 ns   up to 2.4 mm of repeated strip wire to the merge    3.44 (4.29) ns
+``cfg_ready``                    register 1.0, OR 0.2, setup 0.36, skew 0.6
+``out_*``               4.2 ns   the top's 3.4 ns, port buffer and about 45 um of    2.24 (3.09) ns
                                  wire 0.2, skew 0.6
-``rst_n``, ``scan_*``   4.0 ns   in the test modes the top port through two bypass   3.29 ns
+``rst_n``, ``scan_*``   4.0 ns   in the test modes the top port through two bypass   2.44 (3.29) ns
                         (20 ns   multiplexers: the top's test budget 1.5 (16 in
                         shift)   shift), 2.4 mm of repeated wire 1.0, multiplexers
                                  0.4, skew 0.6
-======================  =======  ==================================================  ==========
+======================  =======  ==================================================  ===============
 
 The top's test ports (``scan_*``, ``test_mode`` and the resets in the test
 modes) have 1.5 ns in func and capture and 16 ns in shift. The functional
@@ -320,13 +358,15 @@ u_part3    5,375.76      598.50      583.50
 The limit is 2% of the supply (24 mV) at 1.25 times power-virus power. It is
 shared as 1.2% inside the partition and 0.8% in the top grid. Static drop
 scales with current, so the sign-off limits at the virus power are 0.96% for
-the partition and 0.64% for the top. The drops of the two levels add, and a
+the partition and 0.64% for the top. The virus power is that of the workload
+run at 150 MHz, at most 12.8% (7.518 / 6.666) above that at 133 MHz, so the
+150 MHz figures bound both grades. The drops of the two levels add, and a
 partition's TopMetal1 carries current from the centre line to the far rows of
 the partition, which neither level's own run sees in full. The 2% limit is
 therefore checked by one flat solve from the five taps, with the partition's
-TopMetal1 and every instance current in. A 5 um TopMetal1 strap 549 um long is
-about 110 squares, or about 2.3 ohm at 0.021 ohm a square, so each milliampere
-drawn evenly along it adds about 1.2 mV.
+TopMetal1 and every instance current in. A 3 um TopMetal1 strap 549 um long is
+about 183 squares, or about 3.8 ohm at 0.021 ohm a square, so each milliampere
+drawn evenly along it adds about 1.9 mV.
 
 The south band lies below the partitions, so its rails have no path through
 them. The top's TopMetal1 straps cross the band's rails at the core pitch of
@@ -356,6 +396,16 @@ edge) and to the centre region, and the near partitions get delay matched to
 the far ones. Core-clock skew over the registers of all four partitions is at
 most 0.6 ns, measured flat. The ``axi_aclk`` tree serves only the centre region
 and is built to the core tree's insertion delay there.
+
+Every SRAM takes its clock ahead of the registers of its level, as section 4
+derives. Once the tree is built, each SRAM's clock pin is moved from its leaf
+net to a buffer of its own beside the pin, fed from the deepest net of the tree
+above it that the clock reaches early enough. The lead over the mean arrival of
+the level's registers at slow is at least 0.45 ns in the partition and 0.65
+ns in the top, whose tree is deeper. SRAMs are not registers, so the lead does
+not count in the core-clock skew, and the partition's timing views carry it
+inside. The lead halves at fast, where the SRAM's clock-to-output still covers
+the hold of every register that it feeds.
 
 10. Test
 ========
