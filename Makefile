@@ -15,6 +15,8 @@ include scripts/handoff.mk
 include scripts/handoff/scan_models.mk
 include scripts/handoff/readback.mk
 include scripts/ir_map/ir_map.mk
+include scripts/timing_correlation.mk
+include scripts/releases.mk
 
 RTL_ALL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -41,6 +43,8 @@ help:
 	@echo "make handoff-readback  the top's views read back in the timer and the layout viewer"
 	@echo "make handoff-cases     bad-input cases of the read-back and activity run, release 1.2"
 	@echo "make handoff-activity  power-virus switching activity (SAIF) of both levels"
+	@echo "make timing-correlation LEVEL=vgm_part  the flow's timing of the routed level against sign-off's"
+	@echo "make release-rebuild RELEASE=1.2  release 1.0, 1.1 or 1.2 rebuilt from its commit against its record"
 
 # ----------------------------------------------------------------------------
 # Checks

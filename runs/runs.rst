@@ -47,6 +47,10 @@ Run  Commit    Level     Stage       WNS (ns)   TNS (ns)   Hold    Overflow   DR
                          sign-off                                                          27 cells added
 018  d57adec   both      make        +0.099     0          +0.108  \-         0            27 of 27 steps passed,
                          signoff                                                           release 1.2
+019  d57adec   both      make        +0.099     0          +0.108  \-         0            27 of 27 steps passed,
+                         signoff                                                           rebuilt at 4 threads,
+                                                                                           66 of 66 record
+                                                                                           figures equal
 020  1478d34   vgm_part  flow        +0.671     0          +0.108  \-         \-           flow against sign-off, 20
                          timing                                                            worst: within 0.090 ns
                                                                                            (was 0.429)

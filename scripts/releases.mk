@@ -1,0 +1,75 @@
+# ----------------------------------------------------------------------------
+# releases.mk: rebuild of an earlier release from its commit
+# ----------------------------------------------------------------------------
+
+RELEASE         ?= 1.2
+SIGNOFF_JOBS    ?= 8
+
+# Release commits, and the commits whose sign-off record holds their figures
+RELEASE_COMMIT_1.0 := b3742db
+RELEASE_COMMIT_1.1 := ec5e2d8
+RELEASE_COMMIT_1.2 := d57adec
+RECORD_COMMIT_1.0  := 5e3da1d
+RECORD_COMMIT_1.1  := 928217b
+RECORD_COMMIT_1.2  := 85a2003
+RECORD_NAMES_1.0   := vgm_part vgm_top
+RECORD_NAMES_1.1   := vgm_part vgm_top
+RECORD_NAMES_1.2   := vgm_part vgm_top vgm_part-eco vgm_top-eco
+
+RELEASE_DIR     := build/releases/$(RELEASE)
+RELEASE_COMMIT  := $(RELEASE_COMMIT_$(RELEASE))
+RECORD_COMMIT   := $(RECORD_COMMIT_$(RELEASE))
+
+# The old commit's make must see neither this make's flags and command-line
+# variables nor the tool variables that tools.mk exports, so they are cleared.
+RELEASE_ENV     := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u MAKEOVERRIDES \
+                   -u SYNTH -u EQUIV -u BUILD THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS)
+
+RELEASE_COMPARE := python3 scripts/release_compare.py \
+                   --record $(RELEASE_DIR)/recorded.csv --names $(RECORD_NAMES_$(RELEASE)) \
+                   --build $(RELEASE_DIR)/build --out $(RELEASE_DIR)/compare.txt
+
+.PHONY: release-rebuild release-compare release-check-name release-compare-cases
+
+release-check-name:
+	@test -n "$(RELEASE_COMMIT)" || { echo "RELEASE must be 1.0, 1.1 or 1.2, not '$(RELEASE)'"; exit 2; }
+
+# ----------------------------------------------------------------------------
+# Clone, sign-off and comparison
+# ----------------------------------------------------------------------------
+
+# The clone is linked to a build folder beside it, because the release's
+# scripts write build/ by name and not through BUILD.
+release-rebuild: SHELL := /bin/bash
+release-rebuild: .SHELLFLAGS := -o pipefail -c
+release-rebuild: release-check-name
+	rm -rf $(RELEASE_DIR)
+	mkdir -p $(RELEASE_DIR)/build
+	git clone --quiet --no-local . $(RELEASE_DIR)/src
+	git -C $(RELEASE_DIR)/src checkout --quiet --detach $(RELEASE_COMMIT)
+	ln -s ../build $(RELEASE_DIR)/src/build
+	git show $(RECORD_COMMIT):runs/signoff.csv > $(RELEASE_DIR)/recorded.csv
+	cd $(RELEASE_DIR)/src && $(RELEASE_ENV) make signoff 2>&1 | tee $(CURDIR)/$(RELEASE_DIR)/signoff.log
+	$(RELEASE_COMPARE)
+
+release-compare: release-check-name
+	$(RELEASE_COMPARE)
+
+# ----------------------------------------------------------------------------
+# Bad-input cases
+# ----------------------------------------------------------------------------
+
+RELEASE_CASES   := build/releases/cases
+
+# One report of the partition with its setup slack 0.2 ns below the record,
+# beyond 2% of the 7.518 ns period
+release-compare-cases:
+	rm -rf $(RELEASE_CASES)
+	mkdir -p $(RELEASE_CASES)/build/signoff/vgm_part
+	cp tests/cases/release_compare/report.json $(RELEASE_CASES)/build/signoff/vgm_part/
+	! python3 scripts/release_compare.py --record tests/cases/release_compare/recorded.csv \
+	  --names vgm_part --build $(RELEASE_CASES)/build --out $(RELEASE_CASES)/compare.txt \
+	  > $(RELEASE_CASES)/compare.log 2>&1
+	grep -E '^vgm_part +setup_slack_ns +0.715697 +0.515697  DIFFERS$$' $(RELEASE_CASES)/compare.txt
+	grep '15 equal, 0 within 2%, 1 differ, 0 missing' $(RELEASE_CASES)/compare.txt
+	@echo "release comparison failed on the changed figure"
