@@ -67,6 +67,7 @@ proc flow_early_macro_clocks {masters clock_pin clock corner lead buffer buffer_
   puts [format "macro clock: register mean %.3f ns, taps at %.3f ns or earlier" $mean $target]
 
   set moved 0
+  set taps {}
   foreach inst [$block getInsts] {
     if {[lsearch -exact $masters [[$inst getMaster] getName]] < 0} {
       continue
@@ -114,9 +115,31 @@ proc flow_early_macro_clocks {masters clock_pin clock corner lead buffer buffer_
     [$tap_buffer findITerm A] connect $tap
     puts [format "macro clock: %s from %s (%.3f ns) through %s" \
       [$inst getName] [$tap getName] $tap_arrival [$tap_buffer getName]]
+    lappend taps [list $inst $tap_buffer]
     incr moved
   }
   global_connect
+
+  # Where the buffer and its wire take more than allowed for, its input
+  # moves one net further up the tree, for as long as one is left.
+  estimate_parasitics -placement
+  foreach item $taps {
+    lassign $item inst tap_buffer
+    set pin [get_pins [$inst getName]/$clock_pin]
+    while {[set arrival [flow_clock_arrival $pin $clock $corner]] > $mean - $lead} {
+      set input [$tap_buffer findITerm A]
+      set driver [flow_net_driver [$input getNet]]
+      if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+        puts [format "macro clock: %s leads by %.3f ns, no net further up" [$inst getName] [expr {$mean - $arrival}]]
+        break
+      }
+      set up [[[$driver getInst] findITerm A] getNet]
+      $input disconnect
+      $input connect $up
+      estimate_parasitics -placement
+      puts [format "macro clock: %s moved up to %s" [$inst getName] [$up getName]]
+    }
+  }
   return $moved
 }
 
