@@ -4,112 +4,185 @@ Virtual-Gate Matrix Synthesizer: Integration Notes
 
 The block (``vgm_top``) is one hardened top level holding four copies of one
 hardened partition (``vgm_part``). It is placed between the DAC interface
-bank on the south edge and the control processor on the north edge. These
-notes give what the chip must provide and what it receives. Every figure
-names the run of ``runs/runs.rst`` that made it.
+bank on the south edge and the control processor on the north edge. Release
+2.0 is the 150 MHz speed grade of release 1.2. Its function is that of
+release 1.2 cycle for cycle, and its outline, pins and pin order are those of
+release 1.2. One layout is built for 150 MHz and signed off at both 150 MHz
+and 133 MHz, so the chip can take it in either grade. These notes give what
+the chip must provide and what it receives. Every figure names the run of
+``runs/runs.rst`` that made it.
 
 1. Hand-off
 ===========
 
-The views for chip integration are given in the following table. They are
-those of release 1.2, the functional ECO of release 1.1 (run 018). ``make
-handoff`` collects them into ``build/handoff/`` from the ECO's final layouts
-and sign-off runs under ``build/eco/``, which must exist, and rebuilds
-neither. ``make handoff-1.1`` collects the views of release 1.1 into
-``build/handoff_1.1/`` in the same way. The corners are ``slow`` (1.08 V,
-125 C), ``typ`` (1.20 V, 25 C) and ``fast`` (1.32 V, -40 C). The modes are
-``func``, ``shift`` and ``capture``.
+1.1 Views
+---------
 
-===============================  ====================================================
-View                             Contents
-===============================  ====================================================
-``vgm_top.gds``                  layout of the top with the four partitions merged
-``vgm_top.lef``                  abstract of the top
-``vgm_top_<corner>.lib``         timing model of the top in functional operation,
-                                 one file a corner
-``vgm_top_shift_<corner>.lib``   timing model of the top in scan shift, one file a
-                                 corner
-``vgm_top.v``                    final netlist of the top, without fill cells
-``vgm_top_<corner>.spef``        signed-off parasitics of the top, one file a corner
-``vgm_top_<mode>.sdc``           constraints of the top, one self-contained file a
-                                 mode
-``vgm_part.*``                   the same views of the partition, in every mode
-``vgm_top_virus.saif``           switching activity of the top's final netlist over
-                                 the power-virus window, partitions included
-``vgm_part_virus.saif``          the same of one partition (``u_part0``)
-``virus_activity.txt``           window, time unit, hierarchy and toggle figures of
-                                 the two activity files
-``vgm_top_power.tsv``,           power of every instance that each level's own IR
-``vgm_part_power.tsv``           solve used, at the virus power
-``flat_power.tsv``               power of every instance of the flat IR solve, at
-                                 1.25 times the virus power
-``ir_<case>_<rail>.png``,        static IR drop maps and their data (tile centre x,
-``ir_<case>_<rail>.csv``         y in um, worst drop in mV, instances), for the
-                                 cases ``flat``, ``vgm_top`` and ``vgm_part``
-``dac_pins.csv``, ``.rst``       order of the DAC pins along the south edge (section 6)
-===============================  ====================================================
+The views for chip integration are given in the following table, with the
+grade of each. All are of release 2.0. ``make handoff`` collects
+them into ``build/handoff/`` from the final layouts of both levels, their
+sign-off runs at 150 MHz, the flat IR solve (``make flat-ir``) and the IR maps
+(``make ir-maps``), which must exist, and rebuilds none of them. The corners
+are ``slow`` (1.08 V, 125 C), ``typ`` (1.20 V, 25 C) and ``fast`` (1.32 V,
+-40 C). The modes are ``func``, ``shift`` and ``capture``.
 
-Release 1.2 adds a register and changes nothing else that the chip sees.
-Each partition region answers offset 0x1C04 with the CLIP register of
-saturation flags, and ID reads revision 2 (interface specification of
-release 1.2, sections 3.4 and 3.5). The ECO's patch makes that revision of
-the specification from the frozen one, and ``make eco-source`` writes it
-with the patched RTL under ``build/eco/src/``. The views of release 1.2
-differ from those of release 1.1 as given in the following table.
+================================  ===================  ====================================================
+View                              Grade                Contents
+================================  ===================  ====================================================
+``vgm_top.gds``                   both                 layout of the top with the four partitions merged
+``vgm_top.lef``                   both                 abstract of the top
+``vgm_top.v``                     both                 final netlist of the top, without fill cells
+``vgm_top_<corner>.spef``         both                 signed-off parasitics of the top, one file a corner
+``vgm_top_<corner>.lib``          both                 timing model of the top in functional operation,
+                                                       one file a corner
+``vgm_top_shift_<corner>.lib``    both                 timing model of the top in scan shift, one file a
+                                                       corner
+``vgm_top_<mode>.sdc``            150 MHz              constraints of the top, one self-contained file a
+                                                       mode
+``vgm_top_<mode>_133.sdc``        133 MHz              the same at 133 MHz (``shift`` equal to the 150 MHz
+                                                       file)
+``vgm_part.*``                    as above             the same views of the partition, in every mode and
+                                                       both grades
+``vgm_top_virus.saif``            150 MHz              switching activity of the top's final netlist over
+                                                       the power-virus window, partitions included
+``vgm_part_virus.saif``           150 MHz              the same of one partition (``u_part0``)
+``virus_activity.txt``            150 MHz              window, time unit, hierarchy and toggle figures of
+                                                       the two activity files
+``vgm_top_power.tsv``,            150 MHz              power of every instance that each level's own IR
+``vgm_part_power.tsv``                                 solve used, at the virus power
+``flat_power.tsv``                150 MHz              power of every instance of the flat IR solve, at
+                                                       1.25 times the virus power
+``ir_<case>_<rail>.png``,         150 MHz              static IR drop maps and their data (tile centre x,
+``ir_<case>_<rail>.csv``                               y in um, worst drop in mV, instances), for the
+                                                       cases ``flat``, ``vgm_top`` and ``vgm_part``
+``dac_pins.csv``, ``.rst``        both                 order of the DAC pins along the south edge
+                                                       (section 6)
+================================  ===================  ====================================================
 
-==============================  ===============================================
-Views                           Release 1.2 against release 1.1
-==============================  ===============================================
-ports, pin shapes and order,    unchanged, both levels
-outline, LEF abstracts
-power grid, supply taps,        unchanged, both levels
-macros
-GDS, netlists, SPEF             patched layouts of both levels: new and changed
-                                cells of the patch only, no released cell moved
-Liberty, all corners and modes  written anew from the patched layouts
-SDC                             unchanged
-activity, power, IR maps        from the patched layouts and testbench
-scan chains                     each partition's chains 402, 401, 401, 401
-                                flops, against 400, 400, 400, 401 (section 4)
-DAC pin tables                  unchanged
-==============================  ===============================================
+A view marked both serves both grades. The power views are taken at 150 MHz
+and bound the 133 MHz grade too (section 5). The first line of each SDC file
+names its level, mode and grade. The ID register reads revision 2, as in
+release 1.2, so software cannot tell the grades apart (interface
+specification, section 3.4).
 
-All timing models are written from the signed-off parasitics of their corner,
-each corner in a session of its own, so that a corner's model never takes
-another corner's delays. The partition's models are those that the top was
-signed off with. The functional models of the top hold ``scan_en`` and
-``test_mode`` at 0 and have no arcs on them. The shift models hold
-``test_mode`` at 1 and leave ``scan_en`` free. They have setup and hold arcs
-on ``scan_in``, ``scan_en``, ``rst_core_n`` and ``axi_aresetn`` and
-clock-to-output arcs on ``scan_out``. ``test_mode`` is static in every mode,
-so no model has an arc on it, and it must settle before the first clock edge
-of a test. A capture model, written once for comparison on the layouts of run 013,
-differed from the shift model only by the ``scan_en`` arcs and by at most
-0.4 ps elsewhere, so the shift models serve capture too.
+1.2 Changes since release 1.2
+-----------------------------
+
+Release 2.0 differs from release 1.2 as seen by the chip in the items of
+the following table. The layouts of both levels were built anew at 150 MHz
+from the sources of release 1.2, so every view is new, but the function,
+the ports and the outline are not changed.
+
+==============================  ==================================================
+Item                            Release 2.0 against release 1.2
+==============================  ==================================================
+``clk_core``                    150 MHz (6.666 ns), or 133 MHz (7.518 ns) in the
+                                133 MHz grade, against 133 MHz alone
+``axi_aclk``                    ``clk_core`` divided by 2 in both grades, with
+                                the phase window of 0 to 0.5 ns unchanged
+Timing views                    Liberty of both levels written from the 150 MHz
+                                layout and its signed-off parasitics, used by
+                                both grades
+Constraints                     one file a mode and level for each grade
+                                (``*_133.sdc`` for 133 MHz), with the port
+                                budgets in nanoseconds unchanged
+Power                           virus power and activity at 150 MHz, which bound
+                                the 133 MHz grade (section 5)
+Early SRAM clock                every SRAM takes its clock ahead of the registers
+                                of its level, inside the block, with no effect
+                                on the ports or their timing (section 3)
+Ports, pins, pin order,         unchanged, as ``make check-drop-in`` shows for
+outline                         the partition abstract and the top's ports
+Supply taps, power grid plan    unchanged
+Function, registers, scan       unchanged cycle for cycle, ID revision 2
+ports
+==============================  ==================================================
+
+The drop-in check compares the partition's abstract (macro size, every pin
+with its direction, use and shapes) and the top's outline and ports (each
+port's position, orientation, layer and shapes) with the table that the same
+script wrote from the layouts of release 1.2. It passed on the layouts of
+release 2.0 with no difference, 221 pins of the partition and 237 of the top
+(run 022).
+
+1.3 Timing views and constraints
+--------------------------------
+
+The Liberty views of the partition and of the top are written from the 150
+MHz layout, each corner from the signed-off parasitics of its corner in a
+session of its own, so that a corner's model never takes another corner's
+delays. The top's sign-off configurations of both grades time the partitions
+with the partition's views handed off here. A model's arcs are delays and checks at the pins, which do not
+depend on the clock period, so the 133 MHz grade uses the same views and
+parasitics with the 133 MHz constraints. The constraints of each grade are
+written from the design with every corner and its parasitics loaded, so that
+the port reference that they take from the built tree holds at each corner.
+
+The functional models of the top hold ``scan_en`` and ``test_mode`` at 0 and
+have no arcs on them. The shift models hold ``test_mode`` at 1 and leave
+``scan_en`` free. They have setup and hold arcs on ``scan_in``, ``scan_en``,
+``rst_core_n`` and ``axi_aresetn`` and clock-to-output arcs on ``scan_out``.
+``test_mode`` is static in every mode, so no model has an arc on it, and it
+must settle before the first clock edge of a test. A capture model, written
+once for comparison on the layouts of run 013, differed from the shift model
+only by the ``scan_en`` arcs and by at most 0.4 ps elsewhere, so the shift
+models serve capture too.
+
+1.4 Abstracts and read-back
+---------------------------
 
 The abstract of each level carries its supply pins on its top supply layer,
 TopMetal1 straps for the partition (25 a rail, 3 um) and the TopMetal2 straps
 for the top (10 um, the whole length). Each carries obstructions on every
 layer that the level uses, Metal1 to TopMetal1 for the partition and Metal1 to
-TopMetal2 for the top. The signal pins of both are on Metal4. The
-obstruction of the top's TopMetal2 covers its supply straps too, so the chip
-reaches the taps on the pin shapes, as the top reaches the partition's
-TopMetal1 pins.
+TopMetal2 for the top. The signal pins of both are on Metal4. The obstruction
+of the top's TopMetal2 covers its supply straps too, so the chip reaches the
+taps on the pin shapes, as the top reaches the partition's TopMetal1 pins.
 
-The top's views were read back once as the chip would read them, the
-abstract, netlist, models, parasitics and constraints in the open timer and
-the GDS in the layout viewer's scripting (``make handoff-readback``, run 018):
-the abstract of 5,910 x 1,182 um with 237 pins (235 signal pins on Metal4,
-VDD and VSS on TopMetal2) and obstructions on Metal1 to TopMetal2, the GDS
-with one top cell of the same box and 237 pin labels that match the
-abstract's pins, 12,899 instances all linked to the Liberty of each corner,
-parasitics on every driven net but eight without a load, two unconstrained
-endpoints (the first stages of the two reset synchronizers, whose inputs are
-asynchronous), and setup and hold of +0.099 and +0.340 ns at slow and
-+2.909 and +0.113 ns at fast in functional operation, as at sign-off.
+``make handoff-readback`` reads the top's views back as the chip would read
+them: the abstract, netlist, models, parasitics and the functional
+constraints of both grades in the open timer, and the GDS in the layout
+viewer's scripting. Each grade's constraints must carry that grade's clock
+periods. The results on the views of release 2.0 are given in the following
+table. All 84 checks passed (run 022).
+
+=====================================  ============================================
+Item                                   Read back
+=====================================  ============================================
+abstract                               5,910 x 1,182 um, 237 pins (235 signal pins
+                                       on Metal4, VDD and VSS on TopMetal2),
+                                       obstructions on Metal1 to TopMetal2
+GDS                                    one top cell of the same box, 237 pin
+                                       labels that match the abstract's pins
+netlist                                12,437 instances, all linked to the
+                                       Liberty of each corner
+parasitics                             on every driven net with a load, none
+                                       on the 15 drivers without one
+unconstrained endpoints                2, the first stages of the two reset
+                                       synchronizers, whose inputs are
+                                       asynchronous
+setup / hold at 150 MHz, slow          +0.269 / +0.355 ns
+setup / hold at 150 MHz, fast          +2.145 / +0.117 ns
+setup / hold at 133 MHz, slow          +1.121 / +0.355 ns
+setup / hold at 133 MHz, fast          +2.997 / +0.117 ns
+=====================================  ============================================
+
+The functional slacks at 150 MHz are those of the top's sign-off in
+functional operation at 150 MHz within 0.01 ns (run 022).
 
 2. Requirements on the chip
 ===========================
+
+The clocks of each grade are given in the following table. The chip chooses
+the grade by its clocks and the constraints that it times the block with. In
+scan shift both clocks run at 25 MHz in both grades.
+
+=============  ==================  ==================  ==================
+Clock          150 MHz grade       133 MHz grade       Scan shift
+=============  ==================  ==================  ==================
+``clk_core``   6.666 ns            7.518 ns            40 ns
+``axi_aclk``   13.332 ns           15.036 ns           40 ns
+=============  ==================  ==================  ==================
 
 The block relies on the chip for the items in the following table.
 
@@ -118,18 +191,18 @@ Item                         Requirement
 ===========================  ======================================================
 ``axi_aclk``                 ``clk_core`` divided by 2, rising 0 to 0.5 ns after
                              the ``clk_core`` rising edge that it follows, at the
-                             block's ports, at every corner
-``clk_core``                 133 MHz in functional operation and scan capture,
-                             25 MHz in scan shift, running while a reset is
-                             asserted
+                             block's ports, at every corner and in both grades
+``clk_core``                 the grade's frequency in functional operation and
+                             scan capture, 25 MHz in scan shift, running while a
+                             reset is asserted
 ``rst_core_n``               at least 24 ``clk_core`` cycles low
 ``axi_aresetn``              at least 12 ``axi_aclk`` cycles low
 ``test_mode``, ``scan_en``   0 in functional operation; ``test_mode`` 1 and
                              settled before the first clock edge of a test
 Outline                      a slot of 5,910 x 1,182 um between the DAC interface
-                             bank and the control processor; the height is what
-                             the partitions, the north strip and the south band
-                             need (specification, section 7)
+                             bank and the control processor, as for release 1.2;
+                             the height is what the partitions, the north strip
+                             and the south band need (specification, section 7)
 Supply                       five taps per rail at the points of the
                              specification, section 8, on the block's TopMetal2
                              pair on the long centre line, each tap able to
@@ -149,7 +222,9 @@ Metal fill                   the block holds no metal fill and its density was
 
 The port budgets of the top are given in the specification, section 6. They
 count from the mean arrival of the clock at the port registers. The AXI4-Lite
-port is timed on ``axi_aclk`` and every other port on ``clk_core``.
+port is timed on ``axi_aclk`` and every other port on ``clk_core``. The
+budgets are in nanoseconds and are the same in both grades, because the
+neighbours' timing does not change with this block's grade.
 
 Every budget has a minimum of 0 ns. An output therefore changes no earlier
 than the clock edge at the port, and an input must be held until that edge.
@@ -163,18 +238,25 @@ Every port has a buffer of the top next to its pin. The DAC buffers stand in
 a band of rows along the south edge, straight below the partitions' output
 pins, so each DAC output leaves through about 40 um of wire from the buffer.
 
+Every SRAM takes its clock ahead of the registers of its level, by at least
+0.45 ns in the partition and 0.65 ns in the top at slow (specification,
+section 9). The SRAMs are not port registers, so the lead changes neither
+the reference of the port budgets nor any arc at a port. The partition's
+timing views carry it inside.
+
 The partition's own clock tree delays ``clk_core`` from its clock pin to its
 registers by the insertion delays in the following table, the mean arrival
-at its port registers in the partition's sign-off run of release 1.2 (run
-018). The spread over its port registers is at most 0.134 ns. The partition's timing views
-carry these delays in their arcs, and the top's trunk is built to them.
+at its port registers in the partition's sign-off run at 150 MHz (run 022).
+The spread over its port registers is at most 0.121 ns. The partition's
+timing views carry these delays in their arcs, and the top's trunk is built
+to them.
 
 =========  ==========================
 Corner     Partition insertion delay
 =========  ==========================
-slow       1.22 ns
-typ        0.78 ns
-fast       0.52 ns
+slow       1.33 ns
+typ        0.85 ns
+fast       0.57 ns
 =========  ==========================
 
 4. Scan
@@ -182,60 +264,76 @@ fast       0.52 ns
 
 Every flip-flop of both levels is a scan flop, except the stages of the
 reset synchronizers. The chains are given in the following table, with the
-lengths of the final layouts of release 1.2 (run 018). Each partition's four chains reach
-the top's ``scan_in`` and ``scan_out`` bits 4p to 4p+3 straight through the
-north strip, and no chain mixes clocks.
+lengths of the layouts of release 2.0 (run 022). Each partition's four chains
+reach the top's ``scan_in`` and ``scan_out`` bits 4p to 4p+3 straight through
+the north strip, and no chain mixes clocks.
 
 ==========  ============  ====================  ===============================
 Chains      Clock         Length (flops)        Registers
 ==========  ============  ====================  ===============================
-4p to 4p+3  ``clk_core``  402, 401, 401, 401    partition p (``u_part<p>``)
+4p to 4p+3  ``clk_core``  401, 401, 401, 402    partition p (``u_part<p>``)
 16 to 18    ``clk_core``  604 each              top level
 19          ``axi_aclk``  90                    top level, AXI4-Lite slave
 ==========  ============  ====================  ===============================
 
 In scan shift both clocks run at 25 MHz, and ``test_mode`` and ``scan_en``
-are both 1. In scan capture ``scan_en`` is 0 and the clocks run at their
-functional frequencies. ``test_mode`` bypasses the reset synchronizers, so the two reset
-ports are timed synchronous clears in both test modes and must be held high
-while a chain shifts. The port budgets in the test modes are those of
-the specification, section 6 (``scan_*``, ``test_mode`` and the resets 1.5 ns
-in capture and 16 ns in shift). The shift models of section 1 give the arcs.
-Both patterns 0011 and 0101 pass through every chain of the final netlists
-in the project's scan shift simulation (run 018).
+are both 1. In scan capture ``scan_en`` is 0 and the clocks run at the
+grade's functional frequencies. ``test_mode`` bypasses the reset
+synchronizers, so the two reset ports are timed synchronous clears in both
+test modes and must be held high while a chain shifts. The port budgets in
+the test modes are those of the specification, section 6 (``scan_*``,
+``test_mode`` and the resets 1.5 ns in capture and 16 ns in shift). The shift
+models of section 1.3 give the arcs. Both patterns 0011 and 0101 passed
+through every chain of the final netlists of release 1.2 in the project's
+scan shift simulation (run 018). That simulation was not run on the netlists
+of release 2.0 for these notes.
 
 5. Power and IR drop
 ====================
 
-The power virus is the testbench's workload run: full-scale random virtual
-samples at every sample time, alternating coefficient signs, the shortest
-segments with a swap at each boundary, the largest FIR taps and every SRAM
-reading. Its window runs from ``virus_start_ns`` to ``virus_end_ns`` of that
-run, 417,437 to 433,789 ns, 2,175 cycles of ``clk_core`` (runs 015 and 018).
-In release 1.2 the workload reads CLIP after its playback, and the window
-ends where those reads begin; the run that writes the activity files ends
-there too. The activity files of section 1 cover exactly
-this window. Their time unit is 1 ps, the top file is rooted at ``vgm_top``
-with ``u_part0`` to ``u_part3`` below it, and the partition file is
-``u_part0`` rooted at ``vgm_part``. OpenROAD's ``read_saif`` matched every
+The power virus is the testbench's workload run at 150 MHz: full-scale
+random virtual samples at every sample time, alternating coefficient signs,
+the shortest segments with a swap at each boundary, the largest FIR taps and
+every SRAM reading. Its window runs from ``virus_start_ns`` to
+``virus_end_ns`` of that run, 370,130 to 384,628 ns, 2,175 cycles of
+``clk_core`` (run 022). The workload reads CLIP after its playback, and the
+window ends where those reads begin. The activity files of section 1 cover
+exactly this window. Their time unit is 1 ps, the top file is rooted at
+``vgm_top`` with ``u_part0`` to ``u_part3`` below it, and the partition file
+is ``u_part0`` rooted at ``vgm_part``. OpenROAD's ``read_saif`` matched every
 cell pin of both final layouts to them (``read_saif -scope vgm_top``, or
 ``vgm_part``).
 
-The static IR drop at 1.25 times the virus power, from the five taps of each
-rail with the taps held ideal and equal, is given in the following table. The
-limit is 2% (24 mV) a rail, worst instance from the taps.
+The virus power at 150 MHz is given in the following table, from the
+sign-off run of each level (run 022). The top's run takes the partitions
+from their timing views. The flat solve below takes each level's own power
+table instead and adds to 115.7 mW at the virus power. The 133 MHz grade
+draws less over the same cycles, so the 150 MHz figures bound both grades.
 
-======================================  ===============  ===============
-Solve (run 018)                         VDD              VSS
-======================================  ===============  ===============
-flat, both levels, 1.25 x virus power   5.08 mV (0.42%)  4.61 mV (0.38%)
-inside a partition, flat                4.35 mV          4.52 mV
-top's own grid, virus power             3.67 mV (0.31%)  3.23 mV (0.27%)
-partition's own grid, virus power       1.35 mV (0.11%)  1.32 mV (0.11%)
-======================================  ===============  ===============
+==========================================  ======================
+Level                                       Virus power, 150 MHz
+==========================================  ======================
+block (``vgm_top`` with its partitions)     104.7 mW
+one partition (``vgm_part``)                24.35 mW
+==========================================  ======================
+
+The static IR drop at 1.25 times the virus power, from the five taps of each
+rail with the taps held ideal and equal, is given in the following table,
+with each level's own solve at the virus power. The limit is 2% (24 mV) a
+rail, worst instance from the taps.
+
+======================================  ==========  ==================
+Solve (run 022)                         Rail        Worst drop
+======================================  ==========  ==================
+flat, both levels, 1.25 x virus power   VDD         5.51 mV (0.46%)
+flat, both levels, 1.25 x virus power   VSS         5.51 mV (0.46%)
+inside a partition, flat                worse rail  5.13 mV (0.43%)
+top's own grid, virus power             worse rail  3.86 mV (0.32%)
+partition's own grid, virus power       worse rail  1.73 mV (0.14%)
+======================================  ==========  ==================
 
 The current that each tap carries at 1.25 times the virus power is given in
-the following table (flat solve, run 018). The chip grid must bring each
+the following table (flat solve, run 022). The chip grid must bring each
 rail to the five taps at one voltage. Any drop of the chip grid up to the
 taps, and any difference between taps, comes on top of the block's figures,
 so the chip must keep them within the 2% less the block's worst figure
@@ -244,28 +342,28 @@ above.
 =========  ============  ========  ========
 Tap        x (um)        VDD (mA)  VSS (mA)
 =========  ============  ========  ========
-u_part0    534.00        19.74     19.72
-u_part1    1,591.44      19.59     19.45
-centre     2,954.88      24.11     24.48
-u_part2    4,318.32      19.47     19.38
-u_part3    5,375.76      21.43     21.32
-total                    104.34    104.35
+u_part0    534.00        22.88     22.86
+u_part1    1,591.44      22.65     22.48
+centre     2,954.88      27.69     28.15
+u_part2    4,318.32      22.57     22.44
+u_part3    5,375.76      24.79     24.64
+total                    120.58    120.57
 =========  ============  ========  ========
 
-The maps of section 1 show the drop of each rail by tile. The highest drop of
-the flat solve lies in the north strip at its east end, about 650 um from the
-nearest channel pair that feeds the strip from the centre line. Inside the
-partitions it lies over the datapath in the lower half, at a clock leaf
-buffer in the middle on VDD and at the dot product's registers by the east
-edge on VSS.
+The maps of section 1 show the drop of each rail by tile. The highest drop
+of the flat solve lies at a clock buffer in the north strip near its east end
+on VDD, and at the early clock buffer of a waveform SRAM in the centre region
+on VSS (run 022).
 
 6. DAC pin order
 ================
 
 The DAC pins are on Metal4 on the south edge, each bus straight below the
 partition that drives it and in gate order from west to east. The pitch is
-1.92 um within a bus. The tables below are written by
-``scripts/handoff/dac_pins.py`` from the final layout, in the same pass as
-``dac_pins.csv``.
+1.92 um within a bus. The tables below were written by
+``scripts/handoff/dac_pins.py`` from the final layout of release 1.1 (run
+015). The hand-off writes them again, with ``dac_pins.csv``, from the final
+layout of release 2.0, and those of release 2.0 are equal to them row for
+row (run 022).
 
 .. include:: dac_pins.rst

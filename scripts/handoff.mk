@@ -13,12 +13,26 @@ HANDOFF_CORNER_slow := slow_1p08V_125C
 HANDOFF_CORNER_typ  := typ_1p20V_25C
 HANDOFF_CORNER_fast := fast_1p32V_m40C
 
-# Modes of each level, from its sign-off configuration
-handoff_modes = $(shell python3 -c 'import sys, tomllib; \
-  print(*(mode["name"] for mode in tomllib.load(open(sys.argv[1], "rb")).get("mode", [])))' signoff/$(1).toml)
+# Grades of release 2.0. The layout is built at 150 MHz, whose views carry
+# plain names, and the 133 MHz grade adds its constraints with a suffix.
+HANDOFF_GRADES      := 150 133
+HANDOFF_SUFFIX_150  :=
+HANDOFF_SUFFIX_133  := _133
+HANDOFF_CONFIG_150   = signoff/$(1)_150.toml
+HANDOFF_CONFIG_133   = signoff/$(1).toml
 
-HANDOFF_MODES_vgm_top  := $(call handoff_modes,vgm_top)
-HANDOFF_MODES_vgm_part := $(call handoff_modes,vgm_part)
+# Modes of a sign-off configuration as mode:file, nothing unless every mode
+# names exactly one constraints file
+handoff_modes = $(shell python3 -c 'import os, sys, tomllib; \
+  modes = tomllib.load(open(sys.argv[1], "rb")).get("mode", []); \
+  single = all(len(mode.get("sdc", [])) == 1 for mode in modes); \
+  print(*(mode["name"] + ":" + os.path.basename(mode["sdc"][0]) for mode in modes if single))' $(1))
+
+$(foreach level,vgm_top vgm_part,$(foreach grade,$(HANDOFF_GRADES),\
+  $(eval HANDOFF_MODES_$(level)_$(grade) := $(call handoff_modes,$(call HANDOFF_CONFIG_$(grade),$(level))))))
+
+# $(1) level, $(2) grade, $(3) mode
+handoff_sdc = $(HANDOFF)/$(1)_$(3)$(HANDOFF_SUFFIX_$(2)).sdc
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -60,15 +74,22 @@ handoff_env = FLOW_BLOCK=$(1) FLOW_INPUT=$(HANDOFF_FROM)/$(1)/final.odb FLOW_THR
 HANDOFF_VIEWS := $(foreach level,vgm_top vgm_part,\
   $(addprefix $(HANDOFF)/$(level),.gds .lef .v) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).lib $(HANDOFF)/$(level)_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES_$(level)),$(HANDOFF)/$(level)_$(mode).sdc)) \
+  $(foreach grade,$(HANDOFF_GRADES),$(foreach pair,$(HANDOFF_MODES_$(level)_$(grade)),\
+    $(call handoff_sdc,$(level),$(grade),$(firstword $(subst :, ,$(pair))))))) \
   $(HANDOFF)/dac_pins.csv
 
-.PHONY: handoff-views
+.PHONY: handoff handoff-views handoff-cases
+
+handoff: handoff-views
 
 handoff-views: $(HANDOFF_VIEWS)
-	@$(foreach level,vgm_top vgm_part,$(if $(HANDOFF_MODES_$(level)),,\
-	  echo "handoff: signoff/$(level).toml names no [[mode]]" >&2; exit 1;))
+	@$(foreach level,vgm_top vgm_part,$(foreach grade,$(HANDOFF_GRADES),$(if $(HANDOFF_MODES_$(level)_$(grade)),,\
+	  echo "handoff: $(call HANDOFF_CONFIG_$(grade),$(level)) names no [[mode]] with one constraints file" >&2; exit 1;)))
 	@echo "handoff: $(words $^) views in $(HANDOFF)"
+
+# The bad-input cases of the read-back and of the activity run read the views
+# and the activity of the hand-off above.
+handoff-cases: handoff-readback-cases handoff-activity-cases
 
 # ----------------------------------------------------------------------------
 # Copies
@@ -123,24 +144,25 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(corner))))
 # Constraints
 # ----------------------------------------------------------------------------
 
-# One file a mode, written from the design with all corners and their
-# parasitics loaded. $(1) level, $(2) mode
+# One file a mode and grade, written from the design with all corners and
+# their parasitics loaded. The 133 MHz grade is timed on the same layout and
+# parasitics. $(1) level, $(2) grade, $(3) mode, $(4) constraints file
 define handoff_constraints
-$(HANDOFF)/$(1)_$(2).sdc: $(HANDOFF_FROM)/$(1)/final.odb \
+$(call handoff_sdc,$(1),$(2),$(3)): $(HANDOFF_FROM)/$(1)/final.odb \
   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(1),$(corner))) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LIBS_$(1)_$(corner))) \
   $(wildcard $(CHECK_CONSTRAINTS)/$(1)/*.sdc) $(SDC_HELPER_DIR)/sdc.tcl scripts/handoff/constraints.tcl
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	@rm -f $$@
-	FLOW_SDC=$(CHECK_CONSTRAINTS)/$(1)/$(2).sdc HANDOFF_SDC=$$@ HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
-	$(call handoff_env,$(1)) \
-	$(PNR) $(PNR_FLAGS) -log $(HANDOFF_WORK)/$(1)_$(2)_sdc.log scripts/handoff/constraints.tcl > /dev/null \
-	  || { tail -20 $(HANDOFF_WORK)/$(1)_$(2)_sdc.log; exit 1; }
-	@grep '^constraints: ' $(HANDOFF_WORK)/$(1)_$(2)_sdc.log
+	FLOW_SDC=$(CHECK_CONSTRAINTS)/$(1)/$(4) HANDOFF_SDC=$$@ HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+	HANDOFF_SDC_TITLE="$(1) $(3) mode, $(2) MHz grade" $(call handoff_env,$(1)) \
+	$(PNR) $(PNR_FLAGS) -log $(HANDOFF_WORK)/$(1)_$(3)$(HANDOFF_SUFFIX_$(2))_sdc.log scripts/handoff/constraints.tcl \
+	  > /dev/null || { tail -20 $(HANDOFF_WORK)/$(1)_$(3)$(HANDOFF_SUFFIX_$(2))_sdc.log; exit 1; }
+	@grep '^constraints: ' $(HANDOFF_WORK)/$(1)_$(3)$(HANDOFF_SUFFIX_$(2))_sdc.log
 endef
 
-$(foreach level,vgm_top vgm_part,$(foreach mode,$(HANDOFF_MODES_$(level)),\
-  $(eval $(call handoff_constraints,$(level),$(mode)))))
+$(foreach level,vgm_top vgm_part,$(foreach grade,$(HANDOFF_GRADES),$(foreach pair,$(HANDOFF_MODES_$(level)_$(grade)),\
+  $(eval $(call handoff_constraints,$(level),$(grade),$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair))))))))
 
 # ----------------------------------------------------------------------------
 # Power-virus activity, power tables and IR maps
@@ -154,14 +176,24 @@ handoff-views: $(ACTIVITY_OUTPUTS)
 # power) and the flat solve's table (at 1.25 times it)
 $(eval $(call handoff_copy,$(HANDOFF)/vgm_top_power.tsv,$(HANDOFF_FROM)/signoff/vgm_top/power/instances.tsv))
 $(eval $(call handoff_copy,$(HANDOFF)/vgm_part_power.tsv,$(HANDOFF_FROM)/signoff/vgm_part/power/instances.tsv))
-$(eval $(call handoff_copy,$(HANDOFF)/flat_power.tsv,$(HANDOFF_FROM)/flat/ir/power.tsv))
+
+# The flat solve and the maps are those of make flat-ir and make ir-maps,
+# which run after sign-off. They are taken as they stand, so they must have
+# run on the current layouts.
+HANDOFF_FLAT_IR   ?= $(HANDOFF_FROM)/flat/ir
+HANDOFF_MAPS_FROM ?= $(HANDOFF_FROM)/ir_maps
+
+$(HANDOFF_FLAT_IR)/% $(HANDOFF_MAPS_FROM)/%:
+	@echo "handoff: missing input $@" >&2; exit 1
+
+$(eval $(call handoff_copy,$(HANDOFF)/flat_power.tsv,$(HANDOFF_FLAT_IR)/power.tsv))
 
 HANDOFF_IR_MAPS := $(foreach case,flat vgm_top vgm_part,$(foreach rail,VDD VSS,\
   $(HANDOFF)/ir_$(case)_$(rail).png $(HANDOFF)/ir_$(case)_$(rail).csv))
 
 $(foreach case,flat vgm_top vgm_part,$(foreach rail,VDD VSS,\
-  $(eval $(call handoff_copy,$(HANDOFF)/ir_$(case)_$(rail).png,$(HANDOFF_FROM)/ir_maps/$(case)/$(rail).png))\
-  $(eval $(call handoff_copy,$(HANDOFF)/ir_$(case)_$(rail).csv,$(HANDOFF_FROM)/ir_maps/$(case)/$(rail).tiles.csv))))
+  $(eval $(call handoff_copy,$(HANDOFF)/ir_$(case)_$(rail).png,$(HANDOFF_MAPS_FROM)/$(case)/$(rail).png))\
+  $(eval $(call handoff_copy,$(HANDOFF)/ir_$(case)_$(rail).csv,$(HANDOFF_MAPS_FROM)/$(case)/$(rail).tiles.csv))))
 
 handoff-views: $(HANDOFF)/vgm_top_power.tsv $(HANDOFF)/vgm_part_power.tsv $(HANDOFF)/flat_power.tsv $(HANDOFF_IR_MAPS)
 

@@ -53,7 +53,10 @@ $(ACTIVITY_OUTPUTS) &: $(ACTIVITY_INPUTS) $(ACTIVITY_BENCH) \
 # ----------------------------------------------------------------------------
 
 # A case passes only when the run exits non-zero with the failure that its
-# input must cause. The last one edits the SAIF of the run above.
+# input must cause. The last one edits the SAIF of the run above, and the
+# cases on a given SAIF take that run's window.
+ACTIVITY_WINDOW      = $$(awk '/^FIGURE virus_(start|end)_ns/ {print $$3}' $(ACTIVITY_WORK)/window.log | paste -sd,)
+
 handoff-activity-cases: $(HANDOFF)/virus_activity.txt
 	@rm -rf $(ACTIVITY_CASES)
 	@mkdir -p $(ACTIVITY_CASES)
@@ -67,12 +70,11 @@ handoff-activity-cases: $(HANDOFF)/virus_activity.txt
 	! $(ACTIVITY) --plusargs "$$(cat $(CHECK_CASES)/activity/watchdog.plusargs)" \
 	  --out $(ACTIVITY_CASES)/watchdog --work $(ACTIVITY_CASES)/watchdog/work > $(ACTIVITY_CASES)/watchdog.log
 	grep '^FAIL window run: exit [1-9].*watchdog' $(ACTIVITY_CASES)/watchdog.log
-	! $(ACTIVITY) --raw-saif $(CHECK_CASES)/activity/no_nets.saif --window 417437,433789 \
+	! $(ACTIVITY) --raw-saif $(CHECK_CASES)/activity/no_nets.saif --window "$(ACTIVITY_WINDOW)" \
 	  --out $(ACTIVITY_CASES)/no_nets --work $(ACTIVITY_CASES)/no_nets/work > $(ACTIVITY_CASES)/no_nets.log
 	grep '^FAIL SAIF: 0 nets' $(ACTIVITY_CASES)/no_nets.log
 	python3 $(CHECK_CASES)/activity/literal_escape.py $(ACTIVITY_WORK)/raw.saif $(ACTIVITY_CASES)/literal_escape.saif
-	! $(ACTIVITY) --raw-saif $(ACTIVITY_CASES)/literal_escape.saif \
-	  --window "$$(awk '/^FIGURE virus_(start|end)_ns/ {print $$3}' $(ACTIVITY_WORK)/window.log | paste -sd,)" \
+	! $(ACTIVITY) --raw-saif $(ACTIVITY_CASES)/literal_escape.saif --window "$(ACTIVITY_WINDOW)" \
 	  --out $(ACTIVITY_CASES)/literal_escape --work $(ACTIVITY_CASES)/literal_escape/work \
 	  > $(ACTIVITY_CASES)/literal_escape.log
 	grep '^FAIL netlist pins found in the SAIF: .*first missing u_part0/' $(ACTIVITY_CASES)/literal_escape.log

@@ -32,9 +32,14 @@ set text [read $file]
 close $file
 regsub -all {\s-library\s+\S+} $text {} text
 set file [open $output w]
+puts $file "# [file tail $output]: $env(HANDOFF_SDC_TITLE)"
 puts -nonewline $file $text
 close $file
 file delete $output.new
 
-puts [format "constraints: %s, %d clocks, setup wns %.3f ns, hold wns %.3f ns" \
-  [file tail $output] [llength [all_clocks]] [worst_slack -max] [worst_slack -min]]
+set periods {}
+foreach clock [all_clocks] {
+  lappend periods [format "%s %.3f" [get_name $clock] [get_property $clock period]]
+}
+puts [format "constraints: %s, clocks %s ns, setup wns %.3f ns, hold wns %.3f ns" \
+  [file tail $output] [join $periods ", "] [worst_slack -max] [worst_slack -min]]

@@ -25,7 +25,9 @@ def parse_args():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--layer-map", required=True)
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--grade", nargs="+", action="append", default=[],
+                        metavar=("NAME SDC", "CLOCK:PERIOD"),
+                        help="speed grade, its functional constraints and the period of each clock in ns")
     parser.add_argument("--corner", nargs="+", action="append", default=[],
                         metavar=("NAME SPEF", "LIB"), help="corner, its parasitics and its libraries")
     parser.add_argument("--model", nargs=3, action="append", default=[], metavar=("MODE", "CORNER", "LIB"))
@@ -46,6 +48,9 @@ def parse_args():
     for corner in args.corner:
         if len(corner) < 3:
             parser.error("--corner needs a name, a parasitics file and at least one library")
+    for grade in args.grade:
+        if len(grade) < 3 or not all(re.fullmatch(r"\w+:[0-9.]+", clock) for clock in grade[2:]):
+            parser.error("--grade needs a name, a constraints file and at least one CLOCK:PERIOD")
     return args
 
 
@@ -396,28 +401,41 @@ def read_models(report, args, lef, idle, here):
 # Netlist timing
 # ----------------------------------------------------------------------------
 
+def timing_sessions(args):
+    """Each grade's constraints at each corner, named corner_grade."""
+    for grade, sdc, *clocks in args.grade:
+        periods = {clock: float(period) for clock, period in (entry.split(":") for entry in clocks)}
+        for corner, spef, *libs in args.corner:
+            yield f"{corner}_{grade}", grade, sdc, periods, spef, libs
+
+
+def clock_text(periods):
+    return ", ".join(f"{clock} {period:.3f} ns" for clock, period in sorted(periods.items())) or "none"
+
+
 def read_timing(report, args, here):
-    """Time the netlist at each corner and return the ports that it leaves open or ties off."""
+    """Time the netlist at each corner and grade and return the ports that it leaves open or ties off."""
     report.heading(f"3. Netlist, parasitics and functional constraints (read by {args.timer})")
-    report.text(f"netlist {args.netlist}, constraints {args.sdc}, parasitics "
+    report.text(f"netlist {args.netlist}, constraints "
+                + ", ".join(f"{sdc} ({grade})" for grade, sdc, *_ in args.grade) + ", parasitics "
                 + ", ".join(spef for _, spef, *_ in args.corner))
     report.text()
-    if not args.corner:
-        report.check(False, "no corner given")
+    if not args.corner or not args.grade:
+        report.check(False, f"{len(args.corner)} corners and {len(args.grade)} grades given")
         return {}
     rows = []
-    for name, spef, *libs in args.corner:
-        if not inputs_present(report, [args.netlist, args.sdc, spef] + libs):
+    for name, grade, sdc, periods, spef, libs in timing_sessions(args):
+        if not inputs_present(report, [args.netlist, sdc, spef] + libs):
             continue
         facts = run_session(report, args, f"timing_{name}", tool_command(args.timer, args, here / "readback_timing.tcl"),
                             {"READBACK_CORNER": name, "READBACK_LIBS": " ".join(libs),
                              "READBACK_NETLIST": args.netlist, "READBACK_TOP": args.top,
-                             "READBACK_SPEF": spef, "READBACK_SDC": args.sdc})
+                             "READBACK_SPEF": spef, "READBACK_SDC": sdc})
         if facts is None:
             continue
 
         result = {"libraries": [], "instances": {}, "idle": {}, "unannotated": [], "partial": [],
-                  "unconstrained": [], "count": {}}
+                  "unconstrained": [], "count": {}, "clocks": {}}
         for fact in facts:
             if fact == ["timing", "end"]:
                 continue
@@ -443,6 +461,8 @@ def read_timing(report, args, here):
                 result["unconstrained"].append(rest[0])
             elif kind == "slack" and len(rest) == 2:
                 result["setup"], result["hold"] = float(rest[0]), float(rest[1])
+            elif kind == "clock" and len(rest) == 2:
+                result["clocks"][rest[0]] = float(rest[1])
             elif kind != "error":
                 report.check(False, f"unparsed line of session timing_{name}: {' '.join(fact)}")
 
@@ -468,41 +488,45 @@ def read_timing(report, args, here):
                      + (f": {' '.join(loaded[:5])}" if loaded else ""))
         report.check(result["setup"] >= 0 and result["hold"] >= 0,
                      f"{name}: func setup slack {result['setup']:.3f} ns, hold slack {result['hold']:.3f} ns")
+        same = (set(result["clocks"]) == set(periods)
+                and all(abs(result["clocks"][clock] - period) < 0.0005 for clock, period in periods.items()))
+        report.check(same, f"{name}: clocks " + clock_text(result["clocks"])
+                     + f", grade {grade} has " + clock_text(periods))
 
     if not rows:
         return {}
     idle = rows[0][2]["idle"]
     for name, spef, result in rows:
         report.check(result["idle"] == idle, f"{name}: the same ports are open or tied off as at {rows[0][0]}")
-    report.text("The following table gives the libraries read at each corner and their cells.")
+    report.text("The following table gives the libraries read at each corner and grade and their cells.")
     report.text()
     for name, spef, result in rows:
         for library, cells in result["libraries"]:
-            report.text(f"  {name:<6} {library:<48} {cells:>5} cells")
+            report.text(f"  {name:<8} {library:<48} {cells:>5} cells")
     report.text()
     report.text("The following table gives the instances of the netlist by library.")
     report.text()
     for name, spef, result in rows:
         for library, count in sorted(result["instances"].items()):
-            report.text(f"  {name:<6} {library:<48} {count:>6}")
+            report.text(f"  {name:<8} {library:<48} {count:>6}")
     report.text()
     report.text("The following table gives the annotation, the endpoints without a check and the worst")
-    report.text("slack in functional operation at each corner.")
+    report.text("slack in functional operation at each corner and grade.")
     report.text()
-    report.text(f"  {'corner':<6}  {'nets':>6}  {'drivers':>7}  {'SPEF nets':>9}  {'annotated':>9}  "
+    report.text(f"  {'corner':<8}  {'nets':>6}  {'drivers':>7}  {'SPEF nets':>9}  {'annotated':>9}  "
                 f"{'unannotated':>11}  {'with loads':>10}  {'unconstrained':>13}  {'setup ns':>8}  {'hold ns':>7}")
     for name, spef, result in rows:
         unannotated = len(result["unannotated"]) + len(result["partial"])
         loaded = sum(1 for _, loads in result["unannotated"] + result["partial"] if loads > 0)
-        report.text(f"  {name:<6}  {result['nets']:>6}  {result['drivers']:>7}  {result['spef_nets']:>9}  "
+        report.text(f"  {name:<8}  {result['nets']:>6}  {result['drivers']:>7}  {result['spef_nets']:>9}  "
                     f"{result['drivers'] - unannotated:>9}  {unannotated:>11}  {loaded:>10}  "
                     f"{len(result['unconstrained']):>13}  {result['setup']:>8.3f}  {result['hold']:>7.3f}")
     report.text()
     for name, spef, result in rows:
         for pin, loads in result["unannotated"] + result["partial"]:
-            report.text(f"  {name:<6} unannotated driver {pin}, {loads} loads")
+            report.text(f"  {name:<8} unannotated driver {pin}, {loads} loads")
         for pin in result["unconstrained"]:
-            report.text(f"  {name:<6} unconstrained endpoint {pin}")
+            report.text(f"  {name:<8} unconstrained endpoint {pin}")
     report.text()
     report.text("Ports left open or tied off in the netlist: "
                 + (", ".join(f"{port} ({state})" for port, state in sorted(idle.items())) or "none") + ".")

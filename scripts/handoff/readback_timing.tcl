@@ -98,5 +98,8 @@ if {$count == 0} {
   puts "RB timing $corner count unconstrained 0"
 }
 
+foreach clock [all_clocks] {
+  puts [format "RB timing %s clock %s %.3f" $corner [get_name $clock] [get_property $clock period]]
+}
 puts [format "RB timing %s slack %.3f %.3f" $corner [worst_slack -max] [worst_slack -min]]
 puts "RB timing end"
