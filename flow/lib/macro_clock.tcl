@@ -54,6 +54,34 @@ proc flow_net_driver {net} {
   return NULL
 }
 
+# A tree buffer left with no load goes, and so does each buffer above it
+# that it leaves with none.
+proc flow_remove_unloaded_clock_buffers {net} {
+  set removed 0
+  while {$net ne "NULL"} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+      break
+    }
+    set driver [flow_net_driver $net]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+      break
+    }
+    set buffer [$driver getInst]
+    set up [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr removed
+    set net $up
+  }
+  return $removed
+}
+
 # The clock pin of each macro of the given masters is moved from its leaf
 # net to a buffer of its own, fed from the deepest net of the tree above it
 # that the clock reaches at least lead ns ahead of the registers' mean
@@ -66,12 +94,17 @@ proc flow_early_macro_clocks {masters clock_pin clock corner lead buffer buffer_
   set target [expr {$mean - $lead - $buffer_delay}]
   puts [format "macro clock: register mean %.3f ns, taps at %.3f ns or earlier" $mean $target]
 
+  # The macros are listed first, since tree buffers go on the way.
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $masters [[$inst getMaster] getName]] >= 0} {
+      lappend macros $inst
+    }
+  }
+
   set moved 0
   set taps {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $masters [[$inst getMaster] getName]] < 0} {
-      continue
-    }
+  foreach inst $macros {
     set clock_iterm [$inst findITerm $clock_pin]
     set net [$clock_iterm getNet]
 
@@ -109,10 +142,14 @@ proc flow_early_macro_clocks {masters clock_pin clock corner lead buffer buffer_
     $tap_buffer setPlacementStatus PLACED
     set tap_net [odb::dbNet_create $block early_clock_net_$name]
     $tap_net setSigType CLOCK
+    [$tap_buffer findITerm A] connect $tap
+    [$tap_buffer findITerm X] connect $tap_net
     $clock_iterm disconnect
     $clock_iterm connect $tap_net
-    [$tap_buffer findITerm X] connect $tap_net
-    [$tap_buffer findITerm A] connect $tap
+    set removed [flow_remove_unloaded_clock_buffers $net]
+    if {$removed > 0} {
+      puts "macro clock: $removed tree buffers left without a load removed"
+    }
     puts [format "macro clock: %s from %s (%.3f ns) through %s" \
       [$inst getName] [$tap getName] $tap_arrival [$tap_buffer getName]]
     lappend taps [list $inst $tap_buffer]
@@ -134,8 +171,10 @@ proc flow_early_macro_clocks {masters clock_pin clock corner lead buffer buffer_
         break
       }
       set up [[[$driver getInst] findITerm A] getNet]
+      set old [$input getNet]
       $input disconnect
       $input connect $up
+      flow_remove_unloaded_clock_buffers $old
       estimate_parasitics -placement
       puts [format "macro clock: %s moved up to %s" [$inst getName] [$up getName]]
     }
