@@ -57,4 +57,13 @@ Run  Commit    Level     Stage       WNS (ns)   TNS (ns)   Hold    Overflow   DR
 020  1478d34   vgm_top   flow        +0.390     \-         +0.114  \-         \-           within 0.094 ns (was 0.460);
                          timing                                                            WNS at sign-off's worst
                                                                                            endpoint
+021  1478d34   vgm_part  sign-off    +0.086     0          +0.078  \-         0            outline from the cell
+                                                                                           area: FAIL, outline goal
+021  487908a   vgm_part  sign-off    +0.290     0          +0.079  \-         0            270,420, 54.0% (FAIL,
+                                                                                           record only)
+021  652ec28   vgm_part  sign-off    +0.249     0          +0.081  13 edges   0            261,281 (PASS, 150 MHz;
+                                                                                           133 MHz +1.101)
+021  652ec28   vgm_top   sign-off    +0.127     0          +0.117  9 edges    0            230,325 (PASS, 150 MHz)
+021  652ec28   both      flat        +0.267     0          +0.082  \-         \-           IR 0.459%, skew 0.360 ns,
+                                                                                           RTL frozen at cb623de
 ===  ========  ========  ==========  =========  =========  ======  =========  ===========  ======================
