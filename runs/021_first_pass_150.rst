@@ -111,8 +111,8 @@ and +0.269 ns (func mode).
 Sign-off
 ========
 
-Every run ended in SIGNOFF PASS, as in the following table. The 150 MHz runs
-wrote their figures to ``runs/signoff.csv`` with ``--record``.
+Every run ended in SIGNOFF PASS, as in the following table. Each wrote its
+figures to ``runs/signoff.csv`` with ``--record``.
 
 ==================  =========  =========  ==========  ============  ========
 Configuration       Setup      Hold       Power (mW)  IR drop       Verdict
@@ -121,6 +121,7 @@ Configuration       Setup      Hold       Power (mW)  IR drop       Verdict
 vgm_part_150        +0.249     +0.081     24.35       0.145%        PASS
 vgm_part (133 MHz)  +1.101     +0.081     21.60       0.128%        PASS
 vgm_top_150         +0.127     +0.117     104.70      0.322%        PASS
+vgm_top (133 MHz)   +0.979     +0.117     102.63      0.295%        PASS
 ==================  =========  =========  ==========  ============  ========
 
 The own checks at 150 MHz passed: flat timing in every mode and corner

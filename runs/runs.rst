@@ -63,7 +63,8 @@ Run  Commit    Level     Stage       WNS (ns)   TNS (ns)   Hold    Overflow   DR
                                                                                            record only)
 021  652ec28   vgm_part  sign-off    +0.249     0          +0.081  13 edges   0            261,281 (PASS, 150 MHz;
                                                                                            133 MHz +1.101)
-021  652ec28   vgm_top   sign-off    +0.127     0          +0.117  9 edges    0            230,325 (PASS, 150 MHz)
+021  652ec28   vgm_top   sign-off    +0.127     0          +0.117  9 edges    0            230,325 (PASS, 150 MHz;
+                                                                                           133 MHz +0.979)
 021  652ec28   both      flat        +0.267     0          +0.082  \-         \-           IR 0.459%, skew 0.360 ns,
                                                                                            RTL frozen at cb623de
 ===  ========  ========  ==========  =========  =========  ======  =========  ===========  ======================
