@@ -93,11 +93,8 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-[[macro]]
-name = "vgm_part"
-lef  = "$part_views/vgm_part.lef"
-gds  = "build/vgm_part/final.gds"
-lib  = { slow = "$part_views/vgm_part_slow.lib", typical = "$part_views/vgm_part_typ.lib", fast = "$part_views/vgm_part_fast.lib" }
+# The partition's entry stands in each grade's configuration, with the
+# sign-off run of that grade whose power it takes.
 
 # ----------------------------------------------------------------------------
 # Decks

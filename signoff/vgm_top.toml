@@ -20,3 +20,16 @@ sdc  = ["constraints/vgm_top/shift.sdc"]
 [[mode]]
 name = "capture"
 sdc  = ["constraints/vgm_top/capture_133.sdc"]
+
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+
+# Each partition counts with the virus power of its own sign-off run of the
+# same grade.
+[[macro]]
+name   = "vgm_part"
+lef    = "$part_views/vgm_part.lef"
+gds    = "build/vgm_part/final.gds"
+report = "build/signoff/vgm_part_133/report.json"
+lib    = { slow = "$part_views/vgm_part_slow.lib", typical = "$part_views/vgm_part_typ.lib", fast = "$part_views/vgm_part_fast.lib" }
