@@ -154,21 +154,21 @@ abstract                               5,910 x 1,182 um, 237 pins (235 signal pi
                                        obstructions on Metal1 to TopMetal2
 GDS                                    one top cell of the same box, 237 pin
                                        labels that match the abstract's pins
-netlist                                12,437 instances, all linked to the
+netlist                                13,054 instances, all linked to the
                                        Liberty of each corner
 parasitics                             on every driven net with a load, none
-                                       on the 15 drivers without one
+                                       on the 8 drivers without one
 unconstrained endpoints                2, the first stages of the two reset
                                        synchronizers, whose inputs are
                                        asynchronous
-setup / hold at 150 MHz, slow          +0.269 / +0.355 ns
-setup / hold at 150 MHz, fast          +2.145 / +0.117 ns
-setup / hold at 133 MHz, slow          +1.121 / +0.355 ns
-setup / hold at 133 MHz, fast          +2.997 / +0.117 ns
+setup / hold at 150 MHz, slow          +0.512 / +0.339 ns
+setup / hold at 150 MHz, fast          +2.046 / +0.113 ns
+setup / hold at 133 MHz, slow          +1.364 / +0.339 ns
+setup / hold at 133 MHz, fast          +2.898 / +0.113 ns
 =====================================  ============================================
 
-The functional slacks at 150 MHz are those of the top's sign-off in
-functional operation at 150 MHz within 0.01 ns (run 022).
+The functional slacks at both grades are those of the top's sign-off runs
+in functional operation (run 022).
 
 2. Requirements on the chip
 ===========================
@@ -247,16 +247,16 @@ timing views carry it inside.
 The partition's own clock tree delays ``clk_core`` from its clock pin to its
 registers by the insertion delays in the following table, the mean arrival
 at its port registers in the partition's sign-off run at 150 MHz (run 022).
-The spread over its port registers is at most 0.121 ns. The partition's
+The spread over its port registers is at most 0.176 ns. The partition's
 timing views carry these delays in their arcs, and the top's trunk is built
 to them.
 
 =========  ==========================
 Corner     Partition insertion delay
 =========  ==========================
-slow       1.33 ns
-typ        0.85 ns
-fast       0.57 ns
+slow       1.38 ns
+typ        0.88 ns
+fast       0.59 ns
 =========  ==========================
 
 4. Scan
@@ -284,9 +284,8 @@ test modes and must be held high while a chain shifts. The port budgets in
 the test modes are those of the specification, section 6 (``scan_*``,
 ``test_mode`` and the resets 1.5 ns in capture and 16 ns in shift). The shift
 models of section 1.3 give the arcs. Both patterns 0011 and 0101 passed
-through every chain of the final netlists of release 1.2 in the project's
-scan shift simulation (run 018). That simulation was not run on the netlists
-of release 2.0 for these notes.
+through every chain of the final netlists of release 2.0 in the project's
+scan shift simulation (run 022).
 
 5. Power and IR drop
 ====================
@@ -305,16 +304,17 @@ cell pin of both final layouts to them (``read_saif -scope vgm_top``, or
 ``vgm_part``).
 
 The virus power at 150 MHz is given in the following table, from the
-sign-off run of each level (run 022). The top's run takes the partitions
-from their timing views. The flat solve below takes each level's own power
-table instead and adds to 115.7 mW at the virus power. The 133 MHz grade
-draws less over the same cycles, so the 150 MHz figures bound both grades.
+sign-off run of each level (run 022). The top's run counts each partition
+with the power of the partition's own run, and the flat solve below takes
+the same tables (145.2 mW at 1.25 times the virus power). The 133 MHz grade
+draws less over the same cycles (103.0 mW for the block), so the 150 MHz
+figures bound both grades.
 
 ==========================================  ======================
 Level                                       Virus power, 150 MHz
 ==========================================  ======================
-block (``vgm_top`` with its partitions)     104.7 mW
-one partition (``vgm_part``)                24.35 mW
+block (``vgm_top`` with its partitions)     116.2 mW
+one partition (``vgm_part``)                24.45 mW
 ==========================================  ======================
 
 The static IR drop at 1.25 times the virus power, from the five taps of each
@@ -325,11 +325,11 @@ rail, worst instance from the taps.
 ======================================  ==========  ==================
 Solve (run 022)                         Rail        Worst drop
 ======================================  ==========  ==================
-flat, both levels, 1.25 x virus power   VDD         5.51 mV (0.46%)
-flat, both levels, 1.25 x virus power   VSS         5.51 mV (0.46%)
-inside a partition, flat                worse rail  5.13 mV (0.43%)
-top's own grid, virus power             worse rail  3.86 mV (0.32%)
-partition's own grid, virus power       worse rail  1.73 mV (0.14%)
+flat, both levels, 1.25 x virus power   VDD         5.40 mV (0.45%)
+flat, both levels, 1.25 x virus power   VSS         5.39 mV (0.45%)
+inside a partition, flat                worse rail  5.39 mV (0.45%)
+top's own grid, virus power             worse rail  3.89 mV (0.32%)
+partition's own grid, virus power       worse rail  1.95 mV (0.16%)
 ======================================  ==========  ==================
 
 The current that each tap carries at 1.25 times the virus power is given in
@@ -342,18 +342,18 @@ above.
 =========  ============  ========  ========
 Tap        x (um)        VDD (mA)  VSS (mA)
 =========  ============  ========  ========
-u_part0    534.00        22.88     22.86
-u_part1    1,591.44      22.65     22.48
-centre     2,954.88      27.69     28.15
-u_part2    4,318.32      22.57     22.44
-u_part3    5,375.76      24.79     24.64
-total                    120.58    120.57
+u_part0    534.00        22.97     22.95
+u_part1    1,591.44      22.74     22.56
+centre     2,954.88      27.80     28.25
+u_part2    4,318.32      22.66     22.54
+u_part3    5,375.76      24.86     24.72
+total                    121.03    121.02
 =========  ============  ========  ========
 
 The maps of section 1 show the drop of each rail by tile. The highest drop
 of the flat solve lies at a clock buffer in the north strip near its east end
-on VDD, and at the early clock buffer of a waveform SRAM in the centre region
-on VSS (run 022).
+on VDD, and at a filler cell of partition 3 near its east edge on VSS (run
+022).
 
 6. DAC pin order
 ================
