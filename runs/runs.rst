@@ -67,4 +67,13 @@ Run  Commit    Level     Stage       WNS (ns)   TNS (ns)   Hold    Overflow   DR
                                                                                            133 MHz +0.979)
 021  652ec28   both      flat        +0.267     0          +0.082  \-         \-           IR 0.459%, skew 0.360 ns,
                                                                                            RTL frozen at cb623de
+022  2706fbd   both      make        +0.305     0          +0.059  10 / 16    0            18 of 19 steps passed,
+                         signoff                                                           top record: power_mw
+022  b1fe0b5   vgm_part  sign-off    +0.192     0          +0.059  10 edges   0            262,119, 53.2% (PASS,
+                                                                                           release; 133 MHz +1.044)
+022  b1fe0b5   vgm_top   sign-off    +0.305     0          +0.113  16 edges   0            233,617 (PASS, release;
+                                                                                           133 MHz +1.157)
+022  b1fe0b5   both      make        +0.198     0          +0.059  \-         0            19 of 19 steps passed,
+                         signoff                                                           IR 0.450%, skew 0.439
+                                                                                           ns, release 2.0
 ===  ========  ========  ==========  =========  =========  ======  =========  ===========  ======================
