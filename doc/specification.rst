@@ -474,14 +474,17 @@ scan shift simulation           0011 and 0101 flushed through every chain,      
 four-state simulation           no control output unknown after reset, RTL      check-xreset
                                 and layout netlists
 flat timing                     both levels' signed-off netlists and            flat-timing
-                                parasitics, every mode and corner, 5% OCV
+                                parasitics, every mode and corner, 5% OCV,
+                                at 150 MHz and with ``GRADE=133`` at 133 MHz
+drop-in                         partition abstract, top outline and ports       check-drop-in
+                                equal to release 1.2's
 core-clock skew                 registers of all four partitions, flat, at      flat-timing
                                 every corner, at most 0.6 ns
 flat IR drop                    one solve from the five taps with the           flat-ir
                                 partitions' grids and every instance current,
-                                at most 2% at 1.25 times virus power
-                                (review 12); the taps' currents add up to
-                                the current drawn
+                                at most 2% at 1.25 times the 150 MHz virus
+                                power (review 12); the taps' currents add up
+                                to the current drawn
 latency                         identical in all four partitions                workload run
 ==============================  ==============================================  ================
 
