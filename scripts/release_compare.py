@@ -38,8 +38,12 @@ for name in args.names:
 
 # Rebuilt figures, by the name of each sign-off run
 reports = {}
+# From release 2.0 on, the runs with the release bars (release_*) repeat a
+# configuration under its own name, and only the recorded runs are compared.
 paths = sorted(glob.glob(os.path.join(args.build, "signoff", "*", "report.json"))
                + glob.glob(os.path.join(args.build, "eco", "signoff", "*", "report.json")))
+paths = [path for path in paths
+         if not os.path.basename(os.path.dirname(path)).startswith("release_")]
 for path in paths:
     with open(path) as handle:
         report = json.load(handle)
