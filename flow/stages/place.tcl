@@ -73,18 +73,29 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.0
+
 detailed_placement
 optimize_mirroring
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+set keepouts [spares_macro_keepouts $sram_master $halo_x $halo_y]
+set groups [spares_insert $spare_prefix $spare_targets $spare_mix $spare_tie_cell $spare_tie_pin \
+  $keepouts $spare_bin $spare_max_density $flow_build/3_place_spares.txt]
+puts "place: $groups spare groups"
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
-# Unconstrained endpoints and open supplies stop the flow.
+# Unconstrained endpoints and open supplies stop the flow. The spare flops
+# have their clock input tied, so their pins are left out of the listing.
 sta::redirect_string_begin
 check_setup -verbose
-set setup_report [string trim [sta::redirect_string_end]]
+set setup_report [spares_drop_from_listing [sta::redirect_string_end] $spare_prefix]
 if {$setup_report ne ""} {
   puts $setup_report
   error "place: the constraints leave logic unconstrained or unclocked"

@@ -74,6 +74,20 @@ if {$setup_wns < $route_setup_floor} {
 # ----------------------------------------------------------------------------
 
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
+
+# ----------------------------------------------------------------------------
+# Decap cells
+# ----------------------------------------------------------------------------
+
+set core [[ord::get_db_block] getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set decap_area [expr {max(0.0, ($decap_utilization - [flow_utilization]) * $core_area)}]
+set keepouts [spares_macro_keepouts $sram_master $halo_x $halo_y]
+lassign [decaps_insert $decap_prefix $decap_cells $decap_area $decap_tiers $decap_activity \
+  $decap_bin $decap_share $keepouts $flow_build/5_1_decaps.txt] count area
+global_connect
+puts [format "route: %d decap cells, %.0f um2, utilization %.2f%%" $count $area [expr {100.0 * [flow_utilization]}]]
+
 check_placement -verbose
 write_db $flow_build/5_1_global_route.odb
 

@@ -119,6 +119,14 @@ macros_region bank2_read $below_registers \
   [list $core_x0 [expr {$sram_y2 - $halo_y - $read_band}] $band_x1 [expr {$sram_y2 - $halo_y}]]
 puts "floorplan: [llength $channel_registers] read cells in the channel, [llength $below_registers] below bank 2"
 
+# Wires of the read band below bank 2 and of the channel mouth turn into the
+# corridor at the band's east edge, where the global routes overflowed on
+# up to 21 gcell edges. Cells there are held to a low density.
+create_blockage -region [list $band_x1 [expr {$sram_y2 - $halo_y - $read_band}] \
+  [expr {$band_x1 + $corner_width}] [expr {$sram_y2 + $halo_y}]] -max_density $corner_density
+create_blockage -region [list $band_x1 [expr {$sram_y1 + $sram_height - $halo_y - 20.0}] \
+  [expr {$band_x1 + $corner_width}] [expr {$channel_y0 + $halo_y}]] -max_density $corner_density
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------

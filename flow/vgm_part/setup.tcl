@@ -36,6 +36,8 @@ set grid_halo_y         18.00
 set read_band           40.00
 set read_levels         2
 set corridor_min        200.00
+set corner_width        60.00
+set corner_density      30
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -111,6 +113,39 @@ set tie_separation      0.0
 set dont_use_cells      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*}
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Sixteen groups over all the logic, each one of every kind of fix that the
+# datapath, the read-back or a control decode can need. Groups sit in bins
+# of 20 um at most 45% full, outside the SRAM band with its halos and pin
+# channel. They take free sites of the legal placement, so that no other
+# cell moves for them.
+set spare_prefix        part_spare_
+set spare_targets       {logic * 16}
+set spare_mix {
+  inv   sg13g2_inv_2
+  nand2 sg13g2_nand2_1
+  nor2  sg13g2_nor2_1
+  aoi21 sg13g2_a21oi_1
+  oai21 sg13g2_o21ai_1
+  mux2  sg13g2_mux2_1
+  xor2  sg13g2_xor2_1
+  flop  sg13g2_sdfrbpq_1
+  buf   sg13g2_buf_8
+}
+set spare_tie_cell      sg13g2_tielo
+set spare_tie_pin       L_LO
+set spare_bin           20.0
+set spare_max_density   0.45
+set spare_band_halo     [list $halo_x $halo_y]
+# Farthest Manhattan distance from a logic cell to its nearest group,
+# outside the SRAM band and inside it, where the channel cells are reached
+# from below the band
+set spare_reach         230.0
+set spare_reach_band    600.0
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
@@ -132,9 +167,20 @@ set antenna_cell        sg13g2_antennanp
 set antenna_margin      10
 set antenna_rounds      3
 
+# Decap cells go in before detailed routing, so that the router sees their
+# Metal1. They fill the utilization up to 53.9%, in the bins where the
+# multipliers and the FIR switch the most first, at most a quarter of a
+# bin's free area each.
+set decap_prefix        decap_
+set decap_cells         {sg13g2_decap_8 sg13g2_decap_4}
+set decap_utilization   0.539
+set decap_tiers         {{u_dot_product.* u_fir.*} {*}}
+set decap_activity      0.5
+set decap_bin           40.0
+set decap_share         0.25
+
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
 
-# Plain fill only, because the decap cells break Metal1 spacing (M1.b).
 set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -185,6 +185,48 @@ set tie_separation      5.0
 set dont_use_cells      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdf*}
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# One group beside each part of the top's logic that a fix can reach: the
+# sequencer, the wave reader, the AXI4-Lite slave with its registers, and
+# each of the four broadcast stages, which lie over 500 um apart. The mix
+# is the partition's. Groups keep out of the SRAM row with its channels
+# and gaps, and out of the DAC port buffer band below the partitions.
+set spare_prefix        top_spare_
+set spare_targets {
+  sequencer   {u_sequencer.*}            1
+  wave_reader {u_wave_reader.*}          1
+  axi_slave   {u_axi_slave.* u_regs.*}   1
+  broadcast0  {u_bcast0.*}               1
+  broadcast1  {u_bcast1.*}               1
+  broadcast2  {u_bcast2.*}               1
+  broadcast3  {u_bcast3.*}               1
+}
+set spare_mix {
+  inv   sg13g2_inv_2
+  nand2 sg13g2_nand2_1
+  nor2  sg13g2_nor2_1
+  aoi21 sg13g2_a21oi_1
+  oai21 sg13g2_o21ai_1
+  mux2  sg13g2_mux2_1
+  xor2  sg13g2_xor2_1
+  flop  sg13g2_sdfrbpq_1
+  buf   sg13g2_buf_8
+}
+set spare_tie_cell      sg13g2_tielo
+set spare_tie_pin       L_LO
+set spare_bin           20.0
+set spare_max_density   0.45
+set spare_band_halo     [list $sram_halo_x $sram_halo_y]
+# Farthest Manhattan distance from a logic cell to its nearest group,
+# outside the SRAM row, where the port buffers and repeaters along the
+# partitions lie far from the top's logic, and inside the row with its
+# channels
+set spare_reach         1700.0
+set spare_reach_band    1200.0
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
@@ -199,3 +241,16 @@ set track_pitch_y       0.42
 # router still found free tracks there.
 set route_adjustments   {Metal2 0.50 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set strip_layers        {Metal3 Metal5}
+
+# Decap cells go in before detailed routing. The top's own logic draws
+# about 18 mW of the power virus, against 24.45 mW in a partition, so it
+# gets the partition's decap area in that ratio, in the bins where the
+# wave reader, the sequencer and the broadcast stages switch the most
+# first.
+set decap_prefix        decap_
+set decap_cells         {sg13g2_decap_8 sg13g2_decap_4}
+set decap_area          5000.0
+set decap_tiers         {{u_wave_reader.* u_sequencer.* u_bcast*} {*}}
+set decap_activity      0.5
+set decap_bin           40.0
+set decap_share         0.25
