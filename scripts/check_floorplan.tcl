@@ -383,9 +383,18 @@ check "scan chains" {
   }
   close $channel
 
+  # Spare flops are scan flops with every input tied, kept out of the
+  # chains until an ECO puts them to use.
   set scan_flops [dict create]
   set plain_flops {}
+  set spare_flops 0
   foreach inst [$block getInsts] {
+    if {[string match ${spare_prefix}* [$inst getName]]} {
+      if {[$inst findITerm SCE] ne "NULL"} {
+        incr spare_flops
+      }
+      continue
+    }
     if {[$inst findITerm SCE] ne "NULL" && [$inst findITerm SCD] ne "NULL"} {
       dict set scan_flops [$inst getName] $inst
     } elseif {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"
@@ -474,7 +483,7 @@ check "scan chains" {
     }
   }
   result [expr {[llength $notes] == 0}] "scan chains" \
-    [expr {[llength $notes] == 0 ? "$planned chains of $lengths flops, [dict size $scan_flops] scan flops, [llength $plain_flops] synchronizer stages" \
+    [expr {[llength $notes] == 0 ? "$planned chains of $lengths flops, [dict size $scan_flops] scan flops, [llength $plain_flops] synchronizer stages, $spare_flops spare flops apart" \
                                  : [join [lrange $notes 0 5] "; "]}]
   foreach chain $chains {
     lassign $chain index length clocks end last
@@ -492,7 +501,7 @@ check "scan enable" {
   }
   set needed 0
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SCE] ne "NULL"} {
+    if {[$inst findITerm SCE] ne "NULL" && ![string match ${spare_prefix}* [$inst getName]]} {
       incr needed
     }
   }

@@ -123,3 +123,38 @@ check-drop-in-cases:
 	grep '^FAIL part pin VSS: release 1.2 shape 1 TopMetal1 RECT .* missing$$' $(DROP_IN_CASES)/move_strap.log
 	grep '^FAIL drop-in: 2 differences to release 1.2$$' $(DROP_IN_CASES)/move_strap.log
 	@echo "drop-in check failed on each of its five bad inputs"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Each level's groups, ties and reach against its settings, on the final
+# layout and the congestion at the start of its detailed routing
+SPARE_CHECK          = python3 scripts/spares/check_spares.py
+SPARE_LEFS_vgm_part := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
+SPARE_LEFS_vgm_top   = $(TOP_LEFS)
+SPARE_CASES         := $(CHECKS)/cases/spares
+
+# $(1) level, $(2) layout
+spare_check = $(SPARE_CHECK) --def $(2) --lefs $(SPARE_LEFS_$(1)) --settings flow/$(1)/setup.tcl \
+  --congestion $(BUILD)/$(1)/5_1_congestion.rpt
+
+.PHONY: check-spares check-spares-vgm_part check-spares-vgm_top check-spares-cases
+
+check-spares: check-spares-vgm_part check-spares-vgm_top
+
+check-spares-vgm_part:
+	$(call spare_check,vgm_part,$(BUILD)/vgm_part/final.def)
+
+check-spares-vgm_top:
+	$(call spare_check,vgm_top,$(BUILD)/vgm_top/final.def)
+
+# Every group of the partition moved onto its first one must break the reach.
+check-spares-cases:
+	@mkdir -p $(SPARE_CASES)
+	python3 $(CHECK_CASES)/spares/stack_groups.py $(BUILD)/vgm_part/final.def $(SPARE_CASES)/stack_groups.def \
+	  --prefix part_spare_
+	! $(call spare_check,vgm_part,$(SPARE_CASES)/stack_groups.def) > $(SPARE_CASES)/stack_groups.log
+	grep '^FAIL  reach outside the SRAM area: [0-9.]* um' $(SPARE_CASES)/stack_groups.log
+	grep '^PASS  groups: 16 of 16' $(SPARE_CASES)/stack_groups.log
+	@echo "spare check failed on its bad input"

@@ -198,6 +198,28 @@ $(foreach case,flat vgm_top vgm_part,$(foreach rail,VDD VSS,\
 handoff-views: $(HANDOFF)/vgm_top_power.tsv $(HANDOFF)/vgm_part_power.tsv $(HANDOFF)/flat_power.tsv $(HANDOFF_IR_MAPS)
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Instance, cell and location of each spare, from the final layout, written
+# by the spare check, which must pass on it
+define handoff_spares
+$(HANDOFF)/$(1)_spares.txt: $(HANDOFF_FROM)/$(1)/final.def $(HANDOFF_FROM)/$(1)/5_1_congestion.rpt \
+  scripts/spares/check_spares.py flow/$(1)/setup.tcl
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	@rm -f $$@
+	$(SPARE_CHECK) --def $(HANDOFF_FROM)/$(1)/final.def --lefs $(SPARE_LEFS_$(1)) --settings flow/$(1)/setup.tcl \
+	  --congestion $(HANDOFF_FROM)/$(1)/5_1_congestion.rpt --table $$@.new > $(HANDOFF_WORK)/$(1)_spares.log \
+	  || { cat $(HANDOFF_WORK)/$(1)_spares.log; exit 1; }
+	@mv $$@.new $$@
+	@tail -1 $(HANDOFF_WORK)/$(1)_spares.log
+endef
+
+$(foreach level,vgm_top vgm_part,$(eval $(call handoff_spares,$(level))))
+
+handoff-views: $(HANDOFF)/vgm_top_spares.txt $(HANDOFF)/vgm_part_spares.txt
+
+# ----------------------------------------------------------------------------
 # DAC pin order
 # ----------------------------------------------------------------------------
 

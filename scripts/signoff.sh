@@ -59,6 +59,7 @@ step release_vgm_top_150  signoff run signoff/vgm_top_150.toml -j "$jobs" --rele
 step floorplan_vgm_part   make check-floorplan-final-vgm_part
 step floorplan_vgm_top    make check-floorplan-final-vgm_top
 step drop_in              make check-drop-in
+step spares               make check-spares
 step scan_shift           make check-scan
 step reset_xcheck         make check-xreset
 step flat_timing          make flat-timing
@@ -66,6 +67,7 @@ step flat_timing_133      make flat-timing GRADE=133
 step flat_ir              make flat-ir
 step ir_maps              make ir-maps
 step worst_paths          make worst-paths
+step decap_report         make decap-report
 
 echo "$passed passed, $failed failed${failures[*]:+: ${failures[*]}}"
 [ "$failed" -eq 0 ]
