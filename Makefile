@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/flow.mk
 -include flow/vgm_top/rules.mk
 include scripts/checks.mk
+include scripts/decap/decap.mk
 include scripts/flat_timing.mk
 include scripts/flat_ir.mk
 include scripts/worst_paths.mk
