@@ -418,7 +418,112 @@ Clock gates are the scan-enabled cell with the test enable on ``scan_en``, and
 ``scan_en`` gets a buffer tree. ``test_mode`` bypasses the reset
 synchronizers.
 
-11. Verification
+11. Spare cells and decap cells
+===============================
+
+11.1 Spare cells
+----------------
+
+Each level carries groups of spare cells, so that a fault found after
+tapeout can be mended in the metal layers alone. A group holds one cell of
+each kind in the following table, chosen from the fixes that this function
+can need, and one tie cell. It covers 166 um2.
+
+==================  =====================  ====================================================
+Kind                Cell                   Fix
+==================  =====================  ====================================================
+``inv``             ``sg13g2_inv_2``       polarity of an enable, a select or a flag
+``nand2``           ``sg13g2_nand2_1``     a decode term or an enable gated by one more signal
+``nor2``            ``sg13g2_nor2_1``      the same with active-low inputs
+``aoi21``           ``sg13g2_a21oi_1``     a term added to a decode or an enable in one stage
+``oai21``           ``sg13g2_o21ai_1``     the same in product-of-sums form
+``mux2``            ``sg13g2_mux2_1``      a datapath bit, a bypass or a read-back select
+``xor2``            ``sg13g2_xor2_1``      a flipped bit, a sign or a compare
+``flop``            ``sg13g2_sdfrbpq_1``   a register bit or a pipeline stage, with the reset
+                                           and scan input of every register of both levels
+``buf``             ``sg13g2_buf_8``       a long ECO net, or a slew restored on one
+``tie``             ``sg13g2_tielo``       the tie of every input of the group
+==================  =====================  ====================================================
+
+A partition holds 16 groups (160 cells, about 1% of its 15,161 synthesized
+cells and 0.26% of its core). The top holds 7, one beside the sequencer, the
+wave reader, the AXI4-Lite slave with its registers and each of the four
+broadcast stages, which lie over 500 um apart (70 cells, about 1.5% of its
+4,665 synthesized cells).
+
+The groups are placed once the placement is legal, and no other cell moves
+for them. The core is cut into bins of 20 um. A group may sit in a bin that
+lies on rows, is at most 45% filled and lies outside the SRAM area, the box
+round all SRAMs of the level with their halos, which holds the SRAM channels
+and gaps. At the top it must also lie outside the south band of DAC port
+buffers. The sites are chosen to keep the farthest logic cell outside the
+SRAM area close to a group. A first set comes from a farthest-point start,
+and each group then moves to the free bin nearest the Manhattan middle of
+the cells that it serves. Each cell of a group takes the free sites nearest
+its group's site. At the top each part of the logic gets its own groups.
+
+Every input of a group is tied to the group's tie cell, and every output is
+left open. Gates and ties are kept from repair and removal. Spare flops are
+not, because a kept flop stops the clock tree builder. Their clock input is
+tied low, so no tree reaches them, and they are placed after the chains are
+stitched, so no chain holds them. Their reset input is tied low as well,
+which holds their output at 0. The floorplan and scan check counts them
+apart by name. Instances are named ``part_spare_gNN_KIND`` and
+``top_spare_gNN_KIND``, the tie net ``..._tie_lo``, so that an ECO script
+finds a level's spares by the pattern ``part_spare_*`` or ``top_spare_*``.
+``make handoff`` writes the spare table of each level from its final layout.
+
+The reach of the groups is the Manhattan distance from the centre of a logic
+cell to the middle of the nearest group. Its limits are given in the
+following table. Cells inside the SRAM area are reached from outside it, and
+the partition's channel cells lie up to about 580 um from the nearest group,
+below the SRAM band. At the top the port buffers and repeaters along the
+partitions' edges lie far from the top's own logic.
+
+==========  =====================  ====================
+Level       Outside the SRAM area  Inside the SRAM area
+==========  =====================  ====================
+partition   230 um                 600 um
+top         1,700 um               1,200 um
+==========  =====================  ====================
+
+No spare may lie within 10 um of a gcell edge that is over capacity at the
+start of detailed routing. ``make check-spares`` checks the groups, their
+ties and open outputs, the reach and that clearance on the final layout of
+each level.
+
+11.2 Decap cells
+----------------
+
+Decap cells are placed after global routing and its repairs, ahead of
+detailed routing, and their supply pins are connected at once. The router
+then sees their Metal1, which breaks the Metal1 spacing rule (M1.b) when the
+cells are placed into a routed layout. They take free sites, so no other
+cell moves. The capacitance between the rails of each cell, from the kit's
+transistor models at the typical corner, is given in the following table
+(``make decap-cap``, run 023).
+
+==================  ========  ==============
+Cell                Area      Capacitance
+==================  ========  ==============
+``sg13g2_decap_8``  12.7 um2  35.5 fF
+``sg13g2_decap_4``  7.3 um2   17.9 fF
+==================  ========  ==============
+
+The core is cut into bins of 40 um, each ranked by the power of its logic
+with every input switching at an activity of 0.5, an estimate of the power
+virus ahead of sign-off. Bins that hold registers of the multipliers and
+the FIR come first in the partition, those of the wave reader, the
+sequencer and the broadcast stages at the top. Gates lose their module's
+name in synthesis while registers keep it, so the registers mark the area of
+a module. A bin takes decap cells in at most a quarter of its free area. The
+partition takes as many as bring its utilization to 53.9%, under the limit
+of 54%. The top's own logic draws about 18 mW of the virus power against
+24.45 mW in a partition, so it gets 5,000 um2, about the partition's decap
+area in that ratio. ``make decap-report`` gives each region's decap
+capacitance beside its virus current from the sign-off run.
+
+12. Verification
 ================
 
 The reference model in ``model/`` computes the outputs of the interface
@@ -478,6 +583,8 @@ flat timing                     both levels' signed-off netlists and            
                                 at 150 MHz and with ``GRADE=133`` at 133 MHz
 drop-in                         partition abstract, top outline and ports       check-drop-in
                                 equal to release 1.2's
+spare cells                     groups, ties, open outputs, reach and           check-spares
+                                clearance of section 11.1, final layouts
 core-clock skew                 registers of all four partitions, flat, at      flat-timing
                                 every corner, at most 0.6 ns
 flat IR drop                    one solve from the five taps with the           flat-ir
