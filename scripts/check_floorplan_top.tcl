@@ -632,9 +632,16 @@ proc next_on_chain {net} {
 check "scan chains" {
   set excluded [scan_read_excluded $build/reset_sync.txt]
 
+  # Spare flops are scan flops with every input tied, kept out of the
+  # chains until an ECO puts them to use.
   set scan_flops [dict create]
+  set spare_flops 0
   foreach inst [$block getInsts] {
     if {[$inst findITerm SCE] ne "NULL" && [$inst findITerm SCD] ne "NULL"} {
+      if {[string match ${spare_prefix}* [$inst getName]]} {
+        incr spare_flops
+        continue
+      }
       dict set scan_flops [$inst getName] 0
     }
   }
@@ -695,7 +702,7 @@ check "scan chains" {
   }
   result [expr {[llength $notes] == 0}] "scan chains" \
     [expr {[llength $notes] ? [join [lrange $notes 0 4] "; "] \
-                            : "[join $lengths {, }] (chain:clock:flops), no synchronizer stage, every scan flop once"}]
+                            : "[join $lengths {, }] (chain:clock:flops), no synchronizer stage, every scan flop once, $spare_flops spare flops apart"}]
 }
 
 # ----------------------------------------------------------------------------
