@@ -3,18 +3,18 @@ vgm_part,bench_latency_cycles,16
 vgm_part,bench_sample_interval_cycles,2
 vgm_part,bench_virus_end_ns,433789
 vgm_part,bench_virus_start_ns,417437
-vgm_part,cell_area_um2,262119
+vgm_part,cell_area_um2,262818
 vgm_part,core_area_um2,1.01883e+06
 vgm_part,die_area_um2,1.04823e+06
 vgm_part,excepted_endpoints,0
 vgm_part,exceptions,3
-vgm_part,hold_slack_ns,0.059186
+vgm_part,hold_slack_ns,0.067678
 vgm_part,period_ns,7.518
-vgm_part,power_mw,21.6812
-vgm_part,setup_slack_ns,1.04356
+vgm_part,power_mw,21.4147
+vgm_part,setup_slack_ns,1.03389
 vgm_part,synth_cells,15288
 vgm_part,timed_endpoints,11145
-vgm_part,wire_length_um,1.12358e+06
+vgm_part,wire_length_um,1.12601e+06
 vgm_part-eco,bench_latency_cycles,16
 vgm_part-eco,bench_sample_interval_cycles,2
 vgm_part-eco,bench_virus_end_ns,433789
@@ -35,35 +35,35 @@ vgm_part_150,bench_latency_cycles,16
 vgm_part_150,bench_sample_interval_cycles,2
 vgm_part_150,bench_virus_end_ns,384628
 vgm_part_150,bench_virus_start_ns,370130
-vgm_part_150,cell_area_um2,262119
+vgm_part_150,cell_area_um2,262818
 vgm_part_150,core_area_um2,1.01883e+06
 vgm_part_150,die_area_um2,1.04823e+06
 vgm_part_150,excepted_endpoints,0
 vgm_part_150,exceptions,3
-vgm_part_150,hold_slack_ns,0.059186
+vgm_part_150,hold_slack_ns,0.067678
 vgm_part_150,period_ns,6.666
-vgm_part_150,power_mw,24.4514
-vgm_part_150,setup_slack_ns,0.191558
+vgm_part_150,power_mw,24.1508
+vgm_part_150,setup_slack_ns,0.181887
 vgm_part_150,synth_cells,15288
 vgm_part_150,timed_endpoints,11145
-vgm_part_150,wire_length_um,1.12358e+06
+vgm_part_150,wire_length_um,1.12601e+06
 vgm_top,bench_latency_cycles,16
 vgm_top,bench_sample_interval_cycles,2
 vgm_top,bench_virus_end_ns,433789
 vgm_top,bench_virus_start_ns,417437
-vgm_top,cell_area_um2,233617
+vgm_top,cell_area_um2,229226
 vgm_top,core_area_um2,6.41189e+06
 vgm_top,die_area_um2,6.98562e+06
 vgm_top,excepted_endpoints,18
 vgm_top,exceptions,10
-vgm_top,hold_slack_ns,0.113063
+vgm_top,hold_slack_ns,0.111029
 vgm_top,max_delays_ns,22.554
 vgm_top,period_ns,7.518
-vgm_top,power_mw,103.018
-vgm_top,setup_slack_ns,1.15724
-vgm_top,synth_cells,4665
+vgm_top,power_mw,101.961
+vgm_top,setup_slack_ns,1.00307
+vgm_top,synth_cells,4669
 vgm_top,timed_endpoints,16585
-vgm_top,wire_length_um,2.60149e+06
+vgm_top,wire_length_um,2.40163e+06
 vgm_top-eco,bench_latency_cycles,16
 vgm_top-eco,bench_sample_interval_cycles,2
 vgm_top-eco,bench_virus_end_ns,433789
@@ -85,16 +85,16 @@ vgm_top_150,bench_latency_cycles,16
 vgm_top_150,bench_sample_interval_cycles,2
 vgm_top_150,bench_virus_end_ns,384628
 vgm_top_150,bench_virus_start_ns,370130
-vgm_top_150,cell_area_um2,233617
+vgm_top_150,cell_area_um2,229226
 vgm_top_150,core_area_um2,6.41189e+06
 vgm_top_150,die_area_um2,6.98562e+06
 vgm_top_150,excepted_endpoints,18
 vgm_top_150,exceptions,10
-vgm_top_150,hold_slack_ns,0.113063
+vgm_top_150,hold_slack_ns,0.111029
 vgm_top_150,max_delays_ns,19.998
 vgm_top_150,period_ns,6.666
-vgm_top_150,power_mw,116.178
-vgm_top_150,setup_slack_ns,0.305237
-vgm_top_150,synth_cells,4665
+vgm_top_150,power_mw,114.986
+vgm_top_150,setup_slack_ns,0.151065
+vgm_top_150,synth_cells,4669
 vgm_top_150,timed_endpoints,16585
-vgm_top_150,wire_length_um,2.60149e+06
+vgm_top_150,wire_length_um,2.40163e+06
