@@ -76,4 +76,17 @@ Run  Commit    Level     Stage       WNS (ns)   TNS (ns)   Hold    Overflow   DR
 022  b1fe0b5   both      make        +0.198     0          +0.059  \-         0            19 of 19 steps passed,
                          signoff                                                           IR 0.450%, skew 0.439
                                                                                            ns, release 2.0
+023  9d3430a   vgm_part  placement   \-         \-         \-      14 to 21   \-           spares legalized, on
+                         of spares                                 edges                   free sites, 40 um clear
+023  9d3430a   vgm_part  GDS,        +0.182     0          +0.068  5 edges    0            590 decap cells, 6,824
+                         decaps                                                            um2; low-density corners
+024  2f62b0b   vgm_part  sign-off    +0.182     0          +0.068  5 edges    0            262,818, 53.9% (PASS,
+                                                                                           release; 133 MHz +1.034)
+024  2f62b0b   vgm_top   sign-off    +0.151     0          +0.111  5 edges    0            229,226 (PASS, release;
+                                                                                           133 MHz +1.003)
+024  2f62b0b   both      make        +0.182     0          +0.023  \-         0            21 of 21 steps passed,
+                         signoff                                                           IR 0.465%, skew 0.466
+                                                                                           ns, release 2.1
+025  b1fe0b5   both      release     +0.192     0          +0.059  10 / 16    0            release 2.0 rebuilt, 66
+                         rebuild                                   edges                   of 66 figures equal
 ===  ========  ========  ==========  =========  =========  ======  =========  ===========  ======================
