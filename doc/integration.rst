@@ -5,10 +5,11 @@ Virtual-Gate Matrix Synthesizer: Integration Notes
 The block (``vgm_top``) is one hardened top level holding four copies of one
 hardened partition (``vgm_part``). It is placed between the DAC interface
 bank on the south edge and the control processor on the north edge. Release
-2.0 is the 150 MHz speed grade of release 1.2. Its function is that of
-release 1.2 cycle for cycle, and its outline, pins and pin order are those of
-release 1.2. One layout is built for 150 MHz and signed off at both 150 MHz
-and 133 MHz, so the chip can take it in either grade. These notes give what
+2.1 is release 2.0, the 150 MHz speed grade of release 1.2, with spare cells
+for metal-only changes and decap cells in both levels. Its function is that
+of release 1.2 cycle for cycle, and its outline, pins and pin order are
+those of release 1.2. One layout is built for 150 MHz and signed off at both
+150 MHz and 133 MHz, so the chip can take it in either grade. These notes give what
 the chip must provide and what it receives. Every figure names the run of
 ``runs/runs.rst`` that made it.
 
@@ -19,7 +20,7 @@ the chip must provide and what it receives. Every figure names the run of
 ---------
 
 The views for chip integration are given in the following table, with the
-grade of each. All are of release 2.0. ``make handoff`` collects
+grade of each. All are of release 2.1. ``make handoff`` collects
 them into ``build/handoff/`` from the final layouts of both levels, their
 sign-off runs at 150 MHz, the flat IR solve (``make flat-ir``) and the IR maps
 (``make ir-maps``), which must exist, and rebuilds none of them. The corners
@@ -57,6 +58,8 @@ View                              Grade                Contents
                                                        cases ``flat``, ``vgm_top`` and ``vgm_part``
 ``dac_pins.csv``, ``.rst``        both                 order of the DAC pins along the south edge
                                                        (section 6)
+``vgm_top_spares.txt``,           both                 instance, cell and lower-left corner of every
+``vgm_part_spares.txt``                                spare cell of each level (section 7)
 ================================  ===================  ====================================================
 
 A view marked both serves both grades. The power views are taken at 150 MHz
@@ -65,45 +68,40 @@ names its level, mode and grade. The ID register reads revision 2, as in
 release 1.2, so software cannot tell the grades apart (interface
 specification, section 3.4).
 
-1.2 Changes since release 1.2
+1.2 Changes since release 2.0
 -----------------------------
 
-Release 2.0 differs from release 1.2 as seen by the chip in the items of
-the following table. The layouts of both levels were built anew at 150 MHz
-from the sources of release 1.2, so every view is new, but the function,
-the ports and the outline are not changed.
+Release 2.1 differs from release 2.0 as seen by the chip in the items of
+the following table. Both levels were laid out anew, so every view is new,
+but the function, the ports and the outline are not changed. Release 2.0
+was the 150 MHz grade of release 1.2, with an early SRAM clock inside both
+levels and one set of constraints a grade.
 
 ==============================  ==================================================
-Item                            Release 2.0 against release 1.2
+Item                            Release 2.1 against release 2.0
 ==============================  ==================================================
-``clk_core``                    150 MHz (6.666 ns), or 133 MHz (7.518 ns) in the
-                                133 MHz grade, against 133 MHz alone
-``axi_aclk``                    ``clk_core`` divided by 2 in both grades, with
-                                the phase window of 0 to 0.5 ns unchanged
-Timing views                    Liberty of both levels written from the 150 MHz
-                                layout and its signed-off parasitics, used by
-                                both grades
-Constraints                     one file a mode and level for each grade
-                                (``*_133.sdc`` for 133 MHz), with the port
-                                budgets in nanoseconds unchanged
-Power                           virus power and activity at 150 MHz, which bound
-                                the 133 MHz grade (section 5)
-Early SRAM clock                every SRAM takes its clock ahead of the registers
-                                of its level, inside the block, with no effect
-                                on the ports or their timing (section 3)
+Spare cells                     16 groups of 10 cells in each partition and 7
+                                in the top, inputs tied low, outputs open
+                                (section 7)
+Decap cells                     in the partition up to 53.9% utilization, and
+                                5,000 um2 in the top, in place of part of the
+                                plain fill (section 7)
+Partition floorplan             two corners of the corridor beside the SRAM
+                                band held at 30% cell density, inside the
+                                partition only
 Ports, pins, pin order,         unchanged, as ``make check-drop-in`` shows for
 outline                         the partition abstract and the top's ports
 Supply taps, power grid plan    unchanged
-Function, registers, scan       unchanged cycle for cycle, ID revision 2
-ports
+Function, registers, scan       unchanged cycle for cycle, ID revision 2; the
+ports, chains                   spare flops are on no chain
 ==============================  ==================================================
 
 The drop-in check compares the partition's abstract (macro size, every pin
 with its direction, use and shapes) and the top's outline and ports (each
 port's position, orientation, layer and shapes) with the table that the same
 script wrote from the layouts of release 1.2. It passed on the layouts of
-release 2.0 with no difference, 221 pins of the partition and 237 of the top
-(run 022).
+release 2.1 with no difference, 221 pins of the partition and 237 of the top
+(run 024).
 
 1.3 Timing views and constraints
 --------------------------------
@@ -143,8 +141,8 @@ taps on the pin shapes, as the top reaches the partition's TopMetal1 pins.
 them: the abstract, netlist, models, parasitics and the functional
 constraints of both grades in the open timer, and the GDS in the layout
 viewer's scripting. Each grade's constraints must carry that grade's clock
-periods. The results on the views of release 2.0 are given in the following
-table. All 84 checks passed (run 022).
+periods. The results on the views of release 2.1 are given in the following
+table. All 84 checks passed (run 024).
 
 =====================================  ============================================
 Item                                   Read back
@@ -154,21 +152,23 @@ abstract                               5,910 x 1,182 um, 237 pins (235 signal pi
                                        obstructions on Metal1 to TopMetal2
 GDS                                    one top cell of the same box, 237 pin
                                        labels that match the abstract's pins
-netlist                                13,054 instances, all linked to the
+netlist                                12,622 instances, all linked to the
                                        Liberty of each corner
 parasitics                             on every driven net with a load, none
-                                       on the 8 drivers without one
+                                       on the 71 drivers without one, 63 of
+                                       them outputs of spare cells
 unconstrained endpoints                2, the first stages of the two reset
                                        synchronizers, whose inputs are
                                        asynchronous
-setup / hold at 150 MHz, slow          +0.512 / +0.339 ns
-setup / hold at 150 MHz, fast          +2.046 / +0.113 ns
-setup / hold at 133 MHz, slow          +1.364 / +0.339 ns
-setup / hold at 133 MHz, fast          +2.898 / +0.113 ns
+setup / hold at 150 MHz, slow          +0.567 / +0.334 ns
+setup / hold at 150 MHz, fast          +2.021 / +0.111 ns
+setup / hold at 133 MHz, slow          +1.419 / +0.334 ns
+setup / hold at 133 MHz, fast          +2.873 / +0.111 ns
 =====================================  ============================================
 
 The functional slacks at both grades are those of the top's sign-off runs
-in functional operation (run 022).
+in functional operation (run 024). The top's worst slack of all modes lies
+in scan capture, +0.151 ns at 150 MHz and +1.003 ns at 133 MHz.
 
 2. Requirements on the chip
 ===========================
@@ -246,17 +246,17 @@ timing views carry it inside.
 
 The partition's own clock tree delays ``clk_core`` from its clock pin to its
 registers by the insertion delays in the following table, the mean arrival
-at its port registers in the partition's sign-off run at 150 MHz (run 022).
-The spread over its port registers is at most 0.176 ns. The partition's
+at its port registers in the partition's sign-off run at 150 MHz (run 024).
+The spread over its port registers is at most 0.141 ns. The partition's
 timing views carry these delays in their arcs, and the top's trunk is built
 to them.
 
 =========  ==========================
 Corner     Partition insertion delay
 =========  ==========================
-slow       1.38 ns
-typ        0.88 ns
-fast       0.59 ns
+slow       1.34 ns
+typ        0.85 ns
+fast       0.57 ns
 =========  ==========================
 
 4. Scan
@@ -264,7 +264,7 @@ fast       0.59 ns
 
 Every flip-flop of both levels is a scan flop, except the stages of the
 reset synchronizers. The chains are given in the following table, with the
-lengths of the layouts of release 2.0 (run 022). Each partition's four chains
+lengths of the layouts of release 2.1 (run 024). Each partition's four chains
 reach the top's ``scan_in`` and ``scan_out`` bits 4p to 4p+3 straight through
 the north strip, and no chain mixes clocks.
 
@@ -284,8 +284,8 @@ test modes and must be held high while a chain shifts. The port budgets in
 the test modes are those of the specification, section 6 (``scan_*``,
 ``test_mode`` and the resets 1.5 ns in capture and 16 ns in shift). The shift
 models of section 1.3 give the arcs. Both patterns 0011 and 0101 passed
-through every chain of the final netlists of release 2.0 in the project's
-scan shift simulation (run 022).
+through every chain of the final netlists of release 2.1 in the project's
+scan shift simulation (run 024). The spare flops are on no chain.
 
 5. Power and IR drop
 ====================
@@ -295,7 +295,7 @@ random virtual samples at every sample time, alternating coefficient signs,
 the shortest segments with a swap at each boundary, the largest FIR taps and
 every SRAM reading. Its window runs from ``virus_start_ns`` to
 ``virus_end_ns`` of that run, 370,130 to 384,628 ns, 2,175 cycles of
-``clk_core`` (run 022). The workload reads CLIP after its playback, and the
+``clk_core`` (run 024). The workload reads CLIP after its playback, and the
 window ends where those reads begin. The activity files of section 1 cover
 exactly this window. Their time unit is 1 ps, the top file is rooted at
 ``vgm_top`` with ``u_part0`` to ``u_part3`` below it, and the partition file
@@ -304,17 +304,17 @@ cell pin of both final layouts to them (``read_saif -scope vgm_top``, or
 ``vgm_part``).
 
 The virus power at 150 MHz is given in the following table, from the
-sign-off run of each level (run 022). The top's run counts each partition
+sign-off run of each level (run 024). The top's run counts each partition
 with the power of the partition's own run, and the flat solve below takes
-the same tables (145.2 mW at 1.25 times the virus power). The 133 MHz grade
-draws less over the same cycles (103.0 mW for the block), so the 150 MHz
+the same tables (143.7 mW at 1.25 times the virus power). The 133 MHz grade
+draws less over the same cycles (102.0 mW for the block), so the 150 MHz
 figures bound both grades.
 
 ==========================================  ======================
 Level                                       Virus power, 150 MHz
 ==========================================  ======================
-block (``vgm_top`` with its partitions)     116.2 mW
-one partition (``vgm_part``)                24.45 mW
+block (``vgm_top`` with its partitions)     115.0 mW
+one partition (``vgm_part``)                24.15 mW
 ==========================================  ======================
 
 The static IR drop at 1.25 times the virus power, from the five taps of each
@@ -323,17 +323,17 @@ with each level's own solve at the virus power. The limit is 2% (24 mV) a
 rail, worst instance from the taps.
 
 ======================================  ==========  ==================
-Solve (run 022)                         Rail        Worst drop
+Solve (run 024)                         Rail        Worst drop
 ======================================  ==========  ==================
-flat, both levels, 1.25 x virus power   VDD         5.40 mV (0.45%)
-flat, both levels, 1.25 x virus power   VSS         5.39 mV (0.45%)
-inside a partition, flat                worse rail  5.39 mV (0.45%)
-top's own grid, virus power             worse rail  3.89 mV (0.32%)
-partition's own grid, virus power       worse rail  1.95 mV (0.16%)
+flat, both levels, 1.25 x virus power   VDD         5.58 mV (0.47%)
+flat, both levels, 1.25 x virus power   VSS         4.88 mV (0.41%)
+inside a partition, flat                worse rail  5.06 mV (0.42%)
+top's own grid, virus power             worse rail  4.00 mV (0.33%)
+partition's own grid, virus power       worse rail  1.45 mV (0.12%)
 ======================================  ==========  ==================
 
 The current that each tap carries at 1.25 times the virus power is given in
-the following table (flat solve, run 022). The chip grid must bring each
+the following table (flat solve, run 024). The chip grid must bring each
 rail to the five taps at one voltage. Any drop of the chip grid up to the
 taps, and any difference between taps, comes on top of the block's figures,
 so the chip must keep them within the 2% less the block's worst figure
@@ -342,18 +342,18 @@ above.
 =========  ============  ========  ========
 Tap        x (um)        VDD (mA)  VSS (mA)
 =========  ============  ========  ========
-u_part0    534.00        22.97     22.95
-u_part1    1,591.44      22.74     22.56
-centre     2,954.88      27.80     28.25
-u_part2    4,318.32      22.66     22.54
-u_part3    5,375.76      24.86     24.72
-total                    121.03    121.02
+u_part0    534.00        22.75     22.73
+u_part1    1,591.44      22.45     22.28
+centre     2,954.88      27.65     28.09
+u_part2    4,318.32      22.40     22.29
+u_part3    5,375.76      24.53     24.38
+total                    119.78    119.77
 =========  ============  ========  ========
 
 The maps of section 1 show the drop of each rail by tile. The highest drop
 of the flat solve lies at a clock buffer in the north strip near its east end
 on VDD, and at a filler cell of partition 3 near its east edge on VSS (run
-022).
+024).
 
 6. DAC pin order
 ================
@@ -363,7 +363,60 @@ partition that drives it and in gate order from west to east. The pitch is
 1.92 um within a bus. The tables below were written by
 ``scripts/handoff/dac_pins.py`` from the final layout of release 1.1 (run
 015). The hand-off writes them again, with ``dac_pins.csv``, from the final
-layout of release 2.0, and those of release 2.0 are equal to them row for
-row (run 022).
+layout of release 2.1, and those of release 2.1 are equal to them row for
+row (run 024).
 
 .. include:: dac_pins.rst
+
+7. Spare cells and decap cells
+==============================
+
+Each partition holds 16 groups of spare cells and the top 7, for fixes made
+in the metal layers alone. A group holds an inverter, a NAND2, a NOR2, an
+AOI21, an OAI21, a MUX2, an XOR2, a scan flop with reset
+(``sg13g2_sdfrbpq_1``, the kind of every register of the block), a strong
+buffer (``sg13g2_buf_8``) and the tie cell of their inputs
+(specification, section 11.1). Their names follow the pattern
+``part_spare_gNN_KIND`` in the partition and ``top_spare_gNN_KIND`` in the
+top, so that an ECO script finds them with ``get_cells part_spare_*``. The
+tables of section 1 give every spare's cell and location. A change to the
+partition applies to all four copies, since they share one layout.
+
+Every input of a spare is tied to its group's ``sg13g2_tielo`` (net
+``..._tie_lo``), and every output is open. To use a spare, an ECO
+disconnects the inputs that it needs from the tie net, connects them and the
+output to the logic, and routes the changed nets in the metal layers. A
+spare flop's clock, reset, scan enable and scan input are tied low, so it
+holds 0 and no clock reaches it. It needs its clock pin on a leaf net of
+the tree of its domain and its reset on the level's reset net, and its scan
+enable and scan input may stay tied, which keeps it off the chains. The
+reach of the groups is given in the specification, section 11.1.
+
+Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``, 35.5 and 17.9 fF
+between the rails) fill part of the free rows where the logic switches most
+in the power virus, first the multipliers and the FIR of each partition and
+the wave reader, the sequencer and the broadcast stages of the top. Their
+capacitance is given in the following table by region, the area of the
+module with the most registers nearby, beside the virus current drawn there
+at 150 MHz (``make decap-report``, run 024). The region ``other`` holds the
+SRAMs, the clock trees and the port buffers.
+
+=========  ================================  ======  ===============  ===============
+Level      Region                            Cells   Capacitance      Virus current
+=========  ================================  ======  ===============  ===============
+partition  FIR (``u_fir``)                   448     14.28 pF         5.93 mA
+partition  dot product (``u_dot_product``)   99      3.09 pF          5.06 mA
+partition  coefficient store, configuration  10      0.30 pF          3.67 mA
+partition  other                             33      1.10 pF          5.46 mA
+partition  total                             590     18.77 pF         20.13 mA
+top        broadcast stages                  155     4.50 pF          3.79 mA
+top        registers and AXI4-Lite slave     147     4.62 pF          1.53 mA
+top        sequencer                         79      2.47 pF          0.65 mA
+top        wave reader                       15      0.46 pF          3.31 mA
+top        other, reset synchronizers        48      1.63 pF          6.03 mA
+top        total                             444     13.68 pF         15.32 mA
+=========  ================================  ======  ===============  ===============
+
+The wave reader's cells lie mostly in the SRAM row's channels, where no
+decap cell is placed. The four partitions add 75.1 pF in all, so the block
+holds 88.8 pF of decap cells.

@@ -83,7 +83,7 @@ Release 2.0 holds plain fill, because decap cells placed into the routed
 layout broke the Metal1 spacing rule (M1.b). Here they were placed after
 global routing and its repairs and ahead of detailed routing, as fixed
 cells on free sites, with their supplies connected at once. In the
-partition, 582 cells (6,826 um2) took the utilization from 53.4% to 53.9%.
+partition, 582 cells (6,826 um2) took the utilization from 53.2% to 53.9%.
 The router finished with no violation, and the partition's sign-off at
 150 MHz (run with ``--only logic,layout,timing,decks``) passed DRC with the
 kit's deck and its extra rules::

@@ -111,9 +111,10 @@ it leaves out decap and fill cells. The project's floorplan check counts
 decap cells as cells.
 
 The partition's 5 overflowed edges lie at the SRAM band's south-east corner
-(2) and at the channel's mouth (3), inside the low-density corners, and the
-top's 5 at the north end of the SRAM row (x 2,750 to 3,031 um). None has a
-spare within 10 um.
+(2) and at the channel's mouth (3), inside the low-density corners. The
+top's 5 lie in the north strip over partition 2 (3, x 4,723 to 4,788 um),
+where 12 of release 2.0's 16 lay, and at the north end of the SRAM row (2,
+x 3,010 to 3,031 um). None has a spare within 10 um.
 
 The decap report gives, for the partition, 14.28 pF where the FIR draws
 5.93 mA of virus current, 3.09 pF where the dot product draws 5.06 mA, and
