@@ -318,7 +318,11 @@ because every wire between the channel and the datapath leaves it at its east
 end, where 100 um overflowed the global routes. The 7.20 um margin between the
 band and the west edge carries no signal wires, so the channel's wires cannot
 take it as a detour round the band. A corridor of 218.8 um beside the band
-carries the input bus to the datapath. The multipliers sit in the
+carries the input bus to the datapath. Where the read data below the band
+and the wires leaving the channel turn into the corridor, beside the band's
+south-east corner and the channel's mouth, the corridor's first 60 um hold
+cells at a density of 30% at most, which halved the gcell edges over
+capacity at the start of detailed routing (run 023). The multipliers sit in the
 middle of the lower part, the FIR and output registers toward the south edge,
 and the output pins at the middle of the south edge. In the centre region the
 seven SRAMs are turned R90 and stand in a row of facing pairs with pin channels,
@@ -445,11 +449,11 @@ Kind                Cell                   Fix
 ``tie``             ``sg13g2_tielo``       the tie of every input of the group
 ==================  =====================  ====================================================
 
-A partition holds 16 groups (160 cells, about 1% of its 15,161 synthesized
+A partition holds 16 groups (160 cells, about 1% of its 15,288 synthesized
 cells and 0.26% of its core). The top holds 7, one beside the sequencer, the
 wave reader, the AXI4-Lite slave with its registers and each of the four
 broadcast stages, which lie over 500 um apart (70 cells, about 1.5% of its
-4,665 synthesized cells).
+4,669 synthesized cells).
 
 The groups are placed once the placement is legal, and no other cell moves
 for them. The core is cut into bins of 20 um. A group may sit in a bin that

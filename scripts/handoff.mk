@@ -13,7 +13,7 @@ HANDOFF_CORNER_slow := slow_1p08V_125C
 HANDOFF_CORNER_typ  := typ_1p20V_25C
 HANDOFF_CORNER_fast := fast_1p32V_m40C
 
-# Grades of release 2.0. The layout is built at 150 MHz, whose views carry
+# Grades of the release. The layout is built at 150 MHz, whose views carry
 # plain names, and the 133 MHz grade adds its constraints with a suffix.
 HANDOFF_GRADES      := 150 133
 HANDOFF_SUFFIX_150  :=
