@@ -129,6 +129,15 @@ tables, and ``make handoff-readback`` passed 84 of 84 checks. The netlist
 read back has 12,622 instances, and 71 drivers without a load, the open
 outputs of the 63 spare gates and flops of the top among them.
 
+Every bad-input case of the own checks failed as it must, the new ones of
+the spare check (every group moved onto the first, which breaks the reach)
+and of the decap measurement (a fill cell) included. ``make
+timing-correlation`` put the flow within 0.099 ns of sign-off on the
+partition's 20 worst endpoints of each kind, and read the top's setup up to
+0.515 ns worse at slow, on paths from ``test_mode``, which the flow's
+constraints leave free. The landing checks (``.ci/run``) passed 13 of 13
+steps in 440 s on a fresh clone of commit 132d917 with an empty HOME.
+
 Not checked here
 ================
 
