@@ -138,8 +138,13 @@ partition's 20 worst endpoints of each kind, and read the top's setup up to
 constraints leave free. The landing checks (``.ci/run``) passed 13 of 13
 steps in 440 s on a fresh clone of commit 132d917 with an empty HOME.
 
+The top's deck check runs without the kit's extra rules, as configured. A
+separate run of the check with them (a copy of the configuration outside
+the repository, ``--only drc``) passed on the top's GDS of release 2.1 in
+1,280 s, and the kit's antenna deck with no diode counted as a driver found
+no marker in it.
+
 Not checked here
 ================
 
-The top's deck check ran without the kit's extra rules, as configured. No
-separate run with them was made on the GDS of release 2.1.
+Metal density and fill, left to the chip as in release 2.0.
