@@ -382,3 +382,109 @@ in the following table, and all were corrected in the specification.
      - It states both grades and that every cycle count holds in both.
      - the testbench at 6.666 ns in CI and both grades' sign-off runs (run
        022)
+
+4. Findings on release 2.2
+==========================
+
+The change of release 2.2 (CTRL.FALLING and ID revision 3, made from the
+top's spare cells) was reviewed before its RTL patch landed, by a reader who
+had no part in it. The reader had the interface specification's change, the
+patched RTL, the spare-cell mapping with its nets and distances, both
+netlists and a first sign-off timing run of the ECO layout, and worked
+through it the write of FALLING in each cycle around a trigger edge, each
+reset alone and together, scan capture and shift, hold at fast, the reach of
+each new net and the clock of the new register. The writes, the resets and
+hold held (RTL simulation and the first timing run). The findings are given
+in the following table, together with those of the testbench's author, who
+wrote the tests from the interface specification alone (rows 46 to 48).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 38
+     - The read-back terms of data bits 3 and 4 join the waveform read mux
+       about 370 um below the spare groups, so the top's worst functional
+       setup path fell from +0.567 ns to +0.086 ns at 150 MHz, and 27 read
+       data endpoints lost over 0.1 ns.
+     - serious
+     - Not removed. Terms at the control-register branch of the read mux, as
+       proposed, load the release's decode nets with wire to the groups and
+       met setup by less (-0.055 ns and -0.414 ns), so the mapping keeps the
+       term with the most arrival margin (specification, section 13.2). The
+       margin left is an open item.
+     - sign-off slack of both grades on the ECO layout (run 026 for the
+       variants)
+   * - 39
+     - FALLING is on no chain and loads from the CTRL write decode while the
+       chains shift, so ATPG sees it as unknown at capture. Through the two
+       XORs it makes the trigger edge unknown at 82 scan flops.
+     - serious
+     - Kept off the chains, as the metal-only release specifies. The
+       specification, section 13.4, states what scan does not reach, and
+       test generation must take FALLING as uncontrolled.
+     - scan shift and floorplan and scan checks, which list the flop by
+       name; open item
+   * - 40
+     - FALLING on ARM's clock leaf, 300 um away, delayed ARM, START and the
+       trigger sample by 95 ps and raised the leaf's slew from 84 to 113 ps.
+     - minor
+     - The mapping takes the nearest leaf of the same clock with a load to
+       spare (specification, section 13.3).
+     - register timing report of the ECO stage; sign-off clocks check
+   * - 41
+     - FALLING's asynchronous reset input sat on ARM's tie cell, 300 um away.
+     - minor
+     - The nearest tie-high with a load to spare.
+     - sign-off routing and LVS of the ECO layout
+   * - 42
+     - The mux inputs and the trigger samples carry new wires from weak
+       drivers, which cost ARM's input 0.67 ns of setup.
+     - minor
+     - Among equal nets the mux takes those nearest the spare flop. The rest
+       stands, with setup met.
+     - sign-off slack of both grades
+   * - 43
+     - The interface specification's port table still gave ``trigger`` as
+       the start of a run on a rising edge.
+     - minor
+     - It names the edge that CTRL.FALLING selects.
+     - interface specification, section 1.1
+   * - 44
+     - A one-cycle trigger pulse whose edges fall either side of the write
+       of FALLING is taken on both edges or on neither, as specified, which
+       a user may not expect.
+     - note
+     - The interface specification advises changing FALLING while ARM is 0.
+     - ``falling_write_edge`` in the playback and swap runs
+   * - 45
+     - DRC, LVS, gate-level simulation, power, IR and the 133 MHz grade had
+       not run on the ECO layout.
+     - note
+     - Both grades' sign-off with every check, and the release bars at
+       150 MHz, in ``make signoff``.
+     - the clean run of release 2.2
+   * - 46
+     - The specification's test table gave ID revision 2 in the gain run
+       and had no row for the FALLING checks.
+     - minor
+     - Release 2.2's rows are given in the specification, section 13.5.
+     - specification, section 13.5
+   * - 47
+     - The interface specification stated the edge rule at the write of
+       FALLING for run starts only, not for the count in IGNORED.
+     - minor
+     - One rule: an edge of the kind selected at edge T is taken, whether it
+       starts a run or is counted.
+     - ``falling_ignored`` and ``falling_write_edge``
+   * - 48
+     - "Edges while running are counted" and "edges while ARM is 0 are not
+       counted" left an edge during a run with ARM 0 open.
+     - minor
+     - Not counted, during a run too, as the RTL does.
+     - ``falling_ignored``

@@ -41,7 +41,7 @@ Port                Dir    Width   Clock     Function
 ``s_axi_rresp``     out    2       axi       read response
 ``s_axi_rvalid``    out    1       axi       read data valid
 ``s_axi_rready``    in     1       axi       read data ready
-``trigger``         in     1       core      start of a run on a rising edge
+``trigger``         in     1       core      start of a run on the edge that CTRL.FALLING selects
 ``dac0_data``       out    16      core      sample of gate 0 or 1, two's complement
 ``dac0_gate``       out    1       core      gate tag: 0 for gate 0, 1 for gate 1
 ``dac0_valid``      out    1       core      sample valid
@@ -245,17 +245,26 @@ Address    Name          Access  Reset          Fields
 =========  ============  ======  =============  ====================================================
 0x05000    CTRL          RW      0x00000000     0: ARM. 1: START, write 1 to start, reads 0.
                                                 2: STOP, write 1 to stop, reads 0.
+                                                3: FALLING, 1 selects the falling edge of
+                                                ``trigger`` (section 4.2).
 0x05004    PROGRAM       RW      0x00000000     7:0 FIRST entry, 15:8 LAST entry,
                                                 23:16 LOOPS (plays of the sequence minus 1)
 0x05008    STATUS        RO      0x00000000     0: RUNNING. 15:8: ENTRY, the entry playing,
                                                 after a run the last entry played.
 0x0500C    IGNORED       RO/WC   0x00000000     15:0: triggers and starts ignored while running,
                                                 held at 0xFFFF. A write of any value clears it.
-0x05010    ID            RO      0x56474D2n     31:8: 0x56474D. 7:4: revision, 2. 3:0: FIR_TAPS (n).
+0x05010    ID            RO      0x56474D3n     31:8: 0x56474D. 7:4: revision, 3. 3:0: FIR_TAPS (n).
 =========  ============  ======  =============  ====================================================
 
-Revision 2 adds the CLIP register of each partition (section 3.5). Revision 1
-answers its offset with SLVERR, as a reserved word.
+CTRL bits 0 to 3 are written together under byte strobe 0; a write without
+it leaves all four. FALLING is cleared by the core-domain reset alone, like
+ARM, and keeps its value through the AXI4-Lite reset.
+
+Revision 3 (release 2.2) adds CTRL.FALLING. Revision 2 (releases 1.2 to 2.1)
+has no such bit: a trigger run always starts on a rising edge, CTRL bit 3 is
+written without effect and reads 0, and ID reads 0x56474D2n. Revision 2 adds
+the CLIP register of each partition (section 3.5). Revision 1 answers its
+offset with SLVERR, as a reserved word.
 
 3.5 Partition region
 --------------------
@@ -365,12 +374,22 @@ between runs, and are 0 before the first sample after reset.
 4.2 Playback
 ------------
 
-A run starts on a rising edge of ``trigger`` while CTRL.ARM is 1, or on a write
-of 1 to CTRL.START, when no run is in progress and the core domain is out of
-reset. ``trigger`` has a rising edge at clock edge T when it is sampled 0 at
-edge T-1 and 1 at edge T. A trigger edge or a START while a run is in progress
-is ignored and counted in IGNORED. A trigger edge while ARM is 0 is ignored and
-not counted. ARM stays set after a run.
+A run starts on a trigger edge while CTRL.ARM is 1, or on a write of 1 to
+CTRL.START, when no run is in progress and the core domain is out of reset.
+CTRL.FALLING selects the kind of trigger edge. With FALLING 0, ``trigger`` has
+an edge at clock edge T when it is sampled 0 at edge T-1 and 1 at edge T (a
+rising edge); with FALLING 1, when it is sampled 1 at edge T-1 and 0 at edge T
+(a falling edge). FALLING applies from the edge at which the core domain takes
+its write: at that edge and later, the samples of T-1 and T are compared with
+the new value. A change of FALLING is never itself an edge, whatever level
+``trigger`` holds, since both samples are compared with the same value. An
+edge of the kind selected at edge T is taken, also at the edge of the write,
+and an edge of the other kind is ignored and not counted. A trigger edge or a
+START while a run is in progress is ignored and counted in IGNORED. A trigger
+edge while ARM is 0 is ignored and not counted, during a run too. ARM stays set
+after a run. FALLING should be changed while ARM is 0, since a trigger pulse
+whose two edges fall either side of the write is otherwise taken on both
+edges (a run, and one count in IGNORED) or on neither.
 
 A run plays entries FIRST to LAST of the segment table, counting up modulo 256.
 Each entry plays REPEAT+1 times, and the sequence plays LOOPS+1 times. A play

@@ -607,3 +607,153 @@ draw the same currents. The flat timing runs in the layout tool's timer,
 which credits the source latency window of ``axi_aclk`` as common clock
 path on output hold checks. It can therefore pass an output hold check that
 the sign-off command fails, so output hold is judged by the sign-off runs.
+
+13. Release 2.2
+===============
+
+13.1 The change
+---------------
+
+Release 2.2 adds CTRL.FALLING, which selects the falling edge of
+``trigger``, and reads revision 3 in ID (interface specification, sections
+3.4 and 4.2). It is made in the metal and via layers of the top alone, from
+the top's spare cells, on release 2.1's routed top. The partition and every
+base layer of the top are release 2.1's.
+
+The RTL change is a patch in ``eco/falling.patch`` on the frozen RTL, which
+``make eco-source`` applies to a copy under ``build/eco/src/`` together with
+the reference model, the generated cases and the testbench of release 2.2.
+In ``vgm_regs`` FALLING is a register of its own with the synchronous
+core-domain reset of every register, written with ARM under byte strobe 0
+and read back at CTRL bit 3. ID reads revision 3. In ``vgm_sequencer`` both
+trigger samples are compared after the same inversion by FALLING, so a
+change of FALLING alone is never an edge.
+
+13.2 Spare-cell mapping
+-----------------------
+
+The patched RTL is synthesized with the release's script, and
+``eco/spare_map.py`` compares that netlist with release 2.1's final netlist
+register by register, on 12,288 random patterns and exhaustively where a
+cone reads at most 24 sources. The change gives one new register and 69
+changed register inputs: 67 in the sequencer's run state and the IGNORED
+count, which the edge detector feeds, and read data bits 3 and 4. The script
+maps them onto the spares in three steps, each proved on the patterns
+before the next.
+
+============================  =====================================================
+Step                          Mapping
+============================  =====================================================
+new register                  the nearest spare flop to the release register with
+                              most inputs in common (``u_regs.arm``, CTRL bit 0),
+                              its data input one spare gate over nets equal to those
+                              of the new netlist
+source read through an XOR    a source of the changed inputs read through an XOR with
+                              the new register at the gates that feed changed inputs
+                              only, alone or in pairs
+added term                    a term ``net | n``, ``net | (q & n)`` or ``net & n`` at a
+                              net of a changed input's cone, with ``n`` one old net or
+                              the AND of two or three, the term with the most setup
+                              margin in the release's timing first
+============================  =====================================================
+
+No input may take a net already at the fanout limit of 8. Each spare takes
+the nearest free one of its kind, and a net of a spare of drive 1 that spans
+over 250 um is driven through the buffer of its group while one is free.
+Then every register input, clock gate input, macro input and output port of
+the patched netlist equals the new netlist's, scan outputs aside. The
+sign-off command's equivalence check proves the final netlist against the
+synthesized patched RTL.
+
+The mapping of run 026 takes 12 of the top's 70 spares, all from the two
+groups beside the sequencer and the AXI4-Lite registers, as in the following
+table. The distance is from the spare to the farthest cell that it connects.
+
+=======================  ===========================================  ========
+Spare                    Function                                     Distance
+=======================  ===========================================  ========
+``top_spare_g02_flop``   FALLING                                      306 um
+``top_spare_g02_mux2``   FALLING held or loaded from write data bit   614 um
+                         3 by the CTRL write enable
+``top_spare_g02_buf``    FALLING's net to its four loads              11 um
+``top_spare_g01_xor2``   trigger sample compared with FALLING         557 um
+``top_spare_g01_buf``    that comparison to the edge detector         6 um
+``top_spare_g02_xor2``   previous trigger sample compared with        340 um
+                         FALLING
+``top_spare_g02_nand2``  CTRL read select of read data bit 3,         347 um
+``top_spare_g02_nor2``   gated by FALLING and added to the            373 um
+``top_spare_g02_aoi21``  register read-back term                      579 um
+``top_spare_g02_inv``                                                 763 um
+``top_spare_g01_nor2``   ID read select added to read data bit 4      699 um
+``top_spare_g01_inv``                                                 540 um
+=======================  ===========================================  ========
+
+13.3 Clock and reset of FALLING
+-------------------------------
+
+FALLING's clock input joins ``clknet_leaf_62_clk_core``, the leaf of the
+ungated core clock nearest the spare flop with a load to spare, 15 um from
+it. ARM, the CTRL register whose write enable FALLING shares, is on another
+leaf of the same tree, and FALLING is clocked 10 ps after it at the slow
+corner (register timing report of run 026). The reset is the synchronous
+core-domain reset of every register: the mux's select is the hold term of
+CTRL's enable and its data the written bit gated by the reset, so FALLING
+clears on the first clock edge of a core reset, as ARM does. Its
+asynchronous reset input stays high on the nearest tie-high cell, and the
+AXI4-Lite reset does not reach it.
+
+13.4 Scan
+---------
+
+FALLING is on no scan chain. Its scan enable and scan data stay on the
+group's tie. In shift mode it still loads from the CTRL write enable, which
+is decoded from flops that are shifting, so its value after a shift is not
+controlled. ATPG therefore sees an uncontrolled and unobserved state:
+faults on the mux, on FALLING's net, on the XORs' FALLING inputs and on the
+read-back terms' FALLING inputs are not reached by scan and rest on the
+functional tests of release 2.2's testbench. The scan shift check and the
+floorplan and scan check list it by name with this reason, and the
+four-state reset check watches it beside the outputs.
+
+13.5 Verification
+-----------------
+
+Release 2.2's testbench keeps the 12 runs of section 12, with ID revision 3
+in every case. The playback and swap runs take ``+falling``, which adds the
+checks of the following table after a reset of both domains, at AXI4-Lite
+offsets of 0 and 0.5 ns. A generated case ``falling`` runs first.
+
+=========================  ====================================================
+Check                      Cases
+=========================  ====================================================
+``falling_id``             ID reads 0x56474D3n
+``falling_start``          with FALLING 1, a rising edge while idle starts
+                           nothing and is not counted, and the falling edge
+                           starts the run, at both edge parities
+``falling_readback``       CTRL read back with START and STOP written beside
+                           FALLING
+``falling_strobe``         writes without byte strobe 0 keep FALLING and ARM
+                           and start nothing
+``falling_ignored``        during a run only edges of the selected kind count,
+                           and a change of FALLING with ``trigger`` held high
+                           or low counts nothing
+``falling_write_edge``     FALLING changed both ways against a trigger step at
+                           W-1, W and W+1 of the write's edge W, or with the
+                           trigger held, in both vector phases
+``falling_axi_reset``      the AXI4-Lite reset at every cycle of a write in
+                           flight keeps FALLING, with a read in the first cycle
+                           after it
+``falling_core_reset``     the core reset at every cycle of a write in flight
+                           clears FALLING, with a read in the first cycle after
+                           it
+=========================  ====================================================
+
+The ECO layout is signed off at both grades by its own configurations,
+``signoff/vgm_top_eco_150.toml`` and ``signoff/vgm_top_eco.toml``, which
+include the grade's locked limits and freeze release 2.1's base layers,
+ports, pins, pin order, outline and top metals. Their goals bound the cells
+added, removed, moved and resized to 0 and record the nets rerouted.
+``make check-masks`` compares release 2.1's top GDS with release 2.2's
+layer by layer and fails on any layer other than a metal or via layer. The
+own checks of section 12 run on the ECO's tree (``make eco-tree``), and the
+spare check lists the spares in use with their function.
