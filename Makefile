@@ -18,6 +18,8 @@ include scripts/handoff/readback.mk
 include scripts/ir_map/ir_map.mk
 include scripts/timing_correlation.mk
 include scripts/releases.mk
+include scripts/masks/masks.mk
+include eco/eco.mk
 
 RTL_ALL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
@@ -34,17 +36,22 @@ help:
 	@echo "make check-floorplan   floorplan and scan targets of the placed design"
 	@echo "make check-scan        scan shift through every chain of the layout netlists"
 	@echo "make check-xreset      no unknown control output after reset, RTL and netlists"
-	@echo "make signoff           both releases to GDS, sign-off and the own checks (outside CI)"
+	@echo "make signoff           release 2.1's levels and release 2.2's top to GDS, sign-off, own checks (outside CI)"
 	@echo "make flat-timing       flat timing and core-clock skew of the signed-off layouts"
 	@echo "make flat-ir           one flat IR-drop solve from the five taps, both levels"
 	@echo "make worst-paths       five worst setup and hold paths of each level, signed-off parasitics"
 	@echo "make ir-maps           static IR drop maps and peaks of each rail, flat and each level"
-	@echo "make handoff           hand-off views of release 2.0, SDC of both grades, into build/handoff"
+	@echo "make handoff           hand-off views of release 2.2, SDC of both grades, into build/handoff"
+	@echo "make handoff-2.1       hand-off views of release 2.1, into build/handoff_2.1"
 	@echo "make handoff-readback  the top's views read back in the timer and the layout viewer"
-	@echo "make handoff-cases     bad-input cases of the read-back and activity run, release 2.0"
+	@echo "make handoff-cases     bad-input cases of the read-back and activity run"
 	@echo "make handoff-activity  power-virus switching activity (SAIF) of both levels"
 	@echo "make timing-correlation LEVEL=vgm_part  the flow's timing of the routed level against sign-off's"
-	@echo "make release-rebuild RELEASE=1.2  release 1.0, 1.1 or 1.2 rebuilt from its commit against its record"
+	@echo "make eco-source        release 2.2's patched RTL, model, cases and bench under build/eco/src"
+	@echo "make eco-map           release 2.2's netlist change mapped onto the top's spare cells"
+	@echo "make eco-tree          release 2.2's top routed from the spares, and its tree for the own checks"
+	@echo "make check-masks       mask layers that differ between release 2.1's top GDS and 2.2's"
+	@echo "make release-rebuild RELEASE=2.1  release 1.0 to 2.1 rebuilt from its commit against its record"
 
 # ----------------------------------------------------------------------------
 # Checks
