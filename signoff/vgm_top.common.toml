@@ -10,14 +10,8 @@ related_clocks = [["clk_core", "axi_aclk"]]
 [vars]
 part_views = "build/vgm_part/views"
 
-# ----------------------------------------------------------------------------
-# Files
-# ----------------------------------------------------------------------------
-
-[files]
-synth = "build/vgm_top/synth.v"
-def   = "build/vgm_top/final.def"
-gds   = "build/vgm_top/final.gds"
+# The files of the layout stand in each configuration, since release 2.2's
+# configurations take the ECO's.
 
 # ----------------------------------------------------------------------------
 # Port budgets beyond the specification's

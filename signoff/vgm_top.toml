@@ -6,6 +6,15 @@ include = ["signoff/vgm_top.limits.toml", "signoff/vgm_top.common.toml"]
 design  = "designs/vgm_top_133.json"
 
 # ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/vgm_top/synth.v"
+def   = "build/vgm_top/final.def"
+gds   = "build/vgm_top/final.gds"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 

@@ -6,6 +6,15 @@ include = ["signoff/vgm_top_150.limits.toml", "signoff/vgm_top.common.toml"]
 design  = "design.json"
 
 # ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/vgm_top/synth.v"
+def   = "build/vgm_top/final.def"
+gds   = "build/vgm_top/final.gds"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 
