@@ -633,11 +633,27 @@ check "scan chains" {
   set excluded [scan_read_excluded $build/reset_sync.txt]
 
   # Spare flops are scan flops with every input tied, kept out of the
-  # chains until an ECO puts them to use.
+  # chains until an ECO puts them to use. A flop that a metal-only ECO took
+  # from them stays off the chains, listed by name in off_chain.txt.
+  set off_chain [dict create]
+  if {[file exists $build/off_chain.txt]} {
+    set channel [open $build/off_chain.txt]
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^\s*(\S+)\s+(.+)$} $line -> name reason] && ![string match #* $name]} {
+        dict set off_chain $name $reason
+      }
+    }
+    close $channel
+  }
   set scan_flops [dict create]
   set spare_flops 0
+  set listed {}
   foreach inst [$block getInsts] {
     if {[$inst findITerm SCE] ne "NULL" && [$inst findITerm SCD] ne "NULL"} {
+      if {[dict exists $off_chain [$inst getName]]} {
+        lappend listed "[$inst getName] ([dict get $off_chain [$inst getName]])"
+        continue
+      }
       if {[string match ${spare_prefix}* [$inst getName]]} {
         incr spare_flops
         continue
@@ -700,9 +716,16 @@ check "scan chains" {
   if {$missed > 0} {
     lappend notes "$missed scan flops on no chain"
   }
+  if {[llength $listed] != [dict size $off_chain]} {
+    lappend notes "[expr {[dict size $off_chain] - [llength $listed]}] flops of off_chain.txt are no scan flops of the layout"
+  }
+  set apart "$spare_flops spare flops apart"
+  if {[llength $listed] > 0} {
+    append apart ", off the chains by design: [join $listed {; }]"
+  }
   result [expr {[llength $notes] == 0}] "scan chains" \
     [expr {[llength $notes] ? [join [lrange $notes 0 4] "; "] \
-                            : "[join $lengths {, }] (chain:clock:flops), no synchronizer stage, every scan flop once, $spare_flops spare flops apart"}]
+                            : "[join $lengths {, }] (chain:clock:flops), no synchronizer stage, every scan flop once, $apart"}]
 }
 
 # ----------------------------------------------------------------------------

@@ -135,9 +135,11 @@ SPARE_LEFS_vgm_part := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
 SPARE_LEFS_vgm_top   = $(TOP_LEFS)
 SPARE_CASES         := $(CHECKS)/cases/spares
 
-# $(1) level, $(2) layout
+# $(1) level, $(2) layout. A metal-only ECO lists the spares it put to use
+# in spares_used.txt beside its layout.
 spare_check = $(SPARE_CHECK) --def $(2) --lefs $(SPARE_LEFS_$(1)) --settings flow/$(1)/setup.tcl \
-  --congestion $(BUILD)/$(1)/5_1_congestion.rpt
+  --congestion $(BUILD)/$(1)/5_1_congestion.rpt \
+  $(if $(wildcard $(BUILD)/$(1)/spares_used.txt),--used $(BUILD)/$(1)/spares_used.txt)
 
 .PHONY: check-spares check-spares-vgm_part check-spares-vgm_top check-spares-cases
 

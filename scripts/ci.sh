@@ -73,5 +73,13 @@ step synth_vgm_top    make synth-vgm_top
 step early_vgm_top    signoff_step build/signoff/ci_early_top signoff/vgm_top_150.toml \
                         --early build/vgm_top/synth.v -D part_views=build/vgm_top/part_views
 
+# Release 2.2's RTL, model, cases and bench are a patch on a copy, with its
+# own lock, design and bench checks and its own draw of mutants.
+step eco_source       make eco-source
+step eco_model_selftest bash -c 'cd build/eco/src && python3 model/test_model.py'
+step eco_cases_current  bash -c 'cd build/eco/src && python3 model/gen_cases.py --check'
+step function_vgm_top_eco signoff_step build/signoff/ci_function_top_eco signoff/vgm_top_eco_150.toml \
+                        --only lock,design,bench,mutants,coverage -j 8
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -78,10 +78,9 @@ HANDOFF_VIEWS := $(foreach level,vgm_top vgm_part,\
     $(call handoff_sdc,$(level),$(grade),$(firstword $(subst :, ,$(pair))))))) \
   $(HANDOFF)/dac_pins.csv
 
-.PHONY: handoff handoff-views handoff-cases
+.PHONY: handoff-views handoff-cases
 
-handoff: handoff-views
-
+# make handoff collects release 2.2 from the ECO's tree (eco/eco.mk).
 handoff-views: $(HANDOFF_VIEWS)
 	@$(foreach level,vgm_top vgm_part,$(foreach grade,$(HANDOFF_GRADES),$(if $(HANDOFF_MODES_$(level)_$(grade)),,\
 	  echo "handoff: $(call HANDOFF_CONFIG_$(grade),$(level)) names no [[mode]] with one constraints file" >&2; exit 1;)))
@@ -209,7 +208,9 @@ $(HANDOFF)/$(1)_spares.txt: $(HANDOFF_FROM)/$(1)/final.def $(HANDOFF_FROM)/$(1)/
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
 	@rm -f $$@
 	$(SPARE_CHECK) --def $(HANDOFF_FROM)/$(1)/final.def --lefs $(SPARE_LEFS_$(1)) --settings flow/$(1)/setup.tcl \
-	  --congestion $(HANDOFF_FROM)/$(1)/5_1_congestion.rpt --table $$@.new > $(HANDOFF_WORK)/$(1)_spares.log \
+	  --congestion $(HANDOFF_FROM)/$(1)/5_1_congestion.rpt --table $$@.new \
+	  $(if $(wildcard $(HANDOFF_FROM)/$(1)/spares_used.txt),--used $(HANDOFF_FROM)/$(1)/spares_used.txt) \
+	  > $(HANDOFF_WORK)/$(1)_spares.log \
 	  || { cat $(HANDOFF_WORK)/$(1)_spares.log; exit 1; }
 	@mv $$@.new $$@
 	@tail -1 $(HANDOFF_WORK)/$(1)_spares.log

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# signoff.sh: both levels to GDS, sign-off of both grades, own checks
+# signoff.sh: both releases to GDS, sign-off of both grades, own checks
 # ----------------------------------------------------------------------------
 set -u
 cd "$(dirname "$0")/.."
@@ -68,6 +68,29 @@ step flat_ir              make flat-ir
 step ir_maps              make ir-maps
 step worst_paths          make worst-paths
 step decap_report         make decap-report
+
+# ----------------------------------------------------------------------------
+# Release 2.2: the metal-only change of the top, on the layouts above
+# ----------------------------------------------------------------------------
+
+# The ECO's tree holds the changed top beside release 2.1's partition and its
+# sign-off runs, so the own checks run on it with BUILD set to it.
+eco=build/eco
+step eco_layout           make eco-tree
+step eco_signoff_150      signoff run signoff/vgm_top_eco_150.toml -j "$jobs" --record --out $eco/signoff/vgm_top
+step eco_signoff_133      signoff run signoff/vgm_top_eco.toml -j "$jobs" --record --out $eco/signoff/vgm_top_133
+step eco_release_150      signoff run signoff/vgm_top_eco_150.toml -j "$jobs" --release --out build/signoff/release_vgm_top_eco
+step eco_masks            make check-masks
+step eco_floorplan        make BUILD=$eco check-floorplan-final-vgm_top
+step eco_drop_in          make BUILD=$eco check-drop-in
+step eco_spares           make BUILD=$eco check-spares-vgm_top
+step eco_scan_shift       make BUILD=$eco check-scan-vgm_top
+step eco_reset_xcheck     make BUILD=$eco CHECK_SOURCE=$eco/src check-xreset-vgm_top
+step eco_flat_timing      make BUILD=$eco flat-timing
+step eco_flat_timing_133  make BUILD=$eco flat-timing GRADE=133
+step eco_flat_ir          make BUILD=$eco flat-ir
+step eco_ir_maps          make BUILD=$eco ir-maps
+step eco_worst_paths      make BUILD=$eco worst-paths
 
 echo "$passed passed, $failed failed${failures[*]:+: ${failures[*]}}"
 [ "$failed" -eq 0 ]

@@ -3,8 +3,9 @@
 // ----------------------------------------------------------------------------
 module reset_xcheck_tb;
 
-  // level under test
+  // level under test, and the internal registers watched beside the outputs
   `include "level.svh"
+  `include "registers.svh"
 
   localparam real PERIOD_NS     = 6.666;
   localparam real AXI_LAG_NS    = 0.25;
@@ -171,6 +172,7 @@ module reset_xcheck_tb;
   int first_high [GROUPS];
   int nonzero    [GROUPS];
   int failed = 0;
+  `REGISTER_DECLARE
 
   initial begin
     for (int g = 0; g < GROUPS; g++) first_high[g] = -1;
@@ -184,6 +186,7 @@ module reset_xcheck_tb;
       for (int w = 0; w < WATCHED; w++) begin
         if ($isunknown(control[w])) unknown[w]++;
       end
+      `REGISTER_SAMPLE
       for (int g = 0; g < GROUPS; g++) begin
         if (group_valid[g] === 1'b1 && first_high[g] < 0) first_high[g] = cycle;
         if (group_valid[g] !== 1'b1 && group_data[g] !== '0) nonzero[g]++;
@@ -203,6 +206,8 @@ module reset_xcheck_tb;
                nonzero[g] == 0 ? "PASS" : "FAIL", group_name[g], nonzero[g], valid_from);
       if (nonzero[g] != 0) failed++;
     end
+
+    `REGISTER_REPORT
 
     $display("RESET XCHECK DONE %0d cycles of %0.3f ns after resets of %0d and %0d cycles",
              IDLE_CYCLES, PERIOD_NS, CORE_RESET, AXI_RESET);

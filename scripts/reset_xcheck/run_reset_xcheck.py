@@ -64,11 +64,41 @@ def rtl_files(design, source):
 # One run
 # ----------------------------------------------------------------------------
 
+# Internal registers known after reset: one counter each, sampled with the
+# outputs and reported as an item of its own
+def write_registers(out, registers):
+    sample = " ".join(f"if ($isunknown(g_top.dut.{path})) register_unknown[{index}]++;"
+                      for index, (name, path) in enumerate(registers))
+    report = " ".join(
+        f"$display(\"%s register {name} known for %0d cycles after reset (%0d unknown)\", "
+        f"register_unknown[{index}] == 0 ? \"PASS\" : \"FAIL\", IDLE_CYCLES, register_unknown[{index}]); "
+        f"if (register_unknown[{index}] != 0) failed++;"
+        for index, (name, path) in enumerate(registers))
+    with open(os.path.join(out, "registers.svh"), "w") as channel:
+        channel.write(f"`define REGISTER_DECLARE int register_unknown [{len(registers) + 1}];\n")
+        channel.write(f"`define REGISTER_SAMPLE {sample}\n")
+        channel.write(f"`define REGISTER_REPORT {report}\n")
+
+
+# Registers of off_chain.txt: instance, then "register RTL_NAME ..."
+def read_registers(path):
+    registers = []
+    if not path or not os.path.exists(path):
+        return registers
+    with open(path) as channel:
+        for line in channel:
+            fields = line.split()
+            if len(fields) >= 3 and fields[1] == "register" and not fields[0].startswith("#"):
+                registers.append((f"{fields[2]} ({fields[0]})", {"rtl": fields[2], "netlist": f"{fields[0]}.Q"}))
+    return registers
+
+
 def run(args, view, sources):
     out = os.path.join(args.out, view)
     os.makedirs(out, exist_ok=True)
     with open(os.path.join(out, "level.svh"), "w") as channel:
         channel.write(f"localparam bit TOP_LEVEL = 1'b{int(args.level == 'vgm_top')};\n")
+    write_registers(out, [(name, paths[view]) for name, paths in args.registers])
 
     files = os.path.join(out, "files.f")
     with open(files, "w") as channel:
@@ -109,9 +139,15 @@ def main():
     parser.add_argument("--netlist")
     parser.add_argument("--part-netlist")
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--registers", help="off_chain.txt of a metal-only ECO, whose registers are watched too")
     args = parser.parse_args()
     args.out = args.out or os.path.join(args.build, "checks", f"xreset_{args.level}")
     args.source = os.path.abspath(args.source)
+    if args.level == "vgm_top" and args.registers is None:
+        args.registers = os.path.join(args.build, "vgm_top", "off_chain.txt")
+    args.registers = read_registers(args.registers) if args.level == "vgm_top" else []
+    for name, _ in args.registers:
+        print(f"register {name} watched")
 
     for view in args.views.split(","):
         try:

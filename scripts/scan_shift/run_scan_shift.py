@@ -114,11 +114,13 @@ def trace(args, chains):
     else:
         design, blocks = netlists.Netlist(args.netlist), {"vgm_part": part_lengths}
 
+    on_chains = set()
     for index, (clock, length) in sorted(chains.items()):
         if args.level == "vgm_part" and part_lengths[index] < 0:
             continue
         try:
             traced, out_net, parity, members = netlists.trace_chain(design, f"scan_in[{index}]", "scan_out", blocks)
+            on_chains.update(members)
             roots = {}
             for member in members:
                 root = netlists.element_clock(design, member)
@@ -135,6 +137,26 @@ def trace(args, chains):
         clocks = ", ".join(f"{root} {count}" for root, count in roots.items())
         item(good, f"chain {index} traced: {traced} flops to {out_net}, {polarity}, "
                    f"flops by clock {clocks}, report {length} on {clock}")
+
+    # Flops that a metal-only ECO took from the spares stay off the chains,
+    # each listed by name with its reason.
+    for name, reason in read_off_chain(args.off_chain):
+        known = name in design.instances
+        item(known and name not in on_chains,
+             f"off chain: {name}, {reason}" + ("" if known else " (no such instance)")
+             + (" (but it is on a chain)" if name in on_chains else ""))
+
+
+def read_off_chain(path):
+    if not path or not os.path.exists(path):
+        return []
+    listed = []
+    with open(path) as channel:
+        for line in channel:
+            fields = line.split(None, 1)
+            if len(fields) == 2 and not fields[0].startswith("#"):
+                listed.append((fields[0], fields[1].strip()))
+    return listed
 
 
 # ----------------------------------------------------------------------------
@@ -196,11 +218,14 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--part-report")
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--off-chain", help="flops left off the chains by an ECO, with reasons")
     args = parser.parse_args()
 
     args.out = args.out or os.path.join(args.build, "checks", f"scan_{args.level}")
     args.part_report = args.part_report or os.path.join(args.build, "vgm_part", "3_place_scan.txt")
     args.report = args.report or os.path.join(args.build, "vgm_top", "3_2_scan_chains.txt")
+    if args.level == "vgm_top" and args.off_chain is None:
+        args.off_chain = os.path.join(args.build, "vgm_top", "off_chain.txt")
     try:
         args.part_netlist = args.part_netlist or layout_netlist(args.build, "vgm_part")
         if args.level == "vgm_top":
