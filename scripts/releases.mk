@@ -10,14 +10,17 @@ RELEASE_COMMIT_1.0 := b3742db
 RELEASE_COMMIT_1.1 := ec5e2d8
 RELEASE_COMMIT_1.2 := d57adec
 RELEASE_COMMIT_2.0 := b1fe0b5
+RELEASE_COMMIT_2.1 := 2f62b0b
 RECORD_COMMIT_1.0  := 5e3da1d
 RECORD_COMMIT_1.1  := 928217b
 RECORD_COMMIT_1.2  := 85a2003
 RECORD_COMMIT_2.0  := db04067
+RECORD_COMMIT_2.1  := 8986c9b
 RECORD_NAMES_1.0   := vgm_part vgm_top
 RECORD_NAMES_1.1   := vgm_part vgm_top
 RECORD_NAMES_1.2   := vgm_part vgm_top vgm_part-eco vgm_top-eco
 RECORD_NAMES_2.0   := vgm_part_150 vgm_part vgm_top_150 vgm_top
+RECORD_NAMES_2.1   := vgm_part_150 vgm_part vgm_top_150 vgm_top
 
 RELEASE_DIR     := build/releases/$(RELEASE)
 RELEASE_COMMIT  := $(RELEASE_COMMIT_$(RELEASE))
@@ -35,7 +38,7 @@ RELEASE_COMPARE := python3 scripts/release_compare.py \
 .PHONY: release-rebuild release-compare release-check-name release-compare-cases
 
 release-check-name:
-	@test -n "$(RELEASE_COMMIT)" || { echo "RELEASE must be 1.0, 1.1, 1.2 or 2.0, not '$(RELEASE)'"; exit 2; }
+	@test -n "$(RELEASE_COMMIT)" || { echo "RELEASE must be 1.0, 1.1, 1.2, 2.0 or 2.1, not '$(RELEASE)'"; exit 2; }
 
 # ----------------------------------------------------------------------------
 # Clone, sign-off and comparison
