@@ -195,3 +195,24 @@ $(ECO_TOP)/register_timing.rpt: $(ECO_TOP)/final.odb eco/register_timing.tcl con
 	@grep '^register_timing: ' $(ECO_TOP)/register_timing.log
 
 eco-tree: $(ECO_TOP)/register_timing.rpt
+
+# ----------------------------------------------------------------------------
+# Bad inputs of the checks that release 2.2 extends
+# ----------------------------------------------------------------------------
+
+# The new register made to hold its own output must be seen unknown after
+# reset by the four-state check.
+ECO_CASES     := $(ECO_BUILD)/checks/cases
+
+.PHONY: eco-cases
+
+eco-cases:
+	@mkdir -p $(ECO_CASES)
+	python3 $(CHECK_CASES)/reset_xcheck/hold_register.py $(ECO_TOP)/final.v $(ECO_CASES)/hold_register/vgm_top.v \
+	  --instance $$(awk '{print $$1; exit}' $(ECO_TOP)/off_chain.txt)
+	! $(CHECK_ENV) python3 scripts/reset_xcheck/run_reset_xcheck.py --build $(ECO_BUILD) --sim $(XRESET_SIM) \
+	  --timeout $(CHECK_TIMEOUT) --level vgm_top --views netlist --netlist $(ECO_CASES)/hold_register/vgm_top.v \
+	  --out $(ECO_CASES)/hold_register > $(ECO_CASES)/hold_register.log 2>&1
+	grep '^FAIL netlist register .* known' $(ECO_CASES)/hold_register.log
+	grep '^PASS netlist simulation finished' $(ECO_CASES)/hold_register.log
+	@echo "reset check failed on the held register"

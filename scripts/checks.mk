@@ -65,7 +65,10 @@ check-scan-cases:
 	  --out $(CHECKS)/cases/reset_from_chain > $(CHECKS)/cases/reset_from_chain.log
 	grep '^FAIL partition 0 reset high' $(CHECKS)/cases/reset_from_chain.log
 	grep '^PASS simulation finished' $(CHECKS)/cases/reset_from_chain.log
-	@echo "scan shift check failed on both bad inputs"
+	! $(SCAN_SHIFT) --level vgm_top --off-chain $(CHECK_CASES)/scan_shift/on_chain.txt \
+	  --out $(CHECKS)/cases/on_chain > $(CHECKS)/cases/on_chain.log
+	grep '^FAIL off chain: .* (but it is on a chain)' $(CHECKS)/cases/on_chain.log
+	@echo "scan shift check failed on its three bad inputs"
 
 check-xreset-cases:
 	@mkdir -p $(CHECKS)/cases
@@ -159,4 +162,7 @@ check-spares-cases:
 	! $(call spare_check,vgm_part,$(SPARE_CASES)/stack_groups.def) > $(SPARE_CASES)/stack_groups.log
 	grep '^FAIL  reach outside the SRAM area: [0-9.]* um' $(SPARE_CASES)/stack_groups.log
 	grep '^PASS  groups: 16 of 16' $(SPARE_CASES)/stack_groups.log
-	@echo "spare check failed on its bad input"
+	! $(call spare_check,vgm_top,$(BUILD)/vgm_top/final.def) --used $(CHECK_CASES)/spares/unused_listed.txt \
+	  > $(SPARE_CASES)/unused_listed.log
+	grep '^FAIL  used: top_spare_g00_nand2' $(SPARE_CASES)/unused_listed.log
+	@echo "spare check failed on both bad inputs"

@@ -141,10 +141,12 @@ def trace(args, chains):
     # Flops that a metal-only ECO took from the spares stay off the chains,
     # each listed by name with its reason.
     for name, reason in read_off_chain(args.off_chain):
-        known = name in design.instances
-        item(known and name not in on_chains,
+        forms = {name, "\\" + name}
+        known = bool(forms & set(design.instances))
+        chained = bool(forms & on_chains)
+        item(known and not chained,
              f"off chain: {name}, {reason}" + ("" if known else " (no such instance)")
-             + (" (but it is on a chain)" if name in on_chains else ""))
+             + (" (but it is on a chain)" if chained else ""))
 
 
 def read_off_chain(path):
