@@ -152,7 +152,6 @@ reason = "test_mode bypasses the synchronizers, and each port is then a timed sy
 # the points move with the outline. They are numbers, because [vars] expand
 # only inside strings.
 [power]
-workload = "test=workload"
 
 # The window is the playback of the power virus, without the memory
 # loading ahead of it.

@@ -75,3 +75,12 @@ lef    = "$part_views/vgm_part.lef"
 gds    = "build/vgm_part/final.gds"
 report = "build/signoff/vgm_part/report.json"
 lib    = { slow = "$part_views/vgm_part_slow.lib", typical = "$part_views/vgm_part_typ.lib", fast = "$part_views/vgm_part_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The workload run of the bench, whose window is the power virus (the taps
+# and the window stand in the common settings)
+[power]
+workload = "test=workload,cases=cases"
