@@ -89,4 +89,9 @@ Run  Commit    Level     Stage       WNS (ns)   TNS (ns)   Hold    Overflow   DR
                                                                                            ns, release 2.1
 025  b1fe0b5   both      release     +0.192     0          +0.059  10 / 16    0            release 2.0 rebuilt, 66
                          rebuild                                   edges                   of 66 figures equal
+026  01bd434   vgm_top   ECO         -0.450 to  \-         +0.111  \-         0            6 mappings, 12 spares
+                         attempts    +0.086                                                taken; 0 cells changed,
+                                                                                           27 nets rerouted
+027  2f62b0b   both      release     +0.182     0          +0.023  5 / 5      0            release 2.1 rebuilt, 66
+                         rebuild                                   edges                   of 66 figures equal
 ===  ========  ========  ==========  =========  =========  ======  =========  ===========  ======================
