@@ -98,3 +98,37 @@ vgm_top_150,setup_slack_ns,0.151065
 vgm_top_150,synth_cells,4669
 vgm_top_150,timed_endpoints,16585
 vgm_top_150,wire_length_um,2.40163e+06
+vgm_top_eco,bench_latency_cycles,16
+vgm_top_eco,bench_sample_interval_cycles,2
+vgm_top_eco,bench_virus_end_ns,433789
+vgm_top_eco,bench_virus_start_ns,417437
+vgm_top_eco,cell_area_um2,229226
+vgm_top_eco,core_area_um2,6.41189e+06
+vgm_top_eco,die_area_um2,6.98562e+06
+vgm_top_eco,excepted_endpoints,18
+vgm_top_eco,exceptions,10
+vgm_top_eco,hold_slack_ns,0.111029
+vgm_top_eco,max_delays_ns,22.554
+vgm_top_eco,period_ns,7.518
+vgm_top_eco,power_mw,101.97
+vgm_top_eco,setup_slack_ns,0.91125
+vgm_top_eco,synth_cells,4657
+vgm_top_eco,timed_endpoints,16588
+vgm_top_eco,wire_length_um,2.40735e+06
+vgm_top_eco_150,bench_latency_cycles,16
+vgm_top_eco_150,bench_sample_interval_cycles,2
+vgm_top_eco_150,bench_virus_end_ns,384628
+vgm_top_eco_150,bench_virus_start_ns,370130
+vgm_top_eco_150,cell_area_um2,229226
+vgm_top_eco_150,core_area_um2,6.41189e+06
+vgm_top_eco_150,die_area_um2,6.98562e+06
+vgm_top_eco_150,excepted_endpoints,18
+vgm_top_eco_150,exceptions,10
+vgm_top_eco_150,hold_slack_ns,0.111029
+vgm_top_eco_150,max_delays_ns,19.998
+vgm_top_eco_150,period_ns,6.666
+vgm_top_eco_150,power_mw,114.996
+vgm_top_eco_150,setup_slack_ns,0.05925
+vgm_top_eco_150,synth_cells,4657
+vgm_top_eco_150,timed_endpoints,16588
+vgm_top_eco_150,wire_length_um,2.40735e+06
