@@ -94,4 +94,10 @@ Run  Commit    Level     Stage       WNS (ns)   TNS (ns)   Hold    Overflow   DR
                                                                                            27 nets rerouted
 027  2f62b0b   both      release     +0.182     0          +0.023  5 / 5      0            release 2.1 rebuilt, 66
                          rebuild                                   edges                   of 66 figures equal
+028  01bd434   vgm_top   ECO         +0.059     0          +0.111  \-         0            229,226 (PASS, release;
+                         sign-off                                                          133 MHz +0.911), 12
+                                                                                           spares, 0 cells changed
+028  01bd434   both      make        +0.058     0          +0.023  \-         0            36 of 36 steps passed,
+                         signoff                                                           IR 0.465%, skew 0.466
+                                                                                           ns, release 2.2
 ===  ========  ========  ==========  =========  =========  ======  =========  ===========  ======================
