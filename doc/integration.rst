@@ -5,13 +5,17 @@ Virtual-Gate Matrix Synthesizer: Integration Notes
 The block (``vgm_top``) is one hardened top level holding four copies of one
 hardened partition (``vgm_part``). It is placed between the DAC interface
 bank on the south edge and the control processor on the north edge. Release
-2.1 is release 2.0, the 150 MHz speed grade of release 1.2, with spare cells
-for metal-only changes and decap cells in both levels. Its function is that
-of release 1.2 cycle for cycle, and its outline, pins and pin order are
-those of release 1.2. One layout is built for 150 MHz and signed off at both
-150 MHz and 133 MHz, so the chip can take it in either grade. These notes give what
-the chip must provide and what it receives. Every figure names the run of
-``runs/runs.rst`` that made it.
+2.2 is release 2.1 with CTRL.FALLING, which selects the falling edge of
+``trigger``, and ID revision 3, made in the metal and via layers of release
+2.1's top alone from its spare cells. Its partition and every base layer of
+its top are release 2.1's, and its outline, pins and pin order are those of
+release 1.2. Release 2.1 is release 2.0, the 150 MHz speed grade of release
+1.2, with spare cells for metal-only changes and decap cells in both levels.
+One layout is built for 150 MHz and signed off at both 150 MHz and 133 MHz,
+so the chip can take it in either grade. These notes give what the chip
+must provide and what it receives. Every figure names the run of
+``runs/runs.rst`` that made it, and figures of the partition and of the
+top's base layers from release 2.1's runs hold for release 2.2.
 
 1. Hand-off
 ===========
@@ -20,7 +24,8 @@ the chip must provide and what it receives. Every figure names the run of
 ---------
 
 The views for chip integration are given in the following table, with the
-grade of each. All are of release 2.1. ``make handoff`` collects
+grade of each. All are of release 2.2: the top's from its ECO layout and
+the partition's from release 2.1. ``make handoff`` collects
 them into ``build/handoff/`` from the final layouts of both levels, their
 sign-off runs at 150 MHz, the flat IR solve (``make flat-ir``) and the IR maps
 (``make ir-maps``), which must exist, and rebuilds none of them. The corners
@@ -64,16 +69,45 @@ View                              Grade                Contents
 
 A view marked both serves both grades. The power views are taken at 150 MHz
 and bound the 133 MHz grade too (section 5). The first line of each SDC file
-names its level, mode and grade. The ID register reads revision 2, as in
-release 1.2, so software cannot tell the grades apart (interface
-specification, section 3.4).
+names its level, mode and grade. The ID register reads revision 3, so
+software can tell release 2.2 from the releases before it, but not the
+grades apart (interface specification, section 3.4). ``make handoff-2.1``
+collects the views of release 2.1 into ``build/handoff_2.1/``.
 
-1.2 Changes since release 2.0
+1.2 Changes since release 2.1
 -----------------------------
 
-Release 2.1 differs from release 2.0 as seen by the chip in the items of
-the following table. Both levels were laid out anew, so every view is new,
-but the function, the ports and the outline are not changed. Release 2.0
+Release 2.2 differs from release 2.1 as seen by the chip in the items of the
+following table.
+
+==============================  ==================================================
+Item                            Release 2.2 against release 2.1
+==============================  ==================================================
+Registers (software)            CTRL bit 3 FALLING, read and write, reset 0 by the
+                                core reset alone: 1 starts a run on a falling
+                                edge of ``trigger``. ID reads 0x56474D3n
+                                (revision 3). A driver that writes CTRL with bit
+                                3 at 0, as for release 2.1, keeps the rising
+                                edge. FALLING should be changed while ARM is 0
+                                (interface specification, sections 3.4 and 4.2)
+Masks                           the top's Metal2 to Metal5 and Via1 to Via4
+                                changed, every other layer of the top and the
+                                whole partition as in release 2.1
+                                (``make check-masks``, run 028)
+Cells                           none added, removed, moved or resized; 12 of the
+                                top's 70 spare cells connected (section 7)
+Ports, pins, pin order,         unchanged (``make check-drop-in``)
+outline, supply taps
+Top's timing views, SPEF,       new from the ECO layout; the partition's views
+netlist, GDS, LEF               are release 2.1's
+Scan                            chains and lengths unchanged; FALLING is a flop
+                                on no chain (section 4)
+==============================  ==================================================
+
+Release 2.1 differs from release 2.0 in the items of the following table.
+
+Both levels were laid out anew, so every view was new, but the function,
+the ports and the outline did not change. Release 2.0
 was the 150 MHz grade of release 1.2, with an early SRAM clock inside both
 levels and one set of constraints a grade.
 
@@ -285,7 +319,17 @@ the test modes are those of the specification, section 6 (``scan_*``,
 ``test_mode`` and the resets 1.5 ns in capture and 16 ns in shift). The shift
 models of section 1.3 give the arcs. Both patterns 0011 and 0101 passed
 through every chain of the final netlists of release 2.1 in the project's
-scan shift simulation (run 024). The spare flops are on no chain.
+scan shift simulation (run 024), and through those of release 2.2
+(run 028). The spare flops are on no chain.
+
+Release 2.2's FALLING (``top_spare_g02_flop``) is a flop on no chain. Its scan
+inputs stay tied low, and in shift it loads from the CTRL write decode of
+flops that are shifting, so its value at capture is not controlled. Test
+generation must take it as an unknown source: through the trigger edge
+detector it reaches the capture of 82 scan flops of the sequencer and the
+IGNORED count, and faults on its own logic are not reached by scan
+(specification, section 13.4). Patterns of release 2.1 cannot be reused
+unchanged.
 
 5. Power and IR drop
 ====================
@@ -391,6 +435,16 @@ holds 0 and no clock reaches it. It needs its clock pin on a leaf net of
 the tree of its domain and its reset on the level's reset net, and its scan
 enable and scan input may stay tied, which keeps it off the chains. The
 reach of the groups is given in the specification, section 11.1.
+
+Release 2.2 connected 12 of the top's spares, all in the groups beside the
+sequencer (``g01``) and the AXI4-Lite registers (``g02``), and left the
+others tied and open (specification, section 13.2). Its spare table marks
+each spare in use with its function. The flop in use takes a clock leaf of
+the core clock and a tie-high on its reset input, and its reset is the
+synchronous core reset through its data input. Of the top's 63 spare gates
+and flops, 51 remain for later changes: group 2 keeps only its OAI21, group
+1 its NAND2, AOI21, OAI21, MUX2 and flop, and the other five groups all
+their cells.
 
 Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``, 35.5 and 17.9 fF
 between the rails) fill part of the free rows where the logic switches most

@@ -695,7 +695,7 @@ FALLING's clock input joins ``clknet_leaf_62_clk_core``, the leaf of the
 ungated core clock nearest the spare flop with a load to spare, 15 um from
 it. ARM, the CTRL register whose write enable FALLING shares, is on another
 leaf of the same tree, and FALLING is clocked 10 ps after it at the slow
-corner (register timing report of run 026). The reset is the synchronous
+corner (register timing report of runs 026 and 028). The reset is the synchronous
 core-domain reset of every register: the mux's select is the hold term of
 CTRL's enable and its data the written bit gated by the reset, so FALLING
 clears on the first clock edge of a core reset, as ARM does. Its
