@@ -21,7 +21,8 @@ gds   = "build/eco/vgm_top/final.gds"
 # Release 2.1's base layers are taken as taped out: only spare cells take
 # new connections, so cells, places, fill, ports, pins and outline stay. The
 # patch routes on Metal1 to Metal5, and the supply straps on the top metals
-# stay too.
+# stay too. The start is release 2.1's final DEF, because the sign-off
+# command's reader is older than the layout database's schema.
 [frozen]
 start  = "build/vgm_top/final.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
