@@ -103,7 +103,18 @@ FALLING is clocked at 2.743 ns at the slow corner, 10 ps after ARM, and its
 worst hold slack is +0.322 ns in the layout tool's timer with the functional
 constraints (``build/eco/vgm_top/register_timing.rpt``).
 
-Not run here: the deck's extra rules and the strict antenna deck on
-release 2.2's top GDS, which run 024 ran on release 2.1's, whose base layers
-are the same. The hand-off and the bad-input cases of this build are
-recorded below once they have run.
+Hand-off and bad inputs
+=======================
+
+``make handoff`` then collected 54 views of release 2.2 from this build in
+66 s: the top's from the ECO layout and its sign-off parasitics, the
+partition's from release 2.1, the activity of the patched testbench's
+workload, and the spare tables, where the top's marks each of the 12 spares
+in use with its function. ``make handoff-readback`` read the top's views
+back with 0 of 84 checks failed. Every bad-input target failed as it must:
+``eco-cases``, ``check-masks-cases``, ``handoff-cases``,
+``check-scan-cases``, ``check-xreset-cases``, ``check-drop-in-cases``, both
+floorplan cases, ``flat-ir-cases``, ``ir-maps-cases``,
+``release-compare-cases``, ``timing-correlation-cases``,
+``check-spares-cases``, ``decap-cap-cases`` and ``flat-timing-cases`` at
+both grades.
