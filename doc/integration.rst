@@ -135,7 +135,7 @@ with its direction, use and shapes) and the top's outline and ports (each
 port's position, orientation, layer and shapes) with the table that the same
 script wrote from the layouts of release 1.2. It passed on the layouts of
 release 2.1 with no difference, 221 pins of the partition and 237 of the top
-(run 024).
+(run 024), and on release 2.2's top (run 028).
 
 1.3 Timing views and constraints
 --------------------------------
@@ -175,8 +175,8 @@ taps on the pin shapes, as the top reaches the partition's TopMetal1 pins.
 them: the abstract, netlist, models, parasitics and the functional
 constraints of both grades in the open timer, and the GDS in the layout
 viewer's scripting. Each grade's constraints must carry that grade's clock
-periods. The results on the views of release 2.1 are given in the following
-table. All 84 checks passed (run 024).
+periods. The results on the views of release 2.2 are given in the following
+table. All 84 checks passed (run 028).
 
 =====================================  ============================================
 Item                                   Read back
@@ -189,20 +189,21 @@ GDS                                    one top cell of the same box, 237 pin
 netlist                                12,622 instances, all linked to the
                                        Liberty of each corner
 parasitics                             on every driven net with a load, none
-                                       on the 71 drivers without one, 63 of
-                                       them outputs of spare cells
+                                       on the 59 drivers without one, 51 of
+                                       them outputs of unused spare cells
 unconstrained endpoints                2, the first stages of the two reset
                                        synchronizers, whose inputs are
                                        asynchronous
-setup / hold at 150 MHz, slow          +0.567 / +0.334 ns
+setup / hold at 150 MHz, slow          +0.059 / +0.334 ns
 setup / hold at 150 MHz, fast          +2.021 / +0.111 ns
-setup / hold at 133 MHz, slow          +1.419 / +0.334 ns
+setup / hold at 133 MHz, slow          +0.911 / +0.334 ns
 setup / hold at 133 MHz, fast          +2.873 / +0.111 ns
 =====================================  ============================================
 
 The functional slacks at both grades are those of the top's sign-off runs
-in functional operation (run 024). The top's worst slack of all modes lies
-in scan capture, +0.151 ns at 150 MHz and +1.003 ns at 133 MHz.
+in functional operation (run 028), and also the top's worst of all modes.
+Release 2.1's views read +0.567 ns and +1.419 ns at slow, with its worst
+slack of all modes in scan capture, +0.151 ns and +1.003 ns (run 024).
 
 2. Requirements on the chip
 ===========================
@@ -393,6 +394,10 @@ u_part2    4,318.32      22.40     22.29
 u_part3    5,375.76      24.53     24.38
 total                    119.78    119.77
 =========  ============  ========  ========
+
+Release 2.2's sign-off runs and flat solve gave the same power, drops and
+virus window to the digits shown, and tap currents within 0.01 mA of these
+(run 028).
 
 The maps of section 1 show the drop of each rail by tile. The highest drop
 of the flat solve lies at a clock buffer in the north strip near its east end
