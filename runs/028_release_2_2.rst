@@ -118,3 +118,15 @@ floorplan cases, ``flat-ir-cases``, ``ir-maps-cases``,
 ``release-compare-cases``, ``timing-correlation-cases``,
 ``check-spares-cases``, ``decap-cap-cases`` and ``flat-timing-cases`` at
 both grades.
+
+Probes on release 2.2's top GDS
+===============================
+
+Two checks that ``make signoff`` leaves out ran afterwards on the GDS of
+this build, each with its own output folder: the sign-off command's deck
+with the kit's extra rules (a copy of the 150 MHz ECO configuration with
+``extra_rules = true``, run with ``--only drc``), which passed 862 rules in
+1,306 s, and the kit's antenna deck with no diode counted as a driver,
+which found no marker in 14 minutes. Run 024 ran the same two on release
+2.1's top GDS.
+
