@@ -6,7 +6,7 @@ The plan of the block was reviewed before design work by readers who had no part
 in it and worked concrete cases through it. Each finding that held is given in
 the following table with its failing case, severity, fix and the test or run
 that covers it. Later findings and changes of the architecture follow in
-sections 2 and 3. Bench runs are named by their plusargs (the testbench, section 1).
+sections 2 to 5. Bench runs are named by their plusargs (the testbench, section 1).
 
 1. Findings on the plan
 =======================
@@ -488,3 +488,159 @@ wrote the tests from the interface specification alone (rows 46 to 48).
      - minor
      - Not counted, during a run too, as the RTL does.
      - ``falling_ignored``
+
+5. Findings on the 512-word derivative
+======================================
+
+The plan of ``vgm_top_w512`` was reviewed once before design work, by one
+reader who had no part in it and had only the requirements, the plan and the
+released interface specification, floorplan settings and testbench (rows D1
+to D5). The derivative's specification and floorplan plan were then reviewed
+again before its RTL landed, by another reader who had no part in the change
+(rows R1 to R7). The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A waveform read of two cycles meets the AXI4-Lite access granted in
+       the cycle after the reader's read, so the word register loads the
+       AXI4-Lite word or a mix of both.
+     - serious
+     - The read stays one cycle. It closes with the word register and the
+       AXI4-Lite capture registers at the SRAM pins and the SRAM clock pins
+       early by the top's lead (specification, section 4).
+     - sign-off setup of ``vgm_top_w512`` at slow on the SRAM output paths,
+       and the testbench's AXI4-Lite reads of the waveform memory in every
+       cycle of the reader's 8 during playback of words on both sides of 256
+   * - D2
+     - Scan capture times a multicycle read of the 512-word SRAM as a
+       one-cycle path.
+     - serious
+     - Falls away with D1. No multicycle path is taken.
+     - sign-off setup of ``vgm_top_w512`` at slow, capture mode, with no
+       exception on the SRAM output paths
+   * - D3
+     - With ninth bits written per entry, a SET-only write cleared them, and
+       moving an entry across word 256 took two writes, so a fetch between
+       them played a start that neither program holds.
+     - serious
+     - EXT at 0x04400 holds the ninth bits of the next entry write, which
+       stores them in the same SRAM write as the word under byte strobes 0
+       and 1 and then clears EXT (interface specification, section 3.3).
+     - testbench cases on ``vgm_top_w512``: a SET-only write, an entry moved
+       across word 256 during a run, an entry write without EXT, and the
+       read-back of the ninth bits
+   * - D4
+     - ID could not tell the two tops apart without breaking the software of
+       release 2.2.
+     - serious
+     - ID keeps its value on both tops, and SIZE at 0x05014 gives the depth.
+       Release 2.2 answers 0x05014 with SLVERR.
+     - testbench reads of ID and SIZE on both tops, and the model's cases
+   * - D5
+     - The outline was derived wrongly. The arrangement of ``vgm_top`` needs
+       about 1,877 um of centre region and a 6,147 um outline. The latency
+       was derived from the first sample, not measured.
+     - minor
+     - The width is derived from the SRAM row (specification, section 7.2).
+       The workload run measures the latency from the SRAM address capture
+       on both tops.
+     - the floorplan log of ``vgm_top_w512`` against the die-area goal, and
+       the workload run's latency figure on both tops, with the bench seen
+       to fail on a copy with one more pipeline stage
+   * - R1
+     - Edge A was defined at the SRAM wrappers' pins. The bench may not reach
+       inside the design, and the synthesized and final netlists hold no
+       wrapper (the macros are flat instances), so the latency check could
+       not run at gate level.
+     - serious
+     - Edge A is defined at the macro pins, at A_CLK with A_MEN = 1,
+       A_REN = 1, A_WEN = 0, A_BIST_EN = 0 and the word on A_ADDR, which is
+       the same edge at the wrappers' pins. The testbench observes these
+       pins from outside the design (interface specification, section 4.2,
+       and specification, section 12).
+     - the workload run on both tops, in RTL and at gate level, with a
+       latency of 16 cycles, and its failure on the copy with one more stage
+       after the SRAM
+   * - R2
+     - EXT is written with 1 and an entry write of START[7:0] = 0x2C (START
+       300) is taken. The AXI4-Lite reset drops its response, and software
+       repeats the write. EXT is now 0, so the entry is stored with START 44.
+     - minor
+     - After either reset, and after an entry write whose response was lost,
+       software writes EXT again and then the entry, and can confirm the
+       result at 0x04800 + 4e (interface specification, sections 2.2 and
+       3.3).
+     - ``reset_axi`` and ``reset_core`` on the derivative: a reset at every
+       cycle of an EXT and entry pair, the pair rewritten and both the entry
+       and its ninth bits read back, and a bad-input copy that repeats the
+       entry write alone and must see START[8] = 0
+   * - R3
+     - The derivative's taps stand at 0.1 to 0.9 of the width, where section
+       8 placed every tap at its region's middle. At the planned width of
+       6,147 um taps 2 and 4 lie about 250 um from the middles of
+       ``u_part1`` and ``u_part2``.
+     - minor
+     - The customer's fractions stand. Section 8's table gives the region
+       middles as ``vgm_top``'s taps and the fractions of the width beside
+       them as those of ``vgm_top_w512``, and each top's flat IR solve feeds
+       from its own taps.
+     - the floorplan check of each top against its taps in section 8, and
+       ``flat-ir`` on ``vgm_top_w512`` with its taps named in the record
+   * - R4
+     - The spare groups are placed as in ``vgm_top`` on an SRAM row about
+       435 um wider. In a trial placement outside the recorded runs, a cell in back
+       gap 1 and a DAC buffer lay beyond the reach limits of 1,200 um and
+       1,700 um.
+     - minor
+     - The derivative's groups follow ``vgm_top``'s rule and limits, and the
+       spare check on its layout reports their reach (specification, section
+       11.1).
+     - ``check-spares`` on the final layout of ``vgm_top_w512``, with the
+       reach inside and outside the SRAM area in the run record
+   * - R5
+     - The own checks of section 12 had no rule for the derivative. Drop-in
+       asked for release 1.2's outline, flat timing ran at 150 MHz, where the
+       512x64 read path is short by 0.36 ns, and flat IR used a 150 MHz
+       virus power that the derivative does not have.
+     - minor
+     - Drop-in checks the height, partition abstract, pin sides and pin
+       order, flat timing runs at 133 MHz only, and flat IR takes 1.25 times
+       the derivative's own virus power from its own taps, at most 2%
+       (specification, section 12).
+     - ``make signoff`` on ``vgm_top_w512`` running these checks, and the
+       drop-in side rules failing on a taller outline, a pin moved to
+       another edge and two pins swapped
+   * - R6
+     - EXT is written with 3, then entry 5 and entry 6 are written. The
+       outcome table gave entry 6 the ninth bits 3, where section 3.3 and
+       the model give 0.
+     - minor
+     - An entry write takes EXT as the last write to EXT, entry write or
+       reset left it (interface specification, section 4.4).
+     - the ``ninth`` case of ``vgm_top_w512``, with two entry writes after
+       one write to EXT and both ninth-bit words read back
+   * - R7
+     - (a) Both tops were said to have the same function cycle for cycle,
+       though ID, SIZE and words past 255 differ. (b) One clock-to-output of
+       5.46 ns was given for every SRAM. (c) Section 13 spoke of release
+       2.2's scan exclusion in the present tense and cited files that release
+       3.0 removes. (d) The accesses that leave EXT read as a closed list.
+       (e) The playback run wrapped past word 255 on both tops. (f) The
+       base-outline trial's overflow was not defined.
+     - note
+     - (a) The same timing in cycles. (b) Each macro's figure. (c) Section
+       13 describes release 2.2 as made, with its ECO files in commit
+       01bd434, and 13.4 is in the past tense. (d) Every access other than an
+       entry write or a write to EXT with byte strobe 0 leaves EXT. (e) Cases
+       per top and a wrap past the last word. (f) Overflow as the router
+       reports it, gcell edges over their adjusted capacity, as in the runs
+       of ``vgm_top``.
+     - a reading of each statement against the check that it feeds

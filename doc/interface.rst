@@ -2,10 +2,13 @@
 Virtual-Gate Matrix Synthesizer: Interface
 ==============================================
 
-The virtual-gate matrix synthesizer (``vgm_top``) plays stored virtual-gate
-waveforms and drives eight physical gate samples to the DAC interface. This
-document gives what is seen at its ports and registers. The plan of the block,
-its floorplan and its clocking are in the specification.
+The virtual-gate matrix synthesizer plays stored virtual-gate waveforms and
+drives eight physical gate samples to the DAC interface. Two tops are built
+from one RTL: ``vgm_top`` with a waveform memory of 256 words, and
+``vgm_top_w512`` with 512 words. This document gives what is seen at their
+ports and registers, which are the same on both tops wherever no difference
+is stated. The plan of the block, its floorplan and its clocking are in the
+specification.
 
 1. Ports
 ========
@@ -13,14 +16,15 @@ its floorplan and its clocking are in the specification.
 1.1 Top level
 -------------
 
-The ports of ``vgm_top`` are listed in the following table. Every input other
+The ports of ``vgm_top`` are listed in the following table.
+``vgm_top_w512`` has the same ports, pin sides and pin order. Every input other
 than a clock or a reset is sampled on the rising edge of the clock given, and
 every output other than a scan output changes only after that edge.
 
 ==================  =====  ======  ========  ==================================================
 Port                Dir    Width   Clock     Function
 ==================  =====  ======  ========  ==================================================
-``clk_core``        in     1                 core clock, 150 MHz (133 MHz grade)
+``clk_core``        in     1                 core clock, 150 MHz or 133 MHz (section 2.1)
 ``rst_core_n``      in     1       async     core reset, active low
 ``axi_aclk``        in     1                 AXI4-Lite clock, ``clk_core`` divided by 2
 ``axi_aresetn``     in     1       async     AXI4-Lite reset, active low
@@ -71,8 +75,9 @@ chain and carry no meaning.
 1.2 Partition
 -------------
 
-Each partition (``vgm_part``, instances ``u_part0`` to ``u_part3``) has the
-ports in the following table. All are on ``clk_core``. Inputs are registered
+Each partition (``vgm_part``, instances ``u_part0`` to ``u_part3``, or
+``u_top.u_part0`` to ``u_top.u_part3`` in ``vgm_top_w512``) has the ports in
+the following table. All are on ``clk_core``. Inputs are registered
 at the partition boundary and outputs come from registers.
 
 ==================  =====  ======  =========================================================
@@ -127,10 +132,11 @@ The partition protocol is as follows.
 2.1 Clocks
 ----------
 
-``clk_core`` runs at 150 MHz (6.666 ns) in the 150 MHz grade and at 133 MHz
-(7.518 ns) in the 133 MHz grade. Both grades have the same function cycle for
-cycle, so every count of cycles in this document holds in both. ``axi_aclk``
-is ``clk_core`` divided by 2 in the chip's clock controller. Its rising edge must come 0 to 0.5 ns after
+``clk_core`` runs at 150 MHz (6.666 ns) in the 150 MHz grade of ``vgm_top``
+and at 133 MHz (7.518 ns) in the 133 MHz grade. ``vgm_top_w512`` has the
+133 MHz grade only. Both grades and both tops have the same timing in
+cycles, so every count of cycles in this document holds in all of them.
+``axi_aclk`` is ``clk_core`` divided by 2 in the chip's clock controller. Its rising edge must come 0 to 0.5 ns after
 the ``clk_core`` rising edge that it follows, at the block's ports. The two
 clocks are timed together, and no transfer between them passes through a
 synchronizer. In scan shift both clocks run at 25 MHz. In scan capture they run
@@ -150,7 +156,7 @@ acts as in the following table.
 Effect on           ``rst_core_n`` low                                  ``axi_aresetn`` low
 ==================  ==================================================  ==================================================
 memories            contents kept                                       contents kept
-registers           reset values (section 3)                            unchanged
+registers           reset values (section 3)                            unchanged, except EXT (section 3.3)
 playback            stopped, not armed, no run in progress              unaffected
 DAC outputs         ``dac<p>_valid`` and ``dac<p>_data`` are 0          unaffected
 AXI4-Lite port      ``s_axi_awready``, ``s_axi_wready`` and             all outputs 0
@@ -164,10 +170,17 @@ A reset acts from the third edge of its domain's clock after it falls, once it
 has passed the two synchronizer stages, and reaches the partitions one core
 edge later. A transfer whose response handshake comes before the core reset
 acts ends as usual. A write that a core reset interrupts may or may not have
-taken effect, and it changes no other word. A transfer that the core domain has taken when the AXI4-Lite
-reset arrives is completed inside the core domain, and its response is dropped.
-The write ready and read ready outputs stay 0 after either reset until both
+taken effect, and it changes no other word. On ``vgm_top_w512`` an entry
+write takes effect with its ninth bits or not at all. A transfer that the
+core domain has taken when the AXI4-Lite reset arrives is completed inside
+the core domain, and its response is dropped. The write ready and read ready outputs stay 0 after either reset until both
 domains are out of reset and the core domain is idle.
+
+On ``vgm_top_w512`` an entry write takes its ninth bits from EXT, which a
+reset or the first attempt may have cleared, so it cannot simply be
+repeated. After either reset, and after any entry write whose response was
+lost, software must write EXT again and then the entry, and can confirm the
+result at 0x04800 + 4e (section 3.3).
 
 The minimum lengths of the resets are given in the following table. They
 cover the longest transfer between the domains, a partition register read.
@@ -195,44 +208,116 @@ and vector is 0, so the samples are 0 until the first run.
 Addresses are byte addresses, and every access is one 32-bit word. Address bits
 1 and 0 are ignored. Write strobes select the bytes written in every region. The address map is given in the following table.
 
-=================  =================  ==========================================
-From               To                 Contents
-=================  =================  ==========================================
-0x00000            0x03FFF            waveform memory
-0x04000            0x043FF            segment table
-0x05000            0x05013            control registers
-0x10000            0x11FFF            partition 0 (gates 0 and 1)
-0x12000            0x13FFF            partition 1 (gates 2 and 3)
-0x14000            0x15FFF            partition 2 (gates 4 and 5)
-0x16000            0x17FFF            partition 3 (gates 6 and 7)
-=================  =================  ==========================================
+=================  =================  ==========  ==========================================
+From               To                 Top         Contents
+=================  =================  ==========  ==========================================
+0x00000            0x03FFF            both        waveform memory, words 0 to 255
+0x04000            0x043FF            both        segment table, entries
+0x04400            0x04403            w512 only   EXT, ninth bits of the next entry write
+0x04800            0x04BFF            w512 only   segment table, ninth bits of the entries
+0x05000            0x05017            both        control registers
+0x08000            0x0BFFF            w512 only   waveform memory, words 256 to 511
+0x10000            0x11FFF            both        partition 0 (gates 0 and 1)
+0x12000            0x13FFF            both        partition 1 (gates 2 and 3)
+0x14000            0x15FFF            both        partition 2 (gates 4 and 5)
+0x16000            0x17FFF            both        partition 3 (gates 6 and 7)
+=================  =================  ==========  ==========================================
 
 An access to any other address, or to a reserved word inside a region, ends
-with SLVERR. Its read data is 0 and its write is dropped.
+with SLVERR. Its read data is 0 and its write is dropped. On ``vgm_top`` the
+rows marked w512 only are not mapped, so every access to them ends with
+SLVERR in the same way.
+
+A write to a read-only word (STATUS, ID, SIZE, SETS and the ninth bits of
+the entries) is dropped and ends with OKAY.
 
 3.2 Waveform memory
 -------------------
 
-The waveform memory holds 256 words of 384 bits. Bits 96k+12c+11 to 96k+12c
-of a word hold the 12-bit two's complement sample of virtual channel c at
-sample time k (c = 0 to 7, k = 0 to 3). The 32-bit lane l (l = 0 to 11) of
-word w holds bits 32l+31 to 32l and is at address 64w + 4l. Lanes 12 to 15
-(64w + 48 to 64w + 60) are reserved. Write strobes select the bytes written.
+The waveform memory holds N words of 384 bits, with N = 256 on ``vgm_top``
+and N = 512 on ``vgm_top_w512``. Bits 96k+12c+11 to 96k+12c of a word hold
+the 12-bit two's complement sample of virtual channel c at sample time k
+(c = 0 to 7, k = 0 to 3). The 32-bit lane l (l = 0 to 11) of word w holds
+bits 32l+31 to 32l. It is at address 64w + 4l for words 0 to 255, and at
+0x08000 + 64(w - 256) + 4l for words 256 to 511. Lanes 12 to 15 of every
+word (byte offsets 48 to 60 within its 64 bytes) are reserved. Write strobes
+select the bytes written.
 
 3.3 Segment table
 -----------------
 
-The segment table holds 256 entries. Entry e is at address 0x04000 + 4e and
-has the fields in the following table.
+The segment table holds 256 entries on both tops. Entry e is at address
+0x04000 + 4e and has the fields in the following table.
 
 ======  ============  =========================================================
 Bits    Field         Meaning
 ======  ============  =========================================================
-7:0     START         first waveform word
-15:8    LENGTH        words in the segment, 0 for 256
+7:0     START         first waveform word, bits 7 to 0
+15:8    LENGTH        words in the segment, bits 7 to 0
 23:16   REPEAT        plays of the entry minus 1
 31:24   SET           coefficient set used by the segment
 ======  ============  =========================================================
+
+On ``vgm_top`` START and LENGTH have these 8 bits alone. On ``vgm_top_w512``
+each has a ninth bit, START[8] and LENGTH[8], which is stored with the entry
+and written through EXT. START is the first word of the segment (0 to N-1),
+and the following words are counted up modulo N (section 3.2), so a segment
+goes on from word N-1 to word 0. LENGTH gives the number of words L in the
+segment as in the following table. On ``vgm_top`` LENGTH[8] is always 0.
+
+===========  ============  ============
+LENGTH[8]    LENGTH[7:0]   L
+===========  ============  ============
+0            1 to 255      1 to 255
+0            0             256
+1            1 to 255      257 to 511
+1            0             512
+===========  ============  ============
+
+EXT at 0x04400 holds the ninth bits for the next write to an entry, in the
+bits of the following table. Bits 31 to 2 read 0, and EXT reads back as it
+was written.
+
+=====  ==========  ============================================================
+Bit    Name        Stored by the next entry write
+=====  ==========  ============================================================
+0      START8      as START[8], if the write has byte strobe 0
+1      LENGTH8     as LENGTH[8], if the write has byte strobe 1
+=====  ==========  ============================================================
+
+A write to EXT with byte strobe 0 loads bits 1 and 0 from the write data, and
+a write without it leaves EXT as it was. The core domain takes it as a write
+to a control register (section 4.3). A write to entry e stores START[8] from
+EXT bit 0 if byte strobe 0 is set, and LENGTH[8] from EXT bit 1 if byte
+strobe 1 is set, in the same SRAM write as the bytes of the word. START and
+LENGTH are therefore always written whole, and a ninth bit whose byte strobe
+is clear keeps its value. Every write to an entry then clears EXT, whatever
+its strobes, a write with none included. Apart from the resets, EXT is
+changed only by a write to EXT with byte strobe 0 and by an entry write.
+Every other access leaves it as it is, whether it is a read or a write and
+whether it ends with OKAY or SLVERR.
+
+To change an entry together with its ninth bits, software writes EXT and then
+the entry, so the entry changes in one SRAM write. A program that never
+writes EXT stores ninth bits of 0 wherever it writes START or LENGTH.
+
+EXT resets to 0 with the core domain, like every register. The AXI4-Lite
+reset clears it as well, on the first core edge at which that reset acts and
+the core domain is idle, because a program that starts after that reset
+would otherwise have its first entry write take ninth bits left by an earlier
+one. A transfer that the core domain has taken when the AXI4-Lite reset
+arrives therefore completes with EXT as it stood (section 2.2), and EXT is 0
+in the first transfer after the reset.
+
+After either reset, and after any entry write whose response was lost,
+software must write EXT again and then the entry. A reset leaves EXT at 0,
+and a lost entry write may already have cleared it, so the entry write
+repeated alone can store ninth bits of 0. The ninth bits read back at
+0x04800 + 4e confirm the result.
+
+The ninth bits of entry e read at 0x04800 + 4e, START[8] in bit 0 and
+LENGTH[8] in bit 1. Bits 31 to 2 read 0. These words are read through the
+segment table like the entries.
 
 3.4 Control registers
 ---------------------
@@ -254,17 +339,26 @@ Address    Name          Access  Reset          Fields
 0x0500C    IGNORED       RO/WC   0x00000000     15:0: triggers and starts ignored while running,
                                                 held at 0xFFFF. A write of any value clears it.
 0x05010    ID            RO      0x56474D3n     31:8: 0x56474D. 7:4: revision, 3. 3:0: FIR_TAPS (n).
+0x05014    SIZE          RO      constant       31:0: words in the waveform memory, 0x00000100
+                                                (256) on ``vgm_top``, 0x00000200 (512) on
+                                                ``vgm_top_w512``.
 =========  ============  ======  =============  ====================================================
 
 CTRL bits 0 to 3 are written together under byte strobe 0; a write without
 it leaves all four. FALLING is cleared by the core-domain reset alone, like
 ARM, and keeps its value through the AXI4-Lite reset.
 
-Revision 3 (release 2.2) adds CTRL.FALLING. Revision 2 (releases 1.2 to 2.1)
-has no such bit: a trigger run always starts on a rising edge, CTRL bit 3 is
-written without effect and reads 0, and ID reads 0x56474D2n. Revision 2 adds
-the CLIP register of each partition (section 3.5). Revision 1 answers its
-offset with SLVERR, as a reserved word.
+Revision 3 adds CTRL.FALLING. It is the revision of every top built from this
+RTL, as it was of release 2.2. Revision 2 (releases 1.2 to 2.1) has no such bit: a
+trigger run always starts on a rising edge, CTRL bit 3 is written without
+effect and reads 0, and ID reads 0x56474D2n. Revision 2 adds the CLIP
+register of each partition (section 3.5). Revision 1 answers its offset with
+SLVERR, as a reserved word.
+
+ID reads the same on both tops, so software tells them apart by SIZE. SIZE
+leaves the revision at 3. Release 2.2 and every earlier release answer
+0x05014 with SLVERR, as a reserved word, which also marks a top with 256
+words.
 
 3.5 Partition region
 --------------------
@@ -307,9 +401,6 @@ with 14 fraction bits in bits 15 to 0 (-2.0 to +1.99994). Tap 0 resets to
 index changes when a preload is issued and the active index on a swap. Unused
 bits of the tap registers and of SETS read 0. Byte strobes select the bytes
 written.
-
-A write to a read-only register (STATUS, ID, SETS) is dropped and ends with
-OKAY.
 
 CLIP holds the saturation flags of the partition in the bits of the following
 table. Bits 31 to 4 read 0, and the register resets to 0 with the core domain.
@@ -393,10 +484,10 @@ edges (a run, and one count in IGNORED) or on neither.
 
 A run plays entries FIRST to LAST of the segment table, counting up modulo 256.
 Each entry plays REPEAT+1 times, and the sequence plays LOOPS+1 times. A play
-of an entry reads LENGTH words (256 if LENGTH is 0) from word START onward,
-modulo 256. Every play of an entry is a segment. One word is read every 8
-cycles, with no gap between segments, and each word gives four vectors, one every
-2 cycles, sample time 0 first. STATUS.RUNNING is 1 from the start until the
+of an entry reads L words (section 3.3) from word START onward, modulo N
+(256 on ``vgm_top``, 512 on ``vgm_top_w512``). Every play of an entry is a
+segment. One word is read every 8 cycles, with no gap between segments, and
+each word gives four vectors, one every 2 cycles, sample time 0 first. STATUS.RUNNING is 1 from the start until the
 last word of the run is read. A write of 1 to CTRL.STOP ends the run. Words
 are read as usual up to 2 cycles after the edge at which the core domain takes
 the write (section 4.3), and no word is read later.
@@ -426,8 +517,27 @@ domain takes the write (section 4.3). The sample of word n of the run (n
 counted from 0 over the whole run), sample time k and gate g is on
 ``dac<p>_data`` 8n + 2k + g cycles after the first sample, with
 ``dac<p>_gate`` = g and ``dac<p>_valid`` = 1, and is the same edge in all four
-partitions. Every gate therefore gets a sample every 2 cycles, and the latency
-from a word's read to its last sample on the port is 16 cycles.
+partitions. Every gate therefore gets a sample every 2 cycles.
+
+The latency of a word is counted from edge A, the ``clk_core`` edge at which
+the waveform SRAMs take its address for the reader. Edge A is defined at the
+pins of the six waveform macros, as the rising edge at A_CLK at which all six
+have A_MEN = 1, A_REN = 1, A_WEN = 0 and A_BIST_EN = 0, with the word's
+address on A_ADDR. Each SRAM wrapper drives these pins from its enable,
+write and address alone, with A_REN the inverse of the write and A_BIST_EN
+tied low. Edge A is therefore also the edge at which all six wrappers have
+their enable high, their write low and the word's address on their address
+pins. Sample time k, gate g of the word leaves each partition's port
+(``out_data``, and with it ``dac<p>_data``) after edge A + 9 + 2k + g. The
+last sample (k = 3, g = 1) therefore leaves after edge A + 16, and the
+latency is 16 cycles against a limit of 17. It is the same for every word,
+in all four partitions and on both tops.
+
+A program written for ``vgm_top`` plays the same on ``vgm_top_w512`` as long
+as none of its segments runs past word 255. Such a program never writes EXT,
+so its entries hold ninth bits of 0 (section 3.3). A segment that runs past
+word 255 goes on at word 256 on ``vgm_top_w512``, where on ``vgm_top`` it
+wraps to word 0.
 
 4.3 AXI4-Lite transfers
 -----------------------
@@ -441,7 +551,7 @@ valid, so a read can be taken ahead of a write whose data has not come. The next
 transfer is taken only after the response handshake of the last one. ``s_axi_bresp`` and ``s_axi_rresp`` are OKAY (0) or SLVERR (2).
 Responses are held until taken.
 
-The core domain takes a write to a control register on the second
+The core domain takes a write to a control register or to EXT on the second
 ``clk_core`` rising edge after the ``axi_aclk`` rising edge of its address and
 data handshake, at every phase of the clocks that section 2.1 allows. The
 register holds the new value from that edge on, and START, STOP and the clear
@@ -458,13 +568,27 @@ The outcome wherever requests can meet is given in the following table.
 Requests                             Outcome
 ===================================  ==========================================================
 AXI4-Lite and the reader,            The reader reads in its cycle and the AXI4-Lite access in
-waveform memory                      the next free one. A write to a word that a run reads
-                                     is seen by that read if its response came before the run
-                                     started; otherwise the order is free.
-AXI4-Lite and the sequencer,         A write to an entry is seen by every segment that plays it
-segment table                        if its response came before the run started. While a run
-                                     is in progress the order is free, and an entry is read at
-                                     least one segment before it plays.
+waveform memory                      the next free one. Neither changes the word that the other
+                                     gets, in any cycle of the reader's 8, for words on either
+                                     side of 256. A write to a word that a run reads is seen by
+                                     that read if its response came before the run started;
+                                     otherwise the order is free.
+AXI4-Lite and the sequencer,         The sequencer reads in its cycle and the AXI4-Lite access
+segment table                        in the next free one, so a fetch in the cycle in which a
+                                     write to its entry asks for the table reads the entry as
+                                     it was. A fetch reads an entry whole, with its ninth bits,
+                                     as it was before a write or after it, never a mix. A write
+                                     to an entry is seen by every segment that plays it if its
+                                     response came before the run started. While a run is in
+                                     progress the order is free, and an entry is read at least
+                                     one segment before it plays, so an entry moved across word
+                                     256 during a run plays with its old START and LENGTH or
+                                     its new ones.
+EXT and an entry write               The slave takes one transfer at a time, so the two never
+                                     overlap. An entry write takes EXT as the last write to
+                                     EXT, entry write or reset left it.
+EXT written during a run             No effect on the run. The sequencer never reads EXT, and
+                                     EXT changes an entry only through an entry write.
 AXI4-Lite and the preload,           A write is seen by every preload issued after its
 coefficient memory                   response. The active and shadow registers change only on
                                      a preload and a swap, so a write to the set in use takes

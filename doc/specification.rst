@@ -13,26 +13,40 @@ partition forms two physical gates as the dot product of the vector with a
 coefficient row, adds an offset and applies FIR predistortion. The coefficient
 set changes at segment boundaries, on the same sample in all partitions.
 
-The block is built in IHP SG13G2 as one top level (``vgm_top``) holding four
-hardened copies of one partition (``vgm_part``). Release 2.0 is the 150 MHz
-speed grade of release 1.2, with the same function cycle for cycle, outline,
-pins and pin order. It is built once, at 150 MHz, and the same layout is also
-signed off at 133 MHz. Its main figures are given in the following table.
+The block is built in IHP SG13G2 as a top level holding four hardened copies
+of one partition (``vgm_part``). Release 3.0 makes two products from one RTL.
+``vgm_top`` has a waveform memory of 256 words. It is the 150 MHz speed grade
+of release 1.2, with the same timing in cycles, outline, pins and pin order,
+built at 150 MHz and signed off on the same layout at 133 MHz as well.
+``vgm_top_w512`` has a waveform memory of 512 words and a segment table whose
+START and LENGTH have a ninth bit. It has the ports, pin sides and pin order
+of ``vgm_top`` on a wider outline, and runs at 133 MHz only. Both tops carry
+CTRL.FALLING and ID revision 3 in their RTL, and both hold the same hardened
+partition, which sees no difference between them. The main figures are given
+in the following table.
 
-==========================  ==================================================
-Item                        Value
-==========================  ==================================================
-Core clock                  150 MHz (6.666 ns) at slow, 1.08 V, 125 C, and the
-                            133 MHz grade (7.518 ns) on the same layout
-AXI4-Lite clock             75 MHz (66.5 MHz), the core clock divided by 2
-Gates                       8, two per partition, 16-bit samples at 75 MS/s
-                            (66.5 MS/s)
-Waveform read rate          one 384-bit word every 8 core cycles
-Latency                     16 cycles from a word's read to its last sample
-SRAMs                       19 (7 in the top, 3 in each partition)
-Outline                     5:1, between the DAC interface (south) and the
-                            control processor (north)
-==========================  ==================================================
+==========================  ================================  ================================
+Item                        ``vgm_top``                       ``vgm_top_w512``
+==========================  ================================  ================================
+Core clock                  150 MHz (6.666 ns) at slow,       133 MHz (7.518 ns) only
+                            1.08 V, 125 C, and the 133 MHz
+                            grade (7.518 ns) on the same
+                            layout
+AXI4-Lite clock             75 MHz (66.5 MHz), the core       66.5 MHz, the core clock
+                            clock divided by 2                divided by 2
+Gates                       8, two per partition, 16-bit      8, 16-bit samples at 66.5 MS/s
+                            samples at 75 MS/s (66.5 MS/s)
+Waveform memory             256 words of 384 bits             512 words of 384 bits
+Waveform read rate          one word every 8 core cycles      one word every 8 core cycles
+Latency                     16 cycles from a word's read to   16 cycles (planned)
+                            its last sample (release 2.2,
+                            run 028)
+SRAMs                       19 (7 in the top, 3 in each       19 (7 in the top, 3 in each
+                            partition)                        partition)
+Outline                     5,910 x 1,182 um (5:1), between   1,182 um high, about 6,147 um
+                            the DAC interface (south) and     wide (planned), at most
+                            the control processor (north)     6,300 um
+==========================  ================================  ================================
 
 The ports, registers and timing seen from outside are given in the interface
 specification. This document gives the structure, floorplan, clocking and power
@@ -54,9 +68,19 @@ Module                  Function
 ``vgm_broadcast``       one matched register stage per partition in the north strip
 ``vgm_sram_256x64``     wrapper of RM_IHPSG13_1P_256x64_c2_bm_bist
 ``vgm_sram_256x32``     wrapper of RM_IHPSG13_1P_256x32_c2_bm_bist
+``vgm_sram_512x64``     wrapper of RM_IHPSG13_1P_512x64_c2_bm_bist
+``vgm_sram_256x48``     wrapper of RM_IHPSG13_1P_256x48_c2_bm_bist
 ``vgm_clock_gate``      wrapper of the scan-enabled clock gate sg13g2_slgcp_1
 ``vgm_reset_sync``      reset synchronizer with ``test_mode`` bypass
 ======================  ============================================================
+
+``vgm_top`` takes the parameter ``WAVE_WORDS``, the number of waveform words,
+256 by default. ``vgm_top_w512`` has the ports of ``vgm_top`` and holds one
+instance of it, ``u_top``, with ``WAVE_WORDS`` set to 512, so every instance
+path of the derivative begins with ``u_top.``. The depth is set in that one
+place. The units derive their address widths from it, and it selects the
+wrappers: ``vgm_sram_256x64`` and ``vgm_sram_256x32`` for 256 words,
+``vgm_sram_512x64`` and ``vgm_sram_256x48`` for 512.
 
 The partition contains the units in the following table.
 
@@ -118,24 +142,37 @@ preload of the next segment, issued after each swap, completes before the next
 swap. A start reads the first entry and preloads its set before the first word
 is read, which fixes the trigger-to-sample delay at 20 or 21 cycles.
 
+The pipeline is the same on both tops, since the 512-word SRAM is also read
+in one cycle (section 4).
+
 4. Memories
 ===========
 
-The SRAMs are listed in the following table. All have one port, so each has one
-owner with priority, and AXI4-Lite accesses take the free cycles.
+The SRAMs are listed in the following table, with the macros of
+``vgm_top_w512`` in parentheses where they differ. All have one port, so each
+has one owner with priority, and AXI4-Lite accesses take the free cycles.
 
-===================  ================================  =====  ==========================
-Instance             Macro                             Count  Owner with priority
-===================  ================================  =====  ==========================
-waveform             RM_IHPSG13_1P_256x64_c2_bm_bist   6      reader, a read per 8 cycles
-segment table        RM_IHPSG13_1P_256x32_c2_bm_bist   1      sequencer, a read per 8
-                                                              cycles at most
-coefficients         RM_IHPSG13_1P_256x64_c2_bm_bist   3 per  preload, a read per 8
-                                                       part.  cycles at most
-===================  ================================  =====  ==========================
+===================  ==================================  =====  ==========================
+Instance             Macro                               Count  Owner with priority
+===================  ==================================  =====  ==========================
+waveform             RM_IHPSG13_1P_256x64_c2_bm_bist     6      reader, a read per 8 cycles
+                     (RM_IHPSG13_1P_512x64_c2_bm_bist)
+segment table        RM_IHPSG13_1P_256x32_c2_bm_bist     1      sequencer, a read per 8
+                     (RM_IHPSG13_1P_256x48_c2_bm_bist)          cycles at most
+coefficients         RM_IHPSG13_1P_256x64_c2_bm_bist     3 per  preload, a read per 8
+                                                         part.  cycles at most
+===================  ==================================  =====  ==========================
 
-The read path of the SRAMs sets the clock. Their clock-to-output is up to 5.46
-ns at slow, so every SRAM output goes straight to a register at the pins. Their
+The outlines are 784.48 x 118.78 um for the 256x64 macro, 784.48 x 191.34 um
+for the 512x64 macro and 596.48 x 118.78 um for the 256x48 macro. In the
+256x48 segment table, bits 31 to 0 hold the entry's word, bit 32 START[8]
+under the bit mask of byte 0 and bit 33 LENGTH[8] under that of byte 1. Bits
+47 to 34 are unused.
+
+The read path of the SRAMs sets the clock. Their clock-to-output at slow is
+up to 5.46 ns for the 256x64 and 256x32 macros, 5.57 ns for the 256x48 and
+6.73 ns for the 512x64 (kit's timing views), so every SRAM output goes
+straight to a register at the pins. Their
 inputs need up to about 1 ns of hold at slow, so the pin channels leave room
 for delay cells. Writes use the bit mask, so byte strobes need no
 read-modify-write. A_DLY is tied high, as the SRAM datasheet asks.
@@ -167,6 +204,40 @@ which takes most of the delay cells out of the pin channels. The outputs
 keep their hold, because the SRAM's clock-to-output at fast (at least 1.84
 ns, from the kit's view at -55 C) is several times the lead at fast.
 
+The 512-word SRAM is slower. Its clock to output at slow is 6.42 ns at the
+kit's smallest input slew and load and up to 6.73 ns over its table. These
+figures come from the kit's timing view, for which no datasheet is at hand.
+The read still takes one cycle. An AXI4-Lite access is granted in the cycle
+after a reader read, so a read of two cycles would load the word register
+with the AXI4-Lite word or a mix of both, and scan capture would time it as
+a one-cycle path regardless. No multicycle path is taken, and the capture mode is
+timed with no exception on the SRAM output paths. The budget of the read
+path of ``vgm_top_w512`` at 133 MHz is given in the following table, on the
+terms of the 150 MHz table and with the top's clock lead of section 9. It is
+planned.
+
+==============================================  ==============
+Item                                            Time (ns)
+==============================================  ==============
+period                                          7.518
+setup uncertainty                               -0.225
+scan flip-flop setup at the register            -0.36
+SRAM clock to output, 6.42 to 6.73 x 1.05       -6.74 to -7.07
+output wire and one gate to the register        -0.3
+OCV on the SRAM's own clock branch              -0.05
+left without an early SRAM clock                -0.48 to -0.16
+SRAM clock ahead of the registers (top)         +0.65
+left with it                                    +0.17 to +0.49
+==============================================  ==============
+
+The path closes only with the early clock. The word register and the
+AXI4-Lite capture registers stand at the SRAM pins, the SRAM clock pins lead
+by the top's 0.65 ns, the clock slew at the SRAM pins is at most 0.19 ns and
+the SRAM outputs drive light loads. The last two keep the clock to output in
+the lower part of its table. About 0.3 ns is left at the middle of the table
+(6.58 ns) and 0.17 ns at its top. The 256x48
+segment table feeds the entry register at its pins, as the 256x32 does.
+
 5. Clocks, resets and modes
 ===========================
 
@@ -176,8 +247,10 @@ ns, from the kit's view at -55 C) is several times the lead at fast.
 The clocks of each mode are given in the following table for both grades.
 ``axi_aclk`` is divided by 2 from ``clk_core`` outside the block, so the two
 are synchronous and are timed together, and no transfer between them is
-synchronized. The layout is built for the 150 MHz grade, and every mode file
-of the constraints has a 133 MHz twin that differs only in its periods.
+synchronized. The layout of ``vgm_top`` is built for the 150 MHz grade, and
+every mode file of the constraints has a 133 MHz twin that differs only in
+its periods. ``vgm_top_w512`` is built and signed off with the 133 MHz
+periods alone.
 
 ==============  ==================  ==========  ==================
 Clock           func                shift       capture
@@ -241,7 +314,8 @@ Ports             Clock       Delay       Share of the period, 150 (133) MHz
 ================  ==========  ==========  =====================================
 
 The neighbours' timing in nanoseconds does not change with this block's
-grade, so the delays are the same in both grades.
+grade, so the delays are the same in both grades. ``vgm_top_w512`` has the
+same budgets, with the shares of the 133 MHz grade.
 
 The partition's budgets are derived from the top's. Its inputs come from the
 broadcast registers directly above its north edge, and its outputs go either
@@ -274,6 +348,9 @@ ports keep their budgets in shift.
 
 7. Floorplan
 ============
+
+7.1 ``vgm_top``
+---------------
 
 The outline is long and narrow at 5:1. It lies between the DAC interface bank
 on the south edge and the control processor on the north edge, and the chip
@@ -329,6 +406,37 @@ seven SRAMs are turned R90 and stand in a row of facing pairs with pin channels,
 the word register sits at their pins, and the logic lies between them and the
 north strip.
 
+7.2 ``vgm_top_w512``
+--------------------
+
+The chip fixes the height of 1,182 um and the pin sides, so the derivative
+keeps the south band, the north strip, the partitions' place in y and the
+pin order of ``vgm_top``. Only the centre region widens, by what the larger
+waveform SRAMs need. In the arrangement of section 7.1 the seven SRAMs stand
+R90 in facing pairs, with pin channels of 120 um, gaps of 40 um back to back
+and halos of 5 um. The row is then
+
+  6 x 191.34 + 118.78 + 4 x 120 + 3 x 40 = 1,867 um
+
+and with its halos the region needs about 1,877 um against 1,640 um in
+``vgm_top``. The outline grows by the same 237 um to about 6,147 um, or to
+about 6,220 um if the segment table's place in the row is kept at the width
+of a waveform SRAM. The limit is 6,300 um, a die area of 7,446,600 um2 at the
+fixed height. These widths are planned.
+
+Another arrangement of the seven SRAMs within the centre region of
+``vgm_top``, in the base outline of 5,910 um, is tried first. It is taken
+only if the router reports no overflow at the end of global routing, with
+overflow counted as gcell edges over their adjusted capacity, the measure
+of the runs of ``vgm_top``. Otherwise the wider outline is built.
+Partitions 2 and 3 move east by the growth of the centre region, R0 as
+before, and the channels between neighbours stay at most 30 um.
+
+The five supply taps of each rail stand on the centre line at 0.1, 0.3,
+0.5, 0.7 and 0.9 of the width, and the grid keeps the IR limits of
+``vgm_top`` (section 8). Spare and decap cells are placed by the rules of
+section 11, as in ``vgm_top``.
+
 8. Power grid and IR drop
 =========================
 
@@ -347,26 +455,34 @@ side for over 50 um. TopMetal2 straps are 10 um wide in VSS and VDD pairs 5 um a
 pitch of 51.15 um. The pitch is chosen so that one pair lies on the long
 centre line and another crosses the south band, which has no other path to
 the taps. Supply enters at five taps per rail on the pair on the centre line
-(y = 591 um), one near the middle of each region, as in the following table.
+(y = 591 um). In ``vgm_top`` each tap stands near the middle of a region.
+In ``vgm_top_w512`` the taps stand at fixed fractions of its width W, and
+their positions in um follow from the width of its floorplan. The taps of
+both tops are given in the following table.
 
-=========  ============  ==========  ==========
-Region     x (um)        VDD y (um)  VSS y (um)
-=========  ============  ==========  ==========
-u_part0    534.00        598.50      583.50
-u_part1    1,591.44      598.50      583.50
-centre     2,954.88      598.50      583.50
-u_part2    4,318.32      598.50      583.50
-u_part3    5,375.76      598.50      583.50
-=========  ============  ==========  ==========
+=====  ===============  ===================  ====================  ==========  ==========
+Tap    Region           ``vgm_top`` x (um)   ``vgm_top_w512`` x    VDD y (um)  VSS y (um)
+=====  ===============  ===================  ====================  ==========  ==========
+1      u_part0          534.00               0.1 W                 598.50      583.50
+2      u_part1          1,591.44             0.3 W                 598.50      583.50
+3      centre           2,954.88             0.5 W                 598.50      583.50
+4      u_part2          4,318.32             0.7 W                 598.50      583.50
+5      u_part3          5,375.76             0.9 W                 598.50      583.50
+=====  ===============  ===================  ====================  ==========  ==========
+
+The flat IR solve of each top (section 12) feeds the grid from the taps of
+that top.
 
 The limit is 2% of the supply (24 mV) at 1.25 times power-virus power. It is
 shared as 1.2% inside the partition and 0.8% in the top grid. Static drop
 scales with current, so the sign-off limits at the virus power are 0.96% for
 the partition and 0.64% for the top. The virus power is that of the workload
 run at 150 MHz, at most 12.8% (7.518 / 6.666) above that at 133 MHz, so the
-150 MHz figures bound both grades. The drops of the two levels add, and a
-partition's TopMetal1 carries current from the centre line to the far rows of
-the partition, which neither level's own run sees in full. The 2% limit is
+150 MHz figures bound both grades of ``vgm_top``. ``vgm_top_w512`` runs at
+133 MHz only, so its virus power is that of its own workload run at
+133 MHz. The drops of the two levels add, and a partition's TopMetal1
+carries current from the centre line to the far rows of the partition,
+which neither level's own run sees in full. The 2% limit is
 therefore checked by one flat solve from the five taps, with the partition's
 TopMetal1 and every instance current in. A 3 um TopMetal1 strap 549 um long is
 about 183 squares, or about 3.8 ohm at 0.021 ohm a square, so each milliampere
@@ -496,6 +612,11 @@ start of detailed routing. ``make check-spares`` checks the groups, their
 ties and open outputs, the reach and that clearance on the final layout of
 each level.
 
+The groups of ``vgm_top_w512`` are placed by the rule of ``vgm_top`` and
+held to the same reach limits. Its SRAM row is wider, so no reach is derived
+here for it. The reach figures of the derivative are those that the spare
+check reports on its final layout.
+
 11.2 Decap cells
 ----------------
 
@@ -532,7 +653,9 @@ capacitance beside its virus current from the sign-off run.
 
 The reference model in ``model/`` computes the outputs of the interface
 specification bit for bit and writes the expected streams of the generated
-cases. The self-checking testbench replays them at the top level and checks
+cases. The cases are generated for each top at its depth, and those of
+``vgm_top_w512`` carry the suffix ``_w512`` (``playback_w512``). The
+self-checking testbench replays them at the top level and checks
 the rest of the interface from the specification. Its runs are given in the
 following table.
 
@@ -542,12 +665,13 @@ Run                     Checks
 ``workload``            the power virus, sample interval and latency figures, equal
                         sample edges in all four partitions, CLIP of every
                         partition at the end
-``playback``            segments, repeats, loops, zero fields, wrap past word 255
+``playback``            segments, repeats, loops, zero fields, wrap past the last
+                        word (255, or 511 on ``vgm_top_w512``)
 ``swap``                a boundary at every word with distinct sets (review 1)
 ``first_set``           the first segment's preload after reset and on a restart
                         (review 2)
 ``gain``                identity set and a diagonal of 1.0989 (review 3), ID
-                        revision 2, and each CLIP flag of every partition set,
+                        revision 3, and each CLIP flag of every partition set,
                         kept and cleared, at the limits, by the offset alone,
                         over writes of other words and over each reset (reviews
                         27, 29)
@@ -566,6 +690,37 @@ Run                     Checks
                         with 0x1C08 reserved
 ======================  ============================================================
 
+The same testbench serves both tops. The design file of ``vgm_top_w512``
+selects its DUT with the bench define ``VGM_W512``. Release 3.0 adds the
+checks of the following table, on both tops unless stated.
+
+==============================  ==========================================================
+Item                            Cases
+==============================  ==========================================================
+waveform read path              AXI4-Lite reads of the waveform memory in every cycle of
+                                the reader's 8 during playback of words on both sides of
+                                256 (``vgm_top_w512``)
+ninth bits                      a SET-only write, an entry moved across word 256 during a
+                                run, an entry write without EXT, and the read-back of the
+                                ninth bits (``vgm_top_w512``), and SLVERR at EXT, the
+                                ninth bits and words 256 to 511 (``vgm_top``)
+identification                  ID and SIZE on both tops, and the same in the model's cases
+latency                         measured from edge A at the pins of the six waveform
+                                macros (interface specification, section 4.2) to each of
+                                the word's samples at each partition's port, in RTL and
+                                at gate level, and seen to fail on a copy with one more
+                                pipeline stage
+==============================  ==========================================================
+
+Edge A is taken at the macro pins because synthesis flattens the SRAM
+wrappers, while the macros keep their pins in every netlist. The testbench
+observes these pins from outside the design, with a monitor on the macro
+pins.
+
+Sign-off of ``vgm_top_w512`` checks setup at slow on the SRAM output paths in
+the functional and capture modes, with no exception on them, and its
+floorplan log is held to the die-area goal.
+
 The checks that the sign-off command does not make are the project's own, as
 in the following table. ``make signoff`` runs them after the sign-off runs of
 both levels, and the floorplan, scan and reset checks also run in CI on the
@@ -583,18 +738,24 @@ scan shift simulation           0011 and 0101 flushed through every chain,      
 four-state simulation           no control output unknown after reset, RTL      check-xreset
                                 and layout netlists
 flat timing                     both levels' signed-off netlists and            flat-timing
-                                parasitics, every mode and corner, 5% OCV,
-                                at 150 MHz and with ``GRADE=133`` at 133 MHz
+                                parasitics, every mode and corner, 5% OCV.
+                                ``vgm_top`` at 150 MHz and with ``GRADE=133``
+                                at 133 MHz, ``vgm_top_w512`` at 133 MHz only
 drop-in                         partition abstract, top outline and ports       check-drop-in
-                                equal to release 1.2's
+                                equal to release 1.2's. For ``vgm_top_w512``
+                                the partition abstract, top height, pin sides
+                                and pin order, with the width free
 spare cells                     groups, ties, open outputs, reach and           check-spares
                                 clearance of section 11.1, final layouts
 core-clock skew                 registers of all four partitions, flat, at      flat-timing
                                 every corner, at most 0.6 ns
-flat IR drop                    one solve from the five taps with the           flat-ir
-                                partitions' grids and every instance current,
-                                at most 2% at 1.25 times the 150 MHz virus
-                                power (review 12); the taps' currents add up
+flat IR drop                    one solve from the top's five taps              flat-ir
+                                (section 8) with the partitions' grids and
+                                every instance current, at most 2% at 1.25
+                                times the virus power (review 12). That is
+                                the 150 MHz workload run's for ``vgm_top``
+                                and the derivative's own 133 MHz run's for
+                                ``vgm_top_w512``. The taps' currents add up
                                 to the current drawn
 latency                         identical in all four partitions                workload run
 ==============================  ==============================================  ================
@@ -602,7 +763,8 @@ latency                         identical in all four partitions                
 No constraint limits the slew on clock paths, so the project measures no
 clock slew of its own. The sign-off command's clock slew check applies.
 The flat IR solve takes each partition copy's instance powers from the
-partition's own sign-off run, which simulates one copy, so the four copies
+partition's own sign-off run at the top's grade (150 MHz for ``vgm_top``,
+133 MHz for ``vgm_top_w512``), which simulates one copy, so the four copies
 draw the same currents. The flat timing runs in the layout tool's timer,
 which credits the source latency window of ``axi_aclk`` as common clock
 path on output hold checks. It can therefore pass an output hold check that
@@ -610,6 +772,11 @@ the sign-off command fails, so output hold is judged by the sign-off runs.
 
 13. Release 2.2
 ===============
+
+From release 3.0 the function of release 2.2 is in the RTL, and FALLING is an
+ordinary scan flop on the chains in both tops. This section describes
+release 2.2's change as it was made. The ECO files that it names stand in
+release 2.2's commit (01bd434).
 
 13.1 The change
 ---------------
@@ -705,15 +872,15 @@ AXI4-Lite reset does not reach it.
 13.4 Scan
 ---------
 
-FALLING is on no scan chain. Its scan enable and scan data stay on the
-group's tie. In shift mode it still loads from the CTRL write enable, which
-is decoded from flops that are shifting, so its value after a shift is not
-controlled. ATPG therefore sees an uncontrolled and unobserved state:
-faults on the mux, on FALLING's net, on the XORs' FALLING inputs and on the
-read-back terms' FALLING inputs are not reached by scan and rest on the
-functional tests of release 2.2's testbench. The scan shift check and the
-floorplan and scan check list it by name with this reason, and the
-four-state reset check watches it beside the outputs.
+In release 2.2 FALLING was on no scan chain. Its scan enable and scan data
+stayed on the group's tie. In shift mode it still loaded from the CTRL write
+enable, which was decoded from flops that were shifting, so its value after a
+shift was not controlled. ATPG therefore saw an uncontrolled and unobserved
+state. Faults on the mux, on FALLING's net, on the XORs' FALLING inputs and
+on the read-back terms' FALLING inputs were not reached by scan and rested
+on the functional tests of release 2.2's testbench. Release 2.2's scan shift
+check and floorplan and scan check listed it by name with this reason, and
+its four-state reset check watched it beside the outputs.
 
 13.5 Verification
 -----------------
