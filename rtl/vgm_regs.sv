@@ -3,7 +3,12 @@
 // ----------------------------------------------------------------------------
 module vgm_regs
   import vgm_pkg::*;
-(
+#(
+  parameter  int WAVE_WORDS  = 256,
+  localparam int WORD_BITS   = $clog2(WAVE_WORDS),
+  localparam int ENTRY_WIDTH = 32 + 2 * (WORD_BITS - 8),
+  localparam bit WIDE        = (WAVE_WORDS == 512)
+) (
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      scan_en,
@@ -24,6 +29,7 @@ module vgm_regs
   output logic                      arm,
   output logic                      start,
   output logic                      stop,
+  output logic                      falling,
   output logic [7:0]                program_first,
   output logic [7:0]                program_last,
   output logic [7:0]                program_loops,
@@ -33,10 +39,10 @@ module vgm_regs
 
   // waveform memory
   input  logic                      word_read,
-  input  logic [ADDR_WIDTH-1:0]     word_address,
+  input  logic [WORD_BITS-1:0]      word_address,
   output logic [5:0]                wave_enable,
   output logic                      wave_write,
-  output logic [ADDR_WIDTH-1:0]     wave_address,
+  output logic [WORD_BITS-1:0]      wave_address,
   output logic [31:0]               wave_wdata,
   output logic [7:0]                wave_byte_mask,
   input  logic [WORD_WIDTH-1:0]     wave_rdata,
@@ -47,9 +53,9 @@ module vgm_regs
   output logic                      table_enable,
   output logic                      table_write,
   output logic [ADDR_WIDTH-1:0]     table_address,
-  output logic [31:0]               table_wdata,
+  output logic [ENTRY_WIDTH-1:0]    table_wdata,
   output logic [3:0]                table_byte_mask,
-  input  logic [31:0]               table_rdata,
+  input  logic [ENTRY_WIDTH-1:0]    table_rdata,
 
   // configuration bus
   output logic [3:0]                cfg_sel,
@@ -64,7 +70,7 @@ module vgm_regs
   input  logic [31:0]               cfg_rdata_east
 );
 
-  localparam logic [31:0] ID_VALUE = {24'h56474D, 4'h2, 4'(FIR_TAPS)};
+  localparam logic [31:0] ID_VALUE = {24'h56474D, 4'h3, 4'(FIR_TAPS)};
 
   // --- address decode -------------------------------------------------------
 
@@ -73,6 +79,8 @@ module vgm_regs
   logic                      offset_valid;
   logic                      decode_wave;
   logic                      decode_table;
+  logic                      decode_extension;
+  logic                      decode_ninth;
   logic                      decode_control;
   logic                      decode_config;
 
@@ -86,10 +94,15 @@ module vgm_regs
                  | (offset == 11'h701);
   end
 
-  assign decode_wave    = (request_address[14:12] == 3'b000) & (request_address[3:2] != 2'b11);
-  assign decode_table   = (request_address[14:8] == 7'h10);
-  assign decode_control = (request_address[14:3] == 12'h280) & (request_address[2:0] <= 3'd4);
-  assign decode_config  = (request_address[14:13] == 2'b10) & offset_valid;
+  // Words 256 to 511 sit at 0x08000, so byte address bit 15 is the ninth
+  // bit of the word. EXT and the ninth bits exist on the 512-word top only.
+  assign decode_wave      = ~request_address[14] & (~request_address[13] | WIDE) & ~request_address[12]
+                          & (request_address[3:2] != 2'b11);
+  assign decode_table     = (request_address[14:8] == 7'h10);
+  assign decode_extension = WIDE & (request_address == 15'h1100);
+  assign decode_ninth     = WIDE & (request_address[14:8] == 7'h12);
+  assign decode_control   = (request_address[14:3] == 12'h280) & (request_address[2:0] <= 3'd5);
+  assign decode_config    = (request_address[14:13] == 2'b10) & offset_valid;
 
   // --- handover -------------------------------------------------------------
 
@@ -112,15 +125,19 @@ module vgm_regs
   assign take = (state == STATE_IDLE) & request & axi_rst_n;
 
   // request copied when taken
-  logic        access_clk;
-  logic        access_write;
-  logic [12:0] access_address;
-  logic [31:0] access_wdata;
-  logic [3:0]  access_wstrb;
-  logic        target_wave;
-  logic        target_table;
-  logic        target_control;
-  logic        target_config;
+  localparam int ACCESS_WIDTH = WORD_BITS + 5;
+
+  logic                    access_clk;
+  logic                    access_write;
+  logic [ACCESS_WIDTH-1:0] access_address;
+  logic [31:0]             access_wdata;
+  logic [3:0]              access_wstrb;
+  logic                    target_wave;
+  logic                    target_table;
+  logic                    target_extension;
+  logic                    target_ninth;
+  logic                    target_control;
+  logic                    target_config;
 
   vgm_clock_gate u_access_gate (
     .clk     (clk),
@@ -141,7 +158,7 @@ module vgm_regs
       target_config  <= 1'b0;
     end else begin
       access_write   <= request_write;
-      access_address <= request_address[12:0];
+      access_address <= request_address[ACCESS_WIDTH-1:0];
       access_wdata   <= request_wdata;
       access_wstrb   <= request_wstrb;
       target_wave    <= decode_wave;
@@ -151,11 +168,29 @@ module vgm_regs
     end
   end
 
+  // targets of the 512-word top
+  if (WIDE) begin : g_wide_target
+    always_ff @(posedge access_clk) begin
+      if (!rst_n) begin
+        target_extension <= 1'b0;
+        target_ninth     <= 1'b0;
+      end else begin
+        target_extension <= decode_extension;
+        target_ninth     <= decode_ninth;
+      end
+    end
+  end else begin : g_wide_target
+    assign target_extension = 1'b0;
+    assign target_ninth     = 1'b0;
+  end
+
+  // A write to the ninth bits is dropped without a memory access.
   logic target_memory;
   logic target_none;
 
-  assign target_memory = target_wave | target_table;
-  assign target_none   = ~target_memory & ~target_control & ~target_config;
+  assign target_memory = target_wave | target_table | (target_ninth & ~access_write);
+  assign target_none   = ~target_wave & ~target_table & ~target_ninth & ~target_extension
+                       & ~target_control & ~target_config;
 
   // --- memory arbitration ---------------------------------------------------
 
@@ -173,6 +208,15 @@ module vgm_regs
   assign bank = access_address[3:1];
   assign half = access_address[0];
 
+  // word of a waveform access
+  logic [WORD_BITS-1:0] access_word;
+
+  if (WIDE) begin : g_access_word
+    assign access_word = {access_address[13], access_address[11:4]};
+  end else begin : g_access_word
+    assign access_word = access_address[11:4];
+  end
+
   // waveform pins
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -186,7 +230,7 @@ module vgm_regs
     end else if (memory_grant & target_wave) begin
       wave_enable  <= 6'(1 << bank);
       wave_write   <= access_write;
-      wave_address <= access_address[11:4];
+      wave_address <= access_word;
     end else begin
       wave_enable  <= '0;
       wave_write   <= 1'b0;
@@ -206,7 +250,7 @@ module vgm_regs
       table_enable  <= 1'b1;
       table_write   <= 1'b0;
       table_address <= table_read_address;
-    end else if (memory_grant & target_table) begin
+    end else if (memory_grant & ~target_wave) begin
       table_enable  <= 1'b1;
       table_write   <= access_write;
       table_address <= access_address[7:0];
@@ -216,16 +260,47 @@ module vgm_regs
     end
   end
 
-  assign table_wdata     = access_wdata;
   assign table_byte_mask = access_wstrb;
+
+  // EXT, taken by the SRAM with the entry write at the end of STATE_TAKE and
+  // cleared on that edge. The AXI4-Lite reset clears it once the core domain
+  // is idle, so no entry write after that reset takes ninth bits left by an
+  // earlier program.
+  logic [31:0] extension_rdata;
+
+  if (WIDE) begin : g_extension
+    logic [1:0] extension;
+    logic       extension_write;
+    logic       extension_clear;
+
+    assign extension_write = (state == STATE_ACCESS) & target_extension & access_write & access_wstrb[0];
+    assign extension_clear = ((state == STATE_TAKE) & target_table & access_write)
+                           | ((state == STATE_IDLE) & ~axi_rst_n);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        extension <= '0;
+      end else if (extension_write) begin
+        extension <= access_wdata[1:0];
+      end else if (extension_clear) begin
+        extension <= '0;
+      end
+    end
+
+    assign table_wdata     = {extension, access_wdata};
+    assign extension_rdata = {30'd0, extension};
+  end else begin : g_extension
+    assign table_wdata     = access_wdata;
+    assign extension_rdata = '0;
+  end
 
   // read data registered at the memory pins, one register per bank so that
   // no select lies behind the clock to output of the macros
-  logic             capture;
-  logic [5:0]       bank_capture_clk;
-  logic [5:0][63:0] bank_capture;
-  logic             table_capture_clk;
-  logic [31:0]      table_capture;
+  logic                   capture;
+  logic [5:0]             bank_capture_clk;
+  logic [5:0][63:0]       bank_capture;
+  logic                   table_capture_clk;
+  logic [ENTRY_WIDTH-1:0] table_capture;
 
   assign capture = (state == STATE_CAPTURE);
 
@@ -252,7 +327,7 @@ module vgm_regs
 
   vgm_clock_gate u_table_capture_gate (
     .clk     (clk),
-    .enable  ((capture & target_table) | ~rst_n),
+    .enable  ((capture & ~target_wave) | ~rst_n),
     .scan_en (scan_en),
     .gclk    (table_capture_clk)
   );
@@ -263,6 +338,15 @@ module vgm_regs
     end else begin
       table_capture <= table_rdata;
     end
+  end
+
+  // ninth bits of the captured entry
+  logic [31:0] ninth_rdata;
+
+  if (WIDE) begin : g_ninth_rdata
+    assign ninth_rdata = {30'd0, table_capture[33:32]};
+  end else begin : g_ninth_rdata
+    assign ninth_rdata = '0;
   end
 
   // lane of the captured bank
@@ -327,6 +411,15 @@ module vgm_regs
     end
   end
 
+  // CTRL.FALLING, revision 3
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      falling <= 1'b0;
+    end else if (register_write & (register_index == 3'd0) & access_wstrb[0]) begin
+      falling <= access_wdata[3];
+    end
+  end
+
   // PROGRAM, one gate per byte
   logic [2:0]  program_byte_write;
   logic [2:0]  program_clk;
@@ -382,11 +475,12 @@ module vgm_regs
 
   always_comb begin
     case (register_index)
-      3'd0:    register_rdata = {31'd0, arm};
+      3'd0:    register_rdata = {28'd0, falling, 2'd0, arm};
       3'd1:    register_rdata = {8'd0, program_value};
       3'd2:    register_rdata = {16'd0, entry, 7'd0, running};
       3'd3:    register_rdata = {16'd0, ignored_count};
-      default: register_rdata = ID_VALUE;
+      3'd4:    register_rdata = ID_VALUE;
+      default: register_rdata = 32'(WAVE_WORDS);
     endcase
   end
 
@@ -399,7 +493,8 @@ module vgm_regs
   logic        complete;
   logic [31:0] complete_rdata;
 
-  assign complete_access = (state == STATE_ACCESS) & (target_control | target_none);
+  assign complete_access = (state == STATE_ACCESS)
+                         & (target_control | target_extension | (target_ninth & access_write) | target_none);
   assign complete_write  = (state == STATE_TAKE) & access_write;
   assign complete_read   = (state == STATE_SELECT);
   assign complete_config = (state == STATE_CONFIG) & (cfg_ready_west | cfg_ready_east);
@@ -408,12 +503,16 @@ module vgm_regs
   always_comb begin
     if (complete_read & target_wave) begin
       complete_rdata = lane_rdata;
+    end else if (complete_read & target_ninth) begin
+      complete_rdata = ninth_rdata;
     end else if (complete_read) begin
-      complete_rdata = table_capture;
+      complete_rdata = table_capture[31:0];
     end else if (complete_config) begin
       complete_rdata = cfg_rdata_west | cfg_rdata_east;
     end else if (target_control) begin
       complete_rdata = register_rdata;
+    end else if (target_extension) begin
+      complete_rdata = extension_rdata;
     end else begin
       complete_rdata = '0;
     end

@@ -3,44 +3,49 @@
 // ----------------------------------------------------------------------------
 module vgm_sequencer
   import vgm_pkg::*;
-(
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic                  scan_en,
+#(
+  parameter  int WAVE_WORDS  = 256,
+  localparam int WORD_BITS   = $clog2(WAVE_WORDS),
+  localparam int ENTRY_WIDTH = 32 + 2 * (WORD_BITS - 8)
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // run control
-  input  logic                  trigger,
-  input  logic                  arm,
-  input  logic                  start,
-  input  logic                  stop,
-  input  logic [7:0]            program_first,
-  input  logic [7:0]            program_last,
-  input  logic [7:0]            program_loops,
-  output logic                  running,
-  output logic [7:0]            entry,
-  output logic [1:0]            ignored,
+  input  logic                   trigger,
+  input  logic                   arm,
+  input  logic                   falling,
+  input  logic                   start,
+  input  logic                   stop,
+  input  logic [7:0]             program_first,
+  input  logic [7:0]             program_last,
+  input  logic [7:0]             program_loops,
+  output logic                   running,
+  output logic [7:0]             entry,
+  output logic [1:0]             ignored,
 
   // vector phase
-  input  logic                  vec_valid,
+  input  logic                   vec_valid,
 
   // segment table pins
-  input  logic                  table_enable,
-  input  logic                  table_write,
-  input  logic [ADDR_WIDTH-1:0] table_address,
-  input  logic [31:0]           table_wdata,
-  input  logic [3:0]            table_byte_mask,
-  output logic [31:0]           table_rdata,
+  input  logic                   table_enable,
+  input  logic                   table_write,
+  input  logic [ADDR_WIDTH-1:0]  table_address,
+  input  logic [ENTRY_WIDTH-1:0] table_wdata,
+  input  logic [3:0]             table_byte_mask,
+  output logic [ENTRY_WIDTH-1:0] table_rdata,
 
   // owner requests
-  output logic                  table_read,
-  output logic [ADDR_WIDTH-1:0] table_read_address,
-  output logic                  word_read,
-  output logic [ADDR_WIDTH-1:0] word_address,
-  output logic                  word_first,
+  output logic                   table_read,
+  output logic [ADDR_WIDTH-1:0]  table_read_address,
+  output logic                   word_read,
+  output logic [WORD_BITS-1:0]   word_address,
+  output logic                   word_first,
 
   // set preload
-  output logic                  set_load,
-  output logic [7:0]            set_index
+  output logic                   set_load,
+  output logic [7:0]             set_index
 );
 
   // --- trigger and start ----------------------------------------------------
@@ -63,7 +68,9 @@ module vgm_sequencer
   logic trigger_start;
   logic run_start;
 
-  assign trigger_start = trigger_sample & ~trigger_last & arm;
+  // CTRL.FALLING selects the edge (revision 3): both samples are compared
+  // after the same inversion, so a change of FALLING alone is never an edge.
+  assign trigger_start = (trigger_sample ^ falling) & ~(trigger_last ^ falling) & arm;
   assign run_start     = (trigger_start | start) & ~running;
 
   // requests ignored
@@ -105,15 +112,33 @@ module vgm_sequencer
     assign table_mask[8*b +: 8] = {8{table_byte_mask[b]}};
   end
 
-  vgm_sram_256x32 u_table (
-    .clk    (clk),
-    .enable (table_enable),
-    .write  (table_write),
-    .addr   (table_address),
-    .wdata  (table_wdata),
-    .wmask  (table_mask),
-    .rdata  (table_rdata)
-  );
+  // The ninth bits of START and LENGTH sit in bits 32 and 33 under the
+  // strobes of their bytes. Bits 47 to 34 are never written or read.
+  if (WAVE_WORDS == 512) begin : g_table
+    logic [47:0] rdata;
+
+    vgm_sram_256x48 u_table (
+      .clk    (clk),
+      .enable (table_enable),
+      .write  (table_write),
+      .addr   (table_address),
+      .wdata  ({14'd0, table_wdata}),
+      .wmask  ({14'd0, table_byte_mask[1:0], table_mask}),
+      .rdata  (rdata)
+    );
+
+    assign table_rdata = rdata[ENTRY_WIDTH-1:0];
+  end else begin : g_table
+    vgm_sram_256x32 u_table (
+      .clk    (clk),
+      .enable (table_enable),
+      .write  (table_write),
+      .addr   (table_address),
+      .wdata  (table_wdata),
+      .wmask  (table_mask),
+      .rdata  (table_rdata)
+    );
+  end
 
   // The arbiter always serves the sequencer first, so its read data is at
   // the pins a fixed three edges after the request.
@@ -128,12 +153,12 @@ module vgm_sequencer
   end
 
   // entry register at the pins
-  logic        next_clk;
-  logic [31:0] next_entry;
-  logic [7:0]  next_start;
-  logic [7:0]  next_length;
-  logic [7:0]  next_repeat;
-  logic [7:0]  next_set;
+  logic                   next_clk;
+  logic [ENTRY_WIDTH-1:0] next_entry;
+  logic [WORD_BITS-1:0]   next_start;
+  logic [WORD_BITS-1:0]   next_length;
+  logic [7:0]             next_repeat;
+  logic [7:0]             next_set;
 
   vgm_clock_gate u_next_gate (
     .clk     (clk),
@@ -150,25 +175,31 @@ module vgm_sequencer
     end
   end
 
-  assign next_start  = next_entry[7:0];
-  assign next_length = next_entry[15:8];
+  if (WAVE_WORDS == 512) begin : g_ninth
+    assign next_start  = {next_entry[32], next_entry[7:0]};
+    assign next_length = {next_entry[33], next_entry[15:8]};
+  end else begin : g_ninth
+    assign next_start  = next_entry[7:0];
+    assign next_length = next_entry[15:8];
+  end
+
   assign next_repeat = next_entry[23:16];
   assign next_set    = next_entry[31:24];
 
   // --- word issue -----------------------------------------------------------
 
-  logic       playing;
-  logic       preloading;
-  logic [2:0] timer;
-  logic [7:0] word_count;
-  logic [7:0] repeat_left;
-  logic       segment_first;
-  logic       queued;
-  logic [7:0] fetch_loops;
-  logic       fetch_end;
-  logic [7:0] current_start;
-  logic [7:0] current_length;
-  logic [7:0] current_set;
+  logic                 playing;
+  logic                 preloading;
+  logic [2:0]           timer;
+  logic [WORD_BITS-1:0] word_count;
+  logic [7:0]           repeat_left;
+  logic                 segment_first;
+  logic                 queued;
+  logic [7:0]           fetch_loops;
+  logic                 fetch_end;
+  logic [WORD_BITS-1:0] current_start;
+  logic [WORD_BITS-1:0] current_length;
+  logic [7:0]           current_set;
 
   // Words leave on the vector phase, so sample time 0 of every word reaches
   // the broadcast stages with vec_valid.
@@ -176,41 +207,48 @@ module vgm_sequencer
 
   assign issue = playing & (timer == 3'd0) & vec_valid & ~stop;
 
+  // Words left after the first of a segment. The low eight bits of LENGTH
+  // count modulo 256, so 0 gives 256, and the ninth bit adds 256.
+  function automatic logic [WORD_BITS-1:0] words_after_first(logic [WORD_BITS-1:0] length);
+    words_after_first      = length;
+    words_after_first[7:0] = length[7:0] - 8'd1;
+  endfunction
+
   // next word
-  logic       segment_more;
-  logic       entry_more;
-  logic       consume;
-  logic [7:0] issue_address;
-  logic [7:0] issue_count;
-  logic [7:0] issue_repeat;
-  logic       issue_first;
-  logic       issue_queued;
-  logic       issue_final;
+  logic                 segment_more;
+  logic                 entry_more;
+  logic                 consume;
+  logic [WORD_BITS-1:0] issue_address;
+  logic [WORD_BITS-1:0] issue_count;
+  logic [7:0]           issue_repeat;
+  logic                 issue_first;
+  logic                 issue_queued;
+  logic                 issue_final;
 
   always_comb begin
-    segment_more = (word_count != 8'd0);
+    segment_more = (word_count != '0);
     entry_more   = (repeat_left != 8'd0);
     consume      = ~segment_more & ~entry_more;
 
     if (segment_more) begin
-      issue_address = word_address + 8'd1;
-      issue_count   = word_count - 8'd1;
+      issue_address = word_address + WORD_BITS'(1);
+      issue_count   = word_count - WORD_BITS'(1);
       issue_repeat  = repeat_left;
       issue_first   = 1'b0;
     end else if (entry_more) begin
       issue_address = current_start;
-      issue_count   = current_length - 8'd1;
+      issue_count   = words_after_first(current_length);
       issue_repeat  = repeat_left - 8'd1;
       issue_first   = 1'b1;
     end else begin
       issue_address = next_start;
-      issue_count   = next_length - 8'd1;
+      issue_count   = words_after_first(next_length);
       issue_repeat  = next_repeat;
       issue_first   = 1'b1;
     end
 
     issue_queued = consume ? ~fetch_end : queued;
-    issue_final  = (issue_count == 8'd0) & (issue_repeat == 8'd0) & ~issue_queued;
+    issue_final  = (issue_count == '0) & (issue_repeat == 8'd0) & ~issue_queued;
   end
 
   // entry after the one last fetched

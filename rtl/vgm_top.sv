@@ -3,7 +3,9 @@
 // ----------------------------------------------------------------------------
 module vgm_top
   import vgm_pkg::*;
-(
+#(
+  parameter int WAVE_WORDS = 256  // 256 or 512
+) (
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        axi_aclk,
@@ -52,7 +54,9 @@ module vgm_top
   output logic [19:0] scan_out
 );
 
-  localparam int PARTS = 4;
+  localparam int PARTS       = 4;
+  localparam int WORD_BITS   = $clog2(WAVE_WORDS);
+  localparam int ENTRY_WIDTH = 32 + 2 * (WORD_BITS - 8);
 
   // --- resets ---------------------------------------------------------------
 
@@ -125,6 +129,7 @@ module vgm_top
   // --- registers and arbitration --------------------------------------------
 
   logic                      arm;
+  logic                      falling;
   logic                      start;
   logic                      stop;
   logic [7:0]                program_first;
@@ -134,11 +139,11 @@ module vgm_top
   logic [7:0]                entry;
   logic [1:0]                ignored;
   logic                      word_read;
-  logic [ADDR_WIDTH-1:0]     word_address;
+  logic [WORD_BITS-1:0]      word_address;
   logic                      word_first;
   logic [5:0]                wave_enable;
   logic                      wave_write;
-  logic [ADDR_WIDTH-1:0]     wave_address;
+  logic [WORD_BITS-1:0]      wave_address;
   logic [31:0]               wave_wdata;
   logic [7:0]                wave_byte_mask;
   logic [WORD_WIDTH-1:0]     wave_rdata;
@@ -147,9 +152,9 @@ module vgm_top
   logic                      table_enable;
   logic                      table_write;
   logic [ADDR_WIDTH-1:0]     table_address;
-  logic [31:0]               table_wdata;
+  logic [ENTRY_WIDTH-1:0]    table_wdata;
   logic [3:0]                table_byte_mask;
-  logic [31:0]               table_rdata;
+  logic [ENTRY_WIDTH-1:0]    table_rdata;
   logic [PARTS-1:0]          cfg_sel;
   logic                      cfg_write;
   logic                      cfg_read;
@@ -161,7 +166,9 @@ module vgm_top
   logic                      cfg_ready_east;
   logic [31:0]               cfg_rdata_east;
 
-  vgm_regs u_regs (
+  vgm_regs #(
+    .WAVE_WORDS (WAVE_WORDS)
+  ) u_regs (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
@@ -176,6 +183,7 @@ module vgm_top
     .response_error     (response_error),
     .response_rdata     (response_rdata),
     .arm                (arm),
+    .falling            (falling),
     .start              (start),
     .stop               (stop),
     .program_first      (program_first),
@@ -220,12 +228,15 @@ module vgm_top
   logic                    vec_valid;
   logic                    vec_swap;
 
-  vgm_sequencer u_sequencer (
+  vgm_sequencer #(
+    .WAVE_WORDS (WAVE_WORDS)
+  ) u_sequencer (
     .clk                (clk_core),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
     .trigger            (trigger),
     .arm                (arm),
+    .falling            (falling),
     .start              (start),
     .stop               (stop),
     .program_first      (program_first),
@@ -250,7 +261,9 @@ module vgm_top
     .set_index          (set_index)
   );
 
-  vgm_wave_reader u_wave_reader (
+  vgm_wave_reader #(
+    .WAVE_WORDS (WAVE_WORDS)
+  ) u_wave_reader (
     .clk            (clk_core),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),

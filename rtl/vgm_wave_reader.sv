@@ -3,7 +3,10 @@
 // ----------------------------------------------------------------------------
 module vgm_wave_reader
   import vgm_pkg::*;
-(
+#(
+  parameter  int WAVE_WORDS = 256,
+  localparam int WORD_BITS  = $clog2(WAVE_WORDS)
+) (
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    scan_en,
@@ -11,7 +14,7 @@ module vgm_wave_reader
   // waveform memory pins
   input  logic [5:0]              wave_enable,
   input  logic                    wave_write,
-  input  logic [ADDR_WIDTH-1:0]   wave_address,
+  input  logic [WORD_BITS-1:0]    wave_address,
   input  logic [31:0]             wave_wdata,
   input  logic [7:0]              wave_byte_mask,
   output logic [WORD_WIDTH-1:0]   wave_rdata,
@@ -34,65 +37,29 @@ module vgm_wave_reader
     assign wave_mask[8*b +: 8] = {8{wave_byte_mask[b]}};
   end
 
-  vgm_sram_256x64 u_sram0 (
-    .clk    (clk),
-    .enable (wave_enable[0]),
-    .write  (wave_write),
-    .addr   (wave_address),
-    .wdata  ({wave_wdata, wave_wdata}),
-    .wmask  (wave_mask),
-    .rdata  (wave_rdata[63:0])
-  );
-
-  vgm_sram_256x64 u_sram1 (
-    .clk    (clk),
-    .enable (wave_enable[1]),
-    .write  (wave_write),
-    .addr   (wave_address),
-    .wdata  ({wave_wdata, wave_wdata}),
-    .wmask  (wave_mask),
-    .rdata  (wave_rdata[127:64])
-  );
-
-  vgm_sram_256x64 u_sram2 (
-    .clk    (clk),
-    .enable (wave_enable[2]),
-    .write  (wave_write),
-    .addr   (wave_address),
-    .wdata  ({wave_wdata, wave_wdata}),
-    .wmask  (wave_mask),
-    .rdata  (wave_rdata[191:128])
-  );
-
-  vgm_sram_256x64 u_sram3 (
-    .clk    (clk),
-    .enable (wave_enable[3]),
-    .write  (wave_write),
-    .addr   (wave_address),
-    .wdata  ({wave_wdata, wave_wdata}),
-    .wmask  (wave_mask),
-    .rdata  (wave_rdata[255:192])
-  );
-
-  vgm_sram_256x64 u_sram4 (
-    .clk    (clk),
-    .enable (wave_enable[4]),
-    .write  (wave_write),
-    .addr   (wave_address),
-    .wdata  ({wave_wdata, wave_wdata}),
-    .wmask  (wave_mask),
-    .rdata  (wave_rdata[319:256])
-  );
-
-  vgm_sram_256x64 u_sram5 (
-    .clk    (clk),
-    .enable (wave_enable[5]),
-    .write  (wave_write),
-    .addr   (wave_address),
-    .wdata  ({wave_wdata, wave_wdata}),
-    .wmask  (wave_mask),
-    .rdata  (wave_rdata[383:320])
-  );
+  for (genvar j = 0; j < 6; j++) begin : g_bank
+    if (WAVE_WORDS == 512) begin : g_sram
+      vgm_sram_512x64 u_sram (
+        .clk    (clk),
+        .enable (wave_enable[j]),
+        .write  (wave_write),
+        .addr   (wave_address),
+        .wdata  ({wave_wdata, wave_wdata}),
+        .wmask  (wave_mask),
+        .rdata  (wave_rdata[64*j +: 64])
+      );
+    end else begin : g_sram
+      vgm_sram_256x64 u_sram (
+        .clk    (clk),
+        .enable (wave_enable[j]),
+        .write  (wave_write),
+        .addr   (wave_address),
+        .wdata  ({wave_wdata, wave_wdata}),
+        .wmask  (wave_mask),
+        .rdata  (wave_rdata[64*j +: 64])
+      );
+    end
+  end
 
   // --- read pipeline --------------------------------------------------------
 
