@@ -1,0 +1,72 @@
+# ----------------------------------------------------------------------------
+# clock.tcl: derivative clock trees, repair and routing settings
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+set flow_corners        {slow fast}
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+# Every output is limited to a fanout of 8, clock nets included.
+set clock_cluster_size      8
+set clock_cluster_diameter  100.0
+set clock_max_skew          0.150
+set clock_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer       sg13g2_buf_16
+
+set part_clock_pin          clk_core
+
+# Root buffers that delay the axi_aclk tree to the core tree's insertion
+# delay in the centre region, at slow. The mean of the early and the late
+# source latency of axi_aclk is left out of the comparison.
+set axi_delay_cell          sg13g2_buf_4
+set axi_delay_most          30
+set axi_source_mean         0.250
+
+# The 512x64 SRAMs give their word 6.42 to 6.73 ns after the clock at slow,
+# which leaves the read about 0.3 ns of the 7.518 ns period once their clock
+# pins take the clock this much ahead of the registers' mean arrival. Their
+# inputs have several ns of setup slack. The clock-to-output grows with the
+# slew at the clock pin, which is held to the limit below.
+set macro_clock_masters      {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+set macro_clock_pin          A_CLK
+set macro_clock_lead         0.650
+set macro_clock_buffer       sg13g2_buf_8
+set macro_clock_buffer_delay 0.150
+set macro_clock_slew_most    0.190
+
+# The registers that take an SRAM's word are clocked up to 0.4 ns ahead of
+# the mean, on short branches behind their clock gates. Against them the
+# lead was 0.37 ns, and the read path met setup by 0.125 ns at sign-off.
+# After repair every SRAM clock also leads these registers by this much.
+set macro_clock_read_lead    0.550
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+
+# The SRAM inputs need hold margin once the layout is extracted.
+set setup_margin        0.050
+set hold_margin         0.100
+set hold_buffer_percent 20
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set detail_layers       {Metal2 Metal5}
+set antenna_cell        sg13g2_antennanp
+set antenna_margin      10
+set antenna_rounds      3
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+# Plain fill only, because the decap cells break Metal1 spacing (M1.b).
+set fill_cells          {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,41 @@
+# ----------------------------------------------------------------------------
+# detail_place.tcl: legalization and placed reports
+# ----------------------------------------------------------------------------
+
+source flow/vgm_top_w512/stage.tcl
+
+regions_adopt $region_reach
+detailed_placement
+
+# Legalization lengthens some wires, so slew and load are repaired once
+# more on the legal placement.
+estimate_parasitics -placement
+repair_design
+regions_adopt $region_reach
+detailed_placement
+optimize_mirroring
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The band of DAC port buffers below the partitions holds no group.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set part_bottom [$core yMax]
+foreach name $part_instances {
+  set part_bottom [expr {min($part_bottom, [[[$block findInst $name] getBBox] yMin])}]
+}
+set keepouts [concat [spares_macro_keepouts RM_IHPSG13_* $sram_halo_x $sram_halo_y] \
+  [list [list [$core xMin] [$core yMin] [$core xMax] $part_bottom]]]
+set groups [spares_insert $spare_prefix $spare_targets $spare_mix $spare_tie_cell $spare_tie_pin \
+  $keepouts $spare_bin $spare_max_density $flow_build/3_place_spares.txt]
+regions_adopt $region_reach
+puts "detail place: $groups spare groups"
+check_placement -verbose
+
+estimate_parasitics -placement
+flow_report_timing $stage
+read_path_report $stage $wave_master
+flow_hook place_report
+flow_save $stage

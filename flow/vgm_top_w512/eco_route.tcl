@@ -1,0 +1,77 @@
+# ----------------------------------------------------------------------------
+# eco_route.tcl: edits on the routed top, routed again in place
+# ----------------------------------------------------------------------------
+
+source flow/vgm_top_w512/stage.tcl
+source flow/vgm_top/clock_report.tcl
+
+set block [ord::get_db_block]
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+flow_read_spef $flow_build/5_route.spef
+
+# Pins of every signal net with the cells and places of their instances
+proc eco_net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+
+set before [eco_net_pins $block]
+global_route -start_incremental
+
+source flow/vgm_top/eco.tcl
+
+regions_adopt $region_reach
+detailed_placement
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires and are routed again.
+set touched 0
+dict for {name terms} [eco_net_pins $block] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $terms} {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+puts "eco: $touched nets routed again"
+global_route -end_incremental
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+flow_detailed_route $stage $detail_layers $antenna_cell $antenna_margin $antenna_rounds
+flow_save $stage
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+flow_extract $stage
+flow_report_timing $stage
+flow_report_corners $stage
+clock_report $stage
+flow_hook stage_report $stage
+read_path_clock_pins $stage $macro_clock_masters $macro_clock_pin clk_core slow $macro_clock_slew_most
+read_path_report $stage $wave_master slow

@@ -1,0 +1,36 @@
+# ----------------------------------------------------------------------------
+# finish.tcl: fill, supply connections, final views and parasitics
+# ----------------------------------------------------------------------------
+
+source flow/vgm_top_w512/stage.tcl
+source flow/vgm_top/clock_report.tcl
+
+# ----------------------------------------------------------------------------
+# Fill and supplies
+# ----------------------------------------------------------------------------
+
+puts [format "finish: utilization %.1f%% before fill" [expr {100.0 * [flow_utilization]}]]
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net]} {
+    error "finish: $net has shapes or cells off the grid"
+  }
+}
+
+# Written ahead of extraction, which drops the router's patches
+flow_save final
+
+# ----------------------------------------------------------------------------
+# Parasitics and reports
+# ----------------------------------------------------------------------------
+
+flow_extract final
+flow_report_timing final
+flow_report_corners final
+clock_report final
+flow_hook stage_report final
+read_path_clock_pins final $macro_clock_masters $macro_clock_pin clk_core slow $macro_clock_slew_most
+read_path_report final $wave_master slow
