@@ -45,8 +45,8 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=playback +axi_offset_ns=0",
-      "+test=swap +axi_offset_ns=0.5",
+      "+test=playback +axi_offset_ns=0 +falling",
+      "+test=swap +axi_offset_ns=0.5 +falling",
       "+test=first_set",
       "+test=gain",
       "+test=fir_settle",

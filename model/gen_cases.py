@@ -19,13 +19,15 @@ class Case:
     """Issues every access on the model first and records it with the
     response and read data that the model gives."""
 
-    def __init__(self, name, fir_taps):
-        self.name = name
-        self.model = vm.VgmModel(fir_taps)
+    def __init__(self, name, fir_taps, words):
+        self.name = name if words == vm.WORDS else f"{name}_w{words}"
+        self.model = vm.VgmModel(fir_taps, words)
         self.fir_taps = fir_taps
+        self.words = words
         self.program = []
         self.expected = []
         self.read(vm.ID_ADDRESS)
+        self.read(vm.SIZE_ADDRESS)
 
     def add(self, operation, address, data):
         self.program.append(vm.program_line(operation, address, data))
@@ -64,10 +66,17 @@ class Case:
     # ---- fields -----------------------------------------------------------
     def write_word(self, word, vectors):
         for lane, value in enumerate(vm.pack_word(vectors)):
-            self.write(vm.WAVE_BASE + 64 * word + 4 * lane, value)
+            self.write(vm.wave_address(word, lane), value)
 
-    def write_entry(self, entry, start, length, repeat, set_index):
-        self.write(vm.TABLE_BASE + 4 * entry, vm.pack_entry(start, length, repeat, set_index))
+    # START and LENGTH of 9 bits: EXT is written first where the ninth bits
+    # differ from what it holds
+    def write_entry(self, entry, start, length, repeat, set_index, strobe=0xF):
+        ninth = vm.ninth_bits(start, length)
+        if ninth != 0 and not self.model.wide():
+            raise vm.ModelError(f"{self.name}: entry {entry} needs ninth bits on a 256-word top")
+        if self.model.wide() and ninth != self.model.ext:
+            self.write(vm.EXT_ADDRESS, ninth)
+        self.write(vm.TABLE_BASE + 4 * entry, vm.pack_entry(start, length, repeat, set_index), strobe)
 
     def write_set(self, number, set_index, rows, offsets):
         base = vm.PARTITION_BASE + vm.PARTITION_STRIDE * number
@@ -165,12 +174,12 @@ def zero_vectors():
 
 
 # ---- playback ---------------------------------------------------------------
-def case_playback(fir_taps):
-    case = Case("playback", fir_taps)
+def case_playback(fir_taps, words):
+    case = Case("playback", fir_taps, words)
     rng = random.Random(1101)
 
     # every word, for the segment of LENGTH 0
-    for word in range(vm.WORDS):
+    for word in range(words):
         case.write_word(word, random_vectors(rng))
 
     # entries of the first run: FIRST 250 to LAST 3 wraps the entry index
@@ -191,6 +200,13 @@ def case_playback(fir_taps):
         (41, 250, 12, 0),
         (42, 3, 2, 3),
     ]
+
+    # On 512 words two entries of the first run start above word 255, and the
+    # second run wraps past word 511.
+    if words > vm.WORDS:
+        first_run[1] = (251, 266, 1, 0)
+        first_run[4] = (254, 356, 4, 0)
+        second_run[1] = (41, 506, 12, 0)
     set_indices = rng.sample(range(vm.SETS), len(first_run) + len(second_run))
     for (entry, start, length, repeat), set_index in zip(first_run + second_run, set_indices):
         case.write_entry(entry, start, length, repeat, set_index)
@@ -218,7 +234,7 @@ def case_playback(fir_taps):
     case.read(vm.CTRL_ADDRESS)
     case.read_sets()
 
-    # second run: LENGTH 0, a wrap past word 255, LOOPS 0, ARM kept
+    # second run: LENGTH 0, a wrap past the last word, LOOPS 0, ARM kept
     case.play()
     case.read_sets()
     return case
@@ -251,12 +267,12 @@ def swap_failures(sets, vectors, order):
     return failures
 
 
-def case_swap(fir_taps):
-    case = Case("swap", fir_taps)
+def case_swap(fir_taps, words):
+    case = Case("swap", fir_taps, words)
     rng = random.Random(1102)
     segments = 32
 
-    words = rng.sample(range(vm.WORDS), segments)
+    starts = rng.sample(range(words), segments)
     set_indices = rng.sample(range(vm.SETS), segments)
 
     # Samples, coefficients and offsets stay clear of saturation (8 x 1000 x
@@ -274,8 +290,8 @@ def case_swap(fir_taps):
         failures = swap_failures(sets, vectors, order)
 
     for segment in range(segments):
-        case.write_word(words[segment], vectors[segment])
-        case.write_entry(segment, words[segment], 1, 0, set_indices[segment])
+        case.write_word(starts[segment], vectors[segment])
+        case.write_entry(segment, starts[segment], 1, 0, set_indices[segment])
         for number in range(vm.PARTITIONS):
             case.write_set(number, set_indices[segment], *sets[segment][number])
 
@@ -288,8 +304,8 @@ def case_swap(fir_taps):
 
 
 # ---- first_set --------------------------------------------------------------
-def case_first_set(fir_taps):
-    case = Case("first_set", fir_taps)
+def case_first_set(fir_taps, words):
+    case = Case("first_set", fir_taps, words)
     rng = random.Random(1103)
 
     case.read(vm.STATUS_ADDRESS)
@@ -328,8 +344,8 @@ def case_first_set(fir_taps):
 GAIN_SAMPLES = [2047, -2048, 0, 1, -1, 1000, -1000, 1820, -1820, 1024, -7, 333]
 
 
-def case_gain(fir_taps):
-    case = Case("gain", fir_taps)
+def case_gain(fir_taps, words):
+    case = Case("gain", fir_taps, words)
     rng = random.Random(1104)
 
     # identity (code 256) and the 0.3 crosstalk compensation (281 and -84)
@@ -371,8 +387,8 @@ def step_set(number, coefficient, offset=0):
     return rows, [offset, offset]
 
 
-def case_fir_settle(fir_taps):
-    case = Case("fir_settle", fir_taps)
+def case_fir_settle(fir_taps, words):
+    case = Case("fir_settle", fir_taps, words)
 
     # taps 1.5 and -0.5
     taps = [0x6000, 0xE000] + [0] * (fir_taps - 2)
@@ -426,20 +442,23 @@ def workload_set(rng, number, set_index):
     return rows, offsets
 
 
-def case_workload(fir_taps):
-    case = Case("workload", fir_taps)
+def case_workload(fir_taps, words):
+    case = Case("workload", fir_taps, words)
     rng = random.Random(1105)
     sets = 64
 
-    for word in range(vm.WORDS):
+    # On 512 words every odd entry plays a word above 255, so the address
+    # changes in its ninth bit at every read.
+    played = [entry + (entry % 2) * (words - vm.WORDS) for entry in range(vm.ENTRIES)]
+    for word in played:
         case.write_word(word, random_vectors(rng, extremes=0.5))
     for number in range(vm.PARTITIONS):
         for set_index in range(sets):
             case.write_set(number, set_index, *workload_set(rng, number, set_index))
 
     # one-word segments, each set differs from its neighbours
-    for entry in range(vm.ENTRIES):
-        case.write_entry(entry, entry, 1, 0, entry % sets)
+    for entry, word in enumerate(played):
+        case.write_entry(entry, word, 1, 0, entry % sets)
 
     # largest taps: -2.0 on gate 0, +1.99994 on gate 1
     for number in range(vm.PARTITIONS):
@@ -476,8 +495,8 @@ def clip_rows(number):
     return [[first] + [0] * 7, [0, second] + [0] * 6]
 
 
-def case_clip(fir_taps):
-    case = Case("clip", fir_taps)
+def case_clip(fir_taps, words):
+    case = Case("clip", fir_taps, words)
 
     # from reset
     case.read_clips()
@@ -561,14 +580,23 @@ def random_strobe(rng):
     return rng.choice([0x1, 0x2, 0x4, 0x8, 0x3, 0xC, 0x5, 0xA, 0x6, 0x9, 0x7, 0xE])
 
 
-def reserved_addresses(fir_taps):
+def depth_addresses(words):
+    if words > vm.WORDS:
+        # lanes 12 to 15 of the upper words, and around EXT and the ninth bits
+        return [vm.wave_address(300, 12), vm.wave_address(511, 15), vm.EXT_ADDRESS + 4,
+                vm.NINTH_BASE - 4, vm.NINTH_END, vm.WAVE_HIGH_BASE - 4, vm.WAVE_HIGH_END]
+    # the words that only the 512-word top maps
+    return [vm.EXT_ADDRESS, vm.NINTH_BASE, vm.NINTH_END - 4, vm.WAVE_HIGH_BASE,
+            vm.WAVE_HIGH_END - 4]
+
+
+def reserved_addresses(fir_taps, words):
     part = vm.PARTITION_BASE + vm.PARTITION_STRIDE
-    return [
+    return depth_addresses(words) + [
         vm.WAVE_BASE + 64 * 17 + 48,
         vm.WAVE_BASE + 64 * 255 + 60,
-        vm.TABLE_END,
         0x04FFC,
-        0x05014,
+        0x05018,
         0x0FFFC,
         part + vm.TAP_OFFSET[0] + 4 * fir_taps,
         part + vm.TAP_OFFSET[1] + 4 * fir_taps,
@@ -580,12 +608,13 @@ def reserved_addresses(fir_taps):
     ]
 
 
-def case_random(fir_taps):
-    case = Case("random", fir_taps)
+def case_random(fir_taps, words):
+    case = Case("random", fir_taps, words)
     rng = random.Random(1106)
 
-    # words 240 to 15 and entries 250 to 5, so both indices wrap
-    window = [(240 + step) % vm.WORDS for step in range(32)]
+    # the last 16 words and the first 16, and entries 250 to 5, so both
+    # indices wrap
+    window = [(words - 16 + step) % words for step in range(32)]
     entries = [(250 + step) % vm.ENTRIES for step in range(12)]
     set_indices = rng.sample(range(vm.SETS), 10)
 
@@ -618,7 +647,7 @@ def case_random(fir_taps):
         for change in range(4):
             word = rng.choice(window)
             lane = rng.randrange(vm.LANES)
-            address = vm.WAVE_BASE + 64 * word + 4 * lane
+            address = vm.wave_address(word, lane)
             case.write(address, rng.getrandbits(32), random_strobe(rng))
             case.read(address)
         entry = rng.choice(entries)
@@ -643,29 +672,188 @@ def case_random(fir_taps):
         # address bits 1 and 0 are ignored
         case.read(vm.TABLE_BASE + 4 * rng.choice(entries) + rng.randint(1, 3))
 
-        for address in rng.sample(reserved_addresses(fir_taps), 3):
+        for address in rng.sample(reserved_addresses(fir_taps, words), 3):
             case.read_error(address)
             case.write_error(address, rng.getrandbits(32))
+
+    # every word that differs between the tops
+    for address in depth_addresses(words):
+        case.read_error(address)
+        case.write_error(address, rng.getrandbits(32))
+    case.read(vm.SIZE_ADDRESS)
 
     case.write(vm.CTRL_ADDRESS, 0)
     case.read(vm.CTRL_ADDRESS)
     return case
 
 
+# ---- falling ----------------------------------------------------------------
+def case_falling(fir_taps, words):
+    case = Case("falling", fir_taps, words)
+    rng = random.Random(1107)
+
+    case.read(vm.CTRL_ADDRESS)
+    for word in range(6):
+        case.write_word(word, random_vectors(rng))
+    for number in range(vm.PARTITIONS):
+        case.write_set(number, 1, *random_set(rng, 120, 3000))
+        case.write_set(number, 2, *random_set(rng, 120, 3000))
+        for gate in range(vm.GATES):
+            case.write_taps(number, gate, random_taps(rng, fir_taps))
+    case.write_entry(0, 0, 4, 0, 1)
+    case.write_entry(1, 4, 2, 1, 2)
+
+    # FALLING and ARM, with every bit above them set
+    case.write(vm.CTRL_ADDRESS, 0xFFFFFFF9)
+    case.read(vm.CTRL_ADDRESS)
+
+    # writes without byte 0's strobe change neither bit
+    case.write(vm.CTRL_ADDRESS, 0x00000000, 0xE)
+    case.write(vm.CTRL_ADDRESS, 0xFFFFFF00, 0x0)
+    case.read(vm.CTRL_ADDRESS)
+
+    # a run from the falling edge, then one from the rising edge
+    case.play()
+    case.read(vm.CTRL_ADDRESS)
+    case.write(vm.CTRL_ADDRESS, 0xFFFFFF01, 0x1)
+    case.read(vm.CTRL_ADDRESS)
+    case.write_program(1, 1, 0)
+    case.play()
+
+    # FALLING back with ARM 0
+    case.write(vm.CTRL_ADDRESS, 0x8)
+    case.read(vm.CTRL_ADDRESS)
+    case.read_sets()
+    return case
+
+
+# ---- ninth bits -------------------------------------------------------------
+def entry_address(entry):
+    return vm.TABLE_BASE + 4 * entry
+
+
+def ninth_address(entry):
+    return vm.NINTH_BASE + 4 * entry
+
+
+def read_ninth(case, entries):
+    return [case.read(ninth_address(entry)) for entry in entries]
+
+
+def case_ninth(fir_taps, words):
+    case = Case("ninth", fir_taps, words)
+    rng = random.Random(1108)
+
+    # EXT from reset
+    case.read(vm.EXT_ADDRESS)
+
+    for word in range(words):
+        case.write_word(word, random_vectors(rng))
+    for set_index in range(1, 9):
+        for number in range(vm.PARTITIONS):
+            case.write_set(number, set_index, *random_set(rng, 100, 3000))
+    for number in range(vm.PARTITIONS):
+        for gate in range(vm.GATES):
+            case.write_taps(number, gate, random_taps(rng, fir_taps))
+
+    # Segments across word 255, past word 511, and of 256, 257, 512 and 511
+    # words. LENGTH 0 and 256 are 256 and 512 words.
+    long_entries = [
+        (0, 250, 12, 0, 1),
+        (1, 506, 10, 1, 2),
+        (2, 384, 0, 0, 3),
+        (3, 256, 257, 0, 4),
+        (4, 255, 256, 0, 5),
+        (5, 1, 511, 0, 6),
+    ]
+    for entry in long_entries:
+        case.write_entry(*entry)
+    if read_ninth(case, range(6)) != [0, 1, 1, 3, 2, 2]:
+        raise vm.ModelError("ninth: the long entries hold other ninth bits")
+    case.read(vm.EXT_ADDRESS)
+    case.write_program(0, 5, 0)
+    case.arm()
+
+    # EXT written during the run changes nothing in it
+    case.trigger()
+    case.wait(vm.START_GUARD)
+    case.write(vm.EXT_ADDRESS, 0x3)
+    case.finish()
+    case.read(vm.EXT_ADDRESS)
+
+    # EXT holds bits 1 and 0 and loads under byte 0's strobe alone
+    case.write(vm.EXT_ADDRESS, 0xFFFFFFFC)
+    case.read(vm.EXT_ADDRESS)
+    case.write(vm.EXT_ADDRESS, 0xFFFFFFFF, 0x1)
+    case.write(vm.EXT_ADDRESS, 0x00000000, 0xE)
+    case.write(vm.EXT_ADDRESS, 0x00000000, 0x0)
+    case.read(vm.EXT_ADDRESS)
+
+    # reads, writes elsewhere and writes to the read-only ninth bits keep it
+    case.read(entry_address(3))
+    case.read(ninth_address(3))
+    case.write(ninth_address(3), 0x00000000)
+    case.write(ninth_address(4), 0xFFFFFFFF)
+    case.write(vm.PROGRAM_ADDRESS, vm.pack_program(0, 5, 0))
+    case.write(vm.wave_address(300, 11), case.read(vm.wave_address(300, 11)))
+    case.read(vm.EXT_ADDRESS)
+    read_ninth(case, range(6))
+
+    # an entry write without strobes clears EXT and changes nothing
+    case.write(entry_address(3), 0xFFFFFFFF, 0x0)
+    case.read(vm.EXT_ADDRESS)
+    case.read(entry_address(3))
+
+    # SET-only writes keep the ninth bits, with EXT 0 and with EXT 3
+    case.write(entry_address(1), vm.pack_entry(0, 0, 0, 7), 0x8)
+    case.write(vm.EXT_ADDRESS, 0x3)
+    case.write(entry_address(3), vm.pack_entry(0, 0, 0, 8), 0x8)
+    case.read(vm.EXT_ADDRESS)
+    if read_ninth(case, (1, 3)) != [1, 3]:
+        raise vm.ModelError("ninth: a SET-only write changed the ninth bits")
+
+    # byte 0 alone takes START[8] and keeps LENGTH[8], byte 1 alone the other
+    # way round
+    case.write(vm.EXT_ADDRESS, 0x2)
+    case.write(entry_address(3), vm.pack_entry(0, 0, 0, 0), 0x1)
+    case.write(vm.EXT_ADDRESS, 0x1)
+    case.write(entry_address(4), vm.pack_entry(0, 255, 0, 0), 0x2)
+    if read_ninth(case, (3, 4)) != [2, 0]:
+        raise vm.ModelError("ninth: single-strobe writes left other ninth bits")
+
+    # a whole write without EXT clears both, and one with EXT moves an
+    # entry across word 256 at once
+    case.write(entry_address(2), vm.pack_entry(384, 0, 0, 3))
+    case.write_entry(0, 250 + 256, 12, 0, 1)
+    read_ninth(case, range(6))
+    for entry in range(6):
+        case.read(entry_address(entry))
+    case.write_program(0, 4, 0)
+    case.play()
+    case.read_sets()
+    return case
+
+
 # ---- main -------------------------------------------------------------------
 BUILDERS = [case_playback, case_swap, case_first_set, case_gain, case_fir_settle,
-            case_workload, case_random, case_clip]
+            case_workload, case_random, case_clip, case_falling]
+WIDE_BUILDERS = [case_ninth]
+
+
+def builders(words):
+    return BUILDERS + (WIDE_BUILDERS if words > vm.WORDS else [])
 
 
 def generate(directory, fir_taps):
     directory.mkdir(parents=True, exist_ok=True)
     sizes = {}
-    for build in BUILDERS:
-        case = build(fir_taps)
-        program, expected = case.files()
-        (directory / f"{case.name}.prog").write_text(program)
-        (directory / f"{case.name}.exp").write_text(expected)
-        sizes[case.name] = case.sizes()
+    for words in vm.DEPTHS:
+        for build in builders(words):
+            case = build(fir_taps, words)
+            program, expected = case.files()
+            (directory / f"{case.name}.prog").write_text(program)
+            (directory / f"{case.name}.exp").write_text(expected)
+            sizes[case.name] = case.sizes()
     return sizes
 
 
@@ -694,7 +882,8 @@ def main():
     if stale:
         print(f"FAIL cases differ from the generator (FIR_TAPS {fir_taps}): {' '.join(stale)}")
         return 1
-    print(f"PASS {len(BUILDERS)} cases match the generator (FIR_TAPS {fir_taps})")
+    count = sum(len(builders(words)) for words in vm.DEPTHS)
+    print(f"PASS {count} cases match the generator (FIR_TAPS {fir_taps})")
     return 0
 
 

@@ -15,7 +15,7 @@ FIR_TAPS = 4
 # ---- helpers ----------------------------------------------------------------
 def write_word(model, word, vectors):
     for lane, value in enumerate(vm.pack_word(vectors)):
-        assert model.write(64 * word + 4 * lane, value)
+        assert model.write(vm.wave_address(word, lane), value)
 
 
 def write_set(model, number, set_index, rows, offsets):
@@ -138,7 +138,7 @@ class Layout(unittest.TestCase):
         self.assertEqual(sum(1 for lane in lanes if lane), 2)
 
     def test_case_lines(self):
-        self.assertEqual(vm.program_line(0x02, 0x05010, 0x56474D24), "0200501056474d24")
+        self.assertEqual(vm.program_line(0x02, 0x05010, 0x56474D34), "0200501056474d34")
         cycle = ((0, 1000), (1, -1), (0, 0), (1, 32767))
         self.assertEqual(vm.expected_line(cycle), "bfff80003fffe03e8")
 
@@ -151,7 +151,7 @@ class Registers(unittest.TestCase):
 
     def test_reset_values(self):
         part1 = vm.PARTITION_BASE + vm.PARTITION_STRIDE
-        self.assertEqual(self.model.read(0x05010), (True, 0x56474D24))
+        self.assertEqual(self.model.read(0x05010), (True, 0x56474D34))
         self.assertEqual(self.model.read(0x05000), (True, 0))
         self.assertEqual(self.model.read(0x05004), (True, 0))
         self.assertEqual(self.model.read(0x05008), (True, 0))
@@ -164,7 +164,7 @@ class Registers(unittest.TestCase):
             self.assertEqual(self.model.read(clip_address(number)), (True, 0))
 
     def test_reserved_words(self):
-        for address in (0x00030, 0x0003C, 0x04400, 0x05014, 0x0FFFC,
+        for address in (0x00030, 0x0003C, 0x04400, 0x05018, 0x0FFFC,
                         0x11810, 0x11830, 0x11C08, 0x11C0C, 0x17C08, 0x18000, 0x1FFFC):
             self.assertEqual(self.model.read(address), (False, 0), hex(address))
             self.assertFalse(self.model.write(address, 0x12345678), hex(address))
@@ -180,6 +180,31 @@ class Registers(unittest.TestCase):
         self.assertEqual(self.model.read(0x05000), (True, 1))
         self.model.write(0x11804, 0xFFFF8001, 0x2)
         self.assertEqual(self.model.read(0x11804), (True, 0x8000))
+
+    def test_ctrl_falling(self):
+        for value in (0x8, 0x9, 0x1, 0x0, 0xFFFFFFF8):
+            self.assertTrue(self.model.write(vm.CTRL_ADDRESS, value))
+            self.assertEqual(self.model.read(vm.CTRL_ADDRESS), (True, value & 0x9), hex(value))
+
+        # bits 0 to 3 are written together under byte 0's strobe
+        self.model.write(vm.CTRL_ADDRESS, 0x9)
+        for strobe in (0x0, 0x2, 0xE):
+            self.model.write(vm.CTRL_ADDRESS, 0xFFFFFF00, strobe)
+            self.assertEqual(self.model.read(vm.CTRL_ADDRESS), (True, 0x9), strobe)
+        self.model.write(vm.CTRL_ADDRESS, 0xFFFFFF08, 0x1)
+        self.assertEqual(self.model.read(vm.CTRL_ADDRESS), (True, 0x8))
+
+        # cleared by the core reset
+        self.model.write(vm.CTRL_ADDRESS, 0x9)
+        self.model.reset()
+        self.assertEqual(self.model.read(vm.CTRL_ADDRESS), (True, 0))
+
+    def test_read_only_writes_dropped(self):
+        for address in (vm.STATUS_ADDRESS, vm.ID_ADDRESS, vm.SIZE_ADDRESS, vm.PARTITION_BASE + vm.SETS_OFFSET):
+            self.assertTrue(self.model.write(address, 0xFFFFFFFF), hex(address))
+        self.assertEqual(self.model.read(vm.ID_ADDRESS), (True, 0x56474D34))
+        self.assertEqual(self.model.read(vm.SIZE_ADDRESS), (True, 256))
+        self.assertEqual(self.model.read(vm.STATUS_ADDRESS), (True, 0))
 
     def test_unwritten_memory_is_an_error(self):
         with self.assertRaises(vm.ModelError):
@@ -426,8 +451,8 @@ class Clip(unittest.TestCase):
 
     def test_reset_value_and_unused_bits(self):
         self.assertEqual(self.clips(), [0] * 4)
-        self.assertEqual(self.model.read(vm.ID_ADDRESS), (True, 0x56474D24))
-        self.assertEqual(vm.field(self.model.read(vm.ID_ADDRESS)[1], 4, 4), 2)
+        self.assertEqual(self.model.read(vm.ID_ADDRESS), (True, 0x56474D34))
+        self.assertEqual(vm.field(self.model.read(vm.ID_ADDRESS)[1], 4, 4), 3)
         self.saturate_all()
         self.assertEqual(self.model.read(clip_address(1) + 3), (True, 0xF))
         self.model.reset()
@@ -603,10 +628,208 @@ class RunControl(unittest.TestCase):
         with self.assertRaises(vm.ModelError):
             self.model.trigger(2048)
 
+    def test_falling_plays_the_same_samples(self):
+        rising = play(self.model, 2048)
+        model = vm.VgmModel(FIR_TAPS)
+        counting_words(model)
+        write_entry(model, 0, 0, 0, 0, 1)
+        model.write(vm.CTRL_ADDRESS, 0x9)
+        falling = model.trigger(2048)
+        model.finish_check()
+        self.assertEqual(falling, rising)
+        self.assertEqual(model.read(vm.CTRL_ADDRESS), (True, 0x9))
+
+    def test_start_guard_counts_from_the_falling_edge(self):
+        self.model.write(vm.CTRL_ADDRESS, 0x9)
+        self.model.trigger(2048)
+        self.model.wait(vm.START_GUARD)
+        with self.assertRaises(vm.ModelError):
+            self.model.write(vm.CTRL_ADDRESS, 0xB)
+        self.model.wait(vm.TRIGGER_HIGH_CYCLES)
+        self.assertTrue(self.model.write(vm.CTRL_ADDRESS, 0xB))
+        self.model.finish_check()
+        self.assertEqual(self.model.read(vm.IGNORED_ADDRESS), (True, 1))
+
     def test_fir_taps_from_package(self):
         taps = vm.read_fir_taps()
         self.assertTrue(2 <= taps <= 6)
-        self.assertEqual(vm.VgmModel().read(vm.ID_ADDRESS), (True, 0x56474D20 + taps))
+        self.assertEqual(vm.VgmModel().read(vm.ID_ADDRESS), (True, 0x56474D30 + taps))
+
+
+# ---- 512-word top ------------------------------------------------------------
+def counting_words_512(model):
+    """Channel 0 of word w holds w - 256 at sample time 0, zero elsewhere."""
+    for word in range(512):
+        vectors = [[0] * vm.CHANNELS for time in range(vm.SAMPLE_TIMES)]
+        vectors[0][0] = word - 256
+        write_word(model, word, vectors)
+    rows = [single_row(0, 256), [0] * vm.CHANNELS]
+    write_set_everywhere(model, 1, lambda number: rows, [0, 0])
+
+
+def word_order_512(outputs):
+    return [value // 16 + 256 for value in data_of(outputs, 0)[::8]]
+
+
+def ninth_address(entry):
+    return vm.NINTH_BASE + 4 * entry
+
+
+def write_entry_ninth(model, entry, start, length, repeat, set_index):
+    assert model.write(vm.EXT_ADDRESS, vm.ninth_bits(start, length))
+    write_entry(model, entry, start, length, repeat, set_index)
+
+
+class Depth(unittest.TestCase):
+
+    def setUp(self):
+        self.narrow = vm.VgmModel(FIR_TAPS)
+        self.wide = vm.VgmModel(FIR_TAPS, 512)
+
+    def test_size_and_id(self):
+        self.assertEqual(self.narrow.read(vm.SIZE_ADDRESS), (True, 0x100))
+        self.assertEqual(self.wide.read(vm.SIZE_ADDRESS), (True, 0x200))
+        self.assertEqual(self.narrow.read(vm.ID_ADDRESS), self.wide.read(vm.ID_ADDRESS))
+        self.assertTrue(self.wide.write(vm.SIZE_ADDRESS, 0))
+        self.assertEqual(self.wide.read(vm.SIZE_ADDRESS), (True, 0x200))
+        with self.assertRaises(vm.ModelError):
+            vm.VgmModel(FIR_TAPS, 384)
+
+    def test_narrow_top_answers_the_wide_words_with_slverr(self):
+        for address in (0x04400, 0x04800, 0x04BFC, 0x08000, 0x0BFC0, 0x0BFFC):
+            self.assertEqual(self.narrow.read(address), (False, 0), hex(address))
+            self.assertFalse(self.narrow.write(address, 0x3), hex(address))
+
+    def test_upper_words_address_map(self):
+        self.assertEqual(vm.wave_address(255, 11), 0x03FEC)
+        self.assertEqual(vm.wave_address(256, 0), 0x08000)
+        self.assertEqual(vm.wave_address(511, 11), 0x0BFEC)
+        self.assertTrue(self.wide.write(0x08044, 0x12345678))
+        self.assertEqual(self.wide.read(0x08044), (True, 0x12345678))
+        self.assertEqual(self.wide.wave.value[257 * vm.LANES + 1], 0x12345678)
+        for address in (0x08030, 0x0BFFC, 0x0C000, 0x07FFC, 0x04404, 0x04C00, 0x05018):
+            self.assertEqual(self.wide.read(address), (False, 0), hex(address))
+
+    def test_ext_loads_under_byte_zero(self):
+        self.assertEqual(self.wide.read(vm.EXT_ADDRESS), (True, 0))
+        self.assertTrue(self.wide.write(vm.EXT_ADDRESS, 0xFFFFFFFF))
+        self.assertEqual(self.wide.read(vm.EXT_ADDRESS), (True, 3))
+        self.wide.write(vm.EXT_ADDRESS, 0, 0xE)
+        self.assertEqual(self.wide.read(vm.EXT_ADDRESS), (True, 3))
+        self.wide.write(vm.EXT_ADDRESS, 0xFFFFFFFE, 0x1)
+        self.assertEqual(self.wide.read(vm.EXT_ADDRESS), (True, 2))
+        self.wide.reset()
+        self.assertEqual(self.wide.read(vm.EXT_ADDRESS), (True, 0))
+
+    def test_entry_write_takes_and_clears_ext(self):
+        write_entry_ninth(self.wide, 7, 300, 257, 0, 1)
+        self.assertEqual(self.wide.read(vm.EXT_ADDRESS), (True, 0))
+        self.assertEqual(self.wide.read(ninth_address(7)), (True, 3))
+        self.assertEqual(self.wide.read(vm.TABLE_BASE + 28), (True, 0x0100012C))
+        self.assertEqual(self.wide.decode_entry(7), (300, 257, 0, 1))
+
+        # reads and writes of the ninth bits keep EXT, a strobe-less entry write clears it
+        self.wide.write(vm.EXT_ADDRESS, 1)
+        self.assertTrue(self.wide.write(ninth_address(7), 0))
+        self.wide.read(vm.TABLE_BASE + 28)
+        self.assertEqual(self.wide.read(vm.EXT_ADDRESS), (True, 1))
+        self.assertEqual(self.wide.read(ninth_address(7)), (True, 3))
+        self.wide.write(vm.TABLE_BASE + 28, 0, 0x0)
+        self.assertEqual(self.wide.read(vm.EXT_ADDRESS), (True, 0))
+        self.assertEqual(self.wide.decode_entry(7), (300, 257, 0, 1))
+
+    def test_set_only_write_keeps_ninth_bits(self):
+        write_entry_ninth(self.wide, 3, 400, 256, 2, 5)
+        for ext in (0, 3):
+            self.wide.write(vm.EXT_ADDRESS, ext)
+            self.wide.write(vm.TABLE_BASE + 12, 0x09000000, 0x8)
+            self.assertEqual(self.wide.decode_entry(3), (400, 512, 2, 9))
+
+    def test_single_strobes_and_write_without_ext(self):
+        write_entry_ninth(self.wide, 3, 400, 256, 0, 5)
+        self.wide.write(vm.EXT_ADDRESS, 0x2)
+        self.wide.write(vm.TABLE_BASE + 12, 0x00000010, 0x1)
+        self.assertEqual(self.wide.decode_entry(3), (16, 512, 0, 5))
+        self.wide.write(vm.EXT_ADDRESS, 0x1)
+        self.wide.write(vm.TABLE_BASE + 12, 0x00000200, 0x2)
+        self.assertEqual(self.wide.decode_entry(3), (16, 2, 0, 5))
+        write_entry_ninth(self.wide, 3, 400, 256, 0, 5)
+        write_entry(self.wide, 3, 144, 0, 0, 5)
+        self.assertEqual(self.wide.read(ninth_address(3)), (True, 0))
+        self.assertEqual(self.wide.decode_entry(3), (144, 256, 0, 5))
+
+    def test_ninth_bits_unknown_until_written(self):
+        self.wide.write(vm.TABLE_BASE, 0x01000101, 0x1)
+        with self.assertRaises(vm.ModelError):
+            self.wide.read(ninth_address(0))
+        self.wide.write(vm.TABLE_BASE, 0x01000101, 0xE)
+        self.assertEqual(self.wide.read(ninth_address(0)), (True, 0))
+
+    def test_length_encoding(self):
+        self.assertEqual([vm.segment_words(length, 0) for length in (1, 255, 0)], [1, 255, 256])
+        self.assertEqual([vm.segment_words(length, 1) for length in (1, 255, 0)], [257, 511, 512])
+        for length, words in ((0, 256), (257, 257), (256, 512), (511, 511)):
+            model = vm.VgmModel(FIR_TAPS, 512)
+            write_entry_ninth(model, 0, 0, length, 0, 1)
+            self.assertEqual(model.run_words(), words, length)
+
+    def test_segments_cross_256_and_wrap_at_511(self):
+        counting_words_512(self.wide)
+        write_entry(self.wide, 0, 250, 12, 0, 1)
+        write_entry_ninth(self.wide, 1, 506, 10, 0, 1)
+        write_program(self.wide, 0, 1, 0)
+        order = word_order_512(play(self.wide, 176))
+        self.assertEqual(order[:12], list(range(250, 262)))
+        self.assertEqual(order[12:], [506, 507, 508, 509, 510, 511, 0, 1, 2, 3])
+
+    def test_long_segments(self):
+        counting_words_512(self.wide)
+        write_entry_ninth(self.wide, 0, 255, 256, 0, 1)
+        order = word_order_512(play(self.wide, 8 * 512))
+        self.assertEqual(len(order), 512)
+        self.assertEqual(order[0], 255)
+        self.assertEqual(order[256:258], [511, 0])
+        self.assertEqual(order[-1], 254)
+        write_entry_ninth(self.wide, 0, 256, 257, 0, 1)
+        order = word_order_512(play(self.wide, 8 * 257))
+        self.assertEqual([order[0], order[255], order[256]], [256, 511, 0])
+
+    def test_program_of_the_narrow_top_plays_the_same(self):
+        counting_words(self.narrow)
+        counting_words_512(self.wide)
+        for model in (self.narrow, self.wide):
+            write_entry(model, 0, 100, 50, 1, 1)
+            write_entry(model, 1, 0, 0, 0, 1)
+            write_program(model, 0, 1, 0)
+        narrow = [value // 16 + 128 for value in data_of(play(self.narrow, 8 * 356), 0)[::8]]
+        wide = word_order_512(play(self.wide, 8 * 356))
+        self.assertEqual(narrow, wide)
+
+        # past word 255 the narrow top wraps to 0 and the wide one goes on
+        for model in (self.narrow, self.wide):
+            write_entry(model, 0, 250, 10, 0, 1)
+            write_program(model, 0, 0, 0)
+        narrow = [value // 16 + 128 for value in data_of(play(self.narrow, 80), 0)[::8]]
+        wide = word_order_512(play(self.wide, 80))
+        self.assertEqual(narrow[5:7], [255, 0])
+        self.assertEqual(wide[5:7], [255, 256])
+
+    def test_ext_written_during_a_run(self):
+        counting_words_512(self.wide)
+        write_entry(self.wide, 0, 10, 4, 0, 1)
+        self.wide.write(vm.CTRL_ADDRESS, 1)
+        self.wide.trigger(64)
+        self.assertTrue(self.wide.write(vm.EXT_ADDRESS, 3))
+        with self.assertRaises(vm.ModelError):
+            self.wide.write(vm.TABLE_BASE, 0)
+        self.wide.finish_check()
+        self.assertEqual(self.wide.read(vm.EXT_ADDRESS), (True, 3))
+
+    def test_program_depth(self):
+        words = [vm.program_line(vm.OP_READ, vm.ID_ADDRESS, 0x56474D34),
+                 vm.program_line(vm.OP_READ, vm.SIZE_ADDRESS, 512)]
+        self.assertEqual(vm.program_depth([int(word, 16) for word in words]), 512)
+        self.assertEqual(vm.program_depth([int(words[0], 16)]), 256)
 
 
 if __name__ == "__main__":

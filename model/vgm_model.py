@@ -15,6 +15,7 @@ CHANNELS          = 8
 SAMPLE_TIMES      = 4
 LANES             = 12
 WORDS             = 256
+DEPTHS            = (256, 512)
 ENTRIES           = 256
 SETS              = 256
 PARTITIONS        = 4
@@ -25,13 +26,19 @@ CYCLES_PER_WORD   = 8
 # ---- address map ------------------------------------------------------------
 WAVE_BASE         = 0x00000
 WAVE_END          = 0x04000
+WAVE_HIGH_BASE    = 0x08000
+WAVE_HIGH_END     = 0x0C000
 TABLE_BASE        = 0x04000
 TABLE_END         = 0x04400
+EXT_ADDRESS       = 0x04400
+NINTH_BASE        = 0x04800
+NINTH_END         = 0x04C00
 CTRL_ADDRESS      = 0x05000
 PROGRAM_ADDRESS   = 0x05004
 STATUS_ADDRESS    = 0x05008
 IGNORED_ADDRESS   = 0x0500C
 ID_ADDRESS        = 0x05010
+SIZE_ADDRESS      = 0x05014
 PARTITION_BASE    = 0x10000
 PARTITION_STRIDE  = 0x02000
 PARTITION_END     = 0x18000
@@ -42,13 +49,20 @@ CLIP_OFFSET       = 0x01C04
 ADDRESS_MASK      = 0x1FFFC
 
 # ---- register values --------------------------------------------------------
-ID_VALUE          = 0x56474D20
+ID_REVISION       = 3
+ID_VALUE          = 0x56474D00 | ID_REVISION << 4
+CTRL_ARM          = 0
+CTRL_START        = 1
+CTRL_STOP         = 2
+CTRL_FALLING      = 3
 TAP_ONE           = 0x4000
 IGNORED_MAX       = 0xFFFF
 PROGRAM_MASK      = 0x00FFFFFF
 CLIP_MASK         = 0xF
 CLIP_SUM          = (0, 1)
 CLIP_FIR          = (2, 3)
+EXT_MASK          = 0x3
+READ_ONLY         = ("status", "id", "size", "sets", "ninth")
 
 # ---- case timing ------------------------------------------------------------
 # The model has no clock. The AXI4-Lite transfers that a case issues during a
@@ -57,6 +71,11 @@ CLIP_FIR          = (2, 3)
 # so that the write is taken while the run is in progress.
 AXI_OP_CYCLES     = 40
 START_GUARD       = 16
+
+# A case trigger holds the input high for TRIGGER_HIGH_CYCLES. With
+# CTRL.FALLING 1 the run starts on the falling edge, that many cycles after
+# the rising edge from which the case counts its waits.
+TRIGGER_HIGH_CYCLES = 2
 
 
 class ModelError(Exception):
@@ -146,10 +165,29 @@ def unpack_vector(lanes, time):
 
 
 def pack_entry(start, length, repeat, set_index):
-    for value in (start, length, repeat, set_index):
+    # START and LENGTH bits 7:0, the ninth bits go through EXT
+    for value in (start, length):
+        if not 0 <= value <= 511:
+            raise ModelError(f"entry field {value} outside 9 bits")
+    for value in (repeat, set_index):
         if not 0 <= value <= 255:
             raise ModelError(f"entry field {value} outside 8 bits")
-    return start | length << 8 | repeat << 16 | set_index << 24
+    return start & 0xFF | (length & 0xFF) << 8 | repeat << 16 | set_index << 24
+
+
+def ninth_bits(start, length):
+    return start >> 8 | (length >> 8) << 1
+
+
+def segment_words(length, length8):
+    # LENGTH 0 is 256 words, and LENGTH[8] adds 256
+    return (length or 256) + 256 * length8
+
+
+def wave_address(word, lane=0):
+    if word < 256:
+        return WAVE_BASE + 64 * word + 4 * lane
+    return WAVE_HIGH_BASE + 64 * (word - 256) + 4 * lane
 
 
 def pack_set(rows, offsets):
@@ -207,8 +245,8 @@ class CoefficientSet:
 
 
 class Segment:
-    def __init__(self, start, length, set_index):
-        self.words = [(start + step) % WORDS for step in range(length)]
+    def __init__(self, start, length, set_index, words):
+        self.words = [(start + step) % words for step in range(length)]
         self.set_index = set_index
 
 
@@ -283,17 +321,30 @@ class RunCheck:
 
 # ---- block ------------------------------------------------------------------
 class VgmModel:
-    def __init__(self, fir_taps=None):
+    """words is the depth of the waveform memory: 256 for vgm_top, 512 for
+    vgm_top_w512, which adds EXT and the ninth bits of START and LENGTH."""
+
+    def __init__(self, fir_taps=None, words=WORDS):
         self.fir_taps = read_fir_taps() if fir_taps is None else fir_taps
         if not 2 <= self.fir_taps <= 6:
             raise ModelError(f"FIR_TAPS {self.fir_taps} outside 2 to 6")
-        self.wave = WordMemory("waveform", WORDS * LANES)
+        if words not in DEPTHS:
+            raise ModelError(f"waveform depth {words} is neither 256 nor 512")
+        self.words = words
+        self.wave = WordMemory("waveform", words * LANES)
         self.table = WordMemory("segment table", ENTRIES)
+        self.ninth = [0] * ENTRIES
+        self.ninth_known = [0] * ENTRIES
         self.partitions = [Partition(number, self.fir_taps) for number in range(PARTITIONS)]
         self.reset()
 
+    def wide(self):
+        return self.words == 512
+
     def reset(self):
+        self.ext = 0
         self.arm = 0
+        self.falling = 0
         self.program = 0
         self.ignored = 0
         self.runs = 0
@@ -310,8 +361,16 @@ class VgmModel:
             word, lane = divmod((address - WAVE_BASE) >> 2, 16)
             if lane < LANES:
                 return ("wave", None, word * LANES + lane)
+        elif self.wide() and WAVE_HIGH_BASE <= address < WAVE_HIGH_END:
+            word, lane = divmod((address - WAVE_HIGH_BASE) >> 2, 16)
+            if lane < LANES:
+                return ("wave", None, (256 + word) * LANES + lane)
         elif TABLE_BASE <= address < TABLE_END:
             return ("table", None, (address - TABLE_BASE) >> 2)
+        elif self.wide() and address == EXT_ADDRESS:
+            return ("ext", None, 0)
+        elif self.wide() and NINTH_BASE <= address < NINTH_END:
+            return ("ninth", None, (address - NINTH_BASE) >> 2)
         elif address == CTRL_ADDRESS:
             return ("ctrl", None, 0)
         elif address == PROGRAM_ADDRESS:
@@ -322,6 +381,8 @@ class VgmModel:
             return ("ignored", None, 0)
         elif address == ID_ADDRESS:
             return ("id", None, 0)
+        elif address == SIZE_ADDRESS:
+            return ("size", None, 0)
         elif PARTITION_BASE <= address < PARTITION_END:
             number, offset = divmod(address - PARTITION_BASE, PARTITION_STRIDE)
             if offset < COEF_END:
@@ -343,7 +404,7 @@ class VgmModel:
         self.count_transfer()
         if self.check is not None and region == "clip":
             raise ModelError("write to clip during a run: the flags depend on timing")
-        if self.check is not None and region not in ("ctrl", "program", "ignored", "reserved"):
+        if self.check is not None and region not in ("ctrl", "program", "ignored", "ext", "reserved") + READ_ONLY:
             raise ModelError(f"write to {region} during a run: the order is free")
         if region in ("tap", "clip"):
             self.require_settled(f"write to {region}")
@@ -351,7 +412,10 @@ class VgmModel:
         if region == "wave":
             self.wave.write(index, data, strobe)
         elif region == "table":
-            self.table.write(index, data, strobe)
+            self.write_entry(index, data, strobe)
+        elif region == "ext":
+            if strobe & 1:
+                self.ext = data & EXT_MASK
         elif region == "ctrl":
             self.write_ctrl(data, strobe)
         elif region == "program":
@@ -372,18 +436,29 @@ class VgmModel:
             self.partitions[number].settle(self.vector)
         elif region == "reserved":
             return False
-        else:
-            raise ModelError(f"write to read-only {region}: the response is not specified")
+        # a write to a read-only word is dropped with OKAY
         return True
+
+    def write_entry(self, index, data, strobe):
+        # START[8] and LENGTH[8] come from EXT under byte strobes 0 and 1, in
+        # the same write, and every entry write then clears EXT
+        self.table.write(index, data, strobe)
+        if self.wide():
+            for bit in range(2):
+                if strobe >> bit & 1:
+                    self.ninth[index] = self.ninth[index] & ~(1 << bit) | self.ext & 1 << bit
+                    self.ninth_known[index] |= 1 << bit
+            self.ext = 0
 
     def write_ctrl(self, data, strobe):
         if not strobe & 1:
             return
-        self.arm = data & 1
-        if data >> 2 & 1:
+        self.arm = data >> CTRL_ARM & 1
+        self.falling = data >> CTRL_FALLING & 1
+        if data >> CTRL_STOP & 1:
             if self.check is not None:
                 raise ModelError("STOP during a run: the word at which it acts is free")
-        if data >> 1 & 1:
+        if data >> CTRL_START & 1:
             if self.check is None:
                 raise ModelError("a run started by START is not checked")
             if self.check.elapsed_min < START_GUARD:
@@ -405,8 +480,14 @@ class VgmModel:
             return True, self.wave.read(index)
         if region == "table":
             return True, self.table.read(index)
+        if region == "ext":
+            return True, self.ext
+        if region == "ninth":
+            return True, self.read_ninth(index)
+        if region == "size":
+            return True, self.words
         if region == "ctrl":
-            return True, self.arm
+            return True, self.arm << CTRL_ARM | self.falling << CTRL_FALLING
         if region == "program":
             return True, self.program
         if region == "status":
@@ -427,6 +508,11 @@ class VgmModel:
         if region == "clip":
             return True, self.partitions[number].clip
         return False, 0
+
+    def read_ninth(self, entry):
+        if self.ninth_known[entry] != EXT_MASK:
+            raise ModelError(f"ninth bits of entry {entry} read before they were written")
+        return self.ninth[entry]
 
     def settle_cycles(self):
         return CYCLES_PER_WORD * self.fir_taps
@@ -460,7 +546,12 @@ class VgmModel:
     def decode_entry(self, entry):
         word = self.table.read(entry)
         start = field(word, 0, 8)
-        length = field(word, 8, 8) or WORDS
+        length8 = 0
+        if self.wide():
+            ninth = self.read_ninth(entry)
+            start |= (ninth & 1) << 8
+            length8 = ninth >> 1
+        length = segment_words(field(word, 8, 8), length8)
         repeat = field(word, 16, 8)
         set_index = field(word, 24, 8)
         return start, length, repeat, set_index
@@ -471,7 +562,7 @@ class VgmModel:
             for entry in self.entries():
                 start, length, repeat, set_index = self.decode_entry(entry)
                 for play in range(repeat + 1):
-                    yield Segment(start, length, set_index)
+                    yield Segment(start, length, set_index, self.words)
 
     def run_words(self):
         loops = field(self.program, 16, 8)
@@ -530,6 +621,9 @@ class VgmModel:
         cycles = self.run(check_cycles)
         self.runs += 1
         self.check = RunCheck(run_cycles, check_cycles)
+        if self.falling:
+            self.check.elapsed_min = -TRIGGER_HIGH_CYCLES
+            self.check.elapsed_max = -TRIGGER_HIGH_CYCLES
         return cycles
 
     def finish_check(self):
@@ -573,6 +667,14 @@ def read_hex(path):
     return [int(line, 16) for line in lines if line.strip() and not line.startswith("//")]
 
 
+def program_depth(words):
+    # every generated case reads SIZE second, which names its top
+    for word in words[:2]:
+        if word >> 56 == OP_READ and word >> 32 & 0x1FFFF == SIZE_ADDRESS:
+            return word & 0xFFFFFFFF
+    return WORDS
+
+
 def replay(model, words):
     """Executes a case program on the model and returns the expected lines.
     Every read result and response in the program is checked on the way."""
@@ -614,11 +716,13 @@ def main():
     parser.add_argument("program", help="case program (NAME.prog)")
     parser.add_argument("--exp", help="compare with this expected file instead of printing")
     parser.add_argument("--fir-taps", type=int, help="FIR_TAPS, read from the package if not given")
+    parser.add_argument("--words", type=int, help="waveform depth, from the program's read of SIZE if not given")
     arguments = parser.parse_args()
 
-    model = VgmModel(arguments.fir_taps)
     try:
-        expected = replay(model, read_hex(arguments.program))
+        words = read_hex(arguments.program)
+        depth = program_depth(words) if arguments.words is None else arguments.words
+        expected = replay(VgmModel(arguments.fir_taps, depth), words)
     except ModelError as error:
         print(f"FAIL {arguments.program}: {error}")
         return 1

@@ -59,8 +59,11 @@ output_ns = [0.0, 20.0]
 # Macros
 # ----------------------------------------------------------------------------
 
+# The bench's model of the 64-bit SRAM logs the reads, from which the
+# workload run times the latency at the waveform SRAMs.
 [[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = "tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
 
 # The bench runs the partition inside the top, whose segment table is this
 # SRAM, so its model must be known here too.

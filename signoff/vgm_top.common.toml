@@ -81,8 +81,11 @@ input_ns = [0.0, 16.0]
 # Macros
 # ----------------------------------------------------------------------------
 
+# The bench's model of the 64-bit SRAM logs the reads, from which the
+# workload run times the latency at the waveform SRAMs.
 [[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+name  = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = "tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"

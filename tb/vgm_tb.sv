@@ -42,7 +42,12 @@ module vgm_tb;
   logic [19:0]      scan_in;
   logic [19:0]      scan_out;
 
+  // one top or the other, by the define of the design file
+`ifdef VGM_W512
+  vgm_top_w512 dut (
+`else
   vgm_top dut (
+`endif
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
     .axi_aclk      (axi_aclk),
@@ -154,6 +159,7 @@ module vgm_tb;
     forever begin
       clk_core  = 1'b1;
       core_edge = core_edge + 1;
+      sram_clock_edge = core_edge;
       if (axi_offset_ns > 0.0) #(axi_offset_ns);
       axi_aclk = ~axi_aclk;
       #(period_ns / 2.0 - axi_offset_ns);
@@ -326,6 +332,16 @@ module vgm_tb;
   int          virus_start_ns;
   int          virus_end_ns;
 
+  // reader reads seen at the waveform SRAMs, and the words of the run
+  localparam int WAVE_SRAMS = 6;
+
+  int          latency_slot;
+  int          latency_trigger;
+  int          latency_words [$];
+  int          reader_edges [$];
+  int          reader_addresses [$];
+  bit          sram_coefficient [$];
+
   initial begin
     valid_seen      = 1'b0;
     last_valid      = '0;
@@ -334,6 +350,9 @@ module vgm_tb;
     figure_interval = 0;
     figure_latency  = 0;
     figure_lines    = 0;
+    latency_slot    = -1;
+    latency_trigger = 0;
+    sram_record     = 1'b0;
     case_name       = "";
     for (int c = 0; c < CHECK_SLOTS; c++) check_active[c] = 1'b0;
   end
@@ -359,8 +378,9 @@ module vgm_tb;
     while (core_edge <= edge_number) @(negedge clk_core);
   endtask
 
-  // One line of a check, with the gap of each gate and the latency from the
-  // word's read edge, which is nine cycles before its first sample.
+  // One line of a check, with the gap of each gate. In the latency check the
+  // line of word n of the run counts from the edge at which the waveform
+  // SRAMs took its address, the n-th reader read since the trigger.
   function automatic void expected_line(int slot);
     int          edge_number;
     int          position;
@@ -392,9 +412,15 @@ module vgm_tb;
         check_last[slot][p][gate] = edge_number;
       end
     end
-    latency = edge_number - (check_first[slot] - 9 + 8 * (position / 8));
-    if (latency > figure_latency) figure_latency = latency;
-    figure_lines           = figure_lines + 1;
+    if (slot == latency_slot && position / 8 < latency_words.size()) begin
+      if (position / 8 < reader_edges.size()) begin
+        latency = edge_number - reader_edges[position / 8];
+        if (latency > figure_latency) figure_latency = latency;
+        figure_lines = figure_lines + 1;
+      end else if (position % 8 == 0) begin
+        fail("latency_read", $sformatf("no read of word %0d of the run seen at the waveform SRAMs", position / 8));
+      end
+    end
     check_position[slot]   = position + 1;
   endfunction
 
@@ -514,6 +540,108 @@ module vgm_tb;
     end
     fail("case_checks", "more triggers in flight than check slots");
     return -1;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Waveform SRAM reads
+  // --------------------------------------------------------------------------
+
+  // A reader read is one edge at which all six waveform SRAMs take the same
+  // address. An AXI4-Lite access takes one of them.
+  function automatic void drain_sram_reads();
+    int edge_number;
+    int address;
+    int count;
+    bit same;
+
+    while (sram_read_edge.size() > 0) begin
+      edge_number = sram_read_edge[0];
+      address     = -1;
+      count       = 0;
+      same        = 1'b1;
+      while (sram_read_edge.size() > 0 && sram_read_edge[0] == edge_number) begin
+        if (!sram_coefficient[sram_read_instance[0]]) begin
+          if (address >= 0 && sram_read_address[0] != address) same = 1'b0;
+          address = sram_read_address[0];
+          count   = count + 1;
+        end
+        void'(sram_read_edge.pop_front());
+        void'(sram_read_address.pop_front());
+        void'(sram_read_instance.pop_front());
+      end
+      if (count == WAVE_SRAMS && same) begin
+        reader_edges.push_back(edge_number);
+        reader_addresses.push_back(address);
+      end else if (count > 1) begin
+        fail("latency_read", $sformatf("%0d waveform SRAMs read at edge %0d, %s", count, edge_number,
+                                       same ? "one address" : "different addresses"));
+      end
+    end
+  endfunction
+
+  always @(negedge clk_core) if (sram_record) drain_sram_reads();
+
+  // Start the log at a trigger: the words that the run reads, from the
+  // table and program as it starts.
+  function automatic void latency_start(int trigger_edge);
+    vgm_model    walker;
+    int          entry_index;
+    int          start_word;
+    int          length;
+    int          set_index;
+    int          waveform;
+
+    sram_coefficient.delete();
+    waveform = 0;
+    foreach (sram_paths[i]) begin
+      sram_coefficient.push_back(coefficient_sram(sram_paths[i]));
+      if (!coefficient_sram(sram_paths[i])) waveform = waveform + 1;
+    end
+    if (waveform != WAVE_SRAMS) begin
+      fail("latency_probe", $sformatf("%0d waveform SRAMs log their reads, expected %0d: the SRAM models of tb/models are not in use",
+                                      waveform, WAVE_SRAMS));
+      return;
+    end
+
+    walker = new(mirror);
+    walker.start(mirror.program_reg);
+    latency_words.delete();
+    while (latency_words.size() < 65536 && walker.next(entry_index, start_word, length, set_index)) begin
+      for (int i = 0; i < length; i++) latency_words.push_back((start_word + i) % WAVE_WORDS);
+    end
+    sram_read_edge.delete();
+    sram_read_address.delete();
+    sram_read_instance.delete();
+    reader_edges.delete();
+    reader_addresses.delete();
+    latency_trigger = trigger_edge;
+    sram_record     = 1'b1;
+  endfunction
+
+  // The reads in the order of the run's words, the first at T+11 or T+12
+  function automatic void latency_finish();
+    int wrong;
+
+    if (!sram_record) return;
+    sram_record = 1'b0;
+    drain_sram_reads();
+    $display("LATENCY %0d words in the run, %0d reader reads seen at the waveform SRAMs, the first at T+%0d",
+             latency_words.size(), reader_edges.size(), (reader_edges.size() > 0) ? reader_edges[0] - latency_trigger : -1);
+    if (reader_edges.size() < latency_words.size()) begin
+      fail("latency_read", $sformatf("%0d reader reads for %0d words", reader_edges.size(), latency_words.size()));
+    end
+    if (reader_edges.size() > 0 && (reader_edges[0] - latency_trigger < 11 || reader_edges[0] - latency_trigger > 12)) begin
+      fail("first_read_edge", $sformatf("first word read at T+%0d", reader_edges[0] - latency_trigger));
+    end
+    wrong = 0;
+    for (int n = 0; n < latency_words.size() && n < reader_edges.size(); n++) begin
+      if (reader_addresses[n] != latency_words[n]) begin
+        wrong = wrong + 1;
+        if (wrong <= 4) fail("latency_read", $sformatf("read %0d at edge %0d took address %0d, word %0d of the run is %0d",
+                                                       n, reader_edges[n], reader_addresses[n], n, latency_words[n]));
+      end
+    end
+    latency_slot = -1;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -1111,8 +1239,8 @@ module vgm_tb;
           trial_active[p] = (word_in_segment == 0) ? shadow[p] : active[p];
           for (int g = 0; g < 2; g++) trial[p][g] = history[p][g];
         end
-        word = mirror.word((start + word_in_segment) % 256, known);
-        if (!known && !advisory) fail("model_setup", $sformatf("%s: word %0d not written", tag, (start + word_in_segment) % 256));
+        word = mirror.word((start + word_in_segment) % WAVE_WORDS, known);
+        if (!known && !advisory) fail("model_setup", $sformatf("%s: word %0d not written", tag, (start + word_in_segment) % WAVE_WORDS));
         model.predict(word, trial_active, trial, lines, alternative);
         mismatch = model.compare(first + 8 * slot, seen, seen_valid, lines, alternative);
         if (mismatch == 8 || !idle_allowed) begin
@@ -1283,7 +1411,7 @@ module vgm_tb;
       // zero fields and wrapping segments
       if (review.entries[entry][15:8] == 8'd0) zero_length = 1'b1;
       if (review.entries[entry][23:16] == 8'd0) zero_repeat = 1'b1;
-      if (start + length > 256) wraps = 1'b1;
+      if (start + length > WAVE_WORDS) wraps = 1'b1;
 
       // unit gain and the diagonal above 1 at full scale
       for (int p = 0; p < 4; p++) begin
@@ -1294,7 +1422,7 @@ module vgm_tb;
         end
       end
       for (int i = 0; i < length && i < 8; i++) begin
-        word = mirror.word((start + i) % 256, known);
+        word = mirror.word((start + i) % WAVE_WORDS, known);
         for (int v = 0; v < 32; v++) if (word[12 * v +: 12] == 12'h7FF) full_scale = 1'b1;
       end
 
@@ -1360,14 +1488,14 @@ module vgm_tb;
 
     loaded        = 1'b0;
     case_name     = name;
-    program_file  = {cases_dir, "/", name, ".prog"};
-    expected_file = {cases_dir, "/", name, ".exp"};
+    program_file  = {cases_dir, "/", name, CASE_SUFFIX, ".prog"};
+    expected_file = {cases_dir, "/", name, CASE_SUFFIX, ".exp"};
 
     // files present and current
     program_lines  = count_lines(program_file);
     expected_lines = count_lines(expected_file);
     if (program_lines < 0 || expected_lines < 0) begin
-      fail("case_missing", {cases_dir, "/", name, " not found"});
+      fail("case_missing", {program_file, " not found"});
       return;
     end
     if (program_lines > PROGRAM_LINES || expected_lines > EXPECTED_LINES) begin
@@ -1382,8 +1510,14 @@ module vgm_tb;
       fail("case_stale", $sformatf("%s does not open with a read of ID %h: %h", name, ID_VALUE, case_program[0]));
       return;
     end
+
+    // the second operation reads SIZE, which names the top of the case
+    if (case_program[1] != {8'h02, 7'd0, SIZE_ADDR, 32'(WAVE_WORDS)}) begin
+      fail("case_top", $sformatf("%s is not a case of the %0d-word top: %h", program_file, WAVE_WORDS, case_program[1]));
+      return;
+    end
     loaded = 1'b1;
-    $display("CASE %s: %0d operations, %0d expected lines", name, program_lines, expected_lines);
+    $display("CASE %s%s: %0d operations, %0d expected lines", name, CASE_SUFFIX, program_lines, expected_lines);
 
     // watchdog from the waits and checks of the case, 40 cycles per transfer
     budget = 0;
@@ -1449,11 +1583,16 @@ module vgm_tb;
           review_run(int'(data));
           if (name == "workload" && virus_start_ns == 0) virus_start_ns = int'($realtime);
           pulse_trigger(trigger_edge);
+
+          // with FALLING the run starts as the pulse ends
+          if (mirror.ctrl_falling) trigger_edge = trigger_edge + 2;
+          if (name == "workload" && latency_slot < 0) latency_start(trigger_edge);
           if (data != 0) begin
             if (expected_next + int'(data) > expected_lines) begin
               fail("case_format", $sformatf("%s: expected file shorter than the triggers ask", name));
             end else begin
               last_slot = start_expected_check(trigger_edge, expected_next, int'(data));
+              if (name == "workload" && sram_record && latency_trigger == trigger_edge) latency_slot = last_slot;
               if (!model_busy) model_start(trigger_edge, trigger_edge, 1, 1'b1, name);
               expected_next = expected_next + int'(data);
             end
@@ -1477,7 +1616,7 @@ module vgm_tb;
     if (expected_next != expected_lines) begin
       fail("case_format", $sformatf("%s: %0d expected lines, triggers use %0d", name, expected_lines, expected_next));
     end
-    $display("CASE %s done: the testbench model predicted %0d word slots, %0d of them differently", name,
+    $display("CASE %s%s done: the testbench model predicted %0d word slots, %0d of them differently", name, CASE_SUFFIX,
              model_slots - slots_before, model_notes - notes_before);
   endtask
 
@@ -1509,6 +1648,8 @@ module vgm_tb;
     read_expect(STATUS_ADDR, 32'd0, '1, check);
     read_expect(IGNORED_ADDR, 32'd0, '1, check);
     read_expect(ID_ADDR, ID_VALUE, '1, check);
+    read_expect(SIZE_ADDR, 32'(WAVE_WORDS), '1, check);
+    if (WIDE) read_expect(EXT_ADDR, 32'd0, '1, check);
     for (int p = 0; p < 4; p++) begin
       read_expect(sets_address(p), 32'd0, 32'hFFFFFFFF, check);
       read_expect(clip_address(p), 32'd0, 32'hFFFFFFFF, check);
@@ -1526,7 +1667,10 @@ module vgm_tb;
     for (int w = first_word; w <= last_word; w++) begin
       for (int l = 0; l < 12; l++) if (mirror.wave_known[w][l] != '0) read_compare(wave_address(w, l), check);
     end
-    for (int e = 0; e < 256; e++) if (mirror.segment_known[e] != '0) read_compare(segment_address(e), check);
+    for (int e = 0; e < 256; e++) begin
+      if (mirror.segment_known[e] != '0) read_compare(segment_address(e), check);
+      if (mirror.ninth_known[e] != '0) read_compare(ninth_address(e), check);
+    end
     for (int p = 0; p < 4; p++) begin
       for (int s = first_set; s <= last_set; s++) begin
         for (int k = 0; k < 3; k++) begin
@@ -1619,7 +1763,7 @@ module vgm_tb;
       "dr1_swap_edge": report_check(finding, mark, seen_dr1, "no run swaps twice between one-word segments of distinct sets");
       "dr2_first_set": report_check(finding, mark, seen_dr2, "no one-segment run from reset followed by a restart with a new first entry and set");
       "dr3_unit_gain": report_check(finding, mark, seen_dr3, "no run plays full scale through coefficients 256 and 281");
-      "dr6_zero_fields": report_check(finding, mark, seen_dr6, "no run with LENGTH 0, REPEAT 0, LOOPS 0 and a segment past word 255");
+      "dr6_zero_fields": report_check(finding, mark, seen_dr6, $sformatf("no run with LENGTH 0, REPEAT 0, LOOPS 0 and a segment past word %0d", WAVE_WORDS - 1));
       default: ;
     endcase
   endtask
@@ -1627,6 +1771,7 @@ module vgm_tb;
   task automatic run_workload();
     bit loaded;
     int mark;
+    int latency_mark;
 
     watchdog_cycles = 20000;
     mark            = error_mark();
@@ -1634,6 +1779,8 @@ module vgm_tb;
     virus_start_ns  = 0;
     virus_end_ns    = 0;
     replay("workload", loaded);
+    latency_mark = error_mark();
+    latency_finish();
     if (figure_lines == 0) fail("workload_figures", "no compared samples");
     if (virus_start_ns == 0) fail("workload_window", "no trigger in the workload case");
     $display("FIGURE sample_interval_cycles %0d", figure_interval);
@@ -1646,6 +1793,7 @@ module vgm_tb;
     $display("FIGURE virus_end_ns %0d", virus_end_ns);
     if (figure_interval != 2) fail("sample_interval", $sformatf("longest gap %0d cycles", figure_interval));
     if (figure_latency != 16) fail("latency", $sformatf("latency %0d cycles", figure_latency));
+    report_check("workload_latency", latency_mark, figure_lines > 0, "no sample timed from its SRAM read");
     report_check("case_workload", mark, loaded, "case not loaded");
   endtask
 
@@ -1676,6 +1824,7 @@ module vgm_tb;
     logic [31:0] status_value [64];
     int          status_reads;
     int          traffic_mark;
+    string       missing;
     axi_result_t result;
     logic [31:0] value;
     logic [16:0] address;
@@ -1834,7 +1983,62 @@ module vgm_tb;
     reset_core_parity(1);
     coef_traffic("owners_coef_odd");
     report_check("owners_coef_preload", traffic_mark, 1'b1);
+
+    // waveform reads in every cycle of the reader's 8, in both vector phases
+    traffic_mark = error_mark();
+    for (int w = 248; w < 264; w++) write_wave_word(w % WAVE_WORDS, rng.wave(1'b0));
+    write_entry(12, 248, 16, 0, 1);
+    for (int i = 0; i < 8; i++) phases_seen[i] = 1'b0;
+    wave_read_phases("owners_wave_phases_odd");
+    reset_core_parity(0);
+    wave_read_phases("owners_wave_phases_even");
+    missing = "";
+    for (int i = 0; i < 8; i++) if (!phases_seen[i]) missing = {missing, $sformatf(" %0d", i)};
+    report_check("owners_wave_phases", traffic_mark, missing == "", {"no read taken at reader cycle", missing});
     report_check("axi_owners", mark, 1'b1);
+  endtask
+
+  // AXI4-Lite reads of the word that the reader plays and of the word on the
+  // other side of word 256 (of word 0 on the 256-word top), taken at every
+  // cycle of the reader's 8. The played samples are checked against the
+  // model, so a read that disturbs the word register shows there.
+  bit phases_seen [8];
+
+  task automatic wave_read_phases(string tag);
+    int          trigger_edge;
+    int          read_edge0;
+    int          run_end;
+    int          slot;
+    int          word;
+    int          lane;
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [1:0]  resp;
+    axi_result_t result;
+
+    write_program(12, 12, 15);
+    write_ctrl(32'h1);
+    start_checked_run(2, tag, trigger_edge);
+    wait_first_sample();
+    read_edge0 = model_first_sample - 9;
+    run_end    = read_edge0 + 8 * 16 * 16;
+    while (core_edge < run_end - 40) begin
+      slot = floor_div(core_edge - read_edge0, 8) + 1;
+      word = 248 + slot % 16;
+      if (rng.below(2) == 1) word = 248 + 15 - slot % 16;
+      word = word % WAVE_WORDS;
+      lane = rng.below(12);
+      mirror.expected(wave_address(word, lane), value, mask, resp);
+      axi_drive_point();
+      axi_read(wave_address(word, lane), result);
+      if (!result.done || result.resp != RESP_OKAY || result.data != value) begin
+        fail(tag, $sformatf("read of word %0d lane %0d taken at edge %0d gave %h answer %0d, expected %h",
+                            word, lane, result.taken_edge, result.data, result.resp, value));
+      end
+      if (result.taken_edge > read_edge0) phases_seen[(result.taken_edge - read_edge0) % 8] = 1'b1;
+      repeat (rng.below(3)) axi_next_cycle();
+    end
+    wait_model();
   endtask
 
   // Coefficient words are read and written while one-word segments swap
@@ -2040,6 +2244,135 @@ module vgm_tb;
     end
   endtask
 
+  // An entry write of the 512-word top with its ninth bits from EXT, met by
+  // a reset at each cycle. The entry changes whole or not at all, and EXT is
+  // 0 after either reset.
+  localparam int NINTH_SWEEP_ENTRY = 20;
+
+  task automatic entry_sweep_length(output int length);
+    axi_result_t result;
+    logic [31:0] value;
+
+    value = rng.word();
+    write_checked(EXT_ADDR, 32'h3);
+    axi_drive_point();
+    axi_write(segment_address(NINTH_SWEEP_ENTRY), value, 4'hF, result);
+    if (result.done && result.resp == RESP_OKAY) mirror.write(segment_address(NINTH_SWEEP_ENTRY), value, 4'hF);
+    length = result.response_edge - result.request_edge;
+  endtask
+
+  // read back the swept entry: old or new, with its own ninth bits
+  task automatic settle_swept_entry(logic [31:0] old_value, logic [1:0] old_ninth, logic [31:0] new_value,
+                                    logic [1:0] new_ninth, bit must_be_new, string what, string check);
+    axi_result_t entry;
+    axi_result_t ninth;
+
+    axi_read(EXT_ADDR, ninth);
+    if (!ninth.done || ninth.resp != RESP_OKAY || ninth.data != 32'd0) fail(check, $sformatf("%s: EXT reads %h", what, ninth.data));
+    axi_read(segment_address(NINTH_SWEEP_ENTRY), entry);
+    axi_read(ninth_address(NINTH_SWEEP_ENTRY), ninth);
+    if (!entry.done || !ninth.done || entry.resp != RESP_OKAY || ninth.resp != RESP_OKAY) begin
+      fail(check, $sformatf("%s: read-back of the entry answered %0d and %0d", what, entry.resp, ninth.resp));
+    end else if (entry.data == new_value && ninth.data == 32'(new_ninth)) begin
+      mirror.segment_value[NINTH_SWEEP_ENTRY] = new_value;
+      mirror.ninth_value[NINTH_SWEEP_ENTRY]   = new_ninth;
+    end else if (must_be_new || entry.data != old_value || ninth.data != 32'(old_ninth)) begin
+      fail(check, $sformatf("%s: entry %h ninth bits %h, old %h %h, new %h %h", what, entry.data, ninth.data,
+                            old_value, old_ninth, new_value, new_ninth));
+    end
+  endtask
+
+  task automatic sweep_core_reset_entry(string check);
+    int          length;
+    int          fall;
+    int          rise;
+    logic [31:0] old_value;
+    logic [1:0]  old_ninth;
+    logic [31:0] new_value;
+    logic [1:0]  new_ninth;
+    axi_result_t result;
+    string       reason;
+    string       what;
+
+    write_checked(segment_address(NINTH_SWEEP_ENTRY), rng.word());
+    entry_sweep_length(length);
+    for (int delay = 0; delay <= length + 1; delay++) begin
+      old_value = mirror.segment_value[NINTH_SWEEP_ENTRY];
+      old_ninth = mirror.ninth_value[NINTH_SWEEP_ENTRY];
+      new_value = rng.word();
+      new_ninth = ~old_ninth;
+      write_checked(EXT_ADDR, 32'(new_ninth));
+      axi_drive_point();
+      fork
+        axi_write(segment_address(NINTH_SWEEP_ENTRY), new_value, 4'hF, result);
+        core_reset_pulse(delay, fall, rise);
+      join
+      what = $sformatf("entry write with ninth bits %0d, core reset %0d cycles in", new_ninth, delay);
+      if (!core_reset_outcome_ok(result, 1'b1, fall, rise, reason)) fail(check, {what, ": ", reason});
+      settle_swept_entry(old_value, old_ninth, new_value, new_ninth, result.done && result.resp == RESP_OKAY, what, check);
+    end
+  endtask
+
+  task automatic sweep_axi_reset_entry(string check);
+    int          length;
+    logic [31:0] old_value;
+    logic [1:0]  old_ninth;
+    logic [31:0] new_value;
+    logic [1:0]  new_ninth;
+    axi_result_t result;
+    string       what;
+
+    entry_sweep_length(length);
+    for (int delay = 0; delay <= length + 1; delay++) begin
+      old_value = mirror.segment_value[NINTH_SWEEP_ENTRY];
+      old_ninth = mirror.ninth_value[NINTH_SWEEP_ENTRY];
+      new_value = rng.word();
+      new_ninth = ~old_ninth;
+      write_checked(EXT_ADDR, 32'(new_ninth));
+      axi_drive_point();
+      fork
+        axi_write(segment_address(NINTH_SWEEP_ENTRY), new_value, 4'hF, result);
+        axi_reset_pulse(delay, AXI_RESET_CYCLES);
+      join
+      what = $sformatf("entry write with ninth bits %0d, AXI4-Lite reset %0d cycles in", new_ninth, delay);
+      if (result.done && result.resp != RESP_OKAY) fail(check, $sformatf("%s: answered %0d", what, result.resp));
+      settle_swept_entry(old_value, old_ninth, new_value, new_ninth, result.done, what, check);
+    end
+  endtask
+
+  // An AXI4-Lite reset at each cycle of a write of 3 to EXT leaves EXT 0,
+  // so the first entry write after it stores ninth bits of 0.
+  task automatic sweep_axi_reset_ext(string check);
+    int          length;
+    axi_result_t result;
+    axi_result_t first;
+    string       what;
+
+    axi_drive_point();
+    axi_write(EXT_ADDR, 32'h3, 4'hF, result);
+    length = result.response_edge - result.request_edge;
+    write_checked(EXT_ADDR, 32'h0);
+    for (int delay = 0; delay <= length + 1; delay++) begin
+      axi_drive_point();
+      fork
+        axi_write(EXT_ADDR, 32'h3, 4'hF, result);
+        begin
+          axi_reset_pulse(delay, AXI_RESET_CYCLES);
+          axi_write(segment_address(NINTH_SWEEP_ENTRY + 1), 32'h01000040, 4'hF, first);
+        end
+      join
+      what = $sformatf("EXT write, AXI4-Lite reset %0d cycles in", delay);
+      if (result.done && result.resp != RESP_OKAY) fail(check, $sformatf("%s: answered %0d", what, result.resp));
+      if (!first.done || first.resp != RESP_OKAY) begin
+        fail(check, $sformatf("%s: entry write after the reset answered %0d", what, first.resp));
+      end else begin
+        mirror.write(segment_address(NINTH_SWEEP_ENTRY + 1), 32'h01000040, 4'hF);
+      end
+      read_compare(ninth_address(NINTH_SWEEP_ENTRY + 1), check);
+      read_compare(EXT_ADDR, check);
+    end
+  endtask
+
   task automatic run_reset_core();
     int          trigger_edge;
     int          fall;
@@ -2062,9 +2395,10 @@ module vgm_tb;
     write_entry(1, 4, 4, 1, 2);
     sweep_setup();
 
-    // core reset in mid playback and mid traffic
+    // core reset in mid playback and mid traffic, EXT set
     write_program(0, 1, 255);
     write_ctrl(32'h1);
+    if (WIDE) write_checked(EXT_ADDR, 32'h3);
     pulse_trigger(trigger_edge);
     wait_cycles(100);
     axi_drive_point();
@@ -2110,6 +2444,14 @@ module vgm_tb;
     check_memories(99, 101, 8, 10, "core_reset_memories");
     report_check("dr5_core_reset_transfer", sweep_mark, 1'b1);
 
+    // an entry write with its ninth bits, whole or not at all
+    if (WIDE) begin
+      sweep_mark = error_mark();
+      sweep_core_reset_entry("ninth_core_reset");
+      check_memories(0, 7, 1, 2, "ninth_core_reset");
+      report_check("ninth_core_reset", sweep_mark, 1'b1);
+    end
+
     // a tap write taken first after each core reset
     sweep_mark = error_mark();
     for (int p = 0; p < 4; p++) begin
@@ -2138,6 +2480,43 @@ module vgm_tb;
       end
     end
     report_check("reset_after_tap_write", sweep_mark, 1'b1);
+
+    // the reset bypass of capture mode
+    sweep_mark = error_mark();
+    test_mode_reset("test_mode_reset");
+    report_check("test_mode_reset", sweep_mark, 1'b1);
+  endtask
+
+  // In capture mode (test_mode 1, scan_en 0) the clocks run at speed and
+  // the reset port reaches every register past the synchronizers. Released,
+  // it leaves the outputs running. Asserted inside a clock phase, it clears
+  // them on the next rising edge, in all four partitions. The output rules
+  // are off meanwhile, since they follow the functional reset's timing.
+  task automatic test_mode_reset(string check);
+    logic [71:0] sample;
+    bit          zero;
+
+    write_ctrl(32'h3);
+    wait_cycles(80);
+    rules_on = 1'b0;
+    @(negedge clk_core);
+    test_mode = 1'b1;
+    wait_cycles(8);
+    if (dac_valid != 4'b1111) fail(check, $sformatf("valid %b in capture mode with the reset released", dac_valid));
+
+    @(negedge clk_core);
+    reset_jitter();
+    rst_core_n = 1'b0;
+    @(negedge clk_core);
+    sample = dac_sample();
+    zero   = 1'b1;
+    for (int p = 0; p < 4; p++) if (sample[18 * p +: 18] != 18'd0) zero = 1'b0;
+    if (!zero) fail(check, $sformatf("outputs %h at the first edge of the reset in capture mode", sample));
+
+    // back to functional operation through a functional reset
+    test_mode = 1'b0;
+    reset_core_parity(0);
+    rules_on = 1'b1;
   endtask
 
   // A tap write waits at the ports through a core reset, so that it is the
@@ -2201,6 +2580,7 @@ module vgm_tb;
     @(negedge clk_core);
     reset_jitter();
     reset_axi_release();
+    mirror.axi_reset();
   endtask
 
   task automatic sweep_axi_reset(sweep_kind_t kind, string check);
@@ -2255,6 +2635,7 @@ module vgm_tb;
     int          trigger_edge;
     int          mark;
     int          sweep_mark;
+    int          ninth_mark;
     axi_result_t result;
 
     watchdog_cycles = 60000;
@@ -2276,6 +2657,12 @@ module vgm_tb;
     sweep_axi_reset(SWEEP_TAP_READ, "axi_reset_sweep");
     sweep_axi_reset(SWEEP_WAVE_WRITE, "axi_reset_sweep");
     sweep_axi_reset(SWEEP_COEF_WRITE, "axi_reset_sweep");
+    if (WIDE) begin
+      ninth_mark = error_mark();
+      sweep_axi_reset_entry("ninth_axi_reset");
+      sweep_axi_reset_ext("ninth_axi_reset");
+      report_check("ninth_axi_reset", ninth_mark, 1'b1);
+    end
     stop_run({29'd0, 3'b101}, result);
     wait_model();
     read_expect(STATUS_ADDR, 32'd0, 32'h1, "axi_reset_stop");
@@ -2341,6 +2728,7 @@ module vgm_tb;
     for (int pattern = 0; pattern < 3; pattern++) begin
       for (int delay = 0; delay <= length + 1; delay++) begin
         write_checked(PROGRAM_ADDR, rng.program_word());
+        if (WIDE) write_checked(EXT_ADDR, 32'(1 + delay % 3));
         axi_drive_point();
         fork
           axi_read(tap_address(2, 0, 0), result);
@@ -2351,6 +2739,7 @@ module vgm_tb;
         end
         read_expect(tap_address(2, 0, 0), 32'h4000, 32'hFFFFFFFF, "reset_both_sweep");
         read_expect(PROGRAM_ADDR, 32'd0, 32'hFFFFFFFF, "reset_both_sweep");
+        if (WIDE) read_expect(EXT_ADDR, 32'd0, 32'hFFFFFFFF, "reset_both_sweep");
       end
     end
     check_reset_values("reset_both_values", 1'b0);
@@ -2711,6 +3100,598 @@ module vgm_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Trigger edge selection: CTRL.FALLING
+  // --------------------------------------------------------------------------
+
+  function automatic logic [31:0] ctrl_word(bit falling, bit arm);
+    return 32'({falling, 2'b00, arm});
+  endfunction
+
+  // trigger level from the next edge on, returned in edge_number
+  task automatic drive_trigger(input bit level, output int edge_number);
+    @(negedge clk_core);
+    run_possible = 1'b1;
+    trigger      = level;
+    edge_number  = core_edge + 1;
+  endtask
+
+  task automatic drive_trigger_parity(input bit level, input int parity, output int edge_number);
+    @(negedge clk_core);
+    if ((core_edge + 1) % 2 != parity) @(negedge clk_core);
+    run_possible = 1'b1;
+    trigger      = level;
+    edge_number  = core_edge + 1;
+  endtask
+
+  // No run from edge from_edge to until_edge: the outputs keep their
+  // two-cycle pattern, and then RUNNING is 0 and IGNORED holds its count.
+  task automatic expect_no_run(input int from_edge, input int until_edge, input int ignored, input string check,
+                               input string what);
+    wait_observed(until_edge);
+    for (int e = from_edge + 2; e <= until_edge; e++) begin
+      if (observed_at(e) != observed_at(e - 2)) begin
+        fail(check, $sformatf("%s: outputs changed at edge %0d", what, e));
+        break;
+      end
+    end
+    read_expect(STATUS_ADDR, 32'd0, 32'h1, check);
+    read_expect(IGNORED_ADDR, 32'(ignored), 32'hFFFFFFFF, check);
+  endtask
+
+  // An edge of the kind selected starts a checked run. A trigger that rests
+  // on the far level first steps back, with an edge of the other kind.
+  task automatic selected_edge_run(input string check);
+    int start_edge;
+
+    if (trigger != mirror.ctrl_falling) drive_trigger(mirror.ctrl_falling, start_edge);
+    wait_cycles(3);
+    drive_trigger(!mirror.ctrl_falling, start_edge);
+    model_start(start_edge, start_edge, 2, 1'b0, check);
+    wait_model();
+    read_expect(IGNORED_ADDR, 32'd0, 32'hFFFFFFFF, check);
+  endtask
+
+  // ID revision and value
+  task automatic falling_id();
+    int mark;
+
+    mark = error_mark();
+    read_expect(ID_ADDR, 32'h00000030, 32'h000000F0, "falling_id");
+    read_expect(ID_ADDR, 32'h56474D30 | 32'(FIR_TAPS), 32'hFFFFFFFF, "falling_id");
+    report_check("falling_id", mark, 1'b1);
+  endtask
+
+  // With FALLING 1 a rising edge while idle starts nothing and is not
+  // counted, and the falling edge starts the run, at both edge parities.
+  task automatic falling_start();
+    int mark;
+    int quiet_from;
+    int rise_edge;
+    int fall_edge;
+
+    mark = error_mark();
+    write_program(0, 0, 0);
+    write_ctrl(ctrl_word(1'b1, 1'b1));
+    write_checked(IGNORED_ADDR, 32'd0);
+    for (int parity = 0; parity < 2; parity++) begin
+      quiet_from = core_edge;
+      drive_trigger(1'b1, rise_edge);
+      expect_no_run(quiet_from, rise_edge + 32, 0, "falling_start", "rising edge with FALLING 1");
+      drive_trigger_parity(1'b0, parity, fall_edge);
+      model_start(fall_edge, fall_edge, 2, 1'b0, "falling_start");
+      wait_model();
+      $display("FALLING edge at %0d: first sample %0d cycles later", fall_edge, model_first_sample - fall_edge);
+      read_expect(IGNORED_ADDR, 32'd0, 32'hFFFFFFFF, "falling_start");
+    end
+    report_check("falling_start", mark, 1'b1);
+  endtask
+
+  // CTRL reads FALLING back at bit 3 with ARM, START and STOP read 0, and
+  // unused bits 0. START and STOP are written with FALLING in one write.
+  task automatic falling_readback();
+    int          mark;
+    int          start_edge;
+    logic [31:0] value;
+
+    mark = error_mark();
+    write_program(0, 0, 0);
+    for (int i = 0; i < 4; i++) begin
+      value = 32'hFFFFFFF0 | ctrl_word(i[1], i[0]);
+      write_checked(CTRL_ADDR, value & ~32'h6);
+      read_expect(CTRL_ADDR, ctrl_word(i[1], i[0]), 32'hFFFFFFFF, "falling_readback");
+    end
+
+    // STOP while idle, then START with FALLING and ARM
+    write_checked(CTRL_ADDR, 32'hFFFFFFFC);
+    read_expect(CTRL_ADDR, 32'h00000008, 32'hFFFFFFFF, "falling_readback");
+    write_checked(CTRL_ADDR, 32'h0000000B);
+    start_edge = access_result.taken_edge + CONTROL_TAKE_EDGES;
+    model_start(start_edge, start_edge, 2, 1'b0, "falling_readback");
+    read_expect(CTRL_ADDR, 32'h00000009, 32'hFFFFFFFF, "falling_readback");
+    wait_model();
+    read_expect(IGNORED_ADDR, 32'd0, 32'hFFFFFFFF, "falling_readback");
+    report_check("falling_readback", mark, 1'b1);
+  endtask
+
+  // Writes without byte 0's strobe, with START and the other value of
+  // FALLING and ARM in the data, leave CTRL and start nothing. The falling
+  // edge then still starts the run.
+  task automatic falling_strobe();
+    int          mark;
+    int          quiet_from;
+    int          trigger_edge;
+    logic [3:0]  strobes [5];
+    logic [31:0] held;
+
+    mark    = error_mark();
+    strobes = '{4'h0, 4'h2, 4'h4, 4'h8, 4'hE};
+    write_program(2, 2, 0);
+    write_checked(IGNORED_ADDR, 32'd0);
+    for (int turn = 0; turn < 2; turn++) begin
+      held = (turn == 0) ? ctrl_word(1'b1, 1'b1) : ctrl_word(1'b0, 1'b0);
+      write_ctrl(held);
+      foreach (strobes[i]) begin
+        quiet_from = core_edge;
+        write_checked(CTRL_ADDR, ~held & 32'hFFFFFFFB, strobes[i], "falling_strobe");
+        read_expect(CTRL_ADDR, held, 32'hFFFFFFFF, "falling_strobe");
+        expect_no_run(quiet_from, core_edge + 24, 0, "falling_strobe", $sformatf("write with strobes %h", strobes[i]));
+      end
+    end
+
+    // a byte-0 write sets both bits, and the falling edge starts the run
+    write_checked(CTRL_ADDR, 32'hFFFFFF09, 4'h1, "falling_strobe");
+    read_expect(CTRL_ADDR, 32'h00000009, 32'hFFFFFFFF, "falling_strobe");
+    write_program(0, 0, 0);
+    pulse_trigger(trigger_edge);
+    model_start(trigger_edge + 2, trigger_edge + 2, 2, 1'b0, "falling_strobe");
+    wait_model();
+    report_check("falling_strobe", mark, 1'b1);
+  endtask
+
+  // FALLING written during a run, then IGNORED against the count
+  task automatic falling_change(input bit falling, input int count);
+    wait_cycles(4);
+    write_ctrl(ctrl_word(falling, 1'b1));
+    wait_cycles(4);
+    read_expect(IGNORED_ADDR, 32'(count), 32'hFFFFFFFF, "falling_ignored_change");
+  endtask
+
+  // During a run only edges of the selected kind are counted, and a change
+  // of FALLING with the trigger held is no edge.
+  task automatic falling_ignored();
+    int          mark;
+    int          edge_number;
+    int          count;
+    axi_result_t result;
+
+    mark = error_mark();
+    write_program(3, 3, 0);
+    write_ctrl(ctrl_word(1'b1, 1'b1));
+    write_checked(IGNORED_ADDR, 32'd0);
+    drive_trigger(1'b1, edge_number);
+    wait_cycles(8);
+    drive_trigger(1'b0, edge_number);
+    model_start(edge_number, edge_number, 2, 1'b0, "falling_ignored");
+    wait_first_sample();
+    read_expect(IGNORED_ADDR, 32'd0, 32'hFFFFFFFF, "falling_ignored");
+
+    // each edge read on its own
+    count = 0;
+    for (int i = 0; i < 3; i++) begin
+      drive_trigger(1'b1, edge_number);
+      wait_cycles(4);
+      read_expect(IGNORED_ADDR, 32'(count), 32'hFFFFFFFF, "falling_ignored");
+      drive_trigger(1'b0, edge_number);
+      count = count + 1;
+      wait_cycles(4);
+      read_expect(IGNORED_ADDR, 32'(count), 32'hFFFFFFFF, "falling_ignored");
+    end
+
+    // short pulses, one falling edge each
+    for (int i = 0; i < 5; i++) begin
+      pulse_trigger(edge_number);
+      wait_cycles(2);
+    end
+    count = count + 5;
+    read_expect(IGNORED_ADDR, 32'(count), 32'hFFFFFFFF, "falling_ignored");
+
+    // FALLING changed in both directions with the trigger high and low
+    drive_trigger(1'b1, edge_number);
+    falling_change(1'b0, count);
+    drive_trigger(1'b0, edge_number);
+    falling_change(1'b1, count);
+    falling_change(1'b0, count);
+    drive_trigger(1'b1, edge_number);
+    count = count + 1;
+    falling_change(1'b1, count);
+    drive_trigger(1'b0, edge_number);
+    count = count + 1;
+    wait_cycles(4);
+    read_expect(IGNORED_ADDR, 32'(count), 32'hFFFFFFFF, "falling_ignored_change");
+
+    stop_run(ctrl_word(1'b1, 1'b1) | 32'(1 << CTRL_STOP), result);
+    wait_model();
+    read_expect(STATUS_ADDR, 32'd0, 32'h1, "falling_ignored");
+    read_expect(IGNORED_ADDR, 32'(count), 32'hFFFFFFFF, "falling_ignored");
+    read_expect(CTRL_ADDR, ctrl_word(1'b1, 1'b1), 32'hFFFFFFFF, "falling_ignored");
+    write_checked(IGNORED_ADDR, 32'd0);
+    report_check("falling_ignored", mark, 1'b1);
+  endtask
+
+  // One CTRL write that changes FALLING, taken by the core domain at edge
+  // W. The trigger steps at edge W + delta (kind 0 rising, 1 falling) or is
+  // held (kind 2 low, 3 high). The step starts a run only if its kind is
+  // selected at its edge, by the new value from W on. The step is driven
+  // from the handshake, which comes 2 edges before W.
+  task automatic falling_write_edge(input bit old_falling, input int kind, input int delta, input string check);
+    bit          new_falling;
+    bit          first_level;
+    bit          last_level;
+    bit          selected;
+    bit          starts;
+    int          waited;
+    int          step_edge;
+    int          take_edge;
+    int          quiet_from;
+    string       what;
+    axi_result_t result;
+
+    new_falling = !old_falling;
+    first_level = kind == 1 || kind == 3;
+    last_level  = kind == 0 || kind == 3;
+
+    // disarmed while the trigger takes its first level
+    write_ctrl(ctrl_word(old_falling, 1'b0));
+    drive_trigger(first_level, step_edge);
+    write_ctrl(ctrl_word(old_falling, 1'b1));
+    write_checked(IGNORED_ADDR, 32'd0);
+    quiet_from = core_edge;
+
+    step_edge = -1;
+    axi_drive_point();
+    fork
+      axi_write(CTRL_ADDR, ctrl_word(new_falling, 1'b1), 4'hF, result);
+      if (kind < 2) begin
+        waited = 0;
+        do begin
+          @(posedge axi_aclk);
+          waited = waited + 1;
+        end while (!(s_axi_awvalid && s_axi_awready) && waited < 100);
+        repeat (delta + 2) @(negedge clk_core);
+        run_possible = 1'b1;
+        trigger      = last_level;
+        step_edge    = core_edge + 1;
+      end
+    join
+    if (!result.done || result.resp != RESP_OKAY) fail(check, $sformatf("CTRL write answered %0d", result.resp));
+    else mirror.write(CTRL_ADDR, ctrl_word(new_falling, 1'b1), 4'hF);
+
+    take_edge = result.taken_edge + CONTROL_TAKE_EDGES;
+    case (kind)
+      0:       what = {"rising at ", from_w(step_edge - take_edge)};
+      1:       what = {"falling at ", from_w(step_edge - take_edge)};
+      2:       what = "held low";
+      default: what = "held high";
+    endcase
+    what = $sformatf("FALLING %0d to %0d taken at edge %0d (W), trigger %s", old_falling, new_falling, take_edge, what);
+    if (kind < 2 && step_edge - take_edge != delta) fail(check, {what, ", meant ", from_w(delta)});
+
+    selected = (step_edge >= take_edge) ? new_falling : old_falling;
+    starts   = kind < 2 && (kind == 1) == selected;
+    if (starts) begin
+      $display("%s: run expected", what);
+      model_start(step_edge, step_edge, 2, 1'b0, check);
+      wait_model();
+      read_expect(IGNORED_ADDR, 32'd0, 32'hFFFFFFFF, check);
+    end else begin
+      $display("%s: no run expected", what);
+      expect_no_run(quiet_from, ((step_edge > take_edge) ? step_edge : take_edge) + 30, 0, check, what);
+      selected_edge_run(check);
+    end
+  endtask
+
+  // every write, kind and delta, in both vector phases
+  task automatic falling_write_sweep();
+    int mark;
+
+    mark = error_mark();
+    for (int parity = 0; parity < 2; parity++) begin
+      reset_core_parity(parity);
+      write_program(0, 0, 0);
+      for (int old_falling = 0; old_falling < 2; old_falling++) begin
+        for (int kind = 0; kind < 4; kind++) begin
+          for (int delta = -1; delta <= ((kind < 2) ? 1 : -1); delta++) falling_write_edge(old_falling[0], kind, delta, "falling_write_edge");
+        end
+      end
+    end
+    report_check("falling_write_edge", mark, 1'b1);
+  endtask
+
+  // An AXI4-Lite reset of the minimum length at each cycle of a write to
+  // PROGRAM, or to CTRL with its own value, keeps FALLING and ARM. A read of
+  // CTRL is presented in the first cycle after each reset.
+  task automatic falling_axi_reset();
+    int          mark;
+    int          length;
+    int          trigger_edge;
+    string       target [2];
+    axi_result_t result;
+    axi_result_t first;
+
+    mark   = error_mark();
+    target = '{"PROGRAM", "CTRL"};
+    write_ctrl(ctrl_word(1'b1, 1'b0));
+    axi_reset_pulse(2, AXI_RESET_CYCLES);
+    read_expect(CTRL_ADDR, ctrl_word(1'b1, 1'b0), 32'hFFFFFFFF, "falling_axi_reset");
+
+    write_ctrl(ctrl_word(1'b1, 1'b1));
+    axi_drive_point();
+    axi_write(PROGRAM_ADDR, {8'd0, mirror.program_reg}, 4'hF, result);
+    length = result.response_edge - result.request_edge;
+    for (int delay = 0; delay <= length + 1; delay++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        axi_drive_point();
+        fork
+          if (kind == 0) axi_write(PROGRAM_ADDR, {8'd0, mirror.program_reg}, 4'hF, result);
+          else axi_write(CTRL_ADDR, ctrl_word(1'b1, 1'b1), 4'hF, result);
+          begin
+            axi_reset_pulse(delay, AXI_RESET_CYCLES);
+            axi_read(CTRL_ADDR, first);
+          end
+        join
+        reset_first_read(first, axi_reset_rise, ctrl_word(1'b1, 1'b1),
+                         $sformatf("AXI4-Lite reset %0d cycles into a write of %s", delay, target[kind]), "falling_axi_reset");
+      end
+    end
+
+    // the falling edge still starts the run
+    write_program(0, 0, 0);
+    pulse_trigger(trigger_edge);
+    model_start(trigger_edge + 2, trigger_edge + 2, 2, 1'b0, "falling_axi_reset");
+    wait_model();
+    report_check("falling_axi_reset", mark, 1'b1);
+  endtask
+
+  // A core reset of the minimum length at each cycle of a write to PROGRAM
+  // or to a tap, with the reset value so that either outcome leaves the
+  // same state, clears FALLING and ARM.
+  task automatic falling_core_reset();
+    int          mark;
+    int          length;
+    int          fall;
+    int          rise;
+    string       target [2];
+    axi_result_t result;
+    axi_result_t first;
+
+    mark   = error_mark();
+    target = '{"PROGRAM", "a tap"};
+    for (int p = 0; p < 4; p++) write_tap(p, 0, 0, TAP0_RESET);
+    axi_drive_point();
+    axi_write(tap_address(0, 0, 0), {16'h0000, TAP0_RESET}, 4'hF, result);
+    length = result.response_edge - result.request_edge;
+    for (int delay = 0; delay <= length + 1; delay++) begin
+      for (int kind = 0; kind < 2; kind++) begin
+        write_ctrl(ctrl_word(1'b1, 1'b1));
+        write_program(0, 0, 0);
+        axi_drive_point();
+        fork
+          if (kind == 0) axi_write(PROGRAM_ADDR, 32'd0, 4'hF, result);
+          else axi_write(tap_address(delay % 4, 0, 0), {16'h0000, TAP0_RESET}, 4'hF, result);
+          begin
+            core_reset_pulse(delay, fall, rise);
+            axi_read(CTRL_ADDR, first);
+          end
+        join
+        reset_first_read(first, rise, 32'd0, $sformatf("core reset %0d cycles into a write of %s", delay, target[kind]),
+                         "falling_core_reset");
+      end
+    end
+    report_check("falling_core_reset", mark, 1'b1);
+  endtask
+
+  // The read of CTRL, presented in the first axi_aclk cycle after the
+  // release at edge rise.
+  function automatic void reset_first_read(axi_result_t first, int rise, logic [31:0] value, string what, string check);
+    if (first.request_edge > rise + 2) begin
+      fail(check, $sformatf("%s: read of CTRL presented at edge %0d, the reset released at %0d", what, first.request_edge, rise));
+    end
+    if (!first.done || first.resp != RESP_OKAY || first.data != value) begin
+      fail(check, $sformatf("%s: first read of CTRL gave %h answer %0d, expected %h", what, first.data, first.resp, value));
+    end
+  endfunction
+
+  task automatic run_falling();
+    int mark;
+
+    mark = error_mark();
+    run_case_check("falling", "");
+    watchdog_cycles = core_edge + 60000;
+
+    // entries of two words, eight words, and eight words played 256 times
+    for (int w = 0; w < 8; w++) write_wave_word(w, rng.wave(1'b0));
+    write_random_sets(1, 3, 1'b0);
+    write_random_taps();
+    write_entry(0, 0, 2, 0, 1);
+    write_entry(2, 0, 8, 0, 3);
+    write_entry(3, 0, 8, 255, 2);
+
+    falling_id();
+    falling_start();
+    falling_readback();
+    falling_strobe();
+    falling_ignored();
+    falling_write_sweep();
+    falling_axi_reset();
+    falling_core_reset();
+    report_check("falling", mark, 1'b1);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Ninth bits of START and LENGTH (512-word top)
+  // --------------------------------------------------------------------------
+
+  // Targets of the moving entry, each on the other side of word 256 from the
+  // one before, told apart by their first word: 224 + j for even j, 480 + j
+  // for odd j. Target 7 has 257 words. The marker word is played by an
+  // entry of its own between the plays of the moving one.
+  localparam int MOVE_TARGETS = 32;
+  localparam int MOVE_MARKER  = 336;
+  localparam int MOVE_SET     = 40;
+
+  function automatic int move_start(int target);
+    return (target % 2 == 0) ? 224 + target : 480 + target;
+  endfunction
+
+  function automatic int move_length(int target);
+    return (target == 7) ? 257 : 4 + target % 5;
+  endfunction
+
+  int move_edge [MOVE_TARGETS];
+  bit move_writing = 1'b0;
+
+  // The moves are written by a process of their own while the run is parsed.
+  initial begin
+    forever begin
+      wait (move_writing);
+      for (int j = 1; j < MOVE_TARGETS; j++) begin
+        wait_cycles(rng.below(24));
+        write_checked(EXT_ADDR, 32'(ninth_value(move_start(j), move_length(j))), 4'hF, "ninth_move");
+        move_edge[j] = core_edge;
+        write_checked(segment_address(1), entry_value(move_start(j), move_length(j), 0, MOVE_SET), 4'hF, "ninth_move");
+      end
+      move_writing = 1'b0;
+    end
+  end
+
+  // word number of the slot at edge, from partition 0, with every sample of
+  // the slot equal in all partitions
+  task automatic move_word(input int edge_number, output int word, output bit alike);
+    logic [67:0] line;
+    logic [67:0] first_line;
+    bit          all_valid;
+
+    wait_observed(edge_number + 7);
+    alike = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      line = observed_line(edge_number + i, all_valid);
+      if (i == 0) first_line = line;
+      if (!all_valid || line[16] != 1'(i % 2)) alike = 1'b0;
+      for (int p = 0; p < 4; p++) if (line[17 * p +: 16] != first_line[15:0]) alike = 1'b0;
+    end
+    word = int'($signed(first_line[15:0])) / 16 + 256;
+  endtask
+
+  // Every play of the moving entry is one target whole, the targets come in
+  // the order written, none before its write, and the last play is the last.
+  task automatic move_parse(int first, int plays, string check);
+    int slot;
+    int word;
+    int target;
+    int last_target;
+    int written;
+    bit alike;
+    int bad;
+    int moves;
+
+    slot        = 0;
+    last_target = 0;
+    bad         = 0;
+    moves       = 0;
+    for (int play = 0; play < plays && bad < 4; play++) begin
+      move_word(first + 8 * slot, word, alike);
+      if (word != MOVE_MARKER || !alike) begin
+        fail(check, $sformatf("slot %0d plays word %0d where the marker was due", slot, word));
+        bad = bad + 1;
+      end
+      slot = slot + 1;
+
+      move_word(first + 8 * slot, word, alike);
+      target = (word >= 480) ? word - 480 : word - 224;
+      written = 0;
+      for (int j = 1; j < MOVE_TARGETS; j++) if (move_edge[j] >= 0 && move_edge[j] < first + 8 * slot - 9) written = j;
+      if (!alike || target < 0 || target >= MOVE_TARGETS || move_start(target) != word) begin
+        fail(check, $sformatf("play %0d starts at word %0d, the start of no target written", play, word));
+        bad = bad + 1;
+        target = last_target;
+      end else if (target < last_target || target > written) begin
+        fail(check, $sformatf("play %0d is target %0d after target %0d, with %0d written", play, target, last_target, written));
+        bad = bad + 1;
+      end
+      for (int i = 0; i < move_length(target); i++) begin
+        move_word(first + 8 * (slot + i), word, alike);
+        if (!alike || word != (move_start(target) + i) % WAVE_WORDS) begin
+          fail(check, $sformatf("play %0d of target %0d: word %0d of it is %0d", play, target, i, word));
+          bad = bad + 1;
+          break;
+        end
+      end
+      slot        = slot + move_length(target);
+      if (target != last_target) moves = moves + 1;
+      last_target = target;
+    end
+    if (last_target != MOVE_TARGETS - 1) fail(check, $sformatf("the run ended on target %0d", last_target));
+    $display("NINTH move: %0d plays over %0d word slots, %0d changes of target seen", plays, slot, moves);
+  endtask
+
+  task automatic ninth_move();
+    int           mark;
+    int           trigger_edge;
+    int           first;
+    logic [383:0] value;
+    logic [191:0] set;
+
+    mark = error_mark();
+    set  = '0;
+    set[9:0]   = 10'd256;
+    set[89:80] = 10'd256;
+    for (int p = 0; p < 4; p++) begin
+      write_set(p, MOVE_SET, set);
+      for (int g = 0; g < 2; g++) begin
+        for (int t = 0; t < FIR_TAPS; t++) write_tap(p, g, t, (t == 0) ? TAP0_RESET : 16'h0000);
+      end
+    end
+
+    // channel 0 of word w holds w - 256 at every sample time, and only
+    // lane 0 and the lanes of channel 0 are written
+    for (int w = 0; w < WAVE_WORDS; w++) begin
+      if (w < 264 || w >= 480 || w == MOVE_MARKER) begin
+        value = '0;
+        for (int k = 0; k < 4; k++) value[96 * k +: 12] = 12'(w - 256);
+        for (int l = 0; l < 12; l += 3) write_checked(wave_address(w, l), value[32 * l +: 32]);
+      end
+    end
+    write_checked(EXT_ADDR, 32'(ninth_value(MOVE_MARKER, 1)));
+    write_entry(0, MOVE_MARKER, 1, 0, MOVE_SET);
+    write_checked(EXT_ADDR, 32'(ninth_value(move_start(0), move_length(0))));
+    write_entry(1, move_start(0), move_length(0), 0, MOVE_SET);
+    for (int j = 0; j < MOVE_TARGETS; j++) move_edge[j] = -1;
+    write_program(0, 1, 127);
+    write_ctrl(32'h1);
+
+    pulse_trigger(trigger_edge);
+    move_writing = 1'b1;
+    wait_observed(trigger_edge + 21);
+    first = trigger_edge + 20 + int'(observed_at(trigger_edge + 20)[16]);
+    move_parse(first, 128, "ninth_move");
+    wait (!move_writing);
+    read_compare(segment_address(1), "ninth_move");
+    read_compare(ninth_address(1), "ninth_move");
+    read_expect(STATUS_ADDR, 32'd0, 32'h1, "ninth_move");
+    report_check("ninth_move", mark, 1'b1);
+  endtask
+
+  task automatic run_ninth();
+    int mark;
+
+    mark = error_mark();
+    run_case_check("ninth", "");
+    watchdog_cycles = core_edge + 60000;
+    ninth_move();
+    report_check("ninth", mark, 1'b1);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Random case, register and decode checks
   // --------------------------------------------------------------------------
 
@@ -2755,6 +3736,36 @@ module vgm_tb;
     read_expect(sets_address(1), 32'd0, 32'hFFFFFFFF, "register_read_only");
     report_check("register_id", part_mark, 1'b1);
 
+    // SIZE names the top and drops writes
+    part_mark = error_mark();
+    read_expect(SIZE_ADDR, 32'(WAVE_WORDS), 32'hFFFFFFFF, "register_size");
+    write_checked(SIZE_ADDR, 32'(WAVE_WORDS) ^ 32'hFFFFFFFF, 4'hF, "register_size");
+    write_checked(SIZE_ADDR + 17'd2, 32'h00000300, 4'h2, "register_size");
+    read_expect(SIZE_ADDR + 17'd1, 32'(WAVE_WORDS), 32'hFFFFFFFF, "register_size");
+    read_expect(ID_ADDR, ID_VALUE, 32'hFFFFFFFF, "register_size");
+    report_check("register_size", part_mark, 1'b1);
+
+    // EXT and the ninth bits under random strobes
+    if (WIDE) begin
+      part_mark = error_mark();
+      for (int i = 0; i < 48; i++) begin
+        address = segment_address(rng.below(4));
+        case (rng.below(4))
+          0: write_checked(EXT_ADDR, rng.word(), rng.strobe(), "ninth_strobes");
+          1: write_checked(ninth_address(rng.below(4)), rng.word(), rng.strobe(), "ninth_strobes");
+          default: begin
+            write_checked(EXT_ADDR, rng.word(), 4'h1, "ninth_strobes");
+            write_checked(address, rng.word(), 4'(rng.below(16)), "ninth_strobes");
+          end
+        endcase
+        read_compare(EXT_ADDR, "ninth_strobes");
+        read_compare(address, "ninth_strobes");
+        read_compare(ninth_address(rng.below(4)), "ninth_strobes");
+      end
+      for (int e = 0; e < 4; e++) read_compare(ninth_address(e), "ninth_strobes");
+      report_check("ninth_strobes", part_mark, 1'b1);
+    end
+
     // byte strobes
     part_mark = error_mark();
     for (int i = 0; i < 8; i++) begin
@@ -2769,7 +3780,7 @@ module vgm_tb;
     end
     for (int i = 0; i < 24; i++) begin
       strobe = 4'(rng.word());
-      address = rng.wave_lane(0, 256);
+      address = rng.wave_lane(0, WAVE_WORDS);
       write_checked(address, rng.word(), 4'hF);
       write_checked(address, rng.word(), strobe);
       read_compare(address, "byte_strobes");
@@ -2801,9 +3812,25 @@ module vgm_tb;
     for (int e = 0; e < 4; e++) write_checked(segment_address(e), rng.word());
     for (int l = 12; l < 16; l++) unmapped.push_back(wave_address(5, l));
     unmapped.push_back(wave_address(255, 15));
-    unmapped.push_back(17'h04400);
+    if (WIDE) begin
+      for (int l = 12; l < 16; l++) unmapped.push_back(wave_address(300, l));
+      unmapped.push_back(wave_address(511, 15));
+      unmapped.push_back(17'h04404);
+      unmapped.push_back(17'h047FC);
+      unmapped.push_back(17'h04C00);
+      unmapped.push_back(17'h07FFC);
+      unmapped.push_back(17'h0C000);
+    end else begin
+      // The words that only the 512-word top maps, some at the place of
+      // the words written above in their own regions, so an alias shows.
+      unmapped.push_back(EXT_ADDR);
+      unmapped.push_back(ninth_address(2));
+      unmapped.push_back(ninth_address(255));
+      unmapped.push_back(wave_address(256 + 5, 3));
+      unmapped.push_back(wave_address(256 + 6, 11));
+      unmapped.push_back(wave_address(511, 11));
+    end
     unmapped.push_back(17'h04FFC);
-    unmapped.push_back(17'h05014);
     unmapped.push_back(17'h05018);
     unmapped.push_back(17'h05FFC);
     unmapped.push_back(17'h06000);
@@ -2834,6 +3861,10 @@ module vgm_tb;
       for (int l = 0; l < 12; l++) read_compare(wave_address(w, l), "unmapped_dropped");
     end
     for (int e = 0; e < 4; e++) read_compare(segment_address(e), "unmapped_dropped");
+    if (WIDE) begin
+      read_compare(EXT_ADDR, "unmapped_dropped");
+      for (int e = 0; e < 4; e++) read_compare(ninth_address(e), "unmapped_dropped");
+    end
     read_compare(CTRL_ADDR, "unmapped_dropped");
     read_compare(PROGRAM_ADDR, "unmapped_dropped");
     read_compare(IGNORED_ADDR, "unmapped_dropped");
@@ -2991,7 +4022,7 @@ module vgm_tb;
 
     vector = idle_vector;
     for (int n = 0; n < 4; n++) begin
-      word = mirror.word((start_word + n) % 256, known);
+      word = mirror.word((start_word + n) % WAVE_WORDS, known);
       for (int k = 0; k < 4; k++) begin
         vector = word_vector(word, k);
         for (int p = 0; p < 4; p++) begin
@@ -3159,7 +4190,7 @@ module vgm_tb;
 
     // ID revision and CLIP after reset
     part_mark = error_mark();
-    read_expect(ID_ADDR, 32'h00000020, 32'h000000F0, "id_revision");
+    read_expect(ID_ADDR, 32'(ID_REVISION << 4), 32'h000000F0, "id_revision");
     read_expect(ID_ADDR, ID_VALUE, 32'hFFFFFFFF, "id_revision");
     report_check("id_revision", part_mark, 1'b1);
     part_mark = error_mark();
@@ -3760,8 +4791,10 @@ module vgm_tb;
   bit run_finished = 1'b0;
 
   initial begin wait (run_number == 0);  run_workload();                                    run_finished = 1'b1; end
-  initial begin wait (run_number == 1);  run_case_check("playback", "dr6_zero_fields");     run_finished = 1'b1; end
-  initial begin wait (run_number == 2);  run_case_check("swap", "dr1_swap_edge");           run_finished = 1'b1; end
+  initial begin wait (run_number == 1);  run_case_check("playback", "dr6_zero_fields");     then_falling();
+                                         then_ninth();                                      run_finished = 1'b1; end
+  initial begin wait (run_number == 2);  run_case_check("swap", "dr1_swap_edge");           then_falling();
+                                         then_ninth();                                      run_finished = 1'b1; end
   initial begin wait (run_number == 3);  run_case_check("first_set", "dr2_first_set");      run_finished = 1'b1; end
   initial begin wait (run_number == 4);  run_case_check("gain", "dr3_unit_gain");
                                          run_clip_flags();
@@ -3774,6 +4807,25 @@ module vgm_tb;
   initial begin wait (run_number == 9);  run_reset_both();                                  run_finished = 1'b1; end
   initial begin wait (run_number == 10); run_trigger();                                     run_finished = 1'b1; end
   initial begin wait (run_number == 11); run_random();                                      run_finished = 1'b1; end
+  initial begin wait (run_number == 13); run_falling();                                     run_finished = 1'b1; end
+  initial begin wait (run_number == 14); run_ninth();                                       run_finished = 1'b1; end
+
+  // The bench keeps to 12 runs, so the FALLING checks also follow the
+  // playback and swap runs (AXI4-Lite offsets 0 and 0.5 ns) after a reset
+  // of both domains, when +falling is given.
+  task automatic then_falling();
+    if (!$test$plusargs("falling")) return;
+    reset_both_plain();
+    run_falling();
+  endtask
+
+  // The same for the checks of the ninth bits on the 512-word top (+ninth)
+  task automatic then_ninth();
+    if (!$test$plusargs("ninth")) return;
+    reset_both_plain();
+    if (!WIDE) fail("ninth", "the ninth bits are checked on the 512-word top alone");
+    else run_ninth();
+  endtask
 
   initial begin
     string other_case;
@@ -3824,6 +4876,8 @@ module vgm_tb;
       "trigger":    run_number = 10;
       "random":     run_number = 11;
       "case":       run_number = 12;
+      "falling":    run_number = 13;
+      "ninth":      run_number = 14;
       default: begin
         fail("test_name", {"unknown run ", test_name});
         run_finished = 1'b1;

@@ -6,15 +6,33 @@ package vgm_tb_pkg;
   import vgm_pkg::*;
 
   // --------------------------------------------------------------------------
+  // Top under test
+  // --------------------------------------------------------------------------
+
+  // The design file of the 512-word top gives the define.
+`ifdef VGM_W512
+  localparam int          WAVE_WORDS     = 512;
+  localparam string       CASE_SUFFIX    = "_w512";
+`else
+  localparam int          WAVE_WORDS     = 256;
+  localparam string       CASE_SUFFIX    = "";
+`endif
+  localparam bit          WIDE           = WAVE_WORDS == 512;
+
+  // --------------------------------------------------------------------------
   // Address map
   // --------------------------------------------------------------------------
 
   localparam logic [16:0] SEGMENT_BASE   = 17'h04000;
+  localparam logic [16:0] EXT_ADDR       = 17'h04400;
+  localparam logic [16:0] NINTH_BASE     = 17'h04800;
+  localparam logic [16:0] WAVE_HIGH_BASE = 17'h08000;
   localparam logic [16:0] CTRL_ADDR      = 17'h05000;
   localparam logic [16:0] PROGRAM_ADDR   = 17'h05004;
   localparam logic [16:0] STATUS_ADDR    = 17'h05008;
   localparam logic [16:0] IGNORED_ADDR   = 17'h0500C;
   localparam logic [16:0] ID_ADDR        = 17'h05010;
+  localparam logic [16:0] SIZE_ADDR      = 17'h05014;
   localparam logic [16:0] PART_BASE      = 17'h10000;
   localparam int          PART_STRIDE    = 'h2000;
   localparam int          TAP_OFFSET     = 'h1800;
@@ -22,7 +40,7 @@ package vgm_tb_pkg;
   localparam int          SETS_OFFSET    = 'h1C00;
   localparam int          CLIP_OFFSET    = 'h1C04;
 
-  localparam int          ID_REVISION    = 2;
+  localparam int          ID_REVISION    = 3;
   localparam logic [31:0] ID_VALUE       = {24'h56474D, 4'(ID_REVISION), 4'(FIR_TAPS)};
   localparam logic [15:0] TAP0_RESET     = 16'h4000;
 
@@ -33,6 +51,7 @@ package vgm_tb_pkg;
   localparam int          CTRL_ARM       = 0;
   localparam int          CTRL_START     = 1;
   localparam int          CTRL_STOP      = 2;
+  localparam int          CTRL_FALLING   = 3;
 
   // CLIP bits: SUM0, SUM1, FIR0, FIR1
   localparam int          CLIP_SUM       = 0;
@@ -47,6 +66,9 @@ package vgm_tb_pkg;
     REGION_STATUS,
     REGION_IGNORED,
     REGION_ID,
+    REGION_SIZE,
+    REGION_EXT,
+    REGION_NINTH,
     REGION_COEF,
     REGION_TAP,
     REGION_SETS,
@@ -77,9 +99,20 @@ package vgm_tb_pkg;
       target.word = int'(a[13:6]);
       target.lane = int'(a[5:2]);
       if (target.lane < 12) target.region = REGION_WAVE;
+    end else if (WIDE && a >= WAVE_HIGH_BASE && a < 17'h0C000) begin
+      target.word = 256 + int'(a[13:6]);
+      target.lane = int'(a[5:2]);
+      if (target.lane < 12) target.region = REGION_WAVE;
     end else if (a < 17'h04400) begin
       target.region = REGION_SEGMENT;
       target.word   = int'(a[9:2]);
+    end else if (WIDE && a == EXT_ADDR) begin
+      target.region = REGION_EXT;
+    end else if (WIDE && a >= NINTH_BASE && a < 17'h04C00) begin
+      target.region = REGION_NINTH;
+      target.word   = int'(a[9:2]);
+    end else if (a == SIZE_ADDR) begin
+      target.region = REGION_SIZE;
     end else if (a == CTRL_ADDR) begin
       target.region = REGION_CTRL;
     end else if (a == PROGRAM_ADDR) begin
@@ -117,11 +150,16 @@ package vgm_tb_pkg;
 
   // address builders
   function automatic logic [16:0] wave_address(int word, int lane);
+    if (word >= 256) return WAVE_HIGH_BASE + 17'(64 * (word - 256) + 4 * lane);
     return 17'(64 * word + 4 * lane);
   endfunction
 
   function automatic logic [16:0] segment_address(int entry);
     return SEGMENT_BASE + 17'(4 * entry);
+  endfunction
+
+  function automatic logic [16:0] ninth_address(int entry);
+    return NINTH_BASE + 17'(4 * entry);
   endfunction
 
   function automatic logic [16:0] coef_address(int part, int bank, int set, int half);
@@ -152,8 +190,22 @@ package vgm_tb_pkg;
   // Segment entries and program
   // --------------------------------------------------------------------------
 
+  // START and LENGTH bits 7:0. Their ninth bits go through EXT.
   function automatic logic [31:0] entry_value(int start, int length, int repeats, int set);
     return {8'(set), 8'(repeats), 8'(length), 8'(start)};
+  endfunction
+
+  function automatic logic [1:0] ninth_value(int start, int length);
+    return {1'(length >> 8), 1'(start >> 8)};
+  endfunction
+
+  // words of a segment: LENGTH 0 is 256, and LENGTH[8] adds 256
+  function automatic int segment_words(logic [31:0] entry, logic [1:0] ninth);
+    return ((entry[15:8] == 8'd0) ? 256 : int'(entry[15:8])) + 256 * int'(ninth[1]);
+  endfunction
+
+  function automatic int segment_start(logic [31:0] entry, logic [1:0] ninth);
+    return int'(entry[7:0]) + 256 * int'(ninth[0]);
   endfunction
 
   function automatic logic [31:0] program_value(int first, int last, int loops);
@@ -216,6 +268,41 @@ package vgm_tb_pkg;
   endfunction
 
   typedef logic [FIR_TAPS-1:0][15:0] history_t;
+
+  // --------------------------------------------------------------------------
+  // SRAM read captures
+  // --------------------------------------------------------------------------
+
+  // The testbench's models of the waveform SRAM macros register each
+  // instance and log every read address that the macro takes, with the
+  // clk_core edge, while sram_record is set.
+  bit    sram_record;
+  int    sram_clock_edge;
+  string sram_paths [$];
+  int    sram_read_edge [$];
+  int    sram_read_address [$];
+  int    sram_read_instance [$];
+
+  function automatic int sram_register(string path);
+    sram_paths.push_back(path);
+    return sram_paths.size() - 1;
+  endfunction
+
+  function automatic void sram_read(int instance_number, int address);
+    if (!sram_record) return;
+    sram_read_edge.push_back(sram_clock_edge);
+    sram_read_address.push_back(address);
+    sram_read_instance.push_back(instance_number);
+  endfunction
+
+  // A coefficient SRAM lies inside a partition, at the top level or in the
+  // layout netlist alike.
+  function automatic bit coefficient_sram(string path);
+    for (int i = 0; i + 6 <= path.len(); i++) begin
+      if (path.substr(i, i + 5) == "u_part") return 1'b1;
+    end
+    return 1'b0;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Random numbers
@@ -320,25 +407,33 @@ package vgm_tb_pkg;
   // --------------------------------------------------------------------------
 
   class vgm_mirror;
-    logic [31:0] wave_value    [256][12];
-    logic [31:0] wave_known    [256][12];
+    logic [31:0] wave_value    [WAVE_WORDS][12];
+    logic [31:0] wave_known    [WAVE_WORDS][12];
     logic [31:0] segment_value [256];
     logic [31:0] segment_known [256];
+    logic [1:0]  ninth_value   [256];
+    logic [1:0]  ninth_known   [256];
+    logic [1:0]  ext_value;
     logic [31:0] coef_value    [4][3][256][2];
     logic [31:0] coef_known    [4][3][256][2];
     logic [15:0] tap_value     [4][2][FIR_TAPS];
     logic        ctrl_arm;
+    logic        ctrl_falling;
     logic [23:0] program_reg;
     int          ignored_count;
 
     function new();
-      for (int w = 0; w < 256; w++) begin
+      for (int w = 0; w < WAVE_WORDS; w++) begin
         for (int l = 0; l < 12; l++) begin
           wave_value[w][l] = '0;
           wave_known[w][l] = '0;
         end
-        segment_value[w] = '0;
-        segment_known[w] = '0;
+      end
+      for (int e = 0; e < 256; e++) begin
+        segment_value[e] = '0;
+        segment_known[e] = '0;
+        ninth_value[e]   = '0;
+        ninth_known[e]   = '0;
       end
       for (int p = 0; p < 4; p++) begin
         for (int k = 0; k < 3; k++) begin
@@ -361,11 +456,18 @@ package vgm_tb_pkg;
         end
       end
       ctrl_arm      = 1'b0;
+      ctrl_falling  = 1'b0;
       program_reg   = '0;
       ignored_count = 0;
+      ext_value     = '0;
     endfunction
 
-    // Response of a write. A read-only register drops it with OKAY.
+    // The AXI4-Lite reset clears EXT once the core domain is idle.
+    function void axi_reset();
+      ext_value = '0;
+    endfunction
+
+    // Response of a write. A read-only word drops it with OKAY.
     function bit response_ok(logic [16:0] address, logic [1:0] resp);
       if (decode(address).region == REGION_NONE) return resp == RESP_SLVERR;
       return resp == RESP_OKAY;
@@ -385,6 +487,18 @@ package vgm_tb_pkg;
         REGION_SEGMENT: begin
           segment_value[target.word] = (segment_value[target.word] & ~mask) | (data & mask);
           segment_known[target.word] = segment_known[target.word] | mask;
+          if (WIDE) begin
+            for (int b = 0; b < 2; b++) begin
+              if (strobe[b]) begin
+                ninth_value[target.word][b] = ext_value[b];
+                ninth_known[target.word][b] = 1'b1;
+              end
+            end
+            ext_value = '0;
+          end
+        end
+        REGION_EXT: begin
+          if (strobe[0]) ext_value = data[1:0];
         end
         REGION_COEF: begin
           coef_value[target.part][target.bank][target.set][target.half] =
@@ -397,7 +511,10 @@ package vgm_tb_pkg;
             (tap_value[target.part][target.gate][target.tap] & ~mask[15:0]) | (data[15:0] & mask[15:0]);
         end
         REGION_CTRL: begin
-          if (strobe[0]) ctrl_arm = data[CTRL_ARM];
+          if (strobe[0]) begin
+            ctrl_arm     = data[CTRL_ARM];
+            ctrl_falling = data[CTRL_FALLING];
+          end
         end
         REGION_PROGRAM: begin
           program_reg = (program_reg & ~mask[23:0]) | (data[23:0] & mask[23:0]);
@@ -434,7 +551,7 @@ package vgm_tb_pkg;
           mask  = coef_known[target.part][target.bank][target.set][target.half];
         end
         REGION_TAP:     value = {16'h0000, tap_value[target.part][target.gate][target.tap]};
-        REGION_CTRL:    value = {31'd0, ctrl_arm};
+        REGION_CTRL:    value = 32'({ctrl_falling, 2'b00, ctrl_arm});
         REGION_PROGRAM: value = {8'd0, program_reg};
         REGION_STATUS:  mask  = 32'hFFFF00FE;
         REGION_IGNORED: begin
@@ -442,6 +559,12 @@ package vgm_tb_pkg;
           if (ignored_count < 0) mask = 32'hFFFF0000;
         end
         REGION_ID:      value = ID_VALUE;
+        REGION_SIZE:    value = 32'(WAVE_WORDS);
+        REGION_EXT:     value = {30'd0, ext_value};
+        REGION_NINTH: begin
+          value = {30'd0, ninth_value[target.word]};
+          mask  = {30'h3FFFFFFF, ninth_known[target.word]};
+        end
         REGION_SETS:    mask  = 32'hFFFF0000;
         REGION_CLIP:    mask  = 32'hFFFFFFF0;
         default:        resp  = RESP_SLVERR;
@@ -487,6 +610,7 @@ package vgm_tb_pkg;
   class vgm_model;
     vgm_mirror   mirror;
     logic [31:0] entries [256];
+    logic [1:0]  ninths [256];
     int          first;
     int          last;
     int          loops;
@@ -525,7 +649,10 @@ package vgm_tb_pkg;
       repeats_done = 0;
       loops_done   = 0;
       done         = 1'b0;
-      for (int e = 0; e < 256; e++) entries[e] = mirror.segment_value[e];
+      for (int e = 0; e < 256; e++) begin
+        entries[e] = mirror.segment_value[e];
+        ninths[e]  = mirror.ninth_value[e];
+      end
     endfunction
 
     function bit next(output int entry_index, output int start_word, output int length, output int set_index);
@@ -534,8 +661,8 @@ package vgm_tb_pkg;
       if (done) return 1'b0;
       entry_index = entry;
       value       = entries[entry];
-      start_word  = int'(value[7:0]);
-      length      = (value[15:8] == 8'd0) ? 256 : int'(value[15:8]);
+      start_word  = segment_start(value, ninths[entry]);
+      length      = segment_words(value, ninths[entry]);
       set_index   = int'(value[31:24]);
       if (repeats_done < int'(value[23:16])) begin
         repeats_done = repeats_done + 1;
