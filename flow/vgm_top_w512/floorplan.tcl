@@ -56,6 +56,7 @@ if {[llength $waves] != $wave_count || [llength $tables] != 1} {
   error "floorplan: [llength $waves] waveform and [llength $tables] table SRAMs, $wave_count and 1 planned"
 }
 set table [lindex $tables 0]
+set table_in_row [expr {"table" in [concat {*}$sram_groups]}]
 
 # The row west to east: each group's SRAMs with the pin channel that they
 # face, and a back gap wherever two SRAMs stand back to back. Waveform
@@ -136,6 +137,18 @@ foreach item $row_items {
 set west        [snap_up $edge_margin $site_width]
 set centre_width [snap_up [expr {$row_width + 2 * $sram_halo_x}] $site_width]
 set die_width   [snap_up [expr {2 * $west + 4 * $part_width + 4 * $channel_width + $centre_width}] $die_width_step]
+
+# A fixed width leaves the centre region what the partitions and channels
+# do not take.
+if {[info exists die_width_fixed]} {
+  set die_width $die_width_fixed
+  set centre_width [expr {floor(($die_width - 2 * $west - 4 * $part_width - 4 * $channel_width) / $site_width) \
+                          * $site_width}]
+  if {$centre_width < $row_width + 2 * $sram_halo_x} {
+    error [format "floorplan: centre region %.2f um wide, the SRAM row needs %.2f" $centre_width \
+      [expr {$row_width + 2 * $sram_halo_x}]]
+  }
+}
 if {$die_width > $die_width_most} {
   error [format "floorplan: die %.2f um wide, at most %.2f" $die_width $die_width_most]
 }
@@ -223,15 +236,32 @@ foreach item $row_items {
   set x [expr {$x + [row_item_width $item]}]
 }
 
+# A table outside the row stands turned R0 in the north-east corner of the
+# centre region, under the north strip, with its pins facing south.
+if {!$table_in_row} {
+  set table_width  [microns [[$table getMaster] getWidth]]
+  set table_height [microns [[$table getMaster] getHeight]]
+  set table_x [snap [expr {$centre_x1 - $sram_halo_x - $table_width}] $site_width]
+  set table_y [expr {$row_origin_y + floor(($strip_y0 - $sram_halo_y - $table_height - $row_origin_y) \
+                                           / $row_height) * $row_height}]
+  place_macro -macro_name [$table getName] -location [list $table_x $table_y] -orientation R0 -exact
+  puts [format "floorplan: table R0 at x %.2f to %.2f, y %.2f to %.2f" $table_x \
+    [expr {$table_x + $table_width}] $table_y [expr {$table_y + $table_height}]]
+}
+
 foreach inst [concat $waves [list $table]] {
   $inst setPlacementStatus FIRM
 }
 puts [format "floorplan: SRAM row x %.2f to %.2f, y %.2f to %.2f" \
   $row_x0 [expr {$row_x0 + $row_width}] $sram_y [expr {$sram_y + [microns [[[lindex $waves 0] getMaster] getWidth]]}]]
 
-# Every SRAM must face a pin channel: its signal pins lie on the edge of the
-# instance that the channel list names.
-foreach inst [concat $waves [list $table]] {
+# Every SRAM of the row must face a pin channel: its signal pins lie on the
+# edge of the instance that the channel list names.
+set row_srams $waves
+if {$table_in_row} {
+  lappend row_srams $table
+}
+foreach inst $row_srams {
   set box [$inst getBBox]
   set sum 0.0
   set count 0
@@ -288,23 +318,27 @@ cut_rows -halo_width_x $sram_halo_x -halo_width_y $sram_halo_y -row_min_width $r
 # buffers of the outer channels were legalized into the south band beside
 # the region, which holds only the DAC port buffers. The band is kept free
 # of cells there.
-foreach {x0 x1} [list [expr {$centre_x0 - $south_keepout}] $centre_x0 $centre_x1 [expr {$centre_x1 + $south_keepout}]] {
-  create_blockage -region [list $x0 $row_origin_y $x1 $south_y1]
+if {$south_keepout > 0} {
+  foreach {x0 x1} [list [expr {$centre_x0 - $south_keepout}] $centre_x0 $centre_x1 [expr {$centre_x1 + $south_keepout}]] {
+    create_blockage -region [list $x0 $row_origin_y $x1 $south_y1]
+  }
 }
 
 # The table stands between two pin channels, and the space above it is the
 # widest way between the row and the logic. The wires of both channels turn
 # into it at the table's north corners, where cells are held to a low
 # density.
-set table_box [$table getBBox]
-set table_x0 [expr {[microns [$table_box xMin]] - $table_channel}]
-set table_x1 [expr {[microns [$table_box xMax]] + $table_channel}]
-set table_top [microns [$table_box yMax]]
-set table_y0 [expr {$table_top - $table_corner_depth}]
-set table_y1 [expr {$table_top + $table_corner_depth}]
-create_blockage -region [list $table_x0 $table_y0 $table_x1 $table_y1] -max_density $table_corner_density
-puts [format "floorplan: table corners x %.2f to %.2f, y %.2f to %.2f at %d%%" \
-  $table_x0 $table_x1 $table_y0 $table_y1 $table_corner_density]
+if {$table_in_row} {
+  set table_box [$table getBBox]
+  set table_x0 [expr {[microns [$table_box xMin]] - $table_channel}]
+  set table_x1 [expr {[microns [$table_box xMax]] + $table_channel}]
+  set table_top [microns [$table_box yMax]]
+  set table_y0 [expr {$table_top - $table_corner_depth}]
+  set table_y1 [expr {$table_top + $table_corner_depth}]
+  create_blockage -region [list $table_x0 $table_y0 $table_x1 $table_y1] -max_density $table_corner_density
+  puts [format "floorplan: table corners x %.2f to %.2f, y %.2f to %.2f at %d%%" \
+    $table_x0 $table_x1 $table_y0 $table_y1 $table_corner_density]
+}
 
 # ----------------------------------------------------------------------------
 # Registers at the SRAM outputs
@@ -381,24 +415,31 @@ set index 0
 foreach channel $channels {
   lassign $channel channel_x0 channel_x1 height srams
   set middle [snap [expr {($channel_x0 + $channel_x1) / 2.0}] $site_width]
+  if {[llength $srams] == 1 || !$channel_halves} {
+    set spans [list [list [expr {$channel_x0 + $sram_halo_x}] [expr {$channel_x1 - $sram_halo_x}] $srams]]
+  } else {
+    set spans {}
+    foreach sram $srams {
+      if {[[$sram getBBox] xMax] <= [ord::microns_to_dbu $channel_x0]} {
+        lappend spans [list [expr {$channel_x0 + $sram_halo_x}] $middle [list $sram]]
+      } else {
+        lappend spans [list $middle [expr {$channel_x1 - $sram_halo_x}] [list $sram]]
+      }
+    }
+  }
   set cells 0
   set area 0.0
-  foreach sram $srams {
-    if {[llength $srams] == 1} {
-      set x0 [expr {$channel_x0 + $sram_halo_x}]
-      set x1 [expr {$channel_x1 - $sram_halo_x}]
-    } elseif {[[$sram getBBox] xMax] <= [ord::microns_to_dbu $channel_x0]} {
-      set x0 [expr {$channel_x0 + $sram_halo_x}]
-      set x1 $middle
-    } else {
-      set x0 $middle
-      set x1 [expr {$channel_x1 - $sram_halo_x}]
-    }
+  foreach span $spans {
+    lassign $span x0 x1 span_srams
     set region [odb::dbRegion_create $block sram_pins_$index]
     $region setRegionType EXCLUSIVE
     odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $sram_y] \
       [ord::microns_to_dbu $x1] [ord::microns_to_dbu [expr {$sram_y + $height}]]
-    foreach inst [lsort -unique [sram_output_cells $sram]] {
+    set insts {}
+    foreach sram $span_srams {
+      lappend insts {*}[sram_output_cells $sram]
+    }
+    foreach inst [lsort -unique $insts] {
       $region addInst $inst
       set master [$inst getMaster]
       set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
@@ -409,6 +450,22 @@ foreach channel $channels {
   set rows_area [expr {($channel_x1 - $channel_x0 - 2 * $sram_halo_x) * $height}]
   puts [format "floorplan: pin channel x %.2f to %.2f, %d cells of the SRAM outputs, %.0f%% of its rows" \
     $channel_x0 $channel_x1 $cells [expr {100.0 * $area / $rows_area}]]
+}
+
+# A table outside the row keeps the registers at its outputs in a band
+# below it.
+if {!$table_in_row} {
+  set outputs_y1 [expr {$table_y - $sram_halo_y}]
+  set outputs_y0 [expr {$outputs_y1 - $table_band}]
+  set region [odb::dbRegion_create $block table_pins]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [ord::microns_to_dbu $table_x] [ord::microns_to_dbu $outputs_y0] \
+    [ord::microns_to_dbu [expr {$table_x + $table_width}]] [ord::microns_to_dbu $outputs_y1]
+  set cells [lsort -unique [sram_output_cells $table]]
+  foreach inst $cells {
+    $region addInst $inst
+  }
+  puts [format "floorplan: table outputs y %.2f to %.2f, %d cells" $outputs_y0 $outputs_y1 [llength $cells]]
 }
 
 # ----------------------------------------------------------------------------

@@ -2,7 +2,14 @@
 # rules.mk: derivative top with the 512-word waveform memory
 # ----------------------------------------------------------------------------
 
+# FLOW_OUTLINE=base builds the trial in the outline of vgm_top in a folder
+# of its own (make trial-base-outline-vgm_top_w512).
+W512_BASE_BUILD    := $(BUILD)/vgm_top_w512_base
+ifeq ($(FLOW_OUTLINE),base)
+B_vgm_top_w512     := $(W512_BASE_BUILD)
+else
 B_vgm_top_w512     := $(BUILD)/vgm_top_w512
+endif
 W512_FLOW          := flow/vgm_top_w512
 SETTINGS_vgm_top_w512 := $(W512_FLOW)/setup.tcl $(W512_FLOW)/floorplan.tcl $(W512_FLOW)/grid.tcl \
                       flow/vgm_top/grid.tcl
@@ -87,6 +94,9 @@ LAYOUT_ENV_vgm_top_w512 := FLOW_BLOCK=vgm_top_w512 FLOW_BUILD=$(B_vgm_top_w512) 
                       FLOW_LEFS="$(CELL_LEF) $(W512_SRAM_LEFS) $(W512_PART_LEF)" \
                       FLOW_LIBS="$(CELL_LIB_SLOW) $(W512_SRAM_LIBS_SLOW) $(W512_PART_LIB_SLOW)" \
                       FLOW_RC=$(LAYER_RC) FLOW_WIRE_SCALE="$(FLOW_WIRE_SCALE)" FLOW_HOOKS=$(PNR_HOOKS)
+ifeq ($(FLOW_OUTLINE),base)
+LAYOUT_ENV_vgm_top_w512 += FLOW_OUTLINE=base
+endif
 
 # Stages from the clock tree on read both corners, the partition's views of
 # each included, and the extraction rules.
@@ -209,6 +219,18 @@ congestion-vgm_top_w512: $(B_vgm_top_w512)/5_1_congestion.png
 $(B_vgm_top_w512)/5_1_congestion.png: $(B_vgm_top_w512)/5_1_global_route.odb $(W512_FLOW)/congestion_map.py
 	python3 $(W512_FLOW)/congestion_map.py $(B_vgm_top_w512)/5_1_global_route.def \
 	  $(B_vgm_top_w512)/5_1_congestion.rpt $@ $(W512_LEFS)
+
+# Trial in the outline of vgm_top, from the derivative's netlist up to the
+# global route with its repairs and the picture of its overflow
+.PHONY: trial-base-outline-vgm_top_w512
+
+trial-base-outline-vgm_top_w512: $(B_vgm_top_w512)/synth.v
+	@mkdir -p $(W512_BASE_BUILD)
+	cp $< $(B_vgm_top_w512)/reset_sync.txt $(W512_BASE_BUILD)/
+	$(MAKE) --no-print-directory FLOW_OUTLINE=base -o $(W512_BASE_BUILD)/synth.v congestion-vgm_top_w512
+	@grep '^floorplan: die' $(W512_BASE_BUILD)/2_floorplan.log
+	@echo "global route: $$(grep -c '^violation type:' $(W512_BASE_BUILD)/5_1_congestion.rpt)" \
+	  "gcell edges over capacity after repair, picture $(W512_BASE_BUILD)/5_1_congestion.png"
 
 # Layout stream with the kit's cells and SRAMs and the partition's layout
 $(B_vgm_top_w512)/gds.stamp: $(B_vgm_top_w512)/final.odb FORCE

@@ -77,6 +77,7 @@ set sram_groups {
 set pin_channel         120.00
 set table_channel       140.00
 set back_gap            40.00
+set channel_halves      1
 set sram_halo_x         5.00
 set sram_halo_y         4.00
 set row_min_width       10.00
@@ -240,3 +241,31 @@ set decap_tiers         [list [list ${top_prefix}u_wave_reader.* ${top_prefix}u_
 set decap_activity      0.5
 set decap_bin           40.0
 set decap_share         0.25
+
+# ----------------------------------------------------------------------------
+# Trial in the outline of vgm_top
+# ----------------------------------------------------------------------------
+
+# FLOW_OUTLINE=base builds the arrangement that was tried in the 5,910 um
+# outline of vgm_top: three facing pairs of waveform SRAMs, and the table
+# turned R0 in the north-east corner of the centre region under the strip,
+# with its output registers in a band below it. As in the trial, both SRAMs
+# of a pair share their whole pin channel, and the south band beside the
+# centre region stays open. The trial has no spare groups, because the
+# shared spare placement closed its box around all the SRAMs, which then
+# covered the whole centre region.
+if {[info exists ::env(FLOW_OUTLINE)] && $::env(FLOW_OUTLINE) ni {wide base}} {
+  error "setup: FLOW_OUTLINE is $::env(FLOW_OUTLINE), wide or base expected"
+}
+if {[info exists ::env(FLOW_OUTLINE)] && $::env(FLOW_OUTLINE) eq "base"} {
+  set die_width_fixed   5910.00
+  set sram_groups {
+    {wave wave}
+    {wave wave}
+    {wave wave}
+  }
+  set table_band        40.00
+  set channel_halves    0
+  set south_keepout     0.00
+  set spare_targets     {}
+}
