@@ -48,8 +48,11 @@ check "inputs" {
   source $env(CHECK_SETTINGS)
   source flow/lib/scan.tcl
   set block [ord::get_db_block]
-  if {[$block getName] ne "vgm_top"} {
-    error "the DEF holds [$block getName]"
+  if {![info exists top_block]} {
+    set top_block vgm_top
+  }
+  if {[$block getName] ne $top_block} {
+    error "the DEF holds [$block getName], not $top_block"
   }
   result 1 "inputs" "$env(CHECK_DEF), $env(CHECK_SETTINGS)"
 }
@@ -84,12 +87,20 @@ proc instances_of {master_name} {
 # Outline and partitions
 # ----------------------------------------------------------------------------
 
+# The 256-word top asks for a ratio, the 512-word top for a width cap.
 check "outline" {
   set height [um [$die dy]]
   set ratio [expr {$die_width / $height}]
-  result [expr {abs($height - $die_height) < 0.001 && abs($ratio - $aspect_ratio) < 0.01}] "outline" \
-    [format "%.2f x %.2f um, %.2f:1 (height %.2f fixed by the chip, %.1f:1 asked)" \
-      $die_width $height $ratio $die_height $aspect_ratio]
+  if {[info exists aspect_ratio]} {
+    set ok [expr {abs($ratio - $aspect_ratio) < 0.01}]
+    set asked [format "%.1f:1 asked" $aspect_ratio]
+  } else {
+    set ok [expr {$die_width <= $die_width_most + 0.001}]
+    set asked [format "width at most %.2f" $die_width_most]
+  }
+  result [expr {abs($height - $die_height) < 0.001 && $ok}] "outline" \
+    [format "%.2f x %.2f um, %.2f:1 (height %.2f fixed by the chip, %s)" \
+      $die_width $height $ratio $die_height $asked]
 }
 
 set parts [lmap name $part_instances {instance $name}]
@@ -165,11 +176,15 @@ check "macro count" {
     "[llength $waves] of $wave_master, [llength $tables] of $table_master"
 }
 
+if {![info exists sram_orientations]} {
+  set sram_orientations {R90 MXR90}
+}
+
 check "macro placement" {
   set notes {}
   foreach inst $srams {
     set box [$inst getBBox]
-    if {[$inst getOrient] ni {R90 MXR90}} {
+    if {[$inst getOrient] ni $sram_orientations} {
       lappend notes "[$inst getName] is [$inst getOrient]"
     }
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
@@ -188,7 +203,7 @@ check "macro placement" {
     }
   }
   result [expr {[llength $notes] == 0}] "macro placement" \
-    [expr {[llength $notes] ? [join [lrange $notes 0 4] "; "] : "turned R90 or MXR90, fixed, in the centre region, apart"}]
+    [expr {[llength $notes] ? [join [lrange $notes 0 4] "; "] : "turned [join $sram_orientations { or }], fixed, in the centre region, apart"}]
 }
 
 # Each SRAM's signal pins must face a channel of rows, and no other macro.
@@ -589,7 +604,8 @@ check "supply taps" {
     incr count
   }
   close $channel
-  result [expr {$count == 2 * [llength $tap_regions] && [llength $notes] == 0}] "supply taps" \
+  set taps [expr {[info exists tap_fractions] ? [llength $tap_fractions] : [llength $tap_regions]}]
+  result [expr {$count == 2 * $taps && [llength $notes] == 0}] "supply taps" \
     [expr {[llength $notes] ? [join $notes "; "] : "$count taps, each on a TopMetal2 strap of its net"}]
 }
 
@@ -633,27 +649,11 @@ check "scan chains" {
   set excluded [scan_read_excluded $build/reset_sync.txt]
 
   # Spare flops are scan flops with every input tied, kept out of the
-  # chains until an ECO puts them to use. A flop that a metal-only ECO took
-  # from them stays off the chains, listed by name in off_chain.txt.
-  set off_chain [dict create]
-  if {[file exists $build/off_chain.txt]} {
-    set channel [open $build/off_chain.txt]
-    foreach line [split [read $channel] \n] {
-      if {[regexp {^\s*(\S+)\s+(.+)$} $line -> name reason] && ![string match #* $name]} {
-        dict set off_chain $name $reason
-      }
-    }
-    close $channel
-  }
+  # chains until an ECO puts them to use.
   set scan_flops [dict create]
   set spare_flops 0
-  set listed {}
   foreach inst [$block getInsts] {
     if {[$inst findITerm SCE] ne "NULL" && [$inst findITerm SCD] ne "NULL"} {
-      if {[dict exists $off_chain [$inst getName]]} {
-        lappend listed "[$inst getName] ([dict get $off_chain [$inst getName]])"
-        continue
-      }
       if {[string match ${spare_prefix}* [$inst getName]]} {
         incr spare_flops
         continue
@@ -716,16 +716,9 @@ check "scan chains" {
   if {$missed > 0} {
     lappend notes "$missed scan flops on no chain"
   }
-  if {[llength $listed] != [dict size $off_chain]} {
-    lappend notes "[expr {[dict size $off_chain] - [llength $listed]}] flops of off_chain.txt are no scan flops of the layout"
-  }
-  set apart "$spare_flops spare flops apart"
-  if {[llength $listed] > 0} {
-    append apart ", off the chains by design: [join $listed {; }]"
-  }
   result [expr {[llength $notes] == 0}] "scan chains" \
     [expr {[llength $notes] ? [join [lrange $notes 0 4] "; "] \
-                            : "[join $lengths {, }] (chain:clock:flops), no synchronizer stage, every scan flop once, $apart"}]
+                            : "[join $lengths {, }] (chain:clock:flops), no synchronizer stage, every scan flop once, $spare_flops spare flops apart"}]
 }
 
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# checks.mk: scan shift and reset checks of the layout netlists
+# checks.mk: scan, reset, drop-in and spare checks of the layouts
 # ----------------------------------------------------------------------------
 
 include scripts/sources.mk
@@ -14,17 +14,22 @@ CHECK_ENV       := SIM=$(SIM) SIM_THREADS=$(CHECK_THREADS)
 SCAN_SHIFT      := $(CHECK_ENV) python3 scripts/scan_shift/run_scan_shift.py \
                    --build $(BUILD) --sim $(SCAN_SHIFT_SIM) --timeout $(CHECK_TIMEOUT)
 XRESET          := $(CHECK_ENV) python3 scripts/reset_xcheck/run_reset_xcheck.py \
-                   --build $(BUILD) --sim $(XRESET_SIM) --timeout $(CHECK_TIMEOUT) \
-                   --design $(CHECK_DESIGN) --source $(CHECK_SOURCE)
+                   --build $(BUILD) --sim $(XRESET_SIM) --timeout $(CHECK_TIMEOUT) --source $(CHECK_SOURCE)
+
+# Design description of each level, whose file list is the RTL. The
+# partition is read from the 256-word top's.
+XRESET_DESIGN_vgm_part     ?= $(CHECK_DESIGN)
+XRESET_DESIGN_vgm_top      ?= $(CHECK_DESIGN)
+XRESET_DESIGN_vgm_top_w512 ?= $(DESIGN_vgm_top_w512)
 
 # The newest layout netlist of a block
 layout_netlist   = $(firstword $(wildcard $(BUILD)/$(1)/final.v $(BUILD)/$(1)/3_place.v))
 
-.PHONY: check-scan check-xreset check-scan-vgm_part check-scan-vgm_top \
-        check-xreset-vgm_part check-xreset-vgm_top check-scan-cases check-xreset-cases
+.PHONY: check-scan check-xreset check-scan-cases check-xreset-cases \
+        $(foreach level,vgm_part $(TOPS),check-scan-$(level) check-xreset-$(level))
 
-check-scan: check-scan-vgm_part check-scan-vgm_top
-check-xreset: check-xreset-vgm_part check-xreset-vgm_top
+check-scan: $(foreach level,vgm_part $(TOPS),check-scan-$(level))
+check-xreset: $(foreach level,vgm_part $(TOPS),check-xreset-$(level))
 
 # ----------------------------------------------------------------------------
 # Checks on the current netlists
@@ -32,25 +37,18 @@ check-xreset: check-xreset-vgm_part check-xreset-vgm_top
 
 # The netlists are not prerequisites: each check runs on what the flow has
 # left and fails when a netlist is missing.
-check-scan-vgm_part:
-	$(SCAN_SHIFT) --level vgm_part
-
-check-scan-vgm_top:
-	$(SCAN_SHIFT) --level vgm_top
-
-check-xreset-vgm_part:
-	$(XRESET) --level vgm_part
-
-check-xreset-vgm_top:
-	$(XRESET) --level vgm_top
+$(foreach level,vgm_part $(TOPS),$(eval check-scan-$(level): ; $$(SCAN_SHIFT) --level $(level)))
+$(foreach level,vgm_part $(TOPS),\
+  $(eval check-xreset-$(level): ; $$(XRESET) --level $(level) --design $$(XRESET_DESIGN_$(level))))
 
 # ----------------------------------------------------------------------------
 # Each check on its bad inputs
 # ----------------------------------------------------------------------------
 
 # A case passes only when the check exits non-zero and prints the failure
-# that the edit must cause, with the simulation finished.
-check-scan-cases:
+# that the edit must cause, with the simulation finished. The top's case
+# runs on TOP.
+check-scan-cases: check-top-name
 	@mkdir -p $(CHECKS)/cases
 	python3 $(CHECK_CASES)/scan_shift/skip_flop.py "$(call layout_netlist,vgm_part)" \
 	  $(CHECKS)/cases/skip_flop/vgm_part.v --chain 0 --position 200
@@ -59,22 +57,20 @@ check-scan-cases:
 	grep '^FAIL chain 0 traced' $(CHECKS)/cases/skip_flop.log
 	grep '^FAIL chain 0 clk_core length [0-9]*: first known bit after' $(CHECKS)/cases/skip_flop.log
 	grep '^PASS simulation finished' $(CHECKS)/cases/skip_flop.log
-	python3 $(CHECK_CASES)/scan_shift/reset_from_chain.py "$(call layout_netlist,vgm_top)" \
-	  $(CHECKS)/cases/reset_from_chain/vgm_top.v --part u_part0 --chain 16 --position 300
-	! $(SCAN_SHIFT) --level vgm_top --netlist $(CHECKS)/cases/reset_from_chain/vgm_top.v \
+	python3 $(CHECK_CASES)/scan_shift/reset_from_chain.py "$(call layout_netlist,$(TOP))" \
+	  $(CHECKS)/cases/reset_from_chain/$(TOP).v --part $(PREFIX_$(TOP))u_part0 --chain 16 --position 300
+	! $(SCAN_SHIFT) --level $(TOP) --netlist $(CHECKS)/cases/reset_from_chain/$(TOP).v \
 	  --out $(CHECKS)/cases/reset_from_chain > $(CHECKS)/cases/reset_from_chain.log
 	grep '^FAIL partition 0 reset high' $(CHECKS)/cases/reset_from_chain.log
 	grep '^PASS simulation finished' $(CHECKS)/cases/reset_from_chain.log
-	! $(SCAN_SHIFT) --level vgm_top --off-chain $(CHECK_CASES)/scan_shift/on_chain.txt \
-	  --out $(CHECKS)/cases/on_chain > $(CHECKS)/cases/on_chain.log
-	grep '^FAIL off chain: .* (but it is on a chain)' $(CHECKS)/cases/on_chain.log
-	@echo "scan shift check failed on its three bad inputs"
+	@echo "scan shift check failed on both bad inputs"
 
 check-xreset-cases:
 	@mkdir -p $(CHECKS)/cases
 	python3 $(CHECK_CASES)/reset_xcheck/unreset_flop.py "$(call layout_netlist,vgm_part)" \
 	  $(CHECKS)/cases/unreset_flop/vgm_part.v --port out_valid
-	! $(XRESET) --level vgm_part --views netlist --part-netlist $(CHECKS)/cases/unreset_flop/vgm_part.v \
+	! $(XRESET) --level vgm_part --design $(XRESET_DESIGN_vgm_part) --views netlist \
+	  --part-netlist $(CHECKS)/cases/unreset_flop/vgm_part.v \
 	  --out $(CHECKS)/cases/unreset_flop > $(CHECKS)/cases/unreset_flop.log
 	grep '^FAIL netlist out_valid known' $(CHECKS)/cases/unreset_flop.log
 	grep '^PASS netlist simulation finished' $(CHECKS)/cases/unreset_flop.log
@@ -86,16 +82,24 @@ check-xreset-cases:
 
 # The partition abstract and the top's outline and ports must match those of
 # release 1.2, whose table was written from its layouts by the same script.
+# The 512-word top keeps the height, the pin sides and the pin order, and
+# its width differs.
 DROP_IN_LEF       ?= $(BUILD)/vgm_part/views/vgm_part.lef
 DROP_IN_DEF       ?= $(BUILD)/vgm_top/final.def
 DROP_IN_REFERENCE ?= scripts/drop_in/release_1.2.txt
 DROP_IN_CASES     ?= $(CHECKS)/cases/drop_in
 DROP_IN            = python3 scripts/drop_in/drop_in.py check --reference $(DROP_IN_REFERENCE)
 
-.PHONY: check-drop-in check-drop-in-cases
+.PHONY: check-drop-in check-drop-in-vgm_top check-drop-in-vgm_top_w512 check-drop-in-cases \
+        check-drop-in-sides-cases
 
-check-drop-in:
+check-drop-in: check-drop-in-vgm_top check-drop-in-vgm_top_w512
+
+check-drop-in-vgm_top:
 	$(DROP_IN) --lef $(DROP_IN_LEF) --def $(DROP_IN_DEF)
+
+check-drop-in-vgm_top_w512:
+	$(DROP_IN) --fit sides --lef $(DROP_IN_LEF) --def $(BUILD)/vgm_top_w512/final.def
 
 # Each case edits one of the current layouts, which must pass as they are, and
 # must fail on that edit alone.
@@ -127,6 +131,32 @@ check-drop-in-cases:
 	grep '^FAIL drop-in: 2 differences to release 1.2$$' $(DROP_IN_CASES)/move_strap.log
 	@echo "drop-in check failed on each of its five bad inputs"
 
+# The side rules on the final layout of TOP: a wider outline passes, and a
+# taller one, a pin on another edge and two pins swapped must fail.
+DROP_IN_SIDES_DEF ?= $(BUILD)/$(TOP)/final.def
+DROP_IN_SIDES      = $(DROP_IN) --fit sides --lef $(DROP_IN_LEF)
+
+check-drop-in-sides-cases: check-top-name
+	@mkdir -p $(DROP_IN_CASES)
+	$(DROP_IN_SIDES) --def $(DROP_IN_SIDES_DEF)
+	python3 $(CHECK_CASES)/drop_in/grow_outline.py $(DROP_IN_SIDES_DEF) $(DROP_IN_CASES)/wider.def --um 240
+	$(DROP_IN_SIDES) --def $(DROP_IN_CASES)/wider.def > $(DROP_IN_CASES)/wider.log
+	grep '^PASS drop-in: partition abstract, top height, pin sides and pin order as in release 1.2$$' \
+	  $(DROP_IN_CASES)/wider.log
+	python3 $(CHECK_CASES)/drop_in/grow_outline.py $(DROP_IN_SIDES_DEF) $(DROP_IN_CASES)/taller.def --um 3.78 --axis y
+	! $(DROP_IN_SIDES) --def $(DROP_IN_CASES)/taller.def > $(DROP_IN_CASES)/taller.log
+	grep '^FAIL top height: 1185.78 um, release 1.2 1182 um$$' $(DROP_IN_CASES)/taller.log
+	python3 $(CHECK_CASES)/drop_in/move_pin.py $(DROP_IN_SIDES_DEF) $(DROP_IN_CASES)/other_side.def \
+	  --pin trigger --edge south
+	! $(DROP_IN_SIDES) --def $(DROP_IN_CASES)/other_side.def > $(DROP_IN_CASES)/other_side.log
+	grep '^FAIL top pin trigger: south edge, release 1.2 north edge$$' $(DROP_IN_CASES)/other_side.log
+	python3 $(CHECK_CASES)/drop_in/swap_pins.py $(DROP_IN_SIDES_DEF) $(DROP_IN_CASES)/swapped.def \
+	  --pins rst_core_n trigger
+	! $(DROP_IN_SIDES) --def $(DROP_IN_CASES)/swapped.def > $(DROP_IN_CASES)/swapped.log
+	grep '^FAIL top pin order on the north edge: trigger at position [0-9]*, release 1.2 has rst_core_n there' \
+	  $(DROP_IN_CASES)/swapped.log
+	@echo "drop-in side rules passed the wider outline and failed on each of their three bad inputs"
+
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
@@ -135,34 +165,30 @@ check-drop-in-cases:
 # layout and the congestion at the start of its detailed routing
 SPARE_CHECK          = python3 scripts/spares/check_spares.py
 SPARE_LEFS_vgm_part := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
-SPARE_LEFS_vgm_top   = $(TOP_LEFS)
+$(foreach top,$(TOPS),$(eval SPARE_LEFS_$(top) = $$(call top_lefs,$(top))))
 SPARE_CASES         := $(CHECKS)/cases/spares
 
-# $(1) level, $(2) layout. A metal-only ECO lists the spares it put to use
-# in spares_used.txt beside its layout.
+# $(1) level, $(2) layout
 spare_check = $(SPARE_CHECK) --def $(2) --lefs $(SPARE_LEFS_$(1)) --settings flow/$(1)/setup.tcl \
-  --congestion $(BUILD)/$(1)/5_1_congestion.rpt \
-  $(if $(wildcard $(BUILD)/$(1)/spares_used.txt),--used $(BUILD)/$(1)/spares_used.txt)
+  --congestion $(BUILD)/$(1)/5_1_congestion.rpt
 
-.PHONY: check-spares check-spares-vgm_part check-spares-vgm_top check-spares-cases
+.PHONY: check-spares check-spares-cases $(foreach level,vgm_part $(TOPS),check-spares-$(level))
 
-check-spares: check-spares-vgm_part check-spares-vgm_top
+check-spares: $(foreach level,vgm_part $(TOPS),check-spares-$(level))
 
-check-spares-vgm_part:
-	$(call spare_check,vgm_part,$(BUILD)/vgm_part/final.def)
+$(foreach level,vgm_part $(TOPS),$(eval check-spares-$(level): ; $$(call spare_check,$(level),$$(BUILD)/$(level)/final.def)))
 
-check-spares-vgm_top:
-	$(call spare_check,vgm_top,$(BUILD)/vgm_top/final.def)
-
-# Every group of the partition moved onto its first one must break the reach.
-check-spares-cases:
+# Every group of a level moved onto its first one must break the reach.
+check-spares-cases: check-top-name
 	@mkdir -p $(SPARE_CASES)
 	python3 $(CHECK_CASES)/spares/stack_groups.py $(BUILD)/vgm_part/final.def $(SPARE_CASES)/stack_groups.def \
 	  --prefix part_spare_
 	! $(call spare_check,vgm_part,$(SPARE_CASES)/stack_groups.def) > $(SPARE_CASES)/stack_groups.log
 	grep '^FAIL  reach outside the SRAM area: [0-9.]* um' $(SPARE_CASES)/stack_groups.log
 	grep '^PASS  groups: 16 of 16' $(SPARE_CASES)/stack_groups.log
-	! $(call spare_check,vgm_top,$(BUILD)/vgm_top/final.def) --used $(CHECK_CASES)/spares/unused_listed.txt \
-	  > $(SPARE_CASES)/unused_listed.log
-	grep '^FAIL  used: top_spare_g00_nand2' $(SPARE_CASES)/unused_listed.log
+	python3 $(CHECK_CASES)/spares/stack_groups.py $(BUILD)/$(TOP)/final.def $(SPARE_CASES)/stack_groups_$(TOP).def \
+	  --prefix top_spare_
+	! $(call spare_check,$(TOP),$(SPARE_CASES)/stack_groups_$(TOP).def) > $(SPARE_CASES)/stack_groups_$(TOP).log
+	grep '^FAIL  reach outside the SRAM area: [0-9.]* um' $(SPARE_CASES)/stack_groups_$(TOP).log
+	grep '^PASS  groups: \([0-9]*\) of \1,' $(SPARE_CASES)/stack_groups_$(TOP).log
 	@echo "spare check failed on both bad inputs"

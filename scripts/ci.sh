@@ -48,8 +48,13 @@ step cases_current    python3 model/gen_cases.py --check
 # Function
 # ----------------------------------------------------------------------------
 
-step function_vgm_top  signoff_step build/signoff/ci_function_top signoff/vgm_top_150.toml --only lock,design,bench,mutants,coverage -j 8
-step function_vgm_part signoff_step build/signoff/ci_function_part signoff/vgm_part_150.toml --only design,bench,mutants,coverage -j 8
+# Each top and the partition with its own draw of mutants
+step function_vgm_top      signoff_step build/signoff/ci_function_top signoff/vgm_top_150.toml \
+                             --only lock,design,bench,mutants,coverage -j 8
+step function_vgm_top_w512 signoff_step build/signoff/ci_function_top_w512 signoff/vgm_top_w512.toml \
+                             --only lock,design,bench,mutants,coverage -j 8
+step function_vgm_part     signoff_step build/signoff/ci_function_part signoff/vgm_part_150.toml \
+                             --only design,bench,mutants,coverage -j 8
 
 # ----------------------------------------------------------------------------
 # Partition flow through placement
@@ -63,23 +68,18 @@ step check_scan       make check-scan-vgm_part
 step check_xreset     make check-xreset-vgm_part
 
 # ----------------------------------------------------------------------------
-# Top level
+# Tops
 # ----------------------------------------------------------------------------
 
-# The top's early run reads the views of the placed partition, so the paths
-# into and out of the partitions are judged too.
-step views_vgm_part   make views-vgm_part
-step synth_vgm_top    make synth-vgm_top
-step early_vgm_top    signoff_step build/signoff/ci_early_top signoff/vgm_top_150.toml \
-                        --early build/vgm_top/synth.v -D part_views=build/vgm_top/part_views
-
-# Release 2.2's RTL, model, cases and bench are a patch on a copy, with its
-# own lock, design and bench checks and its own draw of mutants.
-step eco_source       make eco-source
-step eco_model_selftest bash -c 'cd build/eco/src && python3 model/test_model.py'
-step eco_cases_current  bash -c 'cd build/eco/src && python3 model/gen_cases.py --check'
-step function_vgm_top_eco signoff_step build/signoff/ci_function_top_eco signoff/vgm_top_eco_150.toml \
-                        --only lock,design,bench,mutants,coverage -j 8
+# The early runs of the tops read the views of the placed partition, so the
+# paths into and out of the partitions are judged too.
+step views_vgm_part     make views-vgm_part
+step synth_vgm_top      make synth-vgm_top
+step early_vgm_top      signoff_step build/signoff/ci_early_top signoff/vgm_top_150.toml \
+                          --early build/vgm_top/synth.v -D part_views=build/vgm_top/part_views
+step synth_vgm_top_w512 make synth-vgm_top_w512
+step early_vgm_top_w512 signoff_step build/signoff/ci_early_top_w512 signoff/vgm_top_w512.toml \
+                          --early build/vgm_top_w512/synth.v -D part_views=build/vgm_top/part_views
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -4,6 +4,7 @@
 
 set started [clock milliseconds]
 
+set top        $env(FLAT_TOP)
 set mode       $env(FLAT_MODE)
 set corner     $env(FLAT_CORNER)
 set skew_clock $env(FLAT_SKEW_CLOCK)
@@ -76,7 +77,7 @@ proc report_command {args} {
   note [string trimright $text]
 }
 
-note "Flat timing of vgm_top, mode $mode, corner $corner"
+note "Flat timing of $top, mode $mode, corner $corner"
 note ""
 
 # ----------------------------------------------------------------------------
@@ -89,14 +90,17 @@ set top_netlist  [file normalize $env(FLAT_TOP_NETLIST)]
 set part_netlist [file normalize $env(FLAT_PART_NETLIST)]
 set top_spef     [file normalize $env(FLAT_TOP_SPEF)]
 set part_spef    [file normalize $env(FLAT_PART_SPEF)]
-set sdc          [file normalize $env(FLAT_SDC)]
+set sdcs         [lmap file $env(FLAT_SDC) {file normalize $file}]
 set helper       [file normalize $env(FLAT_SDC_HELPER)]
 
 set missing {}
-foreach file [list {*}$lefs {*}$libraries $top_netlist $part_netlist $top_spef $part_spef $sdc $helper] {
+foreach file [list {*}$lefs {*}$libraries $top_netlist $part_netlist $top_spef $part_spef {*}$sdcs $helper] {
   if {![file readable $file]} {
     lappend missing $file
   }
+}
+if {![llength $sdcs]} {
+  lappend missing "constraints of mode $mode"
 }
 if {[llength $missing]} {
   result 0 inputs "missing [join $missing {, }]"
@@ -111,7 +115,7 @@ note "top netlist          $top_netlist"
 note "partition netlist    $part_netlist"
 note "top parasitics       $top_spef"
 note "partition parasitics $part_spef"
-note "constraints          $sdc"
+note "constraints          [join $sdcs {, }]"
 
 # ----------------------------------------------------------------------------
 # Design
@@ -125,7 +129,7 @@ foreach library $libraries {
 }
 read_verilog $top_netlist
 read_verilog $part_netlist
-link_design -hier vgm_top
+link_design -hier $top
 
 # The partition copies are the top's only hierarchical instances. A linker
 # that makes each copy a module of its own renames their masters.
@@ -163,7 +167,9 @@ read_parasitics
 # The constraints measure the port reference on the built tree, and the
 # helper propagates every clock before it measures.
 set ::clock_tree_built 1
-read_sdc $sdc
+foreach sdc $sdcs {
+  read_sdc $sdc
+}
 
 foreach clock [all_clocks] {
   if {![get_property $clock is_virtual]} {

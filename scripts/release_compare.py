@@ -44,7 +44,13 @@ paths = sorted(glob.glob(os.path.join(args.build, "signoff", "*", "report.json")
                + glob.glob(os.path.join(args.build, "eco", "signoff", "*", "report.json")))
 paths = [path for path in paths
          if not os.path.basename(os.path.dirname(path)).startswith("release_")]
+# Release 2.2's tree links the partition's runs into its ECO folder, so a
+# report reached twice is read once.
+seen = set()
 for path in paths:
+    if os.path.realpath(path) in seen:
+        continue
+    seen.add(os.path.realpath(path))
     with open(path) as handle:
         report = json.load(handle)
     if report["name"] in reports:

@@ -3,10 +3,10 @@
 # ----------------------------------------------------------------------------
 
 # The checks and the hand-off read the layouts under $(BUILD) and the design
-# sources under the roots below, which default to the checkout. A second
-# build tree is checked against the patched sources it was built from by
-# setting both. Only defaults are set here, so every file that reads them
-# includes this one.
+# sources under the roots below, which default to the checkout. Another
+# build tree, such as a rebuilt release's, is checked against the sources it
+# was built from by setting both. Only defaults are set here, so every file
+# that reads them includes this one.
 
 # Root of rtl/, tb/ and tests/cases/
 CHECK_SOURCE      ?= .
@@ -16,6 +16,7 @@ CHECK_CASES        = $(CHECK_SOURCE)/tests/cases
 # taken under CHECK_SOURCE.
 CHECK_DESIGN      ?= design.json
 
-# Root of the constraints of each level (vgm_top/func.sdc, ...). The layout
-# stages take theirs from SDC_vgm_part and SDC_vgm_top instead.
+# Root of the constraints of each level (vgm_top/views.sdc, ...). The layout
+# stages take theirs from SDC_vgm_part and SDC_vgm_top, and the own checks the
+# mode files that each sign-off configuration names.
 CHECK_CONSTRAINTS ?= constraints

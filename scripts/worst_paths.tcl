@@ -9,10 +9,13 @@ set count  $env(WORST_COUNT)
 set_thread_count 1
 
 set missing {}
-foreach file [list {*}$env(WORST_LEFS) {*}$env(WORST_LIBS) $env(WORST_NETLIST) $env(WORST_SPEF) $env(WORST_SDC)] {
+foreach file [list {*}$env(WORST_LEFS) {*}$env(WORST_LIBS) $env(WORST_NETLIST) $env(WORST_SPEF) {*}$env(WORST_SDC)] {
   if {![file readable $file]} {
     lappend missing $file
   }
+}
+if {![llength $env(WORST_SDC)]} {
+  lappend missing "constraints of mode $mode"
 }
 if {[llength $missing]} {
   puts "FAIL worst paths $level: missing [join $missing {, }]"
@@ -34,7 +37,9 @@ link_design $level
 read_spef $env(WORST_SPEF)
 
 set ::clock_tree_built 1
-read_sdc $env(WORST_SDC)
+foreach sdc $env(WORST_SDC) {
+  read_sdc $sdc
+}
 foreach clock [all_clocks] {
   if {![get_property $clock is_virtual]} {
     set_propagated_clock $clock

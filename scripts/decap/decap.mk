@@ -3,9 +3,10 @@
 # ----------------------------------------------------------------------------
 
 DECAP_OUT      := $(BUILD)/decap
+DECAP_REPORTS   = $(call top_results,decap)
 DECAP_CELLS    := sg13g2_decap_8 sg13g2_decap_4
 DECAP_LEFS_vgm_part := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)
-DECAP_LEFS_vgm_top   = $(TOP_LEFS)
+$(foreach top,$(TOPS),$(eval DECAP_LEFS_$(top) = $$(call top_lefs,$(top))))
 
 .PHONY: decap-cap decap-report decap-cap-cases
 
@@ -18,17 +19,19 @@ $(DECAP_OUT)/capacitance.txt: scripts/decap/decap_cap.py
 	@mv $@.new $@
 	@cat $@
 
-# Decap capacitance of each region beside the virus current of the level's
-# 150 MHz sign-off run
-decap-report: $(DECAP_OUT)/capacitance.txt
-	@for level in vgm_part vgm_top; do \
-	  case $$level in vgm_part) lefs="$(DECAP_LEFS_vgm_part)";; *) lefs="$(DECAP_LEFS_vgm_top)";; esac; \
-	  python3 scripts/decap/decap_report.py --def $(BUILD)/$$level/final.def --lefs $$lefs \
-	    --power $(BUILD)/signoff/$$level/power/instances.tsv \
+# Decap capacitance of each region of the partition and TOP beside the
+# virus current of their sign-off runs at the top's release grade
+DECAP_GRADE     = $(call release_grade,$(TOP))
+
+decap-report: $(DECAP_OUT)/capacitance.txt check-top-name
+	@mkdir -p $(DECAP_REPORTS)
+	@$(foreach level,vgm_part $(TOP),\
+	  python3 scripts/decap/decap_report.py --def $(BUILD)/$(level)/final.def --lefs $(DECAP_LEFS_$(level)) \
+	    --power $(call signoff_out,$(level),$(DECAP_GRADE))/power/instances.tsv \
+	    $(if $(PREFIX_$(level)),--instance-prefix $(PREFIX_$(level))) \
 	    --capacitance $$(awk '/^sg13g2_decap/ {printf "%s=%s ", $$1, $$2}' $<) \
-	    > $(DECAP_OUT)/$$level.txt || exit 1; \
-	  echo "$$level"; cat $(DECAP_OUT)/$$level.txt; \
-	done
+	    > $(DECAP_REPORTS)/$(level).txt || exit 1; \
+	  echo "$(level)"; cat $(DECAP_REPORTS)/$(level).txt;)
 
 # A fill cell holds no capacitance, and the measurement must fail on it.
 decap-cap-cases:

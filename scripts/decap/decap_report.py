@@ -14,9 +14,10 @@ import check_spares  # noqa: E402
 BIN_UM = 40.0
 
 
-def region_of(name):
-    """Top module of an instance name: registers keep it, gates that
-    synthesis named afresh have none."""
+def region_of(name, prefix=""):
+    """Top module of an instance name, after the prefix of the top's units:
+    registers keep it, gates that synthesis named afresh have none."""
+    name = name[len(prefix):] if prefix and name.startswith(prefix) else name
     head = name.split(".", 1)[0]
     return head if head.startswith("u_") and "." in name else None
 
@@ -29,6 +30,7 @@ def main():
     parser.add_argument("--volts", type=float, default=1.2)
     parser.add_argument("--capacitance", nargs="+", required=True, help="cell=fF pairs")
     parser.add_argument("--prefix", default="decap_")
+    parser.add_argument("--instance-prefix", default="", help="prefix of the top's units, such as u_top.")
     args = parser.parse_args()
 
     try:
@@ -54,8 +56,8 @@ def main():
             if master not in farads:
                 sys.exit(f"decap_report: no capacitance given for {master}")
             decaps.append((key, master))
-        elif masters[master]["class"] == "CORE" and region_of(name):
-            bins[key][region_of(name)] += width * height
+        elif masters[master]["class"] == "CORE" and region_of(name, args.instance_prefix):
+            bins[key][region_of(name, args.instance_prefix)] += width * height
 
     # A bin belongs to the region with the most named cells in it, and each
     # decap and each instance's virus current count to its bin's region.

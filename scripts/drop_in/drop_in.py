@@ -351,16 +351,90 @@ def compare_pins(level, now, then, release, failures):
             failures.append(f"{level} pin {name}: release {release} shape {words(shape)} missing")
 
 
-def compare_order(level, now, then, release, failures):
+def compare_order(level, now, then, release, failures, where=""):
     common = set(now) & set(then)
     ours = [name for name in now if name in common]
     theirs = [name for name in then if name in common]
     for position, (mine, other) in enumerate(zip(ours, theirs), 1):
         if mine != other:
             moved = sum(1 for a, b in zip(ours, theirs) if a != b)
-            failures.append(f"{level} pin order: {mine} at position {position}, release {release} has {other}"
+            failures.append(f"{level} pin order{where}: {mine} at position {position}, release {release} has {other}"
                             f" there ({moved} positions differ)")
             return
+
+
+# Edge of a port from its place in the outline
+def edge(port, die):
+    x, y = int(port[2]), int(port[3])
+    x0, y0, x1, y1 = die
+    distances = {"west": x - x0, "east": x1 - x, "south": y - y0, "north": y1 - y}
+    return min(distances, key=distances.get)
+
+
+def outline(rows):
+    found = single(rows, "top", "die")
+    if found is None:
+        raise DropInError("no outline")
+    points = [int(value) for value in found[1:]]
+    return min(points[0::2]), min(points[1::2]), max(points[0::2]), max(points[1::2])
+
+
+def side_rows(level_pins, die):
+    """Edge, layers and port count of each pin, and the signal pins of each
+    edge in order along it."""
+    facts = {}
+    order = collections.defaultdict(list)
+    for name, entry in level_pins.items():
+        # Supply straps run the width of the outline, so their ports have no
+        # edge of their own and their shapes grow with it.
+        supply = bool(entry["pin"]) and entry["pin"][0][3] in ("POWER", "GROUND")
+        edges = [] if supply else sorted({edge(port, die) for port in entry["port"] if port[1] in PLACEMENT})
+        layers = sorted({shape[1] for shape in entry["shape"]})
+        shapes = None if supply else sorted(entry["shape"])
+        facts[name] = (entry["pin"][:1], edges, layers, len(entry["port"]), shapes)
+        if not supply and len(edges) == 1:
+            port = entry["port"][0]
+            along = int(port[2]) if edges[0] in ("north", "south") else int(port[3])
+            order[edges[0]].append((along, name))
+    return facts, {side: [name for _, name in sorted(pins)] for side, pins in order.items()}
+
+
+def compare_sides(top, reference, release, failures):
+    """The outline's height, each pin's edge, layers and shapes, and the pin
+    order along each edge, whatever the width."""
+    die, old_die = outline(top), outline(reference)
+    units, old_units = single(top, "top", "design"), single(reference, "top", "design")
+    if units[1:] != old_units[1:]:
+        failures.append(f"top units: {units[1]} per um, release {release} {old_units[1]}")
+        return
+    per_um = Decimal(units[1])
+    height, old_height = (micron(Decimal(box[3] - box[1]) / per_um) for box in (die, old_die))
+    if height != old_height or die[:2] != old_die[:2]:
+        failures.append(f"top height: {height} um, release {release} {old_height} um")
+    now, then = side_rows(by_pin(top, "top"), die), side_rows(by_pin(reference, "top"), old_die)
+    for name in then[0]:
+        if name not in now[0]:
+            failures.append(f"top pin {name}: missing, release {release} has it")
+    for name, (pin, edges, layers, ports, shapes) in now[0].items():
+        if name not in then[0]:
+            failures.append(f"top pin {name}: not a pin of release {release}")
+            continue
+        old_pin, old_edges, old_layers, old_ports, old_shapes = then[0][name]
+        if pin != old_pin:
+            failures.append(f"top pin {name}: {words(pin[0])}, release {release} {words(old_pin[0])}")
+        if edges != old_edges:
+            failures.append(f"top pin {name}: {' and '.join(edges) or 'no'} edge, "
+                            f"release {release} {' and '.join(old_edges)} edge")
+        if layers != old_layers or ports != old_ports:
+            failures.append(f"top pin {name}: {ports} ports on {' '.join(layers)}, "
+                            f"release {release} {old_ports} on {' '.join(old_layers)}")
+        if shapes != old_shapes:
+            failures.append(f"top pin {name}: shapes {'; '.join(words(shape) for shape in shapes or [])}, "
+                            f"release {release} {'; '.join(words(shape) for shape in old_shapes or [])}")
+    for side, names in then[1].items():
+        compare_order("top", dict.fromkeys(now[1].get(side, [])), dict.fromkeys(names), release, failures,
+                      f" on the {side} edge")
+    return die, per_um
 
 
 def check(args):
@@ -380,6 +454,14 @@ def check(args):
 
     # top outline and ports
     top = read_def(args.def_file)
+    if args.fit == "sides":
+        found = compare_sides(top, reference, release, failures)
+        if found:
+            die, per_um = found
+            size = " x ".join(micron(Decimal(value) / per_um) for value in (die[2] - die[0], die[3] - die[1]))
+            lines.append(f"top ports {args.def_file}: {single(top, 'top', 'design')[0]} {size} um,"
+                         f" {len(by_pin(top, 'top'))} pins, release {release} {len(by_pin(reference, 'top'))}")
+        return report(lines, failures, release, "partition abstract, top height, pin sides and pin order")
     for kind, label in (("design", "design and units"), ("die", "outline")):
         mine, theirs = single(top, "top", kind), single(reference, "top", kind)
         if mine != theirs:
@@ -389,7 +471,10 @@ def check(args):
     compare_order("top", top_now, top_then, release, failures)
     lines.append(f"top ports {args.def_file}: outline {words(single(top, 'top', 'die')[1:])},"
                  f" {len(top_now)} pins, release {release} {len(top_then)}")
+    return report(lines, failures, release, "partition abstract, top outline and ports")
 
+
+def report(lines, failures, release, what):
     for line in lines:
         print(line)
     for failure in failures:
@@ -398,7 +483,7 @@ def check(args):
         count = f"{len(failures)} difference{'s' if len(failures) > 1 else ''}"
         print(f"FAIL drop-in: {count} to release {release}")
         return 1
-    print(f"PASS drop-in: partition abstract, top outline and ports as in release {release}")
+    print(f"PASS drop-in: {what} as in release {release}")
     return 0
 
 
@@ -414,6 +499,8 @@ def main():
     compare.add_argument("--reference", required=True)
     compare.add_argument("--lef", required=True)
     compare.add_argument("--def", dest="def_file", required=True)
+    compare.add_argument("--fit", choices=("exact", "sides"), default="exact",
+                         help="sides: the top's height, pin sides and pin order, any width")
     args = parser.parse_args()
     try:
         if args.command == "reference":

@@ -3,6 +3,7 @@
 # activity.py: SAIF of the final netlists over the virus window
 # ----------------------------------------------------------------------------
 import argparse
+import json
 import os
 import re
 import shlex
@@ -13,20 +14,20 @@ import time
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 KIT = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
-MODELS = [
+CELL_MODELS = [
     f"{KIT}/sg13g2_stdcell/verilog/sg13g2_udp.v",
     f"{KIT}/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
     f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-    f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v",
-    f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v",
 ]
-BENCH = ["rtl/vgm_pkg.sv", "tb/vgm_tb_pkg.sv", "tb/vgm_tb_axi_monitor.sv", "tb/vgm_tb.sv"]
+SRAMS = ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist",
+         "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"]
+BENCH_MODELS = "tb/models"
+PACKAGE = "rtl/vgm_pkg.sv"
 MATCH_SCRIPT = os.path.join(ROOT, "scripts", "handoff", "activity_match.tcl")
 
 BENCH_TOP = "vgm_tb"
 DUT = "dut"
-PARTS = [f"u_part{index}" for index in range(4)]
-SAIF_PART = PARTS[0]
+PARTS = 4
 VEC_DATA_BITS = 96
 
 STATES = ("T0", "T1", "TX", "TZ", "TB", "TC", "IG")
@@ -110,11 +111,41 @@ class Run:
                 f"{self.peak_gb:.2f} GB peak, log {self.log}")
 
 
+# The bench's files, include folders and defines, from the design
+# description of the top
+def read_bench(args):
+    if not os.path.isfile(args.design):
+        stop(f"inputs: missing {args.design}")
+    with open(args.design) as channel:
+        try:
+            bench = json.load(channel).get("bench", {})
+        except ValueError as error:
+            stop(f"inputs: {args.design}: {error}")
+    if not bench.get("files"):
+        stop(f"inputs: {args.design} names no bench files")
+    args.bench = [os.path.join(args.source, path) for path in [PACKAGE] + bench["files"]]
+    args.bench_inc = [os.path.join(args.source, path) for path in bench.get("inc", [])]
+    args.bench_defines = bench.get("defines", [])
+
+
+# The SRAM models of the bench, which log the reads for it, stand in for
+# the kit's where it has them.
+def models(args):
+    found = list(CELL_MODELS)
+    for name in SRAMS:
+        own = os.path.join(args.source, BENCH_MODELS, f"{name}.v")
+        found.append(own if os.path.isfile(own) else f"{KIT}/sg13g2_sram/verilog/{name}.v")
+    return found
+
+
 def write_files(args):
-    bench = [os.path.join(args.source, path) for path in BENCH]
-    inputs = MODELS + [args.part_netlist, args.top_netlist] + bench
+    inputs = models(args) + [args.part_netlist, args.top_netlist] + args.bench
     path = os.path.join(args.work, "files.f")
     with open(path, "w") as channel:
+        for folder in args.bench_inc:
+            channel.write(f"+incdir+{os.path.abspath(folder)}\n")
+        for name in args.bench_defines:
+            channel.write(f"+define+{name}\n")
         for source in inputs:
             channel.write(os.path.abspath(source) + "\n")
     return path
@@ -331,10 +362,18 @@ def attach_leaves(scope, instances, missing):
                 missing.append(f"{scope.name}/{name}/{pin} on {net}")
                 continue
             rows.append((pin, states))
-        if rows:
-            if name in scope.children:
-                raise CheckError(f"cell {name} has the name of an instance of the SAIF")
+        if not rows:
+            continue
+        if name not in scope.children:
             scope.leaves.append((name, rows))
+        elif cell in SRAMS:
+            # An SRAM model with nets of its own is an instance of the SAIF,
+            # so its pins join that instance rather than a second one.
+            child = scope.children[name]
+            for pin, states in rows:
+                child.nets.setdefault(pin, states)
+        else:
+            raise CheckError(f"cell {name} has the name of an instance of the SAIF")
     return pins
 
 
@@ -460,13 +499,20 @@ def match_layout(args, level, saif_path, database, libs, period_ns):
 
 def check_inputs(args):
     needed = [args.top_netlist, args.part_netlist, args.top_db, args.part_db, args.part_lib]
-    needed += args.libs + MODELS + [os.path.join(args.source, path) for path in BENCH]
+    read_bench(args)
+    needed += args.libs + models(args) + args.bench
     if args.raw_saif:
         needed.append(args.raw_saif)
     absent = [path for path in needed if not os.path.isfile(path)]
     if absent:
         stop(f"inputs: missing {', '.join(absent)}")
-    item(True, f"inputs: top {args.top_netlist}, partition {args.part_netlist}")
+    try:
+        args.parts = sorted(name for cell, name, _ in read_netlist(args.top_netlist, args.top) if cell == "vgm_part")
+    except CheckError as error:
+        stop(f"inputs: {error}")
+    if len(args.parts) != PARTS:
+        stop(f"inputs: {len(args.parts)} instances of vgm_part in {args.top_netlist}, not {PARTS}")
+    item(True, f"inputs: top {args.top_netlist}, partition {args.part_netlist}, copies {', '.join(args.parts)}")
 
 
 def run_simulations(args):
@@ -509,7 +555,7 @@ def convert(args, raw, window, period_ns):
     if saif.root.name != BENCH_TOP or DUT not in saif.root.children:
         stop(f"SAIF: no instance {BENCH_TOP}/{DUT}, top is {saif.root.name}")
     design = saif.root.children[DUT]
-    absent = [name for name in PARTS if name not in design.children]
+    absent = [name for name in args.parts if name not in design.children]
     if absent:
         stop(f"SAIF: no instance {', '.join(absent)} under {BENCH_TOP}/{DUT}")
     nets, toggled, _, _, _ = tree_figures(design)
@@ -532,11 +578,11 @@ def convert(args, raw, window, period_ns):
 
     # Cells of both netlists
     try:
-        top_cells = read_netlist(args.top_netlist, "vgm_top")
+        top_cells = read_netlist(args.top_netlist, args.top)
         part_cells = read_netlist(args.part_netlist, "vgm_part")
         missing = []
         pins = attach_leaves(design, top_cells, missing)
-        for name in PARTS:
+        for name in args.parts:
             pins += attach_leaves(design.children[name], part_cells, missing)
     except CheckError as error:
         stop(f"netlists: {error}")
@@ -560,12 +606,12 @@ def convert(args, raw, window, period_ns):
     cycles = duration_ps / (period_ns * 1000.0)
     vec_data = [f"vec_data[{bit}]" for bit in range(VEC_DATA_BITS)]
     rates = []
-    for name, scope in [("vgm_top", design)] + [(part, design.children[part]) for part in PARTS]:
+    for name, scope in [(args.top, design)] + [(part, design.children[part]) for part in args.parts]:
         clock = scope.nets.get("clk_core", {}).get("TC")
         rates.append(f"{name} {'missing' if clock is None else f'{clock / cycles:.3f}'}")
         if clock is None or abs(clock / cycles - 2.0) > 0.01:
             stop(f"clk_core toggles per cycle: {', '.join(rates)}")
-        if name != "vgm_top" and mean_rate(scope, vec_data, cycles) is None:
+        if name != args.top and mean_rate(scope, vec_data, cycles) is None:
             stop(f"SAIF: {name} has no vec_data[0:{VEC_DATA_BITS - 1}]")
     item(True, f"clk_core toggles per cycle: {', '.join(rates)}")
     return saif, design, cycles
@@ -597,7 +643,7 @@ def summary(args, saif, design, window, period_ns, cycles, runs, matches, files)
                  f"{cycles:.1f} cycles of clk_core at {period_ns:.3f} ns")
     lines.append(f"time unit           {saif.timescale}, DURATION {saif.duration}")
     lines.append("hierarchy divider   /")
-    lines.append(f"partition file      {SAIF_PART} as vgm_part, the other partitions in the top file only")
+    lines.append(f"partition file      {args.parts[0]} as vgm_part, the other partitions in the top file only")
     lines.append("")
 
     lines.append("file                   root      from                 instances  nets    toggling  with X  cell pins")
@@ -608,14 +654,14 @@ def summary(args, saif, design, window, period_ns, cycles, runs, matches, files)
     lines.append("")
 
     lines.append("toggles per clk_core cycle, mean over the nets of each instance")
-    lines.append("instance   nets    toggling  all nets  vec_data  clk_core")
+    lines.append("instance       nets    toggling  all nets  vec_data  clk_core")
     vec_data = [f"vec_data[{bit}]" for bit in range(VEC_DATA_BITS)]
-    for name, scope in [("vgm_top", design)] + [(part, design.children[part]) for part in PARTS]:
+    for name, scope in [(args.top, design)] + [(part, design.children[part]) for part in args.parts]:
         nets, toggled, mean = scope_figures(scope, cycles)
-        vec = "-" if name == "vgm_top" else f"{mean_rate(scope, vec_data, cycles):.3f}"
+        vec = "-" if name == args.top else f"{mean_rate(scope, vec_data, cycles):.3f}"
         clock = scope.nets.get("clk_core", {}).get("TC")
         clock_text = "-" if clock is None else f"{clock / cycles:.3f}"
-        lines.append(f"{name:<10} {nets:>6}  {toggled:>8}  {mean:>8.3f}  "
+        lines.append(f"{name:<14} {nets:>6}  {toggled:>8}  {mean:>8.3f}  "
                      f"{vec:>8}  {clock_text:>8}")
     lines.append("")
 
@@ -626,7 +672,7 @@ def summary(args, saif, design, window, period_ns, cycles, runs, matches, files)
     lines.append("pins annotated by read_saif on the final layout of each level")
     for level, counts in matches:
         text = "not run" if counts is None else f"{counts[0]} annotated, {counts[1]} not"
-        lines.append(f"  {level:<9} {text}")
+        lines.append(f"  {level:<14} {text}")
     lines.append("")
 
     if runs:
@@ -639,6 +685,10 @@ def summary(args, saif, design, window, period_ns, cycles, runs, matches, files)
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--top", default="vgm_top")
+    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"),
+                        help="design description whose bench entry names the bench files and defines")
+    parser.add_argument("--tag", default="", help="added to the names of the partition's and the summary's files")
     parser.add_argument("--build", default=os.path.join(ROOT, "build"))
     parser.add_argument("--source", default=ROOT, help="root of rtl/, tb/ and tests/cases/")
     parser.add_argument("--out", required=True)
@@ -658,9 +708,9 @@ def main():
     parser.add_argument("--period-ns", type=float, default=6.666, help="with --raw-saif")
     args = parser.parse_args()
 
-    args.top_netlist = args.top_netlist or os.path.join(args.build, "vgm_top", "final.v")
+    args.top_netlist = args.top_netlist or os.path.join(args.build, args.top, "final.v")
     args.part_netlist = args.part_netlist or os.path.join(args.build, "vgm_part", "final.v")
-    args.top_db = args.top_db or os.path.join(args.build, "vgm_top", "final.odb")
+    args.top_db = args.top_db or os.path.join(args.build, args.top, "final.odb")
     args.part_db = args.part_db or os.path.join(args.build, "vgm_part", "final.odb")
     args.part_lib = args.part_lib or os.path.join(args.build, "vgm_part", "views", "vgm_part_typ.lib")
 
@@ -673,8 +723,10 @@ def main():
 
     os.makedirs(args.work, exist_ok=True)
 
-    outputs = {name: os.path.join(args.out, name)
-               for name in ("vgm_top_virus.saif", "vgm_part_virus.saif", "virus_activity.txt")}
+    top_saif = f"{args.top}_virus.saif"
+    part_saif = f"vgm_part_virus{args.tag}.saif"
+    summary_name = f"virus_activity{args.tag}.txt"
+    outputs = {name: os.path.join(args.out, name) for name in (top_saif, part_saif, summary_name)}
     for path in outputs.values():
         if os.path.exists(path):
             os.remove(path)
@@ -695,33 +747,29 @@ def main():
             raw, window, period_ns, runs = run_simulations(args)
 
         saif, design, cycles = convert(args, raw, window, period_ns)
-        part = design.children[SAIF_PART]
-        written = {
-            "vgm_top_virus.saif": os.path.join(args.work, "vgm_top_virus.saif"),
-            "vgm_part_virus.saif": os.path.join(args.work, "vgm_part_virus.saif"),
-        }
-        write_saif(written["vgm_top_virus.saif"], saif, "vgm_top", design)
-        write_saif(written["vgm_part_virus.saif"], saif, "vgm_part", part)
+        part = design.children[args.parts[0]]
+        written = {top_saif: os.path.join(args.work, top_saif), part_saif: os.path.join(args.work, part_saif)}
+        write_saif(written[top_saif], saif, args.top, design)
+        write_saif(written[part_saif], saif, "vgm_part", part)
 
         matches = [
-            ("vgm_part", match_layout(args, "vgm_part", written["vgm_part_virus.saif"], args.part_db,
-                                      args.libs, period_ns)),
-            ("vgm_top", match_layout(args, "vgm_top", written["vgm_top_virus.saif"], args.top_db,
-                                     args.libs + [args.part_lib], period_ns)),
+            ("vgm_part", match_layout(args, "vgm_part", written[part_saif], args.part_db, args.libs, period_ns)),
+            (args.top, match_layout(args, args.top, written[top_saif], args.top_db,
+                                    args.libs + [args.part_lib], period_ns)),
         ]
         files = [
-            ("vgm_top_virus.saif", "vgm_top", f"{BENCH_TOP}/{DUT}", design),
-            ("vgm_part_virus.saif", "vgm_part", f"{BENCH_TOP}/{DUT}/{SAIF_PART}", part),
+            (top_saif, args.top, f"{BENCH_TOP}/{DUT}", design),
+            (part_saif, "vgm_part", f"{BENCH_TOP}/{DUT}/{args.parts[0]}", part),
         ]
         text = summary(args, saif, design, window, period_ns, cycles, runs, matches, files)
-        with open(os.path.join(args.work, "virus_activity.txt"), "w") as channel:
+        with open(os.path.join(args.work, summary_name), "w") as channel:
             channel.write(text)
 
         if failed == 0:
             os.makedirs(args.out, exist_ok=True)
             for name, path in written.items():
                 shutil.copyfile(path, outputs[name])
-            with open(outputs["virus_activity.txt"], "w") as channel:
+            with open(outputs[summary_name], "w") as channel:
                 channel.write(text)
             item(True, f"written: {', '.join(outputs.values())}")
     except Stop:

@@ -38,7 +38,7 @@ def read_order(path):
 PIN = re.compile(r"dac(\d+)_(data|gate|valid)(?:\[(\d+)\])?$")
 
 
-def write_tables(rows, target, run):
+def write_tables(rows, target, run, prefix=""):
     """One table a partition, in gate order, for the integration notes."""
     buses = {}
     for order, pin, x, y, layer in rows:
@@ -58,7 +58,7 @@ def write_tables(rows, target, run):
         if [pin[0] for pin in pins] != sorted(pin[0] for pin in pins):
             fail(f"the pins of bus {bus} are not in order along the edge")
         lines += [
-            f"Partition {bus} (``u_part{bus}``, gates {2 * bus} and {2 * bus + 1}) drives "
+            f"Partition {bus} (``{prefix}u_part{bus}``, gates {2 * bus} and {2 * bus + 1}) drives "
             f"``dac{bus}_*`` from x = {pins[0][3]:,.2f} to {pins[-1][3]:,.2f} um.",
             "",
             "=================  ===  =====  ==========  ========  ==========",
@@ -76,8 +76,8 @@ def write_tables(rows, target, run):
 
 
 def main():
-    if len(sys.argv) not in (3, 5):
-        sys.exit("usage: dac_pins.py PIN_ORDER_TXT OUTPUT_CSV [OUTPUT_RST RUN]")
+    if len(sys.argv) not in (3, 5, 6):
+        sys.exit("usage: dac_pins.py PIN_ORDER_TXT OUTPUT_CSV [OUTPUT_RST RUN [INSTANCE_PREFIX]]")
     source, target = sys.argv[1:3]
     rows = read_order(source)
     with open(target, "w", newline="") as file:
@@ -85,8 +85,8 @@ def main():
         writer.writerow(HEADER)
         writer.writerows(rows)
     print(f"dac pins: {len(rows)} pins in {target}")
-    if len(sys.argv) == 5:
-        write_tables(rows, sys.argv[3], sys.argv[4])
+    if len(sys.argv) >= 5:
+        write_tables(rows, sys.argv[3], sys.argv[4], *sys.argv[5:])
         print(f"dac pins: tables in {sys.argv[3]}")
 
 

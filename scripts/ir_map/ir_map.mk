@@ -4,12 +4,15 @@
 
 include scripts/sources.mk
 
-IR_MAP_OUT         ?= $(BUILD)/ir_maps
-IR_MAP_TOP_DEF     ?= $(BUILD)/vgm_top/final.def
+# Maps of TOP, its flat solve and the partition's own solve at the top's
+# release grade
+IR_MAP_GRADE        = $(call release_grade,$(TOP))
+IR_MAP_OUT         ?= $(call top_results,ir_maps)
+IR_MAP_TOP_DEF     ?= $(BUILD)/$(TOP)/final.def
 IR_MAP_PART_DEF    ?= $(BUILD)/vgm_part/final.def
-IR_MAP_FLAT_DIR    ?= $(BUILD)/flat/ir
-IR_MAP_TOP_DIR     ?= $(BUILD)/signoff/vgm_top/ir
-IR_MAP_PART_DIR    ?= $(BUILD)/signoff/vgm_part/ir
+IR_MAP_FLAT_DIR    ?= $(FLAT_IR_OUT)
+IR_MAP_TOP_DIR     ?= $(call signoff_out,$(TOP),$(IR_MAP_GRADE))/ir
+IR_MAP_PART_DIR    ?= $(call signoff_out,vgm_part,$(IR_MAP_GRADE))/ir
 IR_MAP_PYTHON      ?= python3
 
 # Tile side and peak radius (um), peak margin over the ring median (mV)
@@ -21,37 +24,37 @@ IR_MAP_PART_RADIUS ?= 50
 IR_MAP_PART_MARGIN ?= 0.005
 IR_MAP_PEAKS       ?= 10
 
-IR_MAP_CASES       := $(IR_MAP_OUT)/cases
+IR_MAP_CASES        = $(IR_MAP_OUT)/cases
 
 IR_MAP = OMP_NUM_THREADS=1 OPENBLAS_NUM_THREADS=1 $(IR_MAP_PYTHON) scripts/ir_map/ir_map.py \
-         --lef $(SRAM_LEFS) --peaks $(IR_MAP_PEAKS)
-IR_MAP_TOP  = --def $(IR_MAP_TOP_DEF) --part-def $(IR_MAP_PART_DEF) \
+         --lef $(SRAM_LEFS) $(filter-out $(SRAM_LEFS),$(call top_sram_lefs,$(TOP))) --peaks $(IR_MAP_PEAKS)
+IR_MAP_TOP  = --def $(IR_MAP_TOP_DEF) --part-def $(IR_MAP_PART_DEF) --instance-prefix '$(PREFIX_$(TOP))' \
               --tile $(IR_MAP_TOP_TILE) --radius $(IR_MAP_TOP_RADIUS) --margin $(IR_MAP_TOP_MARGIN)
 IR_MAP_PART = --def $(IR_MAP_PART_DEF) \
               --tile $(IR_MAP_PART_TILE) --radius $(IR_MAP_PART_RADIUS) --margin $(IR_MAP_PART_MARGIN)
 
-.PHONY: ir-maps ir-maps-flat ir-maps-vgm_top ir-maps-vgm_part ir-maps-cases
+.PHONY: ir-maps ir-maps-flat ir-maps-top ir-maps-vgm_part ir-maps-cases
 
 # ----------------------------------------------------------------------------
 # Maps of the current solves
 # ----------------------------------------------------------------------------
 
-ir-maps: ir-maps-flat ir-maps-vgm_top ir-maps-vgm_part
+ir-maps: ir-maps-flat ir-maps-top ir-maps-vgm_part
 
 # The flat solve adds probe instances on the partitions' supply pins. They
 # draw no current and are no cells of the layout, so they are left out.
-ir-maps-flat:
+ir-maps-flat: check-top-name
 	rm -rf $(IR_MAP_OUT)/flat
 	$(IR_MAP) $(IR_MAP_TOP) --flat --ignore flat_ir_probe_ --taps $(IR_MAP_FLAT_DIR)/taps.tsv \
 	  --vdd $(IR_MAP_FLAT_DIR)/VDD.voltage.csv --vss $(IR_MAP_FLAT_DIR)/VSS.voltage.csv \
 	  --case "flat x1.25" --out $(IR_MAP_OUT)/flat
 
-ir-maps-vgm_top:
-	rm -rf $(IR_MAP_OUT)/vgm_top
+ir-maps-top: check-top-name
+	rm -rf $(IR_MAP_OUT)/$(TOP)
 	$(IR_MAP) $(IR_MAP_TOP) --vdd $(IR_MAP_TOP_DIR)/VDD.voltage.csv --vss $(IR_MAP_TOP_DIR)/VSS.voltage.csv \
-	  --case "own run at virus power" --out $(IR_MAP_OUT)/vgm_top
+	  --case "own run at virus power" --out $(IR_MAP_OUT)/$(TOP)
 
-ir-maps-vgm_part:
+ir-maps-vgm_part: check-top-name
 	rm -rf $(IR_MAP_OUT)/vgm_part
 	$(IR_MAP) $(IR_MAP_PART) --vdd $(IR_MAP_PART_DIR)/VDD.voltage.csv --vss $(IR_MAP_PART_DIR)/VSS.voltage.csv \
 	  --case "own run at virus power" --out $(IR_MAP_OUT)/vgm_part
@@ -70,7 +73,7 @@ define ir_map_case
 	  --case $(1) --out $(IR_MAP_CASES)/$(1)/maps > $(IR_MAP_CASES)/$(1).log
 endef
 
-ir-maps-cases:
+ir-maps-cases: check-top-name
 	rm -rf $(IR_MAP_CASES)
 	mkdir -p $(IR_MAP_CASES)
 	$(IR_MAP) $(IR_MAP_TOP) --vdd $(IR_MAP_TOP_DIR)/VDD.voltage.csv --vss $(IR_MAP_TOP_DIR)/VSS.voltage.csv \

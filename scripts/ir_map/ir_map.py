@@ -320,7 +320,10 @@ def region_of(x, y, copies, level):
     return "edge"
 
 
-def module_of(name):
+# Unit of an instance name, after the prefix of the top's units and a
+# partition copy's name
+def module_of(name, prefix=""):
+    name = name[len(prefix):] if prefix and name.startswith(prefix) else name
     name = name.split(SEPARATOR, 1)[1] if re.match(r"u_part\d+/", name) else name
     return name.split(".", 1)[0] if "." in name else "-"
 
@@ -391,7 +394,7 @@ def draw(path, rail, grid, instances, peaks, worst_name, die, copies, macros, ta
 # Tables
 # ----------------------------------------------------------------------------
 
-def peak_rows(rail, peaks, grids, instances, masters, copies, level):
+def peak_rows(rail, peaks, grids, instances, masters, copies, level, prefix=""):
     grid = grids[rail]
     origin = grid["origin"]
     tile = grid["tile"]
@@ -412,7 +415,7 @@ def peak_rows(rail, peaks, grids, instances, masters, copies, level):
             "x_um": round(float(entry["x"]), 3),
             "y_um": round(float(entry["y"]), 3),
             "region": region_of(entry["x"], entry["y"], copies, level),
-            "module": module_of(name),
+            "module": module_of(name, prefix),
             "master": masters.get(name, "?"),
             "instance": clean(name),
         })
@@ -486,6 +489,7 @@ def main():
     parser.add_argument("--ignore", action="append", default=[])
     parser.add_argument("--passive", default=r"fill|decap|antenna")
     parser.add_argument("--missing-limit", type=int, default=0)
+    parser.add_argument("--instance-prefix", default="", help="prefix of the top's units, such as u_top.")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -625,7 +629,7 @@ def run(args):
         tiles.to_csv(os.path.join(args.out, f"{rail}.tiles.csv"), index=False)
 
         peaks = peak_rows(rail, local_peaks(grid, args.radius, args.margin, args.peaks),
-                          grids, instances, masters, copies, level)
+                          grids, instances, masters, copies, level, args.instance_prefix)
         pd.DataFrame(peaks, columns=[key for key in
                                      ("rank", "drop_mv", "ring_median_mv", "vdd_mv", "vss_mv", "tile_x_um",
                                       "tile_y_um", "instances", "x_um", "y_um", "region", "module",

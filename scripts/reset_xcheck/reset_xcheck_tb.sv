@@ -3,11 +3,9 @@
 // ----------------------------------------------------------------------------
 module reset_xcheck_tb;
 
-  // level under test, and the internal registers watched beside the outputs
+  // level under test, its top module and core period
   `include "level.svh"
-  `include "registers.svh"
 
-  localparam real PERIOD_NS     = 6.666;
   localparam real AXI_LAG_NS    = 0.25;
   localparam int  CORE_RESET    = 24;
   localparam int  AXI_RESET     = 12;
@@ -68,7 +66,7 @@ module reset_xcheck_tb;
       logic        bvalid;
       logic        rvalid;
 
-      vgm_top dut (
+      `TOP_MODULE dut (
         .clk_core      (clk_core),
         .rst_core_n    (rst_core_n),
         .axi_aclk      (axi_aclk),
@@ -172,7 +170,6 @@ module reset_xcheck_tb;
   int first_high [GROUPS];
   int nonzero    [GROUPS];
   int failed = 0;
-  `REGISTER_DECLARE
 
   initial begin
     for (int g = 0; g < GROUPS; g++) first_high[g] = -1;
@@ -186,7 +183,6 @@ module reset_xcheck_tb;
       for (int w = 0; w < WATCHED; w++) begin
         if ($isunknown(control[w])) unknown[w]++;
       end
-      `REGISTER_SAMPLE
       for (int g = 0; g < GROUPS; g++) begin
         if (group_valid[g] === 1'b1 && first_high[g] < 0) first_high[g] = cycle;
         if (group_valid[g] !== 1'b1 && group_data[g] !== '0) nonzero[g]++;
@@ -206,8 +202,6 @@ module reset_xcheck_tb;
                nonzero[g] == 0 ? "PASS" : "FAIL", group_name[g], nonzero[g], valid_from);
       if (nonzero[g] != 0) failed++;
     end
-
-    `REGISTER_REPORT
 
     $display("RESET XCHECK DONE %0d cycles of %0.3f ns after resets of %0d and %0d cycles",
              IDLE_CYCLES, PERIOD_NS, CORE_RESET, AXI_RESET);

@@ -16,7 +16,10 @@ SRAM_MODELS = [
     f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
     f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v",
     f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v",
+    f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v",
+    f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v",
 ]
+TOPS = ("vgm_top", "vgm_top_w512")
 CELL_MODELS = [
     f"{KIT}/sg13g2_stdcell/verilog/sg13g2_udp.v",
     f"{KIT}/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
@@ -48,57 +51,44 @@ def layout_netlist(build, block):
     raise CheckError(f"no layout netlist of {block} in {build}/{block}")
 
 
-def rtl_files(design, source):
-    """RTL files of the design description, relative ones under source."""
+def read_design(design):
+    if not os.path.exists(design):
+        raise CheckError(f"missing {design}")
     with open(design) as channel:
         try:
-            files = json.load(channel).get("files")
+            return json.load(channel)
         except ValueError as error:
             raise CheckError(f"{design}: {error}")
+
+
+def rtl_files(design, source):
+    """RTL files of the design description, relative ones under source."""
+    files = read_design(design).get("files")
     if not files:
         raise CheckError(f"{design} lists no RTL files")
     return [os.path.join(source, path) for path in files]
+
+
+def core_period(design):
+    """Period of clk_core in the design description (ns)."""
+    for clock in read_design(design).get("clocks", []):
+        if clock.get("port") == "clk_core":
+            return float(clock["period_ns"])
+    raise CheckError(f"{design} gives no clk_core period")
 
 
 # ----------------------------------------------------------------------------
 # One run
 # ----------------------------------------------------------------------------
 
-# Internal registers known after reset: one counter each, sampled with the
-# outputs and reported as an item of its own
-def write_registers(out, registers):
-    sample = " ".join(f"if ($isunknown(g_top.dut.{path})) register_unknown[{index}]++;"
-                      for index, (name, path) in enumerate(registers))
-    report = " ".join(
-        f"$display(\"%s register {name} known for %0d cycles after reset (%0d unknown)\", "
-        f"register_unknown[{index}] == 0 ? \"PASS\" : \"FAIL\", IDLE_CYCLES, register_unknown[{index}]); "
-        f"if (register_unknown[{index}] != 0) failed++;"
-        for index, (name, path) in enumerate(registers))
-    with open(os.path.join(out, "registers.svh"), "w") as channel:
-        channel.write(f"`define REGISTER_DECLARE int register_unknown [{len(registers) + 1}];\n")
-        channel.write(f"`define REGISTER_SAMPLE {sample}\n")
-        channel.write(f"`define REGISTER_REPORT {report}\n")
-
-
-# Registers of off_chain.txt: instance, then "register RTL_NAME ..."
-def read_registers(path):
-    registers = []
-    if not path or not os.path.exists(path):
-        return registers
-    with open(path) as channel:
-        for line in channel:
-            fields = line.split()
-            if len(fields) >= 3 and fields[1] == "register" and not fields[0].startswith("#"):
-                registers.append((f"{fields[2]} ({fields[0]})", {"rtl": fields[2], "netlist": f"{fields[0]}.Q"}))
-    return registers
-
-
 def run(args, view, sources):
     out = os.path.join(args.out, view)
     os.makedirs(out, exist_ok=True)
+    top = args.level in TOPS
     with open(os.path.join(out, "level.svh"), "w") as channel:
-        channel.write(f"localparam bit TOP_LEVEL = 1'b{int(args.level == 'vgm_top')};\n")
-    write_registers(out, [(name, paths[view]) for name, paths in args.registers])
+        channel.write(f"localparam bit  TOP_LEVEL = 1'b{int(top)};\n")
+        channel.write(f"localparam real PERIOD_NS = {core_period(args.design):.3f};\n")
+        channel.write(f"`define TOP_MODULE {args.level if top else 'vgm_top'}\n")
 
     files = os.path.join(out, "files.f")
     with open(files, "w") as channel:
@@ -128,7 +118,7 @@ def run(args, view, sources):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--level", choices=["vgm_part", "vgm_top"], required=True)
+    parser.add_argument("--level", choices=("vgm_part",) + TOPS, required=True)
     parser.add_argument("--build", default=os.path.join(ROOT, "build"))
     parser.add_argument("--design", default=os.path.join(ROOT, "design.json"),
                         help="design description that lists the RTL")
@@ -139,15 +129,9 @@ def main():
     parser.add_argument("--netlist")
     parser.add_argument("--part-netlist")
     parser.add_argument("--timeout", type=int, default=900)
-    parser.add_argument("--registers", help="off_chain.txt of a metal-only ECO, whose registers are watched too")
     args = parser.parse_args()
     args.out = args.out or os.path.join(args.build, "checks", f"xreset_{args.level}")
     args.source = os.path.abspath(args.source)
-    if args.level == "vgm_top" and args.registers is None:
-        args.registers = os.path.join(args.build, "vgm_top", "off_chain.txt")
-    args.registers = read_registers(args.registers) if args.level == "vgm_top" else []
-    for name, _ in args.registers:
-        print(f"register {name} watched")
 
     for view in args.views.split(","):
         try:
@@ -158,8 +142,8 @@ def main():
             elif view == "netlist":
                 part = args.part_netlist or layout_netlist(args.build, "vgm_part")
                 netlists = [part]
-                if args.level == "vgm_top":
-                    netlists.append(args.netlist or layout_netlist(args.build, "vgm_top"))
+                if args.level in TOPS:
+                    netlists.append(args.netlist or layout_netlist(args.build, args.level))
                 print(f"netlist {' with partition '.join(reversed(netlists))}")
                 run(args, view, CELL_MODELS + SRAM_MODELS + netlists)
             else:

@@ -21,7 +21,10 @@ MODELS = [
     f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
     f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v",
     f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v",
+    f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v",
+    f"{KIT}/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v",
 ]
+TOPS = ("vgm_top", "vgm_top_w512")
 PARTS = 4
 PART_CHAINS = 4
 TOP_CHAINS = 20
@@ -113,14 +116,15 @@ def trace(args, chains):
         design, blocks = part, {}
     else:
         design, blocks = netlists.Netlist(args.netlist), {"vgm_part": part_lengths}
+        args.parts = sorted(name for name, (cell, _) in design.instances.items() if cell == "vgm_part")
+        if len(args.parts) != PARTS:
+            raise CheckError(f"{args.netlist}: {len(args.parts)} instances of vgm_part, not {PARTS}")
 
-    on_chains = set()
     for index, (clock, length) in sorted(chains.items()):
         if args.level == "vgm_part" and part_lengths[index] < 0:
             continue
         try:
             traced, out_net, parity, members = netlists.trace_chain(design, f"scan_in[{index}]", "scan_out", blocks)
-            on_chains.update(members)
             roots = {}
             for member in members:
                 root = netlists.element_clock(design, member)
@@ -138,45 +142,32 @@ def trace(args, chains):
         item(good, f"chain {index} traced: {traced} flops to {out_net}, {polarity}, "
                    f"flops by clock {clocks}, report {length} on {clock}")
 
-    # Flops that a metal-only ECO took from the spares stay off the chains,
-    # each listed by name with its reason.
-    for name, reason in read_off_chain(args.off_chain):
-        forms = {name, "\\" + name}
-        known = bool(forms & set(design.instances))
-        chained = bool(forms & on_chains)
-        item(known and not chained,
-             f"off chain: {name}, {reason}" + ("" if known else " (no such instance)")
-             + (" (but it is on a chain)" if chained else ""))
-
-
-def read_off_chain(path):
-    if not path or not os.path.exists(path):
-        return []
-    listed = []
-    with open(path) as channel:
-        for line in channel:
-            fields = line.split(None, 1)
-            if len(fields) == 2 and not fields[0].startswith("#"):
-                listed.append((fields[0], fields[1].strip()))
-    return listed
-
 
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
+
+# Hierarchical name of a pin of a netlist instance, escaped names ending in
+# a space
+def instance_pin(name, pin):
+    return f"dut.{name} .{pin}" if name.startswith("\\") else f"dut.{name}.{pin}"
+
 
 def write_bench_inputs(args, chains):
     os.makedirs(args.out, exist_ok=True)
     count = len(chains)
     lengths = ", ".join(str(chains[index][1]) for index in range(count))
     clocks = ", ".join(f'"{chains[index][0]}"' for index in range(count))
-    top = args.level == "vgm_top"
+    top = args.level in TOPS
+    resets = ", ".join(instance_pin(name, "rst_n") for name in reversed(args.parts)) if top else "1'b1"
     with open(os.path.join(args.out, "chains.svh"), "w") as channel:
         channel.write(f"localparam int    CHAINS    = {count};\n")
         channel.write(f"localparam int    PARTS     = {PARTS if top else 0};\n")
         channel.write(f"localparam bit    TOP_LEVEL = 1'b{int(top)};\n")
         channel.write(f"localparam int    CHAIN_LENGTH [CHAINS] = '{{{lengths}}};\n")
         channel.write(f"localparam string CHAIN_CLOCK  [CHAINS] = '{{{clocks}}};\n")
+        channel.write(f"`define TOP_MODULE {args.level if top else 'vgm_top'}\n")
+        channel.write(f"`define PART_RESETS {{{resets}}}\n")
 
     files = os.path.join(args.out, "files.f")
     with open(files, "w") as channel:
@@ -211,7 +202,7 @@ def simulate(args, files, count):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--level", choices=["vgm_part", "vgm_top"], required=True)
+    parser.add_argument("--level", choices=("vgm_part",) + TOPS, required=True)
     parser.add_argument("--build", default=os.path.join(ROOT, "build"))
     parser.add_argument("--out")
     parser.add_argument("--sim", required=True, help="simulator wrapper script")
@@ -220,20 +211,18 @@ def main():
     parser.add_argument("--report")
     parser.add_argument("--part-report")
     parser.add_argument("--timeout", type=int, default=900)
-    parser.add_argument("--off-chain", help="flops left off the chains by an ECO, with reasons")
     args = parser.parse_args()
 
     args.out = args.out or os.path.join(args.build, "checks", f"scan_{args.level}")
     args.part_report = args.part_report or os.path.join(args.build, "vgm_part", "3_place_scan.txt")
-    args.report = args.report or os.path.join(args.build, "vgm_top", "3_2_scan_chains.txt")
-    if args.level == "vgm_top" and args.off_chain is None:
-        args.off_chain = os.path.join(args.build, "vgm_top", "off_chain.txt")
+    args.report = args.report or os.path.join(args.build, args.level, "3_2_scan_chains.txt")
+    args.parts = []
     try:
         args.part_netlist = args.part_netlist or layout_netlist(args.build, "vgm_part")
-        if args.level == "vgm_top":
-            args.netlist = args.netlist or layout_netlist(args.build, "vgm_top")
+        if args.level in TOPS:
+            args.netlist = args.netlist or layout_netlist(args.build, args.level)
         print(f"netlist {args.netlist or args.part_netlist}"
-              + (f" with partition {args.part_netlist}" if args.level == "vgm_top" else ""))
+              + (f" with partition {args.part_netlist}" if args.level in TOPS else ""))
         chains = expected_chains(args)
         trace(args, chains)
         files = write_bench_inputs(args, chains)

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 module scan_shift_tb;
 
-  // chain table of the level
+  // chain table, top module and partition reset pins of the level
   `include "chains.svh"
 
   localparam real PERIOD_NS  = 40.0;
@@ -59,7 +59,7 @@ module scan_shift_tb;
 
   generate
     if (TOP_LEVEL) begin : g_top
-      vgm_top dut (
+      `TOP_MODULE dut (
         .clk_core      (clk_core),
         .rst_core_n    (1'b1),
         .axi_aclk      (axi_aclk),
@@ -101,8 +101,7 @@ module scan_shift_tb;
       );
 
       // The reset pin of every partition must stay high for the whole shift.
-      wire [PARTS-1:0] part_rst_n = {dut.u_part3.rst_n, dut.u_part2.rst_n,
-                                     dut.u_part1.rst_n, dut.u_part0.rst_n};
+      wire [PARTS-1:0] part_rst_n = `PART_RESETS;
 
       always @(negedge clk_core) begin
         if (shifting) begin

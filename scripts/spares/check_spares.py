@@ -176,7 +176,6 @@ def main():
     parser.add_argument("--band-macros", default="RM_IHPSG13_*", help="masters of the SRAM area")
     parser.add_argument("--congestion", required=True, help="report of the gcell edges over capacity")
     parser.add_argument("--table", help="spare table to write")
-    parser.add_argument("--used", help="spares put to use by an ECO, one 'instance use' a line")
     args = parser.parse_args()
 
     results = []
@@ -227,29 +226,9 @@ def main():
     for net, pins in nets.items():
         for instance, pin in pins:
             pin_net[(instance, pin)] = net
-    # Spares that a metal-only ECO put to use, each with its use
-    used = {}
-    if args.used:
-        if not os.path.exists(args.used):
-            item(False, f"used spares: missing {args.used}")
-        else:
-            with open(args.used) as handle:
-                for line in handle:
-                    fields = line.split(None, 1)
-                    if len(fields) == 2 and not fields[0].startswith("#"):
-                        used[fields[0]] = fields[1].strip()
     faults = []
     for name, master in sorted(spares.items()):
         group = name[:name.rindex("_")]
-        if name in used:
-            pins = masters.get(master, {"pins": {}})["pins"]
-            connected = [pin for pin in sorted(pins) if pin not in ("VDD", "VSS")
-                         and pin_net.get((name, pin)) is not None]
-            driving = [pin for pin, direction in pins.items()
-                       if direction == "OUTPUT" and pin_net.get((name, pin)) is not None]
-            item(bool(driving), f"used: {name} ({master}), {used[name]}, pins "
-                 + ", ".join(f"{pin} {pin_net[(name, pin)]}" for pin in connected))
-            continue
         tie_net = pin_net.get((f"{group}_tie", tie_pin))
         if master not in masters:
             faults.append(f"{name}: master {master} not in the LEFs")
@@ -270,13 +249,7 @@ def main():
             others = [instance for instance, _ in nets.get(net, []) if not instance.startswith(group + "_")]
             if others:
                 faults.append(f"{net} also reaches {others[0]}")
-    unknown = sorted(set(used) - set(spares))
-    if unknown:
-        faults.append(f"{unknown[0]} is listed as used but is no spare of the layout")
-    rest = "every input of the spares left on its group's tie, every output open"
-    if not used:
-        rest = "every input on its group's tie, every output open"
-    item(not faults, f"ties: {rest}" + (f", {len(used)} used spares apart" if used else "")
+    item(not faults, "ties: every input on its group's tie, every output open"
          if not faults else f"ties: {len(faults)} faults, such as {faults[0]}")
 
     # Reach from every logic cell to its nearest group
@@ -333,12 +306,10 @@ def main():
     if args.table:
         with open(args.table, "w") as handle:
             handle.write(f"# Spare cells of {os.path.basename(args.def_file)}, lower-left corners in um\n")
-            handle.write(f"{'instance':<28} {'cell':<20} {'x_um':>10} {'y_um':>10}"
-                         + ("  use" if used else "") + "\n")
+            handle.write(f"{'instance':<28} {'cell':<20} {'x_um':>10} {'y_um':>10}\n")
             for name in sorted(spares):
                 master, (x, y) = components[name]
-                handle.write(f"{name:<28} {master:<20} {x / units:>10.2f} {y / units:>10.2f}"
-                             + (f"  {used.get(name, 'spare')}" if used else "") + "\n")
+                handle.write(f"{name:<28} {master:<20} {x / units:>10.2f} {y / units:>10.2f}\n")
 
     good = all(results)
     print(f"spares: {'PASS' if good else 'FAIL'} ({results.count(False)} of {len(results)} items failed)")

@@ -20,7 +20,7 @@ inside = False
 edited = None
 for index, line in enumerate(lines):
     if line.startswith("(INSTANCE "):
-        inside = line.split()[1] == args.instance
+        inside = line.split()[1].replace("\\", "") == args.instance
     elif inside and line.startswith("(") and "\\[" in line.split()[0]:
         name = line.split()[0][1:]
         lines[index] = "(\\\\" + line[1:]

@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 
 # The band below the partitions is kept for the DAC port buffers, so the
-# floorplan check must report a cell of the sequencer there.
+# floorplan check must report a cell of the sequencer there. The pattern
+# takes the sequencer of either top.
 foreach lef $env(CASE_LEFS) {
   read_lef $lef
 }
@@ -12,7 +13,7 @@ read_def $env(CASE_DEF)
 set block [ord::get_db_block]
 set moved ""
 foreach inst [$block getInsts] {
-  if {[string match u_sequencer.* [$inst getName]] && ![[$inst getMaster] isBlock]} {
+  if {[string match *u_sequencer.* [$inst getName]] && ![[$inst getMaster] isBlock]} {
     set moved $inst
     break
   }

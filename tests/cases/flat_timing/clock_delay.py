@@ -27,12 +27,16 @@ def spelled(net):
 # The partition's clock pin is moved behind a chain of delay cells that the
 # top's tree never balanced, so its registers see every edge late.
 design = netlists.Netlist(args.netlist)
-source = design.net(args.part, args.pin)
-nets = [f"{args.part}_{args.pin}_delayed_{index}" for index in range(args.cells)]
+part = args.part if args.part in design.instances else "\\" + args.part
+if part not in design.instances:
+    sys.exit(f"no instance {args.part} in {args.netlist}")
+source = design.net(part, args.pin)
+base = args.part.replace(".", "_")
+nets = [f"{base}_{args.pin}_delayed_{index}" for index in range(args.cells)]
 
 with open(args.netlist) as channel:
     text = channel.read()
-text = netlists.rewire(text, args.part, args.pin, nets[-1])
+text = netlists.rewire(text, part, args.pin, nets[-1])
 
 wires = "".join(f" wire {net};\n" for net in nets)
 first_wire = re.search(r"^\s*wire\s", text, re.M)
@@ -43,7 +47,7 @@ text = text[:first_wire.start()] + wires + text[first_wire.start():]
 cells = ""
 for index, net in enumerate(nets):
     before = source if index == 0 else nets[index - 1]
-    cells += f" {args.cell} {args.part}_{args.pin}_delay_{index} (.A({spelled(before)}),\n    .X({net}));\n"
+    cells += f" {args.cell} {base}_{args.pin}_delay_{index} (.A({spelled(before)}),\n    .X({net}));\n"
 end = text.rindex("endmodule")
 text = text[:end] + cells + text[end:]
 

@@ -23,9 +23,12 @@ args = parser.parse_args()
 design = netlists.Netlist(args.netlist)
 _, _, _, members = netlists.trace_chain(design, f"scan_in[{args.chain}]", "scan_out", {"vgm_part": [0] * 4})
 source = members[args.position]
+part = args.part if args.part in design.instances else "\\" + args.part
+if part not in design.instances:
+    sys.exit(f"no instance {args.part} in {args.netlist}")
 with open(args.netlist) as channel:
     text = channel.read()
-text = netlists.rewire(text, args.part, "rst_n", design.net(source, "Q"))
+text = netlists.rewire(text, part, "rst_n", design.net(source, "Q"))
 
 os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
 with open(args.out, "w") as channel:
