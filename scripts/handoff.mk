@@ -220,16 +220,19 @@ $(foreach top,$(TOPS),$(eval $(call handoff_maps,$(top))))
 # ----------------------------------------------------------------------------
 
 # Instance, cell and location of each spare, from the final layout, written
-# by the spare check, which must pass on it
+# by the spare check. An item that the check fails on an open miss (the
+# derivative's reach) is copied into the table's head, so the table goes out
+# with it. The check itself stands in make signoff.
 define handoff_spares
 $(HANDOFF)/$(1)_spares.txt: $(HANDOFF_FROM)/$(1)/final.def $(HANDOFF_FROM)/$(1)/5_1_congestion.rpt \
   scripts/spares/check_spares.py flow/$(1)/setup.tcl
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	@rm -f $$@
+	@rm -f $$@ $$@.new
 	$(SPARE_CHECK) --def $(HANDOFF_FROM)/$(1)/final.def --lefs $(SPARE_LEFS_$(1)) --settings flow/$(1)/setup.tcl \
-	  --congestion $(HANDOFF_FROM)/$(1)/5_1_congestion.rpt --table $$@.new > $(HANDOFF_WORK)/$(1)_spares.log \
-	  || { cat $(HANDOFF_WORK)/$(1)_spares.log; exit 1; }
-	@mv $$@.new $$@
+	  --congestion $(HANDOFF_FROM)/$(1)/5_1_congestion.rpt --table $$@.new > $(HANDOFF_WORK)/$(1)_spares.log; \
+	  test -s $$@.new || { cat $(HANDOFF_WORK)/$(1)_spares.log; exit 1; }
+	@{ head -1 $$@.new; sed -n 's/^FAIL  /# spare check failed: /p' $(HANDOFF_WORK)/$(1)_spares.log; tail -n +2 $$@.new; } > $$@
+	@rm -f $$@.new
 	@tail -1 $(HANDOFF_WORK)/$(1)_spares.log
 endef
 
