@@ -192,3 +192,32 @@ check-spares-cases: check-top-name
 	grep '^FAIL  reach outside the SRAM area: [0-9.]* um' $(SPARE_CASES)/stack_groups_$(TOP).log
 	grep '^PASS  groups: \([0-9]*\) of \1,' $(SPARE_CASES)/stack_groups_$(TOP).log
 	@echo "spare check failed on both bad inputs"
+
+# ----------------------------------------------------------------------------
+# Latency check of the bench on a copy with one more pipeline stage
+# ----------------------------------------------------------------------------
+
+# The broadcast stage of the copy takes one more register, so every sample
+# leaves a cycle later. The workload run of each top must fail on it with a
+# latency of 17 cycles.
+LATENCY_CASES := $(CHECKS)/cases/latency
+
+.PHONY: bench-latency-cases
+
+bench-latency-cases:
+	rm -rf $(LATENCY_CASES)
+	mkdir -p $(LATENCY_CASES)
+	cp -r rtl $(LATENCY_CASES)/
+	patch -p1 -F 0 --no-backup-if-mismatch -d $(LATENCY_CASES) < tests/cases/latency/extra_stage.patch
+	for design in design.json designs/vgm_top_w512.json; do \
+	  python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	    design["files"] = [sys.argv[2] + "/" + name for name in design["files"]]; \
+	    design["bench"]["plusargs"] = ["+test=workload"]; \
+	    json.dump(design, open(sys.argv[3], "w"), indent=2)' \
+	    $$design $(LATENCY_CASES) $(LATENCY_CASES)/$$(basename $$design) || exit 1; \
+	done
+	! BENCH_BUILD=$(LATENCY_CASES)/bench bash scripts/run_bench.sh \
+	  $(LATENCY_CASES)/design.json $(LATENCY_CASES)/vgm_top_w512.json > $(LATENCY_CASES)/bench.log 2>&1
+	grep -q 'ERROR latency .*latency 17 cycles' $(LATENCY_CASES)/bench/vgm_top/test_workload.log
+	grep -q 'ERROR latency .*latency 17 cycles' $(LATENCY_CASES)/bench/vgm_top_w512/test_workload.log
+	@echo "the workload run of both tops failed on the copy with one more stage (latency 17)"

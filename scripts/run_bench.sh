@@ -52,7 +52,7 @@ for design in "${designs[@]}"; do
   read -r -a bench <<< "$(entry "$design" bench)"
   read -r -a defines <<< "$(entry "$design" defines)"
   mapfile -t runs < <(entry "$design" runs)
-  build=build/bench/$top
+  build=${BENCH_BUILD:-build/bench}/$top
 
   # build
   mkdir -p "$build"
