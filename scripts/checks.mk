@@ -221,3 +221,25 @@ bench-latency-cases:
 	grep -q 'ERROR latency .*latency 17 cycles' $(LATENCY_CASES)/bench/vgm_top/test_workload.log
 	grep -q 'ERROR latency .*latency 17 cycles' $(LATENCY_CASES)/bench/vgm_top_w512/test_workload.log
 	@echo "the workload run of both tops failed on the copy with one more stage (latency 17)"
+
+# The sequencer of the copy takes START[8] from the table's read data, not
+# from the fetched entry, which differs once the table is read between a
+# fetch and its issue. The ninth-bit runs of the derivative must fail on it.
+NINTH_CASES := $(CHECKS)/cases/ninth
+
+.PHONY: bench-ninth-cases
+
+bench-ninth-cases:
+	rm -rf $(NINTH_CASES)
+	mkdir -p $(NINTH_CASES)
+	cp -r rtl $(NINTH_CASES)/
+	patch -p1 -F 0 --no-backup-if-mismatch -d $(NINTH_CASES) < tests/cases/ninth/split_ninth.patch
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  design["files"] = [sys.argv[2] + "/" + name for name in design["files"]]; \
+	  design["bench"]["plusargs"] = [run for run in design["bench"]["plusargs"] if "+ninth" in run or "random" in run]; \
+	  json.dump(design, open(sys.argv[3], "w"), indent=2)' \
+	  designs/vgm_top_w512.json $(NINTH_CASES) $(NINTH_CASES)/vgm_top_w512.json
+	! BENCH_BUILD=$(NINTH_CASES)/bench bash scripts/run_bench.sh $(NINTH_CASES)/vgm_top_w512.json \
+	  > $(NINTH_CASES)/bench.log 2>&1 || { cat $(NINTH_CASES)/bench.log; \
+	  echo "the ninth-bit runs passed on the copy that splits the entry"; exit 1; }
+	@echo "the ninth-bit runs failed on the copy that splits the entry"
