@@ -775,8 +775,9 @@ the sign-off command fails, so output hold is judged by the sign-off runs.
 
 From release 3.0 the function of release 2.2 is in the RTL, and FALLING is an
 ordinary scan flop on the chains in both tops. This section describes
-release 2.2's change as it was made. The ECO files that it names stand in
-release 2.2's commit (01bd434).
+release 2.2's change as it was made. The ECO files and make targets that it
+names stand in release 2.2's commit (01bd434) alone, and ``make
+release-rebuild RELEASE=2.2`` rebuilds the release from it.
 
 13.1 The change
 ---------------
@@ -788,8 +789,9 @@ the top's spare cells, on release 2.1's routed top. The partition and every
 base layer of the top are release 2.1's.
 
 The RTL change is a patch in ``eco/falling.patch`` on the frozen RTL, which
-``make eco-source`` applies to a copy under ``build/eco/src/`` together with
-the reference model, the generated cases and the testbench of release 2.2.
+release 2.2's ``make eco-source`` applies to a copy under ``build/eco/src/``
+together with the reference model, the generated cases and the testbench of
+release 2.2.
 In ``vgm_regs`` FALLING is a register of its own with the synchronous
 core-domain reset of every register, written with ARM under byte strobe 0
 and read back at CTRL bit 3. ID reads revision 3. In ``vgm_sequencer`` both
@@ -915,12 +917,13 @@ Check                      Cases
                            it
 =========================  ====================================================
 
-The ECO layout is signed off at both grades by its own configurations,
+The ECO layout was signed off at both grades by its own configurations,
 ``signoff/vgm_top_eco_150.toml`` and ``signoff/vgm_top_eco.toml``, which
 include the grade's locked limits and freeze release 2.1's base layers,
 ports, pins, pin order, outline and top metals. Their goals bound the cells
 added, removed, moved and resized to 0 and record the nets rerouted.
-``make check-masks`` compares release 2.1's top GDS with release 2.2's
-layer by layer and fails on any layer other than a metal or via layer. The
-own checks of section 12 run on the ECO's tree (``make eco-tree``), and the
-spare check lists the spares in use with their function.
+Release 2.2's ``make check-masks`` compared release 2.1's top GDS with
+release 2.2's layer by layer and failed on any layer other than a metal or
+via layer. The own checks of section 12 ran on the ECO's tree (``make
+eco-tree`` of release 2.2), and the spare check listed the spares in use
+with their function.
