@@ -104,8 +104,9 @@ Final (layout tool)    +0.292 ns             0.783 ns             0.106 ns
 Sign-off, func slow    +0.352 ns             \-                   \-
 =====================  ====================  ===================  ===============
 
-The sign-off figure is from ``--only slack,electrical`` on the layout of
-commit 1f30621. The path is bank 3 to ``u_top.u_wave_reader.word[196]``. No
+The sign-off figure is from ``--only slack,electrical`` on the development
+layout with one spare group for the wave reader, before commit 1f30621. The
+path is bank 3 to ``u_top.u_wave_reader.word[196]``. No
 multicycle path is taken.
 
 Spare reach

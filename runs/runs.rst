@@ -100,4 +100,12 @@ Run  Commit    Level     Stage       WNS (ns)   TNS (ns)   Hold    Overflow   DR
 028  01bd434   both      make        +0.058     0          +0.023  \-         0            36 of 36 steps passed,
                          signoff                                                           IR 0.465%, skew 0.466
                                                                                            ns, release 2.2
+029  e6477fb   vgm_top   sign-off    +0.509     0          +0.120  16 edges   0            233,912, full layer
+                         (develop)                                                         from the merged RTL
+030  e6477fb   w512      GDS         +0.352     0          +0.114  20 edges   0            6,148 um wide; base
+                         (develop)                                                         outline 16 (8) edges
+031  2f62b0b   both      release     +0.182     0          +0.023  5 / 5      0            release 2.1 rebuilt, 66
+                         rebuild                                   edges                   of 66 figures equal
+032  b033ca5   both      bench       \-         \-         \-      \-         \-           28/30 and 29/30 caught,
+                                                                                           latency 16 at the SRAMs
 ===  ========  ========  ==========  =========  =========  ======  =========  ===========  ======================
