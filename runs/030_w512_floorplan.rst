@@ -121,8 +121,8 @@ lies above the middle of the row.
 Wave reader groups  Reach inside SRAM area  Reach outside
 ==================  ======================  ======================
 1 (``vgm_top``'s)   1,581.4 um              1,628.8 um
-2 (taken)           1,345.4 um              1,632.6 um
-3                   1,360.2 um (planned)    \-
+2 (taken)           1,343.5 um              1,624.7 um
+3                   1,345.4 um              1,632.6 um
 ==================  ======================  ======================
 
 The limit is 1,200 um inside and 1,700 um outside. The farthest cells sit
