@@ -519,13 +519,14 @@ again before its RTL landed, by another reader who had no part in the change
      - sign-off setup of ``vgm_top_w512`` at slow on the SRAM output paths,
        and the testbench's AXI4-Lite reads of the waveform memory in every
        cycle of the reader's 8 during playback of words on both sides of 256
+       (``owners_wave_phases``; runs 032 and 033: +0.236 ns)
    * - D2
      - Scan capture times a multicycle read of the 512-word SRAM as a
        one-cycle path.
      - serious
      - Falls away with D1. No multicycle path is taken.
      - sign-off setup of ``vgm_top_w512`` at slow, capture mode, with no
-       exception on the SRAM output paths
+       exception on the SRAM output paths (run 033: +0.236 ns)
    * - D3
      - With ninth bits written per entry, a SET-only write cleared them, and
        moving an entry across word 256 took two writes, so a fetch between
@@ -536,7 +537,8 @@ again before its RTL landed, by another reader who had no part in the change
        and 1 and then clears EXT (interface specification, section 3.3).
      - testbench cases on ``vgm_top_w512``: a SET-only write, an entry moved
        across word 256 during a run, an entry write without EXT, and the
-       read-back of the ninth bits
+       read-back of the ninth bits (run 032). A copy that takes START[8] from
+       the table's read data passes them (``make bench-ninth-cases``, open)
    * - D4
      - ID could not tell the two tops apart without breaking the software of
        release 2.2.
@@ -544,6 +546,7 @@ again before its RTL landed, by another reader who had no part in the change
      - ID keeps its value on both tops, and SIZE at 0x05014 gives the depth.
        Release 2.2 answers 0x05014 with SLVERR.
      - testbench reads of ID and SIZE on both tops, and the model's cases
+       (run 032)
    * - D5
      - The outline was derived wrongly. The arrangement of ``vgm_top`` needs
        about 1,877 um of centre region and a 6,147 um outline. The latency
@@ -554,7 +557,8 @@ again before its RTL landed, by another reader who had no part in the change
        on both tops.
      - the floorplan log of ``vgm_top_w512`` against the die-area goal, and
        the workload run's latency figure on both tops, with the bench seen
-       to fail on a copy with one more pipeline stage
+       to fail on a copy with one more pipeline stage (runs 030, 032 and 033;
+       ``make bench-latency-cases``)
    * - R1
      - Edge A was defined at the SRAM wrappers' pins. The bench may not reach
        inside the design, and the synthesized and final netlists hold no
@@ -568,7 +572,7 @@ again before its RTL landed, by another reader who had no part in the change
        and specification, section 12).
      - the workload run on both tops, in RTL and at gate level, with a
        latency of 16 cycles, and its failure on the copy with one more stage
-       after the SRAM
+       after the SRAM (runs 032 and 033)
    * - R2
      - EXT is written with 1 and an entry write of START[7:0] = 0x2C (START
        300) is taken. The AXI4-Lite reset drops its response, and software
@@ -579,9 +583,9 @@ again before its RTL landed, by another reader who had no part in the change
        result at 0x04800 + 4e (interface specification, sections 2.2 and
        3.3).
      - ``reset_axi`` and ``reset_core`` on the derivative: a reset at every
-       cycle of an EXT and entry pair, the pair rewritten and both the entry
-       and its ninth bits read back, and a bad-input copy that repeats the
-       entry write alone and must see START[8] = 0
+       cycle of an entry write with ninth bits, after which the entry has
+       changed whole or not at all and EXT reads 0 (run 032). The rewrite
+       after a lost response is a rule for software and is not simulated
    * - R3
      - The derivative's taps stand at 0.1 to 0.9 of the width, where section
        8 placed every tap at its region's middle. At the planned width of
@@ -592,8 +596,9 @@ again before its RTL landed, by another reader who had no part in the change
        middles as ``vgm_top``'s taps and the fractions of the width beside
        them as those of ``vgm_top_w512``, and each top's flat IR solve feeds
        from its own taps.
-     - the floorplan check of each top against its taps in section 8, and
-       ``flat-ir`` on ``vgm_top_w512`` with its taps named in the record
+     - the floorplan check of each top (every tap on a TopMetal2 strap of
+       its net), and ``flat-ir`` on ``vgm_top_w512`` from its own taps (run
+       033)
    * - R4
      - The spare groups are placed as in ``vgm_top`` on an SRAM row about
        435 um wider. In a trial placement outside the recorded runs, a cell in back
@@ -603,8 +608,9 @@ again before its RTL landed, by another reader who had no part in the change
      - The derivative's groups follow ``vgm_top``'s rule and limits, and the
        spare check on its layout reports their reach (specification, section
        11.1).
-     - ``check-spares`` on the final layout of ``vgm_top_w512``, with the
-       reach inside and outside the SRAM area in the run record
+     - ``check-spares`` on the final layout of ``vgm_top_w512``: the reach
+       inside the SRAM area misses at 1,343.5 um with two groups for the wave
+       reader, after three placements (runs 030 and 033), and stands open
    * - R5
      - The own checks of section 12 had no rule for the derivative. Drop-in
        asked for release 1.2's outline, flat timing ran at 150 MHz, where the
@@ -615,9 +621,9 @@ again before its RTL landed, by another reader who had no part in the change
        order, flat timing runs at 133 MHz only, and flat IR takes 1.25 times
        the derivative's own virus power from its own taps, at most 2%
        (specification, section 12).
-     - ``make signoff`` on ``vgm_top_w512`` running these checks, and the
-       drop-in side rules failing on a taller outline, a pin moved to
-       another edge and two pins swapped
+     - ``make signoff`` on ``vgm_top_w512`` running these checks (run 033),
+       and the drop-in side rules failing on a taller outline, a pin moved
+       to another edge and two pins swapped
    * - R6
      - EXT is written with 3, then entry 5 and entry 6 are written. The
        outcome table gave entry 6 the ninth bits 3, where section 3.3 and
@@ -625,8 +631,9 @@ again before its RTL landed, by another reader who had no part in the change
      - minor
      - An entry write takes EXT as the last write to EXT, entry write or
        reset left it (interface specification, section 4.4).
-     - the ``ninth`` case of ``vgm_top_w512``, with two entry writes after
-       one write to EXT and both ninth-bit words read back
+     - the ``ninth_w512`` case and ``ninth_strobes`` on ``vgm_top_w512``,
+       checked against the model, which clears EXT at every entry write
+       (run 032)
    * - R7
      - (a) Both tops were said to have the same function cycle for cycle,
        though ID, SIZE and words past 255 differ. (b) One clock-to-output of
