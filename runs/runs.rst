@@ -108,4 +108,13 @@ Run  Commit    Level     Stage       WNS (ns)   TNS (ns)   Hold    Overflow   DR
                          rebuild                                   edges                   of 66 figures equal
 032  b033ca5   both      bench       \-         \-         \-      \-         \-           28/30 and 29/30 caught,
                                                                                            latency 16 at the SRAMs
+033  7c68ef9   vgm_top   sign-off    +0.509     0          +0.120  16 edges   0            233,912 (PASS, release;
+                                                                                           133 MHz +1.361)
+033  7c68ef9   w512      sign-off    +0.236     0          +0.115  20 edges   0            256,101 (PASS, release),
+                                                                                           7,266,936 um2 die
+033  7c68ef9   all       make        +0.182     0          +0.068  \-         0            30 of 31 steps passed,
+                         signoff                                                           spares of w512 open,
+                                                                                           release 3.0
+034  01bd434   both      release     +0.058     0          +0.023  \-         0            release 2.2 rebuilt, 100
+                         rebuild                                                           of 100 figures equal
 ===  ========  ========  ==========  =========  =========  ======  =========  ===========  ======================
