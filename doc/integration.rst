@@ -212,24 +212,54 @@ partition's TopMetal1 pins.
 would read them. The abstract, netlist, models, parasitics and the
 functional constraints of every grade are read in the open timer, and the
 GDS in the layout viewer's scripting. Each grade's constraints must carry
-that grade's clock periods. The read-back had not been run on the views of
-release 3.0 when these notes were written. The functional slacks that it
-must reproduce are those of the tops' sign-off runs, given in the following
-table. The figures of ``vgm_top`` at 150 MHz are from a development
-sign-off run on its final layout (run 029), and a dash marks a figure not
-yet at hand.
+that grade's clock periods. The results on the views of release 3.0 are
+given in the following table. All 84 checks of ``vgm_top`` and all 63 of
+``vgm_top_w512`` passed (run 033).
+
+===========================  ===============================  ===============================
+Item                         ``vgm_top``                      ``vgm_top_w512``
+===========================  ===============================  ===============================
+abstract                     5,910 x 1,182 um, 237 pins       6,148 x 1,182 um, 237 pins
+                             (235 signal pins on Metal4,      (235 signal pins on Metal4,
+                             VDD and VSS on TopMetal2),       VDD and VSS on TopMetal2),
+                             obstructions on Metal1 to        obstructions on Metal1 to
+                             TopMetal2                        TopMetal2
+GDS                          one top cell of the same box,    one top cell of the same box,
+                             237 pin labels that match the    237 pin labels that match the
+                             abstract's pins                  abstract's pins
+netlist                      12,678 instances, all linked     13,749 instances, all linked
+                             to the Liberty of each corner    to the Liberty of each corner
+parasitics                   on every driven net with a       on every driven net with a
+                             load, none on the 71 drivers     load, none on the 94 drivers
+                             without one, 63 of them          without one, 72 of them
+                             outputs of unused spare cells    outputs of unused spare cells
+                                                              and 14 unused read-data bits
+                                                              of the segment table
+unconstrained endpoints      2, the first stages of the two   the same 2
+                             reset synchronizers, whose
+                             inputs are asynchronous
+===========================  ===============================  ===============================
+
+The functional slacks of the tops' sign-off runs are given in the following
+table (run 033). At 150 MHz they equal those of the development run on the
+same layout of ``vgm_top`` (run 029).
 
 ==================================  ====================  ====================
 Setup / hold in functional mode     ``vgm_top``           ``vgm_top_w512``
 ==================================  ====================  ====================
 150 MHz, slow                       +0.600 / +0.367 ns    no such grade
 150 MHz, fast                       +2.201 / +0.120 ns    no such grade
-133 MHz, slow                       \-                    \-
-133 MHz, fast                       \-                    \-
+133 MHz, slow                       +1.452 / +0.367 ns    +0.236 / +0.348 ns
+133 MHz, fast                       +3.053 / +0.120 ns    +2.816 / +0.115 ns
 ==================================  ====================  ====================
 
-The worst setup slack of ``vgm_top`` over all modes at 150 MHz is +0.509 ns,
-in scan capture (run 029).
+The read-back gives the same slacks, except the setup slack of ``vgm_top``
+at fast, which it reads 6 ps higher, +2.207 ns at 150 MHz and +3.059 ns at
+133 MHz (run 033). The worst setup slack of ``vgm_top`` over all modes is in
+scan capture, +0.509 ns at 150 MHz and +1.361 ns at 133 MHz. That of
+``vgm_top_w512`` is +0.236 ns, the same in functional operation and scan
+capture. On both tops the worst hold slack of every mode equals the
+functional one at fast (run 033).
 
 2. Requirements on the chip
 ===========================
@@ -351,9 +381,10 @@ test modes and must be held high while a chain shifts. The port budgets in
 the test modes are those of the specification, section 6 (``scan_*``,
 ``test_mode`` and the resets 1.5 ns in capture and 16 ns in shift). The
 shift models of section 1.3 give the arcs. Both patterns 0011 and 0101
-passed through every chain of the final netlists of ``vgm_top`` in the
-project's scan shift simulation (run 033). On ``vgm_top_w512`` it had not
-been run when these notes were written. The spare flops are on no chain.
+passed through every chain of the final netlists of both tops in the
+project's scan shift simulation, with every chain as long as the table
+gives and the partitions' resets held high through every shift (run 033).
+The spare flops are on no chain.
 
 FALLING is an ordinary scan flop of the register block on one of the
 core-clock chains 16 to 18 of each top, loaded and observed like every other
@@ -378,26 +409,34 @@ file is rooted at ``vgm_part``, so OpenROAD's ``read_saif`` takes them with
 the time unit and the hierarchy.
 
 The virus power of ``vgm_top`` at 150 MHz bounds its 133 MHz grade, which
-draws less over the same cycles (specification, section 8).
-``vgm_top_w512`` is judged at its own 133 MHz workload. The limit is 2% (24
-mV) a rail at 1.25 times the virus power, worst instance from the taps, in
-one flat solve of both levels from the five taps of each rail with the taps
-held ideal and equal. The figures of each top are given in the following
-table, from the sign-off runs and flat solves of the release run (run 033).
-A dash marks a figure not yet at hand.
+draws less over the same cycles (specification, section 8), 101.73 mW for
+the block in its sign-off run at 133 MHz (run 033). ``vgm_top_w512`` is
+judged at its own 133 MHz workload. The limit is 2% (24 mV) a rail at 1.25
+times the virus power, worst instance from the taps, in one flat solve of
+both levels from the five taps of each rail with the taps held ideal and
+equal. The figures of each top are given in the following table, from the
+sign-off runs and flat solves of the release run (run 033).
 
-===============================================  ===============  ================
-Figure                                           ``vgm_top``      ``vgm_top_w512``
-===============================================  ===============  ================
-grade of the virus                               150 MHz          133 MHz
-virus window (ns)                                \-               \-
-virus power of the block                         \-               \-
-virus power of one partition                     \-               \-
-flat drop at 1.25 x virus power, VDD             \-               \-
-flat drop at 1.25 x virus power, VSS             \-               \-
-top's own grid at virus power, worse rail        \-               \-
-partition's own grid at virus power, worse rail  \-               \-
-===============================================  ===============  ================
+===============================================  ====================  ====================
+Figure                                           ``vgm_top``           ``vgm_top_w512``
+===============================================  ====================  ====================
+grade of the virus                               150 MHz               133 MHz
+virus window (ns)                                370,183 to 384,682    425,196 to 441,547
+virus power of the block                         114.72 mW             104.95 mW
+virus power of one partition                     24.15 mW              21.42 mW
+flat drop at 1.25 x virus power, VDD             5.48 mV (0.46%)       5.30 mV (0.44%)
+flat drop at 1.25 x virus power, VSS             4.88 mV (0.41%)       4.94 mV (0.41%)
+top's own grid at virus power, worse rail        3.98 mV (0.33%)       3.81 mV (0.32%)
+partition's own grid at virus power, worse rail  1.45 mV (0.12%)       1.28 mV (0.11%)
+===============================================  ====================  ====================
+
+Each window is 2,175 cycles of ``clk_core``. The block's power counts each
+partition with the power of the partition's own sign-off run at the top's
+grade, and the flat solve takes the same tables. The partition's run at
+133 MHz plays the workload of ``vgm_top`` at that grade (417,497 to
+433,849 ns), so the partition's figures of ``vgm_top_w512`` come from that
+window. On both tops the worst flat drop of VDD lies at a clock buffer in
+the north strip near the east end (run 033).
 
 The taps of both tops are given in the following table, with the current
 that each tap carries in the flat solve at 1.25 times the virus power. The
@@ -407,17 +446,20 @@ centre region, as in release 2.2, and those of ``vgm_top_w512`` at 0.1,
 taps lie at y = 598.50 um and the VSS taps at y = 583.50 um. The chip grid
 must bring each rail to the five taps of its top at one voltage.
 
-=====  ============  ============  ==================  ==================
-Tap    ``vgm_top``   ``vgm_top``   ``vgm_top_w512``    ``vgm_top_w512``
-       x (um)        VDD / VSS     x (um)              VDD / VSS
+=====  ============  ==============  ================  ================
+Tap    ``vgm_top``   ``vgm_top``     ``vgm_top_w512``  ``vgm_top_w512``
+       x (um)        VDD / VSS       x (um)            VDD / VSS
                      (mA)                              (mA)
-=====  ============  ============  ==================  ==================
-1      534.00        \-            614.80              \-
-2      1,591.44      \-            1,844.40            \-
-3      2,954.88      \-            3,074.00            \-
-4      4,318.32      \-            4,303.60            \-
-5      5,375.76      \-            5,533.20            \-
-=====  ============  ============  ==================  ==================
+=====  ============  ==============  ================  ================
+1      534.00        22.75 / 22.72   614.80            22.32 / 22.44
+2      1,591.44      22.44 / 22.27   1,844.40          21.13 / 21.10
+3      2,954.88      27.48 / 27.94   3,074.00          21.29 / 20.96
+4      4,318.32      22.34 / 22.22   4,303.60          20.55 / 20.87
+5      5,375.76      24.49 / 24.35   5,533.20          24.04 / 23.96
+=====  ============  ==============  ================  ================
+
+The five taps of a rail carry the whole current that the flat solve draws,
+119.5 mA on ``vgm_top`` and 109.3 mA on ``vgm_top_w512`` (run 033).
 
 Any drop of the chip grid up to the taps, and any difference between taps,
 comes on top of the block's figures, so the chip must keep them within the
@@ -491,12 +533,12 @@ enable and scan input may stay tied, which keeps it off the chains.
 
 The reach of the groups and its limits are given in the specification,
 section 11.1. ``vgm_top_w512`` misses the limit of ``vgm_top`` inside the
-SRAM area, at 1,345.4 um against 1,200 um with two groups for the wave
-reader, the best of the placements tried (run 030). The groups settle above
-the middle of its 1,867 um SRAM row, and the farthest cells lie at the south
-end of the pin channels at the row's east end. The miss is an open item, and
-the hand-off writes the spare check's failed item into the head of the
-derivative's spare table.
+SRAM area, at 1,343.5 um against 1,200 um with two groups for the wave
+reader, the best of the placements tried (run 030) and the figure of the
+final layout (run 033). The groups settle above the middle of its 1,867 um
+SRAM row, and the farthest cells lie at the south end of the pin channels at
+the row's east end. The miss is an open item, and the hand-off writes the
+spare check's failed item into the head of the derivative's spare table.
 
 Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fill part of the
 free rows where the logic switches most
@@ -586,6 +628,10 @@ top's registers, mean, fast                0.974            0.997
 waveform SRAMs' clock pins, slow           \-               1.078 to 1.656
 segment table's clock pin, slow            \-               1.669
 =========================================  ===============  ================
+
+The flow of ``vgm_top`` reports the clock pins of its SRAMs after the clock
+tree is built but not at the end of the flow, so the table has no figure
+for them.
 
 In ``vgm_top_w512`` the SRAMs lead the mean of the top's registers at slow
 by 0.749 to 1.327 ns for the waveform SRAMs and 0.735 ns for the segment

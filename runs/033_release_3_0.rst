@@ -101,3 +101,25 @@ Spares                                 5 of 5                    4 of 5 (reach, 
 The flat setup of each top is the partition's own worst path (+0.182 ns at
 150 MHz), and of the derivative its read path. The derivative's chains hold
 609, 609, 609 and 90 flops.
+
+Hand-off and bad inputs
+=======================
+
+``make handoff`` then collected 89 views of release 3.0 from this build in
+113 s: the partition's, ``vgm_top``'s and ``vgm_top_w512``'s, each top with
+its DAC pin order, activity, IR maps and spare table. The derivative's
+spare table carries the spare check's failed item in its head. ``make
+handoff-readback`` read both tops' views back with 0 of 84 (``vgm_top``)
+and 0 of 63 (``vgm_top_w512``) checks failed. Every bad-input target failed
+as it must, on both tops where it takes one: ``check-scan-cases``,
+``check-xreset-cases``, ``handoff-cases``, ``flat-ir-cases``,
+``ir-maps-cases``, ``check-spares-cases``, ``decap-cap-cases``,
+``flat-timing-cases`` (and at 133 MHz for ``vgm_top``),
+``check-drop-in-cases``, ``check-drop-in-sides-cases``, the floorplan cases
+of all three levels, ``release-compare-cases`` and
+``timing-correlation-cases``. ``make bench-latency-cases`` came after
+commit 7c68ef9 and was not in the clone; it runs in CI, and
+``make bench-ninth-cases`` fails as listed in ``tb/pending``.
+
+Not checked in this run: the kit's extra deck rules and the strict antenna
+deck on release 3.0's GDS (``extra_rules = false``, as in every release).
