@@ -34,7 +34,7 @@ help:
 	@echo "make cases             regenerate tests/cases from the model"
 	@echo "make bench             every testbench run in the sign-off simulator"
 	@echo "make bench-latency-cases  the workload run of both tops fails on a copy with one more stage"
-	@echo "make bench-ninth-cases    the ninth-bit runs fail on a copy that splits the entry (open, tb/pending)"
+	@echo "make bench-ninth-cases    the ninth-bit runs fail on a copy that splits the entry"
 	@echo "make place-vgm_part    partition from RTL through placement"
 	@echo "make equiv-vgm_part    placed partition against the RTL"
 	@echo "make synth-vgm_top_w512  the 512-word top from RTL through synthesis"

@@ -224,7 +224,8 @@ bench-latency-cases:
 
 # The sequencer of the copy takes START[8] from the table's read data, not
 # from the fetched entry, which differs once the table is read between a
-# fetch and its issue. The ninth-bit runs of the derivative must fail on it.
+# fetch and its issue. The table reads of the derivative's ninth-bit runs
+# must fail on it.
 NINTH_CASES := $(CHECKS)/cases/ninth
 
 .PHONY: bench-ninth-cases
@@ -242,4 +243,6 @@ bench-ninth-cases:
 	! BENCH_BUILD=$(NINTH_CASES)/bench bash scripts/run_bench.sh $(NINTH_CASES)/vgm_top_w512.json \
 	  > $(NINTH_CASES)/bench.log 2>&1 || { cat $(NINTH_CASES)/bench.log; \
 	  echo "the ninth-bit runs passed on the copy that splits the entry"; exit 1; }
-	@echo "the ninth-bit runs failed on the copy that splits the entry"
+	grep -q 'CHECK ninth_table_reads FAIL' $(NINTH_CASES)/bench/vgm_top_w512/test_playback_axi_offset_ns_0_falling_ninth.log
+	grep -q 'CHECK ninth_table_reads FAIL' $(NINTH_CASES)/bench/vgm_top_w512/test_swap_axi_offset_ns_0.5_falling_ninth.log
+	@echo "the ninth-bit runs failed on the copy that splits the entry, on the table reads during playback"

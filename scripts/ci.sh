@@ -44,6 +44,7 @@ signoff_step() {
 step model_selftest   python3 model/test_model.py
 step cases_current    python3 model/gen_cases.py --check
 step bench_latency    make bench-latency-cases
+step bench_ninth      make bench-ninth-cases
 
 # ----------------------------------------------------------------------------
 # Function

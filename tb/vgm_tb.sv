@@ -3681,6 +3681,193 @@ module vgm_tb;
     report_check("ninth_move", mark, 1'b1);
   endtask
 
+  // --------------------------------------------------------------------------
+  // Table reads while a fetched entry waits for its issue (512-word top)
+  // --------------------------------------------------------------------------
+
+  // Entries 64 to 71 alternate START[8], so the entry due next always
+  // differs in START[8] from the one playing. Entries 72 and 73 never play.
+  localparam int READS_FIRST   = 64;
+  localparam int READS_ENTRIES = 8;
+  localparam int READS_SPARE   = 72;
+  localparam int READS_SET     = 41;
+  localparam int READS_LOOPS   = 11;
+  localparam int READS_REACH   = 16;
+
+  function automatic int reads_start(int index);
+    case (index)
+      0:       return 8;
+      1:       return 264;
+      2:       return 12;
+      3:       return 270;
+      4:       return 2;
+      5:       return 300;
+      6:       return 20;
+      7:       return 509;
+      8:       return 40;
+      default: return 296;
+    endcase
+  endfunction
+
+  function automatic int reads_length(int index);
+    case (index)
+      0:       return 3;
+      1:       return 2;
+      3:       return 4;
+      4:       return 2;
+      6:       return 5;
+      7:       return 6;
+      default: return 1;
+    endcase
+  endfunction
+
+  function automatic int reads_repeat(int index);
+    case (index)
+      2:       return 1;
+      5:       return 2;
+      default: return 0;
+    endcase
+  endfunction
+
+  // entry and first word slot of every segment, and the run's first read
+  int reads_entry [$];
+  int reads_slot [$];
+  int reads_edge0;
+
+  // The entry due after the one playing at an edge, fetched at least one
+  // segment before it plays, and the edge at which its first word is read
+  function automatic int reads_due(int edge_number, output int due_edge);
+    int slot;
+    int segment;
+
+    slot     = floor_div(edge_number - reads_edge0, 8);
+    segment  = 0;
+    due_edge = -1;
+    while (segment + 1 < reads_entry.size() && reads_slot[segment + 1] <= slot) segment = segment + 1;
+    for (int next = segment + 1; next < reads_entry.size(); next++) begin
+      if (reads_entry[next] != reads_entry[segment]) begin
+        due_edge = reads_edge0 + 8 * reads_slot[next];
+        return reads_entry[next];
+      end
+    end
+    return -1;
+  endfunction
+
+  // an entry of the other START[8]: one of the program's or the spare
+  function automatic int reads_pick(bit due_ninth);
+    int index;
+
+    index = rng.below(READS_ENTRIES / 2 + 1);
+    if (index == READS_ENTRIES / 2) return READS_SPARE + 1 - int'(due_ninth);
+    return READS_FIRST + 2 * index + 1 - int'(due_ninth);
+  endfunction
+
+  // One run of the program with the table read back to back, each read of
+  // an entry or of its ninth bits. offset_reads counts the reads taken
+  // 1 to READS_REACH edges before the first word of the entry due.
+  task automatic reads_run(input string tag, inout int reads, inout int offset_reads [READS_REACH + 1]);
+    int          trigger_edge;
+    int          run_end;
+    int          due;
+    int          due_edge;
+    int          entry;
+    int          offset;
+    logic [16:0] address;
+
+    write_program(READS_FIRST, READS_FIRST + READS_ENTRIES - 1, READS_LOOPS);
+    write_ctrl(32'h1);
+    start_checked_run(2, tag, trigger_edge);
+    latency_start(trigger_edge);
+    wait_first_sample();
+    reads_edge0 = model_first_sample - 9;
+    run_end     = reads_edge0 + 8 * reads_slot[reads_slot.size() - 1];
+
+    while (core_edge < run_end - 40) begin
+      due   = reads_due(core_edge + 4, due_edge);
+      entry = reads_pick((due >= 0) ? mirror.ninth_value[due][0] : 1'(rng.below(2)));
+      if (rng.below(2) == 1) address = ninth_address(entry);
+      else address = segment_address(entry);
+      read_compare(address, tag);
+      reads = reads + 1;
+
+      due    = reads_due(access_result.taken_edge, due_edge);
+      offset = due_edge - access_result.taken_edge;
+      if (due >= 0 && mirror.ninth_value[due][0] != mirror.ninth_value[entry][0] && offset >= 1 && offset <= READS_REACH) begin
+        offset_reads[offset] = offset_reads[offset] + 1;
+      end
+      repeat (rng.below(4)) axi_next_cycle();
+    end
+    wait_model();
+    latency_finish();
+    read_expect(STATUS_ADDR, 32'd0, 32'h1, tag);
+  endtask
+
+  // The played samples and the words read must follow the entries as
+  // written, whatever entry a read leaves at the table's output. The run is
+  // made in both vector phases, because every read handshake falls on an
+  // odd edge and every first word on an edge of the vector phase's parity,
+  // so one phase reaches only half of the offsets.
+  task automatic ninth_table_reads();
+    int          mark;
+    int          entry;
+    int          start;
+    int          length;
+    int          set;
+    int          slot;
+    int          reads;
+    int          near;
+    int          offset_reads [READS_REACH + 1];
+    string       line;
+    vgm_model    walker;
+
+    mark            = error_mark();
+    watchdog_cycles = core_edge + 40000;
+
+    // words, two sets and the entries with their ninth bits
+    write_random_sets(READS_SET, READS_SET + 1, 1'b0);
+    for (int i = 0; i < READS_ENTRIES; i++) begin
+      for (int w = 0; w < reads_length(i); w++) write_wave_word((reads_start(i) + w) % WAVE_WORDS, rng.wave(1'b0));
+    end
+    for (int i = 0; i < READS_ENTRIES + 2; i++) begin
+      entry = (i < READS_ENTRIES) ? READS_FIRST + i : READS_SPARE + i - READS_ENTRIES;
+      write_checked(EXT_ADDR, 32'(ninth_value(reads_start(i), reads_length(i))), 4'hF, "ninth_table_reads");
+      write_checked(segment_address(entry), entry_value(reads_start(i), reads_length(i), reads_repeat(i), READS_SET + i % 2),
+                    4'hF, "ninth_table_reads");
+    end
+
+    // segments of the run
+    write_program(READS_FIRST, READS_FIRST + READS_ENTRIES - 1, READS_LOOPS);
+    walker = new(mirror);
+    walker.start(mirror.program_reg);
+    reads_entry.delete();
+    reads_slot.delete();
+    slot = 0;
+    while (walker.next(entry, start, length, set)) begin
+      reads_entry.push_back(entry);
+      reads_slot.push_back(slot);
+      slot = slot + length;
+    end
+    reads_slot.push_back(slot);
+
+    reads = 0;
+    for (int i = 0; i <= READS_REACH; i++) offset_reads[i] = 0;
+    for (int parity = 0; parity < 2; parity++) begin
+      reset_core_parity(parity);
+      reads_run($sformatf("ninth_table_reads_%0d", parity), reads, offset_reads);
+    end
+
+    line = "";
+    near = 0;
+    for (int i = 1; i <= READS_REACH; i++) begin
+      line = {line, $sformatf(" %0d", offset_reads[i])};
+      if (offset_reads[i] > 0) near = near + 1;
+    end
+    $display("NINTH table reads: %0d in two runs of %0d word slots", reads, slot);
+    $display("NINTH reads of the other START[8], 1 to %0d edges before the entry due:%s", READS_REACH, line);
+    report_check("ninth_table_reads", mark, near == READS_REACH,
+                 $sformatf("reads of the other START[8] at %0d of the %0d edges before the entry due", near, READS_REACH));
+  endtask
+
   task automatic run_ninth();
     int mark;
 
@@ -3688,6 +3875,7 @@ module vgm_tb;
     run_case_check("ninth", "");
     watchdog_cycles = core_edge + 60000;
     ninth_move();
+    ninth_table_reads();
     report_check("ninth", mark, 1'b1);
   endtask
 
