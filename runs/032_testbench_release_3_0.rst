@@ -98,5 +98,21 @@ after the last segment of a run, which loads the set that is already
 shadowed and is never swapped in during that run. No port was found that
 shows any of them.
 
-Not checked: ``ninth_move`` has not been seen to fail on a faulty copy of
-the RTL.
+A copy of the RTL whose sequencer takes START[8] from the table's read
+data instead of the fetched entry (``tests/cases/ninth/split_ninth.patch``)
+passed every ninth-bit run, because no run read the table between a fetch
+and its issue, where the two differ. The check ``ninth_table_reads`` was
+added to the derivative's ninth-bit runs after run 033 (commit 97c932d):
+during playback it reads entries and their ninth bits back to back, at
+every edge from 1 to 16 before the due entry's first word read, choosing
+entries whose START[8] differs from the waiting entry's, and checks the
+played samples and the word addresses at the SRAMs. On the copy it failed
+with 30 errors in each ninth-bit run (played word 258 where word 2 was
+due), and ``make bench-ninth-cases``, in CI, now requires that failure. On
+the RTL both tops pass, the derivative's runs taking 18.2 s in all in
+Verilator. A development run of the derivative's function checks
+(``--only lock,design,bench,mutants,coverage``) gave the figures of run 033
+again: mutants 29 of 30 and 20 of 20, lines and branches 100%.
+
+Not checked: ``ninth_move`` alone has not been seen to fail on a faulty
+copy, and only one seed of the table reads was run.
