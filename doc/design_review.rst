@@ -537,8 +537,9 @@ again before its RTL landed, by another reader who had no part in the change
        and 1 and then clears EXT (interface specification, section 3.3).
      - testbench cases on ``vgm_top_w512``: a SET-only write, an entry moved
        across word 256 during a run, an entry write without EXT, and the
-       read-back of the ninth bits (run 032). A copy that takes START[8] from
-       the table's read data passes them (``make bench-ninth-cases``, open)
+       read-back of the ninth bits (run 032), and table reads during
+       playback, on which a copy that takes START[8] from the table's read
+       data fails (``ninth_table_reads``, ``make bench-ninth-cases``)
    * - D4
      - ID could not tell the two tops apart without breaking the software of
        release 2.2.
