@@ -121,5 +121,13 @@ of all three levels, ``release-compare-cases`` and
 commit 7c68ef9 and was not in the clone; it runs in CI, and
 ``make bench-ninth-cases`` fails as listed in ``tb/pending``.
 
-Not checked in this run: the kit's extra deck rules and the strict antenna
-deck on release 3.0's GDS (``extra_rules = false``, as in every release).
+Probes
+======
+
+The deck check leaves out the kit's extra rules (``extra_rules = false``,
+as in every release). Two separate runs of ``--only drc`` with them, on
+copies of the configurations of ``vgm_top`` at 150 MHz and of
+``vgm_top_w512`` that set ``extra_rules = true``, passed on this run's GDS
+in 1,121 s and 1,249 s. The kit's antenna deck, changed so that no diode
+counts as a driver, found no marker on either top's GDS. Metal density was
+not checked.
