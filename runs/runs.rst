@@ -117,4 +117,7 @@ Run  Commit    Level     Stage       WNS (ns)   TNS (ns)   Hold    Overflow   DR
                                                                                            release 3.0
 034  01bd434   both      release     +0.058     0          +0.023  \-         0            release 2.2 rebuilt, 100
                          rebuild                                                           of 100 figures equal
+035  97c932d   all       make        +0.182     0          +0.068  \-         0            30 of 31 steps passed,
+                         signoff                                                           record as run 033,
+                                                                                           release 3.0
 ===  ========  ========  ==========  =========  =========  ======  =========  ===========  ======================
