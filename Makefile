@@ -55,7 +55,7 @@ help:
 	@echo "make handoff-cases     bad-input cases of the read-back and activity run"
 	@echo "make handoff-activity  power-virus switching activity (SAIF) of both tops and the partition"
 	@echo "make timing-correlation LEVEL=vgm_part  the flow's timing of the routed level against sign-off's"
-	@echo "make release-rebuild RELEASE=2.2  release 1.0 to 2.2 rebuilt from its commit against its record"
+	@echo "make release-rebuild RELEASE=2.2  release 1.0 to 3.0 rebuilt from its commit against its record"
 	@echo "make release-handoff RELEASE=2.2  hand-off of a rebuilt release by its own make"
 
 # ----------------------------------------------------------------------------

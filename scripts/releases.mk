@@ -14,18 +14,25 @@ RELEASE_COMMIT_1.2 := d57adec
 RELEASE_COMMIT_2.0 := b1fe0b5
 RELEASE_COMMIT_2.1 := 2f62b0b
 RELEASE_COMMIT_2.2 := 01bd434
+RELEASE_COMMIT_3.0 := 97c932d
 RECORD_COMMIT_1.0  := 5e3da1d
 RECORD_COMMIT_1.1  := 928217b
 RECORD_COMMIT_1.2  := 85a2003
 RECORD_COMMIT_2.0  := db04067
 RECORD_COMMIT_2.1  := 8986c9b
 RECORD_COMMIT_2.2  := 2ecc6d4
+RECORD_COMMIT_3.0  := 6a29844
 RECORD_NAMES_1.0   := vgm_part vgm_top
 RECORD_NAMES_1.1   := vgm_part vgm_top
 RECORD_NAMES_1.2   := vgm_part vgm_top vgm_part-eco vgm_top-eco
 RECORD_NAMES_2.0   := vgm_part_150 vgm_part vgm_top_150 vgm_top
 RECORD_NAMES_2.1   := vgm_part_150 vgm_part vgm_top_150 vgm_top
 RECORD_NAMES_2.2   := vgm_part_150 vgm_part vgm_top_150 vgm_top vgm_top_eco_150 vgm_top_eco
+RECORD_NAMES_3.0   := vgm_part_150 vgm_part vgm_top_150 vgm_top vgm_top_w512
+
+# Steps of the release's make signoff that failed in its recorded runs. A
+# rebuild must fail exactly these, and its figures are compared after them.
+RELEASE_OPEN_STEPS_3.0 := spares
 
 RELEASE_DIR     := build/releases/$(RELEASE)
 RELEASE_COMMIT  := $(RELEASE_COMMIT_$(RELEASE))
@@ -43,7 +50,7 @@ RELEASE_COMPARE := python3 scripts/release_compare.py \
 .PHONY: release-rebuild release-compare release-handoff release-check-name release-compare-cases
 
 release-check-name:
-	@test -n "$(RELEASE_COMMIT)" || { echo "RELEASE must be 1.0, 1.1, 1.2, 2.0, 2.1 or 2.2, not '$(RELEASE)'"; exit 2; }
+	@test -n "$(RELEASE_COMMIT)" || { echo "RELEASE must be 1.0, 1.1, 1.2, 2.0, 2.1, 2.2 or 3.0, not '$(RELEASE)'"; exit 2; }
 
 # ----------------------------------------------------------------------------
 # Clone, sign-off and comparison
@@ -60,7 +67,9 @@ release-rebuild: release-check-name
 	git -C $(RELEASE_DIR)/src checkout --quiet --detach $(RELEASE_COMMIT)
 	ln -s ../build $(RELEASE_DIR)/src/build
 	git show $(RECORD_COMMIT):runs/signoff.csv > $(RELEASE_DIR)/recorded.csv
-	cd $(RELEASE_DIR)/src && $(RELEASE_ENV) make signoff 2>&1 | tee $(CURDIR)/$(RELEASE_DIR)/signoff.log
+	cd $(RELEASE_DIR)/src && $(RELEASE_ENV) make signoff 2>&1 | tee $(CURDIR)/$(RELEASE_DIR)/signoff.log \
+	  $(if $(RELEASE_OPEN_STEPS_$(RELEASE)),|| true)
+	$(if $(RELEASE_OPEN_STEPS_$(RELEASE)),python3 scripts/release_steps.py $(RELEASE_DIR)/signoff.log $(RELEASE_OPEN_STEPS_$(RELEASE)))
 	$(RELEASE_COMPARE)
 
 release-compare: release-check-name
@@ -100,3 +109,8 @@ release-compare-cases:
 	grep -E '^vgm_part +setup_slack_ns +0.715697 +0.515697  DIFFERS$$' $(RELEASE_CASES)/compare.txt
 	grep '15 equal, 0 within 2%, 1 differ, 0 missing' $(RELEASE_CASES)/compare.txt
 	@echo "release comparison failed on the changed figure"
+	! python3 scripts/release_steps.py tests/cases/release_steps/other_step.log spares > $(RELEASE_CASES)/steps.log
+	grep '^release_steps: failed flat_ir, the record lists spares$$' $(RELEASE_CASES)/steps.log
+	! python3 scripts/release_steps.py tests/cases/release_steps/cut_short.log spares > $(RELEASE_CASES)/cut.log
+	grep 'has no summary line' $(RELEASE_CASES)/cut.log
+	@echo "failed-step comparison failed on another step and on a log cut short"
