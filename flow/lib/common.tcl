@@ -33,6 +33,15 @@ proc flow_hook {point args} {
   return {}
 }
 
+# Steps that one design adds to stage scripts shared with another, defined
+# as design_step_<point> procs in that design's steps file
+proc design_step {point args} {
+  if {[llength [info procs ::design_step_$point]] == 1} {
+    return [::design_step_$point {*}$args]
+  }
+  return {}
+}
+
 # Several corners in one session, each with its libraries in
 # FLOW_LIBS_<CORNER>
 proc flow_read_corners {corners} {

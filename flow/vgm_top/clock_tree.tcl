@@ -101,6 +101,7 @@ estimate_parasitics -placement
 
 clock_report 4_clock_tree
 flow_report_corners 4_clock_tree
+design_step tree_built
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -109,6 +110,7 @@ flow_report_corners 4_clock_tree
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+design_step tree_repaired
 
 regions_adopt $region_reach
 detailed_placement
@@ -124,6 +126,7 @@ flow_report_corners $stage
 clock_report $stage
 flow_report_macro_clocks $macro_clock_masters $macro_clock_pin clk_core slow \
   $flow_build/${stage}_macro_clocks.txt
+design_step stage_report $stage
 flow_hook stage_report $stage
 puts [format "clock: utilization %.1f%%" [expr {100.0 * [flow_utilization]}]]
 flow_save $stage

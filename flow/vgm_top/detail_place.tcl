@@ -36,5 +36,6 @@ check_placement -verbose
 
 estimate_parasitics -placement
 flow_report_timing $stage
+design_step place_report $stage
 flow_hook place_report
 flow_save $stage

@@ -58,4 +58,5 @@ flow_report_timing $stage
 flow_report_corners $stage
 clock_report $stage
 flow_hook stage_report $stage
+design_step stage_report $stage
 puts [format "detail route: utilization %.1f%%" [expr {100.0 * [flow_utilization]}]]

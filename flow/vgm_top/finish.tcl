@@ -32,3 +32,4 @@ flow_report_timing final
 flow_report_corners final
 clock_report final
 flow_hook stage_report final
+design_step stage_report final

@@ -104,6 +104,7 @@ flow_report_timing $stage
 flow_report_corners $stage
 clock_report $stage
 flow_hook stage_report $stage
+design_step stage_report $stage
 
 # ----------------------------------------------------------------------------
 # Antennas

@@ -5,8 +5,13 @@
 foreach script [lsort [glob flow/lib/*.tcl]] {
   source $script
 }
-source flow/vgm_top/setup.tcl
-source flow/vgm_top/clock.tcl
+source flow/$flow_block/setup.tcl
+source flow/$flow_block/clock.tcl
+
+# A top's own steps, as design_step_<point> procs
+if {[file exists flow/$flow_block/steps.tcl]} {
+  source flow/$flow_block/steps.tcl
+}
 
 set stage $env(FLOW_STAGE)
 
@@ -22,6 +27,7 @@ if {[info exists env(FLOW_TREE_BUILT)]} {
 }
 read_sdc $flow_sdc
 flow_hook read_sdc
+design_step read_sdc
 flow_wire_rc
 set_dont_use $dont_use_cells
 source flow/vgm_top/regions.tcl

@@ -13,8 +13,10 @@ endif
 W512_FLOW          := flow/vgm_top_w512
 SETTINGS_vgm_top_w512 := $(W512_FLOW)/setup.tcl $(W512_FLOW)/floorplan.tcl $(W512_FLOW)/grid.tcl \
                       flow/vgm_top/grid.tcl
-W512_STAGE_COMMON  := $(W512_FLOW)/stage.tcl $(W512_FLOW)/clock.tcl $(W512_FLOW)/read_path.tcl \
-                      flow/vgm_top/regions.tcl
+# The derivative runs the stage scripts of vgm_top with its own settings and
+# the steps of its read path.
+W512_STAGE_COMMON  := $(TOP_FLOW)/stage.tcl $(W512_FLOW)/clock.tcl $(W512_FLOW)/steps.tcl \
+                      $(W512_FLOW)/read_path.tcl $(TOP_FLOW)/regions.tcl
 
 W512_DESIGN        := designs/vgm_top_w512.json
 RTL_vgm_top_w512   ?= $(if $(wildcard $(W512_DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(W512_DESIGN)"))["files"]))'))
@@ -173,10 +175,10 @@ $(B_vgm_top_w512)/2_floorplan.odb: $(B_vgm_top_w512)/floorplan.stamp
 
 place-vgm_top_w512: $(B_vgm_top_w512)/3_place.odb
 
-$(eval $(call w512_stage,3_1_global,2_floorplan,$(W512_FLOW)/global_place.tcl))
-$(eval $(call w512_stage,3_2_scan,3_1_global,$(W512_FLOW)/scan_stitch.tcl))
-$(eval $(call w512_stage,3_3_repair,3_2_scan,$(W512_FLOW)/repair.tcl))
-$(eval $(call w512_stage,3_place,3_3_repair,$(W512_FLOW)/detail_place.tcl))
+$(eval $(call w512_stage,3_1_global,2_floorplan,$(TOP_FLOW)/global_place.tcl))
+$(eval $(call w512_stage,3_2_scan,3_1_global,$(TOP_FLOW)/scan_stitch.tcl))
+$(eval $(call w512_stage,3_3_repair,3_2_scan,$(TOP_FLOW)/repair.tcl))
+$(eval $(call w512_stage,3_place,3_3_repair,$(TOP_FLOW)/detail_place.tcl))
 
 # Trial global route of the placed layout, with its overflow and a picture
 # of the congestion
@@ -207,11 +209,11 @@ gds-vgm_top_w512: $(B_vgm_top_w512)/final.gds
 final-picture-vgm_top_w512: $(B_vgm_top_w512)/final.png
 final-vgm_top_w512: $(B_vgm_top_w512)/final.gds $(B_vgm_top_w512)/final.png
 
-$(eval $(call w512_late_stage,4_clock,3_place,$(W512_FLOW)/clock_tree.tcl,0))
-$(eval $(call w512_late_stage,5_1_global_route,4_clock,$(W512_FLOW)/global_route.tcl,1))
-$(eval $(call w512_late_stage,5_route,5_1_global_route,$(W512_FLOW)/detail_route.tcl,1))
-$(eval $(call w512_late_stage,5_eco,5_route,$(W512_FLOW)/eco_route.tcl,1,flow/vgm_top/eco.tcl))
-$(eval $(call w512_late_stage,final,5_eco,$(W512_FLOW)/finish.tcl,1))
+$(eval $(call w512_late_stage,4_clock,3_place,$(TOP_FLOW)/clock_tree.tcl,0))
+$(eval $(call w512_late_stage,5_1_global_route,4_clock,$(TOP_FLOW)/global_route.tcl,1))
+$(eval $(call w512_late_stage,5_route,5_1_global_route,$(TOP_FLOW)/detail_route.tcl,1))
+$(eval $(call w512_late_stage,5_eco,5_route,$(TOP_FLOW)/eco_route.tcl,1,flow/vgm_top/eco.tcl))
+$(eval $(call w512_late_stage,final,5_eco,$(TOP_FLOW)/finish.tcl,1))
 
 # Picture of the overflow left where detailed routing starts
 congestion-vgm_top_w512: $(B_vgm_top_w512)/5_1_congestion.png

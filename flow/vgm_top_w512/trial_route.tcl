@@ -2,7 +2,7 @@
 # trial_route.tcl: trial global route of the placed derivative
 # ----------------------------------------------------------------------------
 
-source flow/vgm_top_w512/stage.tcl
+source flow/vgm_top/stage.tcl
 
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
