@@ -246,3 +246,27 @@ bench-ninth-cases:
 	grep -q 'CHECK ninth_table_reads FAIL' $(NINTH_CASES)/bench/vgm_top_w512/test_playback_axi_offset_ns_0_falling_ninth.log
 	grep -q 'CHECK ninth_table_reads FAIL' $(NINTH_CASES)/bench/vgm_top_w512/test_swap_axi_offset_ns_0.5_falling_ninth.log
 	@echo "the ninth-bit runs failed on the copy that splits the entry, on the table reads during playback"
+
+# ----------------------------------------------------------------------------
+# Static ports of the flow's constraints
+# ----------------------------------------------------------------------------
+
+# The placed top on its flow constraints passes, and each bad copy of them
+# must stop the check: one that leaves the static ports timed, and one that
+# names a port the design does not have.
+STATIC_CASES := $(BUILD)/checks/cases/static_ports
+
+.PHONY: check-static-ports-cases
+
+check-static-ports-cases: $(BUILD)/vgm_top/3_place.odb
+	@mkdir -p $(STATIC_CASES)
+	FLOW_INPUT=$< $(LAYOUT_ENV_vgm_top) FLOW_BUILD=$(STATIC_CASES) $(PNR) $(PNR_FLAGS) \
+	  scripts/static_ports.tcl > $(STATIC_CASES)/flow.log 2>&1
+	grep '^constraints: static ports test_mode, scan_en drive logic and are not timed' $(STATIC_CASES)/flow.log
+	! FLOW_INPUT=$< $(LAYOUT_ENV_vgm_top) FLOW_BUILD=$(STATIC_CASES) FLOW_SDC=tests/cases/static_ports/timed.sdc \
+	  $(PNR) $(PNR_FLAGS) scripts/static_ports.tcl > $(STATIC_CASES)/timed.log 2>&1
+	grep 'constraints: paths from static port test_mode are timed' $(STATIC_CASES)/timed.log
+	! FLOW_INPUT=$< $(LAYOUT_ENV_vgm_top) FLOW_BUILD=$(STATIC_CASES) FLOW_SDC=tests/cases/static_ports/unknown.sdc \
+	  $(PNR) $(PNR_FLAGS) scripts/static_ports.tcl > $(STATIC_CASES)/unknown.log 2>&1
+	grep 'constraints: static port scan_mode matches no port' $(STATIC_CASES)/unknown.log
+	@echo "static-port check failed on both bad constraints"

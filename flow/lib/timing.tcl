@@ -68,3 +68,29 @@ proc flow_read_spef {spef} {
     read_spef -corner $corner $copy
   }
 }
+
+# Ports that every mode holds by case analysis, named by the flow's
+# constraints in static_ports and taken off timing there. Each must be a
+# port that drives logic, and no path from it may be timed.
+proc flow_check_static_ports {} {
+  if {![info exists ::static_ports]} {
+    error "constraints: $::flow_sdc names no static_ports"
+  }
+  set block [ord::get_db_block]
+  foreach name $::static_ports {
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} {
+      error "constraints: static port $name matches no port"
+    }
+    set net [$port getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      error "constraints: static port $name drives nothing"
+    }
+    foreach side {max min} {
+      if {[llength [find_timing_paths -from [get_ports $name] -path_delay $side]] > 0} {
+        error "constraints: paths from static port $name are timed"
+      }
+    }
+  }
+  puts "constraints: static ports [join $::static_ports {, }] drive logic and are not timed"
+}

@@ -33,6 +33,7 @@ set groups [spares_insert $spare_prefix $spare_targets $spare_mix $spare_tie_cel
 regions_adopt $region_reach
 puts "detail place: $groups spare groups"
 check_placement -verbose
+flow_check_static_ports
 
 estimate_parasitics -placement
 flow_report_timing $stage
