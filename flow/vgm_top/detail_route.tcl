@@ -6,10 +6,7 @@ source flow/vgm_top/stage.tcl
 source flow/vgm_top/clock_report.tcl
 
 set block [ord::get_db_block]
-set_routing_layers -signal $signal_layers -clock $signal_layers
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+top_routing_setup
 
 # The guides of the global route are kept in the database. Without them the
 # router would have nothing to follow, so they are made again.

@@ -6,10 +6,7 @@ source flow/vgm_top/stage.tcl
 source flow/vgm_top/clock_report.tcl
 
 set block [ord::get_db_block]
-set_routing_layers -signal $signal_layers -clock $signal_layers
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+top_routing_setup
 
 # ----------------------------------------------------------------------------
 # Diodes at the partition pins

@@ -239,7 +239,11 @@ set track_pitch_y       0.42
 # pin channel or a back gap, on Metal2 and Metal4 alone. A Metal2 reserve of
 # 0.65 left their mouths short of what crosses them while the detailed
 # router still found free tracks there.
-set route_adjustments   {Metal2 0.50 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+# Over the rows Metal3 keeps half its tracks for pin access (0.85 x 0.59).
+# The north strip above the band holds the bus and no cell, and keeps the
+# reserve of the upper layers there.
+set route_adjustments   {Metal2 0.50 Metal3 0.15 Metal4 0.15 Metal5 0.15}
+set row_adjustments     {Metal3 0.41}
 set strip_layers        {Metal3 Metal5}
 
 # Decap cells go in before detailed routing. The top's own logic draws

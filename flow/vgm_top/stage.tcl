@@ -31,3 +31,41 @@ design_step read_sdc
 flow_wire_rc
 set_dont_use $dont_use_cells
 source flow/vgm_top/regions.tcl
+
+# Routing layers and the global router's reserves, those of the rows over
+# the rows only. Rows that stand in a stack of equal width form one box.
+proc top_routing_setup {} {
+  set_routing_layers -signal $::signal_layers -clock $::signal_layers
+  foreach {layer adjustment} $::route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set stacks [dict create]
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    dict lappend stacks [list [$box xMin] [$box xMax]] [list [$box yMin] [$box yMax]]
+  }
+  set boxes {}
+  dict for {span heights} $stacks {
+    lassign $span x0 x1
+    set y0 ""
+    foreach height [lsort -integer -index 0 $heights] {
+      lassign $height bottom top
+      if {$y0 ne "" && $bottom > $y1} {
+        lappend boxes [list $x0 $y0 $x1 $y1]
+        set y0 ""
+      }
+      if {$y0 eq ""} {
+        set y0 $bottom
+      }
+      set y1 $top
+    }
+    lappend boxes [list $x0 $y0 $x1 $y1]
+  }
+  foreach box $boxes {
+    set microns [lmap value $box {ord::dbu_to_microns $value}]
+    foreach {layer adjustment} $::row_adjustments {
+      set_global_routing_region_adjustment $microns -layer $layer -adjustment $adjustment
+    }
+  }
+  puts "routing: [llength $boxes] row boxes with $::row_adjustments"
+}

@@ -5,10 +5,7 @@
 set env(FLOW_STAGE) strip_route
 source flow/vgm_top/stage.tcl
 
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set_routing_layers -signal $signal_layers -clock $signal_layers
+top_routing_setup
 global_route -allow_congestion -congestion_report_file $flow_build/strip_route_congestion.rpt
 
 # ----------------------------------------------------------------------------

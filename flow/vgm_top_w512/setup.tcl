@@ -228,7 +228,11 @@ set top_signal_layer    Metal5
 set track_layers        {Metal1 Metal2 Metal3 Metal4 Metal5}
 set track_pitch_x       0.48
 set track_pitch_y       0.42
-set route_adjustments   {Metal2 0.50 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+# Over the rows Metal3 keeps half its tracks for pin access (0.85 x 0.59).
+# The north strip above the band holds the bus and no cell, and keeps the
+# reserve of the upper layers there.
+set route_adjustments   {Metal2 0.50 Metal3 0.15 Metal4 0.15 Metal5 0.15}
+set row_adjustments     {Metal3 0.41}
 
 # ----------------------------------------------------------------------------
 # Decap cells

@@ -4,10 +4,7 @@
 
 source flow/vgm_top/stage.tcl
 
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set_routing_layers -signal $signal_layers -clock $signal_layers
+top_routing_setup
 set report $flow_build/trial_route_congestion.rpt
 global_route -allow_congestion -congestion_report_file $report
 
