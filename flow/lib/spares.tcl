@@ -248,7 +248,9 @@ proc spares_bins {bin_x_um bin_y_um keepouts} {
 # left free, because a dont_touch flop stops the tree builder; their clock
 # input is tied, so neither the tree nor the scan stitch takes them. Every
 # cell takes free sites of the legal placement near its group's site.
-proc spares_insert {prefix targets mix tie_cell tie_pin keepouts bin_um max_density table} {
+# sites maps a label to the sites of its groups, {x y} in dbu, which then
+# replace the search.
+proc spares_insert {prefix targets mix tie_cell tie_pin keepouts bin_um max_density table {sites {}}} {
   set db    [ord::get_db]
   set block [ord::get_db_block]
   set bins  [spares_bins $bin_um $bin_um $keepouts]
@@ -284,7 +286,14 @@ proc spares_insert {prefix targets mix tie_cell tie_pin keepouts bin_um max_dens
         lappend outside $point
       }
     }
-    set centres [spares_centres $outside $count $candidates $taken]
+    if {[dict exists $sites $label]} {
+      set centres [dict get $sites $label]
+      if {[llength $centres] != $count} {
+        error "spares: $label has [llength $centres] sites for $count groups"
+      }
+    } else {
+      set centres [spares_centres $outside $count $candidates $taken]
+    }
     set reach [ord::dbu_to_microns [spares_farthest $points $centres]]
     foreach centre $centres {
       dict set taken $centre 1
@@ -372,8 +381,9 @@ proc spares_put {inst x y spans} {
 }
 
 # Macro outlines of the given masters grown by a halo, as boxes in dbu. The
-# box around all of them also closes the channels between them.
-proc spares_macro_keepouts {master_pattern halo_x_um halo_y_um} {
+# box around all of them also closes the channels between them, unless
+# enclose is 0.
+proc spares_macro_keepouts {master_pattern halo_x_um halo_y_um {enclose 1}} {
   set boxes {}
   set halo_x [ord::microns_to_dbu $halo_x_um]
   set halo_y [ord::microns_to_dbu $halo_y_um]
@@ -394,10 +404,28 @@ proc spares_macro_keepouts {master_pattern halo_x_um halo_y_um} {
       set all [list [expr {min($x0, $g0)}] [expr {min($y0, $h0)}] [expr {max($x1, $g1)}] [expr {max($y1, $h1)}]]
     }
   }
-  if {$all ne ""} {
+  if {$enclose && $all ne ""} {
     lappend boxes $all
   }
   return $boxes
+}
+
+# Middles of the free bins nearest to the given points, {x y} in dbu, one
+# bin each, by the rules of the search: off the keep-outs, on rows and
+# below the density
+proc spares_snap_sites {points keepouts bin_um max_density} {
+  set candidates [spares_candidates [spares_bins $bin_um $bin_um $keepouts] $max_density]
+  set taken [dict create]
+  set sites {}
+  foreach point $points {
+    set site [spares_snap $point $candidates $taken]
+    if {$site eq ""} {
+      error "spares: no free site near [lmap value $point {ord::dbu_to_microns $value}] um"
+    }
+    dict set taken $site 1
+    lappend sites $site
+  }
+  return $sites
 }
 
 # A check listing without the spare cells' pins: each heading line is kept

@@ -26,10 +26,15 @@ set part_bottom [$core yMax]
 foreach name $part_instances {
   set part_bottom [expr {min($part_bottom, [[[$block findInst $name] getBBox] yMin])}]
 }
-set keepouts [concat [spares_macro_keepouts RM_IHPSG13_* $sram_halo_x $sram_halo_y] \
-  [list [list [$core xMin] [$core yMin] [$core xMax] $part_bottom]]]
+set south_band [list [$core xMin] [$core yMin] [$core xMax] $part_bottom]
+set keepouts [concat [spares_macro_keepouts RM_IHPSG13_* $sram_halo_x $sram_halo_y] [list $south_band]]
+
+# Sites that a top names for some of its groups may lie in the channels of
+# the SRAM row, which only the SRAMs with their halos close to them.
+set row_keepouts [concat [spares_macro_keepouts RM_IHPSG13_* $sram_halo_x $sram_halo_y 0] [list $south_band]]
+set spare_sites [design_step spare_sites $row_keepouts]
 set groups [spares_insert $spare_prefix $spare_targets $spare_mix $spare_tie_cell $spare_tie_pin \
-  $keepouts $spare_bin $spare_max_density $flow_build/3_place_spares.txt]
+  $keepouts $spare_bin $spare_max_density $flow_build/3_place_spares.txt $spare_sites]
 regions_adopt $region_reach
 puts "detail place: $groups spare groups"
 check_placement -verbose

@@ -190,11 +190,12 @@ set dont_use_cells      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrb
 # Spare cells
 # ----------------------------------------------------------------------------
 
-# Groups and mix of vgm_top
+# Mix of vgm_top. The wave reader takes three groups in the SRAM row, at
+# sites that the derivative's steps find.
 set spare_prefix        top_spare_
 set spare_targets [list \
   sequencer   [list ${top_prefix}u_sequencer.*]                         1 \
-  wave_reader [list ${top_prefix}u_wave_reader.*]                       2 \
+  wave_reader [list ${top_prefix}u_wave_reader.*]                       3 \
   axi_slave   [list ${top_prefix}u_axi_slave.* ${top_prefix}u_regs.*]   1 \
   broadcast0  [list ${top_prefix}u_bcast0.*]                            1 \
   broadcast1  [list ${top_prefix}u_bcast1.*]                            1 \
