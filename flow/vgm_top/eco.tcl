@@ -132,3 +132,12 @@ repair_design -cap_margin $eco_limit_margin -slew_margin $eco_limit_margin
 # inputs, whose hold time is up to 0.8 ns at slow. Without this step the
 # table SRAM's address missed hold by 0.17 ns.
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# ----------------------------------------------------------------------------
+# Setup after the hold repair
+# ----------------------------------------------------------------------------
+
+# Hold buffers on the test-mode clear into the AXI4-Lite slave took its
+# capture-mode setup below zero on the extracted wires (-0.041 ns at slow).
+# Setup is repaired once more by sizing, and the hold buffers stay.
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
