@@ -48,6 +48,18 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
+# Early and late rising arrival of a clock at a pin, of any clock unless one
+# is named, and empty where there is none
+proc clock_arrival {pin corner {clock ""}} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+  foreach {match name early late} [regexp -all -inline {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text] {
+    if {$clock eq "" || $name eq $clock} {
+      return [list $early $late]
+    }
+  }
+  return {}
+}
+
 # Rising clock arrival at a register's clock pin, late for setup and early
 # for hold
 proc launch_arrival {start corner side} {
@@ -58,9 +70,9 @@ proc launch_arrival {start corner side} {
     if {![get_property $pin is_register_clock]} {
       continue
     }
-    with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
-    if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-      return [expr {$side eq "max" ? $late : $early}]
+    set arrival [clock_arrival $pin $corner]
+    if {[llength $arrival] == 2} {
+      return [lindex $arrival [expr {$side eq "max" ? 1 : 0}]]
     }
   }
   return nan
@@ -86,4 +98,36 @@ foreach corner $flow_corners {
   }
   close $channel
 }
+
+# ----------------------------------------------------------------------------
+# Reference registers of the port delays
+# ----------------------------------------------------------------------------
+
+# The registers are read back from the constraints as applied, since the
+# helper picks them from the clock tree of the session.
+write_sdc $out/applied.sdc
+set channel [open $out/applied.sdc]
+set references [dict create]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^set_(input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} \
+      $line -> direction clock pin]} {
+    dict set references [list $clock $pin] 1
+  }
+}
+close $channel
+
+set channel [open $out/references.tsv w]
+foreach corner $flow_corners {
+  foreach key [lsort [dict keys $references]] {
+    lassign $key clock pin
+    set arrival [clock_arrival [get_pins $pin] $corner $clock]
+    if {[llength $arrival] != 2} {
+      puts "FAIL timing correlation: no arrival of $clock at reference pin $pin at $corner"
+      exit 1
+    }
+    puts $channel [join [list $corner $clock $pin {*}$arrival] \t]
+  }
+}
+close $channel
+
 puts "timing correlation: endpoints of [join $flow_corners {, }] in $out"
