@@ -12,7 +12,11 @@ proc flow_hook_stage_report {stage} {
   report_failing_paths -format tsv -max_count 200 -file $::flow_build/${stage}_failing.tsv
 }
 
-# The tree builder spends skew on timing unless it is bounded.
-proc flow_hook_clock_tree_options {max_skew} {
+# The tree builder spends skew on timing unless it is bounded. With timing
+# 0 it builds for skew alone and leaves the data paths to repair.
+proc flow_hook_clock_tree_options {max_skew {timing 1}} {
+  if {!$timing} {
+    return [list -max_skew $max_skew -no_timing]
+  }
   return [list -max_skew $max_skew]
 }
