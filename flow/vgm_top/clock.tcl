@@ -16,6 +16,11 @@ set flow_corners        {slow fast}
 set clock_cluster_size      8
 set clock_cluster_diameter  100.0
 set clock_max_skew          0.150
+
+# The tree is built for skew alone. Built around the data paths, vgm_top's
+# tree took 48 of the largest buffers, against 37 in release 3.0, and 0.48 mW
+# more clock power under the virus.
+set clock_tree_timing       0
 set clock_buffers           {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer       sg13g2_buf_16
 
@@ -45,6 +50,15 @@ set macro_clock_buffer_delay 0.150
 set setup_margin        0.050
 set hold_margin         0.100
 set hold_buffer_percent 20
+
+# Once setup is repaired on the global routes, cells on paths with more
+# slack than this are sized down for area and power. The margin covers the
+# drop of the long test-mode clear paths from the global route to the
+# extracted layout.
+set recover_margin      0.300
+
+# Setup kept in hand by the last round of edits on the extracted layout
+set eco_setup_margin    0.100
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -15,7 +15,7 @@ source flow/vgm_top/clock_report.tcl
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
-  {*}[flow_hook clock_tree_options $clock_max_skew]
+  {*}[flow_hook clock_tree_options $clock_max_skew $clock_tree_timing]
 report_cts -out_file $flow_build/4_clock_tree.txt
 
 # The tree builder may put the root buffer of a gated subtree at the far

@@ -7,7 +7,7 @@ source flow/vgm_top/clock_report.tcl
 
 set block [ord::get_db_block]
 top_routing_setup
-flow_read_spef $flow_build/5_route.spef
+flow_read_spef [file rootname $env(FLOW_INPUT)].spef
 
 # Pins of every signal net with the cells and places of their instances
 proc eco_net_pins {block} {
@@ -33,7 +33,10 @@ proc eco_net_pins {block} {
 set before [eco_net_pins $block]
 global_route -start_incremental
 
-source flow/vgm_top/eco.tcl
+# The first round makes the planned edits. The second sizes cells for setup
+# on the layout that the first extracted, whose rerouted nets the first
+# round could only estimate.
+source [dict get {5_eco flow/vgm_top/eco.tcl 5_eco_setup flow/vgm_top/eco_setup.tcl} $stage]
 
 regions_adopt $region_reach
 detailed_placement

@@ -90,6 +90,7 @@ flow_report_corners 5_1_global_route_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+repair_timing -recover_power 100 -setup_margin $recover_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 regions_adopt $region_reach
 detailed_placement

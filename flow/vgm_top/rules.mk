@@ -190,7 +190,8 @@ $(eval $(call top_late_stage,4_clock,3_place,$(TOP_FLOW)/clock_tree.tcl,0))
 $(eval $(call top_late_stage,5_1_global_route,4_clock,$(TOP_FLOW)/global_route.tcl,1))
 $(eval $(call top_late_stage,5_route,5_1_global_route,$(TOP_FLOW)/detail_route.tcl,1))
 $(eval $(call top_late_stage,5_eco,5_route,$(TOP_FLOW)/eco_route.tcl,1,$(TOP_FLOW)/eco.tcl))
-$(eval $(call top_late_stage,final,5_eco,$(TOP_FLOW)/finish.tcl,1))
+$(eval $(call top_late_stage,5_eco_setup,5_eco,$(TOP_FLOW)/eco_route.tcl,1,$(TOP_FLOW)/eco_setup.tcl))
+$(eval $(call top_late_stage,final,5_eco_setup,$(TOP_FLOW)/finish.tcl,1))
 
 # Layout stream with the kit's cells and SRAMs and the partition's layout
 PART_GDS       ?= $(BUILD)/vgm_part/final.gds
