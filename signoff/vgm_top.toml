@@ -51,3 +51,17 @@ lib    = { slow = "$part_views/vgm_part_slow.lib", typical = "$part_views/vgm_pa
 # and the window stand in the common settings)
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------------
+# Recovery
+# ----------------------------------------------------------------------------
+
+# Cell area and virus power stay at or below release 3.0's at this grade
+# (run 033), whose flow repaired paths that no mode times.
+[[goal]]
+figure = "cell_area_um2"
+max = 233912
+
+[[goal]]
+figure = "power_mw"
+max = 101.731
