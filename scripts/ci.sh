@@ -79,6 +79,8 @@ step views_vgm_part     make views-vgm_part
 step synth_vgm_top      make synth-vgm_top
 step early_vgm_top      signoff_step build/signoff/ci_early_top signoff/vgm_top_150.toml \
                           --early build/vgm_top/synth.v -D part_views=build/vgm_top/part_views
+step place_vgm_top      make place-vgm_top
+step static_ports       make check-static-ports-cases
 step synth_vgm_top_w512 make synth-vgm_top_w512
 step early_vgm_top_w512 signoff_step build/signoff/ci_early_top_w512 signoff/vgm_top_w512.toml \
                           --early build/vgm_top_w512/synth.v -D part_views=build/vgm_top/part_views

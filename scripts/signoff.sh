@@ -77,6 +77,11 @@ step flat_ir                make flat-ir TOP=vgm_top
 step flat_ir_w512           make flat-ir TOP=vgm_top_w512
 step ir_maps                make ir-maps TOP=vgm_top
 step ir_maps_w512           make ir-maps TOP=vgm_top_w512
+step correlation_part_150   make timing-correlation LEVEL=vgm_part GRADE=150
+step correlation_part_133   make timing-correlation LEVEL=vgm_part GRADE=133
+step correlation_top_150    make timing-correlation LEVEL=vgm_top GRADE=150
+step correlation_top_133    make timing-correlation LEVEL=vgm_top GRADE=133
+step correlation_w512       make timing-correlation LEVEL=vgm_top_w512 GRADE=133
 step worst_paths            make worst-paths TOP=vgm_top
 step worst_paths_w512       make worst-paths TOP=vgm_top_w512
 step decap_report           make decap-report TOP=vgm_top
