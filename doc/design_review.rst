@@ -606,12 +606,12 @@ again before its RTL landed, by another reader who had no part in the change
        gap 1 and a DAC buffer lay beyond the reach limits of 1,200 um and
        1,700 um.
      - minor
-     - The derivative's groups follow ``vgm_top``'s rule and limits, and the
-       spare check on its layout reports their reach (specification, section
-       11.1).
+     - The derivative's groups keep ``vgm_top``'s limits, and its wave reader
+       takes three groups inside the SRAM row (specification, section 11.1).
      - ``check-spares`` on the final layout of ``vgm_top_w512``: the reach
-       inside the SRAM area misses at 1,343.5 um with two groups for the wave
-       reader, after three placements (runs 030 and 033), and stands open
+       inside the SRAM area missed at 1,343.5 um after three placements
+       above the row (runs 030 and 033), and passes with the groups in the
+       row (runs 037 and 039)
    * - R5
      - The own checks of section 12 had no rule for the derivative. Drop-in
        asked for release 1.2's outline, flat timing ran at 150 MHz, where the

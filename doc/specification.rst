@@ -612,9 +612,12 @@ start of detailed routing. ``make check-spares`` checks the groups, their
 ties and open outputs, the reach and that clearance on the final layout of
 each level.
 
-The groups of ``vgm_top_w512`` are placed by the rule of ``vgm_top`` and
-held to the same reach limits. Its SRAM row is wider, so no reach is derived
-here for it. The reach figures of the derivative are those that the spare
+The groups of ``vgm_top_w512`` are held to the same reach limits. Its wave
+reader takes three groups inside the SRAM row, at the south ends of the two
+pin channels beside the segment table and in the free area above the table,
+because groups above the wider row left the cells at the south ends of its
+outer channels beyond reach. Its other groups follow the rule of
+``vgm_top``. The reach figures of the derivative are those that the spare
 check reports on its final layout.
 
 11.2 Decap cells
