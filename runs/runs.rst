@@ -120,4 +120,10 @@ Run  Commit    Level     Stage       WNS (ns)   TNS (ns)   Hold    Overflow   DR
 035  97c932d   all       make        +0.182     0          +0.068  \-         0            30 of 31 steps passed,
                          signoff                                                           record as run 033,
                                                                                            release 3.0
+036  008f191   both      layout      \-         \-         \-      16 / 20    0            one flow for both tops,
+                         rebuild                                   edges                   DEFs equal to run 033
+037  0336e61   vgm_top   sign-off    +0.145     0          +0.116  15 edges   0            228,992 (--only runs,
+                         (develop)                                                         flow by mode)
+037  0336e61   w512      sign-off    +0.276     0          +0.110  4 edges    0            241,497 (--only runs),
+                         (develop)                                                         spares pass
 ===  ========  ========  ==========  =========  =========  ======  =========  ===========  ======================
