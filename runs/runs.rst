@@ -126,4 +126,6 @@ Run  Commit    Level     Stage       WNS (ns)   TNS (ns)   Hold    Overflow   DR
                          (develop)                                                         flow by mode)
 037  0336e61   w512      sign-off    +0.276     0          +0.110  4 edges    0            241,497 (--only runs),
                          (develop)                                                         spares pass
+038  97c932d   all       release     +0.182     0          +0.068  \-         0            release 3.0 rebuilt, 83
+                         rebuild                                                           of 83 figures equal
 ===  ========  ========  ==========  =========  =========  ======  =========  ===========  ======================
