@@ -54,6 +54,17 @@ proc flow_net_driver {net} {
   return NULL
 }
 
+# Loads of a net, its input terminals
+proc flow_net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 # A tree buffer left with no load goes, and so does each buffer above it
 # that it leaves with none.
 proc flow_remove_unloaded_clock_buffers {net} {
@@ -86,8 +97,10 @@ proc flow_remove_unloaded_clock_buffers {net} {
 # net to a buffer of its own, fed from the deepest net of the tree above it
 # that the clock reaches at least lead ns ahead of the registers' mean
 # arrival, allowing for the buffer. Only clock buffers of the tree are
-# passed on the way up, never a clock gate.
-proc flow_early_macro_clocks {masters clock_pin clock corner lead buffer buffer_delay} {
+# passed on the way up, never a clock gate, and a net that already drives
+# max_fanout loads is passed too. On vgm_top's tree built for skew alone,
+# six taps took one net to 9 loads, over the fanout limit of 8.
+proc flow_early_macro_clocks {masters clock_pin clock corner lead buffer buffer_delay {max_fanout 8}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer]
   set mean [flow_register_mean_arrival $clock $corner]
@@ -124,7 +137,7 @@ proc flow_early_macro_clocks {masters clock_pin clock corner lead buffer buffer_
       set input [$driver_inst findITerm A]
       set up [$input getNet]
       set arrival [flow_clock_arrival [get_pins [$driver_inst getName]/[[$input getMTerm] getName]] $clock $corner]
-      if {$arrival ne "" && $arrival <= $target} {
+      if {$arrival ne "" && $arrival <= $target && [flow_net_loads $up] < $max_fanout} {
         set tap $up
         set tap_arrival $arrival
         break
@@ -158,7 +171,8 @@ proc flow_early_macro_clocks {masters clock_pin clock corner lead buffer buffer_
   global_connect
 
   # Where the buffer and its wire take more than allowed for, its input
-  # moves one net further up the tree, for as long as one is left.
+  # moves one net further up the tree, past full ones, for as long as one
+  # is left.
   estimate_parasitics -placement
   foreach item $taps {
     lassign $item inst tap_buffer
@@ -171,6 +185,19 @@ proc flow_early_macro_clocks {masters clock_pin clock corner lead buffer buffer_
         break
       }
       set up [[[$driver getInst] findITerm A] getNet]
+      while {$up ne "" && [flow_net_loads $up] >= $max_fanout} {
+        set above [flow_net_driver $up]
+        if {$above eq "NULL" || ![string match clkbuf* [[$above getInst] getName]]} {
+          set up ""
+        } else {
+          set up [[[$above getInst] findITerm A] getNet]
+        }
+      }
+      if {$up eq ""} {
+        puts [format "macro clock: %s leads by %.3f ns, no net further up with room" [$inst getName] \
+          [expr {$mean - $arrival}]]
+        break
+      }
       set old [$input getNet]
       $input disconnect
       $input connect $up

@@ -127,8 +127,14 @@ proc read_path_keep_lead {masters clock_pin clock corner lead read_lead} {
           break
         }
         set old [$input getNet]
+        set up [[[$driver getInst] findITerm A] getNet]
+        if {[flow_net_loads $up] >= 8} {
+          puts [format "sram clocks: %s at %.3f ns, %.3f aimed, the net further up is full" $name \
+            [flow_clock_arrival $pin $clock $corner] $target]
+          break
+        }
         $input disconnect
-        $input connect [[[$driver getInst] findITerm A] getNet]
+        $input connect $up
         flow_remove_unloaded_clock_buffers $old
         estimate_parasitics -placement
         incr moved
