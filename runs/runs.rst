@@ -128,4 +128,7 @@ Run  Commit    Level     Stage       WNS (ns)   TNS (ns)   Hold    Overflow   DR
                          (develop)                                                         spares pass
 038  97c932d   all       release     +0.182     0          +0.068  \-         0            release 3.0 rebuilt, 83
                          rebuild                                                           of 83 figures equal
+039  f69f29e   tops      sign-off    +0.145     0          +0.110  15 / 4     0            FAIL: clock fanout 9 at
+                                                                   edges                   the SRAM taps, one
+                                                                                           antenna (w512)
 ===  ========  ========  ==========  =========  =========  ======  =========  ===========  ======================
