@@ -11,7 +11,7 @@ overflow in the north strip, a capture-mode path that fell on the routed
 layout, the area and power goals and the derivative's spare reach. All
 layouts were built with 8 threads on the build of run 035, the partition's
 included. Sign-off was run with ``--only`` on the new layouts (parasitics,
-slack, clocks, power), and the whole runs are those of run 039.
+slack, clocks, power), and the whole runs are those of runs 039 and 040.
 
 Flow constraints
 ================
@@ -132,8 +132,9 @@ largest buffer left out of the tree failed by 0.150 ns in the flow, so
 neither was kept. Holding the flow's slew to 0.6 ns, which would have
 steepened the slow edges below, cost 15,600 um2 of buffers and was dropped.
 The following table gives the sign-off figures of the ``--only`` runs on
-the final layouts of this run, which run 039 rebuilds from a clean
-checkout.
+the final layouts of this run. Run 039 rebuilt them from a clean checkout
+and failed on a clock net of 9 loads that the ``--only`` runs had not
+checked, and the figures of the release after that fix are run 040's.
 
 =================================  ==============  ==============  ================  ================
 Figure                             ``vgm_top``     ``vgm_top``     Derivative        Derivative
@@ -191,4 +192,6 @@ Not checked here
 ================
 
 The whole sign-off runs, the 133 MHz grade of ``vgm_top``, IR drop, the
-deck checks and the hand-off were left to run 039.
+deck checks and the hand-off were left to runs 039 and 040. The electrical
+and antenna checks were not among the ``--only`` runs, which let the
+fault of run 039 through.
