@@ -131,4 +131,10 @@ Run  Commit    Level     Stage       WNS (ns)   TNS (ns)   Hold    Overflow   DR
 039  f69f29e   tops      sign-off    +0.145     0          +0.110  15 / 4     0            FAIL: clock fanout 9 at
                                                                    edges                   the SRAM taps, one
                                                                                            antenna (w512)
+040  97d1a5b   vgm_top   sign-off    +0.096     0          +0.114  9 edges    0            232,301 (PASS, release;
+                                                                                           133 MHz +0.948)
+040  97d1a5b   w512      sign-off    +0.160     0          +0.110  10 edges   0            241,460 (PASS, release)
+040  97d1a5b   all       make        +0.160     0          +0.068  \-         0            35 of 36 steps passed,
+                         signoff                                                           correlation of w512
+                                                                                           failed, release 3.1
 ===  ========  ========  ==========  =========  =========  ======  =========  ===========  ======================
