@@ -611,7 +611,7 @@ again before its RTL landed, by another reader who had no part in the change
      - ``check-spares`` on the final layout of ``vgm_top_w512``: the reach
        inside the SRAM area missed at 1,343.5 um after three placements
        above the row (runs 030 and 033), and passes with the groups in the
-       row (runs 037 and 039)
+       row (runs 037 and 040)
    * - R5
      - The own checks of section 12 had no rule for the derivative. Drop-in
        asked for release 1.2's outline, flat timing ran at 150 MHz, where the

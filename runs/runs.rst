@@ -137,4 +137,7 @@ Run  Commit    Level     Stage       WNS (ns)   TNS (ns)   Hold    Overflow   DR
 040  97d1a5b   all       make        +0.160     0          +0.068  \-         0            35 of 36 steps passed,
                          signoff                                                           correlation of w512
                                                                                            failed, release 3.1
+041  7f557e8   all       make        +0.096     0          +0.068  9 / 10     0            36 of 36 steps passed,
+                         signoff                                   edges                   record as run 040,
+                                                                                           release 3.1
 ===  ========  ========  ==========  =========  =========  ======  =========  ===========  ======================

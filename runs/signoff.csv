@@ -51,19 +51,19 @@ vgm_top,bench_latency_cycles,16
 vgm_top,bench_sample_interval_cycles,2
 vgm_top,bench_virus_end_ns,433849
 vgm_top,bench_virus_start_ns,417497
-vgm_top,cell_area_um2,233912
+vgm_top,cell_area_um2,232301
 vgm_top,core_area_um2,6.41189e+06
 vgm_top,die_area_um2,6.98562e+06
-vgm_top,excepted_endpoints,18
+vgm_top,excepted_endpoints,16
 vgm_top,exceptions,10
-vgm_top,hold_slack_ns,0.120437
+vgm_top,hold_slack_ns,0.11437
 vgm_top,max_delays_ns,22.554
 vgm_top,period_ns,7.518
-vgm_top,power_mw,101.731
-vgm_top,setup_slack_ns,1.3609
-vgm_top,synth_cells,4668
-vgm_top,timed_endpoints,16591
-vgm_top,wire_length_um,2.50419e+06
+vgm_top,power_mw,101.501
+vgm_top,setup_slack_ns,0.94837
+vgm_top,synth_cells,4728
+vgm_top,timed_endpoints,16590
+vgm_top,wire_length_um,2.61137e+06
 vgm_top-eco,bench_latency_cycles,16
 vgm_top-eco,bench_sample_interval_cycles,2
 vgm_top-eco,bench_virus_end_ns,433789
@@ -85,19 +85,19 @@ vgm_top_150,bench_latency_cycles,16
 vgm_top_150,bench_sample_interval_cycles,2
 vgm_top_150,bench_virus_end_ns,384682
 vgm_top_150,bench_virus_start_ns,370183
-vgm_top_150,cell_area_um2,233912
+vgm_top_150,cell_area_um2,232301
 vgm_top_150,core_area_um2,6.41189e+06
 vgm_top_150,die_area_um2,6.98562e+06
-vgm_top_150,excepted_endpoints,18
+vgm_top_150,excepted_endpoints,16
 vgm_top_150,exceptions,10
-vgm_top_150,hold_slack_ns,0.120437
+vgm_top_150,hold_slack_ns,0.11437
 vgm_top_150,max_delays_ns,19.998
 vgm_top_150,period_ns,6.666
-vgm_top_150,power_mw,114.718
-vgm_top_150,setup_slack_ns,0.508904
-vgm_top_150,synth_cells,4668
-vgm_top_150,timed_endpoints,16591
-vgm_top_150,wire_length_um,2.50419e+06
+vgm_top_150,power_mw,114.459
+vgm_top_150,setup_slack_ns,0.096369
+vgm_top_150,synth_cells,4728
+vgm_top_150,timed_endpoints,16590
+vgm_top_150,wire_length_um,2.61137e+06
 vgm_top_eco,bench_latency_cycles,16
 vgm_top_eco,bench_sample_interval_cycles,2
 vgm_top_eco,bench_virus_end_ns,433789
@@ -136,16 +136,16 @@ vgm_top_w512,bench_latency_cycles,16
 vgm_top_w512,bench_sample_interval_cycles,2
 vgm_top_w512,bench_virus_end_ns,441547
 vgm_top_w512,bench_virus_start_ns,425196
-vgm_top_w512,cell_area_um2,256101
+vgm_top_w512,cell_area_um2,241460
 vgm_top_w512,core_area_um2,6.67145e+06
 vgm_top_w512,die_area_um2,7.26694e+06
-vgm_top_w512,excepted_endpoints,18
+vgm_top_w512,excepted_endpoints,16
 vgm_top_w512,exceptions,10
-vgm_top_w512,hold_slack_ns,0.115358
+vgm_top_w512,hold_slack_ns,0.109613
 vgm_top_w512,max_delays_ns,22.554
 vgm_top_w512,period_ns,7.518
-vgm_top_w512,power_mw,104.95
-vgm_top_w512,setup_slack_ns,0.236435
-vgm_top_w512,synth_cells,4718
-vgm_top_w512,timed_endpoints,16705
-vgm_top_w512,wire_length_um,2.67891e+06
+vgm_top_w512,power_mw,104.158
+vgm_top_w512,setup_slack_ns,0.159683
+vgm_top_w512,synth_cells,4721
+vgm_top_w512,timed_endpoints,16704
+vgm_top_w512,wire_length_um,2.65157e+06
