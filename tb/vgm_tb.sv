@@ -98,6 +98,7 @@ module vgm_tb;
   int    monitor_errors;
   int    monitor_writes;
   int    monitor_reads;
+  int    monitor_withdrawals;
   int    model_notes;
   string test_name;
 
@@ -672,7 +673,8 @@ module vgm_tb;
     .rready       (s_axi_rready),
     .errors       (monitor_errors),
     .writes_taken (monitor_writes),
-    .reads_taken  (monitor_reads)
+    .reads_taken  (monitor_reads),
+    .withdrawals  (monitor_withdrawals)
   );
 
   // --------------------------------------------------------------------------
