@@ -56,8 +56,8 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=playback +axi_offset_ns=0 +falling",
-      "+test=swap +axi_offset_ns=0.5 +falling",
+      "+test=playback +axi_offset_ns=0 +falling +handover",
+      "+test=swap +axi_offset_ns=0.5 +falling +handover",
       "+test=first_set",
       "+test=gain",
       "+test=fir_settle",

@@ -61,8 +61,8 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=playback +axi_offset_ns=0 +falling +ninth",
-      "+test=swap +axi_offset_ns=0.5 +falling +ninth",
+      "+test=playback +axi_offset_ns=0 +falling +handover +ninth",
+      "+test=swap +axi_offset_ns=0.5 +falling +handover +ninth",
       "+test=first_set",
       "+test=gain",
       "+test=fir_settle",

@@ -3530,6 +3530,423 @@ module vgm_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Handover at the resets and the clear of IGNORED
+  // --------------------------------------------------------------------------
+
+  localparam int HANDOVER_ENTRY    = 5;
+  localparam int WITHDRAWN_ENTRY   = 9;
+  localparam int WITHDRAWN_WORD    = 17;
+  localparam int WITHDRAWN_LANE    = 6;
+  localparam int CORE_RESET_ACTS   = 4;
+  localparam int CORE_RESET_LEAVES = 4;
+
+  function automatic logic [3:0] observed_valid(int edge_number);
+    logic [71:0] sample;
+
+    sample = observed_at(edge_number);
+    return {sample[71], sample[53], sample[35], sample[17]};
+  endfunction
+
+  // One transfer withdrawn by an AXI4-Lite reset. Its VALIDs are first
+  // sampled at axi_aclk edge n with the slave idle, and the reset falls in
+  // the first (phase 0) or the second (phase 1) clk_core low phase after n,
+  // with every VALID lowered at once. The readies rise at edge n+1 with no
+  // VALID left to meet them.
+  task automatic withdraw_transfer(input bit is_write, input logic [16:0] address, input logic [31:0] data,
+                                   input int phase, input string check);
+    int first_edge;
+    int withdrawals;
+    bit early_ready;
+    bit late_ready;
+
+    wait_cycles(6);
+    axi_drive_point();
+    withdrawals = monitor_withdrawals;
+    if (is_write) begin
+      s_axi_awaddr  = address;
+      s_axi_wdata   = data;
+      s_axi_wstrb   = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid  = 1'b1;
+    end else begin
+      s_axi_araddr  = address;
+      s_axi_arvalid = 1'b1;
+    end
+
+    @(posedge axi_aclk);
+    first_edge  = core_edge;
+    early_ready = s_axi_awready | s_axi_wready | s_axi_arready;
+    repeat (phase + 1) @(negedge clk_core);
+    reset_jitter();
+    reset_axi_assert();
+
+    @(posedge axi_aclk);
+    late_ready = is_write ? s_axi_awready & s_axi_wready : s_axi_arready;
+    if (early_ready || !late_ready) begin
+      fail(check, $sformatf("readies %0d at edge %0d and %0d at edge %0d, the VALIDs withdrawn between them",
+                            early_ready, first_edge, late_ready, core_edge));
+    end
+    repeat (AXI_RESET_CYCLES - 1) @(posedge axi_aclk);
+    @(negedge clk_core);
+    reset_jitter();
+    reset_axi_release();
+    mirror.axi_reset();
+    if (monitor_withdrawals != withdrawals + 1) begin
+      fail(check, $sformatf("the monitor saw %0d withdrawals, 1 driven", monitor_withdrawals - withdrawals));
+    end
+  endtask
+
+  // Writes of a waveform lane, of CTRL with START and of an entry, and a
+  // read, each withdrawn in both phases. The new data differs from the old
+  // in every byte, and the word is read back 12 cycles after the release.
+  task automatic withdrawn_transfers();
+    int          mark;
+    int          quiet_from;
+    logic [16:0] lane;
+    logic [16:0] entry;
+    logic [31:0] old_value;
+    logic [31:0] mask;
+    logic [1:0]  resp;
+
+    lane  = wave_address(WITHDRAWN_WORD, WITHDRAWN_LANE);
+    entry = segment_address(WITHDRAWN_ENTRY);
+
+    // waveform lane
+    mark = error_mark();
+    for (int phase = 0; phase < 2; phase++) begin
+      write_checked(lane, rng.word());
+      mirror.expected(lane, old_value, mask, resp);
+      withdraw_transfer(1'b1, lane, ~old_value, phase, "withdrawn_write");
+      wait_cycles(2 * AXI_RESET_CYCLES);
+      read_compare(lane, "withdrawn_write");
+    end
+    report_check("withdrawn_write", mark, 1'b1);
+
+    // CTRL with ARM, START and FALLING, from a core reset of each vector
+    // phase, so that a run that starts shows in this check alone
+    mark = error_mark();
+    for (int phase = 0; phase < 2; phase++) begin
+      reset_core_parity(phase);
+      write_program(HANDOVER_ENTRY, HANDOVER_ENTRY, 0);
+      quiet_from = core_edge;
+      withdraw_transfer(1'b1, CTRL_ADDR, 32'hFFFFFF0B, phase, "withdrawn_start");
+      expect_no_run(quiet_from, core_edge + 2 * AXI_RESET_CYCLES, 0, "withdrawn_start", "CTRL write with START withdrawn");
+      read_expect(CTRL_ADDR, 32'd0, '1, "withdrawn_start");
+    end
+    reset_core_parity(0);
+    write_random_taps();
+    report_check("withdrawn_start", mark, 1'b1);
+
+    // entry, with EXT set on the 512-word top
+    mark = error_mark();
+    for (int phase = 0; phase < 2; phase++) begin
+      write_checked(entry, rng.word());
+      if (WIDE) write_checked(EXT_ADDR, 32'h3);
+      mirror.expected(entry, old_value, mask, resp);
+      withdraw_transfer(1'b1, entry, ~old_value, phase, "withdrawn_entry");
+      wait_cycles(2 * AXI_RESET_CYCLES);
+      read_compare(entry, "withdrawn_entry");
+      if (WIDE) begin
+        read_compare(ninth_address(WITHDRAWN_ENTRY), "withdrawn_entry");
+        read_compare(EXT_ADDR, "withdrawn_entry");
+      end
+    end
+    report_check("withdrawn_entry", mark, 1'b1);
+
+    // A read leaves nothing to read back, so the transfers after it are
+    // checked instead, the first presented as the reset is released.
+    mark = error_mark();
+    for (int phase = 0; phase < 2; phase++) begin
+      write_checked(lane, rng.word(), 4'hF, "withdrawn_read");
+      withdraw_transfer(1'b0, clip_address(2 * phase + 1), 32'd0, phase, "withdrawn_read");
+      read_compare(lane, "withdrawn_read");
+      read_compare(clip_address(2 * phase + 1), "withdrawn_read");
+      write_checked(lane, rng.word(), 4'hF, "withdrawn_read");
+      read_compare(lane, "withdrawn_read");
+      read_compare(PROGRAM_ADDR, "withdrawn_read");
+    end
+    report_check("withdrawn_read", mark, 1'b1);
+  endtask
+
+  // One clear of IGNORED, taken by the core domain at edge W, against a
+  // count of 1 and a trigger edge of the selected kind at W + delta during
+  // a run. The handshake comes one axi_aclk cycle after the VALIDs are
+  // first sampled, so the edge is placed from that sample, which reaches
+  // back to W-3.
+  task automatic ignored_clear_edge(input bit falling, input int delta, input logic [31:0] data,
+                                    input logic [3:0] strobe, input string check);
+    int          first_edge;
+    int          step_edge;
+    int          take_edge;
+    int          count;
+    string       what;
+    axi_result_t result;
+    axi_result_t read;
+
+    // one counted edge, then the trigger back at rest
+    write_checked(IGNORED_ADDR, 32'd0);
+    drive_trigger(!falling, step_edge);
+    wait_cycles(3);
+    drive_trigger(falling, step_edge);
+    wait_cycles(3);
+    read_expect(IGNORED_ADDR, 32'd1, '1, check);
+
+    step_edge = -1;
+    axi_drive_point();
+    fork
+      axi_write(IGNORED_ADDR, data, strobe, result);
+      begin
+        wait (s_axi_awvalid && s_axi_wvalid);
+        @(posedge axi_aclk);
+        first_edge = core_edge;
+        @(negedge clk_core);
+        wait_edge(first_edge + CONTROL_TAKE_EDGES + 1 + delta);
+        trigger   = !falling;
+        step_edge = core_edge + 1;
+      end
+    join
+
+    take_edge = result.taken_edge + CONTROL_TAKE_EDGES;
+    what      = $sformatf("FALLING %0d, clear of IGNORED (data %h, strobes %h) taken at edge %0d (W), trigger edge at %s",
+                          falling, data, strobe, take_edge, from_w(step_edge - take_edge));
+    if (!result.done || result.resp != RESP_OKAY) fail(check, $sformatf("%s: answered %0d", what, result.resp));
+    if (step_edge - take_edge != delta) fail(check, {what, ", meant ", from_w(delta)});
+
+    count = (step_edge >= take_edge) ? 1 : 0;
+    wait_cycles(4);
+    axi_read(IGNORED_ADDR, read);
+    $display("%s: IGNORED %0d, expected %0d", what, read.data, count);
+    if (!read.done || read.resp != RESP_OKAY || read.data != 32'(count)) begin
+      fail(check, $sformatf("%s: IGNORED read %h answer %0d, expected %0d", what, read.data, read.resp, count));
+    end
+    drive_trigger(falling, step_edge);
+  endtask
+
+  // Trigger edges from W-3 to W+1 of a clear, during one run for each kind
+  // of edge. The clears write 0 with rising edges and random data with
+  // falling ones, under several strobes.
+  task automatic ignored_clear_edges();
+    int          mark;
+    int          edge_number;
+    axi_result_t result;
+    logic [3:0]  strobes [5];
+
+    mark    = error_mark();
+    strobes = '{4'hF, 4'h0, 4'h1, 4'h8, 4'h6};
+    write_program(HANDOVER_ENTRY, HANDOVER_ENTRY, 0);
+    for (int falling = 0; falling < 2; falling++) begin
+      write_ctrl(ctrl_word(falling[0], 1'b0));
+      drive_trigger(falling[0], edge_number);
+      wait_cycles(2);
+      write_ctrl(ctrl_word(falling[0], 1'b1));
+      write_checked(IGNORED_ADDR, 32'd0);
+      drive_trigger(!falling[0], edge_number);
+      model_start(edge_number, edge_number, 2, 1'b0, "ignored_clear_edge");
+      wait_cycles(3);
+      drive_trigger(falling[0], edge_number);
+      wait_first_sample();
+
+      for (int delta = -3; delta <= 1; delta++) begin
+        ignored_clear_edge(falling[0], delta, falling ? rng.word() : 32'd0, strobes[delta + 3], "ignored_clear_edge");
+      end
+      read_expect(STATUS_ADDR, 32'd1, 32'h1, "ignored_clear_edge");
+      stop_run(ctrl_word(falling[0], 1'b1) | 32'(1 << CTRL_STOP), result);
+      wait_model();
+      read_expect(STATUS_ADDR, 32'd0, 32'h1, "ignored_clear_edge");
+    end
+    write_ctrl(32'h0);
+    drive_trigger(1'b0, edge_number);
+    report_check("ignored_clear_edge", mark, 1'b1);
+  endtask
+
+  // failures by check, and transfers taken at, before and after the reset
+  int handover_acting_bad;
+  int handover_ready_bad;
+  int handover_outcome_bad;
+  int handover_taken [3];
+
+  function automatic string relative(string base, int edges);
+    return (edges < 0) ? $sformatf("%s-%0d", base, -edges) : $sformatf("%s+%0d", base, edges);
+  endfunction
+
+  // A write or a read of PROGRAM whose VALIDs are first sampled at axi_aclk
+  // edge p, with a core reset falling between core edges p + offset and
+  // p + offset + 1 and released hold cycles later. The acting edge A is the
+  // one before the first edge after which the DAC outputs are 0.
+  task automatic core_reset_ready_case(input bit is_write, input int offset, input int hold);
+    int          first_edge;
+    int          fall;
+    int          rise;
+    int          zero_edge;
+    int          acting;
+    int          edges [$];
+    logic [3:0]  ports [$];
+    logic [31:0] old_value;
+    logic [31:0] value;
+    logic [31:0] expected;
+    string       what;
+    axi_result_t result;
+    axi_result_t read;
+
+    old_value = rng.program_word();
+    value     = {8'd0, ~old_value[23:0]};
+    write_checked(PROGRAM_ADDR, old_value);
+    while (dac_valid != 4'b1111) @(negedge clk_core);
+    wait_cycles(2);
+
+    // axi_aclk rises after odd core edges
+    first_edge = core_edge + 8;
+    if (first_edge % 2 == 0) first_edge = first_edge + 1;
+
+    fork
+      begin
+        wait_edge(first_edge - 2);
+        axi_drive_time = $realtime;
+        if (is_write) axi_write(PROGRAM_ADDR, value, 4'hF, result);
+        else axi_read(PROGRAM_ADDR, result);
+      end
+      begin
+        wait_edge(first_edge + offset);
+        reset_jitter();
+        reset_core_assert();
+        fall = core_reset_fall;
+        wait_cycles(hold);
+        reset_jitter();
+        reset_core_release();
+        rise = core_reset_rise;
+        mirror.core_reset();
+        model_reset();
+      end
+
+      // {AWVALID and WVALID, AWREADY or WREADY, ARVALID, ARREADY}
+      while (core_edge < first_edge + offset + hold + 16) begin
+        @(posedge axi_aclk);
+        edges.push_back(core_edge);
+        ports.push_back({s_axi_awvalid & s_axi_wvalid, s_axi_awready | s_axi_wready, s_axi_arvalid, s_axi_arready});
+      end
+    join
+    what = $sformatf("of PROGRAM first sampled at edge %0d (p), core reset from edge %0d (%s) to %0d, hold %0d",
+                     first_edge, fall, relative("p", fall - first_edge), rise, hold);
+    what = is_write ? {"write ", what} : {"read ", what};
+
+    // acting edge
+    wait_observed(fall + 12);
+    zero_edge = -1;
+    for (int e = fall; e <= fall + 12 && zero_edge < 0; e++) if (observed_valid(e) == 4'b0000) zero_edge = e;
+    acting = zero_edge - 1;
+    if (zero_edge <= fall || observed_valid(fall) != 4'b1111) begin
+      handover_acting_bad = handover_acting_bad + 1;
+      fail("core_reset_acting_edge", $sformatf("%s: DAC valid %b at the fall and 0 first after edge %0d", what,
+                                               observed_valid(fall), zero_edge));
+      acting = fall + CORE_RESET_ACTS;
+    end else if (acting != fall + CORE_RESET_ACTS) begin
+      handover_acting_bad = handover_acting_bad + 1;
+      fail("core_reset_acting_edge", $sformatf("%s: DAC outputs 0 first after edge %0d, so the reset acted at edge %0d, F+%0d",
+                                               what, zero_edge, acting, acting - fall));
+    end else if (observed_at(zero_edge)[15:0] != '0 || observed_at(zero_edge)[33:18] != '0
+                 || observed_at(zero_edge)[51:36] != '0 || observed_at(zero_edge)[69:54] != '0) begin
+      handover_acting_bad = handover_acting_bad + 1;
+      fail("core_reset_acting_edge", $sformatf("%s: DAC data not 0 after edge %0d", what, zero_edge));
+    end
+
+    // readies from after A until the core domain has left reset
+    foreach (edges[i]) begin
+      if (edges[i] > acting && edges[i] <= rise + CORE_RESET_LEAVES && (ports[i][2] || ports[i][0])) begin
+        handover_ready_bad = handover_ready_bad + 1;
+        fail("core_reset_ready", $sformatf("%s: %s at edge %0d (%s), the reset acting from edge %0d", what,
+                                           ((ports[i][3] && ports[i][2]) || (ports[i][1] && ports[i][0])) ? "handshake" : "ready",
+                                           edges[i], relative("A", edges[i] - acting), acting));
+      end
+    end
+
+    // outcome and PROGRAM after the reset
+    expected = 32'd0;
+    if (!result.done) begin
+      handover_outcome_bad = handover_outcome_bad + 1;
+      fail("core_reset_outcome", $sformatf("%s: no response", what));
+    end else if (result.taken_edge <= acting) begin
+      if (result.taken_edge == acting) handover_taken[0] = handover_taken[0] + 1;
+      else handover_taken[1] = handover_taken[1] + 1;
+      if (result.resp == RESP_OKAY && result.valid_edge <= acting + 1) begin
+        if (!is_write && result.data != old_value) begin
+          handover_outcome_bad = handover_outcome_bad + 1;
+          fail("core_reset_outcome", $sformatf("%s: answered before the reset with %h, expected %h", what, result.data, old_value));
+        end
+      end else if (result.resp != RESP_SLVERR || result.valid_edge > acting + 4 || (!is_write && result.data != 32'd0)) begin
+        handover_outcome_bad = handover_outcome_bad + 1;
+        fail("core_reset_outcome", $sformatf("%s: taken at edge %0d, answered %0d with %h at edge %0d, reset acting at %0d",
+                                             what, result.taken_edge, result.resp, result.data, result.valid_edge, acting));
+      end
+    end else begin
+      handover_taken[2] = handover_taken[2] + 1;
+      if (is_write) expected = value;
+      if (result.resp != RESP_OKAY || (!is_write && result.data != 32'd0)) begin
+        handover_outcome_bad = handover_outcome_bad + 1;
+        fail("core_reset_outcome", $sformatf("%s: taken after the reset at edge %0d, answered %0d with %h", what,
+                                             result.taken_edge, result.resp, result.data));
+      end
+    end
+    axi_read(PROGRAM_ADDR, read);
+    if (!read.done || read.resp != RESP_OKAY || read.data != expected) begin
+      handover_outcome_bad = handover_outcome_bad + 1;
+      fail("core_reset_outcome", $sformatf("%s: PROGRAM reads %h answer %0d after the reset, expected %h", what,
+                                           read.data, read.resp, expected));
+    end
+    mirror.write(PROGRAM_ADDR, read.data, 4'hF);
+    $display("%s: acting edge %0d (%s), taken at edge %0d (%s), answered %0d at edge %0d", what, acting,
+             relative("F", acting - fall), result.taken_edge, relative("A", result.taken_edge - acting), result.resp,
+             result.valid_edge);
+  endtask
+
+  // The core reset falls at every core phase from p-6 to p+2, released at
+  // both parities, for a write and a read. A handshake at A itself needs
+  // the slave to sample the reset's first stage before it changes, which
+  // the zero offset of axi_aclk alone gives in this model.
+  task automatic core_reset_readies();
+    int mark;
+    int monitor_mark;
+    bit edge_covered;
+
+    monitor_mark         = monitor_errors;
+    handover_acting_bad  = 0;
+    handover_ready_bad   = 0;
+    handover_outcome_bad = 0;
+    handover_taken       = '{0, 0, 0};
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int hold = CORE_RESET_CYCLES; hold <= CORE_RESET_CYCLES + 1; hold++) begin
+        for (int offset = -6; offset <= 2; offset++) core_reset_ready_case(kind == 0, offset, hold);
+      end
+    end
+    $display("CORE RESET %0d transfers taken at the acting edge, %0d before it, %0d after the reset",
+             handover_taken[0], handover_taken[1], handover_taken[2]);
+
+    mark = error_mark() - handover_acting_bad;
+    report_check("core_reset_acting_edge", mark, 1'b1);
+    mark = error_mark() - handover_ready_bad - (monitor_errors - monitor_mark);
+    report_check("core_reset_ready", mark, 1'b1);
+    edge_covered = handover_taken[0] > 0 || axi_offset_ns > 0.0;
+    mark = error_mark() - handover_outcome_bad;
+    report_check("core_reset_outcome", mark, edge_covered && handover_taken[1] > 0 && handover_taken[2] > 0,
+                 "not every outcome was met");
+  endtask
+
+  task automatic run_handover();
+    int mark;
+
+    mark            = error_mark();
+    watchdog_cycles = core_edge + 60000;
+    for (int w = 0; w < 40; w++) write_wave_word(w, rng.wave(1'b0));
+    write_random_sets(1, 1, 1'b0);
+    write_random_taps();
+    write_entry(HANDOVER_ENTRY, 0, 40, 7, 1);
+
+    withdrawn_transfers();
+    ignored_clear_edges();
+    core_reset_readies();
+    report_check("handover", mark, 1'b1);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Ninth bits of START and LENGTH (512-word top)
   // --------------------------------------------------------------------------
 
@@ -4982,8 +5399,10 @@ module vgm_tb;
 
   initial begin wait (run_number == 0);  run_workload();                                    run_finished = 1'b1; end
   initial begin wait (run_number == 1);  run_case_check("playback", "dr6_zero_fields");     then_falling();
+                                         then_handover();
                                          then_ninth();                                      run_finished = 1'b1; end
   initial begin wait (run_number == 2);  run_case_check("swap", "dr1_swap_edge");           then_falling();
+                                         then_handover();
                                          then_ninth();                                      run_finished = 1'b1; end
   initial begin wait (run_number == 3);  run_case_check("first_set", "dr2_first_set");      run_finished = 1'b1; end
   initial begin wait (run_number == 4);  run_case_check("gain", "dr3_unit_gain");
@@ -5007,6 +5426,14 @@ module vgm_tb;
     if (!$test$plusargs("falling")) return;
     reset_both_plain();
     run_falling();
+  endtask
+
+  // The same for the checks of the transfers at the resets and of the
+  // clear of IGNORED (+handover), which depend on the phase of axi_aclk
+  task automatic then_handover();
+    if (!$test$plusargs("handover")) return;
+    reset_both_plain();
+    run_handover();
   endtask
 
   // The same for the checks of the ninth bits on the 512-word top (+ninth)
