@@ -51,11 +51,19 @@ module vgm_axi_slave (
   logic accept;
   logic accept_write;
   logic accept_read;
+  logic take_write;
+  logic take_read;
 
   assign idle         = ~address_ready & ~read_ready & ~request & ~s_axi_bvalid & ~s_axi_rvalid;
   assign accept       = idle & core_rst_n & ~response_busy;
   assign accept_write = accept & s_axi_awvalid & s_axi_wvalid;
   assign accept_read  = accept & ~accept_write & s_axi_arvalid;
+
+  // A transfer is taken only on an edge at which its VALIDs and READY are
+  // all high. A master in reset lowers its VALIDs without a handshake, and
+  // the transfer is then dropped.
+  assign take_write = address_ready & s_axi_awvalid & s_axi_wvalid;
+  assign take_read  = read_ready & s_axi_arvalid;
 
   assign s_axi_awready = address_ready;
   assign s_axi_wready  = address_ready;
@@ -66,7 +74,7 @@ module vgm_axi_slave (
 
   vgm_clock_gate u_payload_gate (
     .clk     (clk),
-    .enable  (address_ready | read_ready | ~rst_n),
+    .enable  (take_write | take_read | ~rst_n),
     .scan_en (scan_en),
     .gclk    (payload_clk)
   );
@@ -77,7 +85,7 @@ module vgm_axi_slave (
       request_address <= '0;
       request_wdata   <= '0;
       request_wstrb   <= '0;
-    end else if (address_ready) begin
+    end else if (take_write) begin
       request_write   <= 1'b1;
       request_address <= s_axi_awaddr[16:2];
       request_wdata   <= s_axi_wdata;
@@ -136,7 +144,7 @@ module vgm_axi_slave (
       address_ready <= accept_write;
       read_ready    <= accept_read;
 
-      if (address_ready | read_ready) begin
+      if (take_write | take_read) begin
         request <= 1'b1;
       end else if (finish) begin
         request <= 1'b0;

@@ -452,16 +452,20 @@ module vgm_regs
   assign program_last  = program_value[15:8];
   assign program_loops = program_value[23:16];
 
-  // IGNORED, cleared by any write and held at its maximum
+  // IGNORED, cleared by any write and held at its maximum. The requests
+  // ignored in the cycle before the clear come from trigger edges before it,
+  // so the clear drops them.
   logic [15:0] ignored_count;
-  logic [15:0] ignored_base;
+  logic        ignored_clear;
   logic [16:0] ignored_sum;
 
-  assign ignored_base = (register_write & (register_index == 3'd3)) ? 16'd0 : ignored_count;
-  assign ignored_sum  = {1'b0, ignored_base} + {15'd0, ignored};
+  assign ignored_clear = register_write & (register_index == 3'd3);
+  assign ignored_sum   = {1'b0, ignored_count} + {15'd0, ignored};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      ignored_count <= '0;
+    end else if (ignored_clear) begin
       ignored_count <= '0;
     end else if (ignored_sum[16]) begin
       ignored_count <= 16'hFFFF;

@@ -60,7 +60,9 @@ module vgm_top
 
   // --- resets ---------------------------------------------------------------
 
+  logic core_rst_early_n;
   logic core_rst_n;
+  logic slave_core_rst_n;
   logic axi_rst_n;
 
   vgm_reset_sync #(
@@ -69,8 +71,22 @@ module vgm_top
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
     .test_mode (test_mode),
+    .rst_out_n (core_rst_early_n)
+  );
+
+  // The core registers take the reset one stage after the AXI4-Lite slave
+  // sees it, so the slave stops accepting at least one core edge before the
+  // reset acts. On release the slave waits for the later stage.
+  vgm_reset_sync #(
+    .STAGES (1)
+  ) u_core_reset_late (
+    .clk       (clk_core),
+    .rst_in_n  (core_rst_early_n),
+    .test_mode (test_mode),
     .rst_out_n (core_rst_n)
   );
+
+  assign slave_core_rst_n = core_rst_early_n & core_rst_n;
 
   vgm_reset_sync #(
     .STAGES (2)
@@ -114,7 +130,7 @@ module vgm_top
     .s_axi_rresp     (s_axi_rresp),
     .s_axi_rvalid    (s_axi_rvalid),
     .s_axi_rready    (s_axi_rready),
-    .core_rst_n      (core_rst_n),
+    .core_rst_n      (slave_core_rst_n),
     .request         (request),
     .request_write   (request_write),
     .request_address (request_address),
