@@ -117,11 +117,19 @@ The partition protocol is as follows.
 * ``set_load`` is high for one cycle. The partition reads the set on
   ``set_index`` from its coefficient memories into its shadow registers by the
   fifth edge after it takes ``set_load``. A ``set_load`` comes 3 cycles after
-  a ``vec_swap`` and at least 5 cycles before the next one.
+  a ``vec_swap``, or for the first segment of a run before its first
+  ``vec_valid``, and at least 5 cycles before the next ``vec_swap``.
+* ``vec_data`` and ``set_index`` are taken only with ``vec_valid`` and
+  ``set_load``. The first ``vec_valid`` may come on any cycle after ``rst_n``
+  rises.
 * A configuration access is one cycle with ``cfg_sel`` and exactly one of
   ``cfg_write`` and ``cfg_read`` high. The partition raises ``cfg_ready`` for
   one cycle 2 to 6 cycles later, with the read data on ``cfg_rdata``. A new
-  access is issued only after ``cfg_ready``.
+  access is issued only after ``cfg_ready``. A reserved ``cfg_addr`` reads 0
+  and its write is dropped.
+* ``rst_n`` may be one cycle long. It drops an access in flight without
+  ``cfg_ready``, and a write that it interrupts may or may not take effect
+  and changes no other word.
 * A vector taken on edge E (``vec_valid`` high before E) gives the gate 0
   sample on ``out_data`` after edge E+6 and the gate 1 sample after edge E+7,
   with ``out_gate`` and ``out_valid`` alike.
@@ -166,15 +174,21 @@ AXI4-Lite port      ``s_axi_awready``, ``s_axi_wready`` and             all outp
                     which is held as it is until taken.
 ==================  ==================================================  ==================================================
 
-A reset acts from the third edge of its domain's clock after it falls, once it
-has passed the two synchronizer stages, and reaches the partitions one core
-edge later. A transfer whose response handshake comes before the core reset
-acts ends as usual. A write that a core reset interrupts may or may not have
-taken effect, and it changes no other word. On ``vgm_top_w512`` an entry
-write takes effect with its ninth bits or not at all. A transfer that the
-core domain has taken when the AXI4-Lite reset arrives is completed inside
-the core domain, and its response is dropped. The write ready and read ready outputs stay 0 after either reset until both
-domains are out of reset and the core domain is idle.
+The AXI4-Lite reset passes two synchronizer stages and acts from the third
+``axi_aclk`` edge after it falls. The core reset passes three stages, acts
+from the fourth ``clk_core`` edge after it falls, and reaches the partitions
+one core edge later. The AXI4-Lite slave sees the core reset after its second
+stage, one core edge before it acts, so no transfer is taken after the edge
+at which the core reset acts until the core domain has left reset. A transfer whose response handshake comes before the
+core reset acts ends as usual. A transfer taken at the edge at which the core
+reset acts ends with SLVERR. Its SLVERR response comes during the reset,
+within 4 ``clk_core`` cycles of the edge at which the reset acts. A write that
+a core reset interrupts may or may not have taken effect, and it changes no
+other word. On ``vgm_top_w512`` an entry write takes effect with its ninth
+bits or not at all. A transfer that the core domain has taken when the
+AXI4-Lite reset arrives is completed inside the core domain, and its response
+is dropped. The write ready and read ready outputs stay 0 after either reset
+until both domains are out of reset and the core domain is idle.
 
 On ``vgm_top_w512`` an entry write takes its ninth bits from EXT, which a
 reset or the first attempt may have cleared, so it cannot simply be
@@ -192,12 +206,14 @@ Reset               Minimum length
 ``axi_aresetn``     12 ``axi_aclk`` cycles
 ==================  ==================================
 
-The core domain leaves reset on the third ``clk_core`` edge after
+The core domain leaves reset on the fourth ``clk_core`` edge after
 ``rst_core_n`` rises, and every partition leaves reset on the same cycle.
 ``dac<p>_valid`` rises within 16 ``clk_core`` cycles after ``rst_core_n``
 rises, on the same cycle in every partition, and stays high. While it is high,
-``dac<p>_gate`` alternates every cycle. After reset every coefficient, offset
-and vector is 0, so the samples are 0 until the first run.
+``dac<p>_gate`` alternates every cycle. ``dac<p>_gate`` is 0 while
+``dac<p>_valid`` is 0, and the first valid sample after reset carries gate tag
+0. After reset every coefficient, offset and vector is 0, so the samples are 0
+until the first run.
 
 3. Address map and registers
 ============================
@@ -335,9 +351,14 @@ Address    Name          Access  Reset          Fields
 0x05004    PROGRAM       RW      0x00000000     7:0 FIRST entry, 15:8 LAST entry,
                                                 23:16 LOOPS (plays of the sequence minus 1)
 0x05008    STATUS        RO      0x00000000     0: RUNNING. 15:8: ENTRY, the entry playing,
-                                                after a run the last entry played.
+                                                after a run the last entry played. ENTRY
+                                                changes two edges before edge A of the
+                                                entry's first word (section 4.2), and a run
+                                                stopped before its first word leaves it as
+                                                it was.
 0x0500C    IGNORED       RO/WC   0x00000000     15:0: triggers and starts ignored while running,
-                                                held at 0xFFFF. A write of any value clears it.
+                                                held at 0xFFFF. Any write clears it, whatever
+                                                its data and strobes.
 0x05010    ID            RO      0x56474D3n     31:8: 0x56474D. 7:4: revision, 3. 3:0: FIR_TAPS (n).
 0x05014    SIZE          RO      constant       31:0: words in the waveform memory, 0x00000100
                                                 (256) on ``vgm_top``, 0x00000200 (512) on
@@ -487,8 +508,10 @@ Each entry plays REPEAT+1 times, and the sequence plays LOOPS+1 times. A play
 of an entry reads L words (section 3.3) from word START onward, modulo N
 (256 on ``vgm_top``, 512 on ``vgm_top_w512``). Every play of an entry is a
 segment. One word is read every 8 cycles, with no gap between segments, and
-each word gives four vectors, one every 2 cycles, sample time 0 first. STATUS.RUNNING is 1 from the start until the
-last word of the run is read. A write of 1 to CTRL.STOP ends the run. Words
+each word gives four vectors, one every 2 cycles, sample time 0 first. A run
+is in progress, and STATUS.RUNNING is 1, from edge T+1 to the later of the
+edge before edge A of its last word and edge W of a STOP. A write of 1 to
+CTRL.STOP ends the run. Words
 are read as usual up to 2 cycles after the edge at which the core domain takes
 the write (section 4.3), and no word is read later.
 
@@ -496,7 +519,7 @@ Each segment is computed with its own set. Before a segment's first vector, its
 SET is preloaded in every partition, and the active coefficients and offsets
 change to it on that vector, for both gates, on the same cycle in all four
 partitions. The first segment of a run is preloaded before the run's first
-word is read.
+word is read. No preload follows the last segment of a run.
 
 After a run, the last vector of the run stays on the partitions' inputs and is
 computed every 2 cycles with the last segment's set, and the FIR keeps running,
@@ -545,8 +568,10 @@ wraps to word 0.
 The slave handles one transfer at a time. It asserts ``s_axi_awready`` and
 ``s_axi_wready`` together for one cycle once both ``s_axi_awvalid`` and
 ``s_axi_wvalid`` are high, and ``s_axi_arready`` for one cycle once
-``s_axi_arvalid`` is high. A write and a read presented together are taken
-write first. A write is presented once both its address and its data are
+``s_axi_arvalid`` is high. A transfer is taken only on an ``axi_aclk`` edge
+at which its VALIDs and READY are all high. A transfer whose VALIDs fall
+before that edge, as a master in reset lowers them, is not taken and has no
+effect. A write and a read presented together are taken write first. A write is presented once both its address and its data are
 valid, so a read can be taken ahead of a write whose data has not come. The next
 transfer is taken only after the response handshake of the last one. ``s_axi_bresp`` and ``s_axi_rresp`` are OKAY (0) or SLVERR (2).
 Responses are held until taken.
@@ -555,7 +580,10 @@ The core domain takes a write to a control register or to EXT on the second
 ``clk_core`` rising edge after the ``axi_aclk`` rising edge of its address and
 data handshake, at every phase of the clocks that section 2.1 allows. The
 register holds the new value from that edge on, and START, STOP and the clear
-of IGNORED act at that edge. The write response comes later.
+of IGNORED act at that edge. A trigger edge or START at that edge sees the
+new ARM and PROGRAM. The write response comes later. A read of a control
+register returns it as it stands before edge W, counted from its address
+handshake as for a write, and a read of SETS as a read of CLIP (section 3.5).
 
 4.4 Shared memories and registers
 ---------------------------------
@@ -595,17 +623,20 @@ coefficient memory                   response. The active and shadow registers c
                                      effect at the next preload of that set.
 PROGRAM written during a run         The running sequence keeps the FIRST, LAST and LOOPS that
                                      it started with.
-FIR tap written during a run         The tap changes from the next sample of its gate after
-                                     the write is taken, one tap at a time, so samples during a
+FIR tap written during a run         A tap write is taken at edge W as a write to CLIP
+                                     (section 3.5), and every sample on ``dac<p>_data`` after
+                                     edge W+6 or later uses the new tap, so samples during a
                                      series of tap writes use a mix of old and new taps.
 START and a trigger edge together    When idle, one run starts and the other is counted as
                                      ignored. While running, both are counted.
 START and STOP in one write          When idle, the run starts and STOP is ignored. While
                                      running, the run stops and START is counted as ignored.
+STOP and a trigger edge together     As START and STOP in one write.
 STOP before the first word           The run ends without reading a word. The first segment's
                                      set may already be in the shadow registers.
-IGNORED written as an event comes    The count is cleared and the event of that cycle is
-                                     counted.
+IGNORED written as an event comes    The count is cleared at edge W of the write. A trigger
+                                     edge or START at edge W or later is counted after the
+                                     clear, and one before edge W is cleared with the count.
 CLIP cleared as a flag sets          A flag that a sample sets on the edge at which a write
                                      clears it stays set. The other flags of the write are
                                      cleared.

@@ -270,8 +270,12 @@ and the integration notes state it as a requirement on the chip.
 ----------
 
 ``rst_core_n`` and ``axi_aresetn`` are synchronized on both edges into their
-own domains by two plain flip-flops, and every register clears synchronously
-from the synchronized reset. The assertion of a reset therefore moves SRAM pins
+own domains, ``axi_aresetn`` by two plain flip-flops and ``rst_core_n`` by
+three, and every register clears synchronously from the synchronized reset.
+The AXI4-Lite slave takes the core reset from the second of the three stages,
+and on release from the third, so it stops accepting transfers one core edge
+before the core registers clear and starts again only when they have left
+reset. The assertion of a reset therefore moves SRAM pins
 and signals into the other domain only on clock edges, within their timed hold
 windows. The partition reset ``rst_n`` is one more synchronizer stage in each
 broadcast stage, so every partition enters and leaves reset on the same cycle.

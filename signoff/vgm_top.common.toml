@@ -138,7 +138,7 @@ reason = "the only responses are OKAY and SLVERR, whose bit 0 is 0"
 scheme = "reset"
 from   = ["rst_core_n", "axi_aresetn"]
 modes  = ["func"]
-reason = "outside pins, each synchronized on both edges into its own domain by two plain flops"
+reason = "outside pins, each synchronized on both edges into its own domain by plain flops, two for axi_aresetn and three for rst_core_n"
 
 [[crossing]]
 scheme = "other"
