@@ -46,9 +46,11 @@ timing-correlation:
 	@cat $(CORRELATION_OUT)/report.txt
 
 # Bad inputs: a sign-off report cut short and a database that is not there
-# must stop the comparison before a table is printed, and a copy of
-# sign-off's reports with the worst setup slack at slow made 0.3 ns worse
-# must fail the worst-slack check.
+# must stop the comparison before a table is printed, a copy of sign-off's
+# reports with the worst setup slack at slow made 0.3 ns worse must fail the
+# worst-slack check, and a copy of the partition's explanations whose start
+# pattern names only the flow's start must fail the items it explained,
+# whose paths start elsewhere in sign-off.
 CORRELATION_CASES ?= $(BUILD)/correlation/cases
 
 timing-correlation-cases:
@@ -66,4 +68,12 @@ timing-correlation-cases:
 	  CORRELATION_OUT=$(CORRELATION_CASES)/moved > $(CORRELATION_CASES)/moved.log 2>&1
 	grep '^  FAIL  *slow  *setup  *worst  ' $(CORRELATION_CASES)/moved.log
 	grep '^FAIL timing correlation of .*, [1-9][0-9]* FAIL of ' $(CORRELATION_CASES)/moved.log
-	@echo "timing correlation failed on all three bad inputs"
+	sed 's/^\(slow  *setup  *\)u_dot_product.gate_value\*/\1u_dot_product.gate_value[1]*/' \
+	  flow/vgm_part/timing_differences.txt > $(CORRELATION_CASES)/start_differences.txt
+	! grep -q 'gate_value\*' $(CORRELATION_CASES)/start_differences.txt
+	! $(MAKE) --no-print-directory timing-correlation LEVEL=vgm_part GRADE=150 \
+	  CORRELATION_DIFFERENCES=$(CORRELATION_CASES)/start_differences.txt \
+	  CORRELATION_OUT=$(CORRELATION_CASES)/start > $(CORRELATION_CASES)/start.log 2>&1
+	grep '^  FAIL  *slow  *setup  *flow [0-9]*  *u_fir.product\[0\]' $(CORRELATION_CASES)/start.log
+	grep '^FAIL timing correlation of vgm_part .*, [1-9][0-9]* FAIL of ' $(CORRELATION_CASES)/start.log
+	@echo "timing correlation failed on all four bad inputs"

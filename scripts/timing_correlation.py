@@ -154,24 +154,34 @@ class Explanation:
     line: int
     corner: str
     check: str
+    start: str
     pattern: str
     limit: float
     reason: str
     matched: int = 0
     used: int = 0
 
-    def matches(self, corner, check, pin):
-        # Only * and ? are wildcards, because endpoint names hold brackets.
-        expression = re.escape(self.pattern).replace(r"\*", ".*").replace(r"\?", ".")
-        return corner == self.corner and check == self.check and re.fullmatch(expression, pin) is not None
+    def matches(self, corner, check, starts, pin):
+        # The start pattern must match the start of every path that the item
+        # compares, and an item with a side that times no path matches none.
+        if corner != self.corner or check != self.check or not starts or None in starts:
+            return False
+        return (all(wildcard(self.start, start) for start in starts)
+                and wildcard(self.pattern, pin))
 
     def label(self):
-        return f"line {self.line} ({self.corner} {self.check} {self.pattern})"
+        return f"line {self.line} ({self.corner} {self.check} from {self.start} to {self.pattern})"
+
+
+def wildcard(pattern, name):
+    # Only * and ? are wildcards, because pin names hold brackets.
+    expression = re.escape(pattern).replace(r"\*", ".*").replace(r"\?", ".")
+    return re.fullmatch(expression, name) is not None
 
 
 def read_explanations(path):
-    """Entries of CORNER CHECK ENDPOINT LIMIT REASON, the reason going on in
-    indented lines below"""
+    """Entries of CORNER CHECK START ENDPOINT LIMIT REASON, the reason going
+    on in indented lines below"""
     explanations = []
     for number, line in enumerate(read_lines(path), 1):
         text = line.split("#", 1)[0].rstrip()
@@ -182,17 +192,17 @@ def read_explanations(path):
                 fail(f"{path}:{number}: reason without an entry")
             explanations[-1].reason += " " + text.strip()
             continue
-        fields = text.split(None, 4)
-        if len(fields) < 4 or fields[0] not in CORNERS or fields[1] not in CHECKS:
+        fields = text.split(None, 5)
+        if len(fields) < 5 or fields[0] not in CORNERS or fields[1] not in CHECKS:
             fail(f"{path}:{number}: unreadable explanation '{line}'")
         try:
-            limit = float(fields[3])
+            limit = float(fields[4])
         except ValueError:
-            fail(f"{path}:{number}: unreadable limit '{fields[3]}'")
+            fail(f"{path}:{number}: unreadable limit '{fields[4]}'")
         if limit <= 0:
-            fail(f"{path}:{number}: limit {fields[3]} ns is not positive")
-        reason = fields[4] if len(fields) == 5 else ""
-        explanations.append(Explanation(number, fields[0], fields[1], fields[2], limit, reason))
+            fail(f"{path}:{number}: limit {fields[4]} ns is not positive")
+        reason = fields[5] if len(fields) == 6 else ""
+        explanations.append(Explanation(number, fields[0], fields[1], fields[2], fields[3], limit, reason))
     for explanation in explanations:
         if not explanation.reason.strip():
             fail(f"{path}:{explanation.line}: explanation without a reason")
@@ -210,6 +220,7 @@ class Item:
     check: str
     name: str          # worst, sign-off N or flow N
     endpoint: str      # endpoint that an explanation must name
+    starts: tuple      # starts of the compared paths, None for a side without one
     signoff: float
     flow: float
     note: str
@@ -225,7 +236,7 @@ class Item:
             return
         self.result = "FAIL"
         for explanation in explanations:
-            if not explanation.matches(self.corner, self.check, self.endpoint):
+            if not explanation.matches(self.corner, self.check, self.starts, self.endpoint):
                 continue
             explanation.matched += 1
             if math.isnan(self.difference()) or abs(self.difference()) > explanation.limit:
@@ -247,30 +258,31 @@ def check_items(corner, check, signoff, flow):
     signoff_pin = signoff.ranked(side)[0]
     flow_worst = own[flow_pin][0]
     signoff_worst = signoff.worst(side, signoff_pin)[0]
+    starts = (own[flow_pin][1], signoff.worst(side, signoff_pin)[2])
     if flow_worst < signoff_worst:
         endpoint, note = flow_pin, f"sign-off's worst at {signoff_pin}"
     else:
         endpoint, note = signoff_pin, f"flow's worst at {flow_pin}"
-    items.append(Item(corner, check, "worst", endpoint, signoff_worst, flow_worst, note,
+    items.append(Item(corner, check, "worst", endpoint, starts, signoff_worst, flow_worst, note,
                       abs(flow_worst - signoff_worst) > LIMIT))
 
     # Sign-off's worst endpoints, each timed alike by the flow
     for rank, pin in enumerate(signoff.ranked(side)[:CHECKED], 1):
         slack, mode, start = signoff.worst(side, pin)
         if pin not in own:
-            items.append(Item(corner, check, f"sign-off {rank}", pin, slack, math.nan,
+            items.append(Item(corner, check, f"sign-off {rank}", pin, (start, None), slack, math.nan,
                               f"{mode}, not timed by the flow", True))
             continue
         mine, begin = own[pin][0], own[pin][1]
         note = mode if begin == start else f"{mode}, the flow's from {begin}"
-        items.append(Item(corner, check, f"sign-off {rank}", pin, slack, mine, note,
+        items.append(Item(corner, check, f"sign-off {rank}", pin, (start, begin), slack, mine, note,
                           abs(mine - slack) > LIMIT))
 
     # The flow's worst endpoints, each timed by sign-off from the same start
     for rank, pin in enumerate(sorted(own, key=lambda pin: (own[pin][0], pin))[:CHECKED], 1):
         mine, start = own[pin][0], own[pin][1]
         if pin not in signoff.paths[side]:
-            items.append(Item(corner, check, f"flow {rank}", pin, math.nan, mine,
+            items.append(Item(corner, check, f"flow {rank}", pin, (start, None), math.nan, mine,
                               f"from {start}, not timed by sign-off", True))
             continue
         slack, mode, other = signoff.worst(side, pin)
@@ -279,7 +291,7 @@ def check_items(corner, check, signoff, flow):
             note = f"from {start} ({', '.join(modes)})"
         else:
             note = f"from {start}, sign-off's from {other} ({mode})"
-        items.append(Item(corner, check, f"flow {rank}", pin, slack, mine, note, not modes))
+        items.append(Item(corner, check, f"flow {rank}", pin, (start, other), slack, mine, note, not modes))
     return items
 
 
