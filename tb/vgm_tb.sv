@@ -98,7 +98,6 @@ module vgm_tb;
   int    monitor_errors;
   int    monitor_writes;
   int    monitor_reads;
-  int    monitor_withdrawals;
   int    model_notes;
   string test_name;
 
@@ -673,8 +672,7 @@ module vgm_tb;
     .rready       (s_axi_rready),
     .errors       (monitor_errors),
     .writes_taken (monitor_writes),
-    .reads_taken  (monitor_reads),
-    .withdrawals  (monitor_withdrawals)
+    .reads_taken  (monitor_reads)
   );
 
   // --------------------------------------------------------------------------
@@ -3555,13 +3553,12 @@ module vgm_tb;
   task automatic withdraw_transfer(input bit is_write, input logic [16:0] address, input logic [31:0] data,
                                    input int phase, input string check);
     int first_edge;
-    int withdrawals;
     bit early_ready;
     bit late_ready;
+    bit valid_left;
 
     wait_cycles(6);
     axi_drive_point();
-    withdrawals = monitor_withdrawals;
     if (is_write) begin
       s_axi_awaddr  = address;
       s_axi_wdata   = data;
@@ -3582,6 +3579,10 @@ module vgm_tb;
 
     @(posedge axi_aclk);
     late_ready = is_write ? s_axi_awready & s_axi_wready : s_axi_arready;
+    valid_left = s_axi_awvalid | s_axi_wvalid | s_axi_arvalid;
+    if (valid_left) begin
+      fail(check, $sformatf("a VALID still high at edge %0d, after the AXI4-Lite reset fell", core_edge));
+    end
     if (early_ready || !late_ready) begin
       fail(check, $sformatf("readies %0d at edge %0d and %0d at edge %0d, the VALIDs withdrawn between them",
                             early_ready, first_edge, late_ready, core_edge));
@@ -3591,9 +3592,6 @@ module vgm_tb;
     reset_jitter();
     reset_axi_release();
     mirror.axi_reset();
-    if (monitor_withdrawals != withdrawals + 1) begin
-      fail(check, $sformatf("the monitor saw %0d withdrawals, 1 driven", monitor_withdrawals - withdrawals));
-    end
   endtask
 
   // Writes of a waveform lane, of CTRL with START and of an entry, and a

@@ -25,8 +25,7 @@ module vgm_tb_axi_monitor (
   input  logic        rready,
   output int          errors,
   output int          writes_taken,
-  output int          reads_taken,
-  output int          withdrawals
+  output int          reads_taken
 );
 
   import vgm_tb_pkg::*;
@@ -65,7 +64,6 @@ module vgm_tb_axi_monitor (
     errors           = 0;
     writes_taken     = 0;
     reads_taken      = 0;
-    withdrawals      = 0;
     write_open       = 0;
     read_open        = 0;
     edge_count       = 0;
@@ -103,15 +101,6 @@ module vgm_tb_axi_monitor (
     core_reset_edges = rst_core_n ? 0 : core_reset_edges + 1;
 
     if (!axi_aresetn) begin
-
-      // A master in reset may lower a VALID without a handshake (AXI4
-      // A3.1.2), so the held rules below are not applied here. The
-      // withdrawal is counted for the bench instead.
-      if ((last_awvalid && !last_awready && !awvalid) || (last_wvalid && !last_wready && !wvalid)
-          || (last_arvalid && !last_arready && !arvalid)) begin
-        withdrawals = withdrawals + 1;
-      end
-
       write_open       = 0;
       read_open        = 0;
       write_shown_edge = -1;
