@@ -48,6 +48,10 @@ FLOW_RCX_OPTIONS ?= -lef_res
 FLOW_CAP_SCALE  ?= slow 1.12 typ 1.00 fast 0.88
 
 LAYOUT_VIEWER ?= openroad
+
+# The tops' antenna list after routing is read by the open OpenROAD's
+# checker (flow/vgm_top/antenna_nets.tcl).
+ANTENNA_CHECKER ?= openroad
 GDS_MERGE     ?= klayout
 
 # The constraints take the port reference from the sign-off helper.

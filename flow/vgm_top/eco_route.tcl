@@ -35,8 +35,14 @@ global_route -start_incremental
 
 # The first round makes the planned edits. The second sizes cells for setup
 # on the layout that the first extracted, whose rerouted nets the first
-# round could only estimate.
-source [dict get {5_eco flow/vgm_top/eco.tcl 5_eco_setup flow/vgm_top/eco_setup.tcl} $stage]
+# round could only estimate. The third puts diodes where the second left a
+# net over an antenna ratio.
+set eco_scripts {
+  5_eco         flow/vgm_top/eco.tcl
+  5_eco_setup   flow/vgm_top/eco_setup.tcl
+  5_eco_antenna flow/vgm_top/eco_antenna.tcl
+}
+source [dict get $eco_scripts $stage]
 
 regions_adopt $region_reach
 detailed_placement
@@ -61,7 +67,10 @@ global_route -end_incremental
 # Detailed route
 # ----------------------------------------------------------------------------
 
-flow_detailed_route $stage $detail_layers $antenna_cell $antenna_margin $antenna_rounds
+# A round that changed no net leaves the routed layout as it was.
+if {$touched > 0} {
+  flow_detailed_route $stage $detail_layers $antenna_cell $antenna_margin $antenna_rounds
+}
 flow_save $stage
 
 # ----------------------------------------------------------------------------

@@ -118,6 +118,25 @@ $(B_vgm_top)/$(1).odb: $(B_vgm_top)/$(1).stamp
 	  || { tail -20 $(B_vgm_top)/$(1).log; exit 1; }
 endef
 
+# Gate pins over an antenna ratio on a routed stage, by the open checker,
+# which reads the SRAM pins' partial metal areas as sign-off does where the
+# router's checker credits them away (runs 039 and 042): $(1) is the build
+# folder, $(2) the stage and $(3) the views. The list after the diodes must
+# be empty.
+define antenna_list
+$(1)/$(2)_antenna.txt: $(1)/$(2).odb $(TOP_FLOW)/antenna_nets.tcl
+	ANTENNA_DEF=$(1)/$(2).def ANTENNA_LEFS="$(3)" ANTENNA_REPORT=$(1)/$(2)_antenna.rpt \
+	ANTENNA_OUT=$$@.new $(ANTENNA_CHECKER) -threads $(THREADS) -no_init -no_splash -exit \
+	  $(TOP_FLOW)/antenna_nets.tcl > $(1)/$(2)_antenna.log 2>&1 \
+	  || { tail -20 $(1)/$(2)_antenna.log; exit 1; }
+	@mv $$@.new $$@
+	@grep '^antenna nets:' $(1)/$(2)_antenna.log
+
+$(1)/$(2)_antenna.clear: $(1)/$(2)_antenna.txt
+	@if [ -s $$< ]; then echo "antenna: gate pins still over a ratio on $(2):"; cat $$<; exit 1; fi
+	@touch $$@
+endef
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -191,7 +210,13 @@ $(eval $(call top_late_stage,5_1_global_route,4_clock,$(TOP_FLOW)/global_route.t
 $(eval $(call top_late_stage,5_route,5_1_global_route,$(TOP_FLOW)/detail_route.tcl,1))
 $(eval $(call top_late_stage,5_eco,5_route,$(TOP_FLOW)/eco_route.tcl,1,$(TOP_FLOW)/eco.tcl))
 $(eval $(call top_late_stage,5_eco_setup,5_eco,$(TOP_FLOW)/eco_route.tcl,1,$(TOP_FLOW)/eco_setup.tcl))
-$(eval $(call top_late_stage,final,5_eco_setup,$(TOP_FLOW)/finish.tcl,1))
+$(eval $(call top_late_stage,5_eco_antenna,5_eco_setup,$(TOP_FLOW)/eco_route.tcl,1,$(TOP_FLOW)/eco_antenna.tcl $(B_vgm_top)/5_eco_setup_antenna.txt))
+$(eval $(call top_late_stage,final,5_eco_antenna,$(TOP_FLOW)/finish.tcl,1))
+$(eval $(call antenna_list,$(B_vgm_top),5_eco_setup,$(TOP_LEFS)))
+$(eval $(call antenna_list,$(B_vgm_top),5_eco_antenna,$(TOP_LEFS)))
+
+$(B_vgm_top)/5_eco_antenna.stamp: $(B_vgm_top)/5_eco_setup_antenna.txt
+$(B_vgm_top)/final.stamp: $(B_vgm_top)/5_eco_antenna_antenna.clear
 
 # Layout stream with the kit's cells and SRAMs and the partition's layout
 PART_GDS       ?= $(BUILD)/vgm_part/final.gds

@@ -214,7 +214,13 @@ $(eval $(call w512_late_stage,5_1_global_route,4_clock,$(TOP_FLOW)/global_route.
 $(eval $(call w512_late_stage,5_route,5_1_global_route,$(TOP_FLOW)/detail_route.tcl,1))
 $(eval $(call w512_late_stage,5_eco,5_route,$(TOP_FLOW)/eco_route.tcl,1,flow/vgm_top/eco.tcl))
 $(eval $(call w512_late_stage,5_eco_setup,5_eco,$(TOP_FLOW)/eco_route.tcl,1,flow/vgm_top/eco_setup.tcl))
-$(eval $(call w512_late_stage,final,5_eco_setup,$(TOP_FLOW)/finish.tcl,1))
+$(eval $(call w512_late_stage,5_eco_antenna,5_eco_setup,$(TOP_FLOW)/eco_route.tcl,1,flow/vgm_top/eco_antenna.tcl $(B_vgm_top_w512)/5_eco_setup_antenna.txt))
+$(eval $(call w512_late_stage,final,5_eco_antenna,$(TOP_FLOW)/finish.tcl,1))
+$(eval $(call antenna_list,$(B_vgm_top_w512),5_eco_setup,$(W512_LEFS)))
+$(eval $(call antenna_list,$(B_vgm_top_w512),5_eco_antenna,$(W512_LEFS)))
+
+$(B_vgm_top_w512)/5_eco_antenna.stamp: $(B_vgm_top_w512)/5_eco_setup_antenna.txt
+$(B_vgm_top_w512)/final.stamp: $(B_vgm_top_w512)/5_eco_antenna_antenna.clear
 
 # Picture of the overflow left where detailed routing starts
 congestion-vgm_top_w512: $(B_vgm_top_w512)/5_1_congestion.png
