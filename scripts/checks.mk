@@ -243,8 +243,8 @@ bench-ninth-cases:
 	! BENCH_BUILD=$(NINTH_CASES)/bench bash scripts/run_bench.sh $(NINTH_CASES)/vgm_top_w512.json \
 	  > $(NINTH_CASES)/bench.log 2>&1 || { cat $(NINTH_CASES)/bench.log; \
 	  echo "the ninth-bit runs passed on the copy that splits the entry"; exit 1; }
-	grep -q 'CHECK ninth_table_reads FAIL' $(NINTH_CASES)/bench/vgm_top_w512/test_playback_axi_offset_ns_0_falling_ninth.log
-	grep -q 'CHECK ninth_table_reads FAIL' $(NINTH_CASES)/bench/vgm_top_w512/test_swap_axi_offset_ns_0.5_falling_ninth.log
+	grep -q 'CHECK ninth_table_reads FAIL' $(NINTH_CASES)/bench/vgm_top_w512/test_playback_axi_offset_ns_0_falling_handover_ninth.log
+	grep -q 'CHECK ninth_table_reads FAIL' $(NINTH_CASES)/bench/vgm_top_w512/test_swap_axi_offset_ns_0.5_falling_handover_ninth.log
 	@echo "the ninth-bit runs failed on the copy that splits the entry, on the table reads during playback"
 
 # ----------------------------------------------------------------------------
