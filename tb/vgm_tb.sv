@@ -342,6 +342,17 @@ module vgm_tb;
   int          reader_addresses [$];
   bit          sram_coefficient [$];
 
+  // edges at which the lines of the timed run are seen on the DAC ports
+  localparam int LATENCY_REACH = 4;
+
+  int          latency_first;
+  int          latency_base;
+  int          latency_count;
+  int          latency_position;
+  int          latency_offset;
+  int          latency_unseen;
+  int          latency_offsets [2 * LATENCY_REACH + 1];
+
   initial begin
     valid_seen      = 1'b0;
     last_valid      = '0;
@@ -352,6 +363,8 @@ module vgm_tb;
     figure_lines    = 0;
     latency_slot    = -1;
     latency_trigger = 0;
+    latency_first   = -1;
+    latency_count   = 0;
     sram_record     = 1'b0;
     case_name       = "";
     for (int c = 0; c < CHECK_SLOTS; c++) check_active[c] = 1'b0;
@@ -378,9 +391,7 @@ module vgm_tb;
     while (core_edge <= edge_number) @(negedge clk_core);
   endtask
 
-  // One line of a check, with the gap of each gate. In the latency check the
-  // line of word n of the run counts from the edge at which the waveform
-  // SRAMs took its address, the n-th reader read since the trigger.
+  // one line of a check, with the gap of each gate
   function automatic void expected_line(int slot);
     int          edge_number;
     int          position;
@@ -388,7 +399,6 @@ module vgm_tb;
     bit          all_valid;
     logic [71:0] sample;
     int          gate;
-    int          latency;
 
     position    = check_position[slot];
     edge_number = check_first[slot] + position;
@@ -412,16 +422,55 @@ module vgm_tb;
         check_last[slot][p][gate] = edge_number;
       end
     end
-    if (slot == latency_slot && position / 8 < latency_words.size()) begin
+    check_position[slot]   = position + 1;
+  endfunction
+
+  // Latency of one line of the timed run, from the read of its word (the
+  // n-th reader read since the trigger for word n) to the edge at which the
+  // line is seen on the ports. The search starts at the offset of the line
+  // before, since many lines equal the line two edges away and the nearest
+  // match would then belong to another sample time. A line not seen within
+  // LATENCY_REACH edges is timed at its expected edge and counted.
+  function automatic void latency_line();
+    int          position;
+    int          expected_edge;
+    int          seen_edge;
+    int          offset;
+    int          latency;
+    logic [67:0] line;
+    bit          all_valid;
+    bit          found;
+
+    position      = latency_position;
+    expected_edge = latency_first + position;
+    seen_edge     = expected_edge;
+    found         = 1'b0;
+    for (int distance = 0; distance <= 2 * LATENCY_REACH && !found; distance++) begin
+      for (int sign = 1; sign >= -1 && !found; sign -= 2) begin
+        offset = latency_offset + sign * distance;
+        if (offset >= -LATENCY_REACH && offset <= LATENCY_REACH && !(distance == 0 && sign < 0)) begin
+          line = observed_line(expected_edge + offset, all_valid);
+          if (all_valid && line == case_expected[latency_base + position]) begin
+            found          = 1'b1;
+            seen_edge      = expected_edge + offset;
+            latency_offset = offset;
+          end
+        end
+      end
+    end
+    if (found) latency_offsets[seen_edge - expected_edge + LATENCY_REACH]++;
+    else latency_unseen++;
+
+    if (position / 8 < latency_words.size()) begin
       if (position / 8 < reader_edges.size()) begin
-        latency = edge_number - reader_edges[position / 8];
+        latency = seen_edge - reader_edges[position / 8];
         if (latency > figure_latency) figure_latency = latency;
         figure_lines = figure_lines + 1;
       end else if (position % 8 == 0) begin
         fail("latency_read", $sformatf("no read of word %0d of the run seen at the waveform SRAMs", position / 8));
       end
     end
-    check_position[slot]   = position + 1;
+    latency_position = position + 1;
   endfunction
 
   always @(negedge clk_core) begin
@@ -487,6 +536,17 @@ module vgm_tb;
           checks_active      = checks_active - 1;
         end
       end
+    end
+
+    // timed run, each line once its whole window is seen
+    if (latency_slot >= 0 && latency_first < 0 && check_first[latency_slot] >= 0) begin
+      latency_first = check_first[latency_slot];
+      latency_base  = check_base[latency_slot];
+      latency_count = check_count[latency_slot];
+    end
+    while (latency_first >= 0 && latency_position < latency_count
+           && latency_first + latency_position + LATENCY_REACH < core_edge) begin
+      latency_line();
     end
   end
 
@@ -614,8 +674,14 @@ module vgm_tb;
     sram_read_instance.delete();
     reader_edges.delete();
     reader_addresses.delete();
-    latency_trigger = trigger_edge;
-    sram_record     = 1'b1;
+    latency_first    = -1;
+    latency_count    = 0;
+    latency_position = 0;
+    latency_offset   = 0;
+    latency_unseen   = 0;
+    foreach (latency_offsets[i]) latency_offsets[i] = 0;
+    latency_trigger  = trigger_edge;
+    sram_record      = 1'b1;
   endfunction
 
   // The reads in the order of the run's words, the first at T+11 or T+12
@@ -642,6 +708,25 @@ module vgm_tb;
       end
     end
     latency_slot = -1;
+  endfunction
+
+  // where the lines of the timed run were seen, against their expected edges
+  function automatic void latency_report();
+    string seen;
+
+    if (latency_first < 0) return;
+    seen = "";
+    foreach (latency_offsets[i]) begin
+      if (latency_offsets[i] > 0) begin
+        seen = {seen, $sformatf(" %0d at %s%0d", latency_offsets[i], (i >= LATENCY_REACH) ? "+" : "", i - LATENCY_REACH)};
+      end
+    end
+    $display("LATENCY %0d lines of the run searched at the DAC ports, %0d timed from a read, offset from the expected edge:%s",
+             latency_position, figure_lines, (seen == "") ? " none" : seen);
+    if (latency_unseen > 0) begin
+      $display("NOTE %0d lines of the timed run not seen within %0d edges of the expected edge, timed at that edge",
+               latency_unseen, LATENCY_REACH);
+    end
   endfunction
 
   // --------------------------------------------------------------------------
@@ -1779,16 +1864,22 @@ module vgm_tb;
     virus_start_ns  = 0;
     virus_end_ns    = 0;
     replay("workload", loaded);
-    latency_mark = error_mark();
-    latency_finish();
-    if (figure_lines == 0) fail("workload_figures", "no compared samples");
-    if (virus_start_ns == 0) fail("workload_window", "no trigger in the workload case");
-    $display("FIGURE sample_interval_cycles %0d", figure_interval);
-    $display("FIGURE latency_cycles %0d", figure_latency);
 
     // The power window covers the playback alone, not the loading before it
     // nor the CLIP reads after it.
     if (virus_end_ns == 0) virus_end_ns = int'($realtime);
+
+    // The last lines of the timed run are searched up to LATENCY_REACH edges
+    // after their stream check ends, so the wait follows the end of the read
+    // log.
+    latency_mark = error_mark();
+    latency_finish();
+    while (latency_first >= 0 && latency_position < latency_count) @(negedge clk_core);
+    latency_report();
+    if (figure_lines == 0) fail("workload_figures", "no compared samples");
+    if (virus_start_ns == 0) fail("workload_window", "no trigger in the workload case");
+    $display("FIGURE sample_interval_cycles %0d", figure_interval);
+    $display("FIGURE latency_cycles %0d", figure_latency);
     $display("FIGURE virus_start_ns %0d", virus_start_ns);
     $display("FIGURE virus_end_ns %0d", virus_end_ns);
     if (figure_interval != 2) fail("sample_interval", $sformatf("longest gap %0d cycles", figure_interval));
