@@ -6,7 +6,6 @@
     "rtl/vgm_sram_256x32.sv",
     "rtl/vgm_clock_gate.sv",
     "rtl/vgm_reset_sync.sv",
-    "rtl/vgm_reset_sync_tap.sv",
     "rtl/vgm_part_cfg.sv",
     "rtl/vgm_coef_store.sv",
     "rtl/vgm_dot_product.sv",

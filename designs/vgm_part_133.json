@@ -29,7 +29,6 @@
     "files": [
       "rtl/vgm_sram_256x32.sv",
       "rtl/vgm_reset_sync.sv",
-      "rtl/vgm_reset_sync_tap.sv",
       "rtl/vgm_axi_slave.sv",
       "rtl/vgm_regs.sv",
       "rtl/vgm_sequencer.sv",

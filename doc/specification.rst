@@ -72,8 +72,6 @@ Module                  Function
 ``vgm_sram_256x48``     wrapper of RM_IHPSG13_1P_256x48_c2_bm_bist
 ``vgm_clock_gate``      wrapper of the scan-enabled clock gate sg13g2_slgcp_1
 ``vgm_reset_sync``      reset synchronizer with ``test_mode`` bypass
-``vgm_reset_sync_tap``  core reset synchronizer of three stages with a tap after
-                        the second, both with ``test_mode`` bypass
 ======================  ============================================================
 
 ``vgm_top`` takes the parameter ``WAVE_WORDS``, the number of waveform words,

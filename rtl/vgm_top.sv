@@ -65,18 +65,25 @@ module vgm_top
   logic slave_core_rst_n;
   logic axi_rst_n;
 
-  // The core registers take the reset after three stages and the AXI4-Lite
-  // slave after two, so the slave stops accepting at least one core edge
-  // before the reset acts. On release the slave waits for the third stage.
-  vgm_reset_sync_tap #(
-    .STAGES (3),
-    .TAP    (2)
+  vgm_reset_sync #(
+    .STAGES (2)
   ) u_core_reset (
     .clk       (clk_core),
     .rst_in_n  (rst_core_n),
     .test_mode (test_mode),
-    .rst_out_n (core_rst_n),
-    .rst_tap_n (core_rst_early_n)
+    .rst_out_n (core_rst_early_n)
+  );
+
+  // The core registers take the reset one stage after the AXI4-Lite slave
+  // sees it, so the slave stops accepting at least one core edge before the
+  // reset acts. On release the slave waits for the later stage.
+  vgm_reset_sync #(
+    .STAGES (1)
+  ) u_core_reset_late (
+    .clk       (clk_core),
+    .rst_in_n  (core_rst_early_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_rst_n)
   );
 
   assign slave_core_rst_n = core_rst_early_n & core_rst_n;

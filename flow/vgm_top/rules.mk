@@ -7,7 +7,7 @@ TOP_FLOW       := flow/vgm_top
 SETTINGS_vgm_top := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/floorplan.tcl $(TOP_FLOW)/grid.tcl
 STAGE_COMMON   := $(TOP_FLOW)/stage.tcl $(TOP_FLOW)/regions.tcl
 
-RTL_vgm_top    ?= $(RTL_vgm_part) rtl/vgm_sram_256x32.sv rtl/vgm_reset_sync_tap.sv rtl/vgm_axi_slave.sv \
+RTL_vgm_top    ?= $(RTL_vgm_part) rtl/vgm_sram_256x32.sv rtl/vgm_axi_slave.sv \
                   rtl/vgm_regs.sv rtl/vgm_sequencer.sv rtl/vgm_wave_reader.sv \
                   rtl/vgm_broadcast.sv rtl/vgm_top.sv
 SDC_vgm_top    ?= constraints/vgm_top/flow.sdc
