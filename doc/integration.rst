@@ -2,21 +2,21 @@
 Virtual-Gate Matrix Synthesizer: Integration Notes
 ==================================================
 
-Release 3.1 is built as two tops from one RTL. Each holds four copies of one
+Release 3.2 is built as two tops from one RTL. Each holds four copies of one
 hardened partition (``vgm_part``) and is placed between the DAC interface
 bank on the south edge and the control processor on the north edge.
-``vgm_top`` has a waveform memory of 256 words. It keeps the RTL of release
-3.0, which holds CTRL.FALLING and ID revision 3 of release 2.2, and the
-outline, pins and pin order of release 1.2. Release 3.1 lays out both tops
-anew on every layer with a changed flow, which times each top by mode, sizes
-down cells with setup margin and builds the clock trees for skew. One layout
-of ``vgm_top`` is built for 150 MHz and signed off at both 150 MHz and
-133 MHz, so the chip can take it in either grade. ``vgm_top_w512`` has a
-waveform memory of 512 words, runs at 133 MHz only and is 6,148 um wide,
-with the ports, pin sides and pin order of ``vgm_top``. Both tops hold the
-partition of release 2.1 unchanged, so its figures from release 2.1's runs
-hold for release 3.1. These notes give what the chip must provide and what
-it receives. Every figure names the run that made it.
+``vgm_top`` has a waveform memory of 256 words and keeps the outline, pins
+and pin order of release 1.2. Release 3.2 mends three faults of the RTL of
+release 3.1, at the AXI4-Lite slave, in IGNORED and in the core reset, and
+lays out both tops anew on every layer (section 1.2). ID still reads
+revision 3, as on release 2.2. One layout of ``vgm_top`` is built for
+150 MHz and signed off at both 150 MHz and 133 MHz, so the chip can take it
+in either grade. ``vgm_top_w512`` has a waveform memory of 512 words, runs
+at 133 MHz only and is 6,148 um wide, with the ports, pin sides and pin
+order of ``vgm_top``. Both tops hold the partition of release 2.1
+unchanged, so its figures from release 2.1's runs hold for release 3.2.
+These notes give what the chip must provide and what it receives. Every
+figure names the run that made it.
 
 1. Hand-off
 ===========
@@ -108,6 +108,10 @@ too (section 5). The first line of each SDC file names its level, mode and
 grade. ID reads revision 3 on both tops, as on release 2.2, and SIZE tells
 them apart (section 9).
 
+``make handoff`` collected the 89 views of release 3.2 into
+``build/handoff/`` (run 043). They make 91 files, because the DAC pin order
+of each top is one view written as CSV and RST.
+
 Release 3.0 (commit 97c932d), release 2.2 (commit 01bd434) and release 2.1
 (commit 2f62b0b) are no longer built by this tree but rebuilt from their own
 commits by ``make release-rebuild RELEASE=3.0``, ``RELEASE=2.2`` or
@@ -115,51 +119,68 @@ commits by ``make release-rebuild RELEASE=3.0``, ``RELEASE=2.2`` or
 (``make handoff-2.1`` for release 2.1) collects their views with that
 commit's own make into ``build/releases/<release>/build/handoff/``. Release
 3.0 was rebuilt with every recorded figure equal (run 038), and its views
-have not been collected again.
+have not been collected again. Release 3.1 (commit 7f557e8) is not built by
+this tree either, and ``make release-rebuild`` does not take it. Its views
+were collected in run 040.
 
 1.2 Changes
 -----------
 
-Both tops differ from release 3.0 as seen by the chip in the items of the
-following table. The RTL (commit e6477fb), the partition and the software's
-view are those of release 3.0.
+Both tops differ from release 3.1 as seen by the chip in the items of the
+following table. Release 3.1 kept the RTL of release 3.0, so the items of
+the RTL hold against release 3.0 as well.
 
 ==============================  ==================================================
-Item                            Release 3.1 against release 3.0
+Item                            Release 3.2 against release 3.1
 ==============================  ==================================================
-Masks                           every layer of both tops new, laid out again by
-                                the changed flow. The partition's layout is
-                                unchanged
+AXI4-Lite transfers             a write or read whose VALIDs fall before its
+                                handshake has no effect, where release 3.1
+                                carried it out (section 9)
+IGNORED                         a trigger edge at edge W-1 of a clearing write
+                                is no longer counted after the clear (section 9)
+Core reset                      three synchronizer stages against two, so the
+                                reset acts and ends one ``clk_core`` edge later,
+                                and no transfer is taken after the edge at which
+                                it acts until the core has left reset (section 9)
+Registers                       unchanged. ID reads revision 3, and SIZE reads
+                                as before (section 9)
+Masks                           every layer of both tops new, laid out again from
+                                the new RTL. The partition's layout is unchanged
 Cells                           synthesized and placed anew, with new decap cells
-                                (section 7). Cell area 232,301 um2 against
-                                233,912 um2 on ``vgm_top`` and 241,460 um2
-                                against 256,101 um2 on ``vgm_top_w512`` (runs 040
-                                and 033)
-Spare cells                     placed again, all unused. ``vgm_top_w512`` has 9
-                                groups against 8, three of them for the wave
-                                reader inside its SRAM row (section 7)
+                                (section 7). Cells with more than 0.3 ns of
+                                setup slack are also sized down on the routed
+                                layout, and a round of edits buffers every gate
+                                pin over an antenna ratio, one buffer on
+                                ``vgm_top`` at the segment table SRAM's
+                                A_ADDR[2] and none on ``vgm_top_w512``. Cell
+                                area 225,294 um2 against 232,301 um2 on
+                                ``vgm_top`` and 225,401 um2 against 241,460 um2
+                                on ``vgm_top_w512`` (runs 043 and 040)
+Spare cells                     placed again in the same groups, all unused
+                                (section 7)
 Ports, pins, pin order,         unchanged, held by ``make check-drop-in``
-outline, supply taps            (run 040)
+outline, supply taps            (run 043)
 Top's timing views, SPEF,       new. The partition's views are unchanged
 netlist, GDS, LEF
-Clock trees                     built for skew alone, with new arrivals at the
-                                partitions and registers (section 8.3)
-Scan                            same chain lengths, flops in another order
-                                (section 4)
+Clock trees                     built again, with new arrivals at the partitions,
+                                registers and SRAMs (section 8.3)
+Scan                            same chain lengths, stitched again on the new
+                                placement (section 4)
 ==============================  ==================================================
 
-``vgm_top`` of release 3.1 differs from release 2.2 in the items of the
-following table, as release 3.0 did.
+``vgm_top`` of release 3.2 differs from release 2.2 in the items of the
+following table. Release 2.2 has the AXI4-Lite slave, the IGNORED counter
+and the two-stage core reset synchronizer of release 3.1, so the first three
+items of the table above hold against release 2.2 too.
 
 ==============================  ==================================================
-Item                            Release 3.1 against release 2.2
+Item                            Release 3.2 against release 2.2
 ==============================  ==================================================
 Registers (software)            SIZE at 0x05014 reads 0x00000100. The other
                                 registers are those of release 2.2, and the
                                 ranges that only ``vgm_top_w512`` maps end with
                                 SLVERR (section 9)
-Masks                           every layer of the top new, laid out from the
-                                RTL with FALLING merged. The partition is
+Masks                           every layer of the top new. The partition is
                                 release 2.1's, as in release 2.2
 Cells                           synthesized and placed anew, with 7 spare groups,
                                 all unused, and new decap cells (section 7)
@@ -225,14 +246,16 @@ and have no arcs on them. The shift models hold ``test_mode`` at 1 and leave
 ``scan_out``. ``test_mode`` is static in every mode, so no model has an arc
 on it, and it must settle before the first clock edge of a test.
 ``scan_en`` is static within each mode too, and from release 3.1 the flow
-times no path from it, so its arcs give what the layout has. In the session
-that wrote the derivative's shift models, ``scan_en`` with a minimum input
-delay of 0 missed hold by up to 0.265 ns at fast, and ``vgm_top``'s met it
-by 0.049 ns (run 040). ``scan_en`` must change between shift and capture
-with the clocks held, or with at least that hold time after an edge. A capture
-model, written once for comparison on the layouts of run 013, differed from
-the shift model only by the ``scan_en`` arcs and by at most 0.4 ps
-elsewhere, so the shift models serve capture too.
+times no path from it, so its arcs give what the layout has. In the sessions
+that wrote the shift models, with a minimum input delay of 0 on every
+input, the worst hold slack at fast was -0.069 ns on ``vgm_top`` and
+-0.056 ns on ``vgm_top_w512`` (run 043). These sessions report the worst
+slack alone and do not name its input. ``scan_en`` must change between
+shift and capture with the clocks held, or late enough after an edge to meet
+the hold arc of the shift model. A capture model, written once for
+comparison on the layouts of run 013, differed from the shift model only by
+the ``scan_en`` arcs and by at most 0.4 ps elsewhere, so the shift models
+serve capture too.
 
 1.4 Abstracts and read-back
 ---------------------------
@@ -250,9 +273,9 @@ partition's TopMetal1 pins.
 would read them. The abstract, netlist, models, parasitics and the
 functional constraints of every grade are read in the open timer, and the
 GDS in the layout viewer's scripting. Each grade's constraints must carry
-that grade's clock periods. The results on the views of release 3.1 are
+that grade's clock periods. The results on the views of release 3.2 are
 given in the following table. All 84 checks of ``vgm_top`` and all 63 of
-``vgm_top_w512`` passed (run 040).
+``vgm_top_w512`` passed (run 043).
 
 ===========================  ===============================  ===============================
 Item                         ``vgm_top``                      ``vgm_top_w512``
@@ -265,7 +288,7 @@ abstract                     5,910 x 1,182 um, 237 pins       6,148 x 1,182 um, 
 GDS                          one top cell of the same box,    one top cell of the same box,
                              237 pin labels that match the    237 pin labels that match the
                              abstract's pins                  abstract's pins
-netlist                      13,168 instances, all linked     13,405 instances, all linked
+netlist                      13,338 instances, all linked     13,281 instances, all linked
                              to the Liberty of each corner    to the Liberty of each corner
 parasitics                   on every driven net with a       on every driven net with a
                              load, none on the 71 drivers     load, none on the 103 drivers
@@ -279,26 +302,29 @@ unconstrained endpoints      2, the first stages of the two   the same 2
 ===========================  ===============================  ===============================
 
 The functional slacks of the tops' sign-off runs are given in the following
-table (run 040).
+table (run 043).
 
 ==================================  ====================  ====================
 Setup / hold in functional mode     ``vgm_top``           ``vgm_top_w512``
 ==================================  ====================  ====================
-150 MHz, slow                       +0.477 / +0.345 ns    no such grade
-150 MHz, fast                       +1.977 / +0.114 ns    no such grade
-133 MHz, slow                       +1.329 / +0.345 ns    +0.160 / +0.328 ns
-133 MHz, fast                       +2.829 / +0.114 ns    +2.859 / +0.110 ns
+150 MHz, slow                       +0.276 / +0.338 ns    no such grade
+150 MHz, fast                       +1.976 / +0.112 ns    no such grade
+133 MHz, slow                       +1.128 / +0.338 ns    +0.521 / +0.337 ns
+133 MHz, fast                       +2.828 / +0.112 ns    +2.939 / +0.113 ns
 ==================================  ====================  ====================
 
-The read-back gives the same slacks, except the setup slack at fast, which
-it reads 4 ps higher on ``vgm_top``, +1.981 ns at 150 MHz and +2.833 ns at
-133 MHz, and 6 ps lower on ``vgm_top_w512``, +2.853 ns (run 040). The worst
-setup slack of ``vgm_top`` over all modes is in scan capture, +0.096 ns at
-150 MHz and +0.948 ns at 133 MHz, on a test-mode clear path from
-``rst_core_n`` into a broadcast stage. That of ``vgm_top_w512`` is
-+0.160 ns, the same in functional operation and scan capture. On both tops
-the worst hold slack of every mode equals the functional one at fast (run
-040).
+The read-back gives the same slacks, except the setup slack at fast on
+``vgm_top``, which it reads 31 ps lower, +1.945 ns at 150 MHz and +2.797 ns
+at 133 MHz, and the setup slack at slow on ``vgm_top_w512``, which it reads
+8 ps higher, +0.529 ns (run 043). The worst setup slack of each top over
+all modes is in scan capture, on a test-mode clear path from ``rst_core_n``
+into a broadcast stage: +0.117 ns at 150 MHz and +0.969 ns at 133 MHz on
+``vgm_top``, and +0.342 ns on ``vgm_top_w512``. On ``vgm_top_w512`` the
+worst hold slack of every mode equals the functional one at fast. On
+``vgm_top`` the worst hold slack of scan shift and capture is +0.068 ns at
+fast, from ``rst_core_n`` into the third stage of the core reset
+synchronizer (``u_core_reset_late.stage``), against +0.112 ns in functional
+operation (run 043).
 
 2. Requirements on the chip
 ===========================
@@ -367,6 +393,24 @@ end of the window launching and the early end capturing. Two delay cells
 stand ahead of each AXI4-Lite output for it. The chip's own registers that
 capture these outputs need no more than this zero-delay hold.
 
+The inputs of release 3.2 do not all meet the zero-delay hold in the flat
+timing of each top with its partitions' netlists (``make flat-timing``),
+although every sign-off run meets hold. The misses at fast are given in the
+following table (run 043). Until they are closed, the chip must hold these
+inputs for at least the miss after the clock edge at the port.
+
+================  ==================  ======================================  ========
+Top               Modes               Input and endpoint                      Miss
+================  ==================  ======================================  ========
+``vgm_top``       shift, capture      ``rst_core_n`` to                       0.042 ns
+                  (both grades)       ``u_core_reset_late.stage``
+``vgm_top_w512``  functional          ``trigger`` to                          0.011 ns
+                                      ``u_top.u_sequencer.trigger_sample``
+``vgm_top_w512``  shift, capture      ``rst_core_n`` to                       0.017 ns
+                                      ``u_top.u_core_reset.stage[0]``, the
+                                      worse of two endpoints
+================  ==================  ======================================  ========
+
 Every port has a buffer of the top next to its pin. The DAC buffers stand in
 a band of rows along the south edge, straight below the partitions' output
 pins, so each DAC output leaves through about 40 um of wire from the buffer.
@@ -400,7 +444,7 @@ fast       0.57 ns
 Every flip-flop of every level is a scan flop, except the stages of the
 reset synchronizers. The chains are given in the following table, with the
 lengths of the partition of release 2.1 (run 024) and of the final layouts
-of both tops (run 040). Each partition's four chains reach the top's
+of both tops (run 043). Each partition's four chains reach the top's
 ``scan_in`` and ``scan_out`` bits 4p to 4p+3 straight through the north
 strip, and no chain mixes clocks.
 
@@ -422,7 +466,7 @@ the test modes are those of the specification, section 6 (``scan_*``,
 shift models of section 1.3 give the arcs. Both patterns 0011 and 0101
 passed through every chain of the final netlists of both tops in the
 project's scan shift simulation, with every chain as long as the table
-gives and the partitions' resets held high through every shift (run 040).
+gives and the partitions' resets held high through every shift (run 043).
 The spare flops are on no chain.
 
 FALLING is an ordinary scan flop of the register block on one of the
@@ -430,9 +474,10 @@ core-clock chains 16 to 18 of each top, loaded and observed like every other
 register, so test generation takes no unknown source from it. Release 2.2
 held FALLING on no chain with 604 flops on each of these chains, so its
 patterns cannot be reused on either top. The chains of the tops keep the
-lengths of release 3.0, but they are stitched by location after a new
-placement and hold their flops in another order, so the patterns of release
-3.0 cannot be reused either. The partition's chains are unchanged.
+lengths of releases 3.0 and 3.1, but both tops were synthesized, placed and
+stitched by location again from the new RTL, so the patterns of earlier
+releases cannot be reused either, and test patterns must be generated from
+the netlists of release 3.2. The partition's chains are unchanged.
 
 5. Power and IR drop
 ====================
@@ -451,44 +496,50 @@ file is rooted at ``vgm_part``, so OpenROAD's ``read_saif`` takes them with
 the time unit and the hierarchy.
 
 The virus power of ``vgm_top`` at 150 MHz bounds its 133 MHz grade, which
-draws less over the same cycles (specification, section 8), 101.50 mW for
-the block in its sign-off run at 133 MHz (run 040). ``vgm_top_w512`` is
+draws less over the same cycles (specification, section 8), 101.23 mW for
+the block in its sign-off run at 133 MHz (run 043). ``vgm_top_w512`` is
 judged at its own 133 MHz workload. The limit is 2% (24 mV) a rail at 1.25
 times the virus power, worst instance from the taps, in one flat solve of
 both levels from the five taps of each rail with the taps held ideal and
 equal. The figures of each top are given in the following table, from the
-sign-off runs and flat solves of the release run (run 040).
+sign-off runs and flat solves of the release run (run 043).
 
 ===============================================  ====================  ====================
 Figure                                           ``vgm_top``           ``vgm_top_w512``
 ===============================================  ====================  ====================
 grade of the virus                               150 MHz               133 MHz
-virus window (ns)                                370,183 to 384,682    425,196 to 441,547
-virus power of the block                         114.46 mW             104.16 mW
-virus power of one partition                     24.15 mW              21.42 mW
-flat drop at 1.25 x virus power, VDD             6.83 mV (0.57%)       5.11 mV (0.43%)
-flat drop at 1.25 x virus power, VSS             7.16 mV (0.60%)       4.78 mV (0.40%)
-top's own grid at virus power, worse rail        5.29 mV (0.44%)       3.67 mV (0.31%)
+virus window (ns)                                370,183 to 384,688    425,196 to 441,555
+virus power of the block                         114.15 mW             103.71 mW
+virus power of one partition                     24.14 mW              21.41 mW
+flat drop at 1.25 x virus power, VDD             5.36 mV (0.45%)       5.24 mV (0.44%)
+flat drop at 1.25 x virus power, VSS             5.20 mV (0.43%)       4.96 mV (0.41%)
+top's own grid at virus power, worse rail        3.89 mV (0.32%)       3.74 mV (0.31%)
 partition's own grid at virus power, worse rail  1.45 mV (0.12%)       1.28 mV (0.11%)
 ===============================================  ====================  ====================
 
-Each window is 2,175 cycles of ``clk_core``. The block's power counts each
+Each window is 2,176 cycles of ``clk_core``. The block's power counts each
 partition with the power of the partition's own sign-off run at the top's
 grade, and the flat solve takes the same tables. The partition's run at
 133 MHz plays the workload of ``vgm_top`` at that grade (417,497 to
-433,849 ns), so the partition's figures of ``vgm_top_w512`` come from that
-window. The partition's figures equal those of release 3.0 (run 033), as
-its layout is unchanged. On ``vgm_top`` the worst flat drop of both rails
-lies in the centre region at x = 2,604 to 2,622 um and y = 743 to 747 um,
-beside a clock buffer of the tree (``clkbuf_5_0__f_clk_core``,
-``sg13g2_buf_16``). On ``vgm_top_w512`` the worst flat drop of VDD lies at a
-clock buffer in the north strip near the east end (run 040).
+433,856 ns), so the partition's figures of ``vgm_top_w512`` come from that
+window. The drop on the partition's own grid is that of release 3.1, as its
+layout is unchanged. Its virus power is 0.01 mW below release 3.1's (24.15
+and 21.42 mW, run 040), with windows that now end 6 ns and 7 ns later.
+
+On ``vgm_top`` the worst flat drop of VDD lies in the north strip above
+partition 3, at a register of its broadcast stage
+(``u_bcast3.vec_data[0]``, x = 5,509 um, y = 1,081 um), and that of VSS in
+the centre region at x = 2,623 um and y = 737 um. On ``vgm_top_w512`` the
+worst flat drop of both rails lies at clock buffers of the tree in the north
+strip towards the east end, at x = 5,721 um for VDD
+(``clkbuf_leaf_102_clk_core``) and x = 5,201 um for VSS
+(``clkbuf_10_4_0_clk_core``) (run 043).
 
 The taps of both tops are given in the following table, with the current
 that each tap carries in the flat solve at 1.25 times the virus power. The
 taps of ``vgm_top`` stand near the middle of each partition and of the
 centre region, as in release 2.2, and those of ``vgm_top_w512`` at 0.1,
-0.3, 0.5, 0.7 and 0.9 of its 6,148 um width (run 040). On both tops the VDD
+0.3, 0.5, 0.7 and 0.9 of its 6,148 um width (run 043). On both tops the VDD
 taps lie at y = 598.50 um and the VSS taps at y = 583.50 um. The chip grid
 must bring each rail to the five taps of its top at one voltage.
 
@@ -497,20 +548,38 @@ Tap    ``vgm_top``   ``vgm_top``     ``vgm_top_w512``  ``vgm_top_w512``
        x (um)        VDD / VSS       x (um)            VDD / VSS
                      (mA)                              (mA)
 =====  ============  ==============  ================  ================
-1      534.00        22.70 / 22.68   614.80            22.20 / 22.31
-2      1,591.44      22.37 / 22.22   1,844.40          20.99 / 20.96
-3      2,954.88      27.40 / 27.84   3,074.00          21.14 / 20.82
-4      4,318.32      22.30 / 22.18   4,303.60          20.34 / 20.65
-5      5,375.76      24.45 / 24.31   5,533.20          23.84 / 23.76
+1      534.00        22.65 / 22.63   614.80            22.16 / 22.27
+2      1,591.44      22.30 / 22.13   1,844.40          20.91 / 20.88
+3      2,954.88      27.27 / 27.72   3,074.00          20.97 / 20.65
+4      4,318.32      22.26 / 22.15   4,303.60          20.23 / 20.55
+5      5,375.76      24.43 / 24.29   5,533.20          23.77 / 23.68
 =====  ============  ==============  ================  ================
 
 The five taps of a rail carry the whole current that the flat solve draws,
-119.2 mA on ``vgm_top`` and 108.5 mA on ``vgm_top_w512`` (run 040).
+118.9 mA on ``vgm_top`` and 108.0 mA on ``vgm_top_w512`` (run 043).
 
 Any drop of the chip grid up to the taps, and any difference between taps,
 comes on top of the block's figures, so the chip must keep them within the
-2% less the block's worst figure above. The maps of section 1 show the drop
-of each rail by tile.
+2% less the block's worst figure above.
+
+The IR maps of section 1 give the drop of each rail in tiles of 10 um (5 um
+in the maps of the partition's own solve), each tile at its worst instance.
+Their worst tiles equal the worst figures of the table above (run 043). The
+worst flat drop of each region at 1.25 times the virus power is given in the
+following table, from the flat maps (run 043).
+
+=================  ==================  ==================
+Region             ``vgm_top``         ``vgm_top_w512``
+                   VDD / VSS (mV)      VDD / VSS (mV)
+=================  ==================  ==================
+north strip        5.36 / 5.02         5.24 / 4.96
+partition 0        4.89 / 4.62         4.52 / 4.30
+partition 1        4.67 / 4.47         4.27 / 4.14
+partition 2        4.77 / 4.64         4.46 / 4.46
+partition 3        5.05 / 4.87         4.73 / 4.60
+centre region      4.97 / 5.20         3.98 / 4.00
+south band         3.33 / 3.23         3.19 / 3.12
+=================  ==================  ==================
 
 6. DAC pin order
 ================
@@ -520,7 +589,7 @@ below the partition that drives it and in gate order from west to east. The
 pitch is 1.92 um within a bus. The order and the pins of buses 0 and 1 are
 the same on both tops, and buses 2 and 3 of ``vgm_top_w512`` lie 237.60 um
 further east with partitions 2 and 3. The span of each bus is given in the
-following table, from the final layouts (run 040).
+following table, from the final layouts (run 043).
 
 ==========  ========================  ========================
 Bus         ``vgm_top`` x (um)        ``vgm_top_w512`` x (um)
@@ -533,8 +602,8 @@ Bus         ``vgm_top`` x (um)        ``vgm_top_w512`` x (um)
 
 The tables below give every DAC pin of ``vgm_top``. They were written by
 ``scripts/handoff/dac_pins.py`` from the final layout of release 1.1 (run
-015), and every DAC pin of the final layout of ``vgm_top`` in release 3.1
-lies at the same position (run 040). The hand-off writes these tables for
+015), and every DAC pin of the final layout of ``vgm_top`` in release 3.2
+lies at the same position (run 043). The hand-off writes these tables for
 each top again, with its CSV, from that top's final layout. In
 ``vgm_top_w512`` the pins of ``dac2_*`` and ``dac3_*`` lie 237.60 um east of
 the positions below, and the partitions are ``u_top.u_part0`` to
@@ -550,7 +619,7 @@ alone. A group holds an inverter, a NAND2, a NOR2, an AOI21, an OAI21, a
 MUX2, an XOR2, a scan flop with reset (``sg13g2_sdfrbpq_1``, the kind of
 every register of the block), a strong buffer (``sg13g2_buf_8``) and the tie
 cell of their inputs (specification, section 11.1). The groups of each level
-are given in the following table, from the final layouts (run 040).
+are given in the following table, from the final layouts (run 043).
 
 ================  ======  =====  ================================================
 Level             Groups  Cells  Placed beside
@@ -564,10 +633,10 @@ partition         16      160    the partition's logic, outside its SRAM band
 
 The names follow the pattern ``part_spare_gNN_KIND`` in the partition and
 ``top_spare_gNN_KIND`` in both tops, so that an ECO script finds them with
-``get_cells part_spare_*`` or ``get_cells top_spare_*``. The tables of
-section 1 give every spare's cell and location. A change to the partition
-applies to all four copies, since they share one layout. In release 3.1
-every spare is unused.
+``get_cells part_spare_*`` or ``get_cells top_spare_*``. The spare tables
+of section 1 give every spare's cell and location (run 043). A change to the
+partition applies to all four copies, since they share one layout. In
+release 3.2 every spare is unused.
 
 Every input of a spare is tied to its group's ``sg13g2_tielo`` (net
 ``..._tie_lo``), and every output is open. To use a spare, an ECO
@@ -579,39 +648,45 @@ tree of its domain and its reset on the level's reset net, and its scan
 enable and scan input may stay tied, which keeps it off the chains.
 
 The reach of the groups and its limits are given in the specification,
-section 11.1. Every level meets them in the final layouts, with the reach
-given in the following table (run 040).
+section 11.1. The reach in the final layouts is given in the following
+table (run 043). It is the largest distance, along x plus along y, from a
+logic cell to the middle of its nearest group.
 
 ================  ==========================  ==========================
 Level             Reach inside the SRAM area  Reach outside the SRAM area
 ================  ==========================  ==========================
 partition         582.5 um                    221.0 um
-``vgm_top``       1,133.7 um                  1,624.8 um
-``vgm_top_w512``  989.7 um                    1,495.6 um
+``vgm_top``       1,091.4 um                  1,747.5 um
+``vgm_top_w512``  978.4 um                    1,691.6 um
 ================  ==========================  ==========================
+
+The partition and ``vgm_top_w512`` meet their limits. ``vgm_top`` meets the
+limit of 1,200 um inside the SRAM area and misses the limit of 1,700 um
+outside it by 47.5 um. Its farthest cell is ``hold10520``, the hold buffer
+of ``dac2_data[0]`` in the band of DAC port buffers (run 043).
 
 In release 3.0 ``vgm_top_w512`` missed the limit of 1,200 um inside the SRAM
 area, at 1,343.5 um with two groups for the wave reader above the middle of
-its 1,867 um SRAM row (run 033). Release 3.1 gives the wave reader three
+its 1,867 um SRAM row (run 033). Since release 3.1 the wave reader has three
 groups inside the row, at the south ends of the two 140 um channels beside
-the segment table and in the free area above the table, which closes the
-miss.
+the segment table and in the free area above the table, which closed that
+miss on the layout of release 3.1 (989.7 um, run 040).
 
 Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fill part of the
-free rows where the logic switches most
-in the power virus, first the multipliers and the FIR of each partition and
-the wave reader, the sequencer and the broadcast stages of each top. Their
-count and capacitance are given in the following table. The partition's are
-those of release 2.1 (run 024). The tops' are counted in the final layouts
-(run 040) and taken at the capacitance between the rails that ``make
-decap-cap`` measured for each cell, 35.47 and 17.92 fF (run 023).
+free rows where the logic switches most in the power virus, first the
+multipliers and the FIR of each partition and the wave reader, the
+sequencer and the broadcast stages of each top. Their count and capacitance
+are given in the following table. The partition's are those of release 2.1
+(run 024). The tops' are counted in the final layouts (run 043) and taken at
+the capacitance between the rails that ``make decap-cap`` measured for each
+cell, 35.47 and 17.92 fF (run 023).
 
 =================  =====  ===========  =================================
 Level              Cells  Capacitance  Top with its four partitions
 =================  =====  ===========  =================================
 partition          590    18.77 pF
-``vgm_top``        448    13.66 pF     88.7 pF
-``vgm_top_w512``   445    13.66 pF     88.7 pF
+``vgm_top``        442    13.69 pF     88.8 pF
+``vgm_top_w512``   447    13.66 pF     88.7 pF
 =================  =====  ===========  =================================
 
 The wave reader's cells lie mostly in the SRAM row's channels, where no
@@ -629,7 +704,7 @@ partitions' place in y and the pin order of ``vgm_top``, and widens only the
 centre region by what its SRAMs need (specification, section 7.2). An
 arrangement inside the base outline of 5,910 um left gcell edges over
 capacity after global routing (run 030), so the widened outline stands. The
-regions of the final layout are given in the following table (run 040).
+regions of the final layout are given in the following table (run 043).
 
 =================  ====================  ===============================================
 Region             x (um)                Contents
@@ -644,7 +719,7 @@ partition 3        5,099.52 to 6,127.20  ``u_top.u_part3`` (gates 6 and 7)
 
 The die is 6,148 x 1,182 um (7,266,936 um2), inside the limit of 6,300 um.
 The centre region is 1,877.28 um wide against 1,639.68 um in ``vgm_top``,
-and the channels between neighbours stay 29.76 um (run 040). The supply
+and the channels between neighbours stay 29.76 um (run 043). The supply
 taps are given in section 5.
 
 8.2 North pins
@@ -653,7 +728,7 @@ taps are given in section 5.
 The north pins of both tops are on Metal4 at a pitch of 1.44 um within each
 group below, in the same order. They lie 119.04 um further east on
 ``vgm_top_w512``, which keeps them at the middle of its width. Their spans
-are given in the following table, from the final layouts (run 040).
+are given in the following table, from the final layouts (run 043).
 
 ==================================  =====  ======================  ======================
 Pins                                Count  ``vgm_top`` x (um)      ``vgm_top_w512`` x (um)
@@ -669,21 +744,21 @@ Pins                                Count  ``vgm_top`` x (um)      ``vgm_top_w51
 The top's tree takes ``clk_core`` from its pin to the clock pins of the
 partitions, to the top's registers and to the SRAMs. The arrivals in the
 final layouts are given in the following table for both tops, as the layout
-tool's timer reports them at the end of the flow (run 040). The arrival at
+tool's timer reports them at the end of the flow (run 043). The arrival at
 the partitions' clock pins adds to the partition's own insertion delay of
 section 3.
 
 =========================================  ===============  ================
 ``clk_core`` arrival (ns)                  ``vgm_top``      ``vgm_top_w512``
 =========================================  ===============  ================
-partitions' clock pins, slow               1.082 to 1.230   0.826 to 0.925
-partitions' clock pins, fast               0.434 to 0.565   0.378 to 0.448
-top's registers, mean, slow                2.772            2.325
-top's registers, mean, fast                1.210            0.966
-``axi_aclk`` registers, mean, slow         2.738            2.480
-``axi_aclk`` registers, mean, fast         1.285            1.179
-waveform SRAMs' clock pins, slow           \-               1.223 to 1.601
-segment table's clock pin, slow            \-               1.580
+partitions' clock pins, slow               0.713 to 0.886   1.085 to 1.165
+partitions' clock pins, fast               0.319 to 0.420   0.455 to 0.513
+top's registers, mean, slow                2.307            2.852
+top's registers, mean, fast                1.036            1.247
+``axi_aclk`` registers, mean, slow         2.304            2.844
+``axi_aclk`` registers, mean, fast         1.109            1.330
+waveform SRAMs' clock pins, slow           \-               1.602 to 1.915
+segment table's clock pin, slow            \-               2.131
 =========================================  ===============  ================
 
 The flow of ``vgm_top`` reports the clock pins of its SRAMs after the clock
@@ -691,9 +766,9 @@ tree is built but not at the end of the flow, so the table has no figure
 for them.
 
 In ``vgm_top_w512`` the SRAMs lead the mean of the top's registers at slow
-by 0.724 to 1.102 ns for the waveform SRAMs and 0.745 ns for the segment
+by 0.937 to 1.250 ns for the waveform SRAMs and 0.721 ns for the segment
 table, above the 0.65 ns of the specification, section 9, with a clock slew
-of at most 0.092 ns at their pins (run 040).
+of at most 0.107 ns at their pins (run 043).
 
 9. Software
 ===========
@@ -718,15 +793,39 @@ word after the last                   0 after 255                0 after 511
 
 Software tells the tops and the releases apart by SIZE. Release 2.2 and
 every earlier release answer 0x05014 with SLVERR as a reserved word, which
-also marks a top of 256 words. In releases 3.0 and 3.1 SIZE reads 0x100 on
+also marks a top of 256 words. In releases 3.0 to 3.2 SIZE reads 0x100 on
 ``vgm_top`` and 0x200 on ``vgm_top_w512`` (interface specification, section
-3.4). ID cannot tell release 2.2 from release 3.0 or 3.1, since all read
-revision 3. Release 3.1 keeps the RTL of release 3.0, so software sees no
-difference between the two. A driver of release 2.2 finds
-its registers unchanged on ``vgm_top``. On ``vgm_top_w512`` a program of
-``vgm_top`` plays the same as long as none of its segments runs past word
-255, because a program that never writes EXT stores ninth bits of 0
-(interface specification, section 4.2).
+3.4). ID cannot tell release 2.2 from releases 3.0 to 3.2, since all read
+revision 3, and no register tells release 3.2 from release 3.0 or 3.1.
+
+The registers of release 3.2 are those of release 3.1, and a driver of
+release 2.2 finds its registers unchanged on ``vgm_top``, with SIZE added.
+Software sees
+release 3.2 differ from releases 2.2 to 3.1 in the following points.
+
+* A transfer is taken only on an ``axi_aclk`` edge at which its VALIDs and
+  READY are all high. A write or read whose VALIDs fall before that edge,
+  as a master in reset lowers them, is not taken and has no effect, where
+  earlier releases carried it out (interface specification, section 4.3).
+* A write to IGNORED clears the count at edge W, the second ``clk_core``
+  rising edge after the ``axi_aclk`` rising edge of its handshake. A trigger
+  edge or START at edge W or later is counted after the clear, and one
+  before edge W is cleared with the count. Earlier releases counted a
+  trigger edge at edge W-1 after the clear (interface specification,
+  sections 4.3 and 4.4).
+* The core reset passes three synchronizer stages. It acts from the fourth
+  ``clk_core`` edge after ``rst_core_n`` falls, and the core domain leaves
+  reset on the fourth edge after it rises, one edge later in each direction
+  than in earlier releases. The AXI4-Lite slave sees the core reset one core
+  edge before it acts, so no transfer is taken after the edge at which it
+  acts until the core domain has left reset. A transfer taken at that edge
+  ends with SLVERR, whose response comes during the reset within 4
+  ``clk_core`` cycles of that edge (interface specification, section 2.2).
+  The minimum reset lengths are unchanged (section 2).
+
+On ``vgm_top_w512`` a program of ``vgm_top`` plays the same as long as none
+of its segments runs past word 255, because a program that never writes EXT
+stores ninth bits of 0 (interface specification, section 4.2).
 
 On ``vgm_top_w512`` an entry write takes its ninth bits from EXT, and every
 entry write clears EXT, so each entry with a ninth bit of 1 needs an EXT

@@ -140,4 +140,10 @@ Run  Commit    Level     Stage       WNS (ns)   TNS (ns)   Hold    Overflow   DR
 041  7f557e8   all       make        +0.096     0          +0.068  9 / 10     0            36 of 36 steps passed,
                          signoff                                   edges                   record as run 040,
                                                                                            release 3.1
+042  303db83   vgm_top   sign-off    +0.117     0          +0.068  8 edges    0            225,294 (235,050 before
+                                                                                           recovery, over the goal)
+042  303db83   w512      sign-off    +0.342     0          +0.113  13 edges   0            225,401
+043  445b334   all       make        +0.117     0          +0.068  8 / 13     0            30 of 36 steps passed,
+                         signoff                                   edges                   spares and flat hold
+                                                                                           missed, release 3.2
 ===  ========  ========  ==========  =========  =========  ======  =========  ===========  ======================

@@ -1,7 +1,7 @@
 name,figure,value
 vgm_part,bench_latency_cycles,16
 vgm_part,bench_sample_interval_cycles,2
-vgm_part,bench_virus_end_ns,433849
+vgm_part,bench_virus_end_ns,433856
 vgm_part,bench_virus_start_ns,417497
 vgm_part,cell_area_um2,262818
 vgm_part,core_area_um2,1.01883e+06
@@ -10,7 +10,7 @@ vgm_part,excepted_endpoints,0
 vgm_part,exceptions,3
 vgm_part,hold_slack_ns,0.067678
 vgm_part,period_ns,7.518
-vgm_part,power_mw,21.4166
+vgm_part,power_mw,21.4095
 vgm_part,setup_slack_ns,1.03389
 vgm_part,synth_cells,15288
 vgm_part,timed_endpoints,11145
@@ -33,7 +33,7 @@ vgm_part-eco,timed_endpoints,11145
 vgm_part-eco,wire_length_um,1.09007e+06
 vgm_part_150,bench_latency_cycles,16
 vgm_part_150,bench_sample_interval_cycles,2
-vgm_part_150,bench_virus_end_ns,384682
+vgm_part_150,bench_virus_end_ns,384688
 vgm_part_150,bench_virus_start_ns,370183
 vgm_part_150,cell_area_um2,262818
 vgm_part_150,core_area_um2,1.01883e+06
@@ -42,28 +42,28 @@ vgm_part_150,excepted_endpoints,0
 vgm_part_150,exceptions,3
 vgm_part_150,hold_slack_ns,0.067678
 vgm_part_150,period_ns,6.666
-vgm_part_150,power_mw,24.1509
+vgm_part_150,power_mw,24.1435
 vgm_part_150,setup_slack_ns,0.181887
 vgm_part_150,synth_cells,15288
 vgm_part_150,timed_endpoints,11145
 vgm_part_150,wire_length_um,1.12601e+06
 vgm_top,bench_latency_cycles,16
 vgm_top,bench_sample_interval_cycles,2
-vgm_top,bench_virus_end_ns,433849
+vgm_top,bench_virus_end_ns,433856
 vgm_top,bench_virus_start_ns,417497
-vgm_top,cell_area_um2,232301
+vgm_top,cell_area_um2,225294
 vgm_top,core_area_um2,6.41189e+06
 vgm_top,die_area_um2,6.98562e+06
 vgm_top,excepted_endpoints,16
 vgm_top,exceptions,10
-vgm_top,hold_slack_ns,0.11437
+vgm_top,hold_slack_ns,0.068353
 vgm_top,max_delays_ns,22.554
 vgm_top,period_ns,7.518
-vgm_top,power_mw,101.501
-vgm_top,setup_slack_ns,0.94837
-vgm_top,synth_cells,4728
-vgm_top,timed_endpoints,16590
-vgm_top,wire_length_um,2.61137e+06
+vgm_top,power_mw,101.227
+vgm_top,setup_slack_ns,0.968695
+vgm_top,synth_cells,4654
+vgm_top,timed_endpoints,16593
+vgm_top,wire_length_um,2.44035e+06
 vgm_top-eco,bench_latency_cycles,16
 vgm_top-eco,bench_sample_interval_cycles,2
 vgm_top-eco,bench_virus_end_ns,433789
@@ -83,21 +83,21 @@ vgm_top-eco,timed_endpoints,16585
 vgm_top-eco,wire_length_um,2.35826e+06
 vgm_top_150,bench_latency_cycles,16
 vgm_top_150,bench_sample_interval_cycles,2
-vgm_top_150,bench_virus_end_ns,384682
+vgm_top_150,bench_virus_end_ns,384688
 vgm_top_150,bench_virus_start_ns,370183
-vgm_top_150,cell_area_um2,232301
+vgm_top_150,cell_area_um2,225294
 vgm_top_150,core_area_um2,6.41189e+06
 vgm_top_150,die_area_um2,6.98562e+06
 vgm_top_150,excepted_endpoints,16
 vgm_top_150,exceptions,10
-vgm_top_150,hold_slack_ns,0.11437
+vgm_top_150,hold_slack_ns,0.068353
 vgm_top_150,max_delays_ns,19.998
 vgm_top_150,period_ns,6.666
-vgm_top_150,power_mw,114.459
-vgm_top_150,setup_slack_ns,0.096369
-vgm_top_150,synth_cells,4728
-vgm_top_150,timed_endpoints,16590
-vgm_top_150,wire_length_um,2.61137e+06
+vgm_top_150,power_mw,114.152
+vgm_top_150,setup_slack_ns,0.116696
+vgm_top_150,synth_cells,4654
+vgm_top_150,timed_endpoints,16593
+vgm_top_150,wire_length_um,2.44035e+06
 vgm_top_eco,bench_latency_cycles,16
 vgm_top_eco,bench_sample_interval_cycles,2
 vgm_top_eco,bench_virus_end_ns,433789
@@ -134,18 +134,18 @@ vgm_top_eco_150,timed_endpoints,16588
 vgm_top_eco_150,wire_length_um,2.40735e+06
 vgm_top_w512,bench_latency_cycles,16
 vgm_top_w512,bench_sample_interval_cycles,2
-vgm_top_w512,bench_virus_end_ns,441547
+vgm_top_w512,bench_virus_end_ns,441555
 vgm_top_w512,bench_virus_start_ns,425196
-vgm_top_w512,cell_area_um2,241460
+vgm_top_w512,cell_area_um2,225401
 vgm_top_w512,core_area_um2,6.67145e+06
 vgm_top_w512,die_area_um2,7.26694e+06
 vgm_top_w512,excepted_endpoints,16
 vgm_top_w512,exceptions,10
-vgm_top_w512,hold_slack_ns,0.109613
+vgm_top_w512,hold_slack_ns,0.112613
 vgm_top_w512,max_delays_ns,22.554
 vgm_top_w512,period_ns,7.518
-vgm_top_w512,power_mw,104.158
-vgm_top_w512,setup_slack_ns,0.159683
-vgm_top_w512,synth_cells,4721
-vgm_top_w512,timed_endpoints,16704
-vgm_top_w512,wire_length_um,2.65157e+06
+vgm_top_w512,power_mw,103.713
+vgm_top_w512,setup_slack_ns,0.341581
+vgm_top_w512,synth_cells,4735
+vgm_top_w512,timed_endpoints,16707
+vgm_top_w512,wire_length_um,2.68709e+06
