@@ -74,7 +74,7 @@ with 0 of 84 and 0 of 63 checks failed. The 26 bad-input targets of the
 own checks, the hand-off and the bench all failed as they must. A deck
 check of ``vgm_top``'s GDS with the kit's extra rules, from a copy of its
 configuration with ``extra_rules = true`` and ``--only drc``, passed in
-1,042 s. CI on commit 5f82fe3, which adds the records, passed 20 of 20
+1,042 s, and that of the derivative's GDS in 1,344 s. CI on commit 5f82fe3, which adds the records, passed 20 of 20
 steps in 686 s.
 
 Misses
