@@ -94,3 +94,24 @@ proc flow_check_static_ports {} {
   }
   puts "constraints: static ports [join $::static_ports {, }] drive logic and are not timed"
 }
+
+# Inputs repaired for hold ahead of the port reference. input_hold_ports
+# pairs the constraints' variable of a reference with a list of ports or a
+# constraints' variable that holds them. The next read of the constraints
+# restores their own minimum delays.
+proc flow_input_hold_lead {} {
+  if {![info exists ::input_hold_lead]} {
+    return
+  }
+  set count 0
+  foreach {reference ports} $::input_hold_ports {
+    if {[info exists ::$ports]} {
+      set ports [set ::$ports]
+    } else {
+      set ports [get_ports $ports]
+    }
+    set_input_delay {*}[set ::$reference] -min [expr {-$::input_hold_lead}] $ports
+    incr count [llength $ports]
+  }
+  puts [format "hold: %d inputs repaired %.3f ns ahead of the port reference" $count $::input_hold_lead]
+}

@@ -51,6 +51,18 @@ set setup_margin        0.050
 set hold_margin         0.100
 set hold_buffer_percent 20
 
+# Flat timing holds the partitions' registers as well, so its clk_core
+# port reference lies ahead of the one that the constraints take from the
+# top's own registers, 0.122 ns at fast on run 043's layout. Inputs on
+# clk_core are repaired for hold this lead ahead of the reference, which
+# covers that with 0.08 ns for a change of the tree. Every axi_aclk
+# register is the top's own, so that reference is the same in both.
+set input_hold_lead     0.200
+set input_hold_ports {
+  core_outside {trigger rst_core_n}
+  core_outside core_scan_inputs
+}
+
 # Once setup is repaired on the global routes, cells on paths with more
 # slack than this are sized down for area and power. The margin covers the
 # drop of the long test-mode clear paths from the global route to the

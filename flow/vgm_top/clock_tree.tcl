@@ -109,6 +109,7 @@ design_step tree_built
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+flow_input_hold_lead
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 design_step tree_repaired
 

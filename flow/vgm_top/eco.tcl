@@ -131,6 +131,7 @@ repair_design -cap_margin $eco_limit_margin -slew_margin $eco_limit_margin
 # Stronger buffers on long wires also speed up short paths into the SRAM
 # inputs, whose hold time is up to 0.8 ns at slow. Without this step the
 # table SRAM's address missed hold by 0.17 ns.
+flow_input_hold_lead
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # ----------------------------------------------------------------------------

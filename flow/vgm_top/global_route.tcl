@@ -91,6 +91,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -recover_power 100 -setup_margin $recover_margin
+flow_input_hold_lead
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 regions_adopt $region_reach
 detailed_placement
