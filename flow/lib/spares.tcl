@@ -6,9 +6,34 @@ proc spares_is_logic {master} {
   return [expr {[$master getType] eq "CORE" && ![$master isBlock]}]
 }
 
+# Names of the instances on the nets of the ports that match a pattern
+proc spares_port_insts {pattern} {
+  set names [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      dict set names [[$iterm getInst] getName] 1
+    }
+  }
+  return $names
+}
+
 # Centres of logic cells, {x y} in dbu, of the instances whose names match
-# one of the patterns
+# one of the patterns. A pattern port:NAME takes the cells on the nets of
+# the ports that match NAME.
 proc spares_logic_points {patterns exclude_prefix} {
+  set name_patterns {}
+  set port_insts [dict create]
+  foreach pattern $patterns {
+    if {[string match port:* $pattern]} {
+      set port_insts [dict merge $port_insts [spares_port_insts [string range $pattern 5 end]]]
+    } else {
+      lappend name_patterns $pattern
+    }
+  }
+
   set points {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![spares_is_logic [$inst getMaster]] || ![$inst isPlaced]} {
@@ -18,12 +43,16 @@ proc spares_logic_points {patterns exclude_prefix} {
     if {[string match ${exclude_prefix}* $name]} {
       continue
     }
-    foreach pattern $patterns {
+    set served [dict exists $port_insts $name]
+    foreach pattern $name_patterns {
       if {[string match $pattern $name]} {
-        set box [$inst getBBox]
-        lappend points [list [$box xCenter] [$box yCenter]]
+        set served 1
         break
       }
+    }
+    if {$served} {
+      set box [$inst getBBox]
+      lappend points [list [$box xCenter] [$box yCenter]]
     }
   }
   return $points
@@ -249,11 +278,12 @@ proc spares_bins {bin_x_um bin_y_um keepouts} {
 # input is tied, so neither the tree nor the scan stitch takes them. Every
 # cell takes free sites of the legal placement near its group's site.
 # sites maps a label to the sites of its groups, {x y} in dbu, which then
-# replace the search.
-proc spares_insert {prefix targets mix tie_cell tie_pin keepouts bin_um max_density table {sites {}}} {
+# replace the search. bands are boxes that hold no group either, but whose
+# cells the groups serve like any outside the keep-outs.
+proc spares_insert {prefix targets mix tie_cell tie_pin keepouts bin_um max_density table {sites {}} {bands {}}} {
   set db    [ord::get_db]
   set block [ord::get_db_block]
-  set bins  [spares_bins $bin_um $bin_um $keepouts]
+  set bins  [spares_bins $bin_um $bin_um [concat $keepouts $bands]]
   set candidates [spares_candidates $bins $max_density]
   set tie_master [$db findMaster $tie_cell]
   set spans [decaps_row_spans]

@@ -193,15 +193,18 @@ set dont_use_cells      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrb
 # each of the four broadcast stages, which lie over 500 um apart. The mix
 # is the partition's. Groups keep out of the SRAM row with its channels
 # and gaps, and out of the DAC port buffer band below the partitions.
+# A broadcast stage's group also serves the port buffers of its partition's
+# DAC bus, about 1,070 um south of the stage, so that the group's site
+# keeps those buffers and the hold buffers that join them in reach.
 set spare_prefix        top_spare_
 set spare_targets {
-  sequencer   {u_sequencer.*}            1
-  wave_reader {u_wave_reader.*}          1
-  axi_slave   {u_axi_slave.* u_regs.*}   1
-  broadcast0  {u_bcast0.*}               1
-  broadcast1  {u_bcast1.*}               1
-  broadcast2  {u_bcast2.*}               1
-  broadcast3  {u_bcast3.*}               1
+  sequencer   {u_sequencer.*}                     1
+  wave_reader {u_wave_reader.*}                   1
+  axi_slave   {u_axi_slave.* u_regs.*}            1
+  broadcast0  {u_bcast0.* port:dac0_*}            1
+  broadcast1  {u_bcast1.* port:dac1_*}            1
+  broadcast2  {u_bcast2.* port:dac2_*}            1
+  broadcast3  {u_bcast3.* port:dac3_*}            1
 }
 set spare_mix {
   inv   sg13g2_inv_2

@@ -190,17 +190,17 @@ set dont_use_cells      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrb
 # Spare cells
 # ----------------------------------------------------------------------------
 
-# Mix of vgm_top. The wave reader takes three groups in the SRAM row, at
-# sites that the derivative's steps find.
+# Mix and broadcast targets of vgm_top. The wave reader takes three groups,
+# two in the SRAM row, at sites that the derivative's steps find.
 set spare_prefix        top_spare_
 set spare_targets [list \
   sequencer   [list ${top_prefix}u_sequencer.*]                         1 \
   wave_reader [list ${top_prefix}u_wave_reader.*]                       3 \
   axi_slave   [list ${top_prefix}u_axi_slave.* ${top_prefix}u_regs.*]   1 \
-  broadcast0  [list ${top_prefix}u_bcast0.*]                            1 \
-  broadcast1  [list ${top_prefix}u_bcast1.*]                            1 \
-  broadcast2  [list ${top_prefix}u_bcast2.*]                            1 \
-  broadcast3  [list ${top_prefix}u_bcast3.*]                            1]
+  broadcast0  [list ${top_prefix}u_bcast0.* port:dac0_*]                1 \
+  broadcast1  [list ${top_prefix}u_bcast1.* port:dac1_*]                1 \
+  broadcast2  [list ${top_prefix}u_bcast2.* port:dac2_*]                1 \
+  broadcast3  [list ${top_prefix}u_bcast3.* port:dac3_*]                1]
 set spare_mix {
   inv   sg13g2_inv_2
   nand2 sg13g2_nand2_1
