@@ -210,6 +210,16 @@ for {set index 0} {$index < $row_count} {incr index} {
 
 cut_rows -halo_width_x $sram_halo_x -halo_width_y $sram_halo_y -row_min_width $row_min_width
 
+# The wires of every pin channel and back gap leave it at the top of the
+# row and turn there, so the cells over the channel mouths are held to a
+# low density.
+set sram_top [expr {$sram_y + [microns [[[lindex $waves 0] getMaster] getWidth]]}]
+set mouth_y0 [expr {$sram_top - $mouth_depth}]
+set mouth_y1 [expr {$sram_top + $mouth_depth}]
+create_blockage -region [list $row_x0 $mouth_y0 [expr {$row_x0 + $row_width}] $mouth_y1] -max_density $mouth_density
+puts [format "floorplan: channel mouths x %.2f to %.2f, y %.2f to %.2f at %d%%" \
+  $row_x0 [expr {$row_x0 + $row_width}] $mouth_y0 $mouth_y1 $mouth_density]
+
 # ----------------------------------------------------------------------------
 # Registers at the SRAM outputs
 # ----------------------------------------------------------------------------

@@ -61,6 +61,12 @@ set sram_halo_x         5.00
 set sram_halo_y         4.00
 set row_min_width       10.00
 
+# Cells within 30 um of the top of the row are held to 40% over its whole
+# width, the mouths of the channels and gaps. Without it the global route
+# overflowed there on 7 to 11 gcell edges.
+set mouth_depth         30.00
+set mouth_density       40
+
 # ----------------------------------------------------------------------------
 # North strip
 # ----------------------------------------------------------------------------

@@ -81,7 +81,10 @@ set channel_halves      1
 set sram_halo_x         5.00
 set sram_halo_y         4.00
 set row_min_width       10.00
-set table_corner_depth  60.00
+# The box over the table's corners reaches 120 um above and below its top.
+# A box of 60 um moved the crowded cells into the slot above the table,
+# just over the box, and the global route overflowed there.
+set table_corner_depth  120.00
 set table_corner_density 30
 
 # ----------------------------------------------------------------------------
