@@ -350,6 +350,16 @@ The top's test ports (``scan_*``, ``test_mode`` and the resets in the test
 modes) have 1.5 ns in func and capture and 16 ns in shift. The functional
 ports keep their budgets in shift.
 
+At a top timed with its partitions' views, the mean arrival is taken over
+the top's own registers, and in flat timing over every register. Most
+``clk_core`` registers lie in the partitions, whose clock arrives earlier,
+so the flat reference of ``clk_core`` lies 0.12 ns (``vgm_top``) and
+0.17 ns (``vgm_top_w512``) ahead at fast. The layout therefore repairs the
+hold of the top's ``clk_core`` inputs against a reference 0.20 ns
+(``vgm_top``) and 0.25 ns (``vgm_top_w512``) earlier, so that an input held
+until the clock edge meets hold at either reference. Every ``axi_aclk``
+register is the top's own, and the AXI4-Lite inputs need no such lead.
+
 7. Floorplan
 ============
 
@@ -408,7 +418,8 @@ middle of the lower part, the FIR and output registers toward the south edge,
 and the output pins at the middle of the south edge. In the centre region the
 seven SRAMs are turned R90 and stand in a row of facing pairs with pin channels,
 the word register sits at their pins, and the logic lies between them and the
-north strip.
+north strip. The wires of every channel and gap turn at the top of the row,
+so cells within 30 um of it are held to a density of 40%.
 
 7.2 ``vgm_top_w512``
 --------------------
@@ -435,6 +446,12 @@ overflow counted as gcell edges over their adjusted capacity, the measure
 of the runs of ``vgm_top``. Otherwise the wider outline is built.
 Partitions 2 and 3 move east by the growth of the centre region, R0 as
 before, and the channels between neighbours stay at most 30 um.
+
+In the derivative the segment table stands in the middle of the row,
+between two pin channels of 140 um, and the space above the table is the
+widest way between the row and the logic. Cells within 120 um of the
+table's top, over the table and both channels, are held to a density of
+30%.
 
 The five supply taps of each rail stand on the centre line at 0.1, 0.3,
 0.5, 0.7 and 0.9 of the width, and the grid keeps the IR limits of
@@ -584,7 +601,9 @@ buffers. The sites are chosen to keep the farthest logic cell outside the
 SRAM area close to a group. A first set comes from a farthest-point start,
 and each group then moves to the free bin nearest the Manhattan middle of
 the cells that it serves. Each cell of a group takes the free sites nearest
-its group's site. At the top each part of the logic gets its own groups.
+its group's site. At the top each part of the logic gets its own groups,
+and the group of a broadcast stage also serves the DAC port buffers of its
+partition in the south band.
 
 Every input of a group is tied to the group's tie cell, and every output is
 left open. Gates and ties are kept from repair and removal. Spare flops are
@@ -617,10 +636,12 @@ ties and open outputs, the reach and that clearance on the final layout of
 each level.
 
 The groups of ``vgm_top_w512`` are held to the same reach limits. Its wave
-reader takes three groups inside the SRAM row, at the south ends of the two
-pin channels beside the segment table and in the free area above the table,
-because groups above the wider row left the cells at the south ends of its
-outer channels beyond reach. Its other groups follow the rule of
+reader takes three groups. Two stand inside the SRAM row at the south ends
+of the two pin channels beside the segment table, because groups above the
+wider row left the cells at the south ends of its outer channels beyond
+reach. The third stands 60 um above the row over the table, since the
+low-density box over the table leaves free sites in the space above the
+table only where its cells crowd. Its other groups follow the rule of
 ``vgm_top``. The reach figures of the derivative are those that the spare
 check reports on its final layout.
 
