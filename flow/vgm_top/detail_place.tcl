@@ -4,6 +4,18 @@
 
 source flow/vgm_top/stage.tcl
 
+# The boxes that cap the density have served global placement. The
+# legalizer takes them as hard blockages and moved every cell in them to
+# their edges, so they are removed before it.
+set capped 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+    incr capped
+  }
+}
+puts "detail place: $capped density boxes removed after global placement"
+
 regions_adopt $region_reach
 detailed_placement
 
