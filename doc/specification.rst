@@ -419,7 +419,10 @@ and the output pins at the middle of the south edge. In the centre region the
 seven SRAMs are turned R90 and stand in a row of facing pairs with pin channels,
 the word register sits at their pins, and the logic lies between them and the
 north strip. The wires of every channel and gap turn at the top of the row,
-so cells within 30 um of it are held to a density of 40%.
+so cells within 30 um of it are held to a density of 40%. A box that caps
+the density at a top serves global placement and is then removed, because
+the legalizer takes it as a hard blockage and would move every cell out of
+it to its edges.
 
 7.2 ``vgm_top_w512``
 --------------------
@@ -449,9 +452,10 @@ before, and the channels between neighbours stay at most 30 um.
 
 In the derivative the segment table stands in the middle of the row,
 between two pin channels of 140 um, and the space above the table is the
-widest way between the row and the logic. Cells within 120 um of the
+widest way between the row and the logic. Cells within 60 um of the
 table's top, over the table and both channels, are held to a density of
-30%.
+30%. The broadcast stages' regions in the north strip are sized for 50% of
+their rows, against 60% in ``vgm_top``.
 
 The five supply taps of each rail stand on the centre line at 0.1, 0.3,
 0.5, 0.7 and 0.9 of the width, and the grid keeps the IR limits of
@@ -636,12 +640,10 @@ ties and open outputs, the reach and that clearance on the final layout of
 each level.
 
 The groups of ``vgm_top_w512`` are held to the same reach limits. Its wave
-reader takes three groups. Two stand inside the SRAM row at the south ends
-of the two pin channels beside the segment table, because groups above the
-wider row left the cells at the south ends of its outer channels beyond
-reach. The third stands 60 um above the row over the table, since the
-low-density box over the table leaves free sites in the space above the
-table only where its cells crowd. Its other groups follow the rule of
+reader takes three groups inside the SRAM row, at the south ends of the two
+pin channels beside the segment table and in the free area above the table,
+because groups above the wider row left the cells at the south ends of its
+outer channels beyond reach. Its other groups follow the rule of
 ``vgm_top``. The reach figures of the derivative are those that the spare
 check reports on its final layout.
 

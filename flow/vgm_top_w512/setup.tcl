@@ -81,10 +81,7 @@ set channel_halves      1
 set sram_halo_x         5.00
 set sram_halo_y         4.00
 set row_min_width       10.00
-# The box over the table's corners reaches 120 um above and below its top.
-# A box of 60 um moved the crowded cells into the slot above the table,
-# just over the box, and the global route overflowed there.
-set table_corner_depth  120.00
+set table_corner_depth  60.00
 set table_corner_density 30
 
 # ----------------------------------------------------------------------------
@@ -94,7 +91,10 @@ set table_corner_density 30
 set band_gap            4.00
 set band_rows           11
 set broadcast_instances [lmap name {u_bcast0 u_bcast1 u_bcast2 u_bcast3} {string cat $top_prefix $name}]
-set broadcast_density   0.60
+# Each stage's region is sized for 50% of its rows, against 60% in
+# vgm_top. At 60% the global route overflowed at the west edge of the third
+# stage's region, where its clock and the strip's wires enter.
+set broadcast_density   0.50
 set broadcast_margin    10.00
 
 # ----------------------------------------------------------------------------
@@ -193,8 +193,8 @@ set dont_use_cells      {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrb
 # Spare cells
 # ----------------------------------------------------------------------------
 
-# Mix and broadcast targets of vgm_top. The wave reader takes three groups,
-# two in the SRAM row, at sites that the derivative's steps find.
+# Mix and broadcast targets of vgm_top. The wave reader takes three groups
+# in the SRAM row, at sites that the derivative's steps find.
 set spare_prefix        top_spare_
 set spare_targets [list \
   sequencer   [list ${top_prefix}u_sequencer.*]                         1 \

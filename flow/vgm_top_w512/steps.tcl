@@ -42,11 +42,10 @@ proc design_step_stage_report {stage} {
   read_path_report $stage $::wave_master slow
 }
 
-# Wave reader groups: at the south end of each pin channel beside the
-# table, and one above the row over the table, because the box over the
-# table's corners leaves the slot above it no free sites but the crowded
-# ones at its top. Groups above the row alone left the cells at the south
-# ends of the outer channels beyond the reach allowed in the SRAM area.
+# Wave reader groups in the SRAM row: at the south end of each pin channel
+# beside the table and in the free area above the table. Groups above the
+# row left the cells at the south ends of the outer channels beyond the
+# reach allowed in the SRAM area.
 proc design_step_spare_sites {keepouts} {
   # The trial in the outline of vgm_top has no groups.
   if {$::spare_targets eq ""} {
@@ -94,7 +93,7 @@ proc design_step_spare_sites {keepouts} {
     }
     lappend points [list $fence_x [$table yMin]]
   }
-  lappend points [list [$table xCenter] [expr {$row_top + [ord::microns_to_dbu $::table_corner_depth] / 2}]]
+  lappend points [list [$table xCenter] [expr {([$table yMax] + $row_top) / 2}]]
 
   set sites [spares_snap_sites $points $keepouts $::spare_bin $::spare_max_density]
   foreach site $sites {
