@@ -411,9 +411,11 @@ band and the west edge carries no signal wires, so the channel's wires cannot
 take it as a detour round the band. A corridor of 218.8 um beside the band
 carries the input bus to the datapath. Where the read data below the band
 and the wires leaving the channel turn into the corridor, beside the band's
-south-east corner and the channel's mouth, the corridor's first 60 um hold
-cells at a density of 30% at most, which halved the gcell edges over
-capacity at the start of detailed routing (run 023). The multipliers sit in the
+south-east corner and the channel's mouth, the corridor's first 60 um are
+kept free of cells, which halved the gcell edges over capacity at the start
+of detailed routing (run 023). The boxes there cap the density at 30% for
+global placement and stay through legalization, which takes them as hard
+blockages and so leaves them empty. The multipliers sit in the
 middle of the lower part, the FIR and output registers toward the south edge,
 and the output pins at the middle of the south edge. In the centre region the
 seven SRAMs are turned R90 and stand in a row of facing pairs with pin channels,
