@@ -2,19 +2,20 @@
 Virtual-Gate Matrix Synthesizer: Integration Notes
 ==================================================
 
-Release 3.2 is built as two tops from one RTL. Each holds four copies of one
+Release 3.3 is built as two tops from one RTL. Each holds four copies of one
 hardened partition (``vgm_part``) and is placed between the DAC interface
 bank on the south edge and the control processor on the north edge.
 ``vgm_top`` has a waveform memory of 256 words and keeps the outline, pins
-and pin order of release 1.2. Release 3.2 mends three faults of the RTL of
-release 3.1, at the AXI4-Lite slave, in IGNORED and in the core reset, and
-lays out both tops anew on every layer (section 1.2). ID still reads
-revision 3, as on release 2.2. One layout of ``vgm_top`` is built for
-150 MHz and signed off at both 150 MHz and 133 MHz, so the chip can take it
-in either grade. ``vgm_top_w512`` has a waveform memory of 512 words, runs
-at 133 MHz only and is 6,148 um wide, with the ports, pin sides and pin
-order of ``vgm_top``. Both tops hold the partition of release 2.1
-unchanged, so its figures from release 2.1's runs hold for release 3.2.
+and pin order of release 1.2. Release 3.3 has the RTL of release 3.2, which
+mended three faults of release 3.1 at the AXI4-Lite slave, in IGNORED and
+in the core reset, and lays out both tops anew on every layer (section
+1.2). ID still reads revision 3, as on release 2.2. One layout of
+``vgm_top`` is built for 150 MHz and signed off at both 150 MHz and 133 MHz,
+so the chip can take it in either grade. ``vgm_top_w512`` has a waveform
+memory of 512 words, runs at 133 MHz only and is 6,148 um wide, with the
+ports, pin sides and pin order of ``vgm_top``. Both tops hold the partition
+of release 2.1 unchanged, so its figures from release 2.1's runs hold for
+release 3.3.
 These notes give what the chip must provide and what it receives. Every
 figure names the run that made it.
 
@@ -108,8 +109,8 @@ too (section 5). The first line of each SDC file names its level, mode and
 grade. ID reads revision 3 on both tops, as on release 2.2, and SIZE tells
 them apart (section 9).
 
-``make handoff`` collected the 89 views of release 3.2 into
-``build/handoff/`` (run 043). They make 91 files, because the DAC pin order
+``make handoff`` collected the 89 views of release 3.3 into
+``build/handoff/`` (run 045). They make 91 files, because the DAC pin order
 of each top is one view written as CSV and RST.
 
 Release 3.0 (commit 97c932d), release 2.2 (commit 01bd434) and release 2.1
@@ -126,12 +127,38 @@ were collected in run 040.
 1.2 Changes
 -----------
 
-Both tops differ from release 3.1 as seen by the chip in the items of the
-following table. Release 3.1 kept the RTL of release 3.0, so the items of
-the RTL hold against release 3.0 as well.
+Release 3.3 has the RTL, the partition and the interface of release 3.2,
+and both tops are laid out again. They differ from release 3.2 as seen by
+the chip in the items of the following table.
 
 ==============================  ==================================================
-Item                            Release 3.2 against release 3.1
+Item                            Release 3.3 against release 3.2
+==============================  ==================================================
+Function, registers             unchanged. ID reads revision 3, and SIZE reads
+                                as before (section 9)
+Masks                           every layer of both tops new. The partition's
+                                layout is unchanged
+Cells                           placed anew, with hold buffers on the
+                                ``clk_core`` inputs for the flat reference
+                                (section 3), new decap cells and the spare
+                                groups of the broadcast stages at new sites
+                                (section 7). Cell area TBD
+Ports, pins, pin order,         unchanged, held by ``make check-drop-in``
+outline, supply taps            (run 045)
+Top's timing views, SPEF,       new. The partition's views are unchanged
+netlist, GDS, LEF
+Clock trees                     built again, with new arrivals at the partitions,
+                                registers and SRAMs (section 8.3)
+Scan                            same chain lengths, stitched again on the new
+                                placement (section 4)
+==============================  ==================================================
+
+Release 3.2 changed the RTL of release 3.1 in the items of the following
+table, which release 3.3 keeps. Release 3.1 kept the RTL of release 3.0, so
+they hold against release 3.0 as well.
+
+==============================  ==================================================
+Item                            Release 3.2 and 3.3 against release 3.1
 ==============================  ==================================================
 AXI4-Lite transfers             a write or read whose VALIDs fall before its
                                 handshake has no effect, where release 3.1
@@ -142,39 +169,15 @@ Core reset                      three synchronizer stages against two, so the
                                 reset acts and ends one ``clk_core`` edge later,
                                 and no transfer is taken after the edge at which
                                 it acts until the core has left reset (section 9)
-Registers                       unchanged. ID reads revision 3, and SIZE reads
-                                as before (section 9)
-Masks                           every layer of both tops new, laid out again from
-                                the new RTL. The partition's layout is unchanged
-Cells                           synthesized and placed anew, with new decap cells
-                                (section 7). Cells with more than 0.3 ns of
-                                setup slack are also sized down on the routed
-                                layout, and a round of edits buffers every gate
-                                pin over an antenna ratio, one buffer on
-                                ``vgm_top`` at the segment table SRAM's
-                                A_ADDR[2] and none on ``vgm_top_w512``. Cell
-                                area 225,294 um2 against 232,301 um2 on
-                                ``vgm_top`` and 225,401 um2 against 241,460 um2
-                                on ``vgm_top_w512`` (runs 043 and 040)
-Spare cells                     placed again in the same groups, all unused
-                                (section 7)
-Ports, pins, pin order,         unchanged, held by ``make check-drop-in``
-outline, supply taps            (run 043)
-Top's timing views, SPEF,       new. The partition's views are unchanged
-netlist, GDS, LEF
-Clock trees                     built again, with new arrivals at the partitions,
-                                registers and SRAMs (section 8.3)
-Scan                            same chain lengths, stitched again on the new
-                                placement (section 4)
 ==============================  ==================================================
 
-``vgm_top`` of release 3.2 differs from release 2.2 in the items of the
+``vgm_top`` of release 3.3 differs from release 2.2 in the items of the
 following table. Release 2.2 has the AXI4-Lite slave, the IGNORED counter
-and the two-stage core reset synchronizer of release 3.1, so the first three
-items of the table above hold against release 2.2 too.
+and the two-stage core reset synchronizer of release 3.1, so the items of
+the table above hold against release 2.2 too.
 
 ==============================  ==================================================
-Item                            Release 3.2 against release 2.2
+Item                            Release 3.3 against release 2.2
 ==============================  ==================================================
 Registers (software)            SIZE at 0x05014 reads 0x00000100. The other
                                 registers are those of release 2.2, and the
@@ -248,9 +251,13 @@ on it, and it must settle before the first clock edge of a test.
 ``scan_en`` is static within each mode too, and from release 3.1 the flow
 times no path from it, so its arcs give what the layout has. In the sessions
 that wrote the shift models, with a minimum input delay of 0 on every
-input, the worst hold slack at fast was -0.069 ns on ``vgm_top`` and
--0.056 ns on ``vgm_top_w512`` (run 043). These sessions report the worst
-slack alone and do not name its input. ``scan_en`` must change between
+input, the worst hold slack at fast was -0.129 ns on ``vgm_top`` and
+-0.179 ns on ``vgm_top_w512`` (run 045). A session of the same views with
+path reports found the worst path of ``vgm_top`` from ``scan_en`` into
+``u_axi_slave.s_axi_rdata[27]``, a register of ``axi_aclk``, and the worst
+hold slack of every input other than ``scan_en`` at +0.141 ns on
+``vgm_top`` and +0.134 ns on ``vgm_top_w512``.
+``scan_en`` must change between
 shift and capture with the clocks held, or late enough after an edge to meet
 the hold arc of the shift model. A capture model, written once for
 comparison on the layouts of run 013, differed from the shift model only by
@@ -273,9 +280,9 @@ partition's TopMetal1 pins.
 would read them. The abstract, netlist, models, parasitics and the
 functional constraints of every grade are read in the open timer, and the
 GDS in the layout viewer's scripting. Each grade's constraints must carry
-that grade's clock periods. The results on the views of release 3.2 are
+that grade's clock periods. The results on the views of release 3.3 are
 given in the following table. All 84 checks of ``vgm_top`` and all 63 of
-``vgm_top_w512`` passed (run 043).
+``vgm_top_w512`` passed (run 045).
 
 ===========================  ===============================  ===============================
 Item                         ``vgm_top``                      ``vgm_top_w512``
@@ -288,7 +295,7 @@ abstract                     5,910 x 1,182 um, 237 pins       6,148 x 1,182 um, 
 GDS                          one top cell of the same box,    one top cell of the same box,
                              237 pin labels that match the    237 pin labels that match the
                              abstract's pins                  abstract's pins
-netlist                      13,338 instances, all linked     13,281 instances, all linked
+netlist                      13,461 instances, all linked     13,601 instances, all linked
                              to the Liberty of each corner    to the Liberty of each corner
 parasitics                   on every driven net with a       on every driven net with a
                              load, none on the 71 drivers     load, none on the 103 drivers
@@ -302,29 +309,28 @@ unconstrained endpoints      2, the first stages of the two   the same 2
 ===========================  ===============================  ===============================
 
 The functional slacks of the tops' sign-off runs are given in the following
-table (run 043).
+table (run 045).
 
 ==================================  ====================  ====================
 Setup / hold in functional mode     ``vgm_top``           ``vgm_top_w512``
 ==================================  ====================  ====================
-150 MHz, slow                       +0.276 / +0.338 ns    no such grade
-150 MHz, fast                       +1.976 / +0.112 ns    no such grade
-133 MHz, slow                       +1.128 / +0.338 ns    +0.521 / +0.337 ns
-133 MHz, fast                       +2.828 / +0.112 ns    +2.939 / +0.113 ns
+150 MHz, slow                       +0.131 / +0.321 ns    no such grade
+150 MHz, fast                       +1.676 / +0.110 ns    no such grade
+133 MHz, slow                       +0.983 / +0.321 ns    +0.488 / +0.329 ns
+133 MHz, fast                       +2.528 / +0.110 ns    +2.735 / +0.110 ns
 ==================================  ====================  ====================
 
-The read-back gives the same slacks, except the setup slack at fast on
-``vgm_top``, which it reads 31 ps lower, +1.945 ns at 150 MHz and +2.797 ns
-at 133 MHz, and the setup slack at slow on ``vgm_top_w512``, which it reads
-8 ps higher, +0.529 ns (run 043). The worst setup slack of each top over
-all modes is in scan capture, on a test-mode clear path from ``rst_core_n``
-into a broadcast stage: +0.117 ns at 150 MHz and +0.969 ns at 133 MHz on
-``vgm_top``, and +0.342 ns on ``vgm_top_w512``. On ``vgm_top_w512`` the
-worst hold slack of every mode equals the functional one at fast. On
-``vgm_top`` the worst hold slack of scan shift and capture is +0.068 ns at
-fast, from ``rst_core_n`` into the third stage of the core reset
-synchronizer (``u_core_reset_late.stage``), against +0.112 ns in functional
-operation (run 043).
+The read-back gives the same slacks, except the setup slack of
+``vgm_top``, which it reads 29 ps higher at slow and 31 ps higher at fast,
++0.160 and +1.707 ns at 150 MHz and +1.012 and +2.559 ns at 133 MHz, and
+the setup slack at fast on ``vgm_top_w512``, which it reads 3 ps higher,
++2.738 ns (run 045). The worst setup slack of ``vgm_top`` at 150 MHz over all modes
+is in functional operation and scan capture alike, +0.131 ns at slow on
+the path from ``trigger`` into ``u_sequencer.trigger_sample``, whose hold
+cells (section 3) take 1.7 ns of it at slow. At 133 MHz it is +0.983 ns on the same path. On
+``vgm_top_w512`` it is +0.145 ns, in scan capture from ``rst_core_n`` into
+``u_top.u_axi_slave.s_axi_bvalid``. On both tops the worst hold slack of
+every mode equals the functional one at fast (run 045).
 
 2. Requirements on the chip
 ===========================
@@ -393,23 +399,13 @@ end of the window launching and the early end capturing. Two delay cells
 stand ahead of each AXI4-Lite output for it. The chip's own registers that
 capture these outputs need no more than this zero-delay hold.
 
-The inputs of release 3.2 do not all meet the zero-delay hold in the flat
-timing of each top with its partitions' netlists (``make flat-timing``),
-although every sign-off run meets hold. The misses at fast are given in the
-following table (run 043). Until they are closed, the chip must hold these
-inputs for at least the miss after the clock edge at the port.
-
-================  ==================  ======================================  ========
-Top               Modes               Input and endpoint                      Miss
-================  ==================  ======================================  ========
-``vgm_top``       shift, capture      ``rst_core_n`` to                       0.042 ns
-                  (both grades)       ``u_core_reset_late.stage``
-``vgm_top_w512``  functional          ``trigger`` to                          0.011 ns
-                                      ``u_top.u_sequencer.trigger_sample``
-``vgm_top_w512``  shift, capture      ``rst_core_n`` to                       0.017 ns
-                                      ``u_top.u_core_reset.stage[0]``, the
-                                      worse of two endpoints
-================  ==================  ======================================  ========
+Every input meets this zero-delay hold against both references of the
+block, the mean over each top's own registers that sign-off takes and the
+mean over every register, the partitions' included, that flat timing takes
+(``make flat-timing``). At fast the second lies about 0.12 ns (``vgm_top``)
+and 0.17 ns (``vgm_top_w512``) ahead of the first for ``clk_core``, so the
+layout repairs the hold of the ``clk_core`` inputs 0.20 ns and 0.25 ns
+ahead of the first.
 
 Every port has a buffer of the top next to its pin. The DAC buffers stand in
 a band of rows along the south edge, straight below the partitions' output
@@ -444,7 +440,7 @@ fast       0.57 ns
 Every flip-flop of every level is a scan flop, except the stages of the
 reset synchronizers. The chains are given in the following table, with the
 lengths of the partition of release 2.1 (run 024) and of the final layouts
-of both tops (run 043). Each partition's four chains reach the top's
+of both tops (run 045). Each partition's four chains reach the top's
 ``scan_in`` and ``scan_out`` bits 4p to 4p+3 straight through the north
 strip, and no chain mixes clocks.
 
@@ -466,7 +462,7 @@ the test modes are those of the specification, section 6 (``scan_*``,
 shift models of section 1.3 give the arcs. Both patterns 0011 and 0101
 passed through every chain of the final netlists of both tops in the
 project's scan shift simulation, with every chain as long as the table
-gives and the partitions' resets held high through every shift (run 043).
+gives and the partitions' resets held high through every shift (run 045).
 The spare flops are on no chain.
 
 FALLING is an ordinary scan flop of the register block on one of the
@@ -474,10 +470,10 @@ core-clock chains 16 to 18 of each top, loaded and observed like every other
 register, so test generation takes no unknown source from it. Release 2.2
 held FALLING on no chain with 604 flops on each of these chains, so its
 patterns cannot be reused on either top. The chains of the tops keep the
-lengths of releases 3.0 and 3.1, but both tops were synthesized, placed and
-stitched by location again from the new RTL, so the patterns of earlier
-releases cannot be reused either, and test patterns must be generated from
-the netlists of release 3.2. The partition's chains are unchanged.
+lengths of releases 3.0 to 3.2, but both tops were placed and stitched by
+location again, so the patterns of earlier releases cannot be reused
+either, and test patterns must be generated from the netlists of release
+3.3. The partition's chains are unchanged.
 
 5. Power and IR drop
 ====================
@@ -496,24 +492,24 @@ file is rooted at ``vgm_part``, so OpenROAD's ``read_saif`` takes them with
 the time unit and the hierarchy.
 
 The virus power of ``vgm_top`` at 150 MHz bounds its 133 MHz grade, which
-draws less over the same cycles (specification, section 8), 101.23 mW for
-the block in its sign-off run at 133 MHz (run 043). ``vgm_top_w512`` is
+draws less over the same cycles (specification, section 8), 101.64 mW for
+the block in its sign-off run at 133 MHz (run 045). ``vgm_top_w512`` is
 judged at its own 133 MHz workload. The limit is 2% (24 mV) a rail at 1.25
 times the virus power, worst instance from the taps, in one flat solve of
 both levels from the five taps of each rail with the taps held ideal and
 equal. The figures of each top are given in the following table, from the
-sign-off runs and flat solves of the release run (run 043).
+sign-off runs and flat solves of the release run (run 045).
 
 ===============================================  ====================  ====================
 Figure                                           ``vgm_top``           ``vgm_top_w512``
 ===============================================  ====================  ====================
 grade of the virus                               150 MHz               133 MHz
 virus window (ns)                                370,183 to 384,688    425,196 to 441,555
-virus power of the block                         114.15 mW             103.71 mW
+virus power of the block                         114.62 mW             103.71 mW
 virus power of one partition                     24.14 mW              21.41 mW
-flat drop at 1.25 x virus power, VDD             5.36 mV (0.45%)       5.24 mV (0.44%)
-flat drop at 1.25 x virus power, VSS             5.20 mV (0.43%)       4.96 mV (0.41%)
-top's own grid at virus power, worse rail        3.89 mV (0.32%)       3.74 mV (0.31%)
+flat drop at 1.25 x virus power, VDD             5.52 mV (0.46%)       5.19 mV (0.43%)
+flat drop at 1.25 x virus power, VSS             5.07 mV (0.42%)       4.60 mV (0.38%)
+top's own grid at virus power, worse rail        3.94 mV (0.33%)       3.66 mV (0.31%)
 partition's own grid at virus power, worse rail  1.45 mV (0.12%)       1.28 mV (0.11%)
 ===============================================  ====================  ====================
 
@@ -523,23 +519,22 @@ grade, and the flat solve takes the same tables. The partition's run at
 133 MHz plays the workload of ``vgm_top`` at that grade (417,497 to
 433,856 ns), so the partition's figures of ``vgm_top_w512`` come from that
 window. The drop on the partition's own grid is that of release 3.1, as its
-layout is unchanged. Its virus power is 0.01 mW below release 3.1's (24.15
-and 21.42 mW, run 040), with windows that now end 6 ns and 7 ns later.
+layout is unchanged, and so are its virus power and windows (run 043).
 
-On ``vgm_top`` the worst flat drop of VDD lies in the north strip above
-partition 3, at a register of its broadcast stage
-(``u_bcast3.vec_data[0]``, x = 5,509 um, y = 1,081 um), and that of VSS in
-the centre region at x = 2,623 um and y = 737 um. On ``vgm_top_w512`` the
-worst flat drop of both rails lies at clock buffers of the tree in the north
-strip towards the east end, at x = 5,721 um for VDD
-(``clkbuf_leaf_102_clk_core``) and x = 5,201 um for VSS
-(``clkbuf_10_4_0_clk_core``) (run 043).
+On ``vgm_top`` the worst flat drop of both rails lies in the north strip
+above partition 2, at the clock buffer ``clkbuf_3_1_0_clk_core`` (x =
+4,400 um, y = 1,073 um). On ``vgm_top_w512`` the worst flat drop of VDD
+lies in the north strip above partition 3, at a clock buffer of a
+broadcast stage's gate (``clkbuf_2_0__f__00581_``, x = 5,633 um), and that
+of VSS inside partition 3, at a tree buffer of the partition
+(``u_top.u_part3/clkbuf_leaf_5_clk_core``, x = 5,934 um, y = 564 um) (run
+045).
 
 The taps of both tops are given in the following table, with the current
 that each tap carries in the flat solve at 1.25 times the virus power. The
 taps of ``vgm_top`` stand near the middle of each partition and of the
 centre region, as in release 2.2, and those of ``vgm_top_w512`` at 0.1,
-0.3, 0.5, 0.7 and 0.9 of its 6,148 um width (run 043). On both tops the VDD
+0.3, 0.5, 0.7 and 0.9 of its 6,148 um width (run 045). On both tops the VDD
 taps lie at y = 598.50 um and the VSS taps at y = 583.50 um. The chip grid
 must bring each rail to the five taps of its top at one voltage.
 
@@ -548,15 +543,15 @@ Tap    ``vgm_top``   ``vgm_top``     ``vgm_top_w512``  ``vgm_top_w512``
        x (um)        VDD / VSS       x (um)            VDD / VSS
                      (mA)                              (mA)
 =====  ============  ==============  ================  ================
-1      534.00        22.65 / 22.63   614.80            22.16 / 22.27
-2      1,591.44      22.30 / 22.13   1,844.40          20.91 / 20.88
-3      2,954.88      27.27 / 27.72   3,074.00          20.97 / 20.65
-4      4,318.32      22.26 / 22.15   4,303.60          20.23 / 20.55
-5      5,375.76      24.43 / 24.29   5,533.20          23.77 / 23.68
+1      534.00        22.71 / 22.68   614.80            22.18 / 22.29
+2      1,591.44      22.38 / 22.22   1,844.40          20.91 / 20.88
+3      2,954.88      27.47 / 27.92   3,074.00          20.93 / 20.62
+4      4,318.32      22.34 / 22.23   4,303.60          20.23 / 20.55
+5      5,375.76      24.49 / 24.35   5,533.20          23.78 / 23.70
 =====  ============  ==============  ================  ================
 
 The five taps of a rail carry the whole current that the flat solve draws,
-118.9 mA on ``vgm_top`` and 108.0 mA on ``vgm_top_w512`` (run 043).
+119.4 mA on ``vgm_top`` and 108.0 mA on ``vgm_top_w512`` (run 045).
 
 Any drop of the chip grid up to the taps, and any difference between taps,
 comes on top of the block's figures, so the chip must keep them within the
@@ -564,21 +559,21 @@ comes on top of the block's figures, so the chip must keep them within the
 
 The IR maps of section 1 give the drop of each rail in tiles of 10 um (5 um
 in the maps of the partition's own solve), each tile at its worst instance.
-Their worst tiles equal the worst figures of the table above (run 043). The
+Their worst tiles equal the worst figures of the table above (run 045). The
 worst flat drop of each region at 1.25 times the virus power is given in the
-following table, from the flat maps (run 043).
+following table, from the flat maps (run 045).
 
 =================  ==================  ==================
 Region             ``vgm_top``         ``vgm_top_w512``
                    VDD / VSS (mV)      VDD / VSS (mV)
 =================  ==================  ==================
-north strip        5.36 / 5.02         5.24 / 4.96
+north strip        5.52 / 5.07         5.19 / 4.55
 partition 0        4.89 / 4.62         4.52 / 4.30
-partition 1        4.67 / 4.47         4.27 / 4.14
-partition 2        4.77 / 4.64         4.46 / 4.46
-partition 3        5.05 / 4.87         4.73 / 4.60
-centre region      4.97 / 5.20         3.98 / 4.00
-south band         3.33 / 3.23         3.19 / 3.12
+partition 1        4.68 / 4.48         4.27 / 4.14
+partition 2        4.78 / 4.65         4.46 / 4.46
+partition 3        5.06 / 4.88         4.73 / 4.60
+centre region      3.91 / 4.06         3.75 / 4.45
+south band         3.34 / 3.29         3.13 / 3.02
 =================  ==================  ==================
 
 6. DAC pin order
@@ -589,7 +584,7 @@ below the partition that drives it and in gate order from west to east. The
 pitch is 1.92 um within a bus. The order and the pins of buses 0 and 1 are
 the same on both tops, and buses 2 and 3 of ``vgm_top_w512`` lie 237.60 um
 further east with partitions 2 and 3. The span of each bus is given in the
-following table, from the final layouts (run 043).
+following table, from the final layouts (run 045).
 
 ==========  ========================  ========================
 Bus         ``vgm_top`` x (um)        ``vgm_top_w512`` x (um)
@@ -602,8 +597,8 @@ Bus         ``vgm_top`` x (um)        ``vgm_top_w512`` x (um)
 
 The tables below give every DAC pin of ``vgm_top``. They were written by
 ``scripts/handoff/dac_pins.py`` from the final layout of release 1.1 (run
-015), and every DAC pin of the final layout of ``vgm_top`` in release 3.2
-lies at the same position (run 043). The hand-off writes these tables for
+015), and every DAC pin of the final layout of ``vgm_top`` in release 3.3
+lies at the same position (run 045). The hand-off writes these tables for
 each top again, with its CSV, from that top's final layout. In
 ``vgm_top_w512`` the pins of ``dac2_*`` and ``dac3_*`` lie 237.60 um east of
 the positions below, and the partitions are ``u_top.u_part0`` to
@@ -619,7 +614,7 @@ alone. A group holds an inverter, a NAND2, a NOR2, an AOI21, an OAI21, a
 MUX2, an XOR2, a scan flop with reset (``sg13g2_sdfrbpq_1``, the kind of
 every register of the block), a strong buffer (``sg13g2_buf_8``) and the tie
 cell of their inputs (specification, section 11.1). The groups of each level
-are given in the following table, from the final layouts (run 043).
+are given in the following table, from the final layouts (run 045).
 
 ================  ======  =====  ================================================
 Level             Groups  Cells  Placed beside
@@ -627,6 +622,7 @@ Level             Groups  Cells  Placed beside
 partition         16      160    the partition's logic, outside its SRAM band
 ``vgm_top``       7       70     the sequencer, the wave reader, the AXI4-Lite
                                  slave with the registers and each broadcast stage
+                                 with its partition's DAC port buffers
 ``vgm_top_w512``  9       90     the same, with three groups for the wave reader
                                  inside the SRAM row
 ================  ======  =====  ================================================
@@ -634,9 +630,9 @@ partition         16      160    the partition's logic, outside its SRAM band
 The names follow the pattern ``part_spare_gNN_KIND`` in the partition and
 ``top_spare_gNN_KIND`` in both tops, so that an ECO script finds them with
 ``get_cells part_spare_*`` or ``get_cells top_spare_*``. The spare tables
-of section 1 give every spare's cell and location (run 043). A change to the
+of section 1 give every spare's cell and location (run 045). A change to the
 partition applies to all four copies, since they share one layout. In
-release 3.2 every spare is unused.
+release 3.3 every spare is unused.
 
 Every input of a spare is tied to its group's ``sg13g2_tielo`` (net
 ``..._tie_lo``), and every output is open. To use a spare, an ECO
@@ -649,35 +645,31 @@ enable and scan input may stay tied, which keeps it off the chains.
 
 The reach of the groups and its limits are given in the specification,
 section 11.1. The reach in the final layouts is given in the following
-table (run 043). It is the largest distance, along x plus along y, from a
+table (run 045). It is the largest distance, along x plus along y, from a
 logic cell to the middle of its nearest group.
 
 ================  ==========================  ==========================
 Level             Reach inside the SRAM area  Reach outside the SRAM area
 ================  ==========================  ==========================
 partition         582.5 um                    221.0 um
-``vgm_top``       1,091.4 um                  1,747.5 um
-``vgm_top_w512``  978.4 um                    1,691.6 um
+``vgm_top``       1,026.4 um                  1,305.5 um
+``vgm_top_w512``  997.3 um                    1,322.9 um
 ================  ==========================  ==========================
 
-The partition and ``vgm_top_w512`` meet their limits. ``vgm_top`` meets the
-limit of 1,200 um inside the SRAM area and misses the limit of 1,700 um
-outside it by 47.5 um. Its farthest cell is ``hold10520``, the hold buffer
-of ``dac2_data[0]`` in the band of DAC port buffers (run 043).
+Every level meets its limits. The farthest cell outside the SRAM area is a
+DAC port buffer or a hold buffer beside one in the south band, which the
+group of its partition's broadcast stage reaches from the north strip.
 
-In release 3.0 ``vgm_top_w512`` missed the limit of 1,200 um inside the SRAM
-area, at 1,343.5 um with two groups for the wave reader above the middle of
-its 1,867 um SRAM row (run 033). Since release 3.1 the wave reader has three
-groups inside the row, at the south ends of the two 140 um channels beside
-the segment table and in the free area above the table, which closed that
-miss on the layout of release 3.1 (989.7 um, run 040).
+The wave reader of ``vgm_top_w512`` has three groups inside the SRAM row,
+at the south ends of the two 140 um channels beside the segment table and
+in the free area above the table.
 
 Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) fill part of the
 free rows where the logic switches most in the power virus, first the
 multipliers and the FIR of each partition and the wave reader, the
 sequencer and the broadcast stages of each top. Their count and capacitance
 are given in the following table. The partition's are those of release 2.1
-(run 024). The tops' are counted in the final layouts (run 043) and taken at
+(run 024). The tops' are counted in the final layouts (run 045) and taken at
 the capacitance between the rails that ``make decap-cap`` measured for each
 cell, 35.47 and 17.92 fF (run 023).
 
@@ -686,7 +678,7 @@ Level              Cells  Capacitance  Top with its four partitions
 =================  =====  ===========  =================================
 partition          590    18.77 pF
 ``vgm_top``        442    13.69 pF     88.8 pF
-``vgm_top_w512``   447    13.66 pF     88.7 pF
+``vgm_top_w512``   436    13.71 pF     88.8 pF
 =================  =====  ===========  =================================
 
 The wave reader's cells lie mostly in the SRAM row's channels, where no
@@ -704,7 +696,7 @@ partitions' place in y and the pin order of ``vgm_top``, and widens only the
 centre region by what its SRAMs need (specification, section 7.2). An
 arrangement inside the base outline of 5,910 um left gcell edges over
 capacity after global routing (run 030), so the widened outline stands. The
-regions of the final layout are given in the following table (run 043).
+regions of the final layout are given in the following table (run 045).
 
 =================  ====================  ===============================================
 Region             x (um)                Contents
@@ -719,7 +711,7 @@ partition 3        5,099.52 to 6,127.20  ``u_top.u_part3`` (gates 6 and 7)
 
 The die is 6,148 x 1,182 um (7,266,936 um2), inside the limit of 6,300 um.
 The centre region is 1,877.28 um wide against 1,639.68 um in ``vgm_top``,
-and the channels between neighbours stay 29.76 um (run 043). The supply
+and the channels between neighbours stay 29.76 um (run 045). The supply
 taps are given in section 5.
 
 8.2 North pins
@@ -728,7 +720,7 @@ taps are given in section 5.
 The north pins of both tops are on Metal4 at a pitch of 1.44 um within each
 group below, in the same order. They lie 119.04 um further east on
 ``vgm_top_w512``, which keeps them at the middle of its width. Their spans
-are given in the following table, from the final layouts (run 043).
+are given in the following table, from the final layouts (run 045).
 
 ==================================  =====  ======================  ======================
 Pins                                Count  ``vgm_top`` x (um)      ``vgm_top_w512`` x (um)
@@ -744,21 +736,21 @@ Pins                                Count  ``vgm_top`` x (um)      ``vgm_top_w51
 The top's tree takes ``clk_core`` from its pin to the clock pins of the
 partitions, to the top's registers and to the SRAMs. The arrivals in the
 final layouts are given in the following table for both tops, as the layout
-tool's timer reports them at the end of the flow (run 043). The arrival at
+tool's timer reports them at the end of the flow (run 045). The arrival at
 the partitions' clock pins adds to the partition's own insertion delay of
 section 3.
 
 =========================================  ===============  ================
 ``clk_core`` arrival (ns)                  ``vgm_top``      ``vgm_top_w512``
 =========================================  ===============  ================
-partitions' clock pins, slow               0.713 to 0.886   1.085 to 1.165
-partitions' clock pins, fast               0.319 to 0.420   0.455 to 0.513
-top's registers, mean, slow                2.307            2.852
-top's registers, mean, fast                1.036            1.247
-``axi_aclk`` registers, mean, slow         2.304            2.844
-``axi_aclk`` registers, mean, fast         1.109            1.330
-waveform SRAMs' clock pins, slow           \-               1.602 to 1.915
-segment table's clock pin, slow            \-               2.131
+partitions' clock pins, slow               1.118 to 1.345   0.801 to 0.914
+partitions' clock pins, fast               0.502 to 0.539   0.353 to 0.441
+top's registers, mean, slow                2.622            2.328
+top's registers, mean, fast                1.178            0.998
+``axi_aclk`` registers, mean, slow         2.704            2.462
+``axi_aclk`` registers, mean, fast         1.273            1.172
+waveform SRAMs' clock pins, slow           \-               1.249 to 1.576
+segment table's clock pin, slow            \-               1.262
 =========================================  ===============  ================
 
 The flow of ``vgm_top`` reports the clock pins of its SRAMs after the clock
@@ -766,9 +758,9 @@ tree is built but not at the end of the flow, so the table has no figure
 for them.
 
 In ``vgm_top_w512`` the SRAMs lead the mean of the top's registers at slow
-by 0.937 to 1.250 ns for the waveform SRAMs and 0.721 ns for the segment
+by 0.753 to 1.080 ns for the waveform SRAMs and 1.066 ns for the segment
 table, above the 0.65 ns of the specification, section 9, with a clock slew
-of at most 0.107 ns at their pins (run 043).
+of at most 0.090 ns at their pins (run 045).
 
 9. Software
 ===========
@@ -793,15 +785,15 @@ word after the last                   0 after 255                0 after 511
 
 Software tells the tops and the releases apart by SIZE. Release 2.2 and
 every earlier release answer 0x05014 with SLVERR as a reserved word, which
-also marks a top of 256 words. In releases 3.0 to 3.2 SIZE reads 0x100 on
+also marks a top of 256 words. In releases 3.0 to 3.3 SIZE reads 0x100 on
 ``vgm_top`` and 0x200 on ``vgm_top_w512`` (interface specification, section
-3.4). ID cannot tell release 2.2 from releases 3.0 to 3.2, since all read
-revision 3, and no register tells release 3.2 from release 3.0 or 3.1.
+3.4). ID cannot tell release 2.2 from releases 3.0 to 3.3, since all read
+revision 3, and no register tells releases 3.0 to 3.3 apart.
 
-The registers of release 3.2 are those of release 3.1, and a driver of
-release 2.2 finds its registers unchanged on ``vgm_top``, with SIZE added.
-Software sees
-release 3.2 differ from releases 2.2 to 3.1 in the following points.
+The registers of releases 3.2 and 3.3 are those of release 3.1, and a
+driver of release 2.2 finds its registers unchanged on ``vgm_top``, with
+SIZE added. Software sees releases 3.2 and 3.3 differ from releases 2.2 to
+3.1 in the following points.
 
 * A transfer is taken only on an ``axi_aclk`` edge at which its VALIDs and
   READY are all high. A write or read whose VALIDs fall before that edge,

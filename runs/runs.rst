@@ -146,4 +146,10 @@ Run  Commit    Level     Stage       WNS (ns)   TNS (ns)   Hold    Overflow   DR
 043  445b334   all       make        +0.117     0          +0.068  8 / 13     0            30 of 36 steps passed,
                          signoff                                   edges                   spares and flat hold
                                                                                            missed, release 3.2
+044  d3e161d   vgm_top   sign-off    +0.131     0          +0.110  3 edges    0            228,195 (PASS; flat hold
+                         (develop)                                                         +0.068, reach 1,305.5)
+044  d3e161d   w512      sign-off    +0.145     0          +0.110  1 edge     0            228,204 (record moved;
+                         (develop)                                                         reach 1,322.9)
+045  92ca987   all       make        +0.131     0          +0.068  3 / 1      0            36 of 36 steps passed,
+                         signoff                                   edges                   release 3.3
 ===  ========  ========  ==========  =========  =========  ======  =========  ===========  ======================

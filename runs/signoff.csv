@@ -51,19 +51,19 @@ vgm_top,bench_latency_cycles,16
 vgm_top,bench_sample_interval_cycles,2
 vgm_top,bench_virus_end_ns,433856
 vgm_top,bench_virus_start_ns,417497
-vgm_top,cell_area_um2,225294
+vgm_top,cell_area_um2,228195
 vgm_top,core_area_um2,6.41189e+06
 vgm_top,die_area_um2,6.98562e+06
 vgm_top,excepted_endpoints,16
 vgm_top,exceptions,10
-vgm_top,hold_slack_ns,0.068353
+vgm_top,hold_slack_ns,0.109595
 vgm_top,max_delays_ns,22.554
 vgm_top,period_ns,7.518
-vgm_top,power_mw,101.227
-vgm_top,setup_slack_ns,0.968695
+vgm_top,power_mw,101.643
+vgm_top,setup_slack_ns,0.982684
 vgm_top,synth_cells,4654
 vgm_top,timed_endpoints,16593
-vgm_top,wire_length_um,2.44035e+06
+vgm_top,wire_length_um,2.43269e+06
 vgm_top-eco,bench_latency_cycles,16
 vgm_top-eco,bench_sample_interval_cycles,2
 vgm_top-eco,bench_virus_end_ns,433789
@@ -85,19 +85,19 @@ vgm_top_150,bench_latency_cycles,16
 vgm_top_150,bench_sample_interval_cycles,2
 vgm_top_150,bench_virus_end_ns,384688
 vgm_top_150,bench_virus_start_ns,370183
-vgm_top_150,cell_area_um2,225294
+vgm_top_150,cell_area_um2,228195
 vgm_top_150,core_area_um2,6.41189e+06
 vgm_top_150,die_area_um2,6.98562e+06
 vgm_top_150,excepted_endpoints,16
 vgm_top_150,exceptions,10
-vgm_top_150,hold_slack_ns,0.068353
+vgm_top_150,hold_slack_ns,0.109595
 vgm_top_150,max_delays_ns,19.998
 vgm_top_150,period_ns,6.666
-vgm_top_150,power_mw,114.152
-vgm_top_150,setup_slack_ns,0.116696
+vgm_top_150,power_mw,114.621
+vgm_top_150,setup_slack_ns,0.130684
 vgm_top_150,synth_cells,4654
 vgm_top_150,timed_endpoints,16593
-vgm_top_150,wire_length_um,2.44035e+06
+vgm_top_150,wire_length_um,2.43269e+06
 vgm_top_eco,bench_latency_cycles,16
 vgm_top_eco,bench_sample_interval_cycles,2
 vgm_top_eco,bench_virus_end_ns,433789
@@ -136,16 +136,16 @@ vgm_top_w512,bench_latency_cycles,16
 vgm_top_w512,bench_sample_interval_cycles,2
 vgm_top_w512,bench_virus_end_ns,441555
 vgm_top_w512,bench_virus_start_ns,425196
-vgm_top_w512,cell_area_um2,225401
+vgm_top_w512,cell_area_um2,228204
 vgm_top_w512,core_area_um2,6.67145e+06
 vgm_top_w512,die_area_um2,7.26694e+06
 vgm_top_w512,excepted_endpoints,16
 vgm_top_w512,exceptions,10
-vgm_top_w512,hold_slack_ns,0.112613
+vgm_top_w512,hold_slack_ns,0.110179
 vgm_top_w512,max_delays_ns,22.554
 vgm_top_w512,period_ns,7.518
-vgm_top_w512,power_mw,103.713
-vgm_top_w512,setup_slack_ns,0.341581
+vgm_top_w512,power_mw,103.711
+vgm_top_w512,setup_slack_ns,0.144589
 vgm_top_w512,synth_cells,4735
 vgm_top_w512,timed_endpoints,16707
-vgm_top_w512,wire_length_um,2.68709e+06
+vgm_top_w512,wire_length_um,2.67422e+06
