@@ -142,7 +142,10 @@ Cells                           placed anew, with hold buffers on the
                                 ``clk_core`` inputs for the flat reference
                                 (section 3), new decap cells and the spare
                                 groups of the broadcast stages at new sites
-                                (section 7). Cell area TBD
+                                (section 7). Cell area 228,195 um2 against
+                                225,294 um2 on ``vgm_top`` and 228,204 um2
+                                against 225,401 um2 on ``vgm_top_w512`` (runs
+                                045 and 043)
 Ports, pins, pin order,         unchanged, held by ``make check-drop-in``
 outline, supply taps            (run 045)
 Top's timing views, SPEF,       new. The partition's views are unchanged
@@ -405,7 +408,8 @@ mean over every register, the partitions' included, that flat timing takes
 (``make flat-timing``). At fast the second lies about 0.12 ns (``vgm_top``)
 and 0.17 ns (``vgm_top_w512``) ahead of the first for ``clk_core``, so the
 layout repairs the hold of the ``clk_core`` inputs 0.20 ns and 0.25 ns
-ahead of the first.
+ahead of the first. Flat timing meets hold in every mode at every corner
+and grade, by +0.068 ns at worst, on a path inside a partition (run 045).
 
 Every port has a buffer of the top next to its pin. The DAC buffers stand in
 a band of rows along the south edge, straight below the partitions' output
