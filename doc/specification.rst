@@ -807,9 +807,10 @@ the sign-off command fails, so output hold is judged by the sign-off runs.
 
 From release 3.0 the function of release 2.2 is in the RTL, and FALLING is an
 ordinary scan flop on the chains in both tops. This section describes
-release 2.2's change as it was made. The ECO files and make targets that it
-names stand in release 2.2's commit (01bd434) alone, and ``make
-release-rebuild RELEASE=2.2`` rebuilds the release from it.
+release 2.2's change as it was made. The ECO files that it names stand in
+this tree as at release 2.2's commit (01bd434), but only that commit's make
+has the targets that run them, and ``make release-rebuild RELEASE=2.2``
+rebuilds the release from it.
 
 13.1 The change
 ---------------
