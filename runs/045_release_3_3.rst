@@ -74,3 +74,5 @@ and 0.179 ns on the derivative (release 3.2: 0.069 and 0.056 ns), and
 every other input met hold by +0.141 and +0.134 ns. The flow times no
 path from ``scan_en``, so the figure moved with the new clock trees.
 
+CI (``.ci/run`` on a fresh clone of commit a100920, empty home folder)
+passed 20 of 20 steps in 995 s.
