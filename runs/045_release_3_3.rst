@@ -76,3 +76,7 @@ path from ``scan_en``, so the figure moved with the new clock trees.
 
 CI (``.ci/run`` on a fresh clone of commit a100920, empty home folder)
 passed 20 of 20 steps in 995 s.
+
+A deck check of each top's GDS of this run with the kit's extra rules, from
+a copy of its configuration with ``extra_rules = true`` and ``--only
+drc``, passed in 1,419 s on ``vgm_top`` and 1,606 s on the derivative.
